@@ -1,0 +1,474 @@
+.. ------------------------------------------------------------------
+.. specification.rst  Jinju-HWS block specification
+.. ------------------------------------------------------------------
+
+==============================
+Jinju-HWS Block Specification
+==============================
+
+1 Design
+========
+
+Jinju-HWS is the hardware work scheduler of a data-center inference accelerator.
+The chip holds four of them, and each one feeds 64 compute cores.
+Host doorbells announce work on 64 hardware queues.
+The scheduler fetches 64-byte packets from each queue's ring over an AXI4 manager port, resolves fence-wait and event-signal dependencies, walks each kernel's 3-D grid into workgroups, sends each workgroup to a core with room, and retires kernels in queue order as their completions return.
+
+The headline figures are listed below.
+
+.. table:: Headline figures
+
+   ==================  =====================================================================
+   Item                Value
+   ==================  =====================================================================
+   Process             ASAP7; setup at SS 0.63 V 100 C, hold also at FF; 5% OCV
+   Core clock          ``clk_core`` 900 MHz (1.111 ns); uncertainty 33 ps setup, 8 ps hold
+   Ring clock          ``clk_ring`` 200 MHz (5.0 ns), asynchronous to ``clk_core``
+   Queues              64, ring indices of 13 bits, rings of 2 to 4,096 packets
+   Events              512 of 64 bits
+   Kernel slots        128
+   Packet buffer       16 packets of 64 bytes
+   Cores tracked       ``NUM_CORES`` = 64 (48 to 96 legal)
+   Throughput          one workgroup dispatched and one completion accepted per cycle
+   Fence release       first workgroup of the held kernel at the port within 12 cycles
+   Macros              nine SRAMs (Section 6)
+   Level               one hardened level, ``jinju_hws``, placed and routed flat
+   ==================  =====================================================================
+
+The ports, registers and formats that the block's users see are specified in the Jinju-HWS Interface Specification.
+This document covers the block's own structure: units, memories, pipelines, clocks, resets, floorplan, power grid and test.
+
+2 Operation
+===========
+
+2.1 Normal flow
+---------------
+
+A doorbell carries a queue number and the queue's new write index.
+The scheduler fetches the queue's packets in ring order, one 64-byte packet as one four-beat AXI4 burst, into a free slot of the packet buffer.
+Up to two packets of one queue are in flight at a time, and the queues are served round-robin.
+
+The parser reads each packet's four rows in four cycles and decodes it.
+A dispatch packet takes one of 128 kernel slots, writes the kernel descriptor and the retire record, joins the tail of its queue's retire order, and is launched to the grid partitioner.
+The grid partitioner walks the grid, x fastest, then y, then z, and presents one workgroup a cycle to the occupancy unit, which picks a core with room for the workgroup's waves, registers and local memory.
+The dispatch port sends the workgroup with its core number while a dispatch credit is held.
+
+Each completion names the kernel slot and the core.
+The retire unit counts completions per kernel slot, returns the workgroup's resources to the core, and marks a kernel done when its count reaches the workgroup total.
+Done entries retire in queue order.
+A retiring entry increments its event by one, writes the event's new value to the queue's fence write-back address when that is enabled, and frees its kernel slot.
+
+2.2 Fences and signals
+----------------------
+
+A fence-wait packet names an event and a 64-bit wait value, and is met when the event's value is at least the wait value.
+An unmet fence blocks its queue and never stalls the other queues.
+An event-signal packet increments its event once every earlier kernel and signal of its queue has retired, so it holds a kernel slot and a place in the retire order but has no workgroups.
+A dispatch whose grid has a zero dimension is handled the same way: it retires in queue order and signals its event.
+
+The fence check reads the event through the dependency tracker.
+The queue's blocked flag and wait event are set on the edge that issues that read, so that a write to the event that lands while the check is in flight wakes the queue.
+A met check clears the flag.
+An unmet check writes the wait value into the queue's row of ``u_qctx``.
+
+While a queue is blocked it may still fetch the one packet behind its fence, whenever that packet's doorbell arrives.
+A dispatch there is parsed into a kernel slot and held in the scheduler's flops rather than launched.
+Any other packet there is dropped, and the queue's read index is rewound to it in the same action; it is fetched again only after the queue is released.
+The parser samples the blocked flag once a packet, at row 0, and a released queue resumes fetching only when it has no packet in flight.
+
+Every event write (a signal, a kernel's completion increment, or a ring write) is broadcast with the event number and its new value.
+Each blocked queue that waits on that event sets a woken flag, which it keeps until its re-check is done.
+A re-check reads the wait value from ``u_qctx`` and the event's current value from its bank, so several queues woken by one broadcast are checked one after another against the value that stands at their own check.
+A met re-check releases the queue, and its held kernel goes straight to the grid.
+
+2.3 Errors
+----------
+
+An AXI read error, an unknown packet type, a grid of 2\ :sup:`19` workgroups or more, needs beyond a core's capacity, or an AXI write error puts only the affected queue into an error state.
+That queue fetches and executes nothing more, and entries it had already launched still dispatch and retire.
+The other queues keep their full rate.
+The codes are given in the Interface Specification, and a write of 0 to the queue's enable clears the state.
+
+3 Units
+=======
+
+The units are listed below in data-flow order.
+Each is one module of the same name, and each memory sits behind an ``hws_sram_*`` wrapper instantiated at the top level.
+
+.. table:: Units
+
+   ==================  ============================================================================
+   Module              Function
+   ==================  ============================================================================
+   ``hws_doorbell``    doorbell skid slice; 64 write indices in flops
+   ``hws_qsched``      per-queue state in flops; round-robin fetch arbiter; wake flags, re-checks
+                       and held-kernel release; queue status for the register file
+   ``hws_qctx``        the one read-merge-write unit in front of ``u_qctx``
+   ``hws_fetch``       AXI4 read channel; one four-beat burst per packet, ARID 0, response check
+   ``hws_pktbuf``      packet buffer write port and its 16-slot ring
+   ``hws_parser``      packet decode, kernel slot free list, fence checks, holds, drop and rewind,
+                       descriptor and record writes, launch
+   ``hws_dep``         event banks, check reads, increments with forwarding, ring access, wake
+                       broadcast, clearing sweep
+   ``hws_kdesc``       kernel descriptor pair, parser write and grid read
+   ``hws_grid``        launch queue, descriptor read-ahead, grid walk at one workgroup a cycle
+   ``hws_occ``         free waves, registers and local memory per core; fit bits; round-robin pick
+   ``hws_disp``        credit counter and the ``disp_*`` output registers
+   ``hws_retire``      completion slice, completion counting, in-order retire, event increment,
+                       fence write-back over AXI4, resource release
+   ``hws_cfg_ring``    ring node on ``clk_ring`` and the ring side of the crossing
+   ``hws_cfg_regs``    register file on ``clk_core`` and the core side of the crossing
+   ``hws_mbist``       March C- on all nine macros in parallel
+   wrappers            ``hws_sram_*``, ``hws_clock_gate``, ``hws_sync``, ``hws_reset_sync``
+   ==================  ============================================================================
+
+4 Pipelines and budgets
+=======================
+
+4.1 Packet path
+---------------
+
+The packet path sets the throughput.
+A packet takes four R beats and four buffer reads, and a four-workgroup kernel then gives exactly one workgroup a cycle, so no stage on the path may lose a cycle.
+The parser reads packets back to back, and the grid reads the next kernel's descriptor while the current kernel's last workgroups are sent.
+
+A packet slot is held from the AR handshake to the end of its parse.
+With a read latency of L cycles to the first beat this is about L + 12 cycles: L, four beats, one edge for the last write to land, one for the packet to be announced, four reads, and two cycles of request and slot handling.
+Sixteen slots then carry 16 / (L + 12) packets a cycle, which is at least one packet every four cycles while L is at most 52.
+The specified bound is 48 cycles, which leaves four cycles of margin, and beyond 52 the rate falls as 64 / (L + 12) workgroups a cycle.
+
+4.2 Occupancy loop
+------------------
+
+The core pick is a one-cycle loop, because a core picked in one cycle must drop out of the next pick.
+Each core's fit bit is registered one cycle ahead from its free counts and the needs of the workgroup that the next pick sends; the grid presents those needs a cycle early.
+Across a kernel boundary the fit compare uses the larger of the two kernels' needs in each field, which is safe for both.
+The loop holds only the round-robin pick over the registered fit bits with recent winners masked out, and the pick register drives ``disp_core`` directly.
+
+The edges of the loop are fixed as follows, for a pick that loads the pick register at edge k.
+The winner's counts drop at edge k + 1, and fit bits that include the drop are first registered at edge k + 2 and first used by the pick at edge k + 3.
+The picks at edges k + 1 and k + 2 therefore mask both of the last two winners, so that no core is picked on a fit bit that does not yet include its previous pick.
+Releases from completions add to the counts in the same update.
+
+4.3 Fence-release path
+----------------------
+
+The fence-release path runs from a completion that retires the kernel a fence waits on to the first workgroup of the held kernel at the dispatch port.
+Four SRAM reads lie on it.
+Its budget is given below, one row per register edge; the completion handshake is edge E0.
+
+.. table:: Fence-release budget
+
+   =====  ===================================================================================
+   Edge   Stage
+   =====  ===================================================================================
+   E0     completion captured in the south slice
+   E1     retire record and counter read (``u_retire_rec``, ``u_retire_cnt``)
+   E2     count reaches the total, and the kernel is its queue's oldest
+   E3     event bank read for the increment
+   E4     incremented value written; event number and new value broadcast
+   E5     woken queue picked; wait value read from ``u_qctx`` and event value re-read
+   E6     compare met; held kernel launched to the grid
+   E7     kernel descriptor read
+   E8     workgroup 0 and its needs at the occupancy array
+   E9     fit bits registered
+   E10    pick; ``disp_*`` loaded, ``disp_valid`` at the pin
+   =====  ===================================================================================
+
+That is ten cycles against the 12 allowed, which leaves two register stages for the floorplan to spend.
+
+4.4 Dispatch credits
+--------------------
+
+A workgroup sent at edge t has its credit back at the pin by edge t + 12 at the latest.
+The credit input is registered at t + 13 and counted at t + 14, so the round trip is 14 cycles against 16 credits, and one workgroup a cycle is sustained.
+
+4.5 Kernel slots
+----------------
+
+A kernel holds its slot from its parse to its retire, about the core's run time plus 25 cycles.
+At one kernel every four cycles, 128 slots carry kernels whose workgroups run up to about 490 cycles; the power virus's 64 cycles need about 23 slots.
+
+4.6 Timing budget
+-----------------
+
+A register-to-register stage has about 920 ps: the 1,111 ps period less 33 ps of uncertainty, 5% OCV on data and clock, and about 95 ps of LVT scan-flop overhead.
+The occupancy loop is about 15 gate levels, and the fit compare is a stage of its own.
+A macro read costs 218 ps clock-to-output in its typical view, to which the 10% derate is added, and its inputs need 50 ps of setup and of hold.
+
+The port budgets follow from the external delays below; each counts from the mean clock arrival at the registers.
+
+.. table:: Port budgets
+
+   ===============  ===============  ===============
+   Ports            External delay   Left inside
+   ===============  ===============  ===============
+   ``disp_*``       720 ps           391 ps
+   ``cmpl_*``       720 ps           391 ps
+   ``m_axi_*``      500 ps           611 ps
+   ``db_*``         445 ps           666 ps
+   ``ring_*``       2.5 ns           2.5 ns
+   ===============  ===============  ===============
+
+A core-side port's 391 ps holds one wire and at most one gate, so its flop lies within about 40 um of its pin, and the occupancy array sits against the south edge.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+``clk_core`` clocks everything but the ring node.
+``clk_ring`` clocks the ring node and its half of one request and acknowledge handshake with the core-side register file.
+The handshake and the two resets are the only crossings, and each crossing signal passes through a two-flop ``hws_sync``.
+The ring side holds address, write flag and write data stable while the request crosses, and the core side holds read data and error stable while the acknowledge crosses.
+
+Clock gates (``hws_clock_gate``, the kit's ICG with test enable) sit on register banks with a common enable.
+
+5.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through ``hws_reset_sync`` in its own domain, whose two flops have an asynchronous clear.
+Every other flop takes a synchronous reset from that synchronizer, because the ASAP7 scan flop has no asynchronous reset.
+The macros are not reset.
+Every valid and ready output is ANDed with its domain's synchronizer output, so it falls as soon as the reset is asserted and no transfer completes on the first edge of a reset.
+
+A core reset clears every queue, kernel and credit, disables all queues and returns all cores to full capacity.
+The clearing sweep then writes zero to all 512 events, both banks in parallel, in 256 cycles.
+Fence checks, signals, completion increments and ring event accesses wait for it, so a signal issued right after the reset is never erased.
+``rst_core_n`` is also the reset of the AXI4 interface and of the dispatch and completion channels, so the subordinate and the cores' fabric are reset with it.
+
+A ring reset alone loses the frames in progress and drops any response that was pending; a core-side access that had already started completes.
+The ring side's acknowledge synchronizer resets to one, so after a ring reset the node waits for the core side to drop its acknowledge before it raises a new request.
+A core reset alone ends a ring access that waits on the core with an error response: the ring side sees the core reset through a synchronized copy of the core reset synchronizer's output.
+
+The minimum reset lengths are derived below.
+
+.. table:: Minimum reset lengths
+
+   ==============  ====================  =============================================================
+   Reset           Minimum low time      Derivation
+   ==============  ====================  =============================================================
+   ``rst_ring_n``  4 ``clk_ring`` cycles  two edges for the synchronizer to assert, one edge for every
+                                          synchronous reset, one cycle of margin
+   ``rst_core_n``  8 ``clk_ring`` cycles  the ring side needs up to three ring cycles (15 ns) to see the
+                   (40 ns)               core reset and drop its request, and the core side two core
+                                          cycles to see the request fall before it leaves reset; 40 ns is
+                                          more than twice that
+   ==============  ====================  =============================================================
+
+5.3 Modes
+---------
+
+The timing modes are listed below; the first is the main mode.
+
+.. table:: Modes
+
+   ========  =========================================  ============  ==============
+   Mode      Case analysis                              ``clk_core``  ``clk_ring``
+   ========  =========================================  ============  ==============
+   ``func``  ``test_mode`` 0, ``scan_en`` 0,            1.111 ns      5.0 ns
+             ``bist_mode`` 0
+   ``shift`` ``test_mode`` 1, ``scan_en`` 1             10 ns         10 ns, same edges
+   ``bist``  ``bist_mode`` 1, ``test_mode`` 0,          1.111 ns      5.0 ns
+             ``scan_en`` 0
+   ========  =========================================  ============  ==============
+
+In ``shift`` both clock pins are driven by the tester at 100 MHz in phase, the reset synchronizers' outputs are forced inactive by ``test_mode``, and a chain that passes from one clock's flops to the other's does so through a lockup latch.
+
+6 Memories
+==========
+
+The nine macros are listed below.
+All are the kit's fakeram views with typical-only timing, so every macro carries a 10% derate.
+Their signal pins lie on the macro's left edge on M4, and they are placed only in R0, MY, MX or R180.
+The project's own behavioural models have the real port count and return X on a read of the row being written.
+
+.. table:: Macros
+
+   ==============================  =======================  ========  ======  ==============================
+   Instance                        Kit macro                Words x   Ports   Contents
+                                                            bits
+   ==============================  =======================  ========  ======  ==============================
+   ``u_pktbuf_lo``, ``_hi``        ``fakeregfile_64x64``    64 x 128  1R1W    16 packet slots of four rows
+   ``u_qctx``                      ``fakeram7_64x256``      64 x 256  1RW     queue context
+   ``u_event_even``, ``_odd``      ``fakeram_256x64``       256 x 64  1RW     event values
+   ``u_kdesc_lo``, ``_hi``         ``fakeregfile_128x64``   128 x128  1R1W    one descriptor per kernel slot
+   ``u_retire_rec``                ``fakeregfile_128x64``   128 x 64  1R1W    retire record per kernel slot
+   ``u_retire_cnt``                ``fakeregfile_128x64``   128 x 64  1R1W    completion count per slot
+   ==============================  =======================  ========  ======  ==============================
+
+The rows are laid out bit by bit in the tables below.
+In each pair, ``_lo`` holds bits 63 to 0 and ``_hi`` bits 127 to 64.
+
+The packet buffer holds row r of the packet in slot s at row 4s + r.
+
+The queue context row q is laid out as follows.
+
+.. table:: ``u_qctx`` row
+
+   ==========  ===================================
+   Bits        Field
+   ==========  ===================================
+   41:0        ring base address [47:6]
+   45:42       log2 of ring entries (1 to 12)
+   63:46       zero
+   108:64      fence write-back address [47:3]
+   127:109     zero
+   191:128     wait value
+   255:192     zero
+   ==========  ===================================
+
+Event e lies in bank e[0] (``u_event_even`` for 0), row e[8:1], as a 64-bit value.
+
+The kernel descriptor row of a slot is laid out as follows.
+
+.. table:: ``u_kdesc`` row
+
+   ==========  ===================================
+   Bits        Field
+   ==========  ===================================
+   15:0        grid x (workgroups)
+   31:16       grid y
+   47:32       grid z
+   53:48       waves per workgroup
+   65:54       registers per workgroup
+   77:66       local memory per workgroup
+   119:78      kernel object address [47:6]
+   127:120     zero
+   ==========  ===================================
+
+The retire record and the completion counter of a slot are laid out as follows.
+
+.. table:: ``u_retire_rec`` and ``u_retire_cnt`` rows
+
+   ==============  ==========  ===================================
+   Macro           Bits        Field
+   ==============  ==========  ===================================
+   ``u_retire_rec``  18:0      total workgroups
+   ``u_retire_rec``  24:19     waves per workgroup
+   ``u_retire_rec``  36:25     registers per workgroup
+   ``u_retire_rec``  48:37     local memory per workgroup
+   ``u_retire_rec``  54:49     queue
+   ``u_retire_rec``  63:55     event
+   ``u_retire_cnt``  18:0      completions counted
+   ``u_retire_cnt``  63:19     zero
+   ==============  ==========  ===================================
+
+A kernel's completion increments its event, so the record holds no 64-bit value.
+The record is written once at launch and the counter only by completions.
+A fresh slot is marked by a flop and its counter reads as zero, so launch never writes the counter.
+Back-to-back completions of one kernel are forwarded around the counter's read-modify-write at every distance up to its write latency.
+
+``u_qctx`` has no write mask, so every write to it goes through the one read-merge-write unit ``hws_qctx``, which holds the row until its write lands and forwards the merged row to reads of it.
+The ring may change a queue's ring base and size only while the queue is disabled and idle.
+
+7 Size
+======
+
+The estimate by unit is given below, for ``NUM_CORES`` = 64, without taps and fill.
+
+.. table:: Size estimate
+
+   ==================================================  ==========
+   Unit                                                Instances
+   ==================================================  ==========
+   Occupancy                                           14,000
+   Queue state, scheduler, doorbell                    8,000
+   Retire                                              5,000
+   Parser and slot free list                           4,000
+   MBIST                                               4,000
+   Fetch, packet buffer control, AXI slices            3,000
+   Dependency tracker and wake                         3,000
+   Grid partitioner, dispatch                          3,500
+   Configuration ring, registers, crossing             2,500
+   Clock tree                                          1,000
+   Hold and scan repair                                6,000
+   Total                                               54,000
+   ==================================================  ==========
+
+``NUM_CORES`` is set within 48 to 96 from the placed count, without taps and fill, so that it comes nearest 50,000.
+The measured counts and the setting are recorded in the run records.
+
+8 Floorplan
+===========
+
+The outline is a 2:1 rectangle whose utilization (standard cells, taps and macros over the core, after scan insertion and global placement) is 54%.
+Cells of about 8,500 um\ :sup:`2` and macros of 4,552 um\ :sup:`2` give a core of about 220 x 110 um.
+The outline is provisional until the RTL is frozen.
+
+The regions follow the data flow, north to south and back along the east side.
+Coordinates are fractions of the core, x from the west and y from the south.
+
+.. table:: Floorplan regions
+
+   ======================  ============  ============  ==================================================
+   Region                  x             y             Contents
+   ======================  ============  ============  ==================================================
+   West, middle            0 to 0.12     0.30 to 0.70  clock entry, reset synchronizers, ring node,
+                                                       crossing, scan ports
+   North, west and centre  0.12 to 0.55  0.65 to 1.0   AXI read slices, fetcher, packet buffer pair
+   Centre                  0.20 to 0.55  0.35 to 0.65  parser, slot free list
+   South, west             0.08 to 0.22  0 to 0.40     kernel descriptor pair, grid partitioner
+   South, centre           0.22 to 0.58  0 to 0.35     occupancy array, pick and ``disp_*`` registers
+   South, east             0.58 to 0.80  0 to 0.40     completion slice, retire logic, retire pair
+   North-east              0.55 to 0.80  0.60 to 1.0   doorbell slice, AXI write slices, scheduler
+   East column             0.80 to 1.0   0 to 1.0      event banks across a 10 um channel (south), queue
+                                                       context (north), wake logic
+   ======================  ============  ============  ==================================================
+
+The pins are about 490 on the north edge (AXI read west of AXI write, doorbells east), 171 on the south edge (dispatch centre-west, completion centre-east) and 59 on the west edge; the east edge has none.
+Signals use M1 to M7.
+No SRAM pair and no clock root sits at a point farthest from its rail's bumps.
+
+9 Power grid
+============
+
+VDD and VSS run as M1 and M2 followpins, M5, M6 and M7 straps, and M8 and M9 straps that carry power only.
+Bumps lie on a 50 um grid over the die, VDD and VSS alternating, and each bump feeds the M9 straps under its pad.
+The kit gives M8 and M9 no resistance, so the flow sets them from the extraction rules before any drop analysis.
+
+Each SRAM counts as 1.5 mW at 900 MHz spread over its footprint, 13.5 mW for the nine.
+The kit's fakeram Liberty states 2.5 to 5 mW per macro, so the power and drop runs read build-time copies of the four macro Liberty files with internal and leakage power removed and timing untouched, and the configuration adds 1.5 mW per instance.
+
+The limit is 3% static drop on each rail at 1.25 times the power-virus power.
+Drop is linear in current, so the limit is 2.4% at the measured power, and 1.6% for any clock buffer or clock gate, whose limit is 2% at 1.25 times the power.
+At the 0.7 V typical supply these are 16.8 mV and 11.2 mV.
+Clock cells lie everywhere, so the grid is designed for 1.6% everywhere.
+The estimate is about 45 mW over 0.024 mm\ :sup:`2`, about 1.9 W/mm\ :sup:`2`, or about 16 mA per VDD bump.
+M8 and M9 straps of about 1.6 to 2 um in VDD and VSS pairs at 5 um pitch or less give each rail about a third of each layer.
+
+Over the occupancy array the M5 to M7 strap pitch is relaxed, because the pick loop and the dispatch outputs need those tracks, and M8 and M9 carry the current there.
+Strap sites for a later reinforcement are reserved over the array from the first floorplan.
+
+10 Clock tree
+=============
+
+``clk_core`` enters in the middle of the west edge.
+A trunk with double width and spacing runs to the centre of the core, and the tree builder, bounded by a maximum skew, drives the registers.
+The SRAM clock pins are taken off the tree while it is built and hung on the register tree after it, so that the macros are not clocked early.
+Core-domain skew is at most 80 ps, and registers on port paths lie within 5% of the period or 30 ps of the mean arrival.
+``clk_ring`` gets a small tree near the west edge.
+
+11 Test
+=======
+
+Every flop but the reset synchronizers is swapped for a scan flop after the floorplan and stitched by location after the first global placement into 16 chains that differ in length by at most one.
+No chain ends on a synchronizer's first stage.
+The scan ports are declared in the RTL with the outputs tied low, and ``scan_en`` gets a buffer tree.
+A scan shift simulation runs through every chain.
+
+The memory BIST is RTL.
+With ``bist_mode`` high during and after the core reset, it runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all nine macros in parallel through their wrappers, at full width with all-zero and all-one data.
+``bist_done`` rises when all nine have finished and ``bist_fail`` on any mismatch, and the per-macro result is readable over the ring.
+It passes on the RTL and on both netlists, and one bench run injects a macro fault and expects ``bist_fail``.
+
+12 Power virus and hot-spot ECO
+===============================
+
+The power virus runs four-workgroup kernels on all 64 queues, each kernel signalling an event, with the AXI read latency at the 48-cycle bound.
+The core model completes every workgroup 64 cycles after dispatch and returns each credit within 12 cycles, so the block dispatches and accepts a completion every cycle, every macro is accessed and the occupancy array toggles each cycle.
+The bench prints the dispatch and completion rates over at least 4,096 consecutive cycles once every queue has dispatched, and the fence run prints the worst fence-release time.
+
+After closure, the drop map of the routed database under the power virus gives the hot spots: 10 um tiles above the rail limit and clock cells above theirs.
+A metal-only ECO on the routed database adds straps and vias on M8 and M9 and in the reserved sites, reroutes only the nets that cross them, and signs off with the frozen design's limits.
