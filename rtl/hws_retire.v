@@ -1,0 +1,625 @@
+// ------------------------------------------------------------------
+// hws_retire.v  Completion counting, in-order retire, fence write-back
+// ------------------------------------------------------------------
+
+module hws_retire (
+    input  wire          clk,
+    input  wire          rst_n,
+
+    // completions from the cores
+    input  wire          cmpl_valid,
+    output wire          cmpl_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]   cmpl_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // retire record read port
+    output wire          rec_rd_en,
+    output wire [6:0]    rec_rd_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [63:0]   rec_rd_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // completion counter ports
+    output wire          cnt_rd_en,
+    output wire [6:0]    cnt_rd_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [63:0]   cnt_rd_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire          cnt_wr_en,
+    output wire [6:0]    cnt_wr_addr,
+    output wire [63:0]   cnt_wr_data,
+    output wire [63:0]   cnt_wr_mask,
+
+    // resource release to the occupancy array
+    output reg           rel_valid,
+    output reg  [6:0]    rel_core,
+    output reg  [5:0]    rel_waves,
+    output reg  [11:0]   rel_regs,
+    output reg  [11:0]   rel_lds,
+
+    // retire-order entries from the parser
+    input  wire          entry_valid,
+    input  wire [6:0]    entry_slot,
+    input  wire [5:0]    entry_queue,
+    input  wire [8:0]    entry_event,
+    input  wire          entry_done,
+
+    // freed kernel slots to the parser
+    output reg           free_valid,
+    output reg  [6:0]    free_slot,
+
+    // event increment
+    output wire          inc_valid,
+    input  wire          inc_ready,
+    output wire [8:0]    inc_event,
+    input  wire          inc_rvalid,
+    input  wire [63:0]   inc_rvalue,
+
+    // fence write-back address from the queue context
+    input  wire [63:0]   fence_wb_enable,
+    output reg           retire_qctx_req,
+    output reg  [5:0]    retire_qctx_queue,
+    input  wire          retire_qctx_gnt,
+    input  wire          retire_qctx_rvalid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [255:0]  qctx_rd_row,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // queue state to the scheduler
+    output reg  [63:0]   queue_unretired,
+    output reg           wr_error_valid,
+    output reg  [5:0]    wr_error_queue,
+
+    // AXI4 manager, write address
+    output wire          m_axi_awvalid,
+    input  wire          m_axi_awready,
+    output reg  [47:0]   m_axi_awaddr,
+    output wire [7:0]    m_axi_awlen,
+    output wire [2:0]    m_axi_awsize,
+    output wire [1:0]    m_axi_awburst,
+    output wire [3:0]    m_axi_awid,
+
+    // AXI4 manager, write data
+    output wire          m_axi_wvalid,
+    input  wire          m_axi_wready,
+    output reg  [127:0]  m_axi_wdata,
+    output reg  [15:0]   m_axi_wstrb,
+    output wire          m_axi_wlast,
+
+    // AXI4 manager, write response
+    input  wire          m_axi_bvalid,
+    output wire          m_axi_bready,
+    input  wire [1:0]    m_axi_bresp,
+    input  wire [3:0]    m_axi_bid
+);
+
+    localparam WRITEBACK_DEPTH = 4;
+    localparam RESPONSE_DEPTH  = 16;
+
+    integer i;
+
+    // -- Completion slice (E0) --------------------------------------------
+
+    reg          cmpl_open;
+    reg          e0_valid;
+    reg  [6:0]   e0_slot;
+    reg  [6:0]   e0_core;
+
+    assign cmpl_ready = cmpl_open & rst_n;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cmpl_open <= 1'b0;
+            e0_valid  <= 1'b0;
+            e0_slot   <= 7'd0;
+            e0_core   <= 7'd0;
+        end else begin
+            cmpl_open <= 1'b1;
+            e0_valid  <= cmpl_valid & cmpl_open;
+            e0_slot   <= cmpl_data[6:0];
+            e0_core   <= cmpl_data[13:7];
+        end
+    end
+
+    // -- Record and counter read (E1) -------------------------------------
+
+    assign rec_rd_en   = e0_valid;
+    assign rec_rd_addr = e0_slot;
+    assign cnt_rd_en   = e0_valid;
+    assign cnt_rd_addr = e0_slot;
+
+    reg  [127:0] slot_fresh;
+
+    reg          e1_valid;
+    reg  [6:0]   e1_slot;
+    reg  [6:0]   e1_core;
+    reg          e1_forward;
+    reg          e1_fresh;
+
+    // The previous completion writes its count on the edge that issues this
+    // read, which returns an unknown row when both name one slot, so its
+    // count is taken from e2_count instead.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            e1_valid   <= 1'b0;
+            e1_slot    <= 7'd0;
+            e1_core    <= 7'd0;
+            e1_forward <= 1'b0;
+            e1_fresh   <= 1'b0;
+        end else begin
+            e1_valid   <= e0_valid;
+            e1_slot    <= e0_slot;
+            e1_core    <= e0_core;
+            e1_forward <= e0_valid & e1_valid & (e0_slot == e1_slot);
+            e1_fresh   <= slot_fresh[e0_slot];
+        end
+    end
+
+    // -- Count, release and done (E2) -------------------------------------
+
+    reg  [18:0]  e2_count;
+
+    wire [18:0]  count_before = e1_forward ? e2_count
+                              : e1_fresh   ? 19'd0
+                              :              cnt_rd_data[18:0];
+    wire [18:0]  count_after  = count_before + 19'd1;
+
+    // Done is compared against total - 1 for each count source, and the
+    // source is picked last, to keep the adder off the path into the pop.
+    wire [18:0]  total           = rec_rd_data[18:0];
+    wire [18:0]  total_minus_one = total - 19'd1;
+    wire         done_forward    = (e2_count == total_minus_one);
+    wire         done_fresh      = (total == 19'd1);
+    wire         done_memory     = (cnt_rd_data[18:0] == total_minus_one);
+    wire         kernel_done     = e1_valid & (e1_forward ? done_forward
+                                             : e1_fresh   ? done_fresh
+                                             :              done_memory);
+
+    assign cnt_wr_en   = e1_valid;
+    assign cnt_wr_addr = e1_slot;
+    assign cnt_wr_data = {45'd0, count_after};
+    assign cnt_wr_mask = {64{1'b1}};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            e2_count  <= 19'd0;
+            rel_valid <= 1'b0;
+            rel_core  <= 7'd0;
+            rel_waves <= 6'd0;
+            rel_regs  <= 12'd0;
+            rel_lds   <= 12'd0;
+        end else begin
+            rel_valid <= e1_valid;
+            if (e1_valid) begin
+                e2_count  <= count_after;
+                rel_core  <= e1_core;
+                rel_waves <= rec_rd_data[24:19];
+                rel_regs  <= rec_rd_data[36:25];
+                rel_lds   <= rec_rd_data[48:37];
+            end
+        end
+    end
+
+    // -- Entry input register ---------------------------------------------
+
+    reg          append_valid;
+    reg  [6:0]   append_slot;
+    reg  [5:0]   append_queue;
+    reg  [8:0]   append_event;
+    reg          append_done;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            append_valid <= 1'b0;
+            append_slot  <= 7'd0;
+            append_queue <= 6'd0;
+            append_event <= 9'd0;
+            append_done  <= 1'b0;
+        end else begin
+            append_valid <= entry_valid;
+            append_slot  <= entry_slot;
+            append_queue <= entry_queue;
+            append_event <= entry_event;
+            append_done  <= entry_done;
+        end
+    end
+
+    // -- Retire order lists -----------------------------------------------
+
+    // Each queue's unretired entries form a list of kernel slots. The head of
+    // a list is marked per slot, so a head that is done is found without
+    // reading any pointer.
+    reg  [127:0] slot_done;
+    reg  [127:0] slot_head;
+    reg  [127:0] slot_tail;
+    reg  [6:0]   slot_next  [0:127];
+    reg  [5:0]   slot_queue [0:127];
+    reg  [8:0]   slot_event [0:127];
+    reg  [6:0]   tail_slot  [0:63];
+    reg  [63:0]  tail_valid;
+
+    // pick stage
+    reg          pick_valid;
+    reg  [6:0]   pick_slot;
+    reg  [127:0] pick_above;
+
+    // increment stage
+    reg          inc_stage_valid;
+    reg  [6:0]   inc_stage_slot;
+    reg  [5:0]   inc_stage_queue;
+    reg  [8:0]   inc_stage_event;
+
+    wire         inc_take   = inc_valid & inc_ready;
+    wire         stage_free = ~inc_stage_valid | inc_take;
+
+    // One slot leaves its list per cycle: the picked one, or a kernel that its
+    // completion has just made done at the head of its queue (fence path).
+    wire [6:0]   pop_slot  = pick_valid ? pick_slot : e1_slot;
+    wire         pop_tail  = slot_tail[pop_slot];
+    wire [6:0]   pop_next  = slot_next[pop_slot];
+    wire [5:0]   pop_queue = slot_queue[pop_slot];
+    wire [8:0]   pop_event = slot_event[pop_slot];
+
+    wire         pick_move = pick_valid & stage_free;
+    wire         fast_move = ~pick_valid & stage_free & kernel_done & slot_head[e1_slot];
+    wire         pop       = pick_move | fast_move;
+
+    wire [6:0]   append_after  = tail_slot[append_queue];
+    wire         append_linked = tail_valid[append_queue]
+                               & ~(pop & pop_tail & (pop_queue == append_queue));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_fresh <= 128'd0;
+            slot_done  <= 128'd0;
+            slot_head  <= 128'd0;
+            slot_tail  <= 128'd0;
+            tail_valid <= 64'd0;
+            for (i = 0; i < 128; i = i + 1) begin
+                slot_next[i]  <= 7'd0;
+                slot_queue[i] <= 6'd0;
+                slot_event[i] <= 9'd0;
+            end
+            for (i = 0; i < 64; i = i + 1) begin
+                tail_slot[i] <= 7'd0;
+            end
+        end else begin
+            // counting
+            if (e1_valid) begin
+                slot_fresh[e1_slot] <= 1'b0;
+            end
+            if (kernel_done) begin
+                slot_done[e1_slot] <= 1'b1;
+            end
+
+            // removal
+            if (pop) begin
+                slot_head[pop_slot] <= 1'b0;
+                if (pop_tail) begin
+                    tail_valid[pop_queue] <= 1'b0;
+                end else begin
+                    slot_head[pop_next] <= 1'b1;
+                end
+            end
+
+            // append, after removal so that it wins on the tail flags
+            if (append_valid) begin
+                slot_fresh[append_slot] <= 1'b1;
+                slot_done[append_slot]  <= append_done;
+                slot_tail[append_slot]  <= 1'b1;
+                slot_queue[append_slot] <= append_queue;
+                slot_event[append_slot] <= append_event;
+                tail_slot[append_queue]  <= append_slot;
+                tail_valid[append_queue] <= 1'b1;
+                if (tail_valid[append_queue]) begin
+                    slot_next[append_after] <= append_slot;
+                    slot_tail[append_after] <= 1'b0;
+                end
+                if (!append_linked) begin
+                    slot_head[append_slot] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // -- Round-robin pick of a done head ----------------------------------
+
+    wire [127:0] ready       = slot_done & slot_head;
+    wire [127:0] ready_above = ready & pick_above;
+
+    reg  [127:0] below_ready;
+    reg  [127:0] below_above;
+
+    // prefix OR: bit n is set when a lower bit is set
+    always @(*) begin : prefix
+        integer step;
+        below_ready = {ready[126:0], 1'b0};
+        below_above = {ready_above[126:0], 1'b0};
+        for (step = 1; step < 128; step = step * 2) begin
+            below_ready = below_ready | (below_ready << step);
+            below_above = below_above | (below_above << step);
+        end
+    end
+
+    wire         any_above  = |ready_above;
+    wire [127:0] first      = any_above ? (ready_above & ~below_above) : (ready & ~below_ready);
+    wire [127:0] next_above = any_above ? below_above : below_ready;
+
+    reg  [6:0]   first_slot;
+
+    always @(*) begin : encode
+        integer position;
+        first_slot = 7'd0;
+        for (position = 0; position < 128; position = position + 1) begin
+            first_slot = first_slot | (first[position] ? position[6:0] : 7'd0);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pick_valid <= 1'b0;
+            pick_slot  <= 7'd0;
+            pick_above <= 128'd0;
+        end else if (pick_valid) begin
+            if (stage_free) begin
+                pick_valid <= 1'b0;
+            end
+        end else if (|ready) begin
+            pick_valid <= 1'b1;
+            pick_slot  <= first_slot;
+            pick_above <= next_above;
+        end
+    end
+
+    // -- Increment stage (E2 to E3) ---------------------------------------
+
+    reg  [2:0]   writeback_count;
+
+    // Room for this entry and the one ahead of it in the value stage. The
+    // value stage holds one entry, so a new increment waits for its result.
+    wire         writeback_room = (writeback_count <= WRITEBACK_DEPTH - 2);
+    wire         value_ready;
+
+    assign inc_valid = inc_stage_valid & writeback_room & value_ready;
+    assign inc_event = inc_stage_event;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            inc_stage_valid <= 1'b0;
+            inc_stage_slot  <= 7'd0;
+            inc_stage_queue <= 6'd0;
+            inc_stage_event <= 9'd0;
+        end else if (pop) begin
+            inc_stage_valid <= 1'b1;
+            inc_stage_slot  <= pop_slot;
+            inc_stage_queue <= pop_queue;
+            inc_stage_event <= pop_event;
+        end else if (inc_take) begin
+            inc_stage_valid <= 1'b0;
+        end
+    end
+
+    // -- Value stage, slot free -------------------------------------------
+
+    reg          value_stage_valid;
+    reg  [6:0]   value_stage_slot;
+    reg  [5:0]   value_stage_queue;
+
+    wire         value_done     = value_stage_valid & inc_rvalid;
+    wire         writeback_push = value_done & fence_wb_enable[value_stage_queue];
+
+    assign value_ready = ~value_stage_valid | inc_rvalid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            value_stage_valid <= 1'b0;
+            value_stage_slot  <= 7'd0;
+            value_stage_queue <= 6'd0;
+            free_valid        <= 1'b0;
+            free_slot         <= 7'd0;
+        end else begin
+            if (inc_take) begin
+                value_stage_valid <= 1'b1;
+                value_stage_slot  <= inc_stage_slot;
+                value_stage_queue <= inc_stage_queue;
+            end else if (value_done) begin
+                value_stage_valid <= 1'b0;
+            end
+            free_valid <= value_done;
+            if (value_done) begin
+                free_slot <= value_stage_slot;
+            end
+        end
+    end
+
+    // -- Write-back queue -------------------------------------------------
+
+    // Entries wait here for their fence address from the queue context and
+    // for the write channels. Addresses return in the order they were granted.
+    reg  [5:0]   writeback_queue [0:WRITEBACK_DEPTH-1];
+    reg  [63:0]  writeback_value [0:WRITEBACK_DEPTH-1];
+    reg  [44:0]  writeback_addr  [0:WRITEBACK_DEPTH-1];
+    reg  [WRITEBACK_DEPTH-1:0] writeback_used;
+    reg  [2:0]   writeback_head;
+    reg  [2:0]   writeback_tail;
+    reg  [2:0]   writeback_asked;
+    reg  [2:0]   writeback_filled;
+
+    reg          aw_pending;
+    reg          w_pending;
+    reg  [5:0]   write_queue;
+    reg  [4:0]   response_count;
+
+    wire         write_idle     = ~aw_pending & ~w_pending;
+    wire         head_addressed = (writeback_head != writeback_filled);
+    wire         issue          = write_idle & head_addressed & (response_count < RESPONSE_DEPTH);
+    wire [1:0]   head_index     = writeback_head[1:0];
+    wire [44:0]  head_addr      = writeback_addr[head_index];
+    wire [63:0]  head_value     = writeback_value[head_index];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            writeback_used    <= {WRITEBACK_DEPTH{1'b0}};
+            writeback_head    <= 3'd0;
+            writeback_tail    <= 3'd0;
+            writeback_asked   <= 3'd0;
+            writeback_filled  <= 3'd0;
+            writeback_count   <= 3'd0;
+            retire_qctx_req   <= 1'b0;
+            retire_qctx_queue <= 6'd0;
+            for (i = 0; i < WRITEBACK_DEPTH; i = i + 1) begin
+                writeback_queue[i] <= 6'd0;
+                writeback_value[i] <= 64'd0;
+                writeback_addr[i]  <= 45'd0;
+            end
+        end else begin
+            if (writeback_push) begin
+                writeback_queue[writeback_tail[1:0]] <= value_stage_queue;
+                writeback_value[writeback_tail[1:0]] <= inc_rvalue;
+                writeback_used[writeback_tail[1:0]]  <= 1'b1;
+                writeback_tail <= writeback_tail + 3'd1;
+            end
+            if (issue) begin
+                writeback_used[head_index] <= 1'b0;
+                writeback_head <= writeback_head + 3'd1;
+            end
+            writeback_count <= writeback_count + {2'd0, writeback_push} - {2'd0, issue};
+
+            // The request drops for one cycle after each grant so that the
+            // grant of one entry is never taken for the next.
+            if (retire_qctx_req) begin
+                if (retire_qctx_gnt) begin
+                    retire_qctx_req <= 1'b0;
+                    writeback_asked <= writeback_asked + 3'd1;
+                end
+            end else if (writeback_asked != writeback_tail) begin
+                retire_qctx_req   <= 1'b1;
+                retire_qctx_queue <= writeback_queue[writeback_asked[1:0]];
+            end
+
+            if (retire_qctx_rvalid) begin
+                writeback_addr[writeback_filled[1:0]] <= qctx_rd_row[108:64];
+                writeback_filled <= writeback_filled + 3'd1;
+            end
+        end
+    end
+
+    // -- Write channels ---------------------------------------------------
+
+    reg          b_open;
+
+    assign m_axi_awvalid = aw_pending & rst_n;
+    assign m_axi_awlen   = 8'd0;
+    assign m_axi_awsize  = 3'd3;
+    assign m_axi_awburst = 2'd1;
+    assign m_axi_awid    = 4'd0;
+    assign m_axi_wvalid  = w_pending & rst_n;
+    assign m_axi_wlast   = 1'b1;
+    assign m_axi_bready  = b_open & rst_n;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            aw_pending   <= 1'b0;
+            w_pending    <= 1'b0;
+            write_queue  <= 6'd0;
+            m_axi_awaddr <= 48'd0;
+            m_axi_wdata  <= 128'd0;
+            m_axi_wstrb  <= 16'd0;
+        end else begin
+            if (issue) begin
+                aw_pending   <= 1'b1;
+                w_pending    <= 1'b1;
+                write_queue  <= writeback_queue[head_index];
+                m_axi_awaddr <= {head_addr, 3'd0};
+                m_axi_wdata  <= {head_value, head_value};
+                m_axi_wstrb  <= head_addr[0] ? 16'hFF00 : 16'h00FF;
+            end else begin
+                if (m_axi_awready) begin
+                    aw_pending <= 1'b0;
+                end
+                if (m_axi_wready) begin
+                    w_pending <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // -- Write responses --------------------------------------------------
+
+    // Writes leave with one ID, so responses return in issue order and the
+    // queue of each outstanding write is kept in a small ring.
+    reg  [5:0]   response_queue [0:RESPONSE_DEPTH-1];
+    reg  [3:0]   response_head;
+    reg  [3:0]   response_tail;
+    reg          b_valid;
+    reg          b_error;
+
+    wire         response_pop = b_valid & (response_count != 5'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            b_open         <= 1'b0;
+            b_valid        <= 1'b0;
+            b_error        <= 1'b0;
+            response_head  <= 4'd0;
+            response_tail  <= 4'd0;
+            response_count <= 5'd0;
+            wr_error_valid <= 1'b0;
+            wr_error_queue <= 6'd0;
+            for (i = 0; i < RESPONSE_DEPTH; i = i + 1) begin
+                response_queue[i] <= 6'd0;
+            end
+        end else begin
+            b_open  <= 1'b1;
+            b_valid <= m_axi_bvalid & b_open;
+            b_error <= (m_axi_bresp != 2'd0) | (m_axi_bid != 4'd0);
+            if (issue) begin
+                response_queue[response_tail] <= writeback_queue[head_index];
+                response_tail <= response_tail + 4'd1;
+            end
+            if (response_pop) begin
+                response_head <= response_head + 4'd1;
+            end
+            response_count <= response_count + {4'd0, issue} - {4'd0, response_pop};
+            wr_error_valid <= response_pop & b_error;
+            if (response_pop) begin
+                wr_error_queue <= response_queue[response_head];
+            end
+        end
+    end
+
+    // -- Unretired queues -------------------------------------------------
+
+    // A queue stays unretired until its last entry has had its increment and
+    // its fence write has been accepted on both write channels.
+    reg  [63:0]  unretired;
+
+    always @(*) begin : unretired_merge
+        integer entry;
+        unretired = tail_valid;
+        if (inc_stage_valid) begin
+            unretired[inc_stage_queue] = 1'b1;
+        end
+        if (value_stage_valid) begin
+            unretired[value_stage_queue] = 1'b1;
+        end
+        for (entry = 0; entry < WRITEBACK_DEPTH; entry = entry + 1) begin
+            if (writeback_used[entry]) begin
+                unretired[writeback_queue[entry]] = 1'b1;
+            end
+        end
+        if (aw_pending | w_pending) begin
+            unretired[write_queue] = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queue_unretired <= 64'd0;
+        end else begin
+            queue_unretired <= unretired;
+        end
+    end
+
+endmodule
