@@ -1,0 +1,757 @@
+// ------------------------------------------------------------------
+// hws_qsched.v  Queue state, fetch arbiter, fences and wakes
+// ------------------------------------------------------------------
+
+module hws_qsched (
+    input  wire             clk,
+    input  wire             rst_n,
+
+    // write indices from the doorbells
+    input  wire [64*13-1:0] db_write_index,
+
+    // fetch requests
+    output wire             fetch_valid,
+    input  wire             fetch_ready,
+    output wire [5:0]       fetch_queue,
+    output wire [12:0]      fetch_index,
+    output wire [47:6]      fetch_addr,
+
+    // queue context reads
+    output wire             ctx_fetch_req,
+    output wire [5:0]       ctx_fetch_queue,
+    input  wire             ctx_fetch_gnt,
+    input  wire             ctx_fetch_rvalid,
+    output reg              ctx_recheck_req,
+    output reg  [5:0]       ctx_recheck_queue,
+    input  wire             ctx_recheck_gnt,
+    input  wire             ctx_recheck_rvalid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [255:0]     qctx_rd_row,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // queue state to the parser
+    output wire [63:0]      queue_blocked,
+    output wire [63:0]      queue_stopped,
+    output wire [63:0]      queue_skip,
+
+    // packet outcome from the parser
+    input  wire             parse_done,
+    input  wire [5:0]       parse_queue,
+    input  wire [12:0]      parse_index,
+    input  wire [1:0]       parse_outcome,
+    input  wire [2:0]       parse_error,
+    input  wire [6:0]       parse_slot,
+    input  wire             hold_pending_valid,
+    input  wire [5:0]       hold_pending_queue,
+
+    // parser fence checks
+    input  wire             parser_chk_valid,
+    input  wire             parser_chk_ready,
+    input  wire [8:0]       parser_chk_event,
+    input  wire [5:0]       parser_chk_tag,
+    input  wire             fence_met,
+    input  wire             fence_unmet,
+    input  wire [63:0]      fence_wait_value,
+
+    // re-checks
+    output reg              sched_chk_valid,
+    input  wire             sched_chk_ready,
+    output reg  [8:0]       sched_chk_event,
+    output reg  [5:0]       sched_chk_tag,
+    input  wire             sched_chk_rvalid,
+    input  wire [5:0]       sched_chk_rtag,
+    input  wire [63:0]      sched_chk_rvalue,
+
+    // wake broadcast
+    input  wire             wake_valid,
+    input  wire [8:0]       wake_event,
+    input  wire [63:0]      wake_value,
+
+    // retire
+    input  wire [63:0]      queue_unretired,
+    input  wire             wr_error_valid,
+    input  wire [5:0]       wr_error_queue,
+    output wire [63:0]      fence_wb_enable,
+
+    // kernel launch
+    input  wire             parse_launch_valid,
+    input  wire [6:0]       parse_launch_slot,
+    output wire             parse_launch_ready,
+    output wire             launch_valid,
+    input  wire             launch_ready,
+    output wire [6:0]       launch_slot,
+
+    // configuration
+    input  wire [5:0]       cfg_queue,
+    input  wire             cfg_ctrl_we,
+    input  wire [1:0]       cfg_ctrl_wdata,
+    output reg  [1:0]       q_ctrl_rdata,
+    output reg  [63:0]      q_status_rdata,
+    output reg              q_ring_allowed
+);
+
+    localparam OUTCOME_HOLD   = 2'd1;
+    localparam OUTCOME_REWIND = 2'd2;
+    localparam OUTCOME_STALE  = 2'd3;
+
+    localparam ERROR_WRITE = 3'd5;
+
+    localparam WATCH_ENTRIES = 4;
+
+    genvar g;
+
+    // ------------------------------------------------------------------
+    // Priority and encoding functions
+    // ------------------------------------------------------------------
+    function [63:0] first_one_64;
+        input [63:0] value;
+        reg   [63:0] below;
+        integer step;
+        begin
+            below = value;
+            for (step = 1; step < 64; step = step * 2) begin
+                below = below | (below << step);
+            end
+            first_one_64 = value & ~(below << 1);
+        end
+    endfunction
+
+    function [5:0] encode_64;
+        input [63:0] onehot;
+        integer position;
+        begin
+            encode_64 = 6'd0;
+            for (position = 0; position < 64; position = position + 1) begin
+                if (onehot[position]) begin
+                    encode_64 = encode_64 | position[5:0];
+                end
+            end
+        end
+    endfunction
+
+    function [63:0] above_64;
+        input [5:0] position;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
+                above_64[bit_index] = bit_index > position;
+            end
+        end
+    endfunction
+
+    function [3:0] first_one_4;
+        input [3:0] value;
+        begin
+            first_one_4[0] = value[0];
+            first_one_4[1] = value[1] & ~value[0];
+            first_one_4[2] = value[2] & ~|value[1:0];
+            first_one_4[3] = value[3] & ~|value[2:0];
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Per-queue state
+    // ------------------------------------------------------------------
+    reg  [63:0]      enabled;
+    reg  [63:0]      wb_enabled;
+    reg  [64*3-1:0]  error_code;
+    reg  [64*13-1:0] read_index;
+    reg  [64*2-1:0]  in_flight;
+    reg  [63:0]      pending;
+    reg  [63:0]      skip;
+    reg  [63:0]      blocked;
+    reg  [64*9-1:0]  wait_event;
+    reg  [63:0]      woken;
+    reg  [63:0]      drain;
+    reg  [63:0]      after_fence;
+    reg  [63:0]      held;
+    reg  [64*7-1:0]  held_slot;
+
+    wire [63:0]      error_any;
+    wire [63:0]      in_flight_zero;
+    wire [63:0]      in_flight_one;
+    wire [63:0]      in_flight_two;
+    wire [63:0]      wait_match;
+
+    generate
+        for (g = 0; g < 64; g = g + 1) begin : queue_flags
+            assign error_any[g]      = |error_code[3*g +: 3];
+            assign in_flight_zero[g] = in_flight[2*g +: 2] == 2'd0;
+            assign in_flight_one[g]  = in_flight[2*g +: 2] == 2'd1;
+            assign in_flight_two[g]  = in_flight[2*g +: 2] == 2'd2;
+            assign wait_match[g]     = wait_event[9*g +: 9] == wake_event;
+        end
+    endgenerate
+
+    assign queue_blocked   = blocked;
+    assign queue_stopped   = ~enabled | error_any;
+    assign queue_skip      = skip;
+    assign fence_wb_enable = wb_enabled;
+
+    // ------------------------------------------------------------------
+    // Events decoded per queue
+    // ------------------------------------------------------------------
+    wire [63:0]  parse_select  = parse_done ? (64'd1 << parse_queue) : 64'd0;
+    wire [63:0]  rewind_hit    = (parse_outcome == OUTCOME_REWIND) ? parse_select : 64'd0;
+    wire [63:0]  stale_hit     = (parse_outcome == OUTCOME_STALE)  ? parse_select : 64'd0;
+    wire [63:0]  hold_hit      = (parse_outcome == OUTCOME_HOLD)   ? parse_select : 64'd0;
+    wire         parse_failed  = parse_error != 3'd0;
+
+    wire         check_take    = parser_chk_valid & parser_chk_ready;
+    wire [63:0]  check_hit     = check_take ? (64'd1 << parser_chk_tag) : 64'd0;
+    wire         recheck_issue = sched_chk_valid & sched_chk_ready;
+    wire [63:0]  recheck_hit   = recheck_issue ? (64'd1 << sched_chk_tag) : 64'd0;
+
+    wire [63:0]  ctrl_hit      = cfg_ctrl_we ? (64'd1 << cfg_queue) : 64'd0;
+    wire [63:0]  error_clear   = ctrl_hit & {64{~cfg_ctrl_wdata[0]}};
+    wire [63:0]  error_free    = ~error_any | error_clear;
+    wire [63:0]  write_failed  = wr_error_valid ? (64'd1 << wr_error_queue) : 64'd0;
+
+    // ------------------------------------------------------------------
+    // Fetch arbiter
+    // ------------------------------------------------------------------
+    // The round robin only loads the choice. The queue state changes when the
+    // choice moves on to the queue context read. pending trails the read
+    // index by a cycle, so a queue also sits out the cycle after its commit.
+    reg          choice_valid;
+    reg  [63:0]  choice_onehot;
+    reg          pick_valid;
+    reg          pick_fresh;
+    reg  [5:0]   pick_queue;
+    reg  [12:0]  pick_index;
+    reg  [63:0]  pick_mask;
+
+    wire [63:0]  choice_select = choice_valid ? choice_onehot : 64'd0;
+    wire [63:0]  recent_pick   = choice_select | (pick_fresh ? (64'd1 << pick_queue) : 64'd0);
+    wire [63:0]  fetch_allowed = (blocked & after_fence) | (~blocked & ~drain);
+    wire [63:0]  eligible      = enabled & ~error_any & pending & ~in_flight_two & fetch_allowed
+                               & ~recent_pick;
+
+    wire [63:0]  eligible_above = eligible & pick_mask;
+    wire [63:0]  choice_next    = |eligible_above ? first_one_64(eligible_above)
+                                                  : first_one_64(eligible);
+    wire         commit         = choice_valid & (~pick_valid | ctx_fetch_gnt);
+    wire         choose         = |eligible & (~choice_valid | commit);
+    wire [63:0]  commit_hit     = commit ? choice_onehot : 64'd0;
+
+    reg  [12:0]  choice_index;
+
+    always @(*) begin : choice_mux
+        integer q;
+        choice_index = 13'd0;
+        for (q = 0; q < 64; q = q + 1) begin
+            choice_index = choice_index | (read_index[13*q +: 13] & {13{choice_onehot[q]}});
+        end
+    end
+
+    wire [12:0]  choice_index_next = choice_index + 13'd1;
+
+    // ------------------------------------------------------------------
+    // Ring address pipeline
+    // ------------------------------------------------------------------
+    // A queue context read returns its row two edges after the grant. The
+    // address is added in two parts on the next two edges. Reads are granted
+    // only while the output queue has room for every result.
+    reg          read_first_valid;
+    reg  [5:0]   read_first_queue;
+    reg  [12:0]  read_first_index;
+    reg          read_second_valid;
+    reg  [5:0]   read_second_queue;
+    reg  [12:0]  read_second_index;
+    reg          read_third_valid;
+    reg  [5:0]   read_third_queue;
+    reg  [12:0]  read_third_index;
+    reg  [29:0]  read_third_base;
+    reg  [12:0]  read_third_low;
+
+    reg          out_valid;
+    reg  [5:0]   out_queue;
+    reg  [12:0]  out_index;
+    reg  [41:0]  out_addr;
+    reg          spare_valid;
+    reg  [5:0]   spare_queue;
+    reg  [12:0]  spare_index;
+    reg  [41:0]  spare_addr;
+
+    wire [2:0]   reads_owed = {2'd0, read_first_valid} + {2'd0, read_second_valid}
+                            + {2'd0, read_third_valid} + {2'd0, out_valid} + {2'd0, spare_valid};
+
+    assign ctx_fetch_req   = pick_valid & (reads_owed < 3'd2);
+    assign ctx_fetch_queue = pick_queue;
+
+    wire [41:0]  ring_base = qctx_rd_row[41:0];
+    wire [3:0]   ring_log2 = qctx_rd_row[45:42];
+    reg  [11:0]  ring_mask;
+
+    always @(*) begin : ring_mask_decode
+        integer k;
+        for (k = 0; k < 12; k = k + 1) begin
+            ring_mask[k] = k < ring_log2;
+        end
+    end
+
+    wire [12:0]  ring_low    = {1'b0, ring_base[11:0]} + {1'b0, read_second_index[11:0] & ring_mask};
+    wire [41:0]  packet_addr = {read_third_base + {29'd0, read_third_low[12]}, read_third_low[11:0]};
+    wire         push        = read_third_valid;
+    wire         pop         = out_valid & fetch_ready;
+
+    assign fetch_valid = out_valid;
+    assign fetch_queue = out_queue;
+    assign fetch_index = out_index;
+    assign fetch_addr  = out_addr;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            choice_valid      <= 1'b0;
+            choice_onehot     <= 64'd0;
+            pick_valid        <= 1'b0;
+            pick_fresh        <= 1'b0;
+            pick_queue        <= 6'd0;
+            pick_index        <= 13'd0;
+            pick_mask         <= 64'd0;
+            read_first_valid  <= 1'b0;
+            read_first_queue  <= 6'd0;
+            read_first_index  <= 13'd0;
+            read_second_valid <= 1'b0;
+            read_second_queue <= 6'd0;
+            read_second_index <= 13'd0;
+            read_third_valid  <= 1'b0;
+            read_third_queue  <= 6'd0;
+            read_third_index  <= 13'd0;
+            read_third_base   <= 30'd0;
+            read_third_low    <= 13'd0;
+        end else begin
+            if (choose) begin
+                choice_valid  <= 1'b1;
+                choice_onehot <= choice_next;
+            end else if (commit) begin
+                choice_valid <= 1'b0;
+            end
+            pick_fresh <= commit;
+            pick_mask  <= above_64(pick_queue);
+            if (commit) begin
+                pick_valid <= 1'b1;
+                pick_queue <= encode_64(choice_onehot);
+                pick_index <= choice_index;
+            end else if (ctx_fetch_gnt) begin
+                pick_valid <= 1'b0;
+            end
+            read_first_valid  <= ctx_fetch_gnt;
+            read_first_queue  <= pick_queue;
+            read_first_index  <= pick_index;
+            read_second_valid <= read_first_valid;
+            read_second_queue <= read_first_queue;
+            read_second_index <= read_first_index;
+            read_third_valid  <= read_second_valid & ctx_fetch_rvalid;
+            read_third_queue  <= read_second_queue;
+            read_third_index  <= read_second_index;
+            read_third_base   <= ring_base[41:12];
+            read_third_low    <= ring_low;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid   <= 1'b0;
+            out_queue   <= 6'd0;
+            out_index   <= 13'd0;
+            out_addr    <= 42'd0;
+            spare_valid <= 1'b0;
+            spare_queue <= 6'd0;
+            spare_index <= 13'd0;
+            spare_addr  <= 42'd0;
+        end else begin
+            if (pop) begin
+                if (spare_valid) begin
+                    out_queue   <= spare_queue;
+                    out_index   <= spare_index;
+                    out_addr    <= spare_addr;
+                    spare_valid <= push;
+                end else begin
+                    out_valid <= push;
+                    out_queue <= read_third_queue;
+                    out_index <= read_third_index;
+                    out_addr  <= packet_addr;
+                end
+            end else if (push) begin
+                if (out_valid) begin
+                    spare_valid <= 1'b1;
+                end else begin
+                    out_valid <= 1'b1;
+                    out_queue <= read_third_queue;
+                    out_index <= read_third_index;
+                    out_addr  <= packet_addr;
+                end
+            end
+            if (push) begin
+                spare_queue <= read_third_queue;
+                spare_index <= read_third_index;
+                spare_addr  <= packet_addr;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Fence check in flight from the parser
+    // ------------------------------------------------------------------
+    reg          checking_valid;
+    reg  [5:0]   checking_queue;
+    reg  [8:0]   checking_event;
+
+    wire [63:0]  checking_select = checking_valid ? (64'd1 << checking_queue) : 64'd0;
+    wire [63:0]  met_hit         = fence_met ? checking_select : 64'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checking_valid <= 1'b0;
+            checking_queue <= 6'd0;
+            checking_event <= 9'd0;
+        end else begin
+            if (check_take) begin
+                checking_valid <= 1'b1;
+                checking_queue <= parser_chk_tag;
+                checking_event <= parser_chk_event;
+            end else if (fence_met | fence_unmet) begin
+                checking_valid <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Watch list
+    // ------------------------------------------------------------------
+    // The wait values of the last unmet fences are kept in flops, so a wake
+    // is compared on the cycle it arrives and the held kernel is launched on
+    // the next edge, without reading the queue context. Every other blocked
+    // queue is woken and re-checked through the queue context.
+    reg  [WATCH_ENTRIES-1:0]    watch_valid;
+    reg  [WATCH_ENTRIES*6-1:0]  watch_queue;
+    reg  [WATCH_ENTRIES*9-1:0]  watch_event;
+    reg  [WATCH_ENTRIES*64-1:0] watch_value;
+    reg  [WATCH_ENTRIES-1:0]    watch_held;
+    reg  [WATCH_ENTRIES*7-1:0]  watch_slot;
+
+    wire [WATCH_ENTRIES-1:0]    watch_hit;
+    wire [WATCH_ENTRIES-1:0]    watch_hold_hit;
+    wire [63:0]                 watch_select [0:WATCH_ENTRIES-1];
+
+    generate
+        for (g = 0; g < WATCH_ENTRIES; g = g + 1) begin : watch_compare
+            assign watch_hit[g] = watch_valid[g] & wake_valid
+                                & (watch_event[9*g +: 9] == wake_event)
+                                & (wake_value >= watch_value[64*g +: 64]);
+            assign watch_hold_hit[g] = watch_valid[g] & parse_done
+                                     & (parse_outcome == OUTCOME_HOLD)
+                                     & (watch_queue[6*g +: 6] == parse_queue);
+            assign watch_select[g] = watch_valid[g] ? (64'd1 << watch_queue[6*g +: 6]) : 64'd0;
+        end
+    endgenerate
+
+    wire [WATCH_ENTRIES-1:0] watch_launch = first_one_4(watch_hit & watch_held);
+    wire         watch_launch_any = |watch_launch;
+
+    reg  [63:0]  watched;
+    reg  [63:0]  watch_unblock;
+    reg  [63:0]  watch_release;
+    reg  [6:0]   watch_launch_slot;
+
+    always @(*) begin : watch_collect
+        integer k;
+        watched           = 64'd0;
+        watch_unblock     = 64'd0;
+        watch_release     = 64'd0;
+        watch_launch_slot = 7'd0;
+        for (k = 0; k < WATCH_ENTRIES; k = k + 1) begin
+            watched = watched | watch_select[k];
+            if (watch_hit[k]) begin
+                watch_unblock = watch_unblock | watch_select[k];
+            end
+            if (watch_launch[k]) begin
+                watch_release     = watch_release | watch_select[k];
+                watch_launch_slot = watch_launch_slot | watch_slot[7*k +: 7];
+            end
+        end
+    end
+
+    // An entry is taken only if no wake has reached the queue since its
+    // check was issued, because such a wake must be followed by a re-check.
+    wire         checking_woken = |(woken & checking_select)
+                                | (wake_valid & (wake_event == checking_event));
+    wire         watch_take     = fence_unmet & checking_valid & ~checking_woken & ~&watch_valid;
+    wire [WATCH_ENTRIES-1:0] watch_free = first_one_4(~watch_valid);
+
+    always @(posedge clk) begin : watch_update
+        integer k;
+        if (!rst_n) begin
+            watch_valid <= {WATCH_ENTRIES{1'b0}};
+            watch_queue <= {WATCH_ENTRIES*6{1'b0}};
+            watch_event <= {WATCH_ENTRIES*9{1'b0}};
+            watch_value <= {WATCH_ENTRIES*64{1'b0}};
+            watch_held  <= {WATCH_ENTRIES{1'b0}};
+            watch_slot  <= {WATCH_ENTRIES*7{1'b0}};
+        end else begin
+            for (k = 0; k < WATCH_ENTRIES; k = k + 1) begin
+                if (watch_take && watch_free[k]) begin
+                    watch_valid[k]          <= 1'b1;
+                    watch_queue[6*k +: 6]   <= checking_queue;
+                    watch_event[9*k +: 9]   <= checking_event;
+                    watch_value[64*k +: 64] <= fence_wait_value;
+                    watch_held[k]           <= 1'b0;
+                end else begin
+                    if (watch_hit[k]) begin
+                        watch_valid[k] <= 1'b0;
+                    end
+                    if (watch_hold_hit[k]) begin
+                        watch_held[k]         <= 1'b1;
+                        watch_slot[7*k +: 7]  <= parse_slot;
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Re-checks of woken queues
+    // ------------------------------------------------------------------
+    // One at a time: the wait value from the queue context and the event
+    // value from its bank, then the compare.
+    reg          recheck_busy;
+    reg          recheck_chk_waiting;
+    reg          recheck_have_wait;
+    reg          recheck_have_value;
+    reg  [63:0]  recheck_wait;
+    reg  [63:0]  recheck_value;
+    reg  [63:0]  recheck_mask;
+
+    wire [63:0]  recheck_candidates = woken & blocked & ~watched & ~checking_select;
+    wire [63:0]  recheck_above      = recheck_candidates & recheck_mask;
+    wire [63:0]  recheck_onehot     = |recheck_above ? first_one_64(recheck_above)
+                                                     : first_one_64(recheck_candidates);
+    wire         recheck_start      = ~recheck_busy & |recheck_candidates;
+    wire         recheck_apply      = recheck_busy & recheck_have_wait & recheck_have_value;
+    wire         recheck_met        = recheck_value >= recheck_wait;
+    wire [63:0]  recheck_unblock    = (recheck_apply & recheck_met) ? (64'd1 << ctx_recheck_queue)
+                                                                    : 64'd0;
+    wire         recheck_response   = recheck_chk_waiting & sched_chk_rvalid
+                                    & (sched_chk_rtag == sched_chk_tag);
+
+    reg  [8:0]   recheck_event_next;
+
+    always @(*) begin : recheck_event_mux
+        integer q;
+        recheck_event_next = 9'd0;
+        for (q = 0; q < 64; q = q + 1) begin
+            recheck_event_next = recheck_event_next | (wait_event[9*q +: 9] & {9{recheck_onehot[q]}});
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            recheck_busy        <= 1'b0;
+            recheck_chk_waiting <= 1'b0;
+            recheck_have_wait   <= 1'b0;
+            recheck_have_value  <= 1'b0;
+            recheck_wait        <= 64'd0;
+            recheck_value       <= 64'd0;
+            recheck_mask        <= 64'd0;
+            ctx_recheck_req     <= 1'b0;
+            ctx_recheck_queue   <= 6'd0;
+            sched_chk_valid     <= 1'b0;
+            sched_chk_event     <= 9'd0;
+            sched_chk_tag       <= 6'd0;
+        end else begin
+            recheck_mask <= above_64(ctx_recheck_queue);
+            if (recheck_start) begin
+                recheck_busy      <= 1'b1;
+                ctx_recheck_req   <= 1'b1;
+                ctx_recheck_queue <= encode_64(recheck_onehot);
+                sched_chk_valid   <= 1'b1;
+                sched_chk_event   <= recheck_event_next;
+                sched_chk_tag     <= encode_64(recheck_onehot);
+            end else begin
+                if (ctx_recheck_gnt) begin
+                    ctx_recheck_req <= 1'b0;
+                end
+                if (recheck_issue) begin
+                    sched_chk_valid     <= 1'b0;
+                    recheck_chk_waiting <= 1'b1;
+                end
+                if (ctx_recheck_rvalid) begin
+                    recheck_wait      <= qctx_rd_row[191:128];
+                    recheck_have_wait <= 1'b1;
+                end
+                if (recheck_response) begin
+                    recheck_value       <= sched_chk_rvalue;
+                    recheck_have_value  <= 1'b1;
+                    recheck_chk_waiting <= 1'b0;
+                end
+                if (recheck_apply) begin
+                    recheck_busy       <= 1'b0;
+                    recheck_have_wait  <= 1'b0;
+                    recheck_have_value <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Launch port
+    // ------------------------------------------------------------------
+    // Held kernels go first: the watch list's on the edge of the wake, then
+    // any released queue, then the parser's own launches.
+    reg          launch_reg_valid;
+    reg  [6:0]   launch_reg_slot;
+    reg  [6:0]   release_slot;
+
+    wire [63:0]  release_candidates = held & ~blocked;
+    wire [63:0]  release_onehot     = first_one_64(release_candidates);
+    wire         release_any        = |release_candidates;
+    wire         launch_space       = ~launch_reg_valid | launch_ready;
+    wire         load_watch         = launch_space & watch_launch_any;
+    wire         load_release       = launch_space & ~watch_launch_any & release_any;
+    wire         load_parser        = launch_space & ~watch_launch_any & ~release_any
+                                    & parse_launch_valid;
+    wire [63:0]  release_hit        = (load_release ? release_onehot : 64'd0)
+                                    | (load_watch ? watch_release : 64'd0);
+
+    assign parse_launch_ready = load_parser;
+    assign launch_valid       = launch_reg_valid;
+    assign launch_slot        = launch_reg_slot;
+
+    always @(*) begin : release_slot_mux
+        integer q;
+        release_slot = 7'd0;
+        for (q = 0; q < 64; q = q + 1) begin
+            release_slot = release_slot | (held_slot[7*q +: 7] & {7{release_onehot[q]}});
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            launch_reg_valid <= 1'b0;
+            launch_reg_slot  <= 7'd0;
+        end else begin
+            launch_reg_valid <= load_watch | load_release | load_parser
+                              | (launch_reg_valid & ~launch_ready);
+            if (load_watch) begin
+                launch_reg_slot <= watch_launch_slot;
+            end else if (load_release) begin
+                launch_reg_slot <= release_slot;
+            end else if (load_parser) begin
+                launch_reg_slot <= parse_launch_slot;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Per-queue updates
+    // ------------------------------------------------------------------
+    wire [63:0]  unblock   = met_hit | watch_unblock | recheck_unblock;
+    wire [63:0]  wake_hit  = {64{wake_valid}} & blocked & wait_match & ~watched;
+
+    always @(posedge clk) begin : queue_update
+        integer q;
+        if (!rst_n) begin
+            enabled     <= 64'd0;
+            wb_enabled  <= 64'd0;
+            error_code  <= {64*3{1'b0}};
+            read_index  <= {64*13{1'b0}};
+            in_flight   <= {64*2{1'b0}};
+            pending     <= 64'd0;
+            skip        <= 64'd0;
+            blocked     <= 64'd0;
+            wait_event  <= {64*9{1'b0}};
+            woken       <= 64'd0;
+            drain       <= 64'd0;
+            after_fence <= 64'd0;
+            held        <= 64'd0;
+            held_slot   <= {64*7{1'b0}};
+        end else begin
+            for (q = 0; q < 64; q = q + 1) begin
+                // control register
+                if (ctrl_hit[q]) begin
+                    enabled[q]    <= cfg_ctrl_wdata[0];
+                    wb_enabled[q] <= cfg_ctrl_wdata[1];
+                end
+
+                // error code, first error kept until cleared
+                if (rewind_hit[q] && parse_failed && error_free[q]) begin
+                    error_code[3*q +: 3] <= parse_error;
+                end else if (write_failed[q] && error_free[q]) begin
+                    error_code[3*q +: 3] <= ERROR_WRITE;
+                end else if (error_clear[q]) begin
+                    error_code[3*q +: 3] <= 3'd0;
+                end
+
+                // read index and packets in flight
+                if (rewind_hit[q]) begin
+                    read_index[13*q +: 13] <= parse_index;
+                end else if (commit_hit[q]) begin
+                    read_index[13*q +: 13] <= choice_index_next;
+                end
+                in_flight[2*q +: 2] <= in_flight[2*q +: 2] + {1'b0, commit_hit[q]}
+                                                           - {1'b0, parse_select[q]};
+                pending[q] <= db_write_index[13*q +: 13] != read_index[13*q +: 13];
+
+                // A packet of the queue still in flight behind a rewound one,
+                // or committed on the same edge, is stale.
+                if (rewind_hit[q]) begin
+                    skip[q] <= in_flight_two[q] | commit_hit[q];
+                end else if (stale_hit[q]) begin
+                    skip[q] <= 1'b0;
+                end
+
+                // fence state
+                if (check_hit[q]) begin
+                    blocked[q]             <= 1'b1;
+                    wait_event[9*q +: 9]   <= parser_chk_event;
+                    drain[q]               <= 1'b1;
+                    after_fence[q]         <= in_flight_one[q] & ~commit_hit[q];
+                end else begin
+                    if (unblock[q]) begin
+                        blocked[q] <= 1'b0;
+                    end
+                    if (!blocked[q] && in_flight_zero[q]) begin
+                        drain[q] <= 1'b0;
+                    end
+                    if (commit_hit[q] || unblock[q]) begin
+                        after_fence[q] <= 1'b0;
+                    end
+                end
+                woken[q] <= ~unblock[q] & ~check_hit[q] & (wake_hit[q] | (woken[q] & ~recheck_hit[q]));
+
+                // held kernel
+                if (hold_hit[q]) begin
+                    held[q]              <= 1'b1;
+                    held_slot[7*q +: 7]  <= parse_slot;
+                end else if (release_hit[q]) begin
+                    held[q] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Configuration reads
+    // ------------------------------------------------------------------
+    wire [63:0]  hold_pending_select = hold_pending_valid ? (64'd1 << hold_pending_queue) : 64'd0;
+    wire [63:0]  dispatch_held       = held | hold_pending_select;
+    wire [63:0]  busy                = ~in_flight_zero | queue_unretired;
+    wire [63:0]  ring_allowed        = ~enabled & in_flight_zero & ~queue_unretired & ~blocked & ~held;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            q_ctrl_rdata   <= 2'd0;
+            q_status_rdata <= 64'd0;
+            q_ring_allowed <= 1'b0;
+        end else begin
+            q_ctrl_rdata   <= {wb_enabled[cfg_queue], enabled[cfg_queue]};
+            q_status_rdata <= {23'd0, enabled[cfg_queue], 1'b0, error_code[3*cfg_queue +: 3],
+                               1'b0, busy[cfg_queue], dispatch_held[cfg_queue], blocked[cfg_queue],
+                               3'd0, db_write_index[13*cfg_queue +: 13],
+                               3'd0, read_index[13*cfg_queue +: 13]};
+            q_ring_allowed <= ring_allowed[cfg_queue];
+        end
+    end
+
+endmodule
