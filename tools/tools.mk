@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# tools.mk  Tool paths, thread counts and tool command lines
+# ----------------------------------------------------------------------
+# The only place that names the team's synthesis, layout, simulation and
+# equivalence tools. flow/flow.mk reaches them through the variables below.
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+
+# Threads for every tool run
+TOOL_THREADS ?= 8
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+# $(call SYNTH_RUN,out_dir,sdc,rtl_files): netlist in out_dir/jinju_hws.v,
+# inner stages for the equivalence check in out_dir/stages.
+SYNTH_RUN = $(GATESYN) tools/synth.tcl $(1) $(2) $(TOOL_THREADS) $(3)
+
+# ======================================================================
+# Layout
+# ======================================================================
+# ORFS runs every stage script in the layout tool, which takes OpenROAD's
+# commands; the synthesized netlist comes in as SYNTH_NETLIST_FILES.
+LAYOUT_ORFS_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+
+# $(call LAYOUT_RUN,script): one script in the layout tool, from the project root
+LAYOUT_RUN = $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit $(1)
+
+# ======================================================================
+# Versions
+# ======================================================================
+.PHONY: tool-versions
+tool-versions:
+	@$(GATESYN) --version
+	@$(LAYPNR) --version
+	@$(POPPY) --version
+	@$(EQCHECK) --version
