@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------
+# jinju_hws_flow.sdc  Synthesis and layout: all modes at once
+# ----------------------------------------------------------------------
+# Read from the project root. Functional timing with scan_en left free, so
+# that repair also covers the shift paths and builds the scan_en tree.
+
+# ======================================================================
+# Clocks
+# ======================================================================
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_ring -period 5000 [get_ports clk_ring]
+
+# ======================================================================
+# Mode
+# ======================================================================
+# The tester holds test_mode low outside scan test.
+set_case_analysis 0 [get_ports test_mode]
+# BIST is started from bist_mode only outside functional operation, and
+# the controller registers it before use.
+set_case_analysis 0 [get_ports bist_mode]
+
+# ======================================================================
+# Ports, derates and crossings
+# ======================================================================
+source constraints/jinju_hws_common.sdc
+source constraints/jinju_hws_crossing.sdc
+source constraints/jinju_hws_scan.sdc

@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------
+# config.mk  Layout settings of jinju_hws for the ORFS flow
+# ----------------------------------------------------------------------
+# Read by the ORFS Makefile; flow/flow.mk sets the netlist, the RTL list
+# and the build folder.
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export PROJECT_ROOT
+
+# ======================================================================
+# Design
+# ======================================================================
+export DESIGN_NAME         = jinju_hws
+export DESIGN_NICKNAME     = jinju_hws
+export PLATFORM            = asap7
+export VERILOG_FILES       = $(HWS_RTL_FILES)
+export SYNTH_NETLIST_FILES = $(HWS_NETLIST)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/jinju_hws_flow.sdc
+
+# ======================================================================
+# Libraries and corners
+# ======================================================================
+# LVT first (registers, clock tree, fill), SLVT for paths that need it.
+# Setup is repaired at SS, hold at FF. The SRAMs have one typical view,
+# used at both corners under a 10% derate.
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+
+HWS_MACROS            = fakeregfile_64x64 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
+HWS_MACRO_LEFS        = $(foreach m,$(HWS_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+HWS_MACRO_LIBS        = $(foreach m,$(HWS_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS += $(HWS_MACRO_LEFS)
+export ADDITIONAL_LIBS += $(HWS_MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(HWS_MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(HWS_MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+# The core is sized from the netlist's cell area in the floorplan hook:
+# 54% utilization after scan insertion, 2:1, with a fixed margin to the
+# die edge. The outline stays provisional until RTL freeze.
+export HWS_UTILIZATION      = 54
+export HWS_ASPECT           = 2
+export HWS_CORE_MARGIN      = 2.16
+export PRE_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/pdn_free.tcl
+
+# ======================================================================
+# Placement
+# ======================================================================
+export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PLACE_PINS_ARGS               = -exclude right:*
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export PLACE_DENSITY_LB_ADDON        = 0.20
+export TNS_END_PERCENT               = 100
+export HOLD_SLACK_MARGIN             = 10
+
+# ======================================================================
+# Routing layers
+# ======================================================================
+# Signals and clocks stay on M2 to M7; M1 holds the cell pins and rails.
+# M8 and M9 carry the supply only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ======================================================================
+# Reports
+# ======================================================================
+# The final report's drop analysis needs M8 and M9 resistances.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/layer_rc.tcl

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# ir_setup.tcl  Placed design, typical power and bumps for IR
+# ----------------------------------------------------------------------
+# Sourced by ir_early.tcl and picture.tcl, from the project root, with
+# HWS_DEF and HWS_IR_DIR set.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros   {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
+set ir_dir   $::env(HWS_IR_DIR)
+
+# ======================================================================
+# Views at the typical corner
+# ======================================================================
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach master $macros {
+    read_lef $platform/lef/$master.lef
+}
+foreach vt {LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+foreach master $macros {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+read_def $::env(HWS_DEF)
+read_sdc constraints/jinju_hws_func.sdc
+source $platform/setRC.tcl
+source flow/layer_rc.tcl
+estimate_parasitics -placement
+
+# ======================================================================
+# Power
+# ======================================================================
+# Before the power virus exists, inputs switch every other cycle and the
+# registers pass that on. Each SRAM counts as 1.5 mW, spread over its
+# supply pins, in place of its Liberty power.
+set_power_activity -input -activity 0.5
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power 0.0015
+        lappend srams [$inst getName]
+    }
+}
+set_pdnsim_net_voltage -net VDD -voltage 0.70
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+# ======================================================================
+# Bumps
+# ======================================================================
+# 20 um pads on a 50 um grid over the die, VDD and VSS alternating, the
+# first centred 25 um in from the die's lower left corner.
+set die    [[ord::get_db_block] getDieArea]
+set dbu    [[ord::get_db_block] getDefUnits]
+set die_w  [expr {double([$die dx]) / $dbu}]
+set die_h  [expr {double([$die dy]) / $dbu}]
+set bumps  {VDD {} VSS {}}
+for {set column 0} {25.0 + 50.0 * $column < $die_w} {incr column} {
+    for {set row 0} {25.0 + 50.0 * $row < $die_h} {incr row} {
+        set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        dict lappend bumps $net [list [expr {25.0 + 50.0 * $column}] [expr {25.0 + 50.0 * $row}]]
+    }
+}
+foreach net {VDD VSS} {
+    set volts [expr {$net eq "VDD" ? 0.70 : 0.0}]
+    set file [open $ir_dir/$net.vsrc w]
+    foreach bump [dict get $bumps $net] {
+        puts $file [format "%.2f, %.2f, 20, %.2f" {*}$bump $volts]
+    }
+    close $file
+}

@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------
+# pdn.tcl  Power grid: rails, straps to M9, SRAM connections
+# ----------------------------------------------------------------------
+# M8 and M9 carry the supply only, in VDD/VSS pairs at 5 um pitch, fed by
+# bumps on a 50 um grid. Their straps are 1.5 um wide: from 1 um up the
+# deck asks 1 um of spacing over long runs, so 1.6 um pairs would need a
+# 5.2 um pitch. Over the occupancy array every
+# other M5, M6 and M7 strap pair is left out, because the pick loop and
+# the dispatch outputs need those tracks; M8 and M9 carry the current
+# there. The empty positions are the reserved strap sites for a later
+# reinforcement, and their list is kept on the block.
+
+# ======================================================================
+# Supply nets
+# ======================================================================
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ======================================================================
+# Strap plan
+# ======================================================================
+#            layer  width  spacing  pitch  offset
+set straps {
+    {M5     0.120  0.072    5.4    0.300}
+    {M6     0.288  0.096    5.4    0.513}
+    {M7     0.288  0.096   10.8    1.080}
+    {M8     1.500  1.000    5.0    0.500}
+    {M9     1.500  1.000    5.0    0.500}
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_w  [expr {double([$core dx]) / $dbu}]
+set core_h  [expr {double([$core dy]) / $dbu}]
+
+# Occupancy array region, as fractions of the core
+set array [list [expr {$core_x0 + 0.22 * $core_w}] $core_y0 \
+                [expr {$core_x0 + 0.58 * $core_w}] [expr {$core_y0 + 0.35 * $core_h}]]
+
+# ======================================================================
+# Reserved strap sites over the array
+# ======================================================================
+# Odd strap pairs of M5 to M7 that fall inside the array are blocked while
+# pdngen runs, so that no strap is drawn there. pdn_free.tcl removes the
+# blockages once the grid is built.
+set reserved {}
+lassign $array ax0 ay0 ax1 ay1
+foreach strap [lrange $straps 0 2] {
+    lassign $strap layer width spacing pitch offset
+    set vertical [expr {[[$tech findLayer $layer] getDirection] eq "VERTICAL"}]
+    set origin   [expr {$vertical ? $core_x0 : $core_y0}]
+    set low      [expr {$vertical ? $ax0 : $ay0}]
+    set high     [expr {$vertical ? $ax1 : $ay1}]
+    set span     [expr {2 * $width + $spacing}]
+    for {set pair 1} {$origin + $offset + $pair * $pitch < $high} {incr pair 2} {
+        set start [expr {$origin + $offset + $pair * $pitch}]
+        if {$start < $low} continue
+        set a [expr {round(($start - 0.05) * $dbu)}]
+        set b [expr {round(($start + $span + 0.05) * $dbu)}]
+        if {$vertical} {
+            set box [list $a [expr {round($ay0 * $dbu)}] $b [expr {round($ay1 * $dbu)}]]
+        } else {
+            set box [list [expr {round($ax0 * $dbu)}] $a [expr {round($ax1 * $dbu)}] $b]
+        }
+        odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+        lappend reserved [format "%s %d %d %d %d" $layer {*}$box]
+    }
+}
+
+# ======================================================================
+# Core grid
+# ======================================================================
+define_pdn_grid -name core -voltage_domains CORE -pins {M9} -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach strap $straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset -starts_with POWER
+}
+
+# Stacked vias between straps need a cut pitch, or pdngen packs the cuts
+# closer than the deck allows (V6, and the M8-M9 vias in the GDS).
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ======================================================================
+# SRAM grid
+# ======================================================================
+# The macros' supply pins are M4 stripes; M5 straps cross them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default \
+    -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+odb::dbStringProperty_create $block hws_reserved_straps [join $reserved ";"]
+puts "pdn: [llength $reserved] strap sites reserved over the occupancy array"
