@@ -242,8 +242,12 @@ An event-signal packet is an entry with no workgroups, so it takes effect only a
 A fence-wait blocks its queue until the named event reaches the wait value; the other queues never stall on it.
 The one packet behind the fence may be fetched while the queue is blocked; a dispatch there is parsed and held, and anything else is dropped and fetched again once the queue is released.
 Every event write (an entry's retire, or a ring write) wakes the queues waiting on that event, and each is checked again against the event's value at its own check.
-A completion that retires the kernel a fence waits on puts the held kernel's first workgroup on the dispatch port within 12 cycles, from the edge of the completion handshake to the first edge at which ``disp_valid`` is high with that kernel's slot, when nothing else contends.
-The design takes 10.
+A completion that retires the kernel a fence waits on puts the held kernel's first workgroup on the dispatch port within 12 cycles, when nothing else contends.
+The count runs from the edge at which the completion handshake takes place to the first edge at which the cores see ``disp_valid`` high with that kernel's slot.
+The design takes 11 for a queue among the last four to block; a queue released by a re-check takes longer by its two reads.
+
+The packet behind a fence is held only if it is a dispatch that would run without error.
+A packet there that would fail, or that has no workgroups, is dropped and rewound like any other, and its outcome follows the release.
 
 4.4 Errors
 ----------
@@ -263,8 +267,11 @@ The per-queue error codes are listed below.
    ======  ==================================================================
 
 An error stops only its queue: it fetches nothing more and executes none of its packets not yet executed.
-Entries it had already launched still dispatch and retire.
-Writing 0 to the queue's enable clears the error.
+Entries it had already launched, and a dispatch held behind a fence, still dispatch and retire.
+The first error is kept.
+The read index is rewound to the first packet not executed, so ``Q_STATUS`` names the failing packet, and enabling the queue again fetches from it.
+Writing 0 to the queue's enable clears the error; an error that arrives in the same cycle as the clear is kept.
+Disabling a queue likewise stops its fetches and rewinds the read index over packets fetched but not executed.
 
 5 Requests that meet
 ====================
@@ -321,12 +328,13 @@ Frames are separated by at least one idle cycle, and only one request is outstan
    4 to 11  data, little-endian
    =======  ================================================================
 
-Every byte is forwarded to ``ring_out`` one cycle later, with ``ring_out_frame``.
+Every byte is forwarded to ``ring_out`` two cycles later, with ``ring_out_frame``: a byte on ``ring_in`` at edge n leaves at edge n + 2, because the node must see the command byte before it forwards or takes the hop count.
 A request frame (bit 7 clear) with a hop count other than 0 is forwarded with the hop count less one, and a response frame is forwarded unchanged.
 A request with hop count 0 is taken by this node and not forwarded.
 Once the access is done the node sends a response frame in its place: hop 0, command 0x80 with bit 6 set on error and bit 0 as in the request, the same address, and the read data, the written data, or zero on error.
-The response never overlaps or directly follows a forwarded frame.
-A request for this node that arrives while an access or a response is still pending is dropped without a response.
+The response starts only when no frame is being received or forwarded, so it never overlaps or directly follows a forwarded frame.
+A request for this node that arrives while an access or a response is still pending is dropped without a response, and so is a frame that starts while the response is being sent.
+A ring reset cuts short any frame on ``ring_out``.
 
 6.2 Registers
 -------------
@@ -353,6 +361,7 @@ An address not listed reads zero with the error bit set and ignores writes, and 
    ================  =========  ====  ============================================================
 
 A ``Q_RING`` write is rejected with the error bit unless the queue is disabled and idle (no packet in flight, no entry unretired, not blocked) and the size is 1 to 12.
+``Q_RING`` and ``Q_FENCE`` read as undefined until first written after power-up, because the queue context is not reset.
 An ``EVENT`` access while the clearing sweep runs does nothing and sets the error bit.
 The BIST fail bits are in the order ``u_pktbuf_lo``, ``u_pktbuf_hi``, ``u_qctx``, ``u_event_even``, ``u_event_odd``, ``u_kdesc_lo``, ``u_kdesc_hi``, ``u_retire_rec``, ``u_retire_cnt``, from bit 4 up.
 
@@ -372,7 +381,9 @@ While a domain is in reset its ports accept nothing and offer nothing: each vali
                              increments and ring event accesses wait. A ring access waiting on the
                              core ends with an error response.
    ``rst_ring_n``  20 ns     Loses the ring frames in progress and any pending response. A core-side
-                             access already started completes. The core domain is untouched.
+                             access already started completes without a response. The core domain is
+                             untouched. A frame may start in the second ``clk_ring`` cycle after the
+                             reset is released.
    ==============  ========  =======================================================================
 
 The first cycle after a reset ends may carry a transfer on every port.

@@ -81,6 +81,12 @@ Each blocked queue that waits on that event sets a woken flag, which it keeps un
 A re-check reads the wait value from ``u_qctx`` and the event's current value from its bank, so several queues woken by one broadcast are checked one after another against the value that stands at their own check.
 A met re-check releases the queue, and its held kernel goes straight to the grid.
 
+The wait values of the last four unmet fences are also kept in the scheduler's flops, as a watch list.
+A broadcast is compared with them in the cycle it arrives, and a watched queue that it satisfies is released at once, without a ``u_qctx`` read.
+A queue that is not on the list, or whose broadcast did not satisfy it, takes the re-check path.
+
+Packets of one queue are parsed in order, and a queue's next packet waits for the outcome of the one before, which costs about three cycles between two packets of one queue; packets of different queues follow each other without a gap.
+
 2.3 Errors
 ----------
 
@@ -154,7 +160,7 @@ Releases from completions add to the counts in the same update.
 ----------------------
 
 The fence-release path runs from a completion that retires the kernel a fence waits on to the first workgroup of the held kernel at the dispatch port.
-Four SRAM reads lie on it.
+For a queue on the watch list three SRAM reads lie on it; a queue released by a re-check adds the ``u_qctx`` read and the event re-read at E5 and is released at E7.
 Its budget is given below, one row per register edge; the completion handshake is edge E0.
 
 .. table:: Fence-release budget
@@ -167,15 +173,16 @@ Its budget is given below, one row per register edge; the completion handshake i
    E2     count reaches the total, and the kernel is its queue's oldest
    E3     event bank read for the increment
    E4     incremented value written; event number and new value broadcast
-   E5     woken queue picked; wait value read from ``u_qctx`` and event value re-read
-   E6     compare met; held kernel launched to the grid
+   E5     broadcast compared with the watch list; launch register loaded
+   E6     launch handshake with the grid
    E7     kernel descriptor read
    E8     workgroup 0 and its needs at the occupancy array
    E9     fit bits registered
    E10    pick; ``disp_*`` loaded, ``disp_valid`` at the pin
    =====  ===================================================================================
 
-That is ten cycles against the 12 allowed, which leaves two register stages for the floorplan to spend.
+The cores take the first workgroup at E11, the edge after ``disp_*`` is loaded, which is the count that the interface's 12-cycle limit uses.
+That leaves one register stage for the floorplan to spend.
 
 4.4 Dispatch credits
 --------------------
@@ -230,6 +237,7 @@ Clock gates (``hws_clock_gate``, the kit's ICG with test enable) sit on register
 
 Each reset is asserted asynchronously and released through ``hws_reset_sync`` in its own domain, whose two flops have an asynchronous clear.
 Every other flop takes a synchronous reset from that synchronizer, because the ASAP7 scan flop has no asynchronous reset.
+Three kinds of flop have no reset at all: the first stage of each ``hws_sync``, which only feeds the second, and the ring node's input byte and frame flops, which take the pins every cycle so that a frame can start in the second cycle after the ring reset is released.
 The macros are not reset.
 Every valid and ready output is ANDed with its domain's synchronizer output, so it falls as soon as the reset is asserted and no transfer completes on the first edge of a reset.
 
@@ -251,10 +259,10 @@ The minimum reset lengths are derived below.
    ==============  ====================  =============================================================
    ``rst_ring_n``  4 ``clk_ring`` cycles  two edges for the synchronizer to assert, one edge for every
                                           synchronous reset, one cycle of margin
-   ``rst_core_n``  8 ``clk_ring`` cycles  the ring side needs up to three ring cycles (15 ns) to see the
+   ``rst_core_n``  8 ``clk_ring`` cycles  the ring side needs up to four ring edges (20 ns) to see the
                    (40 ns)               core reset and drop its request, and the core side two core
-                                          cycles to see the request fall before it leaves reset; 40 ns is
-                                          more than twice that
+                                          cycles to see the request fall before it leaves reset; 40 ns
+                                          covers both with margin
    ==============  ====================  =============================================================
 
 5.3 Modes
@@ -360,7 +368,8 @@ The record is written once at launch and the counter only by completions.
 A fresh slot is marked by a flop and its counter reads as zero, so launch never writes the counter.
 Back-to-back completions of one kernel are forwarded around the counter's read-modify-write at every distance up to its write latency.
 
-``u_qctx`` has no write mask, so every write to it goes through the one read-merge-write unit ``hws_qctx``, which holds the row until its write lands and forwards the merged row to reads of it.
+``u_qctx`` has no write mask, so every write to it goes through the one read-merge-write unit ``hws_qctx``, which reads the row and writes the merged row on the next edge with no other access between them.
+Its clients are served in the order: a pending write, the ring, the parser's wait value, the retire unit's fence address, re-checks, fetches; the ring waits at most two cycles.
 The ring may change a queue's ring base and size only while the queue is disabled and idle.
 
 7 Size

@@ -372,7 +372,7 @@ module hws_cfg_ring_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Reset helpers
+    // Reset tasks
     // ------------------------------------------------------------------
     task automatic pulse_ring_reset;
         @(negedge clk_ring);

@@ -428,7 +428,7 @@ module hws_dep_tb;
         end
     endtask
 
-    // -- Helpers --------------------------------------------------------------
+    // -- Tasks ----------------------------------------------------------------
 
     task automatic settle();
         while (inc_queue.size() > 0 || chk_queue[0].size() > 0 || chk_queue[1].size() > 0

@@ -728,7 +728,7 @@ module hws_retire_tb;
         end
     end
 
-    // -- Helpers --------------------------------------------------------------
+    // -- Tasks ----------------------------------------------------------------
 
     task automatic add_packet(int queue, int number, int total);
         packet_t packet;
