@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module jinju_hws #(
-    parameter NUM_CORES = 64
+    parameter NUM_CORES = 48
 ) (
     // clocks and resets
     input  wire         clk_core,
