@@ -28,17 +28,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_ring", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "jinju_hws_tb",
-    "files": ["model/hws_model.sv", "tb/jinju_hws_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/hws_model.sv",
+      "tb/jinju_hws_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -53,14 +74,31 @@
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_event_odd",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=occupancy"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/hws_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/jinju_hws_func.sdc"]},
-  "goal": {"figure": "bench_dispatch_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/jinju_hws_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dispatch_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1569 @@
+// ------------------------------------------------------------------
+// hws_tb_tests.sv  Test sequences of the top-level testbench
+// ------------------------------------------------------------------
+
+  // ================================================================
+  // Common steps
+  // ================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge clk_ring);
+  endtask
+
+  // Both resets from power-up, then the clearing sweep.  The number of
+  // cores tracked is a parameter of the block, read from ID.
+  task automatic start_block();
+    bit [63:0] id;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    wait_ring_cycles(10);
+    #0.7;
+    rst_ring_n = 1'b1;
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1'b1;
+    ring_read(REG_ID, id);
+    if (id[15:0] != 16'h4853 || id[31:16] != 16'h0001 || id[63:39] != 0 || id[38:32] < 48 || id[38:32] > 96)
+      fail($sformatf("ID reads %h", id));
+    else
+      model.num_cores = int'(id[38:32]);
+    wait_cycles(200);
+  endtask
+
+  function automatic bit [63:0] id_value();
+    return {25'h0, 7'(model.num_cores), 16'h0001, 16'h4853};
+  endfunction
+
+  task automatic setup_queue(int q, int log2, bit wb, bit enable = 1);
+    bit [47:0] base;
+    base = ring_base_of(q);
+    model.configure_ring(q, base, log2);
+    ring_write(reg_qring(q), {12'h0, 4'(log2), base[47:6], 6'h0});
+    if (wb) begin
+      model.configure_fence(q, fence_addr_of(q));
+      ring_write(reg_qfence(q), {16'h0, fence_addr_of(q)});
+    end
+    if (enable) begin
+      model.configure_ctrl(q, 1'b1, wb);
+      ring_write(reg_qctrl(q), {62'h0, wb, 1'b1});
+    end
+  endtask
+
+  function automatic void noisy(hws_packet p);
+    if (noise_on)
+      for (int r = 0; r < 4; r++)
+        p.noise[r] = rng.wide();
+  endfunction
+
+  function automatic hws_packet kernel_packet(int q, int gx, int gy, int gz, int waves, int regs, int lds, int ev);
+    hws_packet p;
+    p = new();
+    noisy(p);
+    p.ptype     = TYPE_DISPATCH;
+    p.grid_x    = 16'(gx);
+    p.grid_y    = 16'(gy);
+    p.grid_z    = 16'(gz);
+    p.waves     = 6'(waves);
+    p.regs      = 12'(regs);
+    p.lds       = 12'(lds);
+    p.event_num = 9'(ev);
+    p.kobj      = make_kobj(q);
+    return p;
+  endfunction
+
+  function automatic hws_packet fence_packet(int ev, bit [63:0] wait_value);
+    hws_packet p;
+    p = new();
+    noisy(p);
+    p.ptype      = TYPE_FENCE;
+    p.event_num  = 9'(ev);
+    p.wait_value = wait_value;
+    return p;
+  endfunction
+
+  function automatic hws_packet signal_packet(int ev);
+    hws_packet p;
+    p = new();
+    noisy(p);
+    p.ptype     = TYPE_SIGNAL;
+    p.event_num = 9'(ev);
+    return p;
+  endfunction
+
+  function automatic hws_packet bad_packet(bit [7:0] ptype, int ev);
+    hws_packet p;
+    p = new();
+    noisy(p);
+    p.ptype     = ptype;
+    p.event_num = 9'(ev);
+    return p;
+  endfunction
+
+  function automatic hws_entry push(int q, hws_packet p);
+    hws_entry entry;
+    entry = model.add_packet(q, p);
+    host_pending[q].push_back(p);
+    return entry;
+  endfunction
+
+  // Four-workgroup kernel in one of four shapes
+  function automatic hws_entry push_four(int q, int shape, int ev);
+    hws_packet p;
+    case (shape % 4)
+      0:       p = kernel_packet(q, 4, 1, 1, rng.range(1, 6), rng.range(0, 400), rng.range(0, 400), ev);
+      1:       p = kernel_packet(q, 2, 2, 1, rng.range(1, 6), rng.range(0, 400), rng.range(0, 400), ev);
+      2:       p = kernel_packet(q, 1, 2, 2, rng.range(1, 6), rng.range(0, 400), rng.range(0, 400), ev);
+      default: p = kernel_packet(q, 1, 1, 4, rng.range(1, 6), rng.range(0, 400), rng.range(0, 400), ev);
+    endcase
+    return push(q, p);
+  endfunction
+
+  task automatic ring_queue(int q);
+    while (host_pending[q].size() != 0)
+      @(posedge clk_core);
+    ring_doorbell(q, host_written[q]);
+  endtask
+
+  function automatic bit bench_idle();
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (host_pending[q].size() != 0)
+        return 0;
+    return db_fifo.size() == 0 && work_pending.size() == 0 && credit_due.size() == 0 && !db_valid &&
+           b_pending.size() == 0 && read_bursts.size() == 0 && !cmpl_valid && model.all_finished();
+  endfunction
+
+  task automatic wait_finished(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!bench_idle() && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!bench_idle()) begin
+      fail($sformatf("%s: traffic not finished after %0d cycles (%0d workgroups out, %0d held, %0d doorbells, %0d bursts, %0d write responses)",
+                     what, limit, model.outstanding_workgroups(), work_pending.size(), db_fifo.size(),
+                     read_bursts.size(), b_pending.size()));
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (host_pending[q].size() != 0)
+          $display("bench: queue %0d has %0d packets waiting for ring space (written %0d, consumed %0d)",
+                   q, host_pending[q].size(), host_written[q], model.queue_consumed(q));
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (!model.queue_finished(q))
+          $display("bench: queue %0d unfinished: %0d packets, announced %0d, parse %0d, retire %0d, launch %0d, written back %0d",
+                   q, model.queues[q].entries.size(), model.queues[q].announced, model.queues[q].parse_ptr,
+                   model.queues[q].retire_ptr, model.queues[q].launch_ptr, model.queues[q].wb_ptr);
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_until_dispatched(hws_entry k, int limit, string what);
+    int waited;
+    waited = 0;
+    while (k.dispatched == 0 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (k.dispatched == 0)
+      fail($sformatf("%s: q%0d.%0d not dispatched within %0d cycles", what, k.queue, k.index, limit));
+  endtask
+
+  task automatic check_events(int first, int count, string what);
+    for (int e = first; e < first + count; e++)
+      ring_expect_read(reg_event(e), model.expected_event(e), $sformatf("%s event %0d", what, e));
+  endtask
+
+  function automatic bit [63:0] queue_status(int q, int error_code, bit enabled);
+    bit [63:0] value;
+    value        = 64'h0;
+    value[12:0]  = 13'(model.queues[q].announced);
+    value[28:16] = 13'(model.queues[q].announced);
+    value[38:36] = 3'(error_code);
+    value[40]    = enabled;
+    return value;
+  endfunction
+
+  // All 128 kernel slots must be free.  132 one-workgroup kernels are held
+  // at the cores, so exactly 128 of them may be sent, and a leaked slot
+  // stops one of those.
+  task automatic check_slots_free(int first_q, int count_q, string what);
+    longint start;
+    int     waited;
+    start    = model.dispatch_count;
+    hold_all = 1;
+    for (int q = first_q; q < first_q + count_q; q++)
+      host_auto_ring[q] = 1;
+    for (int i = 0; i < KERNEL_SLOTS + 4; i++)
+      void'(push(first_q + i % count_q, kernel_packet(first_q + i % count_q, 1, 1, 1, 1, 1, 1, 511)));
+    waited = 0;
+    while (waited < 3000 && !(model.dispatch_count - start == KERNEL_SLOTS && waited > 400)) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.dispatch_count - start != KERNEL_SLOTS)
+      fail($sformatf("%s: %0d kernels sent with all kernel slots held, expected %0d",
+                     what, model.dispatch_count - start, KERNEL_SLOTS));
+    release_all(cycle + 2);
+    wait_finished(8000, what);
+  endtask
+
+  function automatic real rate(longint count, longint cycles);
+    return cycles == 0 ? 0.0 : real'(count) / real'(cycles);
+  endfunction
+
+  // ================================================================
+  // Power virus (workload)
+  // ================================================================
+  task automatic test_workload();
+    longint start;
+    longint d0;
+    longint c0;
+    real    dispatch_rate;
+    real    completion_rate;
+    realtime start_ns;
+    int     waited;
+    read_latency = 48;
+    core_latency = 64;
+    credit_delay = 12;
+    start_block();
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      host_auto_ring[q] = 0;
+      setup_queue(q, 5, 1'b1);
+    end
+    for (int q = 0; q < NUM_QUEUES; q++)
+      for (int k = 0; k < 24; k++)
+        void'(push_four(q, q + k, q * 8 + k % 8));
+    wait_cycles(2);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      ring_doorbell(q, host_written[q]);
+
+    waited = 0;
+    while (waited < 20000) begin
+      int all;
+      all = 1;
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (!model.queue_dispatched(q))
+          all = 0;
+      if (all)
+        break;
+      @(posedge clk_core);
+      waited++;
+    end
+    start    = cycle;
+    start_ns = $realtime;
+    d0       = disp_total;
+    c0       = cmpl_total;
+    $display("bench: every queue dispatched by cycle %0d", cycle);
+    wait_cycles(4096);
+    dispatch_rate   = rate(disp_total - d0, cycle - start);
+    completion_rate = rate(cmpl_total - c0, cycle - start);
+    $display("bench: %0d workgroups sent and %0d completed in %0d cycles", disp_total - d0, cmpl_total - c0, cycle - start);
+    $display("FIGURE dispatch_per_cycle %0.4f", dispatch_rate);
+    $display("FIGURE completion_per_cycle %0.4f", completion_rate);
+    $display("FIGURE virus_start_ns %0.1f", start_ns);
+    $display("FIGURE virus_end_ns %0.1f", $realtime);
+    wait_finished(20000, "workload");
+    model.final_check();
+    check_events(0, 8, "workload");
+    check_events(504, 8, "workload");
+  endtask
+
+  // ================================================================
+  // Read latency beyond the bound (latency)
+  // ================================================================
+  task automatic test_latency();
+    longint start;
+    longint d0;
+    real    measured;
+    real    expected;
+    int     waited;
+    read_latency = 100;
+    core_latency = 64;
+    credit_delay = 12;
+    start_block();
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      host_auto_ring[q] = 0;
+      setup_queue(q, 4, 1'b0);
+    end
+    for (int q = 0; q < NUM_QUEUES; q++)
+      for (int k = 0; k < 14; k++)
+        void'(push_four(q, k, q * 8 + k % 8));
+    wait_cycles(2);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      ring_doorbell(q, 14);
+    waited = 0;
+    while (waited < 20000) begin
+      int all;
+      all = 1;
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (!model.queue_dispatched(q))
+          all = 0;
+      if (all)
+        break;
+      @(posedge clk_core);
+      waited++;
+    end
+    start = cycle;
+    d0    = disp_total;
+    wait_cycles(4096);
+    measured = rate(disp_total - d0, cycle - start);
+    expected = 64.0 / real'(read_latency + 12);
+    $display("FIGURE latency_dispatch_per_cycle %0.4f", measured);
+    $display("bench: read latency %0d, expected about %0.4f workgroups a cycle", read_latency, expected);
+    // The stated rate is the design's estimate, so only 5% below it fails
+    if (measured < 0.95 * expected)
+      fail($sformatf("rate %0.4f at read latency %0d, expected at least %0.4f", measured, read_latency, 0.95 * expected));
+    wait_finished(20000, "latency");
+    model.final_check();
+  endtask
+
+  // ================================================================
+  // Fence release time and fence races (fence)
+  // ================================================================
+  localparam int FENCE_A = 1;
+  localparam int FENCE_B = 2;
+
+  longint fence_worst;
+  int     fence_measured;
+
+  // Queue A runs the awaited kernel, held at its core; queue B waits on
+  // it with a fence.  The completion is placed at offset cycles from
+  // the last R beat of the reference packet of queue B.
+  task automatic fence_trial(int mode, int offset);
+    hws_entry  awaited;
+    hws_entry  fence;
+    hws_entry  held;
+    hws_entry  signal;
+    hws_entry  reference;
+    int        ev;
+    int        sev;
+    int        hev;
+    int        key;
+    int        waited;
+    longint    release_at;
+    longint    last_beat;
+    bit [63:0] wait_value;
+    ev  = 40 + (mode % 4);
+    sev = 60 + (mode % 4);
+    hev = 80 + (mode % 4);
+    wait_value = model.expected_event(ev) + 1;
+
+    // Long releases let the awaited kernel end on its fourth completion
+    awaited = push(FENCE_A, kernel_packet(FENCE_A, (mode == 1 && offset >= 30) || mode == 3 ? 1 + (offset & 3) : 1,
+                                          1, 1, 2, 64, 64, ev));
+    hold_kobj[awaited.pkt.kobj] = 1;
+    ring_queue(FENCE_A);
+    wait_until_dispatched(awaited, 400, "fence trial");
+
+    fence = push(FENCE_B, fence_packet(ev, wait_value));
+    if (mode == 2)
+      signal = push(FENCE_B, signal_packet(sev));
+    if (mode == 3) begin
+      ring_queue(FENCE_B);
+      wait_cycles(read_latency + 40);
+    end
+    held = push(FENCE_B, kernel_packet(FENCE_B, 2, 2, 1, 3, 128, 32, hev));
+    case (mode)
+      0:       reference = fence;
+      2:       reference = signal;
+      default: reference = held;
+    endcase
+    key = burst_key(FENCE_B, reference.index);
+    ar_cycle.delete(key);
+    // The signal's data comes late, so that the fence is checked and the
+    // queue blocked well before the signal is parsed and dropped
+    if (mode == 2)
+      read_delay[model.queues[FENCE_B].ring_base + (48'(signal.index % model.queues[FENCE_B].ring_entries()) << 6)] = 20;
+    ring_queue(FENCE_B);
+
+    waited = 0;
+    while (!ar_cycle.exists(key) && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!ar_cycle.exists(key)) begin
+      fail($sformatf("fence trial mode %0d: packet %0d of queue %0d never read", mode, reference.index, FENCE_B));
+      release_kernel(awaited.pkt.kobj, cycle + 2);
+      wait_finished(2000, "fence trial");
+      return;
+    end
+    last_beat  = ar_cycle[key] + read_latency + 3 + (mode == 2 ? 20 : 0);
+    release_at = last_beat + offset;
+    if (mode == 3) begin
+      bit [63:0] status;
+      wait_cycles(30);
+      ring_read(reg_qstatus(FENCE_B), status);
+      if (status[34:32] != 3'b111 || status[40] != 1'b1 || status[38:36] != 0)
+        fail($sformatf("queue %0d status %h while blocked with a held kernel", FENCE_B, status));
+      release_at = cycle + 4;
+    end
+    if (release_at < cycle + 2)
+      release_at = cycle + 2;
+    release_kernel(awaited.pkt.kobj, release_at);
+    wait_finished(3000, $sformatf("fence trial mode %0d offset %0d", mode, offset));
+
+    // Release time counts only where the held kernel was parsed well before
+    if (held.first_cycle >= 0 && fence.met_cycle >= 0 && fence.met_cycle >= last_beat + 20 && mode != 2) begin
+      if (held.first_cycle - fence.met_cycle > fence_worst)
+        fence_worst = held.first_cycle - fence.met_cycle;
+      fence_measured++;
+      if (verbose)
+        $display("bench: fence mode %0d release in %0d cycles", mode, held.first_cycle - fence.met_cycle);
+    end
+  endtask
+
+  // Eight queues wait on one event for eight different values, while
+  // two other queues signal events of both banks
+  task automatic fence_eight_waiters();
+    hws_entry  awaited [8];
+    hws_entry  fence [8];
+    hws_entry  held [8];
+    bit [63:0] base;
+    int        ev;
+    ev   = 44;
+    base = model.expected_event(ev);
+    for (int i = 0; i < 8; i++) begin
+      awaited[i] = push(FENCE_A, kernel_packet(FENCE_A, 1, 1, 1, 1, 16, 16, ev));
+      hold_kobj[awaited[i].pkt.kobj] = 1;
+    end
+    ring_queue(FENCE_A);
+    wait_until_dispatched(awaited[7], 600, "eight waiters");
+    for (int i = 0; i < 8; i++) begin
+      fence[i] = push(8 + i, fence_packet(ev, base + 64'(i) + 1));
+      held[i]  = push(8 + i, kernel_packet(8 + i, 1, 1, 2, 1, 8, 8, 100 + i));
+      ring_queue(8 + i);
+    end
+    for (int k = 0; k < 12; k++) begin
+      void'(push(16, signal_packet(45 + 2 * (k % 3))));
+      void'(push(17, signal_packet(46 + 2 * (k % 3))));
+    end
+    ring_queue(16);
+    ring_queue(17);
+    wait_cycles(200);
+    for (int i = 0; i < 8; i++)
+      if (held[i].dispatched != 0)
+        fail($sformatf("eight waiters: queue %0d released before its event was signalled", 8 + i));
+    for (int i = 0; i < 6; i++) begin
+      release_kernel(awaited[i].pkt.kobj, cycle + 2);
+      wait_cycles(60);
+    end
+    release_kernel(awaited[6].pkt.kobj, cycle + 2);
+    release_kernel(awaited[7].pkt.kobj, cycle + 3);
+    wait_finished(4000, "eight waiters");
+  endtask
+
+  // A ring write of the event releases the fence; one below the wait
+  // value must not
+  task automatic fence_ring_release();
+    hws_entry  held;
+    bit [63:0] wait_value;
+    int        ev;
+    ev         = 48;
+    wait_value = model.expected_event(ev) + 64'd1000;
+    void'(push(FENCE_B, fence_packet(ev, wait_value)));
+    held = push(FENCE_B, kernel_packet(FENCE_B, 3, 1, 1, 1, 8, 8, 81));
+    ring_queue(FENCE_B);
+    wait_cycles(read_latency + 60);
+    model.write_event(ev, wait_value - 1);
+    ring_write(reg_event(ev), wait_value - 1);
+    wait_cycles(60);
+    if (held.dispatched != 0)
+      fail("fence released by a ring write below its wait value");
+    model.write_event(ev, wait_value);
+    ring_write(reg_event(ev), wait_value);
+    wait_finished(3000, "fence ring release");
+  endtask
+
+  task automatic test_fence();
+    read_latency = 8;
+    core_latency = 20;
+    credit_delay = 4;
+    fence_worst    = 0;
+    fence_measured = 0;
+    start_block();
+    for (int q = 0; q < 18; q++) begin
+      host_auto_ring[q] = 0;
+      setup_queue(q, 8, q == FENCE_A || q == FENCE_B);
+    end
+
+    // R1: the awaited completion around the fence check
+    for (int offset = -12; offset <= 12; offset++)
+      fence_trial(0, offset);
+    // R2: around each parse row of the held dispatch
+    for (int offset = -10; offset <= 10; offset++)
+      fence_trial(1, offset);
+    // R3: fence, signal, dispatch, released around the drop of the signal
+    for (int offset = -10; offset <= 14; offset++) begin
+      longint refetched;
+      refetched = model.refetch_count;
+      fence_trial(2, offset);
+      if (verbose)
+        $display("bench: R3 offset %0d: %0d packets read again", offset, model.refetch_count - refetched);
+    end
+    // Held kernel established long before the release
+    for (int i = 0; i < 4; i++)
+      fence_trial(1, 30 + 7 * i);
+    // Doorbell of the held dispatch after the block
+    for (int i = 0; i < 3; i++)
+      fence_trial(3, i);
+
+    fence_eight_waiters();
+    fence_ring_release();
+
+    $display("bench: %0d fence releases measured", fence_measured);
+    if (fence_measured == 0)
+      fail("no fence release was measured");
+    $display("FIGURE fence_release_cycles %0d", fence_worst);
+    check_slots_free(0, 8, "fence");
+    model.final_check();
+    check_events(40, 9, "fence");
+  endtask
+
+  // ================================================================
+  // Event values, signal order and ring races (events)
+  // ================================================================
+  task automatic test_events();
+    hws_entry  k;
+    hws_entry  held;
+    hws_entry  sig;
+    bit [63:0] value;
+    bit [63:0] first_values [$];
+    read_latency = 12;
+    core_latency = 30;
+    credit_delay = 6;
+    start_block();
+    for (int q = 0; q < 8; q++) begin
+      host_auto_ring[q] = 0;
+      setup_queue(q, 6, q != 6);
+    end
+
+    // Four kernels across 2^32, a fence waiting for 2^32 + 1
+    model.write_event(10, 64'hFFFF_FFFE);
+    ring_write(reg_event(10), 64'hFFFF_FFFE);
+    void'(push(1, fence_packet(10, 64'h1_0000_0001)));
+    held = push(1, kernel_packet(1, 2, 1, 1, 1, 4, 4, 11));
+    ring_queue(1);
+    wait_cycles(80);
+    for (int i = 0; i < 4; i++) begin
+      k = push(0, kernel_packet(0, 1 + i, 1, 1, 2, 16, 16, 10));
+      hold_kobj[k.pkt.kobj] = 1;
+      ring_queue(0);
+      wait_until_dispatched(k, 400, "events 2^32");
+      if (i == 2 && held.dispatched != 0)
+        fail("fence on 2^32 + 1 released at 2^32");
+      release_kernel(k.pkt.kobj, cycle + 2);
+      wait_cycles(60);
+    end
+    wait_finished(3000, "events 2^32");
+    ring_expect_read(reg_event(10), 64'h1_0000_0002, "event across 2^32");
+
+    // Fence met at 2^64 - 1, before the wrap
+    model.write_event(12, 64'hFFFF_FFFF_FFFF_FFFE);
+    ring_write(reg_event(12), 64'hFFFF_FFFF_FFFF_FFFE);
+    void'(push(3, fence_packet(12, 64'hFFFF_FFFF_FFFF_FFFF)));
+    held = push(3, kernel_packet(3, 1, 1, 1, 1, 4, 4, 13));
+    ring_queue(3);
+    wait_cycles(80);
+    if (held.dispatched != 0)
+      fail("fence on 2^64 - 1 released at 2^64 - 2");
+    void'(push(2, signal_packet(12)));
+    ring_queue(2);
+    wait_until_dispatched(held, 600, "events 2^64");
+    wait_finished(2000, "events 2^64 release");
+    void'(push(2, signal_packet(12)));
+    void'(push(2, signal_packet(12)));
+    ring_queue(2);
+    wait_finished(2000, "events 2^64 wrap");
+    ring_expect_read(reg_event(12), 64'h1, "event across 2^64");
+
+    // A signal waits for the kernel ahead of it in its queue
+    model.write_event(20, 64'd5000);
+    ring_write(reg_event(20), 64'd5000);
+    k = push(4, kernel_packet(4, 2, 2, 2, 1, 8, 8, 21));
+    hold_kobj[k.pkt.kobj] = 1;
+    sig = push(4, signal_packet(20));
+    ring_queue(4);
+    wait_until_dispatched(k, 400, "signal order");
+    wait_cycles(100);
+    ring_expect_read(reg_event(20), 64'd5000, "signal ran ahead of its queue's kernel");
+    release_kernel(k.pkt.kobj, cycle + 2);
+    wait_finished(2000, "signal order");
+    ring_expect_read(reg_event(20), 64'd5001, "signal after its kernel");
+
+    // Ring write against a run of increments
+    model.loosen_event(30);
+    for (int i = 0; i < 24; i++)
+      void'(push(5, signal_packet(30)));
+    ring_queue(5);
+    wait_cycles(30);
+    model.write_event(30, 64'd1000);
+    ring_write(reg_event(30), 64'd1000);
+    wait_finished(3000, "ring write against increments");
+    first_values.delete();
+    foreach (model.wb_log_queue[i])
+      if (model.wb_log_queue[i] == 5)
+        first_values.push_back(model.wb_log_value[i]);
+    ring_read(reg_event(30), value);
+    begin
+      int landed;
+      int ok;
+      landed = 0;
+      while (landed < first_values.size() && first_values[landed] < 1000)
+        landed++;
+      ok = first_values.size() == 24;
+      for (int i = 0; i < first_values.size(); i++)
+        if (first_values[i] != (i < landed ? 64'(i + 1) : 64'(1000 + i - landed + 1)))
+          ok = 0;
+      if (value != 64'(1000 + 24 - landed))
+        ok = 0;
+      if (!ok)
+        fail($sformatf("ring write against increments: %0d write-backs, final value %0d, %0d before the write",
+                       first_values.size(), value, landed));
+      $display("bench: ring write of event 30 landed after %0d of 24 increments", landed);
+    end
+
+    // Many increments of one event in consecutive cycles, from several queues
+    for (int i = 0; i < 16; i++) begin
+      void'(push(6, signal_packet(31)));
+      void'(push(7, kernel_packet(7, 1, 1, 1, 1, 1, 1, 31)));
+    end
+    ring_queue(6);
+    ring_queue(7);
+    wait_finished(3000, "consecutive increments");
+    ring_expect_read(reg_event(31), 64'd32, "event 31 after 32 increments");
+
+    check_slots_free(0, 8, "events");
+    model.final_check();
+  endtask
+
+  // ================================================================
+  // Errors on single queues (errors)
+  // ================================================================
+  task automatic test_errors();
+    longint start;
+    longint d0;
+    real    measured;
+    real    expected;
+    bit [63:0] status;
+    int     codes [16];
+    read_latency = 30;
+    core_latency = 64;
+    credit_delay = 12;
+    start_block();
+    arm_write_faults();
+    for (int q = 0; q < 16; q++) begin
+      host_auto_ring[q] = 0;
+      setup_queue(q, 4, q >= 9);
+    end
+    for (int q = 16; q < NUM_QUEUES; q++) begin
+      host_auto_ring[q] = 0;
+      setup_queue(q, 5, 1'b0);
+    end
+
+    // Error queues with a good kernel, the fault, and packets that must not run
+    for (int q = 0; q < 16; q++)
+      void'(push_four(q, q, 200 + q));
+    void'(push(0, bad_packet(8'h07, 232)));
+    void'(push(1, kernel_packet(1, 2, 1, 1, 1, 4, 4, 233)));
+    void'(push(2, kernel_packet(2, 2, 1, 1, 1, 4, 4, 233)));
+    void'(push(3, kernel_packet(3, 2, 1, 1, 1, 4, 4, 233)));
+    void'(push(4, kernel_packet(4, 1024, 512, 1, 1, 4, 4, 233)));
+    void'(push(5, kernel_packet(5, 1, 1, 1, 0, 4, 4, 233)));
+    void'(push(6, kernel_packet(6, 1, 1, 1, 33, 4, 4, 233)));
+    void'(push(7, kernel_packet(7, 1, 1, 1, 1, 2049, 4, 233)));
+    void'(push(8, kernel_packet(8, 1, 1, 1, 1, 4, 2049, 233)));
+    void'(push(9, kernel_packet(9, 2, 1, 1, 1, 4, 4, 234)));
+    void'(push(10, kernel_packet(10, 2, 1, 1, 1, 4, 4, 235)));
+    void'(push(11, bad_packet(8'h00, 233)));
+    void'(push(12, kernel_packet(12, 65535, 65535, 65535, 1, 4, 4, 233)));
+    void'(push(13, kernel_packet(13, 2, 1, 1, 1, 4, 4, 233)));
+    void'(push(14, kernel_packet(14, 0, 3, 3, 0, 99, 99, 236)));
+    void'(push(15, kernel_packet(15, 3, 0, 3, 1, 4000, 4, 237)));
+    for (int q = 0; q < 16; q++) begin
+      void'(push_four(q, q + 1, 240 + q));
+      void'(push(q, signal_packet(216 + q)));
+    end
+    read_fault[model.queues[1].ring_base + 64]  = 1;
+    model.inject_read_error(1, 1);
+    read_fault[model.queues[2].ring_base + 64]  = 3;
+    model.inject_read_error(2, 1);
+    read_fault[model.queues[3].ring_base + 64]  = 4;
+    model.inject_read_error(3, 1);
+    read_fault[model.queues[13].ring_base + 64] = 5;
+    model.inject_read_error(13, 1);
+
+    // Background: four-workgroup kernels on the other 48 queues
+    for (int q = 16; q < NUM_QUEUES; q++)
+      for (int k = 0; k < 24; k++)
+        void'(push_four(q, k, q * 4 + k % 4));
+    wait_cycles(2);
+    for (int q = 16; q < NUM_QUEUES; q++)
+      ring_doorbell(q, 24);
+    wait_cycles(600);
+
+    // Faults one at a time, 150 cycles apart, while the rate is measured
+    start = cycle;
+    d0    = disp_total;
+    for (int q = 0; q < 16; q++) begin
+      ring_doorbell(q, host_written[q]);
+      if (q == 9 || q == 10)
+        wait_cycles(2);
+      wait_cycles(150);
+    end
+    wait_cycles(300);
+    // Each packet of the error queues that yields no workgroup (the fault,
+    // the packet fetched behind it, an empty kernel or a signal) may take
+    // one four-cycle parse slot from the others, and nothing more
+    measured = rate(disp_total - d0, cycle - start);
+    expected = 1.0 - 4.0 * 36.0 / real'(cycle - start);
+    $display("FIGURE errors_dispatch_per_cycle %0.4f", measured);
+    if (measured < expected)
+      fail($sformatf("rate %0.4f while errors were raised, expected at least %0.4f", measured, expected));
+    wait_finished(20000, "errors");
+    model.final_check();
+
+    // Write errors hit the first retire of queues 9 and 10
+    for (int q = 0; q < 16; q++)
+      codes[q] = model.queues[q].error_code;
+    codes[9]  = 5;
+    codes[10] = 5;
+    for (int q = 0; q < 16; q++) begin
+      ring_read(reg_qstatus(q), status);
+      if (status[38:36] != 3'(codes[q]))
+        fail($sformatf("queue %0d status %h: error %0d, expected %0d", q, status, status[38:36], codes[q]));
+      if (status[34] || status[32] || status[33])
+        fail($sformatf("queue %0d status %h: busy, blocked or held after its error", q, status));
+    end
+    for (int q = 0; q < 16; q++) begin
+      model.configure_ctrl(q, 1'b0, 1'b0);
+      ring_write(reg_qctrl(q), 64'h0);
+      ring_read(reg_qstatus(q), status);
+      if (status[38:36] != 0 || status[40])
+        fail($sformatf("queue %0d status %h after disable: error not cleared", q, status));
+    end
+    check_events(214, 2, "errors");
+    check_events(230, 2, "errors");
+    check_slots_free(16, 8, "errors");
+    model.final_check();
+  endtask
+
+  // Write faults need the addresses of queues 9 and 10 armed before traffic
+  task automatic arm_write_faults();
+    write_fault[fence_addr_of(9)]  = 1;
+    write_fault[fence_addr_of(10)] = 2;
+    model.inject_write_error(9);
+    model.inject_write_error(10);
+  endtask
+
+  // ================================================================
+  // Two cores with room for one workgroup each (occupancy)
+  // ================================================================
+  // All cores but two are filled, and the two keep room for one workgroup
+  // each.  The first round streams workgroups through them.  Each round
+  // ends with a probe one unit beyond the room in one count, which must
+  // wait for the release, because the grid sends in order.
+  task automatic occupancy_round(int round);
+    hws_entry fill;
+    hws_entry half;
+    hws_entry stream [4];
+    bit       done;
+    int       waited;
+    fill = push(0, kernel_packet(0, model.num_cores - 2, 1, 1, CORE_WAVES, CORE_REGS, CORE_LDS, 1));
+    hold_kobj[fill.pkt.kobj] = 1;
+    wait_until_dispatched(fill, 400, "occupancy fill");
+    wait_cycles(100);
+    if (fill.dispatched != model.num_cores - 2)
+      fail($sformatf("occupancy: %0d of %0d full-core workgroups sent", fill.dispatched, model.num_cores - 2));
+    half = push(1, kernel_packet(1, 2, 1, 1, 20, 100, 100, 2));
+    hold_kobj[half.pkt.kobj] = 1;
+    wait_until_dispatched(half, 400, "occupancy half");
+    wait_cycles(40);
+    if (half.dispatched != 2)
+      fail($sformatf("occupancy: %0d of 2 half-core workgroups sent", half.dispatched));
+
+    if (round == 0) begin
+      stream[0] = push(2, kernel_packet(2, 60, 1, 1, 12, 8, 8, 3));
+      stream[1] = push(3, kernel_packet(3, 5, 4, 3, 1, CORE_REGS - 100, 8, 4));
+      stream[2] = push(4, kernel_packet(4, 3, 3, 5, 1, 8, CORE_LDS - 100, 5));
+      stream[3] = push(5, kernel_packet(5, 40, 1, 1, 12, CORE_REGS - 100, CORE_LDS - 100, 6));
+      waited = 0;
+      done   = 0;
+      while (!done && waited < 8000) begin
+        @(posedge clk_core);
+        waited++;
+        done = 1;
+        foreach (stream[i])
+          if (stream[i].completed < stream[i].total)
+            done = 0;
+      end
+      if (!done)
+        fail("occupancy: streams of workgroups on two cores did not finish");
+    end
+
+    case (round)
+      0:       void'(push(2, kernel_packet(2, 2, 1, 1, 13, 8, 8, 3)));
+      1:       void'(push(3, kernel_packet(3, 2, 1, 1, 1, CORE_REGS - 99, 8, 4)));
+      default: void'(push(4, kernel_packet(4, 2, 1, 1, 1, 8, CORE_LDS - 99, 5)));
+    endcase
+    wait_cycles(300);
+    release_kernel(fill.pkt.kobj, cycle + 2);
+    release_kernel(half.pkt.kobj, cycle + 2);
+    wait_finished(4000, "occupancy");
+  endtask
+
+  task automatic test_occupancy();
+    hws_entry full;
+    int       waited;
+    read_latency = 10;
+    core_latency = 6;
+    credit_delay = 3;
+    start_block();
+    for (int q = 0; q < 8; q++) begin
+      host_auto_ring[q] = 1;
+      setup_queue(q, 5, 1'b0);
+    end
+    for (int round = 0; round < 3; round++)
+      occupancy_round(round);
+
+    // Every core back at full capacity
+    full = push(6, kernel_packet(6, model.num_cores / 4, 2, 2, CORE_WAVES, CORE_REGS, CORE_LDS, 7));
+    hold_kobj[full.pkt.kobj] = 1;
+    waited = 0;
+    while (full.dispatched < full.total && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (full.dispatched < full.total)
+      fail($sformatf("occupancy: only %0d of %0d full-core workgroups fit after release", full.dispatched, full.total));
+    release_kernel(full.pkt.kobj, cycle + 2);
+    wait_finished(4000, "occupancy capacity");
+    // Credits back after 40 cycles
+    credit_delay = 40;
+    start_credit_check();
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < 6; i++)
+        void'(push(q, kernel_packet(q, 8, 2, 1, 1, 4, 4, 8 + q)));
+    wait_finished(6000, "credit starvation");
+    stop_credit_check();
+    credit_delay = 3;
+    check_slots_free(0, 8, "occupancy");
+    model.final_check();
+  endtask
+
+  // Busiest window of credit_delay cycles, which must hold exactly 16
+  bit     credit_check_on;
+  longint credit_window [$];
+  int     credit_busiest;
+
+  task automatic start_credit_check();
+    credit_check_on = 1;
+    credit_busiest  = 0;
+    credit_window.delete();
+    fork
+      begin
+        while (credit_check_on) begin
+          @(posedge clk_core);
+          if (disp_valid)
+            credit_window.push_back(cycle);
+          while (credit_window.size() != 0 && credit_window[0] <= cycle - credit_delay)
+            void'(credit_window.pop_front());
+          if (credit_window.size() > credit_busiest)
+            credit_busiest = credit_window.size();
+        end
+      end
+    join_none
+  endtask
+
+  task automatic stop_credit_check();
+    credit_check_on = 0;
+    wait_cycles(2);
+    $display("bench: at most %0d workgroups in %0d cycles with credits back after %0d", credit_busiest, credit_delay, credit_delay);
+    if (credit_busiest > DISPATCH_CREDITS)
+      fail($sformatf("%0d workgroups within %0d cycles on %0d credits", credit_busiest, credit_delay, DISPATCH_CREDITS));
+    if (credit_busiest < DISPATCH_CREDITS)
+      fail($sformatf("only %0d of %0d credits used while credits were scarce", credit_busiest, DISPATCH_CREDITS));
+  endtask
+
+  // ================================================================
+  // Mixed traffic with back-pressure on every handshake (random)
+  // ================================================================
+  // The host learns from Q_STATUS how far a queue has read.  With nothing
+  // in flight (not busy) that is the read index, else two short of it.
+  bit host_poll_on;
+
+  task automatic host_poll();
+    bit [63:0] status;
+    int        read_index;
+    int        behind;
+    while (host_poll_on) begin
+      wait_cycles(150);
+      for (int q = 0; q < 16 && host_poll_on; q++)
+        if (host_pending[q].size() != 0) begin
+          ring_read(reg_qstatus(q), status);
+          behind     = (host_written[q] - int'(status[12:0])) & 8191;
+          read_index = host_written[q] - behind - (status[34] ? 2 : 0);
+          if (read_index > host_consumed[q])
+            host_consumed[q] = read_index;
+        end
+    end
+  endtask
+  task automatic test_random();
+    int     planned [NUM_EVENTS];
+    int     count;
+    int     kind;
+    int     q;
+    int     ev;
+    bit [63:0] status;
+    bit [63:0] value;
+    read_latency       = 4;
+    read_latency_extra = 40;
+    read_gap_pct       = 20;
+    arready_pct        = 70;
+    awready_pct        = 60;
+    wready_pct         = 60;
+    bdelay_max         = 10;
+    cmpl_gap_pct       = 30;
+    core_latency       = 3;
+    core_latency_max   = 200;
+    credit_delay       = 1;
+    credit_delay_max   = 12;
+    db_gap_pct         = 40;
+    start_block();
+    for (int i = 0; i < 16; i++) begin
+      host_auto_ring[i] = 1;
+      setup_queue(i, 1 + i % 4, 1'b1);
+    end
+    for (int e = 0; e < NUM_EVENTS; e++)
+      planned[e] = 0;
+
+    // Producers 0 to 7 never wait; consumers 8 to 15 wait only on events
+    // that producers will raise far enough
+    for (int round = 0; round < 28; round++) begin
+      for (int p = 0; p < 8; p++) begin
+        kind = rng.below(10);
+        ev   = 100 + rng.below(16);
+        if (kind < 6)
+          void'(push(p, kernel_packet(p, rng.range(1, 3), rng.range(1, 3), rng.range(1, 2),
+                                      rng.range(1, 32), rng.range(0, 2048), rng.range(0, 2048), ev)));
+        else if (kind < 8)
+          void'(push(p, signal_packet(ev)));
+        else
+          void'(push(p, kernel_packet(p, rng.below(2) * 3, 0, 1, 1, 1, 1, ev)));
+        planned[ev]++;
+      end
+      for (int c = 8; c < 16; c++) begin
+        kind = rng.below(10);
+        if (kind < 3) begin
+          ev = 100 + rng.below(16);
+          void'(push(c, fence_packet(ev, 64'(rng.below(planned[ev] + 1)))));
+        end else if (kind < 8)
+          void'(push(c, kernel_packet(c, rng.range(1, 4), 1, rng.range(1, 2), rng.range(1, 8),
+                                      rng.range(0, 600), rng.range(0, 600), 200 + c * 4 + rng.below(4))));
+        else
+          void'(push(c, signal_packet(200 + c * 4 + rng.below(4))));
+      end
+      if (round % 7 == 3)
+        wait_cycles(rng.range(50, 300));
+    end
+
+    // Ring traffic alongside
+    host_poll_on = 1;
+    fork
+      host_poll();
+    join_none
+    for (int i = 0; i < 12; i++) begin
+      ring_read(reg_qstatus(rng.below(16)), status);
+      model.write_event(400 + i, 64'(rng.next64()));
+      ring_write(reg_event(400 + i), model.expected_event(400 + i));
+      ring_read(reg_event(100 + rng.below(16)), value);
+    end
+    while (!bench_idle() && cycle < 150000)
+      wait_cycles(100);
+    host_poll_on = 0;
+    wait (!ring_busy);
+    wait_finished(10000, "random");
+    model.final_check();
+    check_events(100, 16, "random");
+    check_events(232, 32, "random");
+    check_events(400, 12, "random");
+    for (int i = 0; i < 16; i++)
+      ring_expect_read(reg_qstatus(i), queue_status(i, 0, 1'b1), $sformatf("random queue %0d status", i));
+    read_latency_extra = 0;
+    read_gap_pct       = 0;
+    core_latency_max   = 0;
+    core_latency       = 10;
+    check_slots_free(0, 8, "random");
+    model.final_check();
+  endtask
+
+  // ================================================================
+  // Configuration ring (ring)
+  // ================================================================
+  task automatic test_ring();
+    bit [63:0] qring [NUM_QUEUES];
+    bit [63:0] qfence [NUM_QUEUES];
+    bit [63:0] qctrl [NUM_QUEUES];
+    bit [63:0] events [NUM_EVENTS];
+    bit [63:0] value;
+    bit [63:0] rdata;
+    bit        error;
+    bit        got;
+    int        forwarded;
+    hws_entry  k;
+    read_latency = 10;
+    core_latency = 20;
+    credit_delay = 4;
+    start_block();
+
+    ring_expect_read(REG_ID, id_value(), "ID");
+    ring_expect_read(REG_STATUS, 64'h0, "STATUS");
+
+    // Every queue register, written and read back
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      qring[q]  = {12'h0, 4'(1 + rng.below(12)), 42'(rng.next64()), 6'h0};
+      qfence[q] = {16'h0, 45'(rng.next64()), 3'h0};
+      qctrl[q]  = {62'h0, 2'(rng.below(4))};
+      ring_write(reg_qring(q), qring[q]);
+      ring_write(reg_qfence(q), qfence[q]);
+      ring_write(reg_qctrl(q), qctrl[q]);
+    end
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      ring_expect_read(reg_qring(q), qring[q], "Q_RING");
+      ring_expect_read(reg_qfence(q), qfence[q], "Q_FENCE");
+      ring_expect_read(reg_qctrl(q), qctrl[q], "Q_CTRL");
+      ring_expect_read(reg_qstatus(q), {23'h0, qctrl[q][0], 40'h0}, "Q_STATUS");
+    end
+
+    // Every event
+    for (int e = 0; e < NUM_EVENTS; e++) begin
+      events[e] = rng.next64();
+      model.write_event(e, events[e]);
+      ring_write(reg_event(e), events[e]);
+    end
+    for (int e = 0; e < NUM_EVENTS; e++)
+      ring_expect_read(reg_event(e), events[e], "EVENT");
+
+    // Rejected writes
+    for (int q = 0; q < 4; q++) begin
+      if (!qctrl[q][0]) begin
+        qctrl[q] = 64'h1;
+        ring_write(reg_qctrl(q), qctrl[q]);
+      end
+      ring_expect_error(1'b1, reg_qring(q), 64'h0001_0000_0000_1000, "Q_RING while enabled");
+      ring_expect_read(reg_qring(q), qring[q], "Q_RING after a rejected write");
+    end
+    ring_write(reg_qctrl(5), 64'h0);
+    ring_expect_error(1'b1, reg_qring(5), 64'h0000_0000_0000_1000, "Q_RING of size 0");
+    ring_expect_error(1'b1, reg_qring(5), 64'h000D_0000_0000_1000, "Q_RING of size 13");
+    ring_expect_read(reg_qring(5), qring[5], "Q_RING after rejected sizes");
+    ring_expect_error(1'b1, REG_ID, 64'h1234, "write to ID");
+    ring_expect_error(1'b1, REG_STATUS, 64'h1, "write to STATUS");
+    ring_expect_error(1'b1, reg_qstatus(7), 64'hFFFF, "write to Q_STATUS");
+    ring_expect_read(REG_ID, id_value(), "ID after a write");
+    begin
+      bit [15:0] unlisted [7];
+      unlisted = '{16'h0002, 16'h00FF, 16'h0200, 16'h0FFF, 16'h1200, 16'h8000, 16'hFFFF};
+      foreach (unlisted[i]) begin
+        ring_expect_error(1'b0, unlisted[i], 64'h0, "read of an unlisted address");
+        ring_expect_error(1'b1, unlisted[i], 64'hA5A5, "write to an unlisted address");
+      end
+    end
+    ring_expect_read(reg_event(0), events[0], "event 0 after unlisted writes");
+
+    // Q_RING while disabled but busy: a kernel still at its core
+    ring_write(reg_qctrl(20), 64'h0);
+    model.configure_ring(20, ring_base_of(20), 4);
+    ring_write(reg_qring(20), {12'h0, 4'd4, ring_base_of(20)[47:6], 6'h0});
+    model.configure_ctrl(20, 1'b1, 1'b0);
+    ring_write(reg_qctrl(20), 64'h1);
+    k = push(20, kernel_packet(20, 2, 1, 1, 1, 4, 4, 300));
+    hold_kobj[k.pkt.kobj] = 1;
+    wait_until_dispatched(k, 400, "busy queue");
+    ring_write(reg_qctrl(20), 64'h0);
+    ring_read(reg_qstatus(20), value);
+    if (!value[34])
+      fail($sformatf("queue 20 status %h: not busy with a kernel at its core", value));
+    ring_expect_error(1'b1, reg_qring(20), 64'h0003_0000_0000_2000, "Q_RING while busy");
+    release_kernel(k.pkt.kobj, cycle + 2);
+    wait_finished(2000, "busy queue");
+    model.configure_ctrl(20, 1'b0, 1'b0);
+    ring_write(reg_qring(20), {12'h0, 4'd4, ring_base_of(20)[47:6], 6'h0});
+
+    // Frames for other nodes and responses pass through
+    forwarded = int'(ring_forwards);
+    ring_wait_idle();
+    ring_send(8'd1, 8'h01, reg_qfence(0), 64'h0000_0000_0000_1238);
+    ring_send(8'd2, 8'h00, REG_ID, 64'h0);
+    ring_send(8'd255, 8'h01, reg_event(3), 64'hDEAD);
+    ring_send(8'd0, 8'h80, REG_ID, 64'h1111);
+    ring_send(8'd7, 8'hC1, reg_event(3), 64'h0);
+    ring_wait_idle();
+    wait_ring_cycles(40);
+    if (ring_forwards - forwarded != 5)
+      fail($sformatf("%0d of 5 frames forwarded", ring_forwards - forwarded));
+    if (ring_frames.size() != 0) begin
+      fail("node answered a frame addressed to another node");
+      ring_frames.delete();
+    end
+    ring_expect_read(reg_qfence(0), qfence[0], "Q_FENCE after a frame for another node");
+    ring_expect_read(reg_event(3), events[3], "event 3 after a frame for another node");
+
+    // Upstream response right behind our request
+    ring_busy = 1;
+    ring_send(8'd0, 8'h00, reg_event(5), 64'h0);
+    ring_send(8'd0, 8'h80, reg_event(6), 64'h2222);
+    wait_ring_cycles(80);
+    if (ring_frames.size() != 1)
+      fail($sformatf("%0d responses to one request behind a passing response", ring_frames.size()));
+    else if (ring_frames[0][95:32] != events[5])
+      fail($sformatf("response behind a passing frame carries %h", ring_frames[0][95:32]));
+    ring_frames.delete();
+
+    // A second request while the first is pending is dropped
+    ring_send(8'd0, 8'h01, reg_qfence(1), 64'h0000_0000_00AB_C000);
+    ring_send(8'd0, 8'h01, reg_qfence(1), 64'h0000_0000_00DE_F000);
+    wait_ring_cycles(80);
+    if (ring_frames.size() != 1)
+      fail($sformatf("%0d responses to two requests sent back to back, expected 1", ring_frames.size()));
+    ring_frames.delete();
+    ring_busy = 0;
+    ring_expect_read(reg_qfence(1), 64'h0000_0000_00AB_C000, "Q_FENCE after a dropped request");
+
+    ring_race_trials();
+    model.final_check();
+  endtask
+
+  // A ring write of Q_FENCE meets the fence's wait-value write on the
+  // same u_qctx row, and neither may be lost
+  task automatic ring_race_trials();
+    hws_entry  fence;
+    hws_entry  held;
+    bit [47:0] addr;
+    bit [63:0] wait_value;
+    int        q;
+    q = 24;
+    ring_write(reg_qctrl(q), 64'h0);
+    model.configure_ring(q, ring_base_of(q), 6);
+    ring_write(reg_qring(q), {12'h0, 4'd6, ring_base_of(q)[47:6], 6'h0});
+    model.configure_fence(q, fence_addr_of(q));
+    ring_write(reg_qfence(q), {16'h0, fence_addr_of(q)});
+    model.configure_ctrl(q, 1'b1, 1'b1);
+    ring_write(reg_qctrl(q), 64'h3);
+    host_auto_ring[q] = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_value = model.expected_event(50) + 64'd10;
+      fence = push(q, fence_packet(50, wait_value));
+      held  = push(q, kernel_packet(q, 1, 1, 1, 1, 4, 4, 51));
+      addr  = fence_addr_of(q) + 48'(64 * (trial + 1));
+      model.configure_fence(q, addr);
+      // The write's frame takes about 60 core cycles to reach the core,
+      // and the fence check follows its doorbell by about 20
+      fork
+        ring_write(reg_qfence(q), {16'h0, addr});
+        begin
+          wait_cycles(24 + 3 * trial);
+          ring_queue(q);
+        end
+      join
+      ring_expect_read(reg_qfence(q), {16'h0, addr}, "Q_FENCE racing a wait-value write");
+      model.write_event(50, wait_value - 1);
+      ring_write(reg_event(50), wait_value - 1);
+      wait_cycles(40);
+      if (held.dispatched != 0)
+        fail("wait value lost to a racing Q_FENCE write: fence released early");
+      model.write_event(50, wait_value);
+      ring_write(reg_event(50), wait_value);
+      wait_finished(2000, "ring race");
+    end
+  endtask
+
+  // ================================================================
+  // Resets alone and together (resets)
+  // ================================================================
+  bit     trickle_on;
+  longint trickle_sent;
+
+  task automatic trickle();
+    int q;
+    while (trickle_on) begin
+      wait_cycles(6);
+      if (rst_core_n === 1'b1 && core_live > 4 && trickle_on) begin
+        q = rng.below(8);
+        if (model.queues[q].enabled && host_pending[q].size() < 4) begin
+          void'(push_four(q, rng.below(4), 64 + q));
+          trickle_sent++;
+        end
+      end
+    end
+  endtask
+
+  bit ring_loop_on;
+  int ring_loop_no_response;
+
+  task automatic ring_loop();
+    bit [63:0] rdata;
+    bit        error;
+    bit        got;
+    while (ring_loop_on) begin
+      ring_access(1'b0, reg_qstatus(rng.below(8)), 64'h0, rdata, error, got, 1'b1);
+      if (!got && rst_ring_n === 1'b1)
+        ring_loop_no_response++;
+      wait_ring_cycles(1 + rng.below(3));
+    end
+  endtask
+
+  task automatic traffic_queues(int count, int log2);
+    for (int q = 0; q < count; q++) begin
+      host_auto_ring[q] = 1;
+      setup_queue(q, log2, 1'b1);
+    end
+  endtask
+
+  task automatic core_reset_pulse(real low_ns);
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1'b0;
+    #(low_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(real low_ns);
+    @(posedge clk_ring);
+    #1.1;
+    rst_ring_n = 1'b0;
+    #(low_ns);
+    rst_ring_n = 1'b1;
+  endtask
+
+  // Transfer length in ring cycles, from the request's first byte to the
+  // response's last
+  int transfer_cycles;
+
+  task automatic measure_transfer();
+    bit [63:0] rdata;
+    bit        error;
+    bit        got;
+    longint    begin_cycle;
+    ring_wait_idle();
+    begin_cycle = ring_cycle;
+    ring_access(1'b0, REG_ID, 64'h0, rdata, error, got);
+    transfer_cycles = int'(ring_cycle - begin_cycle);
+    $display("bench: ring transfer takes %0d ring cycles", transfer_cycles);
+  endtask
+
+  task automatic reset_in_transfer(bit core_side, int at);
+    bit [63:0] old_value;
+    bit [63:0] new_value;
+    bit [63:0] rdata;
+    bit [63:0] now_value;
+    bit        error;
+    bit        got;
+    ring_read(reg_qfence(5), old_value);
+    new_value = {16'h0, 45'(rng.next64()), 3'h0};
+    got   = 0;
+    error = 0;
+    fork
+      ring_access(1'b1, reg_qfence(5), new_value, rdata, error, got, 1'b1);
+      begin
+        wait_ring_cycles(at);
+        #0.7;
+        if (core_side) begin
+          rst_core_n = 1'b0;
+          #40.0;
+          rst_core_n = 1'b1;
+        end else begin
+          rst_ring_n = 1'b0;
+          #20.0;
+          rst_ring_n = 1'b1;
+        end
+      end
+    join
+    ring_wait_idle();
+    if (core_side && !got)
+      fail($sformatf("core reset at ring cycle %0d of a transfer: no response", at));
+    wait_ring_cycles(2);
+    ring_frames.delete();
+    if (core_side)
+      wait_cycles(20);
+    ring_read(reg_qfence(5), now_value);
+    if (got && !error && now_value != new_value)
+      fail($sformatf("reset at ring cycle %0d: write answered without error but Q_FENCE reads %h, written %h",
+                     at, now_value, new_value));
+    if (now_value != old_value && now_value != new_value)
+      fail($sformatf("reset at ring cycle %0d: Q_FENCE reads %h, neither %h nor %h", at, now_value, old_value, new_value));
+  endtask
+
+  // Called while rst_ring_n is low.  The frame's first byte is on ring_in
+  // in the second ring cycle after the release, the first that may carry it.
+  task automatic ring_frame_after_reset(string what);
+    bit [95:0]  frame;
+    int         waited;
+    ring_frames.delete();
+    ring_busy    = 1;
+    ring_keep_tx = 1;
+    ring_send(8'h00, 8'h00, REG_ID, 64'h0);
+    wait (rst_ring_n === 1'b1);
+    waited = 0;
+    while (ring_frames.size() == 0 && waited < 200) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    ring_keep_tx = 0;
+    if (ring_frames.size() == 0)
+      fail($sformatf("%s: no response to a frame in the second ring cycle after the reset", what));
+    else begin
+      frame = ring_frames.pop_front();
+      if (frame != {id_value(), REG_ID, 8'h80, 8'h00})
+        fail($sformatf("%s: response %h to a read of ID in the second ring cycle after the reset", what, frame));
+    end
+    ring_frames.delete();
+    ring_busy = 0;
+  endtask
+
+  bit        in_flight_got;
+  bit        in_flight_error;
+  bit [63:0] in_flight_value;
+
+  task automatic test_resets();
+    hws_entry  k;
+    bit [63:0] value;
+    longint    released;
+    read_latency = 20;
+    core_latency = 40;
+    credit_delay = 8;
+    start_block();
+    traffic_queues(8, 5);
+    ring_write(reg_qfence(5), {16'h0, fence_addr_of(5)});
+
+    // Core reset alone, in traffic, with a ring access waiting on the core
+    trickle_on   = 1;
+    ring_loop_on = 1;
+    ring_loop_no_response = 0;
+    fork
+      trickle();
+      ring_loop();
+    join_none
+    wait_cycles(1500);
+    if (model.dispatch_count == 0)
+      fail("resets: no traffic before the core reset");
+    trickle_on   = 0;
+    ring_loop_on = 0;
+    wait (!ring_busy);
+    in_flight_got = 0;
+    fork
+      ring_access(1'b0, reg_qstatus(1), 64'h0, in_flight_value, in_flight_error, in_flight_got, 1'b1);
+    join_none
+    wait_ring_cycles(15);
+    core_reset_pulse(40.0);
+
+    // A doorbell to the disabled queue in the first cycle after it, then
+    // STATUS inside the sweep and the enable; the signal behind them may
+    // land while the sweep still runs
+    read_latency = 2;
+    released = cycle;
+    host_auto_ring[0] = 0;
+    void'(push(0, signal_packet(3)));
+    void'(push_four(0, 1, 4));
+    ring_doorbell(0, 2);
+    wait (!ring_busy);
+    if (!in_flight_got)
+      fail("ring access waiting on the core got no response across the core reset");
+    ring_read(REG_STATUS, value);
+    if (!value[0])
+      fail($sformatf("STATUS %h: clearing sweep not running %0d cycles after the core reset", value, cycle - released));
+    model.configure_ctrl(0, 1'b1, 1'b1);
+    ring_write(reg_qctrl(0), 64'h3);
+    wait_finished(3000, "after core reset");
+    ring_expect_read(reg_event(3), 64'h1, "signal right after the core reset");
+    ring_expect_read(reg_event(64), 64'h0, "event cleared by the sweep");
+    if (ring_loop_no_response != 0)
+      fail($sformatf("%0d ring accesses ended without a response across the core reset", ring_loop_no_response));
+    read_latency = 20;
+
+    // Credits and core counts are whole again after a reset in traffic
+    k = push(0, kernel_packet(0, model.num_cores, 1, 1, CORE_WAVES, CORE_REGS, CORE_LDS, 5));
+    hold_kobj[k.pkt.kobj] = 1;
+    ring_queue(0);
+    wait_until_dispatched(k, 400, "cores after the core reset");
+    wait_cycles(100);
+    if (k.dispatched != k.total)
+      fail($sformatf("after the core reset only %0d of %0d cores took a full-core workgroup", k.dispatched, k.total));
+    release_kernel(k.pkt.kobj, cycle + 2);
+    wait_finished(2000, "cores after the core reset");
+    credit_delay = 40;
+    start_credit_check();
+    for (int i = 0; i < 4; i++)
+      void'(push(0, kernel_packet(0, 4, 4, 1, 1, 4, 4, 6)));
+    ring_queue(0);
+    wait_finished(3000, "credits after the core reset");
+    stop_credit_check();
+    credit_delay = 8;
+
+    // Core reset with the ring idle, then event accesses in the sweep
+    core_reset_pulse(40.0);
+    ring_expect_error(1'b0, reg_event(3), 64'h0, "event read during the sweep");
+    ring_expect_error(1'b1, reg_event(3), 64'h55, "event write during the sweep");
+    wait_cycles(300);
+    ring_expect_read(reg_event(3), 64'h0, "event after a write rejected in the sweep");
+
+    // Ring reset alone, in traffic
+    for (int q = 0; q < 8; q++)
+      model.configure_ctrl(q, 1'b1, 1'b1);
+    for (int q = 0; q < 8; q++)
+      ring_write(reg_qctrl(q), 64'h3);
+    trickle_on   = 1;
+    ring_loop_on = 1;
+    fork
+      trickle();
+      ring_loop();
+    join_none
+    wait_cycles(800);
+    k = push(1, kernel_packet(1, 1, 1, 1, 1, 4, 4, 70));
+    hold_kobj[k.pkt.kobj] = 1;
+    wait_until_dispatched(k, 600, "ring reset");
+    trickle_on   = 0;
+    ring_loop_on = 0;
+    ring_reset_pulse(20.0);
+    void'(push(2, kernel_packet(2, 2, 1, 1, 1, 4, 4, 71)));
+    release_kernel(k.pkt.kobj, cycle + 1);
+    wait (!ring_busy);
+    ring_frames.delete();
+    ring_expect_read(REG_ID, id_value(), "first ring access after the ring reset");
+    wait_finished(4000, "after ring reset");
+    model.final_check();
+
+    // Ring reset alone with the ring idle, a frame right behind it
+    fork
+      ring_reset_pulse(20.0);
+      begin
+        wait (rst_ring_n === 1'b0);
+        ring_frame_after_reset("ring reset");
+      end
+    join
+
+    // Both together, at their minimum lengths
+    fork
+      begin
+        @(posedge clk_core);
+        #0.3;
+        rst_core_n = 1'b0;
+        #40.0;
+        rst_core_n = 1'b1;
+      end
+      begin
+        @(posedge clk_ring);
+        #2.2;
+        rst_ring_n = 1'b0;
+        #20.0;
+        rst_ring_n = 1'b1;
+      end
+      begin
+        wait (rst_ring_n === 1'b0);
+        ring_frame_after_reset("both resets");
+      end
+    join
+    host_auto_ring[3] = 0;
+    void'(push(3, kernel_packet(3, 3, 1, 1, 1, 4, 4, 72)));
+    ring_doorbell(3, 1);
+    model.configure_ctrl(3, 1'b1, 1'b0);
+    ring_write(reg_qctrl(3), 64'h1);
+    wait_finished(3000, "after both resets");
+    ring_expect_read(reg_event(72), 64'h1, "event after both resets");
+    model.final_check();
+
+    // A reset in each cycle of a ring transfer
+    measure_transfer();
+    for (int at = 0; at <= transfer_cycles + 1; at++)
+      reset_in_transfer(1'b1, at);
+    for (int at = 0; at <= transfer_cycles + 1; at++)
+      reset_in_transfer(1'b0, at);
+
+    // Traffic after all of it
+    traffic_queues(4, 4);
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < 6; i++)
+        void'(push_four(q, i, 80 + q));
+    wait_finished(4000, "after the transfer resets");
+    check_slots_free(0, 4, "resets");
+    model.final_check();
+  endtask
+
+  // ================================================================
+  // Memory BIST (mbist, mbist_fault)
+  // ================================================================
+  task automatic test_mbist(bit faulty);
+    string     macro_name;
+    string     names [9];
+    int        fault_bit;
+    int        waited;
+    bit [63:0] status;
+    names = '{"u_pktbuf_lo", "u_pktbuf_hi", "u_qctx", "u_event_even", "u_event_odd",
+              "u_kdesc_lo", "u_kdesc_hi", "u_retire_rec", "u_retire_cnt"};
+    fault_bit = -1;
+    if (faulty) begin
+      if (!$value$plusargs("sram_fault=%s", macro_name))
+        macro_name = "u_event_odd";
+      foreach (names[i])
+        if (names[i] == macro_name)
+          fault_bit = 4 + i;
+    end
+    bist_mode = 1'b1;
+    start_block();
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 60000) begin
+      @(posedge clk_core);
+      waited++;
+      if (bist_fail === 1'b1 && !faulty)
+        break;
+    end
+    $display("bench: bist_done %b bist_fail %b after %0d cycles", bist_done, bist_fail, waited);
+    if (bist_done !== 1'b1)
+      fail("bist_done did not rise");
+    if (bist_fail !== faulty)
+      fail($sformatf("bist_fail %b, expected %b", bist_fail, faulty));
+    ring_read(REG_STATUS, status);
+    if (status[1] != 1'b1 || status[2] != faulty)
+      fail($sformatf("STATUS %h: bist_done or bist_fail wrong", status));
+    if (!faulty && status[12:4] != 0)
+      fail($sformatf("STATUS %h: macro failures without a fault", status));
+    if (faulty && (fault_bit < 0 || status[12:4] != 9'(1 << (fault_bit - 4))))
+      fail($sformatf("STATUS %h: fault in %s not reported alone in bit %0d", status, macro_name, fault_bit));
+    wait_cycles(20);
+    if (bist_done !== 1'b1 || bist_fail !== faulty)
+      fail("BIST result did not stay");
+  endtask
+
+  // ================================================================
+  // Dispatch of the named run
+  // ================================================================
+  task automatic run_test();
+    case (test_name)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "fence":       test_fence();
+      "events":      test_events();
+      "errors":      test_errors();
+      "occupancy":   test_occupancy();
+      "random":      test_random();
+      "ring":        test_ring();
+      "resets":      test_resets();
+      "mbist":       test_mbist(1'b0);
+      "mbist_fault": test_mbist(1'b1);
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic finish_run();
+    if (stopping)
+      return;
+    stopping = 1;
+    $display("bench: %s finished at cycle %0d: %0d workgroups, %0d completions, %0d reads, %0d fence writes",
+             test_name, cycle, disp_total, cmpl_total, ar_total, aw_total);
+    if (model.errors != 0)
+      $display("BENCH FAIL %s: %0d errors", test_name, model.errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
