@@ -5,6 +5,7 @@
 module hws_doorbell (
     input  wire              clk,
     input  wire              rst_n,
+    input  wire              test_mode,
 
     input  wire              db_valid,
     output wire              db_ready,
@@ -44,16 +45,30 @@ module hws_doorbell (
 
     // -- Write index per queue --------------------------------------------
 
+    // Each index has its own clock gate, which holds the doorbell decode and
+    // also opens in reset, because the index takes a synchronous reset. The
+    // index loads on every edge that its gate passes.
     genvar queue;
     generate
         for (queue = 0; queue < 64; queue = queue + 1) begin : queue_index
             localparam [5:0] NUMBER = queue;
+
+            wire       write_hit    = doorbell_valid & (doorbell_queue == NUMBER);
+            wire       index_enable = write_hit | ~rst_n;
+            wire       index_clk;
             reg [12:0] write_index;
 
-            always @(posedge clk) begin
+            hws_clock_gate u_index_gate (
+                .clk         (clk),
+                .enable      (index_enable),
+                .test_enable (test_mode),
+                .gated_clk   (index_clk)
+            );
+
+            always @(posedge index_clk) begin
                 if (!rst_n) begin
                     write_index <= 13'd0;
-                end else if (doorbell_valid && doorbell_queue == NUMBER) begin
+                end else begin
                     write_index <= doorbell_index;
                 end
             end

@@ -7,6 +7,7 @@ module hws_occ #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_mode,
 
     // needs bound for the fit compare
     input  wire [5:0]    fit_waves,
@@ -143,6 +144,8 @@ module hws_occ #(
         for (core = 0; core < NUM_CORES; core = core + 1) begin : core_entry
             localparam [6:0] NUMBER = core;
 
+            wire         count_enable = winner_last[core] | release_hit[core] | ~rst_n;
+            wire         count_clk;
             reg  [5:0]   free_waves;
             reg  [11:0]  free_regs;
             reg  [11:0]  free_lds;
@@ -157,18 +160,33 @@ module hws_occ #(
             always @(posedge clk) begin
                 if (!rst_n) begin
                     release_hit[core] <= 1'b0;
-                    free_waves        <= CORE_WAVES;
-                    free_regs         <= CORE_REGS;
-                    free_lds          <= CORE_LDS;
                     fit[core]         <= 1'b0;
                 end else begin
                     release_hit[core] <= rel_valid & (rel_core == NUMBER);
-                    free_waves        <= free_waves - take_waves + give_waves;
-                    free_regs         <= free_regs  - take_regs  + give_regs;
-                    free_lds          <= free_lds   - take_lds   + give_lds;
                     fit[core]         <= (free_waves >= fit_waves)
                                        & (free_regs  >= fit_regs)
                                        & (free_lds   >= fit_lds);
+                end
+            end
+
+            // The counts move only with a pick or a release of this core, and
+            // the gate also opens for the synchronous reset.
+            hws_clock_gate u_count_gate (
+                .clk         (clk),
+                .enable      (count_enable),
+                .test_enable (test_mode),
+                .gated_clk   (count_clk)
+            );
+
+            always @(posedge count_clk) begin
+                if (!rst_n) begin
+                    free_waves <= CORE_WAVES;
+                    free_regs  <= CORE_REGS;
+                    free_lds   <= CORE_LDS;
+                end else begin
+                    free_waves <= free_waves - take_waves + give_waves;
+                    free_regs  <= free_regs  - take_regs  + give_regs;
+                    free_lds   <= free_lds   - take_lds   + give_lds;
                 end
             end
         end

@@ -5,6 +5,7 @@
 module hws_parser (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_mode,
 
     // completed packets
     input  wire          pkt_valid,
@@ -57,7 +58,7 @@ module hws_parser (
     // kernel descriptor row
     output reg           kdesc_wr_en,
     output reg  [6:0]    kdesc_wr_addr,
-    output reg  [127:0]  kdesc_wr_data,
+    output wire [127:0]  kdesc_wr_data,
 
     // retire record row and retire-order entry
     output reg           rec_wr_en,
@@ -97,6 +98,7 @@ module hws_parser (
     localparam ERROR_GRID  = 3'd3;
     localparam ERROR_NEEDS = 3'd4;
 
+    genvar part;
 
     // ------------------------------------------------------------------
     // Priority and encoding functions
@@ -243,31 +245,73 @@ module hws_parser (
     reg          sample_stopped;
     reg          sample_skip;
 
+    // The banks behind a gate load on every edge that the gate passes, since
+    // the gate enable is their only load condition. With test_mode set they
+    // load on every edge. A wide bank is split over several gates with one
+    // enable, so that no gate drives more than about 70 registers and the
+    // gated branches of the clock tree stay shallow.
+    wire         row0_load = row_arrives & (row_arriving == 2'd0);
+    wire         row1_load = row_arrives & (row_arriving == 2'd1);
+    wire [1:0]   row0_clk;
+    wire         row1_clk;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            row_arrives    <= 1'b0;
-            row_arriving   <= 2'd0;
+            row_arrives  <= 1'b0;
+            row_arriving <= 2'd0;
+        end else begin
+            row_arrives  <= pktbuf_rd_en;
+            row_arriving <= front_busy ? front_row : 2'd0;
+        end
+    end
+
+    generate
+        for (part = 0; part < 2; part = part + 1) begin : row0_gate
+            hws_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (row0_load | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (row0_clk[part])
+            );
+        end
+    endgenerate
+
+    hws_clock_gate u_row1_gate (
+        .clk         (clk),
+        .enable      (row1_load | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (row1_clk)
+    );
+
+    always @(posedge row0_clk[0]) begin
+        if (!rst_n) begin
+            row0_work <= 78'd0;
+        end else begin
+            row0_work <= pktbuf_rd_data[109:32];
+        end
+    end
+
+    always @(posedge row0_clk[1]) begin
+        if (!rst_n) begin
             row0_type      <= 8'd0;
             row0_event     <= 9'd0;
-            row0_work      <= 78'd0;
-            row1           <= 64'd0;
             sample_blocked <= 1'b0;
             sample_stopped <= 1'b0;
             sample_skip    <= 1'b0;
         end else begin
-            row_arrives  <= pktbuf_rd_en;
-            row_arriving <= front_busy ? front_row : 2'd0;
-            if (row_arrives && row_arriving == 2'd0) begin
-                row0_type      <= pktbuf_rd_data[7:0];
-                row0_event     <= pktbuf_rd_data[24:16];
-                row0_work      <= pktbuf_rd_data[109:32];
-                sample_blocked <= queue_blocked[front_queue];
-                sample_stopped <= queue_stopped[front_queue];
-                sample_skip    <= queue_skip[front_queue];
-            end
-            if (row_arrives && row_arriving == 2'd1) begin
-                row1 <= pktbuf_rd_data[63:0];
-            end
+            row0_type      <= pktbuf_rd_data[7:0];
+            row0_event     <= pktbuf_rd_data[24:16];
+            sample_blocked <= queue_blocked[front_queue];
+            sample_stopped <= queue_stopped[front_queue];
+            sample_skip    <= queue_skip[front_queue];
+        end
+    end
+
+    always @(posedge row1_clk) begin
+        if (!rst_n) begin
+            row1 <= 64'd0;
+        end else begin
+            row1 <= pktbuf_rd_data[63:0];
         end
     end
 
@@ -470,44 +514,12 @@ module hws_parser (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            back_valid      <= 1'b0;
-            back_age        <= 2'd0;
-            back_queue      <= 6'd0;
-            back_index      <= 13'd0;
-            back_kind       <= KIND_STALE;
-            back_error_code <= 3'd0;
-            back_event      <= 9'd0;
-            back_x          <= 16'd0;
-            back_y          <= 16'd0;
-            back_z          <= 16'd0;
-            back_waves      <= 6'd0;
-            back_regs       <= 12'd0;
-            back_lds        <= 12'd0;
-            back_row1       <= 64'd0;
-            back_zero       <= 1'b0;
-            back_needs_bad  <= 1'b0;
-            back_xy         <= 19'd0;
-            back_xy_big     <= 1'b0;
+            back_valid <= 1'b0;
+            back_age   <= 2'd0;
         end else begin
             if (handoff) begin
-                back_valid      <= 1'b1;
-                back_age        <= 2'd0;
-                back_queue      <= front_queue;
-                back_index      <= front_index;
-                back_kind       <= front_kind;
-                back_error_code <= front_error_code;
-                back_event      <= row0_event;
-                back_x          <= grid_x;
-                back_y          <= grid_y;
-                back_z          <= grid_z;
-                back_waves      <= need_waves;
-                back_regs       <= need_regs;
-                back_lds        <= need_lds;
-                back_row1       <= row1;
-                back_zero       <= grid_zero;
-                back_needs_bad  <= needs_bad;
-                back_xy         <= product_xy[18:0];
-                back_xy_big     <= |product_xy[34:19];
+                back_valid <= 1'b1;
+                back_age   <= 2'd0;
             end else begin
                 if (back_commit) begin
                     back_valid <= 1'b0;
@@ -516,6 +528,69 @@ module hws_parser (
                     back_age <= back_age + 2'd1;
                 end
             end
+        end
+    end
+
+    wire [2:0]   back_clk;
+
+    generate
+        for (part = 0; part < 3; part = part + 1) begin : back_gate
+            hws_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (handoff | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (back_clk[part])
+            );
+        end
+    endgenerate
+
+    always @(posedge back_clk[0]) begin
+        if (!rst_n) begin
+            back_row1 <= 64'd0;
+        end else begin
+            back_row1 <= row1;
+        end
+    end
+
+    always @(posedge back_clk[1]) begin
+        if (!rst_n) begin
+            back_x  <= 16'd0;
+            back_y  <= 16'd0;
+            back_z  <= 16'd0;
+            back_xy <= 19'd0;
+        end else begin
+            back_x  <= grid_x;
+            back_y  <= grid_y;
+            back_z  <= grid_z;
+            back_xy <= product_xy[18:0];
+        end
+    end
+
+    always @(posedge back_clk[2]) begin
+        if (!rst_n) begin
+            back_queue      <= 6'd0;
+            back_index      <= 13'd0;
+            back_kind       <= KIND_STALE;
+            back_error_code <= 3'd0;
+            back_event      <= 9'd0;
+            back_waves      <= 6'd0;
+            back_regs       <= 12'd0;
+            back_lds        <= 12'd0;
+            back_zero       <= 1'b0;
+            back_needs_bad  <= 1'b0;
+            back_xy_big     <= 1'b0;
+        end else begin
+            back_queue      <= front_queue;
+            back_index      <= front_index;
+            back_kind       <= front_kind;
+            back_error_code <= front_error_code;
+            back_event      <= row0_event;
+            back_waves      <= need_waves;
+            back_regs       <= need_regs;
+            back_lds        <= need_lds;
+            back_zero       <= grid_zero;
+            back_needs_bad  <= needs_bad;
+            back_xy_big     <= |product_xy[34:19];
         end
     end
 
@@ -530,7 +605,6 @@ module hws_parser (
             parser_chk_valid <= 1'b0;
             check_waiting    <= 1'b0;
             check_returned   <= 1'b0;
-            check_value      <= 64'd0;
             check_answered   <= 1'b0;
             check_met        <= 1'b0;
             ctx_wait_req     <= 1'b0;
@@ -546,9 +620,6 @@ module hws_parser (
                 check_waiting <= 1'b0;
             end
             check_returned <= check_response;
-            if (check_response) begin
-                check_value <= parser_chk_rvalue;
-            end
             check_answered <= check_returned;
             check_met      <= check_value >= back_row1;
             if (check_answered && !check_met) begin
@@ -556,6 +627,23 @@ module hws_parser (
             end else if (ctx_wait_gnt) begin
                 ctx_wait_req <= 1'b0;
             end
+        end
+    end
+
+    wire         check_clk;
+
+    hws_clock_gate u_check_gate (
+        .clk         (clk),
+        .enable      (check_response | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (check_clk)
+    );
+
+    always @(posedge check_clk) begin
+        if (!rst_n) begin
+            check_value <= 64'd0;
+        end else begin
+            check_value <= parser_chk_rvalue;
         end
     end
 
@@ -587,55 +675,97 @@ module hws_parser (
     always @(posedge clk) begin
         if (!rst_n) begin
             parse_done         <= 1'b0;
-            parse_queue        <= 6'd0;
-            parse_index        <= 13'd0;
-            parse_outcome      <= OUTCOME_EXEC;
-            parse_error        <= 3'd0;
-            parse_slot         <= 7'd0;
             kdesc_wr_en        <= 1'b0;
-            kdesc_wr_addr      <= 7'd0;
-            kdesc_wr_data      <= 128'd0;
             rec_wr_en          <= 1'b0;
-            rec_wr_addr        <= 7'd0;
-            rec_wr_data        <= 64'd0;
             entry_valid        <= 1'b0;
-            entry_slot         <= 7'd0;
-            entry_queue        <= 6'd0;
-            entry_event        <= 9'd0;
-            entry_done         <= 1'b0;
             parse_launch_valid <= 1'b0;
-            parse_launch_slot  <= 7'd0;
         end else begin
             parse_done  <= back_commit;
             kdesc_wr_en <= back_commit & writes_desc;
             rec_wr_en   <= back_commit & takes_slot;
             entry_valid <= back_commit & takes_slot;
-            if (back_commit) begin
-                parse_queue   <= back_queue;
-                parse_index   <= back_index;
-                parse_outcome <= outcome;
-                parse_error   <= outcome_error;
-                parse_slot    <= alloc_slot;
-                kdesc_wr_addr <= alloc_slot;
-                kdesc_wr_data <= {8'd0, back_row1[47:6], back_lds, back_regs, back_waves,
-                                  back_z, back_y, back_x};
-                rec_wr_addr   <= alloc_slot;
-                entry_slot    <= alloc_slot;
-                entry_queue   <= back_queue;
-                entry_event   <= back_event;
-                entry_done    <= kind_signal | back_zero;
-                if (kind_signal) begin
-                    rec_wr_data <= {back_event, back_queue, 49'd0};
-                end else begin
-                    rec_wr_data <= {back_event, back_queue, back_lds, back_regs, back_waves,
-                                    back_total};
-                end
-            end
             if (back_commit && launches) begin
                 parse_launch_valid <= 1'b1;
-                parse_launch_slot  <= alloc_slot;
             end else if (parse_launch_ready) begin
                 parse_launch_valid <= 1'b0;
+            end
+        end
+    end
+
+    wire [127:0] kdesc_row = {8'd0, back_row1[47:6], back_lds, back_regs, back_waves,
+                              back_z, back_y, back_x};
+    wire [63:0]  rec_row   = kind_signal ? {back_event, back_queue, 49'd0}
+                                         : {back_event, back_queue, back_lds, back_regs, back_waves,
+                                            back_total};
+    wire [3:0]   commit_clk;
+    reg  [63:0]  kdesc_low;
+    reg  [63:0]  kdesc_high;
+
+    assign kdesc_wr_data = {kdesc_high, kdesc_low};
+
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : commit_gate
+            hws_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (back_commit | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (commit_clk[part])
+            );
+        end
+    endgenerate
+
+    always @(posedge commit_clk[0]) begin
+        if (!rst_n) begin
+            kdesc_low <= 64'd0;
+        end else begin
+            kdesc_low <= kdesc_row[63:0];
+        end
+    end
+
+    always @(posedge commit_clk[1]) begin
+        if (!rst_n) begin
+            kdesc_high <= 64'd0;
+        end else begin
+            kdesc_high <= kdesc_row[127:64];
+        end
+    end
+
+    always @(posedge commit_clk[2]) begin
+        if (!rst_n) begin
+            rec_wr_data <= 64'd0;
+        end else begin
+            rec_wr_data <= rec_row;
+        end
+    end
+
+    always @(posedge commit_clk[3]) begin
+        if (!rst_n) begin
+            parse_queue       <= 6'd0;
+            parse_index       <= 13'd0;
+            parse_outcome     <= OUTCOME_EXEC;
+            parse_error       <= 3'd0;
+            parse_slot        <= 7'd0;
+            kdesc_wr_addr     <= 7'd0;
+            rec_wr_addr       <= 7'd0;
+            entry_slot        <= 7'd0;
+            entry_queue       <= 6'd0;
+            entry_event       <= 9'd0;
+            entry_done        <= 1'b0;
+            parse_launch_slot <= 7'd0;
+        end else begin
+            parse_queue   <= back_queue;
+            parse_index   <= back_index;
+            parse_outcome <= outcome;
+            parse_error   <= outcome_error;
+            parse_slot    <= alloc_slot;
+            kdesc_wr_addr <= alloc_slot;
+            rec_wr_addr   <= alloc_slot;
+            entry_slot    <= alloc_slot;
+            entry_queue   <= back_queue;
+            entry_event   <= back_event;
+            entry_done    <= kind_signal | back_zero;
+            if (launches) begin
+                parse_launch_slot <= alloc_slot;
             end
         end
     end

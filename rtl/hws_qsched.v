@@ -5,6 +5,7 @@
 module hws_qsched (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             test_mode,
 
     // write indices from the doorbells
     input  wire [64*13-1:0] db_write_index,
@@ -152,20 +153,20 @@ module hws_qsched (
     // ------------------------------------------------------------------
     // Per-queue state
     // ------------------------------------------------------------------
-    reg  [63:0]      enabled;
-    reg  [63:0]      wb_enabled;
-    reg  [64*3-1:0]  error_code;
-    reg  [64*13-1:0] read_index;
-    reg  [64*2-1:0]  in_flight;
+    wire [63:0]      enabled;
+    wire [63:0]      wb_enabled;
+    wire [64*3-1:0]  error_code;
+    wire [64*13-1:0] read_index;
+    wire [64*2-1:0]  in_flight;
     reg  [63:0]      pending;
-    reg  [63:0]      skip;
+    wire [63:0]      skip;
     reg  [63:0]      blocked;
-    reg  [64*9-1:0]  wait_event;
+    wire [64*9-1:0]  wait_event;
     reg  [63:0]      woken;
     reg  [63:0]      drain;
     reg  [63:0]      after_fence;
     reg  [63:0]      held;
-    reg  [64*7-1:0]  held_slot;
+    wire [64*7-1:0]  held_slot;
 
     wire [63:0]      error_any;
     wire [63:0]      in_flight_zero;
@@ -425,11 +426,11 @@ module hws_qsched (
     // the next edge, without reading the queue context. Every other blocked
     // queue is woken and re-checked through the queue context.
     reg  [WATCH_ENTRIES-1:0]    watch_valid;
-    reg  [WATCH_ENTRIES*6-1:0]  watch_queue;
-    reg  [WATCH_ENTRIES*9-1:0]  watch_event;
-    reg  [WATCH_ENTRIES*64-1:0] watch_value;
+    wire [WATCH_ENTRIES*6-1:0]  watch_queue;
+    wire [WATCH_ENTRIES*9-1:0]  watch_event;
+    wire [WATCH_ENTRIES*64-1:0] watch_value;
     reg  [WATCH_ENTRIES-1:0]    watch_held;
-    reg  [WATCH_ENTRIES*7-1:0]  watch_slot;
+    wire [WATCH_ENTRIES*7-1:0]  watch_slot;
 
     wire [WATCH_ENTRIES-1:0]    watch_hit;
     wire [WATCH_ENTRIES-1:0]    watch_hold_hit;
@@ -484,31 +485,63 @@ module hws_qsched (
         integer k;
         if (!rst_n) begin
             watch_valid <= {WATCH_ENTRIES{1'b0}};
-            watch_queue <= {WATCH_ENTRIES*6{1'b0}};
-            watch_event <= {WATCH_ENTRIES*9{1'b0}};
-            watch_value <= {WATCH_ENTRIES*64{1'b0}};
             watch_held  <= {WATCH_ENTRIES{1'b0}};
-            watch_slot  <= {WATCH_ENTRIES*7{1'b0}};
         end else begin
             for (k = 0; k < WATCH_ENTRIES; k = k + 1) begin
                 if (watch_take && watch_free[k]) begin
-                    watch_valid[k]          <= 1'b1;
-                    watch_queue[6*k +: 6]   <= checking_queue;
-                    watch_event[9*k +: 9]   <= checking_event;
-                    watch_value[64*k +: 64] <= fence_wait_value;
-                    watch_held[k]           <= 1'b0;
+                    watch_valid[k] <= 1'b1;
+                    watch_held[k]  <= 1'b0;
                 end else begin
                     if (watch_hit[k]) begin
                         watch_valid[k] <= 1'b0;
                     end
                     if (watch_hold_hit[k]) begin
-                        watch_held[k]         <= 1'b1;
-                        watch_slot[7*k +: 7]  <= parse_slot;
+                        watch_held[k] <= 1'b1;
                     end
                 end
             end
         end
     end
+
+    // The gate opens on any unmet fence, a superset of watch_take, to keep
+    // the wake compare out of the enable.
+    generate
+        for (g = 0; g < WATCH_ENTRIES; g = g + 1) begin : watch_entry
+            wire         entry_enable = (fence_unmet & watch_free[g]) | watch_hold_hit[g] | ~rst_n;
+            wire         entry_clk;
+            reg  [5:0]   entry_queue;
+            reg  [8:0]   entry_event;
+            reg  [63:0]  entry_value;
+            reg  [6:0]   entry_slot;
+
+            hws_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (entry_enable),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (!rst_n) begin
+                    entry_queue <= 6'd0;
+                    entry_event <= 9'd0;
+                    entry_value <= 64'd0;
+                    entry_slot  <= 7'd0;
+                end else if (watch_take && watch_free[g]) begin
+                    entry_queue <= checking_queue;
+                    entry_event <= checking_event;
+                    entry_value <= fence_wait_value;
+                end else if (watch_hold_hit[g]) begin
+                    entry_slot <= parse_slot;
+                end
+            end
+
+            assign watch_queue[6*g +: 6]   = entry_queue;
+            assign watch_event[9*g +: 9]   = entry_event;
+            assign watch_value[64*g +: 64] = entry_value;
+            assign watch_slot[7*g +: 7]    = entry_slot;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Re-checks of woken queues
@@ -521,6 +554,8 @@ module hws_qsched (
     reg          recheck_have_value;
     reg  [63:0]  recheck_wait;
     reg  [63:0]  recheck_value;
+    wire         recheck_wait_clk;
+    wire         recheck_value_clk;
     reg  [63:0]  recheck_mask;
 
     wire [63:0]  recheck_candidates = woken & blocked & ~watched & ~checking_select;
@@ -551,8 +586,6 @@ module hws_qsched (
             recheck_chk_waiting <= 1'b0;
             recheck_have_wait   <= 1'b0;
             recheck_have_value  <= 1'b0;
-            recheck_wait        <= 64'd0;
-            recheck_value       <= 64'd0;
             recheck_mask        <= 64'd0;
             ctx_recheck_req     <= 1'b0;
             ctx_recheck_queue   <= 6'd0;
@@ -577,11 +610,9 @@ module hws_qsched (
                     recheck_chk_waiting <= 1'b1;
                 end
                 if (ctx_recheck_rvalid) begin
-                    recheck_wait      <= qctx_rd_row[191:128];
                     recheck_have_wait <= 1'b1;
                 end
                 if (recheck_response) begin
-                    recheck_value       <= sched_chk_rvalue;
                     recheck_have_value  <= 1'b1;
                     recheck_chk_waiting <= 1'b0;
                 end
@@ -591,6 +622,36 @@ module hws_qsched (
                     recheck_have_value <= 1'b0;
                 end
             end
+        end
+    end
+
+    hws_clock_gate u_recheck_wait_gate (
+        .clk         (clk),
+        .enable      (ctx_recheck_rvalid | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (recheck_wait_clk)
+    );
+
+    hws_clock_gate u_recheck_value_gate (
+        .clk         (clk),
+        .enable      (recheck_response | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (recheck_value_clk)
+    );
+
+    always @(posedge recheck_wait_clk) begin
+        if (!rst_n) begin
+            recheck_wait <= 64'd0;
+        end else if (!recheck_start && ctx_recheck_rvalid) begin
+            recheck_wait <= qctx_rd_row[191:128];
+        end
+    end
+
+    always @(posedge recheck_value_clk) begin
+        if (!rst_n) begin
+            recheck_value <= 64'd0;
+        end else if (!recheck_start && recheck_response) begin
+            recheck_value <= sched_chk_rvalue;
         end
     end
 
@@ -652,61 +713,21 @@ module hws_qsched (
     always @(posedge clk) begin : queue_update
         integer q;
         if (!rst_n) begin
-            enabled     <= 64'd0;
-            wb_enabled  <= 64'd0;
-            error_code  <= {64*3{1'b0}};
-            read_index  <= {64*13{1'b0}};
-            in_flight   <= {64*2{1'b0}};
             pending     <= 64'd0;
-            skip        <= 64'd0;
             blocked     <= 64'd0;
-            wait_event  <= {64*9{1'b0}};
             woken       <= 64'd0;
             drain       <= 64'd0;
             after_fence <= 64'd0;
             held        <= 64'd0;
-            held_slot   <= {64*7{1'b0}};
         end else begin
             for (q = 0; q < 64; q = q + 1) begin
-                // control register
-                if (ctrl_hit[q]) begin
-                    enabled[q]    <= cfg_ctrl_wdata[0];
-                    wb_enabled[q] <= cfg_ctrl_wdata[1];
-                end
-
-                // error code, first error kept until cleared
-                if (rewind_hit[q] && parse_failed && error_free[q]) begin
-                    error_code[3*q +: 3] <= parse_error;
-                end else if (write_failed[q] && error_free[q]) begin
-                    error_code[3*q +: 3] <= ERROR_WRITE;
-                end else if (error_clear[q]) begin
-                    error_code[3*q +: 3] <= 3'd0;
-                end
-
-                // read index and packets in flight
-                if (rewind_hit[q]) begin
-                    read_index[13*q +: 13] <= parse_index;
-                end else if (commit_hit[q]) begin
-                    read_index[13*q +: 13] <= choice_index_next;
-                end
-                in_flight[2*q +: 2] <= in_flight[2*q +: 2] + {1'b0, commit_hit[q]}
-                                                           - {1'b0, parse_select[q]};
                 pending[q] <= db_write_index[13*q +: 13] != read_index[13*q +: 13];
-
-                // A packet of the queue still in flight behind a rewound one,
-                // or committed on the same edge, is stale.
-                if (rewind_hit[q]) begin
-                    skip[q] <= in_flight_two[q] | commit_hit[q];
-                end else if (stale_hit[q]) begin
-                    skip[q] <= 1'b0;
-                end
 
                 // fence state
                 if (check_hit[q]) begin
-                    blocked[q]             <= 1'b1;
-                    wait_event[9*q +: 9]   <= parser_chk_event;
-                    drain[q]               <= 1'b1;
-                    after_fence[q]         <= in_flight_one[q] & ~commit_hit[q];
+                    blocked[q]     <= 1'b1;
+                    drain[q]       <= 1'b1;
+                    after_fence[q] <= in_flight_one[q] & ~commit_hit[q];
                 end else begin
                     if (unblock[q]) begin
                         blocked[q] <= 1'b0;
@@ -722,14 +743,104 @@ module hws_qsched (
 
                 // held kernel
                 if (hold_hit[q]) begin
-                    held[q]              <= 1'b1;
-                    held_slot[7*q +: 7]  <= parse_slot;
+                    held[q] <= 1'b1;
                 end else if (release_hit[q]) begin
                     held[q] <= 1'b0;
                 end
             end
         end
     end
+
+    // ------------------------------------------------------------------
+    // Gated queue state
+    // ------------------------------------------------------------------
+    // Every write to this group comes with a parse outcome, a commit, a
+    // fence check, a control write or a write error of its queue, so one
+    // gate per queue covers the group. The gate also opens in reset,
+    // because the group takes a synchronous reset.
+    generate
+        for (g = 0; g < 64; g = g + 1) begin : queue_state
+            wire         state_enable = parse_select[g] | commit_hit[g] | check_hit[g]
+                                      | ctrl_hit[g] | write_failed[g] | ~rst_n;
+            wire         state_clk;
+            reg          state_enabled;
+            reg          state_wb_enabled;
+            reg  [2:0]   state_error;
+            reg  [12:0]  state_read_index;
+            reg  [1:0]   state_in_flight;
+            reg          state_skip;
+            reg  [8:0]   state_wait_event;
+            reg  [6:0]   state_held_slot;
+
+            hws_clock_gate u_state_gate (
+                .clk         (clk),
+                .enable      (state_enable),
+                .test_enable (test_mode),
+                .gated_clk   (state_clk)
+            );
+
+            always @(posedge state_clk) begin
+                if (!rst_n) begin
+                    state_enabled    <= 1'b0;
+                    state_wb_enabled <= 1'b0;
+                    state_error      <= 3'd0;
+                    state_read_index <= 13'd0;
+                    state_in_flight  <= 2'd0;
+                    state_skip       <= 1'b0;
+                    state_wait_event <= 9'd0;
+                    state_held_slot  <= 7'd0;
+                end else begin
+                    // control register
+                    if (ctrl_hit[g]) begin
+                        state_enabled    <= cfg_ctrl_wdata[0];
+                        state_wb_enabled <= cfg_ctrl_wdata[1];
+                    end
+
+                    // error code, first error kept until cleared
+                    if (rewind_hit[g] && parse_failed && error_free[g]) begin
+                        state_error <= parse_error;
+                    end else if (write_failed[g] && error_free[g]) begin
+                        state_error <= ERROR_WRITE;
+                    end else if (error_clear[g]) begin
+                        state_error <= 3'd0;
+                    end
+
+                    // read index and packets in flight
+                    if (rewind_hit[g]) begin
+                        state_read_index <= parse_index;
+                    end else if (commit_hit[g]) begin
+                        state_read_index <= choice_index_next;
+                    end
+                    state_in_flight <= state_in_flight + {1'b0, commit_hit[g]}
+                                                       - {1'b0, parse_select[g]};
+
+                    // A packet of the queue still in flight behind a rewound
+                    // one, or committed on the same edge, is stale.
+                    if (rewind_hit[g]) begin
+                        state_skip <= in_flight_two[g] | commit_hit[g];
+                    end else if (stale_hit[g]) begin
+                        state_skip <= 1'b0;
+                    end
+
+                    if (check_hit[g]) begin
+                        state_wait_event <= parser_chk_event;
+                    end
+                    if (hold_hit[g]) begin
+                        state_held_slot <= parse_slot;
+                    end
+                end
+            end
+
+            assign enabled[g]             = state_enabled;
+            assign wb_enabled[g]          = state_wb_enabled;
+            assign error_code[3*g +: 3]   = state_error;
+            assign read_index[13*g +: 13] = state_read_index;
+            assign in_flight[2*g +: 2]    = state_in_flight;
+            assign skip[g]                = state_skip;
+            assign wait_event[9*g +: 9]   = state_wait_event;
+            assign held_slot[7*g +: 7]    = state_held_slot;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Configuration reads

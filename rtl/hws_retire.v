@@ -5,6 +5,7 @@
 module hws_retire (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_mode,
 
     // completions from the cores
     input  wire          cmpl_valid,
@@ -83,7 +84,7 @@ module hws_retire (
     // AXI4 manager, write data
     output wire          m_axi_wvalid,
     input  wire          m_axi_wready,
-    output reg  [127:0]  m_axi_wdata,
+    output wire [127:0]  m_axi_wdata,
     output reg  [15:0]   m_axi_wstrb,
     output wire          m_axi_wlast,
 
@@ -97,7 +98,7 @@ module hws_retire (
     localparam WRITEBACK_DEPTH = 4;
     localparam RESPONSE_DEPTH  = 16;
 
-    integer i;
+    genvar part;
 
     // -- Completion slice (E0) --------------------------------------------
 
@@ -230,19 +231,19 @@ module hws_retire (
     // Each queue's unretired entries form a list of kernel slots. The head of
     // a list is marked per slot, so a head that is done is found without
     // reading any pointer.
-    reg  [127:0] slot_done;
-    reg  [127:0] slot_head;
-    reg  [127:0] slot_tail;
-    reg  [6:0]   slot_next  [0:127];
-    reg  [5:0]   slot_queue [0:127];
-    reg  [8:0]   slot_event [0:127];
-    reg  [6:0]   tail_slot  [0:63];
-    reg  [63:0]  tail_valid;
+    reg  [127:0]     slot_done;
+    reg  [127:0]     slot_head;
+    reg  [127:0]     slot_tail;
+    wire [128*7-1:0] slot_next;
+    wire [128*6-1:0] slot_queue;
+    wire [128*9-1:0] slot_event;
+    wire [64*7-1:0]  tail_slot;
+    reg  [63:0]      tail_valid;
 
     // pick stage
     reg          pick_valid;
     reg  [6:0]   pick_slot;
-    reg  [127:0] pick_above;
+    wire [127:0] pick_above;
 
     // increment stage
     reg          inc_stage_valid;
@@ -257,17 +258,31 @@ module hws_retire (
     // completion has just made done at the head of its queue (fence path).
     wire [6:0]   pop_slot  = pick_valid ? pick_slot : e1_slot;
     wire         pop_tail  = slot_tail[pop_slot];
-    wire [6:0]   pop_next  = slot_next[pop_slot];
-    wire [5:0]   pop_queue = slot_queue[pop_slot];
-    wire [8:0]   pop_event = slot_event[pop_slot];
+    wire [6:0]   pop_next  = slot_next[7*pop_slot +: 7];
+    wire [5:0]   pop_queue = slot_queue[6*pop_slot +: 6];
+    wire [8:0]   pop_event = slot_event[9*pop_slot +: 9];
 
     wire         pick_move = pick_valid & stage_free;
     wire         fast_move = ~pick_valid & stage_free & kernel_done & slot_head[e1_slot];
     wire         pop       = pick_move | fast_move;
 
-    wire [6:0]   append_after  = tail_slot[append_queue];
     wire         append_linked = tail_valid[append_queue]
                                & ~(pop & pop_tail & (pop_queue == append_queue));
+
+    // The tail that an append links behind is looked up a cycle ahead, with
+    // the append in progress forwarded, so that the gates of the slot table
+    // take their enable from registers.
+    reg  [6:0]   append_after;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            append_after <= 7'd0;
+        end else if (append_valid && append_queue == entry_queue) begin
+            append_after <= append_slot;
+        end else begin
+            append_after <= tail_slot[7*entry_queue +: 7];
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -276,14 +291,6 @@ module hws_retire (
             slot_head  <= 128'd0;
             slot_tail  <= 128'd0;
             tail_valid <= 64'd0;
-            for (i = 0; i < 128; i = i + 1) begin
-                slot_next[i]  <= 7'd0;
-                slot_queue[i] <= 6'd0;
-                slot_event[i] <= 9'd0;
-            end
-            for (i = 0; i < 64; i = i + 1) begin
-                tail_slot[i] <= 7'd0;
-            end
         end else begin
             // counting
             if (e1_valid) begin
@@ -305,15 +312,11 @@ module hws_retire (
 
             // append, after removal so that it wins on the tail flags
             if (append_valid) begin
-                slot_fresh[append_slot] <= 1'b1;
-                slot_done[append_slot]  <= append_done;
-                slot_tail[append_slot]  <= 1'b1;
-                slot_queue[append_slot] <= append_queue;
-                slot_event[append_slot] <= append_event;
-                tail_slot[append_queue]  <= append_slot;
+                slot_fresh[append_slot]  <= 1'b1;
+                slot_done[append_slot]   <= append_done;
+                slot_tail[append_slot]   <= 1'b1;
                 tail_valid[append_queue] <= 1'b1;
                 if (tail_valid[append_queue]) begin
-                    slot_next[append_after] <= append_slot;
                     slot_tail[append_after] <= 1'b0;
                 end
                 if (!append_linked) begin
@@ -322,6 +325,90 @@ module hws_retire (
             end
         end
     end
+
+    // -- Gated slot and tail tables ---------------------------------------
+
+    // A slot's entry is written only by an append, to the new slot or to the
+    // tail it follows. The gates also open in reset.
+    genvar slot;
+    generate
+        for (slot = 0; slot < 128; slot = slot + 1) begin : slot_entry
+            localparam [6:0] NUMBER = slot;
+
+            wire         table_write  = (append_slot == NUMBER) | (append_after == NUMBER);
+            wire         table_enable = (append_valid & table_write) | ~rst_n;
+            wire         table_clk;
+            reg  [6:0]   table_next;
+            reg  [5:0]   table_queue;
+            reg  [8:0]   table_event;
+
+            hws_clock_gate u_table_gate (
+                .clk         (clk),
+                .enable      (table_enable),
+                .test_enable (test_mode),
+                .gated_clk   (table_clk)
+            );
+
+            always @(posedge table_clk) begin
+                if (!rst_n) begin
+                    table_next  <= 7'd0;
+                    table_queue <= 6'd0;
+                    table_event <= 9'd0;
+                end else if (append_valid) begin
+                    if (append_slot == NUMBER) begin
+                        table_queue <= append_queue;
+                        table_event <= append_event;
+                    end
+                    if (tail_valid[append_queue] && append_after == NUMBER) begin
+                        table_next <= append_slot;
+                    end
+                end
+            end
+
+            assign slot_next[7*slot +: 7]  = table_next;
+            assign slot_queue[6*slot +: 6] = table_queue;
+            assign slot_event[9*slot +: 9] = table_event;
+        end
+    endgenerate
+
+    // One gate per pair of queues, since a tail pointer alone is 7 bits.
+    genvar pair;
+    generate
+        for (pair = 0; pair < 32; pair = pair + 1) begin : tail_pair
+            localparam [4:0] NUMBER = pair;
+            localparam [5:0] EVEN   = 2 * pair;
+            localparam [5:0] ODD    = 2 * pair + 1;
+
+            wire         pair_enable = (append_valid & (append_queue[5:1] == NUMBER)) | ~rst_n;
+            wire         pair_clk;
+            reg  [6:0]   even_tail;
+            reg  [6:0]   odd_tail;
+
+            hws_clock_gate u_pair_gate (
+                .clk         (clk),
+                .enable      (pair_enable),
+                .test_enable (test_mode),
+                .gated_clk   (pair_clk)
+            );
+
+            always @(posedge pair_clk) begin
+                if (!rst_n) begin
+                    even_tail <= 7'd0;
+                    odd_tail  <= 7'd0;
+                end else if (append_valid) begin
+                    if (append_queue == EVEN) begin
+                        even_tail <= append_slot;
+                    end
+                    if (append_queue == ODD) begin
+                        odd_tail <= append_slot;
+                    end
+                end
+            end
+
+            assign tail_slot[7*EVEN +: 7] = even_tail;
+            assign tail_slot[7*ODD +: 7]  = odd_tail;
+        end
+    endgenerate
 
     // -- Round-robin pick of a done head ----------------------------------
 
@@ -356,19 +443,56 @@ module hws_retire (
         end
     end
 
+    // The pick, write-back and write registers load on every edge that
+    // their gate passes, since the gate enable is their only load condition.
+    // A wide bank is split over several gates with one enable, so that no
+    // gate drives more than about 70 registers and the gated branches of the
+    // clock tree stay shallow.
+    wire         pick_load = ~pick_valid & |ready;
+    wire [1:0]   pick_clk;
+    reg  [63:0]  pick_above_low;
+    reg  [63:0]  pick_above_high;
+
+    assign pick_above = {pick_above_high, pick_above_low};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             pick_valid <= 1'b0;
-            pick_slot  <= 7'd0;
-            pick_above <= 128'd0;
         end else if (pick_valid) begin
             if (stage_free) begin
                 pick_valid <= 1'b0;
             end
         end else if (|ready) begin
             pick_valid <= 1'b1;
-            pick_slot  <= first_slot;
-            pick_above <= next_above;
+        end
+    end
+
+    generate
+        for (part = 0; part < 2; part = part + 1) begin : pick_gate
+            hws_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (pick_load | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (pick_clk[part])
+            );
+        end
+    endgenerate
+
+    always @(posedge pick_clk[0]) begin
+        if (!rst_n) begin
+            pick_above_low <= 64'd0;
+        end else begin
+            pick_above_low <= next_above[63:0];
+        end
+    end
+
+    always @(posedge pick_clk[1]) begin
+        if (!rst_n) begin
+            pick_slot       <= 7'd0;
+            pick_above_high <= 64'd0;
+        end else begin
+            pick_slot       <= first_slot;
+            pick_above_high <= next_above[127:64];
         end
     end
 
@@ -437,14 +561,14 @@ module hws_retire (
 
     // Entries wait here for their fence address from the queue context and
     // for the write channels. Addresses return in the order they were granted.
-    reg  [5:0]   writeback_queue [0:WRITEBACK_DEPTH-1];
-    reg  [63:0]  writeback_value [0:WRITEBACK_DEPTH-1];
-    reg  [44:0]  writeback_addr  [0:WRITEBACK_DEPTH-1];
-    reg  [WRITEBACK_DEPTH-1:0] writeback_used;
-    reg  [2:0]   writeback_head;
-    reg  [2:0]   writeback_tail;
-    reg  [2:0]   writeback_asked;
-    reg  [2:0]   writeback_filled;
+    wire [WRITEBACK_DEPTH*6-1:0]  writeback_queue;
+    wire [WRITEBACK_DEPTH*64-1:0] writeback_value;
+    wire [WRITEBACK_DEPTH*45-1:0] writeback_addr;
+    reg  [WRITEBACK_DEPTH-1:0]    writeback_used;
+    reg  [2:0]                    writeback_head;
+    reg  [2:0]                    writeback_tail;
+    reg  [2:0]                    writeback_asked;
+    reg  [2:0]                    writeback_filled;
 
     reg          aw_pending;
     reg          w_pending;
@@ -455,8 +579,9 @@ module hws_retire (
     wire         head_addressed = (writeback_head != writeback_filled);
     wire         issue          = write_idle & head_addressed & (response_count < RESPONSE_DEPTH);
     wire [1:0]   head_index     = writeback_head[1:0];
-    wire [44:0]  head_addr      = writeback_addr[head_index];
-    wire [63:0]  head_value     = writeback_value[head_index];
+    wire [44:0]  head_addr      = writeback_addr[45*head_index +: 45];
+    wire [63:0]  head_value     = writeback_value[64*head_index +: 64];
+    wire [5:0]   head_queue     = writeback_queue[6*head_index +: 6];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -468,16 +593,9 @@ module hws_retire (
             writeback_count   <= 3'd0;
             retire_qctx_req   <= 1'b0;
             retire_qctx_queue <= 6'd0;
-            for (i = 0; i < WRITEBACK_DEPTH; i = i + 1) begin
-                writeback_queue[i] <= 6'd0;
-                writeback_value[i] <= 64'd0;
-                writeback_addr[i]  <= 45'd0;
-            end
         end else begin
             if (writeback_push) begin
-                writeback_queue[writeback_tail[1:0]] <= value_stage_queue;
-                writeback_value[writeback_tail[1:0]] <= inc_rvalue;
-                writeback_used[writeback_tail[1:0]]  <= 1'b1;
+                writeback_used[writeback_tail[1:0]] <= 1'b1;
                 writeback_tail <= writeback_tail + 3'd1;
             end
             if (issue) begin
@@ -495,15 +613,67 @@ module hws_retire (
                 end
             end else if (writeback_asked != writeback_tail) begin
                 retire_qctx_req   <= 1'b1;
-                retire_qctx_queue <= writeback_queue[writeback_asked[1:0]];
+                retire_qctx_queue <= writeback_queue[6*writeback_asked[1:0] +: 6];
             end
 
             if (retire_qctx_rvalid) begin
-                writeback_addr[writeback_filled[1:0]] <= qctx_rd_row[108:64];
                 writeback_filled <= writeback_filled + 3'd1;
             end
         end
     end
+
+    // An entry is loaded by its push and later by its address, each behind
+    // a gate of its own.
+    genvar item;
+    generate
+        for (item = 0; item < WRITEBACK_DEPTH; item = item + 1) begin : writeback_entry
+            localparam [1:0] NUMBER = item;
+
+            wire         entry_push = writeback_push & (writeback_tail[1:0] == NUMBER);
+            wire         entry_fill = retire_qctx_rvalid & (writeback_filled[1:0] == NUMBER);
+            wire         push_clk;
+            wire         fill_clk;
+            reg  [5:0]   saved_queue;
+            reg  [63:0]  saved_value;
+            reg  [44:0]  saved_addr;
+
+            hws_clock_gate u_push_gate (
+                .clk         (clk),
+                .enable      (entry_push | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (push_clk)
+            );
+
+            hws_clock_gate u_fill_gate (
+                .clk         (clk),
+                .enable      (entry_fill | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (fill_clk)
+            );
+
+            always @(posedge push_clk) begin
+                if (!rst_n) begin
+                    saved_queue <= 6'd0;
+                    saved_value <= 64'd0;
+                end else begin
+                    saved_queue <= value_stage_queue;
+                    saved_value <= inc_rvalue;
+                end
+            end
+
+            always @(posedge fill_clk) begin
+                if (!rst_n) begin
+                    saved_addr <= 45'd0;
+                end else begin
+                    saved_addr <= qctx_rd_row[108:64];
+                end
+            end
+
+            assign writeback_queue[6*item +: 6]   = saved_queue;
+            assign writeback_value[64*item +: 64] = saved_value;
+            assign writeback_addr[45*item +: 45]  = saved_addr;
+        end
+    endgenerate
 
     // -- Write channels ---------------------------------------------------
 
@@ -520,20 +690,12 @@ module hws_retire (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            aw_pending   <= 1'b0;
-            w_pending    <= 1'b0;
-            write_queue  <= 6'd0;
-            m_axi_awaddr <= 48'd0;
-            m_axi_wdata  <= 128'd0;
-            m_axi_wstrb  <= 16'd0;
+            aw_pending <= 1'b0;
+            w_pending  <= 1'b0;
         end else begin
             if (issue) begin
-                aw_pending   <= 1'b1;
-                w_pending    <= 1'b1;
-                write_queue  <= writeback_queue[head_index];
-                m_axi_awaddr <= {head_addr, 3'd0};
-                m_axi_wdata  <= {head_value, head_value};
-                m_axi_wstrb  <= head_addr[0] ? 16'hFF00 : 16'h00FF;
+                aw_pending <= 1'b1;
+                w_pending  <= 1'b1;
             end else begin
                 if (m_axi_awready) begin
                     aw_pending <= 1'b0;
@@ -545,15 +707,61 @@ module hws_retire (
         end
     end
 
+    // The write registers and the response ring load only on an issue.
+    wire [2:0]   issue_clk;
+    reg  [63:0]  write_data_low;
+    reg  [63:0]  write_data_high;
+
+    assign m_axi_wdata = {write_data_high, write_data_low};
+
+    generate
+        for (part = 0; part < 3; part = part + 1) begin : issue_gate
+            hws_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (issue | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (issue_clk[part])
+            );
+        end
+    endgenerate
+
+    always @(posedge issue_clk[0]) begin
+        if (!rst_n) begin
+            write_data_low <= 64'd0;
+        end else begin
+            write_data_low <= head_value;
+        end
+    end
+
+    always @(posedge issue_clk[1]) begin
+        if (!rst_n) begin
+            write_data_high <= 64'd0;
+        end else begin
+            write_data_high <= head_value;
+        end
+    end
+
+    always @(posedge issue_clk[2]) begin
+        if (!rst_n) begin
+            write_queue  <= 6'd0;
+            m_axi_awaddr <= 48'd0;
+            m_axi_wstrb  <= 16'd0;
+        end else begin
+            write_queue  <= head_queue;
+            m_axi_awaddr <= {head_addr, 3'd0};
+            m_axi_wstrb  <= head_addr[0] ? 16'hFF00 : 16'h00FF;
+        end
+    end
+
     // -- Write responses --------------------------------------------------
 
     // Writes leave with one ID, so responses return in issue order and the
     // queue of each outstanding write is kept in a small ring.
-    reg  [5:0]   response_queue [0:RESPONSE_DEPTH-1];
-    reg  [3:0]   response_head;
-    reg  [3:0]   response_tail;
-    reg          b_valid;
-    reg          b_error;
+    wire [RESPONSE_DEPTH*6-1:0] response_queue;
+    reg  [3:0]                  response_head;
+    reg  [3:0]                  response_tail;
+    reg                         b_valid;
+    reg                         b_error;
 
     wire         response_pop = b_valid & (response_count != 5'd0);
 
@@ -567,15 +775,11 @@ module hws_retire (
             response_count <= 5'd0;
             wr_error_valid <= 1'b0;
             wr_error_queue <= 6'd0;
-            for (i = 0; i < RESPONSE_DEPTH; i = i + 1) begin
-                response_queue[i] <= 6'd0;
-            end
         end else begin
             b_open  <= 1'b1;
             b_valid <= m_axi_bvalid & b_open;
             b_error <= (m_axi_bresp != 2'd0) | (m_axi_bid != 4'd0);
             if (issue) begin
-                response_queue[response_tail] <= writeback_queue[head_index];
                 response_tail <= response_tail + 4'd1;
             end
             if (response_pop) begin
@@ -584,10 +788,38 @@ module hws_retire (
             response_count <= response_count + {4'd0, issue} - {4'd0, response_pop};
             wr_error_valid <= response_pop & b_error;
             if (response_pop) begin
-                wr_error_queue <= response_queue[response_head];
+                wr_error_queue <= response_queue[6*response_head +: 6];
             end
         end
     end
+
+    // The ring is gated in halves, each opened by an issue into it.
+    generate
+        for (part = 0; part < 2; part = part + 1) begin : response_half
+            localparam [0:0] NUMBER = part;
+
+            wire                        half_enable = (issue & (response_tail[3] == NUMBER)) | ~rst_n;
+            wire                        half_clk;
+            reg  [RESPONSE_DEPTH*3-1:0] half_queue;
+
+            hws_clock_gate u_half_gate (
+                .clk         (clk),
+                .enable      (half_enable),
+                .test_enable (test_mode),
+                .gated_clk   (half_clk)
+            );
+
+            always @(posedge half_clk) begin
+                if (!rst_n) begin
+                    half_queue <= {RESPONSE_DEPTH*3{1'b0}};
+                end else begin
+                    half_queue[6*response_tail[2:0] +: 6] <= head_queue;
+                end
+            end
+
+            assign response_queue[RESPONSE_DEPTH*3*part +: RESPONSE_DEPTH*3] = half_queue;
+        end
+    endgenerate
 
     // -- Unretired queues -------------------------------------------------
 
@@ -606,7 +838,7 @@ module hws_retire (
         end
         for (entry = 0; entry < WRITEBACK_DEPTH; entry = entry + 1) begin
             if (writeback_used[entry]) begin
-                unretired[writeback_queue[entry]] = 1'b1;
+                unretired[writeback_queue[6*entry +: 6]] = 1'b1;
             end
         end
         if (aw_pending | w_pending) begin

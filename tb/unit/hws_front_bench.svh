@@ -11,6 +11,7 @@
     // ==================================================================
     logic clk = 1'b0;
     logic rst_n = 1'b0;
+    logic test_mode = 1'b0;
 
     always #1 clk = ~clk;
 
@@ -609,12 +610,20 @@
     // ==================================================================
     // Configuration access
     // ==================================================================
-    task automatic ctrl_write(int queue, bit enable, bit writeback);
+    // Tasks drive the units a little after the edge. Verilator lets a task's
+    // nonblocking drive on the edge itself reach registers behind a clock
+    // gate on that same edge.
+    task automatic after_edge();
         @(posedge clk);
+        #0.1;
+    endtask
+
+    task automatic ctrl_write(int queue, bit enable, bit writeback);
+        after_edge();
         cfg_queue      <= queue[5:0];
         cfg_ctrl_wdata <= {writeback, enable};
         cfg_ctrl_we    <= 1'b1;
-        @(posedge clk);
+        after_edge();
         cfg_ctrl_we    <= 1'b0;
     endtask
 
@@ -627,7 +636,7 @@
 
     task automatic qctx_access(bit write, bit fence, int queue, logic [63:0] wdata, output logic [63:0] rdata);
         int waited = 0;
-        @(posedge clk);
+        after_edge();
         cfg_qctx_req   <= 1'b1;
         cfg_qctx_we    <= write;
         cfg_qctx_field <= fence;
@@ -641,6 +650,7 @@
             fail($sformatf("queue context access took %0d cycles", waited));
         end
         rdata = cfg_qctx_rdata;
+        #0.1;
         cfg_qctx_req <= 1'b0;
     endtask
 
@@ -692,7 +702,8 @@
         for (int r = 0; r < 64; r++) begin
             u_qctx_ram.u_ram.memory[r] = 'x;
         end
-        repeat (4) @(posedge clk);
+        repeat (3) @(posedge clk);
+        after_edge();
         rst_n <= 1'b1;
         @(posedge clk);
         @(negedge clk);
