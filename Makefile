@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 
 include flow/flow.mk
 
@@ -21,7 +22,7 @@ ci: bench units place equivalence early check-floorplan
 
 # Testbench, design rules and mutants on the RTL
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/bench
 
 # Unit benches of single units
 UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))

@@ -24,40 +24,40 @@ The serious findings are listed below.
    ====  ==========================================  ==========================================  ==========================================  ==========
    ID    Failing case                                Fix                                         Covered by                                  Result
    ====  ==========================================  ==========================================  ==========================================  ==========
-   R1    A fence reads event e at edge P and a       Blocked flag and wait event set on the      ``fence`` run: signal at every offset       see 4
+   R1    A fence reads event e at edge P and a       Blocked flag and wait event set on the      ``fence`` run: signal at every offset       pass
          kernel retiring at P + 1 writes e; the      edge that issues the fence read; a met      from 3 cycles before to 3 after the
          flag set after the compare misses the       check clears them.                          check's read; each must release.
          wake and the queue hangs.
-   R2    The dispatch behind a fence is still        Hold pending and held slot per queue in     ``fence`` run: signal at each of the four   see 4
+   R2    The dispatch behind a fence is still        Hold pending and held slot per queue in     ``fence`` run: signal at each of the four   pass
          being parsed when the event is signalled;   the scheduler's flops; a met fence with a   parse rows of the held dispatch; all 128
          the release finds no held slot and the      hold pending sends the kernel to the grid   slots free at the end.
          kernel is parked for ever.                  once parsed.
-   R3    Fence, signal, dispatch on one queue; the   Drop and rewind in one action; blocked      ``fence`` run: unblock at each cycle of     see 4
+   R3    Fence, signal, dispatch on one queue; the   Drop and rewind in one action; blocked      ``fence`` run: unblock at each cycle of     pass
          queue unblocks while the signal is being    flag sampled at row 0; a released queue     the drop; every workgroup once, signals
          dropped and the dispatch runs twice.        resumes only with no packet in flight.      in queue order.
-   R4    Needs, queue and event leave 19 bits of     Completion increments the event; the        ``events`` run: values across 2^32 and      see 4
+   R4    Needs, queue and event leave 19 bits of     Completion increments the event; the        ``events`` run: values across 2^32 and      pass
          the record for the total and a 64-bit       record holds total, needs, queue and        near 2^64; fence values against the
          value; values are cut.                      event; rows laid out bit by bit.            model; fence figure at most 12.
-   R5    Throughput depends on the AXI read          Bound of 48 cycles stated, with the rate    ``workload`` at 48 cycles; ``latency``      see 4
+   R5    Throughput depends on the AXI read          Bound of 48 cycles stated, with the rate    ``workload`` at 48 cycles; ``latency``      pass
          latency; at 100 cycles the rate is 0.57.    64 / (L + 12) beyond it.                    run at a longer latency.
-   R6    A reset falls just after an edge and        Every valid and ready output ANDed with     ``resets`` run with each reset asserted     see 4
+   R6    A reset falls just after an edge and        Every valid and ready output ANDed with     ``resets`` run with each reset asserted     pass
          flopped valid and ready outputs complete    its domain's synchronizer output.           mid-cycle; assertion that no valid or
          transfers that the block drops.                                                         ready is high in reset.
-   R7    Queue context has no reset and no write     Queue enables in flops reset to 0; ring     ``resets`` run: first-cycle doorbell after  see 4
+   R7    Queue context has no reset and no write     Queue enables in flops reset to 0; ring     ``resets`` run: first-cycle doorbell after  pass
          mask: a first-cycle doorbell reads X, and   base and size only while disabled and       each reset; unit test of a ring write
          a ring write racing a write-back is lost.   idle; one read-merge-write unit.            racing a wait-value write.
-   R8    No error path: one bad ring stops all 64    Responses, type, grid and needs checked;    ``errors`` run: each fault on one queue     see 4
+   R8    No error path: one bad ring stops all 64    Responses, type, grid and needs checked;    ``errors`` run: each fault on one queue     pass
          queues.                                     only that queue enters an error state.      while the others run at full rate.
    R9    The kit's fakeram Liberty gives 37.5 mW     Power and drop runs read copies of the      Sign-off power report, macro power          open
          for the nine macros against 13.5 mW.        macro Liberty without internal power;       13.5 mW.
                                                      1.5 mW per instance added.
-   R10   The east column cannot hold the queue       Column from 0.80 to 1.0; event banks        First floorplan picture; global route       see 4
+   R10   The east column cannot hold the queue       Column from 0.80 to 1.0; event banks        First floorplan picture; global route       pass
          context and both event banks.               across a 10 um channel, queue context       without overflow at the channel.
                                                      above.
-   R11   IR at the corners farthest from the bumps   Grid designed for 1.6% everywhere; clock    Early drop map at placement; sign-off       see 4
+   R11   IR at the corners farthest from the bumps   Grid designed for 1.6% everywhere; clock    Early drop map at placement; sign-off       missed
          exceeds the rail and clock-cell limits.     entry mid-west; no SRAM pair at a rail's    drop; clock-cell drop script.
                                                      worst point.
-   R12   Compare, pick and update in one cycle is    Fit bits registered a cycle ahead; the      Placed timing at SS on the loop; SLVT       see 4
+   R12   Compare, pick and update in one cycle is    Fit bits registered a cycle ahead; the      Placed timing at SS on the loop; SLVT       pass
          about 930 ps of a 936 ps stage.             loop holds only the pick.                   share script.
    ====  ==========================================  ==========================================  ==========================================  ==========
 
@@ -71,37 +71,37 @@ The minor findings and the cases of the second pass are listed below.
    ====  ==========================================  ==========================================  ==========================================  ==========
    ID    Failing case                                Fix                                         Covered by                                  Result
    ====  ==========================================  ==========================================  ==========================================  ==========
-   m1    Hold buffers on macro inputs and scan add   ``NUM_CORES`` set from the placed count.    Placement run record.                       see 4
+   m1    Hold buffers on macro inputs and scan add   ``NUM_CORES`` set from the placed count.    Placement run record.                       done
          about 6,000 instances.
-   m2    Counter forwarding; a kernel done while     Forwarding at every distance; the done      ``workload`` and ``random`` runs.           see 4
+   m2    Counter forwarding; a kernel done while     Forwarding at every distance; the done      ``workload`` and ``random`` runs.           pass
          not its queue's oldest.                     kernel's event kept in flops.
-   m3    128 slots cap the core latency at about     Power virus core latency 64 cycles.         ``workload`` run.                           see 4
+   m3    128 slots cap the core latency at about     Power virus core latency 64 cycles.         ``workload`` run.                           pass
          490 cycles.
-   m4    The kit's models are empty or single-       Own 1R1W and 1RW models with X on a read    Every bench run.                            see 4
+   m4    The kit's models are empty or single-       Own 1R1W and 1RW models with X on a read    Every bench run.                            pass
          ported.                                     of the row being written.
-   m5    Credits and completions across a core-      Dispatch and completion channels reset      ``resets`` run.                             see 4
+   m5    Credits and completions across a core-      Dispatch and completion channels reset      ``resets`` run.                             pass
          only reset.                                 with ``rst_core_n``.
-   m6    A full ring reads as empty.                 Indices one bit wider than the largest      ``random`` run with full rings.             see 4
+   m6    A full ring reads as empty.                 Indices one bit wider than the largest      ``random`` run with full rings.             not shown
                                                      ring.
-   m7    Event values are undefined after reset.     Clearing sweep; checks wait for it.         ``resets`` run.                             see 4
-   m8    Stage budget without clock OCV; M8 and M9   920 ps budget; resistances from the         Placement timing; early drop run.           see 4
+   m7    Event values are undefined after reset.     Clearing sweep; checks wait for it.         ``resets`` run.                             pass
+   m8    Stage budget without clock OCV; M8 and M9   920 ps budget; resistances from the         Placement timing; early drop run.           pass
          without resistance; via cut pitch.          extraction rules; cut pitches set.
-   m9    Packet buffer pins cannot face south.       Pins face east and west.                    Floorplan check script.                     see 4
-   m10   Bump count follows the die.                 Bumps drawn on the die outline.             Early drop map.                             see 4
-   S1    Two cores with room for one workgroup       The last two winners are masked, so no      ``occupancy`` run; unit test of the         see 4
+   m9    Packet buffer pins cannot face south.       Pins face east and west.                    Floorplan check script.                     pass
+   m10   Bump count follows the die.                 Bumps drawn on the die outline.             Early drop map.                             done
+   S1    Two cores with room for one workgroup       The last two winners are masked, so no      ``occupancy`` run; unit test of the         pass
          each: a core is picked again on a stale     pick uses a fit bit that does not yet       occupancy array.
          fit bit and overfilled.                     include its previous pick.
-   S2    The dispatch behind a fence is not yet      A blocked queue may fetch the one packet    ``fence`` run with the dispatch's           see 4
+   S2    The dispatch behind a fence is not yet      A blocked queue may fetch the one packet    ``fence`` run with the dispatch's           pass
          fetched when the fence blocks, so release   behind its fence whenever it is             doorbell after the block.
          needs a fetch and takes over 50 cycles.     announced, and holds it.
-   S3    Eight queues wait on one event; the         Woken flag per queue kept until its         ``fence`` run with eight waiters and        see 4
+   S3    Eight queues wait on one event; the         Woken flag per queue kept until its         ``fence`` run with eight waiters and        pass
          broadcast value has moved on before the     re-check; each re-check reads the event     other events signalled between checks.
          later queues are checked.                   value again.
-   S4    The event sweep after a core reset erases   Signals and completion increments wait      ``resets`` run: a signal right after reset  see 4
+   S4    The event sweep after a core reset erases   Signals and completion increments wait      ``resets`` run: a signal right after reset  pass
          a signal issued right after the reset.      for the sweep as fence checks do.           survives.
-   S5    Whether an event-signal waits for earlier   A signal takes a kernel slot and retires    ``events`` run.                             see 4
+   S5    Whether an event-signal waits for earlier   A signal takes a kernel slot and retires    ``events`` run.                             pass
          kernels of its queue is not stated.         in queue order.
-   S6    A zero grid is both an error and a kernel   A zero grid is not an error: the kernel     ``errors`` run.                             see 4
+   S6    A zero grid is both an error and a kernel   A zero grid is not an error: the kernel     ``errors`` run.                             pass
          that retires at once.                       retires in queue order and increments its
                                                      event.
    ====  ==========================================  ==========================================  ==========================================  ==========
@@ -109,4 +109,12 @@ The minor findings and the cases of the second pass are listed below.
 4 Results
 =========
 
-Results are filled in from the run records as the runs are made.
+The bench results are those of the sign-off bench check on commit 3de3ce7, where all twelve runs passed: the power virus gave 1.0 dispatch and 1.0 completion a cycle, the fence run 11 cycles at worst, the error run kept the other queues at 0.975 workgroups a cycle, and the latency run at 100 cycles gave 0.579 against the stated 64 / 112 = 0.571.
+The floorplan and drop results are those of run 02 (placement) and the later runs named in the run records.
+
+The open and missed rows are these.
+R9 is built into the flow (power-stripped macro Liberty copies and 1.5 mW per instance) but the sign-off power report has not yet been read.
+R11 missed at placement: the early drop was 3.0% on VDD and 3.3% on VSS against 2.4%, over the occupancy array at three times the planned power; clock gating and a denser grid over the array followed, and the sign-off drop decides the row.
+m6 is covered by the index width in the RTL, but no run fills a ring to its size, because the bench's rings are small and a full 13-bit wrap takes 8,192 packets.
+
+A weakness found by a probe of the bench is listed too: one hand mutant, which removes the condition that a blocked queue's drain waits for no packet in flight, survived every run, and is followed in the mutant records.

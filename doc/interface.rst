@@ -362,6 +362,7 @@ An address not listed reads zero with the error bit set and ignores writes, and 
 
 A ``Q_RING`` write is rejected with the error bit unless the queue is disabled and idle (no packet in flight, no entry unretired, not blocked) and the size is 1 to 12.
 ``Q_RING`` and ``Q_FENCE`` read as undefined until first written after power-up, because the queue context is not reset.
+The read index in ``Q_STATUS`` counts packets fetched, and moves back by at most two when packets in flight are dropped and fetched again, so the host may reuse ring entries only below the read index less two while the queue is busy, and up to the read index once it is idle.
 An ``EVENT`` access while the clearing sweep runs does nothing and sets the error bit.
 The BIST fail bits are in the order ``u_pktbuf_lo``, ``u_pktbuf_hi``, ``u_qctx``, ``u_event_even``, ``u_event_odd``, ``u_kdesc_lo``, ``u_kdesc_hi``, ``u_retire_rec``, ``u_retire_cnt``, from bit 4 up.
 

@@ -254,16 +254,16 @@ The minimum reset lengths are derived below.
 
 .. table:: Minimum reset lengths
 
-   ==============  ====================  =============================================================
-   Reset           Minimum low time      Derivation
-   ==============  ====================  =============================================================
-   ``rst_ring_n``  4 ``clk_ring`` cycles  two edges for the synchronizer to assert, one edge for every
-                                          synchronous reset, one cycle of margin
-   ``rst_core_n``  8 ``clk_ring`` cycles  the ring side needs up to four ring edges (20 ns) to see the
-                   (40 ns)               core reset and drop its request, and the core side two core
-                                          cycles to see the request fall before it leaves reset; 40 ns
-                                          covers both with margin
-   ==============  ====================  =============================================================
+   ==============  ======================  =============================================================
+   Reset           Minimum low time        Derivation
+   ==============  ======================  =============================================================
+   ``rst_ring_n``  4 ``clk_ring`` cycles   two edges for the synchronizer to assert, one edge for every
+                                           synchronous reset, one cycle of margin
+   ``rst_core_n``  8 ``clk_ring`` cycles   the ring side needs up to four ring edges (20 ns) to see the
+                   (40 ns)                 core reset and drop its request, and the core side two core
+                                           cycles to see the request fall before it leaves reset; 40 ns
+                                           covers both with margin
+   ==============  ======================  =============================================================
 
 5.3 Modes
 ---------
@@ -272,15 +272,15 @@ The timing modes are listed below; the first is the main mode.
 
 .. table:: Modes
 
-   ========  =========================================  ============  ==============
-   Mode      Case analysis                              ``clk_core``  ``clk_ring``
-   ========  =========================================  ============  ==============
-   ``func``  ``test_mode`` 0, ``scan_en`` 0,            1.111 ns      5.0 ns
-             ``bist_mode`` 0
-   ``shift`` ``test_mode`` 1, ``scan_en`` 1             10 ns         10 ns, same edges
-   ``bist``  ``bist_mode`` 1, ``test_mode`` 0,          1.111 ns      5.0 ns
-             ``scan_en`` 0
-   ========  =========================================  ============  ==============
+   =========  =========================================  ============  ==================
+   Mode       Case analysis                              ``clk_core``  ``clk_ring``
+   =========  =========================================  ============  ==================
+   ``func``   ``test_mode`` 0, ``scan_en`` 0,            1.111 ns      5.0 ns
+              ``bist_mode`` 0
+   ``shift``  ``test_mode`` 1, ``scan_en`` 1             10 ns         10 ns, same edges
+   ``bist``   ``bist_mode`` 1, ``test_mode`` 0,          1.111 ns      5.0 ns
+              ``scan_en`` 0
+   =========  =========================================  ============  ==================
 
 In ``shift`` both clock pins are driven by the tester at 100 MHz in phase, the reset synchronizers' outputs are forced inactive by ``test_mode``, and a chain that passes from one clock's flops to the other's does so through a lockup latch.
 
@@ -350,18 +350,18 @@ The retire record and the completion counter of a slot are laid out as follows.
 
 .. table:: ``u_retire_rec`` and ``u_retire_cnt`` rows
 
-   ==============  ==========  ===================================
-   Macro           Bits        Field
-   ==============  ==========  ===================================
-   ``u_retire_rec``  18:0      total workgroups
-   ``u_retire_rec``  24:19     waves per workgroup
-   ``u_retire_rec``  36:25     registers per workgroup
-   ``u_retire_rec``  48:37     local memory per workgroup
-   ``u_retire_rec``  54:49     queue
-   ``u_retire_rec``  63:55     event
-   ``u_retire_cnt``  18:0      completions counted
-   ``u_retire_cnt``  63:19     zero
-   ==============  ==========  ===================================
+   ================  ==========  ===================================
+   Macro             Bits        Field
+   ================  ==========  ===================================
+   ``u_retire_rec``  18:0        total workgroups
+   ``u_retire_rec``  24:19       waves per workgroup
+   ``u_retire_rec``  36:25       registers per workgroup
+   ``u_retire_rec``  48:37       local memory per workgroup
+   ``u_retire_rec``  54:49       queue
+   ``u_retire_rec``  63:55       event
+   ``u_retire_cnt``  18:0        completions counted
+   ``u_retire_cnt``  63:19       zero
+   ================  ==========  ===================================
 
 A kernel's completion increments its event, so the record holds no 64-bit value.
 The record is written once at launch and the counter only by completions.
