@@ -45,3 +45,103 @@ signoff:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# ======================================================================
+# Own checks
+# ======================================================================
+# Targets of the specification that sign-off does not measure, on the
+# flow's present results. None of them starts a flow stage, and a missing
+# input fails the check. Each prints one PASS or FAIL line.
+include tools/checks.mk
+
+CHECKS_BUILD := build/checks
+RUN_CHECK    := python3 scripts/run_check.py
+
+# Inputs, each of which can be given on the command line
+SCAN_NETLIST    ?= $(FLOW_RESULTS)/6_final.v
+SCAN_CHAINS     ?= $(FLOW_REPORTS)/scan_chains.txt
+RESET_RTL_FILES ?= $(HWS_RTL_FILES)
+RESET_NETLIST   ?= $(HWS_NETLIST)
+SKEW_ODB        ?= $(FLOW_RESULTS)/6_final.odb
+SKEW_SPEF       ?= $(FLOW_RESULTS)/6_final.spef
+DROP_ODB        ?= $(FLOW_RESULTS)/6_final.odb
+DROP_IR_DIR     ?=
+SLVT_NETLIST    ?= $(FLOW_RESULTS)/6_final.v
+PLACED_GP_ODB   ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+CHECK_CASE      ?=
+
+SIM_CELLS      := $(CHECKS_BUILD)/cells/asap7_cells.v
+SIM_CELL_FILES  = $(SIM_CELLS) tb/cells/ICGx1_ASAP7_75t_L.v $(sort $(wildcard rtl/sram_models/*.v))
+SIM_RTL_FILES   = $(RESET_RTL_FILES) tb/cells/ICGx1_ASAP7_75t_L.v $(sort $(wildcard rtl/sram_models/*.v))
+
+# $(call require,check,file)
+require = @test -r $(2) || { echo "FAIL $(1)  no $(2)"; exit 1; }
+
+OWN_CHECKS := own-scan-shift own-reset-x own-reset-x-netlist own-clock-skew own-clock-drop \
+              own-slvt-share own-utilization
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -s $$check || failed=1; \
+	done; \
+	exit $$failed
+
+# The kit's cell models under the netlist's LVT and SLVT names. The clock
+# gate comes from tb/cells instead.
+$(SIM_CELLS): scripts/netlist_cells.py
+	@mkdir -p $(@D)
+	@python3 scripts/netlist_cells.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@ \
+	    --skip ICGx1_ASAP7_75t_L > $(@D)/netlist_cells.log 2>&1 \
+	    || { echo "FAIL netlist_cells  $$(tail -1 $(@D)/netlist_cells.log)"; rm -f $@; exit 1; }
+
+# Scan shift through every chain of the final netlist
+own-scan-shift: $(SIM_CELLS)
+	$(call require,scan_shift,$(SCAN_NETLIST))
+	$(call require,scan_shift,$(SCAN_CHAINS))
+	@mkdir -p $(CHECKS_BUILD)/scan
+	@python3 scripts/scan_chain_params.py $(SCAN_CHAINS) $(CHECKS_BUILD)/scan/scan_chains.svh \
+	    > $(CHECKS_BUILD)/scan/chains.log 2>&1 \
+	    || { echo "FAIL scan_shift  $$(tail -1 $(CHECKS_BUILD)/scan/chains.log)"; exit 1; }
+	@$(RUN_CHECK) scan_shift $(CHECKS_BUILD)/scan/sim.log 900 -- \
+	    $(call SIM_NETLIST,jinju_hws_scan_tb,$(SIM_CELL_FILES) $(SCAN_NETLIST) tb/scan/jinju_hws_scan_tb.sv,$(CHECKS_BUILD)/scan)
+
+# No control output unknown after reset, from X: RTL and synthesized netlist
+own-reset-x:
+	@$(RUN_CHECK) reset_x_rtl $(CHECKS_BUILD)/reset/rtl.log 300 -- \
+	    $(call SIM_RTL,jinju_hws_reset_tb,$(SIM_RTL_FILES) tb/reset/jinju_hws_reset_tb.sv,+check=reset_x_rtl)
+
+own-reset-x-netlist: $(SIM_CELLS)
+	$(call require,reset_x_netlist,$(RESET_NETLIST))
+	@$(RUN_CHECK) reset_x_netlist $(CHECKS_BUILD)/reset/netlist.log 900 -- \
+	    $(call SIM_NETLIST,jinju_hws_reset_tb,$(SIM_CELL_FILES) $(RESET_NETLIST) tb/reset/jinju_hws_reset_tb.sv,,+check=reset_x_netlist)
+
+# Skew at the registers and port registers against the mean, SS and FF
+own-clock-skew:
+	$(call require,clock_skew,$(SKEW_ODB))
+	$(call require,clock_skew,$(SKEW_SPEF))
+	@HWS_ODB=$(SKEW_ODB) HWS_SPEF=$(SKEW_SPEF) $(if $(CHECK_CASE),HWS_CASE=$(CHECK_CASE)) \
+	    $(RUN_CHECK) clock_skew $(CHECKS_BUILD)/clock_skew.log 900 -- \
+	    $(call LAYOUT_RUN,scripts/check_clock_skew.tcl)
+
+# Drop at clock buffers and clock gates
+own-clock-drop:
+	$(call require,clock_drop,$(DROP_ODB))
+	@HWS_ODB=$(DROP_ODB) $(if $(DROP_IR_DIR),HWS_IR_DIR=$(DROP_IR_DIR)) \
+	    $(RUN_CHECK) clock_drop $(CHECKS_BUILD)/clock_drop.log 600 -- \
+	    $(call LAYOUT_RUN,scripts/check_clock_drop.tcl)
+
+# SLVT share of the final netlist
+own-slvt-share:
+	@$(RUN_CHECK) slvt_share $(CHECKS_BUILD)/slvt_share.log 120 -- \
+	    tclsh scripts/check_slvt_share.tcl $(SLVT_NETLIST)
+
+# Utilization after scan insertion and global placement
+own-utilization:
+	$(call require,utilization,$(PLACED_GP_ODB))
+	@HWS_ODB=$(PLACED_GP_ODB) $(if $(CHECK_CASE),HWS_CASE=$(CHECK_CASE)) \
+	    $(RUN_CHECK) utilization $(CHECKS_BUILD)/utilization.log 300 -- \
+	    $(call LAYOUT_RUN,scripts/check_utilization.tcl)
