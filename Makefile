@@ -18,7 +18,7 @@ all: place
 # ======================================================================
 # Continuous integration
 # ======================================================================
-ci: bench units place equivalence early check-floorplan
+ci: bench units place check-place-cases equivalence early check-floorplan
 
 # Testbench, design rules and mutants on the RTL
 bench:

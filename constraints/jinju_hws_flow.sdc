@@ -25,3 +25,13 @@ set_case_analysis 0 [get_ports bist_mode]
 source constraints/jinju_hws_common.sdc
 source constraints/jinju_hws_crossing.sdc
 source constraints/jinju_hws_scan.sdc
+
+# ======================================================================
+# Hold between the clocks in scan shift
+# ======================================================================
+# The tester clocks both domains on the same edges in shift mode, where
+# the crossing registers hold against each other at their D pins. Repair
+# must pad those paths, so the flow times the hold that the functional
+# crossing file cuts.
+unset_path_exceptions -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

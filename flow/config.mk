@@ -16,6 +16,7 @@ export PLATFORM            = asap7
 export VERILOG_FILES       = $(HWS_RTL_FILES)
 export SYNTH_NETLIST_FILES = $(HWS_NETLIST)
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/jinju_hws_flow.sdc
+export HWS_SDC_FILE        = $(PROJECT_ROOT)/constraints/jinju_hws_flow.sdc
 
 # ======================================================================
 # Libraries and corners
@@ -58,7 +59,9 @@ export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/pdn_free.tcl
 # Placement
 # ======================================================================
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/place_checks.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PLACE_PINS_ARGS               = -exclude right:*
@@ -69,6 +72,16 @@ export TNS_END_PERCENT               = 100
 export HOLD_SLACK_MARGIN             = 10
 
 # ======================================================================
+# Clock tree
+# ======================================================================
+# The tree is built without repair. Repair follows in the post hook once
+# the SRAMs hang on the tree and the port budgets count from it. Hold is
+# padded to 10 ps over every register and SRAM input.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ======================================================================
 # Routing layers
 # ======================================================================
 # Signals and clocks stay on M2 to M7; M1 holds the cell pins and rails.
@@ -76,6 +89,16 @@ export HOLD_SLACK_MARGIN             = 10
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ======================================================================
+# Routing
+# ======================================================================
+# Detailed routing starts only from a global route without overflow and
+# with setup met to within HWS_ROUTE_SETUP_LIMIT (ps) at the slow corner,
+# and the stage fails on any router violation left.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/drt_post.tcl
+export HWS_ROUTE_SETUP_LIMIT = -10
 
 # ======================================================================
 # Reports

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan, placement and early IR targets
+# flow.mk  Layout flow targets from synthesis to the final GDS
 # ----------------------------------------------------------------------
 # Included from the project Makefile, and run from the project root. Each
 # stage keeps its database in build/flow and reruns only when the content
@@ -26,7 +26,11 @@ PLACED_DEF    := $(FLOW_BUILD)/jinju_hws_placed.def
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_SL ICG* DFFHQx4* DFFLQx4* \
                  DFF*_SL DHL*_SL DLL*_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One ORFS stage at a time in the build folder. Other targets that need
+# the placed netlist start the flow too, and two runs in one folder trip
+# over each other's logs and databases.
+ORFS = mkdir -p $(FLOW_BUILD) && flock $(FLOW_BUILD)/.orfs.lock \
+       $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
        HWS_RTL_FILES="$(abspath $(HWS_RTL_FILES))" HWS_NETLIST=$(abspath $(HWS_NETLIST)) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_ORFS_VARS)
@@ -42,7 +46,8 @@ define content_stamp
 	fi
 endef
 
-.PHONY: synth floorplan place ir-early check-floorplan flow-stamps-force
+.PHONY: synth floorplan place cts route final ir-early check-floorplan check-place-cases \
+        flow-stamps-force
 flow-stamps-force:
 
 # ======================================================================
@@ -76,8 +81,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum
 # ======================================================================
 # Placement: chains, pins, global placement, repair, legalization
 # ======================================================================
-PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/pins.tcl \
-                flow/scan_stitch.tcl flow/write_def.tcl
+PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/pins.tcl flow/place_checks.tcl \
+                flow/checks.tcl flow/regions.tcl flow/scan_stitch.tcl flow/write_def.tcl
 
 place: $(PLACED_DEF)
 
@@ -89,23 +94,121 @@ $(PLACED_DEF): $(FLOW_STAMPS)/place.sum
 	HWS_ODB=$(FLOW_RESULTS)/3_place.odb HWS_DEF=$@ $(call LAYOUT_RUN,flow/write_def.tcl)
 
 # ======================================================================
-# Early IR at placement
+# Clock tree: trunk, tree, SRAM clocks, repair
 # ======================================================================
-IR_BUILD := $(FLOW_BUILD)/ir
+CTS_ODB    := $(FLOW_RESULTS)/4_cts.odb
+CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl \
+              flow/checks.tcl $(FLOW_SDC_ALL)
 
+cts: $(CTS_ODB)
+
+$(FLOW_STAMPS)/cts.sum: flow-stamps-force | $(PLACED_DEF)
+	$(call content_stamp,cts,$(CTS_INPUTS),$(FLOW_DONT_USE) $(LAYOUT_ORFS_VARS))
+
+$(CTS_ODB): $(FLOW_STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+# ======================================================================
+# Routing: global route and its gate, detailed route, filler cells
+# ======================================================================
+ROUTE_ODB    := $(FLOW_RESULTS)/5_route.odb
+ROUTE_INPUTS := $(CTS_ODB) flow/config.mk flow/grt_post.tcl flow/drt_post.tcl flow/checks.tcl
+
+route: $(ROUTE_ODB)
+
+$(FLOW_STAMPS)/route.sum: flow-stamps-force | $(CTS_ODB)
+	$(call content_stamp,route,$(ROUTE_INPUTS),$(FLOW_DONT_USE) $(LAYOUT_ORFS_VARS))
+
+$(ROUTE_ODB): $(FLOW_STAMPS)/route.sum
+	$(ORFS) do-route
+
+# ======================================================================
+# Final database, DEF and GDS for sign-off
+# ======================================================================
+FINAL_DEF    := $(FLOW_BUILD)/jinju_hws_final.def
+FINAL_GDS    := $(FLOW_BUILD)/jinju_hws.gds
+FINAL_INPUTS := $(ROUTE_ODB) flow/config.mk flow/layer_rc.tcl
+
+final: $(FINAL_DEF) runs/jinju_hws_layout.png macro-power-libs
+
+$(FLOW_STAMPS)/final.sum: flow-stamps-force | $(ROUTE_ODB)
+	$(call content_stamp,final,$(FINAL_INPUTS),$(FLOW_DONT_USE) $(LAYOUT_ORFS_VARS))
+
+$(FINAL_DEF): $(FLOW_STAMPS)/final.sum
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+runs/jinju_hws_layout.png: $(FINAL_DEF) flow/picture_final.tcl
+	HWS_DEF=$(FINAL_DEF) HWS_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(TOOL_THREADS) -gui flow/picture_final.tcl \
+	    > $(FLOW_BUILD)/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture_final.log; exit 1; }
+
+# ======================================================================
+# SRAM Liberty for power and IR
+# ======================================================================
+# Copies without internal and leakage power, timing untouched, so that
+# sign-off counts each SRAM at the 1.5 mW that its configuration adds.
+HWS_MACROS       := fakeregfile_64x64 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
+MACRO_POWER_LIBS := $(foreach m,$(HWS_MACROS),$(FLOW_BUILD)/macro_power/$(m).lib)
+
+.PHONY: macro-power-libs
+macro-power-libs: $(MACRO_POWER_LIBS)
+
+$(FLOW_BUILD)/macro_power/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_macro_power.py
+	@mkdir -p $(@D)
+	python3 scripts/strip_macro_power.py $< $@
+
+# ======================================================================
+# Bump feed points for sign-off
+# ======================================================================
+# Rewrites the sources at the end of signoff/jinju_hws.toml for the
+# current outline and grid.
+.PHONY: bump-sources
+bump-sources: $(PLACED_DEF)
+	HWS_ODB=$(FLOW_RESULTS)/3_place.odb $(call LAYOUT_RUN,flow/bump_sources.tcl) \
+	    | sed -n '/^sources\./,/^\]/p' > $(FLOW_BUILD)/bump_sources.toml
+	@test -s $(FLOW_BUILD)/bump_sources.toml
+	awk '/^sources\.VDD/ {exit} {print}' $(SIGNOFF_CONFIG) > $(FLOW_BUILD)/jinju_hws.toml.new
+	cat $(FLOW_BUILD)/bump_sources.toml >> $(FLOW_BUILD)/jinju_hws.toml.new
+	mv $(FLOW_BUILD)/jinju_hws.toml.new $(SIGNOFF_CONFIG)
+
+# ======================================================================
+# Static IR: at placement, and on the final layout
+# ======================================================================
+# $(call ir_run,def,folder): drop summary, power report and maps
+define ir_run
+	@mkdir -p $(2)
+	HWS_DEF=$(1) HWS_IR_DIR=$(2) $(call LAYOUT_RUN,flow/ir_early.tcl) \
+	    > $(2)/ir.log 2>&1 || { tail -20 $(2)/ir.log; exit 1; }
+	HWS_DEF=$(1) HWS_IR_DIR=$(2) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(TOOL_THREADS) -gui flow/picture.tcl > $(2)/picture.log 2>&1 \
+	    || { tail -20 $(2)/picture.log; exit 1; }
+	@cat $(2)/ir_summary.txt
+endef
+
+IR_SCRIPTS := flow/ir_early.tcl flow/ir_setup.tcl flow/liberty.tcl flow/layer_rc.tcl flow/picture.tcl
+IR_BUILD   := $(FLOW_BUILD)/ir
+IR_FINAL   := $(FLOW_BUILD)/ir_final
+
+.PHONY: ir-final
 ir-early: $(IR_BUILD)/ir_summary.txt
+ir-final: $(IR_FINAL)/ir_summary.txt
 
 $(FLOW_STAMPS)/ir.sum: flow-stamps-force | $(PLACED_DEF)
-	$(call content_stamp,ir,$(PLACED_DEF) flow/ir_early.tcl flow/layer_rc.tcl flow/picture.tcl,)
+	$(call content_stamp,ir,$(PLACED_DEF) $(IR_SCRIPTS),)
 
 $(IR_BUILD)/ir_summary.txt: $(FLOW_STAMPS)/ir.sum
-	@mkdir -p $(@D)
-	HWS_DEF=$(PLACED_DEF) HWS_IR_DIR=$(IR_BUILD) $(call LAYOUT_RUN,flow/ir_early.tcl) \
-	    > $(IR_BUILD)/ir.log 2>&1 || { tail -20 $(IR_BUILD)/ir.log; exit 1; }
-	HWS_DEF=$(PLACED_DEF) HWS_IR_DIR=$(IR_BUILD) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -threads $(TOOL_THREADS) -gui flow/picture.tcl > $(IR_BUILD)/picture.log 2>&1 \
-	    || { tail -20 $(IR_BUILD)/picture.log; exit 1; }
-	@cat $@
+	$(call ir_run,$(PLACED_DEF),$(IR_BUILD))
+
+$(FLOW_STAMPS)/ir_final.sum: flow-stamps-force | $(FINAL_DEF)
+	$(call content_stamp,ir_final,$(FINAL_DEF) $(IR_SCRIPTS),)
+
+$(IR_FINAL)/ir_summary.txt: $(FLOW_STAMPS)/ir_final.sum
+	$(call ir_run,$(FINAL_DEF),$(IR_FINAL))
+	cp $(IR_FINAL)/jinju_hws_ir_vdd.png runs/jinju_hws_ir_vdd.png
+	cp $(IR_FINAL)/jinju_hws_ir_vss.png runs/jinju_hws_ir_vss.png
 
 # ======================================================================
 # Floorplan and scan targets
@@ -113,3 +216,22 @@ $(IR_BUILD)/ir_summary.txt: $(FLOW_STAMPS)/ir.sum
 check-floorplan: $(PLACED_DEF)
 	HWS_ODB=$(FLOW_RESULTS)/3_place.odb HWS_GP_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	    $(call LAYOUT_RUN,scripts/check_floorplan.tcl)
+
+# Each broken input must stop the placement checks with the message that
+# its file names on its "expect:" line.
+PLACE_CASES := $(sort $(wildcard tests/cases/place_checks_*))
+
+check-place-cases: $(PLACED_DEF)
+	@mkdir -p $(FLOW_BUILD)/cases
+	@for case in $(PLACE_CASES); do \
+	    log=$(FLOW_BUILD)/cases/$$(basename $$case).log; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if HWS_ODB=$(FLOW_RESULTS)/3_place.odb HWS_CASE=$$case \
+	        $(call LAYOUT_RUN,scripts/check_flow_case.tcl) > $$log 2>&1; then \
+	        echo "FAIL  $$case passed the checks"; exit 1; \
+	    elif grep -q "$$expect" $$log; then \
+	        echo "PASS  $$case stopped with $$expect"; \
+	    else \
+	        echo "FAIL  $$case stopped without $$expect"; tail -5 $$log; exit 1; \
+	    fi; \
+	done

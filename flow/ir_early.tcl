@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# ir_early.tcl  Static IR drop of the placed design, estimated power
+# ir_early.tcl  Static IR drop of a placed or routed design
 # ----------------------------------------------------------------------
 # Run from the project root with HWS_DEF and HWS_IR_DIR set. The limit is
 # 2.4% of the supply per rail at the measured power (3% at 1.25 times).
@@ -9,7 +9,7 @@ source flow/ir_setup.tcl
 report_power > $ir_dir/power.rpt
 
 set summary [open $ir_dir/ir_summary.txt w]
-puts $summary "Early IR at placement, typical corner, 0.70 V, estimated activity"
+puts $summary "Static IR of [file tail $::env(HWS_DEF)], typical corner, 0.70 V, estimated activity"
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -vsrc $ir_dir/$net.vsrc -voltage_file $ir_dir/$net.voltage.csv
 

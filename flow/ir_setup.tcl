@@ -17,16 +17,8 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach master $macros {
     read_lef $platform/lef/$master.lef
 }
-foreach vt {LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-foreach master $macros {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
+source flow/liberty.tcl
+hws_read_liberty TT
 read_def $::env(HWS_DEF)
 read_sdc constraints/jinju_hws_func.sdc
 source $platform/setRC.tcl

@@ -4,11 +4,12 @@
 # M8 and M9 carry the supply only, in VDD/VSS pairs at 5 um pitch, fed by
 # bumps on a 50 um grid. Their straps are 1.5 um wide: from 1 um up the
 # deck asks 1 um of spacing over long runs, so 1.6 um pairs would need a
-# 5.2 um pitch. Over the occupancy array every
-# other M5, M6 and M7 strap pair is left out, because the pick loop and
-# the dispatch outputs need those tracks; M8 and M9 carry the current
-# there. The empty positions are the reserved strap sites for a later
-# reinforcement, and their list is kept on the block.
+# 5.2 um pitch. M5 pairs stand every 2.7 um and M7 pairs every 5.4 um,
+# because most of the drop lay in the M1 and M2 rails between the M5
+# straps. Over the occupancy array every other M7 strap pair is left out,
+# because the dispatch outputs need those tracks; M8 and M9 carry the
+# current there. The empty positions are the reserved strap sites for a
+# later reinforcement, and their list is kept on the block.
 
 # ======================================================================
 # Supply nets
@@ -23,9 +24,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ======================================================================
 #            layer  width  spacing  pitch  offset
 set straps {
-    {M5     0.120  0.072    5.4    0.300}
+    {M5     0.120  0.072    2.7    0.300}
     {M6     0.288  0.096    5.4    0.513}
-    {M7     0.288  0.096   10.8    1.080}
+    {M7     0.288  0.096    5.4    1.080}
     {M8     1.500  1.000    5.0    0.500}
     {M9     1.500  1.000    5.0    0.500}
 }
@@ -46,12 +47,13 @@ set array [list [expr {$core_x0 + 0.22 * $core_w}] $core_y0 \
 # ======================================================================
 # Reserved strap sites over the array
 # ======================================================================
-# Odd strap pairs of M5 to M7 that fall inside the array are blocked while
-# pdngen runs, so that no strap is drawn there. pdn_free.tcl removes the
-# blockages once the grid is built.
+# Odd M7 strap pairs that fall inside the array are blocked while pdngen
+# runs, so that no strap is drawn there. pdn_free.tcl removes the
+# blockages once the grid is built. Leaving out M6 pairs as well cost
+# 0.5% of drop at the array.
 set reserved {}
 lassign $array ax0 ay0 ax1 ay1
-foreach strap [lrange $straps 0 2] {
+foreach strap [lrange $straps 2 2] {
     lassign $strap layer width spacing pitch offset
     set vertical [expr {[[$tech findLayer $layer] getDirection] eq "VERTICAL"}]
     set origin   [expr {$vertical ? $core_x0 : $core_y0}]
@@ -70,6 +72,36 @@ foreach strap [lrange $straps 0 2] {
         }
         odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
         lappend reserved [format "%s %d %d %d %d" $layer {*}$box]
+    }
+}
+
+# ======================================================================
+# Pin channels beside the SRAMs
+# ======================================================================
+# Within 10 um of a macro's pin edge only every other M5 pair is drawn,
+# as at a 5.4 um pitch. At 2.7 um the straps took the M5 tracks that the
+# router needs to leave the M4 pins, and detailed routing did not close.
+lassign [lindex $straps 0] layer width spacing pitch offset
+set span [expr {2 * $width + $spacing}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+        set x1 [expr {double([$box xMin]) / $dbu}]
+        set x0 [expr {$x1 - 10.0}]
+    } else {
+        set x0 [expr {double([$box xMax]) / $dbu}]
+        set x1 [expr {$x0 + 10.0}]
+    }
+    set y0 [expr {max([$box yMin] - 2 * $dbu, [$core yMin])}]
+    set y1 [expr {min([$box yMax] + 2 * $dbu, [$core yMax])}]
+    for {set pair 1} {$core_x0 + $offset + $pair * $pitch < $x1} {incr pair 2} {
+        set start [expr {$core_x0 + $offset + $pair * $pitch}]
+        if {$start + $span < $x0} continue
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {round(($start - 0.05) * $dbu)}] $y0 [expr {round(($start + $span + 0.05) * $dbu)}] $y1
     }
 }
 

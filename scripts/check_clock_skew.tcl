@@ -62,20 +62,8 @@ if {![info exists ::env(HWS_CORNER)]} {
 # ======================================================================
 set corner  $::env(HWS_CORNER)
 set process [dict get {ss SS ff FF} $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-
-# The SRAMs have a typical view only, used at both corners.
-foreach master {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64} {
-    read_liberty $lib_dir/$master.lib
-}
+source flow/liberty.tcl
+hws_read_liberty $process
 
 read_db $::env(HWS_ODB)
 set block [ord::get_db_block]

@@ -138,7 +138,7 @@ foreach net {VDD VSS} {
     }
 }
 result reserved_straps [expr {[llength $sites] > 0 && $covered == 0}] \
-    "[llength $sites] sites on M5 to M7, $covered supply shapes on them"
+    "[llength $sites] sites on M7, $covered supply shapes on them"
 
 # ======================================================================
 # Pins by edge and order
@@ -251,8 +251,9 @@ result routing_layers [expr {$low in $signal_layers && $high eq "M7" && ![llengt
 # ======================================================================
 # Scan chains
 # ======================================================================
-# A chain is followed from scan_in[k] through buffers to an SI pin or a
-# lockup latch, from each flop's QN to the next, until scan_out[k].
+# A chain is followed from scan_in[k] through buffers, inverters and delay
+# cells to an SI pin or a lockup latch, from each flop's QN to the next,
+# until scan_out[k]. Repair may use a clock inverter on a chain.
 proc loads_through_buffers {net} {
     set found {}
     set nets [list $net]
@@ -270,7 +271,7 @@ proc loads_through_buffers {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {[regexp {^(BUF|INV)} $master]} {
+            if {[regexp {^(BUF|INV|CKINVDC|HB)} $master]} {
                 set out [$inst findITerm Y]
                 if {[$out getNet] ne "NULL"} {
                     lappend nets [$out getNet]

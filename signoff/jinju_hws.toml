@@ -82,22 +82,28 @@ output_ns = [0.0, 2.5]
 # ======================================================================
 # SRAMs
 # ======================================================================
-# The kit's views, with the project's behavioural models.
+# The kit's views, with the project's behavioural models. Power and IR
+# read copies of the kit's Liberty without internal and leakage power,
+# built by make macro-power-libs, and [power] adds 1.5 mW an instance.
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/sram_models/fakeregfile_64x64.v"]
+lib   = { typical = "build/flow/macro_power/fakeregfile_64x64.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/sram_models/fakeram7_64x256.v"]
+lib   = { typical = "build/flow/macro_power/fakeram7_64x256.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/sram_models/fakeram_256x64.v"]
+lib   = { typical = "build/flow/macro_power/fakeram_256x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/sram_models/fakeregfile_128x64.v"]
+lib   = { typical = "build/flow/macro_power/fakeregfile_128x64.lib" }
 
 # ======================================================================
 # Scan
@@ -159,19 +165,24 @@ reason = "set by the tester before a test and held for its whole length"
 # Bumps on a 50 um grid over the die, VDD and VSS alternating, the first
 # 25 um in from the lower left corner. One feed point on each M9 strap
 # under a bump's 20 um pad, written by flow/bump_sources.tcl for the
-# current outline.
+# current outline. The power virus's steady state alone gives the
+# activity: the window runs between the two times that the workload run
+# prints.
 [power]
 mode     = "func"
+workload = "test=workload"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
 macro_mw = { fakeregfile_64x64 = 1.5, fakeram7_64x256 = 1.5, fakeram_256x64 = 1.5, fakeregfile_128x64 = 1.5 }
 sources.VDD = [
     ["M9", 32.660, 25.000],
     ["M9", 27.660, 25.000],
     ["M9", 22.660, 25.000],
     ["M9", 17.660, 25.000],
-    ["M9", 32.660, 125.000],
-    ["M9", 27.660, 125.000],
-    ["M9", 22.660, 125.000],
-    ["M9", 17.660, 125.000],
+    ["M9", 32.660, 122.359],
+    ["M9", 27.660, 122.359],
+    ["M9", 22.660, 122.359],
+    ["M9", 17.660, 122.359],
     ["M9", 82.660, 75.000],
     ["M9", 77.660, 75.000],
     ["M9", 72.660, 75.000],
@@ -180,10 +191,10 @@ sources.VDD = [
     ["M9", 127.660, 25.000],
     ["M9", 122.660, 25.000],
     ["M9", 117.660, 25.000],
-    ["M9", 132.660, 125.000],
-    ["M9", 127.660, 125.000],
-    ["M9", 122.660, 125.000],
-    ["M9", 117.660, 125.000],
+    ["M9", 132.660, 122.359],
+    ["M9", 127.660, 122.359],
+    ["M9", 122.660, 122.359],
+    ["M9", 117.660, 122.359],
     ["M9", 182.660, 75.000],
     ["M9", 177.660, 75.000],
     ["M9", 172.660, 75.000],
@@ -192,10 +203,10 @@ sources.VDD = [
     ["M9", 227.660, 25.000],
     ["M9", 222.660, 25.000],
     ["M9", 217.660, 25.000],
-    ["M9", 232.660, 125.000],
-    ["M9", 227.660, 125.000],
-    ["M9", 222.660, 125.000],
-    ["M9", 217.660, 125.000]
+    ["M9", 232.660, 122.359],
+    ["M9", 227.660, 122.359],
+    ["M9", 222.660, 122.359],
+    ["M9", 217.660, 122.359]
 ]
 sources.VSS = [
     ["M9", 30.160, 75.000],
@@ -206,10 +217,10 @@ sources.VSS = [
     ["M9", 75.160, 25.000],
     ["M9", 70.160, 25.000],
     ["M9", 65.160, 25.000],
-    ["M9", 80.160, 125.000],
-    ["M9", 75.160, 125.000],
-    ["M9", 70.160, 125.000],
-    ["M9", 65.160, 125.000],
+    ["M9", 80.160, 122.359],
+    ["M9", 75.160, 122.359],
+    ["M9", 70.160, 122.359],
+    ["M9", 65.160, 122.359],
     ["M9", 130.160, 75.000],
     ["M9", 125.160, 75.000],
     ["M9", 120.160, 75.000],
@@ -218,10 +229,10 @@ sources.VSS = [
     ["M9", 175.160, 25.000],
     ["M9", 170.160, 25.000],
     ["M9", 165.160, 25.000],
-    ["M9", 180.160, 125.000],
-    ["M9", 175.160, 125.000],
-    ["M9", 170.160, 125.000],
-    ["M9", 165.160, 125.000],
+    ["M9", 180.160, 122.359],
+    ["M9", 175.160, 122.359],
+    ["M9", 170.160, 122.359],
+    ["M9", 165.160, 122.359],
     ["M9", 230.160, 75.000],
     ["M9", 225.160, 75.000],
     ["M9", 220.160, 75.000],

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------
+# liberty.tcl  Cell and SRAM Liberty of one corner
+# ----------------------------------------------------------------------
+
+# $corner is SS, TT or FF. The SRAMs have a typical view only, which
+# serves at every corner.
+proc hws_read_liberty {corner} {
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    foreach vt {LVT SLVT} {
+        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach master {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64} {
+        read_liberty $lib_dir/$master.lib
+    }
+}
