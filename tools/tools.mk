@@ -24,7 +24,10 @@ SYNTH_RUN = $(GATESYN) tools/synth.tcl $(1) $(2) $(TOOL_THREADS) $(3)
 # ======================================================================
 # ORFS runs every stage script in the layout tool, which takes OpenROAD's
 # commands; the synthesized netlist comes in as SYNTH_NETLIST_FILES.
-LAYOUT_ORFS_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+# The tree builder trades skew for slack unless -max_skew bounds it: 50 ps
+# keeps the core within 80 ps and port registers near the mean arrival.
+LAYOUT_CTS_ARGS  = -max_skew 50
+LAYOUT_ORFS_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 
 # $(call LAYOUT_RUN,script): one script in the layout tool, from the project root
 LAYOUT_RUN = $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit $(1)
@@ -38,3 +41,5 @@ tool-versions:
 	@$(LAYPNR) --version
 	@$(POPPY) --version
 	@$(EQCHECK) --version
+
+include tools/equivalence.mk
