@@ -159,6 +159,19 @@
     wait_cycles(40);
   endtask
 
+  // For one queue while others stay blocked
+  task automatic wait_queue_finished(int q, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!model.queue_finished(q) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!model.queue_finished(q))
+      fail($sformatf("%s: queue %0d not finished after %0d cycles", what, q, limit));
+    wait_cycles(40);
+  endtask
+
   task automatic wait_until_dispatched(hws_entry k, int limit, string what);
     int waited;
     waited = 0;
@@ -208,6 +221,12 @@
     release_all(cycle + 2);
     wait_finished(8000, what);
   endtask
+
+  function automatic int reads_of(int q, int index);
+    int key;
+    key = burst_key(q, index);
+    return read_count.exists(key) ? read_count[key] : 0;
+  endfunction
 
   function automatic real rate(longint count, longint cycles);
     return cycles == 0 ? 0.0 : real'(count) / real'(cycles);
@@ -403,6 +422,15 @@
       release_at = cycle + 2;
     release_kernel(awaited.pkt.kobj, release_at);
     wait_finished(3000, $sformatf("fence trial mode %0d offset %0d", mode, offset));
+
+    // A released queue fetches again only when nothing of it is in flight,
+    // so only a packet dropped right behind the fence is read a second time
+    if (reads_of(FENCE_B, fence.index) != 1 || reads_of(FENCE_B, held.index) != 1)
+      fail($sformatf("fence trial mode %0d offset %0d: fence read %0d times, held dispatch %0d times, expected once each",
+                     mode, offset, reads_of(FENCE_B, fence.index), reads_of(FENCE_B, held.index)));
+    if (mode == 2 && reads_of(FENCE_B, signal.index) > 2)
+      fail($sformatf("fence trial mode 2 offset %0d: signal behind the fence read %0d times",
+                     offset, reads_of(FENCE_B, signal.index)));
 
     // Release time counts only where the held kernel was parsed well before
     if (held.first_cycle >= 0 && fence.met_cycle >= 0 && fence.met_cycle >= last_beat + 20 && mode != 2) begin
@@ -1136,13 +1164,31 @@
   endtask
 
   // A ring write of Q_FENCE meets the fence's wait-value write on the
-  // same u_qctx row, and neither may be lost
+  // same u_qctx row, and neither may be lost.  Queues 25 to 28 block
+  // first and hold the watch list, so that queue 24 is released by
+  // re-checks, which read the wait value back from u_qctx.
   task automatic ring_race_trials();
     hws_entry  fence;
     hws_entry  held;
     bit [47:0] addr;
     bit [63:0] wait_value;
+    bit [63:0] status;
     int        q;
+    for (int b = 25; b < 29; b++) begin
+      ring_write(reg_qctrl(b), 64'h0);
+      model.configure_ring(b, ring_base_of(b), 4);
+      ring_write(reg_qring(b), {12'h0, 4'd4, ring_base_of(b)[47:6], 6'h0});
+      model.configure_ctrl(b, 1'b1, 1'b0);
+      ring_write(reg_qctrl(b), 64'h1);
+      host_auto_ring[b] = 0;
+      void'(push(b, fence_packet(52, model.expected_event(52) + 64'd1)));
+      ring_queue(b);
+      wait_cycles(40);
+      ring_read(reg_qstatus(b), status);
+      if (!status[32])
+        fail($sformatf("queue %0d status %h: not blocked on its fence", b, status));
+    end
+
     q = 24;
     ring_write(reg_qctrl(q), 64'h0);
     model.configure_ring(q, ring_base_of(q), 6);
@@ -1175,8 +1221,12 @@
         fail("wait value lost to a racing Q_FENCE write: fence released early");
       model.write_event(50, wait_value);
       ring_write(reg_event(50), wait_value);
-      wait_finished(2000, "ring race");
+      wait_queue_finished(q, 2000, "ring race");
     end
+
+    model.write_event(52, model.expected_event(52) + 64'd1);
+    ring_write(reg_event(52), model.expected_event(52));
+    wait_finished(2000, "watch list release");
   endtask
 
   // ================================================================

@@ -247,6 +247,7 @@ module jinju_hws_tb;
   bit [15:0]   w_strb_queue [$];
   bresp_t      b_pending [$];
   longint      ar_cycle [int];
+  int          read_count [int];
   longint      ar_total;
   longint      aw_total;
 
@@ -311,6 +312,7 @@ module jinju_hws_tb;
     read_fault.delete();
     read_delay.delete();
     write_fault.delete();
+    read_count.delete();
     hold_kobj.delete();
     db_fifo.delete();
     db_count_fifo.delete();
@@ -642,6 +644,7 @@ module jinju_hws_tb;
     burst_t    burst;
     bit [43:0] row;
     int        fault;
+    int        key;
     hws_queue_model qm;
     if (!(m_axi_arvalid && m_axi_arready))
       return;
@@ -687,8 +690,11 @@ module jinju_hws_tb;
       read_delay.delete(m_axi_araddr);
     end
     read_bursts.push_back(burst);
-    if (burst.queue >= 0)
-      ar_cycle[burst_key(burst.queue, burst.index)] = cycle;
+    if (burst.queue >= 0) begin
+      key = burst_key(burst.queue, burst.index);
+      ar_cycle[key]   = cycle;
+      read_count[key] = read_count.exists(key) ? read_count[key] + 1 : 1;
+    end
   endfunction
 
   function automatic void monitor_read_data();
