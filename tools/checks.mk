@@ -5,6 +5,13 @@
 # the Makefile and reach the simulator only through these variables.
 
 # ======================================================================
+# Unit benches
+# ======================================================================
+# $(SIM_UNIT) --top top files plusargs: compiles and runs in one call.
+# The benches set no timescale of their own.
+SIM_UNIT = $(POPPY) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps
+
+# ======================================================================
 # Four-state simulation from X
 # ======================================================================
 # $(call SIM_RTL,top,files,plusargs)
