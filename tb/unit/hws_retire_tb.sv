@@ -8,6 +8,7 @@ module hws_retire_tb;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
+    logic test_mode = 1'b0;
 
     always #1 clk = ~clk;
 
@@ -113,6 +114,7 @@ module hws_retire_tb;
     hws_retire retire (
         .clk                (clk),
         .rst_n              (rst_n),
+        .test_mode          (test_mode),
         .cmpl_valid         (cmpl_valid),
         .cmpl_ready         (cmpl_ready),
         .cmpl_data          (cmpl_data),
@@ -323,8 +325,7 @@ module hws_retire_tb;
 
     // -- Parser stand-in ------------------------------------------------------
 
-    // Takes a slot, writes its record and appends the entry on one edge, and
-    // queues the kernel's workgroups for the core stand-in.
+    // Takes a slot, writes its record and appends the entry on one edge.
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 1'b0;
@@ -361,14 +362,13 @@ module hws_retire_tb;
                 rec_wr_data <= {9'(packet.number), 6'(packet.queue), 12'(packet.lds),
                                 12'(packet.regs), 6'(packet.waves), 19'(packet.total)};
                 entries_made++;
-                for (int k = 0; k < packet.total && random_on; k++) begin
-                    completion_t item;
-                    item.slot = slot;
-                    item.core = $urandom_range(0, 127);
-                    item.gap  = cycle + launch_delay;
-                    pending.push_back(item);
-                end
                 entry_wait = entry_gap;
+            end
+
+            // A freed slot is pooled after the pick above, so it is reused from
+            // the next edge on whatever order the processes run in.
+            if (free_valid) begin
+                free_pool.push_back(int'(free_slot));
             end
         end
     end
@@ -384,29 +384,43 @@ module hws_retire_tb;
         if (!rst_n) begin
             cmpl_valid <= 1'b0;
             cmpl_data  <= '0;
-        end else if (!cmpl_valid || cmpl_ready) begin
-            cmpl_valid <= 1'b0;
-            if (script.size() > 0) begin
-                if (script_gap < script[0].gap) begin
-                    script_gap++;
-                end else begin
+        end else begin
+            // The workgroups are queued from the entry that the parser stand-in
+            // drove on the previous edge, so their launch counts from that edge.
+            if (entry_valid && random_on) begin
+                for (int k = 0; k < slot_packet[entry_slot].total; k++) begin
                     completion_t item;
-                    item = script.pop_front();
-                    cmpl_valid <= 1'b1;
-                    cmpl_data  <= {18'd0, 7'(item.core), 7'(item.slot)};
-                    script_gap = 0;
+                    item.slot = int'(entry_slot);
+                    item.core = $urandom_range(0, 127);
+                    item.gap  = cycle - 1 + launch_delay;
+                    pending.push_back(item);
                 end
-            end else if (random_on && pending.size() > 0 && $urandom_range(1, 100) <= random_rate) begin
-                int pick;
-                pick = $urandom_range(0, pending.size() - 1);
-                if (pending[pick].gap > cycle) begin
-                    pick = 0;
-                end
-                if (pending[pick].gap <= cycle) begin
-                    cmpl_valid <= 1'b1;
-                    cmpl_data  <= {18'd0, 7'(pending[pick].core), 7'(pending[pick].slot)};
-                    pending.delete(pick);
-                    random_completions++;
+            end
+
+            if (!cmpl_valid || cmpl_ready) begin
+                cmpl_valid <= 1'b0;
+                if (script.size() > 0) begin
+                    if (script_gap < script[0].gap) begin
+                        script_gap++;
+                    end else begin
+                        completion_t item;
+                        item = script.pop_front();
+                        cmpl_valid <= 1'b1;
+                        cmpl_data  <= {18'd0, 7'(item.core), 7'(item.slot)};
+                        script_gap = 0;
+                    end
+                end else if (random_on && pending.size() > 0 && $urandom_range(1, 100) <= random_rate) begin
+                    int pick;
+                    pick = $urandom_range(0, pending.size() - 1);
+                    if (pending[pick].gap > cycle) begin
+                        pick = 0;
+                    end
+                    if (pending[pick].gap <= cycle) begin
+                        cmpl_valid <= 1'b1;
+                        cmpl_data  <= {18'd0, 7'(pending[pick].core), 7'(pending[pick].slot)};
+                        pending.delete(pick);
+                        random_completions++;
+                    end
                 end
             end
         end
@@ -698,7 +712,6 @@ module hws_retire_tb;
                 end
                 free_gaps.push_back(cycle - last_free_cycle);
                 last_free_cycle = cycle;
-                free_pool.push_back(slot);
             end
 
             // write errors
