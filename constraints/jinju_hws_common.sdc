@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# jinju_hws_common.sdc  Drivers, budgets and derates shared by modes
+# jinju_hws_common.sdc  Loads, budgets and derates shared by modes
 # ----------------------------------------------------------------------
 # Units are the kit's: ps and fF. The mode file that sources this one has
 # already created the clocks and set its case analysis.
@@ -11,9 +11,8 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ======================================================================
-# Drivers and loads
+# Loads
 # ======================================================================
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ======================================================================

@@ -22,6 +22,7 @@ set_case_analysis 0 [get_ports bist_mode]
 # ======================================================================
 # Ports, derates and crossings
 # ======================================================================
+source constraints/jinju_hws_drivers.sdc
 source constraints/jinju_hws_common.sdc
 source constraints/jinju_hws_crossing.sdc
 

@@ -25,4 +25,5 @@ set_case_analysis 0 [get_ports bist_mode]
 # ======================================================================
 # Ports and derates
 # ======================================================================
+source constraints/jinju_hws_drivers.sdc
 source constraints/jinju_hws_common.sdc
