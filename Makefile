@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include flow/views.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/jinju_hws.toml
@@ -13,7 +14,12 @@ SIGNOFF_OUT    := build/signoff
 
 .PHONY: all ci bench units early signoff clean
 
-all: place
+# The final layout and the hand-off views
+all: final views
+
+# The final database is written by the final stage's rule.
+$(VIEWS_ODB) $(FINAL_GDS): $(FINAL_DEF)
+	@test -s $@
 
 # ======================================================================
 # Continuous integration
@@ -29,9 +35,9 @@ UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
 
 units:
 	@for bench in $(UNIT_BENCHES); do \
-	    scripts/run_unit.sh $$bench || exit 1; \
+	    HWS_SIM="$(SIM_UNIT)" scripts/run_unit.sh $$bench || exit 1; \
 	done
-	@scripts/run_unit.sh tb/unit/hws_mbist_tb.sv +sram_fault=u_event_odd
+	@HWS_SIM="$(SIM_UNIT)" scripts/run_unit.sh tb/unit/hws_mbist_tb.sv +sram_fault=u_event_odd
 
 # Constraints and taps on the placed layout
 early: $(PLACED_DEF)
@@ -40,11 +46,30 @@ early: $(PLACED_DEF)
 # ======================================================================
 # Sign-off
 # ======================================================================
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# The whole flow to GDS, one full sign-off run with its figures recorded
+# in runs/signoff.csv, then the own checks on the same results. Every
+# part runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+
+signoff: all
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks DROP_IR_DIR=$(SIGNOFF_OUT)/full/ir || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
+	exit $$status
+
+# Drop maps of both rails from the full run's static IR analysis
+IR_MAP_DIR ?= $(SIGNOFF_OUT)/full/ir
+
+.PHONY: ir-maps
+ir-maps:
+	@for net in VDD VSS; do \
+	    python3 scripts/ir_map.py $$net $(IR_MAP_DIR)/$$net.voltage.csv $(SIGNOFF_CONFIG) \
+	        runs/jinju_hws_ir_$$(echo $$net | tr A-Z a-z).png || exit 1; \
+	done
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/views
 
 # ======================================================================
 # Own checks
