@@ -40,12 +40,19 @@ export GDS_ALLOW_EMPTY = fake.*
 # ======================================================================
 # Floorplan
 # ======================================================================
-# The core is sized from the netlist's cell area in the floorplan hook:
+# The floorplan hook estimates the core from the netlist's cell area:
 # 54% utilization after scan insertion, 2:1, with a fixed margin to the
-# die edge. The outline stays provisional until RTL freeze.
+# die edge. At RTL freeze the outline was fixed from the measured
+# utilization after global placement: 451 rows of 4510 sites make a core
+# of 243.54 x 121.77 um, and margins of 4.32 and 2.16 um a die of
+# 252.18 x 126.09 um.
 export HWS_UTILIZATION      = 54
 export HWS_ASPECT           = 2
 export HWS_CORE_MARGIN      = 2.16
+export HWS_CORE_ROWS        = 451
+export HWS_CORE_SITES       = 4510
+export HWS_MARGIN_X         = 4.32
+export HWS_MARGIN_Y         = 2.16
 export PRE_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/macro_place.tcl

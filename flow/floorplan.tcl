@@ -54,14 +54,28 @@ set core_area [expr {$core_area + $taps * $tap_area / $utilization}]
 set height    [expr {sqrt($core_area / $aspect)}]
 
 set rows      [expr {int(ceil($height / $row_height))}]
+set sites     [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]
+set margin_x  $margin
+set margin_y  $margin
+
+# The frozen outline replaces the estimate. Its core sits twice as far
+# from the east and west edges as from the north and south ones, so that
+# core and die are both 2:1.
+if {[info exists ::env(HWS_CORE_ROWS)]} {
+    set estimate  [expr {100.0 * ($cell_area + $scan_area + $macro_area + $taps * $tap_area) / ($rows * $row_height * $sites * $site_width)}]
+    set rows      $::env(HWS_CORE_ROWS)
+    set sites     $::env(HWS_CORE_SITES)
+    set margin_x  $::env(HWS_MARGIN_X)
+    set margin_y  $::env(HWS_MARGIN_Y)
+    puts [format "floorplan: frozen outline, %d rows of %d sites (the estimate gave %.1f%% at its own size)" $rows $sites $estimate]
+}
 set height    [expr {$rows * $row_height}]
-set sites     [expr {int(ceil($aspect * $height / $site_width))}]
 set width     [expr {$sites * $site_width}]
 
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-                          [expr {$margin + $width}] [expr {$margin + $height}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+                          [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 \
-                          [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+                          [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 
 puts [format "floorplan: cells %.1f um2, scan growth %.1f, macros %.1f, taps %.1f" \
           $cell_area $scan_area $macro_area [expr {$taps * $tap_area}]]

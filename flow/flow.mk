@@ -14,7 +14,7 @@ FLOW_RESULTS  := $(FLOW_BUILD)/results/asap7/jinju_hws/base
 FLOW_REPORTS  := $(FLOW_BUILD)/reports/asap7/jinju_hws/base
 FLOW_LOGS     := $(FLOW_BUILD)/logs/asap7/jinju_hws/base
 FLOW_SDC      := constraints/jinju_hws_flow.sdc
-FLOW_SDC_ALL  := $(FLOW_SDC) constraints/jinju_hws_common.sdc \
+FLOW_SDC_ALL  := $(FLOW_SDC) constraints/jinju_hws_drivers.sdc constraints/jinju_hws_common.sdc \
                  constraints/jinju_hws_crossing.sdc constraints/jinju_hws_scan.sdc
 
 HWS_RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -207,8 +207,6 @@ $(FLOW_STAMPS)/ir_final.sum: flow-stamps-force | $(FINAL_DEF)
 
 $(IR_FINAL)/ir_summary.txt: $(FLOW_STAMPS)/ir_final.sum
 	$(call ir_run,$(FINAL_DEF),$(IR_FINAL))
-	cp $(IR_FINAL)/jinju_hws_ir_vdd.png runs/jinju_hws_ir_vdd.png
-	cp $(IR_FINAL)/jinju_hws_ir_vss.png runs/jinju_hws_ir_vss.png
 
 # ======================================================================
 # Floorplan and scan targets

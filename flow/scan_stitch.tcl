@@ -6,8 +6,8 @@
 # runs east along the lower half of its band and back west along the
 # upper half, so that it starts and ends near the scan pins on the west
 # edge. A chain takes its clk_ring flops first, then a lockup latch on
-# clk_ring, then its clk_core flops. No chain ends on the first stage of
-# a synchronizer.
+# clk_ring, then its clk_core flops. A synchronizer's first stage feeds
+# its second stage directly, and no chain ends on a first stage.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -136,6 +136,83 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     lappend orders [list $ring $core]
 }
+
+# ======================================================================
+# Synchronizers
+# ======================================================================
+# The first stage of a synchronizer may feed only its second stage, so
+# the chain runs from the first stage straight into the second. Where the
+# bands part them, the first stage trades places with the flop ahead of
+# its second stage, which has the same clock; chain lengths stay as they
+# are.
+proc chain_place {orders name} {
+    foreach chain [lsort -integer [dict keys $orders]] {
+        foreach domain {0 1} {
+            set index [lsearch -exact [lmap flop [lindex [dict get $orders $chain] $domain] {
+                [lindex $flop 0] getName}] $name]
+            if {$index >= 0} {
+                return [list $chain $domain $index]
+            }
+        }
+    }
+    return ""
+}
+
+proc chain_swap {orders a b} {
+    lassign $a chain_a domain_a index_a
+    lassign $b chain_b domain_b index_b
+    set flop_a [lindex [dict get $orders $chain_a] $domain_a $index_a]
+    set flop_b [lindex [dict get $orders $chain_b] $domain_b $index_b]
+    set entry [dict get $orders $chain_a]
+    lset entry $domain_a $index_a $flop_b
+    dict set orders $chain_a $entry
+    set entry [dict get $orders $chain_b]
+    lset entry $domain_b $index_b $flop_a
+    dict set orders $chain_b $entry
+    return $orders
+}
+
+set order_dict {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    dict set order_dict $chain [lindex $orders $chain]
+}
+set pairs {}
+foreach flop $flops {
+    set name [[lindex $flop 0] getName]
+    if {![regexp {^(.*)\.first_stage} $name -> prefix]} {
+        continue
+    }
+    foreach other $flops {
+        if {[string match "$prefix.second_stage*" [[lindex $other 0] getName]]} {
+            lappend pairs [list $name [[lindex $other 0] getName]]
+        }
+    }
+}
+foreach pair $pairs {
+    lassign $pair first second
+    set at_first  [chain_place $order_dict $first]
+    set at_second [chain_place $order_dict $second]
+    lassign $at_first  chain_f domain_f index_f
+    lassign $at_second chain_s domain_s index_s
+    if {$chain_f == $chain_s && $domain_f == $domain_s && $index_s == $index_f + 1} {
+        continue
+    }
+    if {$index_s > 0} {
+        set order_dict [chain_swap $order_dict $at_first [list $chain_s $domain_s [expr {$index_s - 1}]]]
+    } else {
+        set order_dict [chain_swap $order_dict $at_second [list $chain_f $domain_f [expr {$index_f + 1}]]]
+    }
+}
+foreach pair $pairs {
+    lassign $pair first second
+    lassign [chain_place $order_dict $first]  chain_f domain_f index_f
+    lassign [chain_place $order_dict $second] chain_s domain_s index_s
+    if {$chain_f != $chain_s || $domain_f != $domain_s || $index_s != $index_f + 1} {
+        utl::error FLW 930 "scan_stitch: $first could not be placed right ahead of $second"
+    }
+    puts "scan_stitch: chain $chain_f runs $first into $second"
+}
+set orders [lmap chain [lsort -integer [dict keys $order_dict]] {dict get $order_dict $chain}]
 
 # ======================================================================
 # Stitch

@@ -160,6 +160,40 @@ from   = ["test_mode", "bist_mode"]
 reason = "set by the tester before a test and held for its whole length"
 
 # ======================================================================
+# Structure
+# ======================================================================
+# The lockup latches join a chain's clk_ring flops to its clk_core flops.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches between the clk_ring and clk_core parts of a chain, active only in shift"
+
+# The AXI4 manager makes two kinds of transfer only, with fixed burst
+# fields (Interface specification, Section 3.6), and reads whole 64-byte
+# packets.
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+          "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arid",
+          "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awid", "m_axi_wlast"]
+reason = "packet reads are 64-byte aligned four-beat INCR bursts of 16 bytes, fence writes single 8-byte INCR beats, both with ID 0"
+
+# Reserved fields of the doorbell and completion words are ignored.
+[[allow]]
+what   = "unread_input"
+names  = ["db_data[6]", "db_data[7]", "db_data[8]", "db_data[9]", "db_data[10]", "db_data[11]", "db_data[12]",
+          "db_data[13]", "db_data[14]", "db_data[15]",
+          "db_data[29]", "db_data[30]", "db_data[31]", "db_data[32]", "db_data[33]", "db_data[34]", "db_data[35]",
+          "db_data[36]", "db_data[37]", "db_data[38]", "db_data[39]", "db_data[40]", "db_data[41]", "db_data[42]",
+          "db_data[43]", "db_data[44]", "db_data[45]", "db_data[46]", "db_data[47]", "db_data[48]", "db_data[49]",
+          "db_data[50]", "db_data[51]", "db_data[52]", "db_data[53]", "db_data[54]", "db_data[55]", "db_data[56]",
+          "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]",
+          "cmpl_data[14]", "cmpl_data[15]", "cmpl_data[16]", "cmpl_data[17]", "cmpl_data[18]", "cmpl_data[19]",
+          "cmpl_data[20]", "cmpl_data[21]", "cmpl_data[22]", "cmpl_data[23]", "cmpl_data[24]", "cmpl_data[25]",
+          "cmpl_data[26]", "cmpl_data[27]", "cmpl_data[28]", "cmpl_data[29]", "cmpl_data[30]", "cmpl_data[31]"]
+reason = "reserved bits of the doorbell word (only the queue in 5:0 and the write index in 28:16 are read) and of the completion word (13:0 carry the slot and core)"
+
+# ======================================================================
 # Power
 # ======================================================================
 # Bumps on a 50 um grid over the die, VDD and VSS alternating, the first
@@ -175,66 +209,66 @@ from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 macro_mw = { fakeregfile_64x64 = 1.5, fakeram7_64x256 = 1.5, fakeram_256x64 = 1.5, fakeregfile_128x64 = 1.5 }
 sources.VDD = [
-    ["M9", 32.660, 25.000],
-    ["M9", 27.660, 25.000],
-    ["M9", 22.660, 25.000],
-    ["M9", 17.660, 25.000],
-    ["M9", 32.660, 122.359],
-    ["M9", 27.660, 122.359],
-    ["M9", 22.660, 122.359],
-    ["M9", 17.660, 122.359],
-    ["M9", 82.660, 75.000],
-    ["M9", 77.660, 75.000],
-    ["M9", 72.660, 75.000],
-    ["M9", 67.660, 75.000],
-    ["M9", 132.660, 25.000],
-    ["M9", 127.660, 25.000],
-    ["M9", 122.660, 25.000],
-    ["M9", 117.660, 25.000],
-    ["M9", 132.660, 122.359],
-    ["M9", 127.660, 122.359],
-    ["M9", 122.660, 122.359],
-    ["M9", 117.660, 122.359],
-    ["M9", 182.660, 75.000],
-    ["M9", 177.660, 75.000],
-    ["M9", 172.660, 75.000],
-    ["M9", 167.660, 75.000],
-    ["M9", 232.660, 25.000],
-    ["M9", 227.660, 25.000],
-    ["M9", 222.660, 25.000],
-    ["M9", 217.660, 25.000],
-    ["M9", 232.660, 122.359],
-    ["M9", 227.660, 122.359],
-    ["M9", 222.660, 122.359],
-    ["M9", 217.660, 122.359]
+    ["M9", 34.820, 25.000],
+    ["M9", 29.820, 25.000],
+    ["M9", 24.820, 25.000],
+    ["M9", 19.820, 25.000],
+    ["M9", 34.820, 123.439],
+    ["M9", 29.820, 123.439],
+    ["M9", 24.820, 123.439],
+    ["M9", 19.820, 123.439],
+    ["M9", 84.820, 75.000],
+    ["M9", 79.820, 75.000],
+    ["M9", 74.820, 75.000],
+    ["M9", 69.820, 75.000],
+    ["M9", 134.820, 25.000],
+    ["M9", 129.820, 25.000],
+    ["M9", 124.820, 25.000],
+    ["M9", 119.820, 25.000],
+    ["M9", 134.820, 123.439],
+    ["M9", 129.820, 123.439],
+    ["M9", 124.820, 123.439],
+    ["M9", 119.820, 123.439],
+    ["M9", 184.820, 75.000],
+    ["M9", 179.820, 75.000],
+    ["M9", 174.820, 75.000],
+    ["M9", 169.820, 75.000],
+    ["M9", 234.820, 25.000],
+    ["M9", 229.820, 25.000],
+    ["M9", 224.820, 25.000],
+    ["M9", 219.820, 25.000],
+    ["M9", 234.820, 123.439],
+    ["M9", 229.820, 123.439],
+    ["M9", 224.820, 123.439],
+    ["M9", 219.820, 123.439]
 ]
 sources.VSS = [
-    ["M9", 30.160, 75.000],
-    ["M9", 25.160, 75.000],
-    ["M9", 20.160, 75.000],
-    ["M9", 15.160, 75.000],
-    ["M9", 80.160, 25.000],
-    ["M9", 75.160, 25.000],
-    ["M9", 70.160, 25.000],
-    ["M9", 65.160, 25.000],
-    ["M9", 80.160, 122.359],
-    ["M9", 75.160, 122.359],
-    ["M9", 70.160, 122.359],
-    ["M9", 65.160, 122.359],
-    ["M9", 130.160, 75.000],
-    ["M9", 125.160, 75.000],
-    ["M9", 120.160, 75.000],
-    ["M9", 115.160, 75.000],
-    ["M9", 180.160, 25.000],
-    ["M9", 175.160, 25.000],
-    ["M9", 170.160, 25.000],
-    ["M9", 165.160, 25.000],
-    ["M9", 180.160, 122.359],
-    ["M9", 175.160, 122.359],
-    ["M9", 170.160, 122.359],
-    ["M9", 165.160, 122.359],
-    ["M9", 230.160, 75.000],
-    ["M9", 225.160, 75.000],
-    ["M9", 220.160, 75.000],
-    ["M9", 215.160, 75.000]
+    ["M9", 32.320, 75.000],
+    ["M9", 27.320, 75.000],
+    ["M9", 22.320, 75.000],
+    ["M9", 17.320, 75.000],
+    ["M9", 82.320, 25.000],
+    ["M9", 77.320, 25.000],
+    ["M9", 72.320, 25.000],
+    ["M9", 67.320, 25.000],
+    ["M9", 82.320, 123.439],
+    ["M9", 77.320, 123.439],
+    ["M9", 72.320, 123.439],
+    ["M9", 67.320, 123.439],
+    ["M9", 132.320, 75.000],
+    ["M9", 127.320, 75.000],
+    ["M9", 122.320, 75.000],
+    ["M9", 117.320, 75.000],
+    ["M9", 182.320, 25.000],
+    ["M9", 177.320, 25.000],
+    ["M9", 172.320, 25.000],
+    ["M9", 167.320, 25.000],
+    ["M9", 182.320, 123.439],
+    ["M9", 177.320, 123.439],
+    ["M9", 172.320, 123.439],
+    ["M9", 167.320, 123.439],
+    ["M9", 232.320, 75.000],
+    ["M9", 227.320, 75.000],
+    ["M9", 222.320, 75.000],
+    ["M9", 217.320, 75.000]
 ]
