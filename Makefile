@@ -26,9 +26,10 @@ $(VIEWS_ODB) $(FINAL_GDS): $(FINAL_DEF)
 # ======================================================================
 ci: bench units place check-place-cases equivalence early check-floorplan
 
-# Testbench, design rules and mutants on the RTL
+# Testbench, design rules, coverage (from the RTL freeze on) and mutants
+# on the RTL
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/bench
 
 # Unit benches of single units
 UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
@@ -39,8 +40,9 @@ units:
 	done
 	@HWS_SIM="$(SIM_UNIT)" scripts/run_unit.sh tb/unit/hws_mbist_tb.sv +sram_fault=u_event_odd
 
-# Constraints and taps on the placed layout
-early: $(PLACED_DEF)
+# Constraints and taps on the placed layout; the SRAM views of the
+# sign-off configuration come from make macro-power-libs
+early: $(PLACED_DEF) macro-power-libs
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # ======================================================================
