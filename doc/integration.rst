@@ -16,22 +16,32 @@ Its ports, formats and registers are given in the Jinju-HWS Interface Specificat
 2 Hand-off views
 ================
 
-The views below are built by ``make handoff`` from the routed database after the hot-spot ECO.
+The views below are built by ``make`` into ``build/views`` from the final routed database.
+Until the hot-spot ECO has landed they describe the frozen design's own routed database.
 
 .. table:: Hand-off views
 
-   ===============  ===========================================================
-   View             Content
-   ===============  ===========================================================
-   GDS              the block with its macros as references
-   LEF              abstract with pins on their edges, M1 to M7 obstructed,
-                    M8 and M9 power straps as pins
-   Liberty          one timing view per corner (SS, FF), each written in its
-                    own session from constraints without driving cells
-   Netlist          scan-inserted, routed netlist
-   SPEF             parasitics per corner
-   SDC              constraints of each mode
-   ===============  ===========================================================
+   ======================  =================================================================
+   File                    Content
+   ======================  =================================================================
+   ``jinju_hws.gds``       the merged layout; the SRAMs are the kit's abstract masters
+   ``jinju_hws.lef``       abstract: 722 signal pins on M4 and M5 at their edges, the VDD
+                           and VSS straps on M9 as pins, every layer from M1 to M9
+                           obstructed over the outline
+   ``jinju_hws_ss.lib``    timing model at SS, 0.63 V, 100 C
+   ``jinju_hws_tt.lib``    timing model at the typical corner
+   ``jinju_hws_ff.lib``    timing model at FF
+   ``jinju_hws.spef``      extracted parasitics of the routed block
+   ``jinju_hws.v``         scan-inserted, routed netlist, without taps and fill
+   ``jinju_hws_func.sdc``  flat constraints of the functional mode, likewise ``_shift`` and
+                           ``_bist``
+   ======================  =================================================================
+
+Each timing model is written in a session of its own, with only that corner's libraries loaded, and from constraints without a driving cell on the inputs, so that the top's own drivers take its place.
+The models carry no derate, and the top applies its own.
+The functional model leaves out the false path to ``scan_out``, which makes it stricter than the block, not looser.
+ASAP7's extraction rules hold one RC model, so one parasitics file serves every corner.
+The SRAM timing is the kit's typical view at every corner, so the paths through the macros are estimates.
 
 3 Clocks and resets
 ===================

@@ -28,7 +28,7 @@ The headline figures are listed below.
    Events              512 of 64 bits
    Kernel slots        128
    Packet buffer       16 packets of 64 bytes
-   Cores tracked       ``NUM_CORES`` = 64 (48 to 96 legal)
+   Cores tracked       ``NUM_CORES`` = 48 as built (48 to 96 legal, Section 7)
    Throughput          one workgroup dispatched and one completion accepted per cycle
    Fence release       first workgroup of the held kernel at the port within 12 cycles
    Macros              nine SRAMs (Section 6)
@@ -37,6 +37,9 @@ The headline figures are listed below.
 
 The ports, registers and formats that the block's users see are specified in the Jinju-HWS Interface Specification.
 This document covers the block's own structure: units, memories, pipelines, clocks, resets, floorplan, power grid and test.
+
+The RTL is frozen at commit a898d0b, whose RTL files are unchanged since commit 3de3ce7.
+Later changes to the design are made as ECOs on the routed database.
 
 2 Operation
 ===========
@@ -397,14 +400,22 @@ The estimate by unit is given below, for ``NUM_CORES`` = 64, without taps and fi
    ==================================================  ==========
 
 ``NUM_CORES`` is set within 48 to 96 from the placed count, without taps and fill, so that it comes nearest 50,000.
-The measured counts and the setting are recorded in the run records.
+The estimate proved low.
+The first synthesis gave 74,403 cells at 64 cores and 70,273 at 48, and the routed design at 48 cores holds about 82,000 placed cells without taps and fill, of which about 14,400 are registers and 6,100 are hold buffers.
+The setting is therefore the smallest legal one, 48, and the block stays above the estimate.
+The measured counts are recorded in the run records.
 
 8 Floorplan
 ===========
 
 The outline is a 2:1 rectangle whose utilization (standard cells, taps and macros over the core, after scan insertion and global placement) is 54%.
 Cells of about 8,500 um\ :sup:`2` and macros of 4,552 um\ :sup:`2` give a core of about 220 x 110 um.
-The outline is provisional until the RTL is frozen.
+The placed design needs more: about 11,470 um\ :sup:`2` of cells and taps after scan insertion and global placement.
+
+The outline was fixed at the RTL freeze from that measured area.
+The core is 451 rows of 4,510 sites, 243.54 x 121.77 um, and it sits 4.32 um from the west and east die edges and 2.16 um from the south and north ones.
+Core and die are then both 2:1, and the die measures 252.18 x 126.09 um (31,797 um\ :sup:`2`).
+Utilization after scan insertion and global placement is 54.0%.
 
 The regions follow the data flow, north to south and back along the east side.
 Coordinates are fractions of the core, x from the west and y from the south.
@@ -463,7 +474,7 @@ Core-domain skew is at most 80 ps, and registers on port paths lie within 5% of 
 =======
 
 Every flop but the reset synchronizers is swapped for a scan flop after the floorplan and stitched by location after the first global placement into 16 chains that differ in length by at most one.
-No chain ends on a synchronizer's first stage.
+A synchronizer's first stage feeds its own second stage in the chain, so that it drives no other flop, and no chain ends on a first stage.
 The scan ports are declared in the RTL with the outputs tied low, and ``scan_en`` gets a buffer tree.
 A scan shift simulation runs through every chain.
 
