@@ -662,8 +662,55 @@
     wait_finished(3000, "consecutive increments");
     ring_expect_read(reg_event(31), 64'd32, "event 31 after 32 increments");
 
+    recheck_against_increments();
+
     check_slots_free(0, 8, "events");
     model.final_check();
+  endtask
+
+  // Queues 8 to 11 fill the watch list, so queue 12 is released by
+  // re-checks only.  Every signal of event 34 wakes it, and its re-check
+  // meets the next increment on the even bank.
+  task automatic recheck_against_increments();
+    hws_entry  held;
+    bit [63:0] wait_value;
+    int        ev;
+    ev = 34;
+    for (int q = 8; q < 17; q++) begin
+      host_auto_ring[q] = 0;
+      setup_queue(q, 6, q >= 13);
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(push(8 + i, fence_packet(40 + i, model.expected_event(40 + i) + 64'd1)));
+      void'(push(8 + i, kernel_packet(8 + i, 1, 1, 1, 1, 4, 4, 50 + i)));
+      ring_queue(8 + i);
+    end
+    wait_cycles(60);
+    wait_value = model.expected_event(ev) + 64'd100;
+    void'(push(12, fence_packet(ev, wait_value)));
+    held = push(12, kernel_packet(12, 2, 1, 1, 1, 4, 4, 55));
+    ring_queue(12);
+    wait_cycles(60);
+
+    for (int i = 0; i < 8; i++)
+      for (int q = 13; q < 17; q++)
+        void'(push(q, signal_packet(ev)));
+    for (int q = 13; q < 17; q++)
+      ring_queue(q);
+    for (int q = 13; q < 17; q++)
+      wait_queue_finished(q, 3000, "increments against re-checks");
+    if (held.dispatched != 0)
+      fail("queue 12 released by re-checks below its wait value");
+    ring_expect_read(reg_event(ev), model.expected_event(ev), "event 34 after 32 increments");
+
+    model.write_event(ev, wait_value);
+    ring_write(reg_event(ev), wait_value);
+    wait_until_dispatched(held, 400, "re-check after the run of increments");
+    for (int i = 0; i < 4; i++) begin
+      model.write_event(40 + i, model.expected_event(40 + i) + 64'd1);
+      ring_write(reg_event(40 + i), model.expected_event(40 + i));
+    end
+    wait_finished(3000, "re-checks against increments");
   endtask
 
   // ================================================================
@@ -774,7 +821,52 @@
     check_events(214, 2, "errors");
     check_events(230, 2, "errors");
     check_slots_free(16, 8, "errors");
+    disable_in_flight(20);
     model.final_check();
+  endtask
+
+  // Both packets in flight return after the disable has landed, so the
+  // first is dropped with a rewind and the second is stale.
+  task automatic disable_in_flight(int q);
+    hws_entry  kernel [3];
+    bit [63:0] expected;
+    bit [63:0] status;
+    int        waited;
+    host_auto_ring[q] = 0;
+    for (int i = 0; i < 3; i++)
+      kernel[i] = push(q, kernel_packet(q, 2, 1, 1, 1, 4, 4, 250));
+    for (int i = 0; i < 2; i++)
+      read_delay[model.queues[q].ring_base + (48'(kernel[i].index % model.queues[q].ring_entries()) << 6)] = 400;
+    ring_queue(q);
+    waited = 0;
+    while (reads_of(q, kernel[1].index) == 0 && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (reads_of(q, kernel[1].index) == 0)
+      fail($sformatf("disable in flight: queue %0d did not fetch two packets", q));
+
+    model.configure_ctrl(q, 1'b0, 1'b0);
+    ring_write(reg_qctrl(q), 64'h0);
+    waited = 0;
+    while (read_bursts.size() != 0 && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(40);
+    expected       = queue_status(q, 0, 1'b0);
+    expected[12:0] = 13'(kernel[0].index);
+    ring_read(reg_qstatus(q), status);
+    if (status != expected)
+      fail($sformatf("queue %0d status %h after a disable with two packets in flight, expected %h",
+                     q, status, expected));
+
+    model.configure_ctrl(q, 1'b1, 1'b0);
+    ring_write(reg_qctrl(q), 64'h1);
+    wait_finished(2000, "disable in flight");
+    if (reads_of(q, kernel[0].index) != 2 || reads_of(q, kernel[1].index) != 2)
+      fail($sformatf("disable in flight: packets read %0d and %0d times, expected twice each",
+                     reads_of(q, kernel[0].index), reads_of(q, kernel[1].index)));
   endtask
 
   // Write faults need the addresses of queues 9 and 10 armed before traffic
@@ -1356,7 +1448,7 @@
     ring_send(8'h00, 8'h00, REG_ID, 64'h0);
     wait (rst_ring_n === 1'b1);
     waited = 0;
-    while (ring_frames.size() == 0 && waited < 200) begin
+    while (ring_frames.size() == 0 && waited < 400) begin
       @(posedge clk_ring);
       waited++;
     end
@@ -1370,6 +1462,53 @@
     end
     ring_frames.delete();
     ring_busy = 0;
+  endtask
+
+  // With clk_core at 100 ns the core side holds its acknowledge for 200 to
+  // 300 ns after the request falls, longer than the ring needs for the
+  // response and the next request, so the node must wait for it to drop.
+  task automatic ring_slow_core_trials();
+    bit [63:0] first;
+    bit [63:0] second;
+    int        waited;
+    first  = 64'hA5C3_0F1E_7D2B_4896;
+    second = 64'h1234_5678_9ABC_DEF0;
+    model.write_event(90, first);
+    ring_write(reg_event(90), first);
+    model.write_event(91, second);
+    ring_write(reg_event(91), second);
+
+    core_period_ns = 100.0;
+    wait_cycles(2);
+
+    // Requests right behind a response
+    ring_expect_read(reg_event(90), first, "first of two reads with a slow core");
+    ring_expect_read(reg_event(91), second, "read behind a response with a slow core");
+    ring_expect_read(REG_ID, id_value(), "ID behind a response with a slow core");
+
+    // Ring reset as the response starts, a frame right behind it
+    ring_wait_idle();
+    ring_busy = 1;
+    ring_frames.delete();
+    ring_send(8'h00, 8'h00, reg_event(90), 64'h0);
+    waited = 0;
+    while (ring_partial.size() == 0 && waited < 400) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (ring_partial.size() == 0)
+      fail("slow core: no response to a read of event 90");
+    fork
+      ring_reset_pulse(20.0);
+      begin
+        wait (rst_ring_n === 1'b0);
+        ring_frame_after_reset("ring reset with the acknowledge still high");
+      end
+    join
+
+    core_period_ns = period_ns;
+    wait_cycles(20);
+    ring_expect_read(reg_event(91), second, "event 91 after the slow-core trials");
   endtask
 
   bit        in_flight_got;
@@ -1492,6 +1631,9 @@
         ring_frame_after_reset("ring reset");
       end
     join
+
+    // Ring node against a slow core clock
+    ring_slow_core_trials();
 
     // Both together, at their minimum lengths
     fork

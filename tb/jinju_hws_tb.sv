@@ -144,6 +144,7 @@ module jinju_hws_tb;
   string       test_name;
   int          seed;
   real         period_ns;
+  real         core_period_ns;
   real         ring_period_ns;
   longint      watchdog_cycles;
 
@@ -160,18 +161,20 @@ module jinju_hws_tb;
   // ================================================================
   // Clocks
   // ================================================================
-  // clk_ring starts 1.37 ns in, so its edges walk across clk_core's
+  // clk_ring starts 1.37 ns in, so its edges walk across clk_core's.
+  // core_period_ns differs from period_ns only in the slow-core ring trials.
   initial begin
     clk_core  = 1'b0;
     period_ns = 1.111;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
+    core_period_ns = period_ns;
     #(period_ns * 0.3);
     forever begin
       clk_core = 1'b1;
-      #(period_ns / 2.0);
+      #(core_period_ns / 2.0);
       clk_core = 1'b0;
-      #(period_ns - period_ns / 2.0);
+      #(core_period_ns - core_period_ns / 2.0);
     end
   end
 
@@ -514,6 +517,8 @@ module jinju_hws_tb;
   function automatic void host_flush();
     int written;
     for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (host_pending[q].size() == 0)
+        continue;
       written = 0;
       if (host_consumed[q] < model.queue_consumed(q))
         host_consumed[q] = model.queue_consumed(q);
