@@ -68,6 +68,7 @@ export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/pdn_free.tcl
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/place_checks.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
