@@ -1,0 +1,87 @@
+.. ------------------------------------------------------------------
+.. runs.rst  Table of implementation runs
+.. ------------------------------------------------------------------
+
+===========
+Run records
+===========
+
+Each run that decided something has a short record, named in the last column by its title.
+The table gives the stage each run reached and its main figures; setup is at SS with maximum RC and hold at FF with minimum RC, in ns, and "est." marks a synthesis estimate.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - 0d44874 (64 cores), 06b46f0 (48 cores)
+     - synthesis
+     - -0.005, -0.016 (est.)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cells 15,058, 14,477
+     - Run 01: first synthesis and NUM_CORES
+   * - 02
+     - RTL 0d44874, flow 7c6abcc
+     - placement
+     - 0.000
+     - 0.000
+     - -0.004
+     - 0 (trial route)
+     - n/a
+     - core 30,455
+     - Run 02: first placement
+   * - 03
+     - RTL 3de3ce7, flow befe42f
+     - GDS
+     - +0.042
+     - 0.000
+     - +0.008
+     - 5 tracks, all with free tracks
+     - 0
+     - core 29,139
+     - Run 03: first routed database
+   * - 04
+     - 876f6de
+     - full sign-off
+     - +0.048
+     - 0.000
+     - +0.006
+     - n/a
+     - 0
+     - die 30,722
+     - Run 04: first full sign-off
+   * - 05
+     - 5957d50, clean checkout
+     - full sign-off
+     - +0.063
+     - 0.000
+     - +0.005
+     - n/a
+     - 0
+     - die 31,797
+     - Run 05: sign-off of the frozen design
+   * - 06
+     - 52afcc9
+     - hand mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run 06: hand mutants of the RTL
+
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 05.
+The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from that run's static IR analysis, and ``jinju_hws_layout.png`` by ``flow/picture_final.tcl`` from its final DEF.
