@@ -24,21 +24,12 @@ $(VIEWS_ODB) $(FINAL_GDS): $(FINAL_DEF)
 # ======================================================================
 # Continuous integration
 # ======================================================================
-ci: bench own-mutants units place check-place-cases equivalence early check-floorplan
+ci: bench units place check-place-cases equivalence early check-floorplan
 
 # Testbench, design rules, coverage (from the RTL freeze on) and mutants
 # on the RTL
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/bench
-
-# Hand mutants of the RTL against the top-level bench. They stand in for
-# the sign-off mutant check while that check cannot run (signoff/pending).
-MUTANT_JOBS  ?= 3
-MUTANT_LANES ?= 4
-
-.PHONY: own-mutants
-own-mutants:
-	MUTANT_JOBS=$(MUTANT_JOBS) MUTANT_LANES=$(MUTANT_LANES) scripts/run_mutants.sh
 
 # Unit benches of single units
 UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
@@ -114,7 +105,7 @@ SIM_RTL_FILES   = $(RESET_RTL_FILES) tb/cells/ICGx1_ASAP7_75t_L.v $(sort $(wildc
 require = @test -r $(2) || { echo "FAIL $(1)  no $(2)"; exit 1; }
 
 OWN_CHECKS := own-scan-shift own-reset-x own-reset-x-netlist own-clock-skew own-clock-drop \
-              own-slvt-share own-utilization own-mutants
+              own-slvt-share own-utilization
 
 .PHONY: own-checks $(OWN_CHECKS)
 

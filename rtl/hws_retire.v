@@ -802,6 +802,8 @@ module hws_retire (
             wire                        half_clk;
             reg  [RESPONSE_DEPTH*3-1:0] half_queue;
 
+            localparam [RESPONSE_DEPTH*3-1:0] SLOT_MASK = {{(RESPONSE_DEPTH*3-6){1'b0}}, 6'h3f};
+
             hws_clock_gate u_half_gate (
                 .clk         (clk),
                 .enable      (half_enable),
@@ -813,7 +815,12 @@ module hws_retire (
                 if (!rst_n) begin
                     half_queue <= {RESPONSE_DEPTH*3{1'b0}};
                 end else begin
-                    half_queue[6*response_tail[2:0] +: 6] <= head_queue;
+                    // The slot is written as a masked shift rather than an
+                    // indexed part-select: a re-read of the RTL in the
+                    // sign-off mutant check turned the part-select into one
+                    // with a negative base, which its simulator reads as 0.
+                    half_queue <= (half_queue & ~(SLOT_MASK << (6 * response_tail[2:0])))
+                                | ({{(RESPONSE_DEPTH*3-6){1'b0}}, head_queue} << (6 * response_tail[2:0]));
                 end
             end
 

@@ -73,3 +73,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_fence_release_cycles"
 max    = 12
+
+# Outline fixed at RTL freeze: 2:1 die of 252.18 x 126.09 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 31797.4

@@ -5,7 +5,8 @@
 """Copy a flat netlist with one gate changed, for the equivalence check.
 
 The gate is the one that drives the output buffer of a port (db_ready by
-default). It becomes the cell of the dual function on the same pins, such
+default), or the port itself where it has no buffer, as in the
+synthesized netlist. It becomes the cell of the dual function on the same pins, such
 as AND2 for OR2, so the port shows the change in the same cycle. The check
 must report the copy as not equivalent.
 
@@ -22,7 +23,7 @@ DUALS = {
     "XOR2": "XNOR2", "XNOR2": "XOR2",
 }
 
-INSTANCE = re.compile(r"^ (\S+) (\S+)\s*\((.*?)\);", re.M | re.S)
+INSTANCE = re.compile(r"^[ ]+(\S+) (\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
@@ -41,8 +42,9 @@ def main():
     instances = list(INSTANCE.finditer(text))
 
     # Output buffer, then the gate behind it
-    _, buffer_pins = driver_of(instances, port)
-    gate, _ = driver_of(instances, buffer_pins["A"].strip())
+    gate, pins = driver_of(instances, port)
+    if gate.group(1).startswith("BUF"):
+        gate, _ = driver_of(instances, pins["A"].strip())
     cell, name = gate.group(1), gate.group(2)
 
     function, size = cell.split("x", 1)
