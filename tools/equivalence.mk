@@ -87,15 +87,18 @@ EQUIV_INPUTS := $(EQUIV_IN)/ref.v $(EQUIV_IN)/jinju_hws_placed.v $(EQUIV_IN)/sta
 # ======================================================================
 # Check
 # ======================================================================
-# $(call EQUIV_RUN,job,name,exit code that passes)
-define EQUIV_RUN
-	@run_dir="$$(cd $(EQUIV_DIR) && pwd -P)" && cd "$$run_dir" || exit 1; \
-	rm -f $(2).json $(2).log; status=0; \
-	$(EQCHECK) --config in/$(1) > $(2).out 2>&1 || status=$$?; \
-	grep -h "Verdict:" $(2).out || tail -20 $(2).out; \
-	echo "$(2): exit $$status, $(3) passes"; \
-	[ $$status -eq $(3) ]
+# $(call EQUIV_RUN_IN,folder,job,name,exit code that passes)
+define EQUIV_RUN_IN
+	@run_dir="$$(cd $(1) && pwd -P)" && cd "$$run_dir" || exit 1; \
+	rm -f $(3).json $(3).log; status=0; \
+	$(EQCHECK) --config in/$(2) > $(3).out 2>&1 || status=$$?; \
+	grep -h "Verdict:" $(3).out || tail -20 $(3).out; \
+	echo "$(3): exit $$status, $(4) passes"; \
+	[ $$status -eq $(4) ]
 endef
+
+# $(call EQUIV_RUN,job,name,exit code that passes)
+EQUIV_RUN = $(call EQUIV_RUN_IN,$(EQUIV_DIR),$(1),$(2),$(3))
 
 # Only exit 0 passes. Exit 2 (no answer) can hide a real fault.
 equivalence: $(EQUIV_INPUTS)
@@ -117,3 +120,64 @@ $(EQUIV_IN)/job_mutant.yaml: tools/equivalence_job.yaml tools/equivalence.mk
 equivalence-mutant: $(EQUIV_IN)/ref.v $(EQUIV_IN)/jinju_hws_mutant.v $(EQUIV_IN)/stages/hints.lec \
                     $(EQUIV_IN)/job_mutant.yaml
 	$(call EQUIV_RUN,job_mutant.yaml,eqcheck_mutant,1)
+
+# ======================================================================
+# Synthesized netlist against the RTL of the freeze
+# ======================================================================
+# The retire unit's response-ring store was rewritten after the RTL freeze
+# (a masked shift in place of an indexed part-select). The netlist that
+# synthesis makes of the present RTL is proved equal to the RTL of the
+# freeze commit, register by register; with `equivalence`, which proves
+# the placed netlist equal to the present RTL, the two RTL versions are
+# equal. A copy of the netlist with one gate swapped must fail.
+RTL_FREEZE_COMMIT := a898d0b
+RTL_EQUIV_DIR     := build/equivalence/rtl_freeze
+RTL_EQUIV_IN      := $(RTL_EQUIV_DIR)/in
+
+.PHONY: equivalence-rtl-freeze equivalence-rtl-freeze-mutant
+
+$(RTL_EQUIV_IN)/freeze/.done: tools/equivalence.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	for f in $$(git ls-tree --name-only $(RTL_FREEZE_COMMIT) rtl/ | grep '\.v$$'); do \
+	    git show $(RTL_FREEZE_COMMIT):$$f > $(@D)/$$(basename $$f) || exit 1; \
+	done
+	touch $@
+
+$(RTL_EQUIV_IN)/freeze.v: $(RTL_EQUIV_IN)/freeze/.done
+	$(GATESYN) ref --top jinju_hws --threads $(TOOL_THREADS) \
+	    $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_MACROS)) \
+	    --findings $@.findings -o $@ $(sort $(wildcard $(RTL_EQUIV_IN)/freeze/*.v)) \
+	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(RTL_EQUIV_IN)/synth.v: $(EQUIV_SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(RTL_EQUIV_IN)/synth_mutant.v: $(RTL_EQUIV_IN)/synth.v tests/cases/equivalence_port_gate_swapped.py
+	python3 tests/cases/equivalence_port_gate_swapped.py $< $@.tmp db_ready
+	mv $@.tmp $@
+
+$(RTL_EQUIV_IN)/stages/hints.lec: $(EQUIV_SYNTH_NETLIST)
+	@mkdir -p $(RTL_EQUIV_IN)
+	rm -rf $(@D)
+	cp -r $(EQUIV_SYNTH_STAGES) $(@D)
+
+# $(call RTL_EQUIV_JOB,netlist,name): job file on stdout
+RTL_EQUIV_JOB = sed -e "s|in/ref.v', 'in/ref.v.boxes'|in/freeze.v', 'in/freeze.v.boxes'|" \
+                    -e "s|in/@NETLIST@', 'in/ref.v.boxes'|in/$(1)', 'in/freeze.v.boxes'|" \
+                    -e "s|@NAME@|$(2)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+                    -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@LIBERTY_FILES@|$(EQUIV_LIB_LIST)|" \
+                    tools/equivalence_job.yaml
+
+$(RTL_EQUIV_IN)/job.yaml $(RTL_EQUIV_IN)/job_mutant.yaml: tools/equivalence_job.yaml tools/equivalence.mk
+	@mkdir -p $(@D)
+	$(call RTL_EQUIV_JOB,synth.v,rtl_freeze) > $(RTL_EQUIV_IN)/job.yaml
+	$(call RTL_EQUIV_JOB,synth_mutant.v,rtl_freeze_mutant) > $(RTL_EQUIV_IN)/job_mutant.yaml
+
+equivalence-rtl-freeze: $(RTL_EQUIV_IN)/freeze.v $(RTL_EQUIV_IN)/synth.v $(RTL_EQUIV_IN)/stages/hints.lec \
+                        $(RTL_EQUIV_IN)/job.yaml
+	$(call EQUIV_RUN_IN,$(RTL_EQUIV_DIR),job.yaml,rtl_freeze,0)
+
+equivalence-rtl-freeze-mutant: $(RTL_EQUIV_IN)/freeze.v $(RTL_EQUIV_IN)/synth_mutant.v \
+                               $(RTL_EQUIV_IN)/stages/hints.lec $(RTL_EQUIV_IN)/job_mutant.yaml
+	$(call EQUIV_RUN_IN,$(RTL_EQUIV_DIR),job_mutant.yaml,rtl_freeze_mutant,1)
