@@ -77,17 +77,21 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PLACE_DENSITY_LB_ADDON        = 0.20
 export TNS_END_PERCENT               = 100
-export HOLD_SLACK_MARGIN             = 10
+export HOLD_SLACK_MARGIN             = 4
 
 # ======================================================================
 # Clock tree
 # ======================================================================
 # The tree is built without repair. Repair follows in the post hook once
-# the SRAMs hang on the tree and the port budgets count from it. Hold is
-# padded to 10 ps over every register and SRAM input.
+# the SRAMs hang on the tree, clk_ring has its root delay and the port
+# budgets count from the tree. Hold is padded to 4 ps over the 8 ps of
+# hold uncertainty. The SRAM clocks leave the tree two stages above the
+# register leaves, and clk_ring arrives up to 15 ps ahead of clk_core.
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export HWS_SRAM_CLOCK_LEVELS  = 3
+export HWS_RING_LATENCY_GAP   = 15
 
 # ======================================================================
 # Routing layers

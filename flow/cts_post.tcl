@@ -27,13 +27,35 @@ proc free_leaf {net} {
     return 0
 }
 
+# Net that feeds a clock buffer, a given number of tree levels above it.
+# The walk stops below a clock gate, the trunk buffer or the port.
+proc tree_net_above {buffer levels} {
+    set net [[$buffer findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver getName] eq "clk_core_trunk" ||
+            ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
 # ======================================================================
 # SRAM clock pins onto the register tree
 # ======================================================================
 # Each macro takes a copy of the leaf buffer of its nearest register that
-# the same port clocks without a gate, fed from that buffer's input. Its
-# clock pins (25 fF each) then arrive with the registers and leave the
-# leaf's own load as it was.
+# the same port clocks without a gate. The macros need 50 ps of hold on
+# every input, where a register needs about 10, so the copy is fed
+# HWS_SRAM_CLOCK_LEVELS levels above the leaf's output and clocks the
+# macro one tree stage less deep for each level beyond the first. The
+# paths into the macros have over 80 ps of setup slack to give.
 set registers {}
 set leaves {}
 foreach inst [$block getInsts] {
@@ -82,7 +104,7 @@ dict for {name pins} $sram_pins {
     set net    [odb::dbNet_create $block hws_sram_clock_$number]
     incr number
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm A] connect [tree_net_above $leaf $::env(HWS_SRAM_CLOCK_LEVELS)]
     [$buffer findITerm Y] connect $net
     foreach pin $pins {
         [$sram findITerm $pin] connect $net
@@ -91,11 +113,17 @@ dict for {name pins} $sram_pins {
     set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -3 : 3}]
     $buffer setLocation [expr {$x + $side * [$block getDefUnits]}] $y
     $buffer setPlacementStatus PLACED
-    puts [format "cts_post: %-20s %-10s on %s from the input of %s, %.1f um away" \
-              $name [join $pins /] [$net getName] [$leaf getName] [expr {$distance / [$block getDefUnits]}]]
+    puts [format "cts_post: %-20s %-10s on %s from %s, %d levels above %s, %.1f um away" \
+              $name [join $pins /] [$net getName] [[[$buffer findITerm A] getNet] getName] \
+              $::env(HWS_SRAM_CLOCK_LEVELS) [$leaf getName] [expr {$distance / [$block getDefUnits]}]]
 }
 global_connect
 detailed_placement
+
+# ======================================================================
+# Scan chains by clock leaf
+# ======================================================================
+source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
 
 # ======================================================================
 # Constraints with the tree built
@@ -107,6 +135,49 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+
+# ======================================================================
+# clk_ring latency
+# ======================================================================
+# In shift mode the tester clocks both pins on the same edges, and the
+# small clk_ring tree arrives over 100 ps before clk_core. Every ring
+# register that feeds a core register would need that much hold padding.
+# A chain of buffers at the clk_ring root brings its mean arrival to
+# within HWS_RING_LATENCY_GAP ps below that of clk_core instead.
+proc mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 930 "cts_post: no register clock pin of $clock has an arrival"
+    }
+    return [expr {$sum / $count}]
+}
+
+set ring_net [[$block findBTerm clk_ring] getNet]
+set ring_pin [lindex [[$block findBTerm clk_ring] getBPins] 0]
+set ring_box [lindex [$ring_pin getBoxes] 0]
+set ring_x [expr {double([$ring_box xMax]) / [$block getDefUnits] + 3.0}]
+set ring_y [expr {double([$ring_box yMin] + [$ring_box yMax]) / 2 / [$block getDefUnits]}]
+set core_mean [mean_arrival clk_core]
+set ring_mean [mean_arrival clk_ring]
+set stages 0
+while {$ring_mean < $core_mean - $::env(HWS_RING_LATENCY_GAP) && $stages < 24} {
+    set stage [insert_buffer -net [$ring_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+                   -location [list $ring_x $ring_y] -buffer_name clk_ring_delay -net_name clk_ring_delay]
+    set_dont_touch $stage
+    incr stages
+    estimate_parasitics -placement
+    set ring_mean [mean_arrival clk_ring]
+}
+puts [format "cts_post: clk_ring root takes %d buffers, mean arrival %.1f ps against %.1f ps of clk_core" \
+          $stages $ring_mean $core_mean]
 
 # ======================================================================
 # Repair and legalization

@@ -23,8 +23,13 @@ PLACED_DEF    := $(FLOW_BUILD)/jinju_hws_placed.def
 
 # Bars for layout repair. The platform sets its own list over a design's,
 # so this one goes on the command line. Scan flops may be resized in LVT.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_SL ICG* DFFHQx4* DFFLQx4* \
-                 DFF*_SL DHL*_SL DLL*_SL
+# The platform bars every thin cell (*xp*); here the LVT hold buffers
+# HB1xp67 to HB4xp67 stay free, since one of them pads as much hold as
+# several BUFx2.
+FLOW_THIN_CELLS := A2O1A1*xp* AOI*xp* FILLERxp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* \
+                   O2A1O1Ixp* OAI*xp* XNOR2xp* XOR2xp*
+FLOW_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_THIN_CELLS)) HB*xp*_SL \
+                 SDFL* SDFH*_SL ICG* DFFHQx4* DFFLQx4* DFF*_SL DHL*_SL DLL*_SL
 
 # One ORFS stage at a time in the build folder. Other targets that need
 # the placed netlist start the flow too, and two runs in one folder trip
@@ -97,7 +102,7 @@ $(PLACED_DEF): $(FLOW_STAMPS)/place.sum
 # Clock tree: trunk, tree, SRAM clocks, repair
 # ======================================================================
 CTS_ODB    := $(FLOW_RESULTS)/4_cts.odb
-CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl \
+CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
               flow/checks.tcl $(FLOW_SDC_ALL)
 
 cts: $(CTS_ODB)
@@ -129,7 +134,7 @@ FINAL_DEF    := $(FLOW_BUILD)/jinju_hws_final.def
 FINAL_GDS    := $(FLOW_BUILD)/jinju_hws.gds
 FINAL_INPUTS := $(ROUTE_ODB) flow/config.mk flow/layer_rc.tcl
 
-final: $(FINAL_DEF) runs/jinju_hws_layout.png macro-power-libs
+final: $(FINAL_DEF) runs/jinju_hws_layout.png runs/jinju_hws_floorplan.png macro-power-libs
 
 $(FLOW_STAMPS)/final.sum: flow-stamps-force | $(ROUTE_ODB)
 	$(call content_stamp,final,$(FINAL_INPUTS),$(FLOW_DONT_USE) $(LAYOUT_ORFS_VARS))
@@ -144,6 +149,11 @@ runs/jinju_hws_layout.png: $(FINAL_DEF) flow/picture_final.tcl
 	HWS_DEF=$(FINAL_DEF) HWS_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -threads $(TOOL_THREADS) -gui flow/picture_final.tcl \
 	    > $(FLOW_BUILD)/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture_final.log; exit 1; }
+
+runs/jinju_hws_floorplan.png: $(FINAL_DEF) scripts/floorplan_picture.py
+	HWS_DEF=$(FINAL_DEF) HWS_PICTURE=$@ python3 scripts/floorplan_picture.py \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	    > $(FLOW_BUILD)/picture_floorplan.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture_floorplan.log; exit 1; }
 
 # ======================================================================
 # SRAM Liberty for power and IR

@@ -219,6 +219,7 @@ set orders [lmap chain [lsort -integer [dict keys $order_dict]] {dict get $order
 # ======================================================================
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set placed_report [open $::env(REPORTS_DIR)/scan_chains_placed.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [lindex $orders $chain] ring core
 
@@ -278,12 +279,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $scan_out connect $net
 
-    puts $report "chain $chain [llength $ring] clk_ring [llength $core] clk_core"
-    puts $report "  [join $members "\n  "]"
+    foreach channel [list $report $placed_report] {
+        puts $channel "chain $chain [llength $ring] clk_ring [llength $core] clk_core"
+        puts $channel "  [join $members "\n  "]"
+    }
     puts [format "scan_stitch: chain %2d  %4d flops (%d on clk_ring)" \
               $chain [expr {[llength $ring] + [llength $core]}] [llength $ring]]
 }
 close $report
+close $placed_report
 
 # The lockup latches need their supply pins on the grid.
 global_connect
