@@ -13,6 +13,15 @@
     repeat (count) @(posedge clk_ring);
   endtask
 
+  // Register set-up and read-back with no traffic in flight run clk_core
+  // at four times its period, still faster than clk_ring, because nearly
+  // all simulation time goes into core cycles.  Traffic, accesses that
+  // race the core and the whole workload run (its activity gives the
+  // power) keep the stated period.
+  function automatic void slow_core_clock(bit slow);
+    core_period_ns = slow ? 4.0 * period_ns : period_ns;
+  endfunction
+
   // Both resets from power-up, then the clearing sweep.  The number of
   // cores tracked is a parameter of the block, read from ID.
   task automatic start_block();
@@ -302,10 +311,12 @@
     core_latency = 64;
     credit_delay = 12;
     start_block();
+    slow_core_clock(1);
     for (int q = 0; q < NUM_QUEUES; q++) begin
       host_auto_ring[q] = 0;
       setup_queue(q, 4, 1'b0);
     end
+    slow_core_clock(0);
     for (int q = 0; q < NUM_QUEUES; q++)
       for (int k = 0; k < 14; k++)
         void'(push_four(q, k, q * 8 + k % 8));
@@ -511,10 +522,12 @@
     fence_worst    = 0;
     fence_measured = 0;
     start_block();
+    slow_core_clock(1);
     for (int q = 0; q < 18; q++) begin
       host_auto_ring[q] = 0;
       setup_queue(q, 8, q == FENCE_A || q == FENCE_B);
     end
+    slow_core_clock(0);
 
     // R1: the awaited completion around the fence check
     for (int offset = -12; offset <= 12; offset++)
@@ -562,10 +575,12 @@
     core_latency = 30;
     credit_delay = 6;
     start_block();
+    slow_core_clock(1);
     for (int q = 0; q < 8; q++) begin
       host_auto_ring[q] = 0;
       setup_queue(q, 6, q != 6);
     end
+    slow_core_clock(0);
 
     // Four kernels across 2^32, a fence waiting for 2^32 + 1
     model.write_event(10, 64'hFFFF_FFFE);
@@ -669,17 +684,28 @@
   endtask
 
   // Queues 8 to 11 fill the watch list, so queue 12 is released by
-  // re-checks only.  Every signal of event 34 wakes it, and its re-check
-  // meets the next increment on the even bank.
+  // re-checks only.  Each of queues 13 to 16 holds its eight signals of
+  // event 34 behind a kernel held at its core, and the four kernels
+  // complete together.  The 32 increments then follow each other as fast
+  // as the retire unit allows, so the re-checks that their wakes start keep
+  // meeting them on the even bank.
   task automatic recheck_against_increments();
     hws_entry  held;
+    hws_entry  lead [4];
     bit [63:0] wait_value;
     int        ev;
+    int        waited;
+    int        parsed;
+    longint    alone;
+    longint    latency;
+    int        delayed;
     ev = 34;
-    for (int q = 8; q < 17; q++) begin
+    slow_core_clock(1);
+    for (int q = 8; q < 19; q++) begin
       host_auto_ring[q] = 0;
-      setup_queue(q, 6, q >= 13);
+      setup_queue(q, 6, q >= 13 && q < 17);
     end
+    slow_core_clock(0);
     for (int i = 0; i < 4; i++) begin
       void'(push(8 + i, fence_packet(40 + i, model.expected_event(40 + i) + 64'd1)));
       void'(push(8 + i, kernel_packet(8 + i, 1, 1, 1, 1, 4, 4, 50 + i)));
@@ -692,11 +718,35 @@
     ring_queue(12);
     wait_cycles(60);
 
+    // Signals parsed behind the held kernels
+    for (int i = 0; i < 4; i++) begin
+      lead[i] = push(13 + i, kernel_packet(13 + i, 1, 1, 1, 1, 4, 4, 56 + 2 * i));
+      hold_kobj[lead[i].pkt.kobj] = 1;
+    end
     for (int i = 0; i < 8; i++)
       for (int q = 13; q < 17; q++)
         void'(push(q, signal_packet(ev)));
     for (int q = 13; q < 17; q++)
       ring_queue(q);
+    for (int i = 0; i < 4; i++)
+      wait_until_dispatched(lead[i], 400, "increments against re-checks");
+    waited = 0;
+    parsed = 0;
+    while (!parsed && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+      parsed = 1;
+      for (int i = 0; i < 4; i++)
+        if (reads_of(13 + i, lead[i].index + 8) == 0)
+          parsed = 0;
+    end
+    if (!parsed)
+      fail("increments against re-checks: the last signals were never read");
+    // A packet's parse ends about L + 12 cycles after its read address
+    wait_cycles(read_latency + 20);
+
+    for (int i = 0; i < 4; i++)
+      release_kernel(lead[i].pkt.kobj, cycle + 2);
     for (int q = 13; q < 17; q++)
       wait_queue_finished(q, 3000, "increments against re-checks");
     if (held.dispatched != 0)
@@ -706,11 +756,74 @@
     model.write_event(ev, wait_value);
     ring_write(reg_event(ev), wait_value);
     wait_until_dispatched(held, 400, "re-check after the run of increments");
+
+    // Met re-check against one increment of its bank
+    recheck_timed(0, alone);
+    delayed = 0;
+    for (int offset = 1; offset <= 6; offset++) begin
+      recheck_timed(offset, latency);
+      if (verbose)
+        $display("bench: re-check release in %0d cycles, increment of event 36 at offset %0d", latency, offset);
+      if (latency < alone || latency > alone + 2)
+        fail($sformatf("re-check release in %0d cycles with an increment of its bank at offset %0d, %0d alone",
+                       latency, offset, alone));
+      if (latency > alone)
+        delayed++;
+    end
+    $display("bench: re-check release in %0d cycles alone, later at %0d of 6 offsets of an increment of its bank",
+             alone, delayed);
+    if (delayed == 0)
+      fail("no increment of the even bank delayed a re-check of event 34");
+
     for (int i = 0; i < 4; i++) begin
       model.write_event(40 + i, model.expected_event(40 + i) + 64'd1);
       ring_write(reg_event(40 + i), model.expected_event(40 + i));
     end
     wait_finished(3000, "re-checks against increments");
+  endtask
+
+  // Queue 12 waits for event 34 to reach one more, and a kernel of queue
+  // 17 completes to meet it.  A kernel of event 36 on queue 18 completes
+  // offset cycles later (after the release for offset 0), so that at one
+  // offset its increment takes the even bank in the cycle of the
+  // re-check's read and holds the re-check.
+  task automatic recheck_timed(input int offset, output longint latency);
+    hws_entry held;
+    hws_entry first;
+    hws_entry second;
+    longint   at;
+    int       waited;
+    void'(push(12, fence_packet(34, model.expected_event(34) + 64'd1)));
+    held   = push(12, kernel_packet(12, 1, 1, 1, 1, 4, 4, 55));
+    first  = push(17, kernel_packet(17, 1, 1, 1, 1, 4, 4, 34));
+    second = push(18, kernel_packet(18, 1, 1, 1, 1, 4, 4, 36));
+    hold_kobj[first.pkt.kobj]  = 1;
+    hold_kobj[second.pkt.kobj] = 1;
+    ring_queue(12);
+    ring_queue(17);
+    ring_queue(18);
+    wait_until_dispatched(first, 400, "timed re-check");
+    wait_until_dispatched(second, 400, "timed re-check");
+    wait_cycles(40);
+    if (held.dispatched != 0)
+      fail("timed re-check: queue 12 released before its event was signalled");
+
+    at = cycle + 2;
+    release_kernel(first.pkt.kobj, at);
+    if (offset > 0)
+      release_kernel(second.pkt.kobj, at + offset);
+    wait_until_dispatched(held, 400, "timed re-check");
+    latency = held.first_cycle - at;
+    if (offset == 0)
+      release_kernel(second.pkt.kobj, cycle + 2);
+
+    waited = 0;
+    while (!(model.queue_finished(12) && model.queue_finished(17) && model.queue_finished(18)) && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!(model.queue_finished(12) && model.queue_finished(17) && model.queue_finished(18)))
+      fail($sformatf("timed re-check at offset %0d: queues 12, 17 and 18 not finished", offset));
   endtask
 
   // ================================================================
@@ -728,6 +841,7 @@
     credit_delay = 12;
     start_block();
     arm_write_faults();
+    slow_core_clock(1);
     for (int q = 0; q < 16; q++) begin
       host_auto_ring[q] = 0;
       setup_queue(q, 4, q >= 9);
@@ -736,6 +850,7 @@
       host_auto_ring[q] = 0;
       setup_queue(q, 5, 1'b0);
     end
+    slow_core_clock(0);
 
     // Error queues with a good kernel, the fault, and packets that must not run
     for (int q = 0; q < 16; q++)
@@ -800,6 +915,7 @@
     model.final_check();
 
     // Write errors hit the first retire of queues 9 and 10
+    slow_core_clock(1);
     for (int q = 0; q < 16; q++)
       codes[q] = model.queues[q].error_code;
     codes[9]  = 5;
@@ -820,6 +936,7 @@
     end
     check_events(214, 2, "errors");
     check_events(230, 2, "errors");
+    slow_core_clock(0);
     check_slots_free(16, 8, "errors");
     disable_in_flight(20);
     model.final_check();
@@ -940,10 +1057,12 @@
     core_latency = 6;
     credit_delay = 3;
     start_block();
+    slow_core_clock(1);
     for (int q = 0; q < 8; q++) begin
       host_auto_ring[q] = 1;
       setup_queue(q, 5, 1'b0);
     end
+    slow_core_clock(0);
     for (int round = 0; round < 3; round++)
       occupancy_round(round);
 
@@ -1051,10 +1170,12 @@
     credit_delay_max   = 12;
     db_gap_pct         = 40;
     start_block();
+    slow_core_clock(1);
     for (int i = 0; i < 16; i++) begin
       host_auto_ring[i] = 1;
       setup_queue(i, 1 + i % 4, 1'b1);
     end
+    slow_core_clock(0);
     for (int e = 0; e < NUM_EVENTS; e++)
       planned[e] = 0;
 
@@ -1105,11 +1226,13 @@
     wait (!ring_busy);
     wait_finished(10000, "random");
     model.final_check();
+    slow_core_clock(1);
     check_events(100, 16, "random");
     check_events(232, 32, "random");
     check_events(400, 12, "random");
     for (int i = 0; i < 16; i++)
       ring_expect_read(reg_qstatus(i), queue_status(i, 0, 1'b1), $sformatf("random queue %0d status", i));
+    slow_core_clock(0);
     read_latency_extra = 0;
     read_gap_pct       = 0;
     core_latency_max   = 0;
@@ -1141,6 +1264,7 @@
     ring_expect_read(REG_STATUS, 64'h0, "STATUS");
 
     // Every queue register, written and read back
+    slow_core_clock(1);
     for (int q = 0; q < NUM_QUEUES; q++) begin
       qring[q]  = {12'h0, 4'(1 + rng.below(12)), 42'(rng.next64()), 6'h0};
       qfence[q] = {16'h0, 45'(rng.next64()), 3'h0};
@@ -1191,6 +1315,7 @@
       end
     end
     ring_expect_read(reg_event(0), events[0], "event 0 after unlisted writes");
+    slow_core_clock(0);
 
     // Q_RING while disabled but busy: a kernel still at its core
     ring_write(reg_qctrl(20), 64'h0);
@@ -1357,10 +1482,12 @@
   endtask
 
   task automatic traffic_queues(int count, int log2);
+    slow_core_clock(1);
     for (int q = 0; q < count; q++) begin
       host_auto_ring[q] = 1;
       setup_queue(q, log2, 1'b1);
     end
+    slow_core_clock(0);
   endtask
 
   task automatic core_reset_pulse(real low_ns);
@@ -1395,14 +1522,16 @@
     $display("bench: ring transfer takes %0d ring cycles", transfer_cycles);
   endtask
 
-  task automatic reset_in_transfer(bit core_side, int at);
+  // fence_value holds Q_FENCE of queue 5 as last read, which no reset
+  // changes, and is left at the value read after the reset.
+  task automatic reset_in_transfer(input bit core_side, input int at, inout bit [63:0] fence_value);
     bit [63:0] old_value;
     bit [63:0] new_value;
     bit [63:0] rdata;
     bit [63:0] now_value;
     bit        error;
     bit        got;
-    ring_read(reg_qfence(5), old_value);
+    old_value = fence_value;
     new_value = {16'h0, 45'(rng.next64()), 3'h0};
     got   = 0;
     error = 0;
@@ -1435,6 +1564,7 @@
                      at, now_value, new_value));
     if (now_value != old_value && now_value != new_value)
       fail($sformatf("reset at ring cycle %0d: Q_FENCE reads %h, neither %h nor %h", at, now_value, old_value, new_value));
+    fence_value = now_value;
   endtask
 
   // Called while rst_ring_n is low.  The frame's first byte is on ring_in
@@ -1518,6 +1648,7 @@
   task automatic test_resets();
     hws_entry  k;
     bit [63:0] value;
+    bit [63:0] fence_value;
     longint    released;
     read_latency = 20;
     core_latency = 40;
@@ -1667,10 +1798,11 @@
 
     // A reset in each cycle of a ring transfer
     measure_transfer();
+    ring_read(reg_qfence(5), fence_value);
     for (int at = 0; at <= transfer_cycles + 1; at++)
-      reset_in_transfer(1'b1, at);
+      reset_in_transfer(1'b1, at, fence_value);
     for (int at = 0; at <= transfer_cycles + 1; at++)
-      reset_in_transfer(1'b0, at);
+      reset_in_transfer(1'b0, at, fence_value);
 
     // Traffic after all of it
     traffic_queues(4, 4);

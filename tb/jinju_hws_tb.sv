@@ -162,7 +162,9 @@ module jinju_hws_tb;
   // Clocks
   // ================================================================
   // clk_ring starts 1.37 ns in, so its edges walk across clk_core's.
-  // core_period_ns differs from period_ns only in the slow-core ring trials.
+  // core_period_ns differs from period_ns only in register set-up and
+  // read-back with no traffic (slow_core_clock) and in the slow-core ring
+  // trials.
   initial begin
     clk_core  = 1'b0;
     period_ns = 1.111;
