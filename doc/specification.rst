@@ -400,10 +400,56 @@ The estimate by unit is given below, for ``NUM_CORES`` = 64, without taps and fi
    ==================================================  ==========
 
 ``NUM_CORES`` is set within 48 to 96 from the placed count, without taps and fill, so that it comes nearest 50,000.
-The estimate proved low.
-The first synthesis gave 74,403 cells at 64 cores and 70,273 at 48, and the routed design at 48 cores holds about 82,000 placed cells without taps and fill, of which about 14,400 are registers and 6,100 are hold buffers.
-The setting is therefore the smallest legal one, 48, and the block stays above the estimate.
-The measured counts are recorded in the run records.
+The estimate proved low, and ``NUM_CORES`` is 48, the smallest value accepted, because every core fewer removes a row of occupancy counters and comparators.
+The first synthesis gave 74,403 cells at 64 cores and 70,273 at 48 (run 01).
+
+The table below sets the plan beside each unit synthesized alone at 64 cores (run 01) and beside the registers and clock gates that each unit holds in the placed design at 48 cores (run 07).
+Flat synthesis names only registers and clock gates by their unit, so the logic between them is counted as one figure further down.
+
+.. table:: Size by unit, planned and measured
+
+   ==================  ===============================  ===========================  ===========================
+   Unit                Plan (instances)                 Alone at 64 cores, run 01    Registers and clock gates,
+                                                                                     placed, run 07
+   ==================  ===============================  ===========================  ===========================
+   ``hws_qsched``      8,000 with doorbell and context  21,299                       3,894
+   ``hws_retire``      5,000                            18,224                       5,318
+   ``hws_occ``         14,000                           17,168                       1,788
+   ``hws_parser``      4,000                            5,137                        1,075
+   ``hws_doorbell``    (with the scheduler)             2,733                        917
+   ``hws_mbist``       4,000                            1,937                        91
+   ``hws_grid``        3,500 with dispatch              1,648                        382
+   ``hws_dep``         3,000                            1,582                        216
+   ``hws_qctx``        (with the scheduler)             1,448                        289
+   ``hws_pktbuf``      3,000 with fetch                 1,309                        507
+   ``hws_fetch``       (with the packet buffer)         938                          231
+   ``hws_cfg_regs``    2,500 with the ring              734                          156
+   ``hws_cfg_ring``    (with the registers)             504                          121
+   ``hws_disp``        (with the grid)                  436                          144
+   ``hws_kdesc``       (with the grid)                  (not run alone)              128
+   ==================  ===============================  ===========================  ===========================
+
+The placed design of run 07 holds 78,502 cells without taps and fill.
+The table below splits them by the step that made them.
+
+.. table:: Placed cells by origin, run 07
+
+   ==========================================  ==========  ==========
+   Origin                                      Plan        Placed
+   ==========================================  ==========  ==========
+   Logic from synthesis                        (in units)  54,335
+   Registers, latches and clock gates          (in units)  15,266
+   Timing and design repair buffers                        4,031
+   Hold buffers                                6,000       2,848
+   Clock tree                                  1,000       1,377
+   Port buffers                                            601
+   Scan lockup latches and tie cells                       44
+   Total                                       54,000      78,502
+   ==========================================  ==========  ==========
+
+The count is held up by the queue scheduler and the retire unit, which are two to three times their estimates, because they keep about 56 bits of state for each of the 64 queues and a per-slot list of 128 entries in flops, each flop with a synchronous reset and a load enable, with the multiplexers that walk them.
+The hold buffers were 7,459 in the first routed design (run 05); run 07 needs 2,848 after the causes in Section 10 were removed.
+The size stays above the estimate, and only a change of those two units' structure would bring it near 50,000.
 
 8 Floorplan
 ===========
@@ -458,6 +504,20 @@ Clock cells lie everywhere, so the grid is designed for 1.6% everywhere.
 The estimate is about 45 mW over 0.024 mm\ :sup:`2`, about 1.9 W/mm\ :sup:`2`, or about 16 mA per VDD bump.
 M8 and M9 straps of about 1.6 to 2 um in VDD and VSS pairs at 5 um pitch or less give each rail about a third of each layer.
 
+The power virus measured 26.3 mW on the routed design of run 05, 58% of the estimate, of which the nine SRAMs take 13.9 mW.
+The grid then has the margins given below.
+
+.. table:: Measured drop and margin per rail, run 05
+
+   ======  ================  ========================  ===================  ===========================
+   Rail    Worst drop at 1x  At 1.25 times the power   Limit at 1.25 times  Margin
+   ======  ================  ========================  ===================  ===========================
+   VDD     5.7 mV (0.81%)    1.01%                     3%                   2.0 points, a factor of 3.0
+   VSS     5.2 mV (0.74%)    0.92%                     3%                   2.1 points, a factor of 3.3
+   ======  ================  ========================  ===================  ===========================
+
+The worst clock buffer or clock gate sees 0.80% at 1x and 1.00% at 1.25 times the power, against its 2% limit.
+
 Over the occupancy array the M5 to M7 strap pitch is relaxed, because the pick loop and the dispatch outputs need those tracks, and M8 and M9 carry the current there.
 Strap sites for a later reinforcement are reserved over the array from the first floorplan.
 
@@ -466,14 +526,23 @@ Strap sites for a later reinforcement are reserved over the array from the first
 
 ``clk_core`` enters in the middle of the west edge.
 A trunk with double width and spacing runs to the centre of the core, and the tree builder, bounded by a maximum skew, drives the registers.
-The SRAM clock pins are taken off the tree while it is built and hung on the register tree after it, so that the macros are not clocked early.
+The SRAM clock pins are taken off the tree while it is built, so that the tree builder does not give the macros a tree of their own.
+After the tree each macro takes a copy of the leaf buffer of its nearest free register, fed two tree stages above that leaf.
+The macros need 50 ps of hold on every input where a register needs about 10, so they are clocked about two stages (30 ps at FF) ahead of their registers, and the paths into them, which have over 80 ps of setup slack at SS, give up that time instead of taking hold buffers.
 Core-domain skew is at most 80 ps, and registers on port paths lie within 5% of the period or 30 ps of the mean arrival.
-``clk_ring`` gets a small tree near the west edge.
+
+``clk_ring`` gets a small tree near the west edge, whose registers would be clocked over 100 ps before those of ``clk_core``.
+That does not matter in functional mode, where the clocks are asynchronous, but in shift mode the tester drives both clocks on the same edges, and every ring register that feeds a core register would need that much hold padding.
+A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the mean ring arrival to within 15 ps below the mean core arrival (eight buffers in run 07).
+
+The hold repair pads every path to 4 ps above the 8 ps hold uncertainty.
 
 11 Test
 =======
 
 Every flop but the reset synchronizers is swapped for a scan flop after the floorplan and stitched by location after the first global placement into 16 chains that differ in length by at most one.
+Once the clock tree is built, the ``clk_core`` part of each chain is put in order leaf by leaf, because all the shift hold misses of the first routed design lay on links between flops of different leaf buffers.
+The chains keep their flops, their ``clk_ring`` part and their last flop, and a link that layout repair has routed through a buffer stays as it is.
 A synchronizer's first stage feeds its own second stage in the chain, so that it drives no other flop, and no chain ends on a first stage.
 The scan ports are declared in the RTL with the outputs tied low, and ``scan_en`` gets a buffer tree.
 A scan shift simulation runs through every chain.
