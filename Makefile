@@ -172,3 +172,8 @@ own-utilization:
 	@HWS_ODB=$(PLACED_GP_ODB) $(if $(CHECK_CASE),HWS_CASE=$(CHECK_CASE)) \
 	    $(RUN_CHECK) utilization $(CHECKS_BUILD)/utilization.log 300 -- \
 	    $(call LAYOUT_RUN,scripts/check_utilization.tcl)
+
+# ======================================================================
+# Hot-spot ECO
+# ======================================================================
+include eco/eco.mk

@@ -40,16 +40,19 @@ ORFS = mkdir -p $(FLOW_BUILD) && flock $(FLOW_BUILD)/.orfs.lock \
        HWS_RTL_FILES="$(abspath $(HWS_RTL_FILES))" HWS_NETLIST=$(abspath $(HWS_NETLIST)) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_ORFS_VARS)
 
-# $(call content_stamp,stage,files,words)
-define content_stamp
-	@mkdir -p $(FLOW_STAMPS)
-	@{ echo '$(strip $(3))'; sha256sum $(2); } > $(FLOW_STAMPS)/$(1).new
-	@if cmp -s $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sum; then \
-	    rm $(FLOW_STAMPS)/$(1).new; \
+# $(call stamp_in,folder,stage,files,words)
+define stamp_in
+	@mkdir -p $(1)
+	@{ echo '$(strip $(4))'; sha256sum $(3); } > $(1)/$(2).new
+	@if cmp -s $(1)/$(2).new $(1)/$(2).sum; then \
+	    rm $(1)/$(2).new; \
 	else \
-	    mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sum; echo "flow: inputs of $(1) changed"; \
+	    mv $(1)/$(2).new $(1)/$(2).sum; echo "$(notdir $(patsubst %/stamps,%,$(1))): inputs of $(2) changed"; \
 	fi
 endef
+
+# $(call content_stamp,stage,files,words)
+content_stamp = $(call stamp_in,$(FLOW_STAMPS),$(1),$(2),$(3))
 
 .PHONY: synth floorplan place cts route final ir-early check-floorplan check-place-cases \
         flow-stamps-force

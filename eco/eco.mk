@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------
+# eco.mk  Hot-spot ECO on the frozen routed database
+# ----------------------------------------------------------------------
+# Included at the end of the project Makefile. make eco starts from the
+# flow's final database and the full sign-off run's drop reports, and
+# never reruns a flow stage: a missing input stops it. Each step reruns
+# only when the content of its inputs changes, as in flow/flow.mk.
+
+ECO_BUILD     ?= build/eco
+ECO_START_ODB ?= $(FLOW_RESULTS)/6_final.odb
+ECO_START_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+ECO_IR_DIR    ?= build/signoff/full/ir
+ECO_WORK_HOME ?= $(FLOW_BUILD)
+ECO_VARIANT   ?= eco
+
+ECO_STAMPS    := $(ECO_BUILD)/stamps
+ECO_HOT_SPOTS := $(ECO_BUILD)/hot_spots.txt
+ECO_ODB       := $(ECO_BUILD)/jinju_hws_eco.odb
+ECO_DEF       := $(ECO_BUILD)/jinju_hws_eco.def
+ECO_GDS       := $(ECO_BUILD)/jinju_hws_eco.gds
+ECO_PICTURE   := $(ECO_BUILD)/jinju_hws_eco.png
+ECO_RESULTS    = $(ECO_WORK_HOME)/results/asap7/jinju_hws/$(ECO_VARIANT)
+
+# The GDS merge of ORFS, on a variant of its own whose 6_1_fill.odb is
+# the ECO database. The lock is the flow's when both share a folder.
+ECO_ORFS = mkdir -p $(ECO_WORK_HOME) && flock $(ECO_WORK_HOME)/.orfs.lock \
+           $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO_WORK_HOME)) \
+           FLOW_VARIANT=$(ECO_VARIANT) \
+           HWS_RTL_FILES="$(abspath $(HWS_RTL_FILES))" HWS_NETLIST=$(abspath $(HWS_NETLIST)) \
+           DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_ORFS_VARS)
+
+# $(call eco_stamp,step,files,words)
+eco_stamp = $(call stamp_in,$(ECO_STAMPS),$(1),$(2),$(3))
+
+.PHONY: eco eco-stamps-force signoff-eco check-hot-spots check-hot-spots-case
+eco-stamps-force:
+
+eco: $(ECO_GDS) $(ECO_PICTURE)
+
+# ======================================================================
+# Hot-spot list
+# ======================================================================
+# The script exits 1 when it lists hot spots, which is what the ECO
+# starts from; only a report that it could not judge stops here.
+$(ECO_STAMPS)/hot_spots.sum: eco-stamps-force
+	$(call eco_stamp,hot_spots,$(ECO_START_ODB) $(ECO_IR_DIR)/VDD.voltage.csv $(ECO_IR_DIR)/VSS.voltage.csv eco/hot_spots.tcl)
+
+$(ECO_HOT_SPOTS): $(ECO_STAMPS)/hot_spots.sum
+	@rm -f $@
+	@HWS_ODB=$(ECO_START_ODB) HWS_IR_DIR=$(ECO_IR_DIR) HWS_HOT_SPOTS=$@.new \
+	    $(call LAYOUT_RUN,eco/hot_spots.tcl) > $(ECO_BUILD)/hot_spots.log 2>&1; \
+	status=$$?; \
+	if [ $$status -gt 1 ] || [ ! -s $@.new ]; then \
+	    tail -5 $(ECO_BUILD)/hot_spots.log; rm -f $@.new; exit 1; \
+	fi
+	@mv $@.new $@
+	@grep -E "^(hot|PASS|FAIL) " $(ECO_BUILD)/hot_spots.log
+
+# ======================================================================
+# ECO database and DEF
+# ======================================================================
+$(ECO_STAMPS)/eco.sum: eco-stamps-force | $(ECO_HOT_SPOTS)
+	$(call eco_stamp,eco,$(ECO_START_ODB) $(ECO_HOT_SPOTS) eco/eco.tcl)
+
+$(ECO_ODB): $(ECO_STAMPS)/eco.sum
+	@rm -f $@ $(ECO_DEF)
+	HWS_ODB=$(ECO_START_ODB) HWS_HOT_SPOTS=$(ECO_HOT_SPOTS) HWS_ECO_ODB=$@ HWS_ECO_DEF=$(ECO_DEF) \
+	    $(call LAYOUT_RUN,eco/eco.tcl) > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	@grep "^eco: " $(ECO_BUILD)/eco.log
+
+$(ECO_DEF): $(ECO_ODB)
+	@test -s $@
+
+# ======================================================================
+# GDS
+# ======================================================================
+$(ECO_STAMPS)/gds.sum: eco-stamps-force | $(ECO_ODB)
+	$(call eco_stamp,gds,$(ECO_ODB) $(ECO_START_SDC) flow/config.mk,$(ECO_VARIANT) $(LAYOUT_ORFS_VARS))
+
+$(ECO_GDS): $(ECO_STAMPS)/gds.sum
+	@mkdir -p $(ECO_RESULTS)
+	cp $(ECO_ODB) $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# ======================================================================
+# Picture
+# ======================================================================
+$(ECO_PICTURE): $(ECO_DEF) eco/picture.tcl
+	HWS_DEF=$(ECO_DEF) HWS_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(TOOL_THREADS) -gui eco/picture.tcl \
+	    > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+
+# ======================================================================
+# Sign-off of the ECO
+# ======================================================================
+# A full run of the ECO's configuration, then the hot-spot check on its
+# drop reports. The target fails if either fails.
+ECO_SIGNOFF_CONFIG := signoff/jinju_hws_eco.toml
+ECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/jinju_hws_eco
+
+signoff-eco: eco
+	@status=0; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-hot-spots HOT_SPOT_IR_DIR=$(ECO_SIGNOFF_OUT)/ir || status=1; \
+	exit $$status
+
+# ======================================================================
+# Hot-spot check
+# ======================================================================
+# Sign-off has no figure for the hot-spot bar of the specification, so
+# this check stands in: it fails while any tile of the drop report is a
+# hot spot. The case runs it on the frozen design's own report, which
+# must fail with a list of hot tiles.
+HOT_SPOT_ODB    ?= $(ECO_ODB)
+HOT_SPOT_IR_DIR ?= $(SIGNOFF_OUT)/jinju_hws_eco/ir
+
+check-hot-spots:
+	$(call require,hot_spots,$(HOT_SPOT_ODB))
+	@HWS_ODB=$(HOT_SPOT_ODB) HWS_IR_DIR=$(HOT_SPOT_IR_DIR) \
+	    $(RUN_CHECK) hot_spots $(CHECKS_BUILD)/hot_spots.log 300 -- \
+	    $(call LAYOUT_RUN,eco/hot_spots.tcl)
+
+check-hot-spots-case:
+	$(call require,hot_spots_case,$(ECO_START_ODB))
+	@mkdir -p $(CHECKS_BUILD)
+	@log=$(CHECKS_BUILD)/hot_spots_case.log; \
+	if HWS_ODB=$(ECO_START_ODB) HWS_IR_DIR=$(ECO_IR_DIR) $(call LAYOUT_RUN,eco/hot_spots.tcl) > $$log 2>&1; then \
+	    echo "FAIL hot_spots_case  the frozen drop report $(ECO_IR_DIR) passed"; exit 1; \
+	elif grep -qE "^FAIL hot_spots  [0-9]+ hot-spot tiles" $$log; then \
+	    echo "PASS hot_spots_case  $$(grep '^FAIL hot_spots' $$log | sed 's/^FAIL hot_spots  //')"; \
+	else \
+	    echo "FAIL hot_spots_case  stopped without a list of hot tiles"; tail -5 $$log; exit 1; \
+	fi
