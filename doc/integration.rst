@@ -49,6 +49,8 @@ The SRAM timing is the kit's typical view at every corner, so the paths through 
 ``clk_core`` must be the chip's 900 MHz core clock, shared with the memory fabric.
 ``clk_ring`` is the configuration ring's 200 MHz clock and has no phase relation to it.
 Both enter on the west edge.
+The ``clk_ring`` tree has a delay chain at its root, so its mean insertion delay is within 15 ps of that of ``clk_core`` (about 280 ps at SS).
+In scan shift the tester must drive both clock pins on the same edges, as the shift constraints assume.
 
 Each reset may be asserted at any time and is released synchronously inside the block.
 ``rst_core_n`` must be held low for at least 40 ns and ``rst_ring_n`` for at least 20 ns.

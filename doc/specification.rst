@@ -559,5 +559,65 @@ The power virus runs four-workgroup kernels on all 64 queues, each kernel signal
 The core model completes every workgroup 64 cycles after dispatch and returns each credit within 12 cycles, so the block dispatches and accepts a completion every cycle, every macro is accessed and the occupancy array toggles each cycle.
 The bench prints the dispatch and completion rates over at least 4,096 consecutive cycles once every queue has dispatched, and the fence run prints the worst fence-release time.
 
-After closure, the drop map of the routed database under the power virus gives the hot spots: 10 um tiles above the rail limit and clock cells above theirs.
-A metal-only ECO on the routed database adds straps and vias on M8 and M9 and in the reserved sites, reroutes only the nets that cross them, and signs off with the frozen design's limits.
+After closure, the drop map of the routed database under the power virus gives the hot spots, and a metal-only ECO on that database clears them.
+
+The drop map of the routed database under the power virus is divided into 10 um tiles of the core, counted from its lower left corner (25 columns by 13 rows, the last ones partial).
+Each node of the static analysis belongs to the tile that contains it, and a tile takes the worst drop of its nodes on each rail.
+A tile is a hot spot on a rail when one of the following holds:
+
+- a node of an SRAM, a node over an SRAM's footprint or a node inside the occupancy array drops more than 0.58% of the supply (4.1 mV);
+- any node drops more than 1.6% of the supply (11.2 mV);
+- a clock buffer or clock gate in it drops more than its own limit of 1.6%.
+
+The tighter bar applies where the analysis is weakest.
+Each SRAM is counted at the specified 1.5 mW, which is an estimate, while the kit's Liberty states 2.5 to 5 mW per macro.
+The occupancy array switches every cycle under the power virus, which a static analysis sees only as an average, and it has half the M7 straps of the rest of the core.
+Such a node should not sit among the highest 1% of the map, so the bar lies 10% below the lower of the two rails' 99th percentiles of the frozen map (0.643%, VSS).
+Elsewhere the bar is the clock-cell limit, since clock cells can stand in any tile and the grid was designed to it.
+
+The frozen map of run 05 gives the statistics below, in percent of the 0.70 V supply, at 26.3 mW.
+Tiles over the SRAMs and over the array are those that overlap them.
+
+.. table:: Drop statistics of the frozen routed database, run 05
+
+   ================================  ===========  ===========
+   Statistic                         VDD          VSS
+   ================================  ===========  ===========
+   Worst tile                        0.811        0.735
+   99th percentile of tiles          0.660        0.643
+   Median tile                       0.328        0.266
+   Worst tile over an SRAM (57)      0.660        0.735
+   Median tile over an SRAM          0.454        0.420
+   Worst tile over the array (50)    0.513        0.462
+   Worst SRAM node                   0.616        0.571
+   Worst array node                  0.464        0.373
+   Worst clock cell                  0.764        0.734
+   ================================  ===========  ===========
+
+By this definition the frozen map has four hot spots, all on VDD, at the two packet buffers and the two retire memories.
+They are the peaks of the map over the SRAMs.
+No array node and no clock cell is near its bar.
+
+.. table:: Hot spots of the frozen routed database, run 05
+
+   ========  ====================  ==========  ==========  ================
+   Tile      Lower left (um)       VDD (%)     VSS (%)     Cause
+   ========  ====================  ==========  ==========  ================
+   7,10      74.32, 102.16         0.602       0.427       ``u_pktbuf_lo``
+   8,10      84.32, 102.16         0.616       0.484       ``u_pktbuf_hi``
+   17,1      174.32, 12.16         0.615       0.273       ``u_retire_rec``
+   18,1      184.32, 12.16         0.613       0.420       ``u_retire_cnt``
+   ========  ====================  ==========  ==========  ================
+
+The cause column names the SRAM node that exceeds 0.58%; the tile drops include the cells beside the footprint.
+
+The worst tiles of each rail are no hot spots.
+They lie in the pin channels beside the SRAMs, where only every other M5 strap pair is drawn: the VDD worst (0.811%) at the row ends west of ``u_pktbuf_lo``, the VSS worst (0.735%) between the two event banks.
+Their cells take their power from the workload's simulation, and they keep half of the clock-cell limit in reserve.
+About half of their drop lies in the M1 and M2 rails between the last M5 strap and the row end, which a metal-only ECO above M4 does not reach.
+
+The ECO adds M6 and M7 straps with their vias over the supply pins of the SRAMs next to hot tiles, and M7 straps in the reserved sites over the array where a hot tile lies there.
+Each strap is split around the signal wires and vias in its way, so no net is rerouted, and no cell is added, moved or removed.
+It signs off with the frozen design's limits and a drop bar of its own, 0.75% of the supply on each rail, below the frozen 0.80%.
+The worst nodes in the pin channels keep that bar out of reach of an ECO above M4, so it stands open until it is met.
+
