@@ -504,19 +504,20 @@ Clock cells lie everywhere, so the grid is designed for 1.6% everywhere.
 The estimate is about 45 mW over 0.024 mm\ :sup:`2`, about 1.9 W/mm\ :sup:`2`, or about 16 mA per VDD bump.
 M8 and M9 straps of about 1.6 to 2 um in VDD and VSS pairs at 5 um pitch or less give each rail about a third of each layer.
 
-The power virus measured 26.3 mW on the routed design of run 05, 58% of the estimate, of which the nine SRAMs take 13.9 mW.
+The power virus measured 25.96 mW on the routed design of run 07, 58% of the estimate, of which the nine SRAMs take 13.88 mW.
 The grid then has the margins given below.
 
-.. table:: Measured drop and margin per rail, run 05
+.. table:: Measured drop and margin per rail, run 07
 
    ======  ================  ========================  ===================  ===========================
    Rail    Worst drop at 1x  At 1.25 times the power   Limit at 1.25 times  Margin
    ======  ================  ========================  ===================  ===========================
-   VDD     5.7 mV (0.81%)    1.01%                     3%                   2.0 points, a factor of 3.0
-   VSS     5.2 mV (0.74%)    0.92%                     3%                   2.1 points, a factor of 3.3
+   VDD     7.7 mV (1.10%)    1.37%                     3%                   1.6 points, a factor of 2.2
+   VSS     6.6 mV (0.94%)    1.18%                     3%                   1.8 points, a factor of 2.5
    ======  ================  ========================  ===================  ===========================
 
-The worst clock buffer or clock gate sees 0.80% at 1x and 1.00% at 1.25 times the power, against its 2% limit.
+The worst clock buffer or clock gate sees 1.10% at 1x and 1.37% at 1.25 times the power, against its 2% limit.
+Both worst nodes lie beside SRAM clock buffers in the pin channels at the packet buffers (VDD) and the retire memories (VSS), where only every other M5 strap pair is drawn.
 
 Over the occupancy array the M5 to M7 strap pitch is relaxed, because the pick loop and the dispatch outputs need those tracks, and M8 and M9 carry the current there.
 Strap sites for a later reinforcement are reserved over the array from the first floorplan.
@@ -594,7 +595,7 @@ Tiles over the SRAMs and over the array are those that overlap them.
    Worst clock cell                  0.764        0.734
    ================================  ===========  ===========
 
-By this definition the frozen map has four hot spots, all on VDD, at the two packet buffers and the two retire memories.
+By this definition the frozen map of run 05 has four hot spots, all on VDD, at the two packet buffers and the two retire memories.
 They are the peaks of the map over the SRAMs.
 No array node and no clock cell is near its bar.
 
@@ -618,6 +619,9 @@ About half of their drop lies in the M1 and M2 rails between the last M5 strap a
 
 The ECO adds M6 and M7 straps with their vias over the supply pins of the SRAMs next to hot tiles, and M7 straps in the reserved sites over the array where a hot tile lies there.
 Each strap is split around the signal wires and vias in its way, so no net is rerouted, and no cell is added, moved or removed.
-It signs off with the frozen design's limits and a drop bar of its own, 0.75% of the supply on each rail, below the frozen 0.80%.
+It signs off with the frozen design's limits and a drop bar of its own, 0.75% of the supply on each rail, below the frozen 0.80% of run 05.
 The worst nodes in the pin channels keep that bar out of reach of an ECO above M4, so it stands open until it is met.
+
+The frozen design of run 07 drops more in those channels, 1.10% on VDD, with the worst node beside the SRAM clock buffer of the packet buffers (``hws_sram_clock_buffer_5``); the cause of the rise over run 05 has not been analysed yet.
+Its hot spots and the ECO's effect on them have still to be taken from that run's own map.
 

@@ -38,3 +38,5 @@ The fence trials now fail when a released queue reads its fence or its held disp
 
 This run is no substitute for sign-off's own draw, which picks mutants by structure over every module and would find survivors that a hand list misses.
 The item stays open until that check can run.
+
+The stand-in, with its script and mutant lists, was taken out of CI and of ``make signoff`` once the command's own mutant check ran and passed on the rewritten store (run 07).

@@ -82,6 +82,16 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - n/a
      - n/a
      - Run 06: hand mutants of the RTL
+   * - 07
+     - d188acb, clean checkout
+     - full sign-off
+     - +0.103
+     - 0.000
+     - +0.006
+     - n/a
+     - 0
+     - die 31,797
+     - Run 07: mutant check, hold repair and closure run
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 05.
-The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from that run's static IR analysis, and ``jinju_hws_layout.png`` by ``flow/picture_final.tcl`` from its final DEF.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 07.
+The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from that run's static IR analysis, ``jinju_hws_layout.png`` by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from its final DEF.

@@ -6,16 +6,16 @@ jinju_hws,bench_fence_release_cycles,11
 jinju_hws,bench_latency_dispatch_per_cycle,0.5789
 jinju_hws,bench_virus_end_ns,39689.8
 jinju_hws,bench_virus_start_ns,35135.1
-jinju_hws,cell_area_um2,12170.3
+jinju_hws,cell_area_um2,11800.9
 jinju_hws,core_area_um2,29655.9
 jinju_hws,die_area_um2,31797.4
 jinju_hws,excepted_endpoints,676
 jinju_hws,exceptions,17
-jinju_hws,hold_slack_ns,0.005055
+jinju_hws,hold_slack_ns,0.005875
 jinju_hws,max_delays_ns,1.511
 jinju_hws,period_ns,1.111
-jinju_hws,power_mw,26.2936
-jinju_hws,setup_slack_ns,0.063127
-jinju_hws,synth_cells,68842
+jinju_hws,power_mw,25.9584
+jinju_hws,setup_slack_ns,0.10277
+jinju_hws,synth_cells,69187
 jinju_hws,timed_endpoints,91365
-jinju_hws,wire_length_um,571309
+jinju_hws,wire_length_um,599507
