@@ -24,7 +24,7 @@ ECO_RESULTS    = $(ECO_WORK_HOME)/results/asap7/jinju_hws/$(ECO_VARIANT)
 # The GDS merge of ORFS, on a variant of its own whose 6_1_fill.odb is
 # the ECO database. The lock is the flow's when both share a folder.
 ECO_ORFS = mkdir -p $(ECO_WORK_HOME) && flock $(ECO_WORK_HOME)/.orfs.lock \
-           $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO_WORK_HOME)) \
            FLOW_VARIANT=$(ECO_VARIANT) \
            HWS_RTL_FILES="$(abspath $(HWS_RTL_FILES))" HWS_NETLIST=$(abspath $(HWS_NETLIST)) \

@@ -35,7 +35,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_THIN_CELLS)) HB*xp*_SL 
 # the placed netlist start the flow too, and two runs in one folder trip
 # over each other's logs and databases.
 ORFS = mkdir -p $(FLOW_BUILD) && flock $(FLOW_BUILD)/.orfs.lock \
-       $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
        HWS_RTL_FILES="$(abspath $(HWS_RTL_FILES))" HWS_NETLIST=$(abspath $(HWS_NETLIST)) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_ORFS_VARS)
