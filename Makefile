@@ -5,20 +5,22 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-include flow/flow.mk
-include flow/views.mk
-
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/jinju_hws.toml
 SIGNOFF_OUT    := build/signoff
+SIGNOFF_JOBS   ?= 4
+
+include flow/flow.mk
+include eco/eco.mk
+include flow/views.mk
 
 .PHONY: all ci bench units early signoff clean
 
-# The final layout and the hand-off views
-all: final views
+# The final layout, the hot-spot ECO on it and the hand-off views
+all: final eco views
 
 # The final database is written by the final stage's rule.
-$(VIEWS_ODB) $(FINAL_GDS): $(FINAL_DEF)
+$(FLOW_RESULTS)/6_final.odb $(FINAL_GDS): $(FINAL_DEF)
 	@test -s $@
 
 # ======================================================================
@@ -48,16 +50,17 @@ early: $(PLACED_DEF) macro-power-libs
 # ======================================================================
 # Sign-off
 # ======================================================================
-# The whole flow to GDS, one full sign-off run with its figures recorded
-# in runs/signoff.csv, then the own checks on the same results. Every
-# part runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 4
-
+# The whole flow to GDS, the ECO and the views, then both levels: a full
+# sign-off run of the frozen design with the own checks and drop maps on
+# its results, and a full release run of the ECO with the hot-spot check.
+# Both runs record their figures in runs/signoff.csv. Every part runs,
+# and the target fails if any of them failed.
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks DROP_IR_DIR=$(SIGNOFF_OUT)/full/ir || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Drop maps of both rails from the full run's static IR analysis
@@ -172,8 +175,3 @@ own-utilization:
 	@HWS_ODB=$(PLACED_GP_ODB) $(if $(CHECK_CASE),HWS_CASE=$(CHECK_CASE)) \
 	    $(RUN_CHECK) utilization $(CHECKS_BUILD)/utilization.log 300 -- \
 	    $(call LAYOUT_RUN,scripts/check_utilization.tcl)
-
-# ======================================================================
-# Hot-spot ECO
-# ======================================================================
-include eco/eco.mk

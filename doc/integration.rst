@@ -16,32 +16,44 @@ Its ports, formats and registers are given in the Jinju-HWS Interface Specificat
 2 Hand-off views
 ================
 
-The views below are built by ``make`` into ``build/views`` from the final routed database.
-Until the hot-spot ECO has landed they describe the frozen design's own routed database.
+The views are built by ``make`` into ``build/views`` from the database of the hot-spot ECO, which adds supply straps and vias on M6 to M9 to the signed-off routed database and changes no cell, pin or signal wire.
+They are listed in the table below with their source and state.
 
 .. table:: Hand-off views
 
-   ======================  =================================================================
-   File                    Content
-   ======================  =================================================================
-   ``jinju_hws.gds``       the merged layout; the SRAMs are the kit's abstract masters
-   ``jinju_hws.lef``       abstract: 722 signal pins on M4 and M5 at their edges, the VDD
-                           and VSS straps on M9 as pins, every layer from M1 to M9
-                           obstructed over the outline
-   ``jinju_hws_ss.lib``    timing model at SS, 0.63 V, 100 C
-   ``jinju_hws_tt.lib``    timing model at the typical corner
-   ``jinju_hws_ff.lib``    timing model at FF
-   ``jinju_hws.spef``      extracted parasitics of the routed block
-   ``jinju_hws.v``         scan-inserted, routed netlist, without taps and fill
-   ``jinju_hws_func.sdc``  flat constraints of the functional mode, likewise ``_shift`` and
-                           ``_bist``
-   ======================  =================================================================
+   ==================================  ============================================  ========================================
+   File                                Content and source                            State
+   ==================================  ============================================  ========================================
+   ``jinju_hws.gds``                   merged layout of the ECO database; the        signed off at ``jinju_hws_eco``
+                                       SRAMs are the kit's abstract masters
+   ``jinju_hws.lef``                   abstract of the ECO database: 722 signal      written, not judged by sign-off
+                                       pins on M4 and M5 at their edges, the VDD
+                                       and VSS straps on M9 as pins, every layer
+                                       obstructed over the outline
+   ``jinju_hws_ss.lib``                timing model at SS, 0.63 V, 100 C             written, not judged by sign-off;
+                                                                                     SRAM arcs are estimates
+   ``jinju_hws_tt.lib``                timing model at the typical corner            as above
+   ``jinju_hws_ff.lib``                timing model at FF                            as above
+   ``jinju_hws.spef``                  extracted parasitics of the ECO database      one RC model for every corner
+   ``jinju_hws.v``                     scan-inserted, routed netlist, without        equal to the frozen netlist; checked
+                                       taps and fill                                 by LVS and gate simulation
+   ``jinju_hws_func.sdc``              flat constraints of the functional mode,      the sign-off modes' files, read on
+                                       likewise ``_shift`` and ``_bist``             the ECO database
+   ``timing/jinju_hws_MODE_C.rpt``     setup and hold paths, port paths, the pick    reports of the layout tool; the judged
+                                       loop, the ``disp_*`` outputs and clock        figures are sign-off's
+                                       skew, per mode and corner (ss, tt, ff)
+   ``jinju_hws_ir_vdd.png``,           static drop of each rail under the power      from sign-off's power and IR checks on
+   ``jinju_hws_ir_vdd.csv``            virus, as a map and as the node list;         the ECO layout; SRAM power is an
+                                       likewise ``_vss``                             estimate
+   ==================================  ============================================  ========================================
 
-Each timing model is written in a session of its own, with only that corner's libraries loaded, and from constraints without a driving cell on the inputs, so that the top's own drivers take its place.
+Each timing model and each timing report is written in a session of its own, with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output.
+The models are written from constraints without a driving cell on the inputs, so that the top's own drivers take its place.
 The models carry no derate, and the top applies its own.
 The functional model leaves out the false path to ``scan_out``, which makes it stricter than the block, not looser.
 ASAP7's extraction rules hold one RC model, so one parasitics file serves every corner.
 The SRAM timing is the kit's typical view at every corner, so the paths through the macros are estimates.
+The clock skew in the timing reports counts clock-gate pins and lockup latches as sinks, so it reads higher than the register skew that the block is built to (Block specification, Section 10).
 
 3 Clocks and resets
 ===================

@@ -1,15 +1,16 @@
 # ----------------------------------------------------------------------
 # eco.mk  Hot-spot ECO on the frozen routed database
 # ----------------------------------------------------------------------
-# Included at the end of the project Makefile. make eco starts from the
-# flow's final database and the full sign-off run's drop reports, and
-# never reruns a flow stage: a missing input stops it. Each step reruns
-# only when the content of its inputs changes, as in flow/flow.mk.
+# Included from the project Makefile after flow.mk. make eco starts from
+# the flow's final database and the frozen design's drop reports, which
+# a power and IR run of its sign-off configuration writes. Each step
+# reruns only when the content of its inputs changes, as in flow/flow.mk.
 
 ECO_BUILD     ?= build/eco
 ECO_START_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_START_SDC ?= $(FLOW_RESULTS)/6_final.sdc
-ECO_IR_DIR    ?= build/signoff/full/ir
+FROZEN_IR_OUT := $(SIGNOFF_OUT)/frozen_ir
+ECO_IR_DIR    ?= $(FROZEN_IR_OUT)/ir
 ECO_WORK_HOME ?= $(FLOW_BUILD)
 ECO_VARIANT   ?= eco
 
@@ -39,11 +40,36 @@ eco-stamps-force:
 eco: $(ECO_GDS) $(ECO_PICTURE)
 
 # ======================================================================
+# Drop reports of the frozen design
+# ======================================================================
+# The power virus's drop map of the final layout, from the power and IR
+# checks of the frozen design's sign-off configuration alone. Anything
+# but a passing run stops the ECO.
+POWER_RUN_INPUTS = design.json signoff/jinju_hws.limits.toml $(HWS_RTL_FILES) $(HWS_NETLIST) \
+                   $(sort $(wildcard tb/*.sv model/*.sv rtl/sram_models/*.v)) $(FLOW_SDC_ALL) \
+                   constraints/jinju_hws_func.sdc $(MACRO_POWER_LIBS)
+
+# $(call power_run,config,out,log,variables)
+define power_run
+	@mkdir -p $(ECO_BUILD)
+	$(SIGNOFF) run $(1) --only power,ir -j $(SIGNOFF_JOBS) $(4) --out $(2) > $(3) 2>&1 \
+	    || { tail -20 $(3); exit 1; }
+	@grep -E "^(PASS|FAIL|SIGNOFF)" $(3)
+	@test -s $(2)/ir/VDD.voltage.csv && test -s $(2)/ir/VSS.voltage.csv
+endef
+
+$(ECO_STAMPS)/frozen_ir.sum: eco-stamps-force | $(FINAL_DEF) $(MACRO_POWER_LIBS)
+	$(call eco_stamp,frozen_ir,$(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_CONFIG) $(POWER_RUN_INPUTS))
+
+$(FROZEN_IR_OUT)/ir/VDD.voltage.csv: $(ECO_STAMPS)/frozen_ir.sum
+	$(call power_run,$(SIGNOFF_CONFIG),$(FROZEN_IR_OUT),$(ECO_BUILD)/frozen_ir.log)
+
+# ======================================================================
 # Hot-spot list
 # ======================================================================
 # The script exits 1 when it lists hot spots, which is what the ECO
 # starts from; only a report that it could not judge stops here.
-$(ECO_STAMPS)/hot_spots.sum: eco-stamps-force
+$(ECO_STAMPS)/hot_spots.sum: eco-stamps-force | $(ECO_IR_DIR)/VDD.voltage.csv
 	$(call eco_stamp,hot_spots,$(ECO_START_ODB) $(ECO_IR_DIR)/VDD.voltage.csv $(ECO_IR_DIR)/VSS.voltage.csv eco/hot_spots.tcl)
 
 $(ECO_HOT_SPOTS): $(ECO_STAMPS)/hot_spots.sum
@@ -96,14 +122,15 @@ $(ECO_PICTURE): $(ECO_DEF) eco/picture.tcl
 # ======================================================================
 # Sign-off of the ECO
 # ======================================================================
-# A full run of the ECO's configuration, then the hot-spot check on its
-# drop reports. The target fails if either fails.
+# A full release run of the ECO's configuration, then the hot-spot check
+# on its drop reports. The target fails if either fails.
 ECO_SIGNOFF_CONFIG := signoff/jinju_hws_eco.toml
 ECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/jinju_hws_eco
 
 signoff-eco: eco
 	@status=0; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --release --record \
+	    --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-hot-spots HOT_SPOT_IR_DIR=$(ECO_SIGNOFF_OUT)/ir || status=1; \
 	exit $$status
 
@@ -134,3 +161,39 @@ check-hot-spots-case:
 	else \
 	    echo "FAIL hot_spots_case  stopped without a list of hot tiles"; tail -5 $$log; exit 1; \
 	fi
+
+# ======================================================================
+# Timing before and after the ECO
+# ======================================================================
+# The view's timing reports on the frozen and the ECO database, each
+# with its own extraction, and a table of the two. Sign-off judges the
+# timing; the table only sets the two side by side.
+ECO_TIMING := $(ECO_BUILD)/timing
+ECO_TIMING_SPEF_frozen := $(ECO_TIMING)/frozen.spef
+ECO_TIMING_SPEF_eco    := $(ECO_TIMING)/eco.spef
+ECO_TIMING_ODB_frozen  := $(ECO_START_ODB)
+ECO_TIMING_ODB_eco     := $(ECO_ODB)
+
+.PHONY: eco-timing
+eco-timing: $(foreach db,frozen eco,$(foreach mode,func shift bist,$(foreach corner,ss tt ff, \
+                $(ECO_TIMING)/$(db)_$(mode)_$(corner).rpt)))
+	@python3 scripts/eco_timing_table.py $(ECO_TIMING) > $(ECO_TIMING)/table.txt
+	@cat $(ECO_TIMING)/table.txt
+
+$(ECO_TIMING)/%.spef: flow/views_spef.tcl
+	@mkdir -p $(@D)
+	HWS_ODB=$(ECO_TIMING_ODB_$*) HWS_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules HWS_RC_MODEL=0 \
+	    HWS_SPEF=$@ $(call LAYOUT_RUN,flow/views_spef.tcl) > $(ECO_TIMING)/$*_spef.log 2>&1 \
+	    || { tail -20 $(ECO_TIMING)/$*_spef.log; exit 1; }
+$(ECO_TIMING_SPEF_frozen): $(ECO_TIMING_ODB_frozen)
+$(ECO_TIMING_SPEF_eco): $(ECO_TIMING_ODB_eco)
+
+define eco_timing_rule
+$(ECO_TIMING)/$(1)_$(2)_$(3).rpt: $(ECO_TIMING_SPEF_$(1)) flow/views_timing.tcl flow/liberty.tcl $(call mode_files,$(ECO_SIGNOFF_CONFIG),$(2))
+	HWS_ODB=$(ECO_TIMING_ODB_$(1)) HWS_SPEF=$(ECO_TIMING_SPEF_$(1)) HWS_CORNER=$(3) \
+	    HWS_MODE_SDC="$(call mode_files,$(ECO_SIGNOFF_CONFIG),$(2))" HWS_REPORT=$$@ \
+	    $(call LAYOUT_RUN,flow/views_timing.tcl) > $(ECO_TIMING)/$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(ECO_TIMING)/$(1)_$(2)_$(3).log; rm -f $$@; exit 1; }
+endef
+$(foreach db,frozen eco,$(foreach mode,func shift bist,$(foreach corner,ss tt ff, \
+    $(eval $(call eco_timing_rule,$(db),$(mode),$(corner))))))

@@ -40,6 +40,12 @@ ORFS = mkdir -p $(FLOW_BUILD) && flock $(FLOW_BUILD)/.orfs.lock \
        HWS_RTL_FILES="$(abspath $(HWS_RTL_FILES))" HWS_NETLIST=$(abspath $(HWS_NETLIST)) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_ORFS_VARS)
 
+# $(call mode_files,config,mode): a mode's constraint files as a sign-off
+# configuration lists them
+mode_files = $(shell python3 -c 'import sys, tomllib; \
+    modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+    print(*next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2]))' $(1) $(2))
+
 # $(call stamp_in,folder,stage,files,words)
 define stamp_in
 	@mkdir -p $(1)

@@ -17,3 +17,19 @@ proc hws_read_liberty {corner} {
         read_liberty $lib_dir/$master.lib
     }
 }
+
+# The routed block at one corner with one mode's constraint files. The
+# files pick the budgets' reference register from the clock arrivals as
+# they are read, so the parasitics come first.
+proc hws_read_mode {corner} {
+    hws_read_liberty $corner
+    read_db $::env(HWS_ODB)
+    read_spef $::env(HWS_SPEF)
+    set ::clock_tree_built 1
+    if {![llength $::env(HWS_MODE_SDC)]} {
+        error "no constraint files for the mode"
+    }
+    foreach sdc $::env(HWS_MODE_SDC) {
+        read_sdc $sdc
+    }
+}

@@ -1,17 +1,17 @@
 # ----------------------------------------------------------------------
 # views.mk  Hand-off views of the routed block
 # ----------------------------------------------------------------------
-# Included from the project Makefile after flow.mk. The views are built
-# from the final database as it stands and never start a flow stage.
+# Included from the project Makefile after flow.mk and eco/eco.mk. The
+# views are built from the hot-spot ECO's database.
 
-ifndef FLOW_RESULTS
-$(error flow/views.mk needs the variables of flow/flow.mk)
+ifndef ECO_ODB
+$(error flow/views.mk needs the variables of flow/flow.mk and eco/eco.mk)
 endif
 
 VIEWS_BUILD    := build/views
 VIEWS_LOGS     := $(VIEWS_BUILD)/logs
-VIEWS_ODB      := $(FLOW_RESULTS)/6_final.odb
-VIEWS_CONFIG   := signoff/jinju_hws.toml
+VIEWS_ODB      := $(ECO_ODB)
+VIEWS_CONFIG   := $(ECO_SIGNOFF_CONFIG)
 VIEWS_RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_CORNERS  := ss tt ff
 VIEWS_MODES    := func shift bist
@@ -19,10 +19,13 @@ VIEWS_MODES    := func shift bist
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/jinju_hws_$(corner).lib)
 VIEWS_SPEF := $(VIEWS_BUILD)/jinju_hws.spef
 VIEWS_SDC  := $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/jinju_hws_$(mode).sdc)
+VIEWS_RPT  := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+                  $(VIEWS_BUILD)/timing/jinju_hws_$(mode)_$(corner).rpt))
+VIEWS_IR   := $(foreach net,vdd vss,$(VIEWS_BUILD)/jinju_hws_ir_$(net).png $(VIEWS_BUILD)/jinju_hws_ir_$(net).csv)
 
 .PHONY: views
 views: $(VIEWS_BUILD)/jinju_hws.gds $(VIEWS_BUILD)/jinju_hws.lef $(VIEWS_LIBS) $(VIEWS_SPEF) \
-       $(VIEWS_BUILD)/jinju_hws.v $(VIEWS_SDC)
+       $(VIEWS_BUILD)/jinju_hws.v $(VIEWS_SDC) $(VIEWS_RPT) $(VIEWS_IR)
 
 # $(call views_run,script,log,variables): one layout session at a time.
 # The old output goes first, so that a session which writes nothing
@@ -38,7 +41,7 @@ endef
 # ======================================================================
 # Layout: GDS and abstract
 # ======================================================================
-$(VIEWS_BUILD)/jinju_hws.gds: $(FINAL_GDS)
+$(VIEWS_BUILD)/jinju_hws.gds: $(ECO_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -80,9 +83,7 @@ $(VIEWS_BUILD)/jinju_hws.v: $(VIEWS_ODB) flow/views_netlist.tcl
 # source other files by their path from the project root and pick the
 # budgets' reference register as they are read, so a copy would not
 # stand on its own at the top.
-views_mode_files = $(shell python3 -c 'import sys, tomllib; \
-    modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
-    print(*next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2]))' $(VIEWS_CONFIG) $(1))
+views_mode_files = $(call mode_files,$(VIEWS_CONFIG),$(1))
 
 VIEWS_SDC_INPUTS := $(VIEWS_ODB) $(VIEWS_SPEF) flow/views_sdc.tcl flow/liberty.tcl \
                     $(VIEWS_CONFIG) constraints/jinju_hws_drivers.sdc constraints/jinju_hws_common.sdc \
@@ -95,3 +96,40 @@ $(VIEWS_SDC): $(VIEWS_BUILD)/jinju_hws_%.sdc: $(VIEWS_SDC_INPUTS)
 	$(call views_run,flow/views_sdc.tcl,sdc_$*, \
 	    HWS_ODB=$(VIEWS_ODB) HWS_SPEF=$(VIEWS_SPEF) \
 	    HWS_MODE_SDC="$(call views_mode_files,$*)" HWS_SDC=$@)
+
+# ======================================================================
+# Timing reports per mode and corner
+# ======================================================================
+# Setup and hold of the register paths, the port paths against their
+# budgets and the clock skew, one session a mode and corner.
+VIEWS_RPT_INPUTS := $(VIEWS_ODB) $(VIEWS_SPEF) flow/views_timing.tcl flow/liberty.tcl $(VIEWS_CONFIG) \
+                    $(FLOW_SDC_ALL) /opt/signoff/sdc.tcl
+
+define views_report_rule
+$(VIEWS_BUILD)/timing/jinju_hws_$(1)_$(2).rpt: $(VIEWS_RPT_INPUTS) $(call views_mode_files,$(1))
+	@mkdir -p $$(@D)
+	$$(call views_run,flow/views_timing.tcl,timing_$(1)_$(2), \
+	    HWS_ODB=$(VIEWS_ODB) HWS_SPEF=$(VIEWS_SPEF) HWS_CORNER=$(2) \
+	    HWS_MODE_SDC="$(call views_mode_files,$(1))" HWS_REPORT=$$@)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_report_rule,$(mode),$(corner)))))
+
+# ======================================================================
+# Drop maps of the power virus
+# ======================================================================
+# The power and IR checks of the ECO's sign-off configuration on the
+# ECO's layout, drawn and copied per rail.
+ECO_IR_OUT := $(SIGNOFF_OUT)/eco_ir
+
+$(ECO_STAMPS)/eco_ir.sum: eco-stamps-force | $(ECO_GDS) $(MACRO_POWER_LIBS)
+	$(call eco_stamp,eco_ir,$(ECO_DEF) $(ECO_GDS) $(ECO_SIGNOFF_CONFIG) $(POWER_RUN_INPUTS))
+
+$(ECO_IR_OUT)/ir/VDD.voltage.csv: $(ECO_STAMPS)/eco_ir.sum
+	$(call power_run,$(ECO_SIGNOFF_CONFIG),$(ECO_IR_OUT),$(ECO_BUILD)/eco_ir.log,-D eco_dir=$(ECO_BUILD))
+
+$(VIEWS_BUILD)/jinju_hws_ir_%.csv: $(ECO_IR_OUT)/ir/VDD.voltage.csv
+	@mkdir -p $(@D)
+	cp $(ECO_IR_OUT)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@
+
+$(VIEWS_BUILD)/jinju_hws_ir_%.png: $(VIEWS_BUILD)/jinju_hws_ir_%.csv scripts/ir_map.py $(VIEWS_CONFIG)
+	python3 scripts/ir_map.py $(shell echo $* | tr a-z A-Z) $< $(VIEWS_CONFIG) $@

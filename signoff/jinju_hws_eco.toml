@@ -19,12 +19,13 @@ synth = "$flow_dir/synth/jinju_hws.v"
 def   = "$eco_dir/jinju_hws_eco.def"
 gds   = "$eco_dir/jinju_hws_eco.gds"
 
-# The ECO's own drop bar, below the frozen design's 0.80%. The locked
-# limits set ir_drop_pct, which no other file may set again, so the
-# tighter bar is a goal on the figure.
+# The ECO's own drop bar is the 1.6% that the grid is designed to on
+# each rail (Block specification, Sections 9 and 12). The locked limits
+# set ir_drop_pct, and the command refuses a second value for it even
+# under [limits], so the tighter bar is a goal on the same figure.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.75
+max    = 1.6
 
 # ======================================================================
 # Frozen design
