@@ -52,9 +52,10 @@ early: $(PLACED_DEF) macro-power-libs
 # ======================================================================
 # The whole flow to GDS, the ECO and the views, then both levels: a full
 # sign-off run of the frozen design with the own checks and drop maps on
-# its results, and a full release run of the ECO with the hot-spot check.
-# Both runs record their figures in runs/signoff.csv. Every part runs,
-# and the target fails if any of them failed.
+# its results, and a full run of the ECO with the hot-spot check. Both
+# runs record their figures in runs/signoff.csv. Every part runs, and the
+# target fails if any of them failed. make release follows once the
+# record is committed.
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full || status=1; \

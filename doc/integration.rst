@@ -92,12 +92,18 @@ A copy whose surroundings take more than these delays must be re-timed.
 The pins lie on three edges: AXI4 and the doorbells on the north edge, dispatch and completion on the south edge, and clocks, resets, ring and test pins on the west edge.
 The east edge has no pins.
 Signals use M1 to M7, and M8 and M9 carry power only.
-The block is fed by bumps on a 50 um pitch, VDD and VSS alternating, through its M9 straps.
-The block's own static drop is limited to 3% per rail at 1.25 times its power-virus power; the chip's own share of drop comes on top, since the drops of the levels add.
+The block is fed through its M9 straps by bumps on a 50 um grid over the die, VDD and VSS alternating, the first bump (VDD) 25 um in from the lower left corner of the die.
+Sign-off feeds each rail at the M9 straps under each bump's 20 um pad: 32 VDD points under eight bumps and 28 VSS points under seven.
+A chip whose bumps lie elsewhere over the block must rerun the drop analysis with its own feed points.
+The block's own static drop is limited to 3% per rail at 1.25 times its power-virus power, and the chip's share of drop comes on top, since the drops of the levels add.
+The ECO's drop maps in ``build/views`` give the block's share under the power virus (1.09% on VDD and 0.94% on VSS at 25.96 mW, run 08).
+The SRAM power in them is the specified 1.5 mW per macro, an estimate, so the maps over the macros are estimates too.
 
 6 Test
 ======
 
-The block has 16 scan chains (``scan_in[i]`` to ``scan_out[i]``), shifted at 100 MHz with both clock pins driven in phase, ``test_mode`` and ``scan_en`` high.
+The block has 16 scan chains (``scan_in[i]`` to ``scan_out[i]``) of 902 or 903 flops each, shifted at 100 MHz with both clock pins driven in phase, ``test_mode`` and ``scan_en`` high.
+A chain that passes from ``clk_ring`` flops to ``clk_core`` flops does so through a lockup latch.
+The flow writes the order of every chain, flop by flop, to its scan-chain report (``scan_chains.txt`` among the flow's reports), which is not yet copied into ``build/views``.
 ``test_mode`` forces both reset synchronizers inactive.
 The memory BIST runs when ``bist_mode`` is held high through a core reset, and reports on ``bist_done`` and ``bist_fail`` and in the STATUS register.

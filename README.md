@@ -70,7 +70,8 @@ Only its verdict SIGNOFF PASS means signed off.
 | `make -j 2 ci` | the test command: bench, design rules, coverage and mutants through `signoff`, every unit bench, the flow through placement with its stage checks, the broken inputs that must stop those checks, equivalence of the placed netlist with the RTL, the early constraint check and the floorplan check |
 | `make` | the flow from synthesis to the merged GDS and the pictures, the hot-spot ECO on the routed database (after a power and IR run of `signoff` on it for the drop map), and the hand-off views from the ECO's database in `build/views` (GDS, LEF, Liberty for SS, TT and FF, SPEF, netlist, SDC and timing reports for each mode, drop maps of both rails) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow to one stage; a stage reruns only when the content of its inputs changes |
-| `make signoff` | `make`, then a full `signoff` run of `jinju_hws` with the own checks and the drop maps, and a full release run of `jinju_hws_eco` with the hot-spot check; both runs record their figures in `runs/signoff.csv` |
+| `make signoff` | `make`, then a full `signoff` run of `jinju_hws` with the own checks and the drop maps, and a full run of `jinju_hws_eco` with the hot-spot check; both runs record their figures in `runs/signoff.csv` |
+| `make release` | the release run of `jinju_hws_eco` (`signoff run ... --release`), which compares its figures with the committed record, and the hot-spot check |
 | `make own-checks` | the own checks alone, on the results in `build` |
 | `make equivalence-rtl-freeze` | proves the synthesized netlist of the present RTL equal to the RTL of the freeze commit |
 | `make eco`, `make signoff-eco`, `make eco-timing` | the hot-spot ECO alone, its sign-off with `signoff/jinju_hws_eco.toml` and the hot-spot check, and the timing reports of both databases side by side |
