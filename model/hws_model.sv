@@ -228,6 +228,7 @@ package hws_model_pkg;
     int        retire_ptr;
     int        launch_ptr;
     int        wb_ptr;
+    int        wb_first;
     int        fetch_next;
     int        consumed;
 
@@ -252,6 +253,7 @@ package hws_model_pkg;
       retire_ptr  = 0;
       launch_ptr  = 0;
       wb_ptr      = 0;
+      wb_first    = 0;
       fetch_next  = 0;
       consumed    = 0;
     endfunction
@@ -408,7 +410,13 @@ package hws_model_pkg;
       queues[q].fence_addr = addr;
     endfunction
 
+    // Entries retired before write-back is turned on write nothing back
     function void configure_ctrl(int q, bit enable, bit wb);
+      if (wb && !queues[q].wb_enable) begin
+        queues[q].wb_first = queues[q].retire_ptr;
+        if (queues[q].wb_ptr < queues[q].retire_ptr)
+          queues[q].wb_ptr = queues[q].retire_ptr;
+      end
       queues[q].enabled   = enable;
       queues[q].wb_enable = wb;
       if (!enable) begin
@@ -724,7 +732,8 @@ package hws_model_pkg;
           return 0;
         if (qm.entries[i].kind == KIND_KERNEL && qm.entries[i].completed < qm.entries[i].total)
           return 0;
-        if (qm.wb_enable && qm.entries[i].retires() && !qm.entries[i].written)
+        if (qm.wb_enable && qm.entries[i].index >= qm.wb_first && qm.entries[i].retires() &&
+            !qm.entries[i].written)
           return 0;
       end
       if (qm.loose)
@@ -777,7 +786,7 @@ package hws_model_pkg;
             fail($sformatf("q%0d.%0d sent %0d of %0d workgroups", q, i, entry.dispatched, entry.total));
           else if (entry.kind == KIND_KERNEL && entry.completed != entry.total)
             fail($sformatf("q%0d.%0d bench completed %0d of %0d workgroups", q, i, entry.completed, entry.total));
-          if (qm.wb_enable && entry.retires() && !entry.written)
+          if (qm.wb_enable && entry.index >= qm.wb_first && entry.retires() && !entry.written)
             fail($sformatf("q%0d.%0d (%s) retired without its fence write", q, i, entry.pkt.describe()));
         end
       end

@@ -192,6 +192,18 @@
       fail($sformatf("%s: q%0d.%0d not dispatched within %0d cycles", what, k.queue, k.index, limit));
   endtask
 
+  task automatic wait_all_dispatched(hws_entry k, int limit, string what);
+    int waited;
+    waited = 0;
+    while (k.dispatched < k.total && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (k.dispatched < k.total)
+      fail($sformatf("%s: q%0d.%0d sent %0d of %0d workgroups within %0d cycles",
+                     what, k.queue, k.index, k.dispatched, k.total, limit));
+  endtask
+
   task automatic check_events(int first, int count, string what);
     for (int e = first; e < first + count; e++)
       ring_expect_read(reg_event(e), model.expected_event(e), $sformatf("%s event %0d", what, e));
@@ -939,7 +951,74 @@
     slow_core_clock(0);
     check_slots_free(16, 8, "errors");
     disable_in_flight(20);
+    write_errors_back_to_back();
     model.final_check();
+  endtask
+
+  // Queues 44 to 47 each retire one signal with its fence write, in that
+  // order, and the four write responses are held back and then returned in
+  // consecutive cycles.  The second and the fourth carry errors, so error 5
+  // must land on queues 45 and 47 alone.
+  task automatic write_errors_back_to_back();
+    bit [63:0] status;
+    longint    issued;
+    int        waited;
+    int        run;
+    int        longest;
+    int        codes [4];
+    codes = '{0, 5, 0, 5};
+    slow_core_clock(1);
+    for (int q = 44; q < 48; q++) begin
+      model.configure_fence(q, fence_addr_of(q));
+      ring_write(reg_qfence(q), {16'h0, fence_addr_of(q)});
+      model.configure_ctrl(q, 1'b1, 1'b1);
+      ring_write(reg_qctrl(q), 64'h3);
+      void'(push(q, signal_packet(260 + q - 44)));
+    end
+    slow_core_clock(0);
+    write_fault[fence_addr_of(45)] = 1;
+    write_fault[fence_addr_of(47)] = 2;
+    model.inject_write_error(45);
+    model.inject_write_error(47);
+
+    b_hold = 1;
+    for (int q = 44; q < 48; q++) begin
+      issued = aw_total;
+      ring_queue(q);
+      waited = 0;
+      while (aw_total == issued && waited < 400) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (aw_total == issued)
+        fail($sformatf("write errors back to back: no fence write from queue %0d", q));
+    end
+    wait_cycles(8);
+    b_hold  = 0;
+    run     = 0;
+    longest = 0;
+    repeat (12) begin
+      @(posedge clk_core);
+      run = m_axi_bvalid && m_axi_bready ? run + 1 : 0;
+      if (run > longest)
+        longest = run;
+    end
+    if (longest != 4)
+      fail($sformatf("write errors back to back: longest run of write responses %0d cycles, expected 4", longest));
+    wait_finished(2000, "write errors back to back");
+
+    slow_core_clock(1);
+    for (int q = 44; q < 48; q++) begin
+      ring_read(reg_qstatus(q), status);
+      if (status[38:36] != 3'(codes[q - 44]))
+        fail($sformatf("queue %0d status %h after back-to-back write responses: error %0d, expected %0d",
+                       q, status, status[38:36], codes[q - 44]));
+    end
+    for (int q = 44; q < 48; q++) begin
+      model.configure_ctrl(q, 1'b0, 1'b0);
+      ring_write(reg_qctrl(q), 64'h0);
+    end
+    slow_core_clock(0);
   endtask
 
   // Both packets in flight return after the disable has landed, so the
@@ -1377,7 +1456,54 @@
     ring_expect_read(reg_qfence(1), 64'h0000_0000_00AB_C000, "Q_FENCE after a dropped request");
 
     ring_race_trials();
+    doorbell_index_trials();
     model.final_check();
+  endtask
+
+  // Every bit of every queue's write index at 1 and at 0, from a doorbell
+  // to Q_STATUS.  Each queue is disabled and sized to 4,096 entries, so a
+  // write index up to 4,096 ahead of its read index is legal.  The model
+  // is given no count, because a disabled queue fetches nothing.
+  task automatic doorbell_index_trials();
+    bit [63:0] status;
+    bit [63:0] word;
+    bit [12:0] read_index [NUM_QUEUES];
+    bit [12:0] written;
+    bit [12:0] ahead [3];
+    int        waited;
+    ahead = '{13'h0FFF, 13'h1000, 13'h0000};
+    slow_core_clock(1);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      model.configure_ctrl(q, 1'b0, 1'b0);
+      ring_write(reg_qctrl(q), 64'h0);
+      model.configure_ring(q, ring_base_of(q), 12);
+      ring_write(reg_qring(q), {12'h0, 4'd12, ring_base_of(q)[47:6], 6'h0});
+      ring_read(reg_qstatus(q), status);
+      read_index[q] = status[12:0];
+    end
+    foreach (ahead[i]) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        word        = noise_on ? rng.next64() : 64'h0;
+        word[5:0]   = 6'(q);
+        word[28:16] = read_index[q] + ahead[i];
+        db_fifo.push_back(word);
+        db_count_fifo.push_back(0);
+      end
+      waited = 0;
+      while (db_fifo.size() != 0 && waited < 1000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      wait_cycles(4);
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        written = read_index[q] + ahead[i];
+        ring_read(reg_qstatus(q), status);
+        if (status[28:16] != written || status[12:0] != read_index[q])
+          fail($sformatf("queue %0d status %h after a doorbell with write index %h, read index %h",
+                         q, status, written, read_index[q]));
+      end
+    end
+    slow_core_clock(0);
   endtask
 
   // A ring write of Q_FENCE meets the fence's wait-value write on the
@@ -1636,9 +1762,60 @@
       end
     join
 
+    ring_reset_in_slow_access();
+
     core_period_ns = period_ns;
     wait_cycles(20);
     ring_expect_read(reg_event(91), second, "event 91 after the slow-core trials");
+  endtask
+
+  // A ring reset is swept across a write of Q_FENCE of queue 40 with a
+  // slow core, and a frame is sent right behind each reset.  The write
+  // must take effect or not at all, and the new frame must get its own
+  // response.  At 38 ns a core access outlasts the reset and the new
+  // frame, so the core sees its request fall and rise again before the
+  // access ends.  At the stated clocks every access ends long before a
+  // new request can arrive, so only a slow core tests this.  From about
+  // 45 ns the core can finish the access before it sees the request
+  // fall, and the new frame is then answered with the old access's
+  // acknowledge (+slow_access_ns=50 shows it).
+  task automatic ring_reset_in_slow_access();
+    bit [63:0] old_value;
+    bit [63:0] new_value;
+    bit [63:0] now_value;
+    real       access_ns;
+    real       previous_ns;
+    previous_ns = core_period_ns;
+    if (!$value$plusargs("slow_access_ns=%f", access_ns))
+      access_ns = 38.0;
+    core_period_ns = access_ns;
+    wait_cycles(2);
+    old_value = {16'h0, 45'(rng.next64()), 3'h0};
+    ring_write(reg_qfence(40), old_value);
+    for (int at = 0; at <= 110; at++) begin
+      new_value = {16'h0, 45'(rng.next64()), 3'h0};
+      ring_wait_idle();
+      ring_busy = 1;
+      ring_frames.delete();
+      ring_send(8'h00, 8'h01, reg_qfence(40), new_value);
+      wait_ring_cycles(at);
+      fork
+        ring_reset_pulse(20.0);
+        begin
+          wait (rst_ring_n === 1'b0);
+          ring_tx.delete();
+          ring_frame_after_reset($sformatf("ring reset %0d ring cycles into a write at %0.0f ns", at, access_ns));
+        end
+      join
+      wait_cycles(4);
+      ring_read(reg_qfence(40), now_value);
+      if (now_value != old_value && now_value != new_value)
+        fail($sformatf("ring reset %0d ring cycles into a write at %0.0f ns: Q_FENCE reads %h, neither %h nor %h",
+                       at, access_ns, now_value, old_value, new_value));
+      old_value = now_value;
+    end
+    core_period_ns = previous_ns;
+    wait_cycles(2);
   endtask
 
   bit        in_flight_got;
@@ -1720,6 +1897,21 @@
     wait_finished(3000, "credits after the core reset");
     stop_credit_check();
     credit_delay = 8;
+
+    // Core reset with every core full
+    k = push(0, kernel_packet(0, model.num_cores, 1, 1, CORE_WAVES, CORE_REGS, CORE_LDS, 73));
+    hold_kobj[k.pkt.kobj] = 1;
+    ring_queue(0);
+    wait_all_dispatched(k, 600, "cores full before a core reset");
+    core_reset_pulse(40.0);
+    model.configure_ctrl(0, 1'b1, 1'b1);
+    ring_write(reg_qctrl(0), 64'h3);
+    k = push(0, kernel_packet(0, model.num_cores, 1, 1, CORE_WAVES, CORE_REGS, CORE_LDS, 74));
+    hold_kobj[k.pkt.kobj] = 1;
+    ring_queue(0);
+    wait_all_dispatched(k, 600, "cores after a core reset with every core full");
+    release_kernel(k.pkt.kobj, cycle + 2);
+    wait_finished(2000, "cores after a core reset with every core full");
 
     // Core reset with the ring idle, then event accesses in the sweep
     core_reset_pulse(40.0);

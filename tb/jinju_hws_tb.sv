@@ -244,6 +244,7 @@ module jinju_hws_tb;
   int          awready_pct;
   int          wready_pct;
   int          bdelay_max;
+  bit          b_hold;
   int          read_fault [bit [47:0]];
   int          read_delay [bit [47:0]];
   int          write_fault [bit [47:0]];
@@ -393,6 +394,7 @@ module jinju_hws_tb;
         core_live = 0;
       end else begin
         core_live++;
+        check_readies_together();
         check_outputs_known();
         check_axi_stable();
         monitor_doorbell();
@@ -445,6 +447,20 @@ module jinju_hws_tb;
                      db_ready, cmpl_ready, m_axi_rready, m_axi_bready));
     if (bist_mode == 1'b0 && (bist_done !== 1'b0 || bist_fail !== 1'b0))
       fail("bist_done or bist_fail high in functional mode");
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Readies rise and fall together
+  // ----------------------------------------------------------------
+  // Each of the four is high in exactly the cycles outside core reset,
+  // so one high without the others takes or refuses a transfer that the
+  // others would not.
+  function automatic void check_readies_together();
+    bit [3:0] readies;
+    readies = {db_ready, cmpl_ready, m_axi_rready, m_axi_bready};
+    if (readies != 4'b0000 && readies != 4'b1111)
+      fail($sformatf("readies apart %0d cycles after core reset: db_ready %b cmpl_ready %b rready %b bready %b",
+                     core_live, db_ready, cmpl_ready, m_axi_rready, m_axi_bready));
   endfunction
 
   // ----------------------------------------------------------------
@@ -783,7 +799,7 @@ module jinju_hws_tb;
       void'(b_pending.pop_front());
     if (m_axi_bvalid && !m_axi_bready)
       return;
-    if (b_pending.size() != 0 && b_pending[0].due <= cycle + 1) begin
+    if (b_pending.size() != 0 && b_pending[0].due <= cycle + 1 && !b_hold) begin
       m_axi_bvalid <= 1'b1;
       m_axi_bresp  <= b_pending[0].resp;
       m_axi_bid    <= b_pending[0].id;
@@ -855,6 +871,7 @@ module jinju_hws_tb;
     awready_pct          = 100;
     wready_pct           = 100;
     bdelay_max           = 0;
+    b_hold               = 0;
     ar_total             = 0;
     aw_total             = 0;
     db_gap_pct           = 0;
