@@ -64,6 +64,10 @@ Both enter on the west edge.
 The ``clk_ring`` tree has a delay chain at its root, so its mean insertion delay is within 15 ps of that of ``clk_core`` (about 280 ps at SS).
 In scan shift the tester must drive both clock pins on the same edges, as the shift constraints assume.
 
+``clk_core`` must rise at least twice in every ``clk_ring`` period, as it does at the specified clocks.
+A register access then ends long before a ring reset can clear the ring node and a new frame can arrive.
+With a core clock slower than about 45 ns, a ring reset during an access can hand the next frame the old access's acknowledge.
+
 Each reset may be asserted at any time and is released synchronously inside the block.
 ``rst_core_n`` must be held low for at least 40 ns and ``rst_ring_n`` for at least 20 ns.
 ``rst_core_n`` also resets the AXI4 port and the dispatch and completion channels, so the AXI subordinate and the cores' fabric must be reset with it, and no transfer may span it.

@@ -92,6 +92,17 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - 0
      - die 31,797
      - Run 07: mutant check, hold repair and closure run
+   * - 08
+     - 58ca13e (frozen), 5b55789 (ECO), clean checkouts
+     - full sign-off of both levels
+     - +0.103
+     - 0.000
+     - +0.006
+     - n/a
+     - 0
+     - die 31,797
+     - Runs 08 and 09: hot-spot ECO and release 1.0
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 07.
-The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from that run's static IR analysis, ``jinju_hws_layout.png`` by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from its final DEF.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 07 for ``jinju_hws`` and of run 08 for ``jinju_hws_eco``.
+The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the ECO level's, both of run 08.
+``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from the final DEF, and ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from the ECO's DEF.
