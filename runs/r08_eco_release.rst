@@ -130,8 +130,37 @@ Commit 5b55789 records the ECO level instead and gives the release run a target 
 Its 20 recorded figures are committed in ``signoff.csv`` (commit b6d8507), with the new mutant tests of commit 0683bb5.
 
 Run 09 is the release of commit b6d8507: ``make signoff`` and ``make release``, each from its own clean checkout.
+``make release`` built the flow, the frozen drop map and the ECO, and ran the release bars on the ECO level against the committed record, in 70 min:
 
-Their results are not in yet.
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed, 230 s
+   PASS  ir           2 of 2 items passed, 2713 s
+   PASS  drc          3 of 3 items passed, 2896 s
+   PASS  mutants      2 of 2 items passed, 3180 s
+     all:     96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+     control: 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS jinju_hws_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS hot_spots  no hot spot in build/signoff/release/ir
+
+Its figures equal run 08's: setup +102.8 ps, hold +5.9 ps, 1.094% on VDD and 0.943% on VSS, 25.96 mW, 78,502 placed cells, 0 cells added.
+The two survivors left, 0 and 93, are the mutants that ``tests/mutants`` proves to change no output.
+
+``make signoff`` rebuilt everything and ran both levels one after the other in 142 min.
+The frozen level gave SIGNOFF PASS with every own check passing, and the ECO level followed with the hot-spot check:
+
+.. code-block:: text
+
+   SIGNOFF PASS jinju_hws: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS scan_shift  16 chains of 902 to 903 flops pass the pattern after their length, 967 shifts
+   PASS clock_skew  worst core skew 34.2 ps (ss, 14315 registers), limit 80; port registers within 13.8 ps ...
+   PASS clock_drop  worst clock-cell drop 1.10% of 0.70 V (1.37% at 1.25x power) over 1746 clock cells ...
+   SIGNOFF PASS jinju_hws_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS hot_spots  no hot spot in build/signoff/jinju_hws_eco/ir
+
+Both levels' figures equal the committed record, so ``signoff.csv`` is unchanged, and the mutant check gives 29 of 30 and 19 of 20 at both.
 
 6 Not checked, or open
 ======================

@@ -102,7 +102,17 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - 0
      - die 31,797
      - Runs 08 and 09: hot-spot ECO and release 1.0
+   * - 09
+     - b6d8507 (release 1.0), clean checkouts
+     - release of both levels
+     - +0.103
+     - 0.000
+     - +0.006
+     - n/a
+     - 0
+     - die 31,797
+     - Runs 08 and 09: hot-spot ECO and release 1.0
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 07 for ``jinju_hws`` and of run 08 for ``jinju_hws_eco``.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 07 for ``jinju_hws`` and of run 08 for ``jinju_hws_eco``, which run 09 repeated.
 The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the ECO level's, both of run 08.
 ``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from the final DEF, and ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from the ECO's DEF.

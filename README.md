@@ -8,10 +8,10 @@ It is one flat hardened level, `jinju_hws`, with nine SRAM macros.
 
 The routed layout with its signal wiring is in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png), and the layout after the hot-spot ECO in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png).
 
-**Release 1.0 is commit b6d8507.** Its release runs (run 09, `make signoff` and `make release` from clean checkouts) have not finished yet; the figures below come from run 08, which signed off both levels from clean checkouts of commits 58ca13e and 5b55789 with the same design, ECO and views.
+**Release 1.0 is commit b6d8507.** Run 09 signed it off from clean checkouts: `make signoff` gave SIGNOFF PASS at `jinju_hws` and at `jinju_hws_eco`, with every own check and the hot-spot check passing, and `make release` (`signoff run signoff/jinju_hws_eco.toml --release`) gave SIGNOFF PASS under the release bars.
 The block has two sign-off levels: `jinju_hws`, the frozen routed design, and `jinju_hws_eco`, the same database after a metal-only ECO that clears the power virus's hot spots; the hand-off views come from the second.
 The RTL was frozen at commit a898d0b; its one change since, the retire unit's response-ring store, is proved equal to the frozen RTL (run 07).
-The figures below come from run 08 unless a row says otherwise ([run records](runs/runs.rst)).
+The figures below come from run 09, the release runs of commit b6d8507 ([run records](runs/runs.rst)); run 08 gave the same.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ The table sets the specification's targets against what was measured at both lev
 | Outline | 2:1 | die 252.18 x 126.09 um (31,797 um2), core 243.54 x 121.77 um | the same | signoff |
 | Size | about 50,000 placed instances | 78,502 without taps and fill (**missed**, see Status) | the same | signoff |
 | Coverage of lines and branches | >= 90% | 100% and 99.5% | the same | signoff |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 in the CI run of commit b6d8507 (survivors 0 and 93 proved to change no output, `tests/mutants`); run 08 caught 27 and 16 before the new checks | the same | signoff |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 0 and 93 proved to change no output, `tests/mutants`) | the same | signoff |
 | DRC, LVS, routing, antennas | clean | 0 router and 0 judged DRC violations, LVS passes | the same | signoff |
 
 Drop maps of the two rails under the power virus, with the bump feed points as crosses, before the ECO: [VDD](runs/jinju_hws_ir_vdd.png), [VSS](runs/jinju_hws_ir_vss.png); after it: [VDD](runs/jinju_hws_eco_ir_vdd.png), [VSS](runs/jinju_hws_eco_ir_vss.png).
