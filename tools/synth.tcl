@@ -2,8 +2,10 @@
 # synth.tcl  gatesyn synthesis of jinju_hws at the slow corner
 # ----------------------------------------------------------------------
 # gatesyn tools/synth.tcl OUT_DIR SDC THREADS RTL_FILES..   (from the project root)
+# HWS_SYNTH_TOP names a unit to synthesize alone; the netlist is OUT_DIR/TOP.v.
 
 lassign $argv out_dir sdc_file threads
+set top [expr {[info exists ::env(HWS_SYNTH_TOP)] ? $::env(HWS_SYNTH_TOP) : "jinju_hws"}]
 set sources  [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
@@ -55,8 +57,8 @@ set_design_rules -same_polarity
 # Design and constraints
 # ======================================================================
 set_thread_count $threads
-read_rtl -top jinju_hws {*}$sources
-link_design jinju_hws
+read_rtl -top $top {*}$sources
+link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ======================================================================
@@ -64,7 +66,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ======================================================================
 synthesize -effort medium -stages $out_dir/stages
 
-write_netlist -flat $out_dir/jinju_hws.v
+write_netlist -flat $out_dir/$top.v
 report_cell_usage  > $out_dir/cell_usage.txt
 report_results     > $out_dir/results.txt
 report_checks -path_count 20 > $out_dir/paths.txt

@@ -19,6 +19,10 @@ TOOL_THREADS ?= 8
 # inner stages for the equivalence check in out_dir/stages.
 SYNTH_RUN = $(GATESYN) tools/synth.tcl $(1) $(2) $(TOOL_THREADS) $(3)
 
+# $(call SYNTH_UNIT_RUN,unit,out_dir,sdc,rtl_files): one unit alone at the
+# same settings, netlist in out_dir/unit.v
+SYNTH_UNIT_RUN = HWS_SYNTH_TOP=$(1) $(GATESYN) tools/synth.tcl $(2) $(3) $(TOOL_THREADS) $(4)
+
 # ======================================================================
 # Layout
 # ======================================================================
