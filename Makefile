@@ -33,6 +33,43 @@ ci: bench units place check-place-cases equivalence early check-floorplan
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/bench
 
+# The bench's runs in the four-state simulator on the RTL, one log each.
+# A run passes only with exit 0, a BENCH PASS line and no BENCH FAIL.
+BENCH_RUNS      = $(shell python3 -c 'import json; print(*(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_X_BUILD  := build/bench_x
+BENCH_X_FILES   = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])') \
+                  tb/cells/ICGx1_ASAP7_75t_L.v $(sort $(wildcard rtl/sram_models/*.v)) model/hws_model.sv tb/jinju_hws_tb.sv
+
+.PHONY: bench-four-state
+bench-four-state:
+	@mkdir -p $(BENCH_X_BUILD); failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    args="$${run//,/ }"; log=$(BENCH_X_BUILD)/$$(echo $$args | tr -d '+' | tr -c 'a-z0-9=\n' _).log; \
+	    if $(call SIM_RTL,jinju_hws_tb,--timescale 1ns/1ps -I tb $(BENCH_X_FILES),$$args) > $$log 2>&1 \
+	       && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "PASS four-state $$args"; \
+	    else \
+	        echo "FAIL four-state $$args  ($$log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# Cells of one unit synthesized alone at the flow's settings, by what
+# they implement
+UNIT_CELLS_BUILD := build/unit_cells
+UNIT_CELLS_UNITS ?= hws_qsched hws_retire
+
+.PHONY: unit-cells
+unit-cells:
+	@for unit in $(UNIT_CELLS_UNITS); do \
+	    mkdir -p $(UNIT_CELLS_BUILD)/$$unit; \
+	    $(call SYNTH_UNIT_RUN,$$unit,$(UNIT_CELLS_BUILD)/$$unit,constraints/jinju_hws_unit.sdc,$(HWS_RTL_FILES)) \
+	        > $(UNIT_CELLS_BUILD)/$$unit/synth.log 2>&1 || { tail -5 $(UNIT_CELLS_BUILD)/$$unit/synth.log; exit 1; }; \
+	    echo "== $$unit"; \
+	    python3 scripts/cell_breakdown.py $(UNIT_CELLS_BUILD)/$$unit/$$unit.v --groups 12 \
+	        | tee $(UNIT_CELLS_BUILD)/$$unit/breakdown.txt || exit 1; \
+	done
+
 # Unit benches of single units
 UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
 
