@@ -113,14 +113,15 @@ module hws_retire (
         if (!rst_n) begin
             cmpl_open <= 1'b0;
             e0_valid  <= 1'b0;
-            e0_slot   <= 7'd0;
-            e0_core   <= 7'd0;
         end else begin
             cmpl_open <= 1'b1;
             e0_valid  <= cmpl_valid & cmpl_open;
-            e0_slot   <= cmpl_data[6:0];
-            e0_core   <= cmpl_data[13:7];
         end
+    end
+
+    always @(posedge clk) begin
+        e0_slot <= cmpl_data[6:0];
+        e0_core <= cmpl_data[13:7];
     end
 
     // -- Record and counter read (E1) -------------------------------------
@@ -144,17 +145,17 @@ module hws_retire (
     always @(posedge clk) begin
         if (!rst_n) begin
             e1_valid   <= 1'b0;
-            e1_slot    <= 7'd0;
-            e1_core    <= 7'd0;
             e1_forward <= 1'b0;
-            e1_fresh   <= 1'b0;
         end else begin
             e1_valid   <= e0_valid;
-            e1_slot    <= e0_slot;
-            e1_core    <= e0_core;
             e1_forward <= e0_valid & e1_valid & (e0_slot == e1_slot);
-            e1_fresh   <= slot_fresh[e0_slot];
         end
+    end
+
+    always @(posedge clk) begin
+        e1_slot  <= e0_slot;
+        e1_core  <= e0_core;
+        e1_fresh <= slot_fresh[e0_slot];
     end
 
     // -- Count, release and done (E2) -------------------------------------
@@ -184,21 +185,19 @@ module hws_retire (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            e2_count  <= 19'd0;
             rel_valid <= 1'b0;
-            rel_core  <= 7'd0;
-            rel_waves <= 6'd0;
-            rel_regs  <= 12'd0;
-            rel_lds   <= 12'd0;
         end else begin
             rel_valid <= e1_valid;
-            if (e1_valid) begin
-                e2_count  <= count_after;
-                rel_core  <= e1_core;
-                rel_waves <= rec_rd_data[24:19];
-                rel_regs  <= rec_rd_data[36:25];
-                rel_lds   <= rec_rd_data[48:37];
-            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (e1_valid) begin
+            e2_count  <= count_after;
+            rel_core  <= e1_core;
+            rel_waves <= rec_rd_data[24:19];
+            rel_regs  <= rec_rd_data[36:25];
+            rel_lds   <= rec_rd_data[48:37];
         end
     end
 
@@ -213,17 +212,16 @@ module hws_retire (
     always @(posedge clk) begin
         if (!rst_n) begin
             append_valid <= 1'b0;
-            append_slot  <= 7'd0;
-            append_queue <= 6'd0;
-            append_event <= 9'd0;
-            append_done  <= 1'b0;
         end else begin
             append_valid <= entry_valid;
-            append_slot  <= entry_slot;
-            append_queue <= entry_queue;
-            append_event <= entry_event;
-            append_done  <= entry_done;
         end
+    end
+
+    always @(posedge clk) begin
+        append_slot  <= entry_slot;
+        append_queue <= entry_queue;
+        append_event <= entry_event;
+        append_done  <= entry_done;
     end
 
     // -- Retire order lists -----------------------------------------------
@@ -275,9 +273,7 @@ module hws_retire (
     reg  [6:0]   append_after;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            append_after <= 7'd0;
-        end else if (append_valid && append_queue == entry_queue) begin
+        if (append_valid && append_queue == entry_queue) begin
             append_after <= append_slot;
         end else begin
             append_after <= tail_slot[7*entry_queue +: 7];
@@ -328,41 +324,45 @@ module hws_retire (
 
     // -- Gated slot and tail tables ---------------------------------------
 
-    // A slot's entry is written only by an append, to the new slot or to the
-    // tail it follows. The gates also open in reset.
+    // A slot's queue and event are written by the append of that slot, and
+    // its next pointer by the append that links behind it, each behind a
+    // gate of its own, so that every gated edge loads and no bit needs a
+    // hold multiplexer. Entries are read only for slots in a list, so they
+    // take no reset.
     genvar slot;
     generate
         for (slot = 0; slot < 128; slot = slot + 1) begin : slot_entry
             localparam [6:0] NUMBER = slot;
 
-            wire         table_write  = (append_slot == NUMBER) | (append_after == NUMBER);
-            wire         table_enable = (append_valid & table_write) | ~rst_n;
-            wire         table_clk;
+            wire         fill_enable = append_valid & (append_slot == NUMBER);
+            wire         link_enable = append_valid & tail_valid[append_queue] & (append_after == NUMBER);
+            wire         fill_clk;
+            wire         link_clk;
             reg  [6:0]   table_next;
             reg  [5:0]   table_queue;
             reg  [8:0]   table_event;
 
-            hws_clock_gate u_table_gate (
+            hws_clock_gate u_fill_gate (
                 .clk         (clk),
-                .enable      (table_enable),
+                .enable      (fill_enable),
                 .test_enable (test_mode),
-                .gated_clk   (table_clk)
+                .gated_clk   (fill_clk)
             );
 
-            always @(posedge table_clk) begin
-                if (!rst_n) begin
-                    table_next  <= 7'd0;
-                    table_queue <= 6'd0;
-                    table_event <= 9'd0;
-                end else if (append_valid) begin
-                    if (append_slot == NUMBER) begin
-                        table_queue <= append_queue;
-                        table_event <= append_event;
-                    end
-                    if (tail_valid[append_queue] && append_after == NUMBER) begin
-                        table_next <= append_slot;
-                    end
-                end
+            hws_clock_gate u_link_gate (
+                .clk         (clk),
+                .enable      (link_enable),
+                .test_enable (test_mode),
+                .gated_clk   (link_clk)
+            );
+
+            always @(posedge fill_clk) begin
+                table_queue <= append_queue;
+                table_event <= append_event;
+            end
+
+            always @(posedge link_clk) begin
+                table_next <= append_slot;
             end
 
             assign slot_next[7*slot +: 7]  = table_next;
@@ -371,42 +371,28 @@ module hws_retire (
         end
     endgenerate
 
-    // One gate per pair of queues, since a tail pointer alone is 7 bits.
-    genvar pair;
+    // One gate per queue's tail pointer, read only while the queue's
+    // tail_valid is set.
+    genvar queue;
     generate
-        for (pair = 0; pair < 32; pair = pair + 1) begin : tail_pair
-            localparam [4:0] NUMBER = pair;
-            localparam [5:0] EVEN   = 2 * pair;
-            localparam [5:0] ODD    = 2 * pair + 1;
+        for (queue = 0; queue < 64; queue = queue + 1) begin : tail_entry
+            localparam [5:0] NUMBER = queue;
 
-            wire         pair_enable = (append_valid & (append_queue[5:1] == NUMBER)) | ~rst_n;
-            wire         pair_clk;
-            reg  [6:0]   even_tail;
-            reg  [6:0]   odd_tail;
+            wire         tail_clk;
+            reg  [6:0]   tail;
 
-            hws_clock_gate u_pair_gate (
+            hws_clock_gate u_tail_gate (
                 .clk         (clk),
-                .enable      (pair_enable),
+                .enable      (append_valid & (append_queue == NUMBER)),
                 .test_enable (test_mode),
-                .gated_clk   (pair_clk)
+                .gated_clk   (tail_clk)
             );
 
-            always @(posedge pair_clk) begin
-                if (!rst_n) begin
-                    even_tail <= 7'd0;
-                    odd_tail  <= 7'd0;
-                end else if (append_valid) begin
-                    if (append_queue == EVEN) begin
-                        even_tail <= append_slot;
-                    end
-                    if (append_queue == ODD) begin
-                        odd_tail <= append_slot;
-                    end
-                end
+            always @(posedge tail_clk) begin
+                tail <= append_slot;
             end
 
-            assign tail_slot[7*EVEN +: 7] = even_tail;
-            assign tail_slot[7*ODD +: 7]  = odd_tail;
+            assign tail_slot[7*queue +: 7] = tail;
         end
     endgenerate
 
@@ -488,12 +474,14 @@ module hws_retire (
 
     always @(posedge pick_clk[1]) begin
         if (!rst_n) begin
-            pick_slot       <= 7'd0;
             pick_above_high <= 64'd0;
         end else begin
-            pick_slot       <= first_slot;
             pick_above_high <= next_above[127:64];
         end
+    end
+
+    always @(posedge pick_clk[1]) begin
+        pick_slot <= first_slot;
     end
 
     // -- Increment stage (E2 to E3) ---------------------------------------
@@ -511,16 +499,18 @@ module hws_retire (
     always @(posedge clk) begin
         if (!rst_n) begin
             inc_stage_valid <= 1'b0;
-            inc_stage_slot  <= 7'd0;
-            inc_stage_queue <= 6'd0;
-            inc_stage_event <= 9'd0;
         end else if (pop) begin
             inc_stage_valid <= 1'b1;
+        end else if (inc_take) begin
+            inc_stage_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pop) begin
             inc_stage_slot  <= pop_slot;
             inc_stage_queue <= pop_queue;
             inc_stage_event <= pop_event;
-        end else if (inc_take) begin
-            inc_stage_valid <= 1'b0;
         end
     end
 
@@ -538,22 +528,24 @@ module hws_retire (
     always @(posedge clk) begin
         if (!rst_n) begin
             value_stage_valid <= 1'b0;
-            value_stage_slot  <= 7'd0;
-            value_stage_queue <= 6'd0;
             free_valid        <= 1'b0;
-            free_slot         <= 7'd0;
         end else begin
             if (inc_take) begin
                 value_stage_valid <= 1'b1;
-                value_stage_slot  <= inc_stage_slot;
-                value_stage_queue <= inc_stage_queue;
             end else if (value_done) begin
                 value_stage_valid <= 1'b0;
             end
             free_valid <= value_done;
-            if (value_done) begin
-                free_slot <= value_stage_slot;
-            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (inc_take) begin
+            value_stage_slot  <= inc_stage_slot;
+            value_stage_queue <= inc_stage_queue;
+        end
+        if (value_done) begin
+            free_slot <= value_stage_slot;
         end
     end
 
@@ -592,7 +584,6 @@ module hws_retire (
             writeback_filled  <= 3'd0;
             writeback_count   <= 3'd0;
             retire_qctx_req   <= 1'b0;
-            retire_qctx_queue <= 6'd0;
         end else begin
             if (writeback_push) begin
                 writeback_used[writeback_tail[1:0]] <= 1'b1;
@@ -612,8 +603,7 @@ module hws_retire (
                     writeback_asked <= writeback_asked + 3'd1;
                 end
             end else if (writeback_asked != writeback_tail) begin
-                retire_qctx_req   <= 1'b1;
-                retire_qctx_queue <= writeback_queue[6*writeback_asked[1:0] +: 6];
+                retire_qctx_req <= 1'b1;
             end
 
             if (retire_qctx_rvalid) begin
@@ -622,8 +612,15 @@ module hws_retire (
         end
     end
 
+    always @(posedge clk) begin
+        if (!retire_qctx_req && writeback_asked != writeback_tail) begin
+            retire_qctx_queue <= writeback_queue[6*writeback_asked[1:0] +: 6];
+        end
+    end
+
     // An entry is loaded by its push and later by its address, each behind
-    // a gate of its own.
+    // a gate of its own. Entries are read only between push and issue, so
+    // they take no reset.
     genvar item;
     generate
         for (item = 0; item < WRITEBACK_DEPTH; item = item + 1) begin : writeback_entry
@@ -639,34 +636,25 @@ module hws_retire (
 
             hws_clock_gate u_push_gate (
                 .clk         (clk),
-                .enable      (entry_push | ~rst_n),
+                .enable      (entry_push),
                 .test_enable (test_mode),
                 .gated_clk   (push_clk)
             );
 
             hws_clock_gate u_fill_gate (
                 .clk         (clk),
-                .enable      (entry_fill | ~rst_n),
+                .enable      (entry_fill),
                 .test_enable (test_mode),
                 .gated_clk   (fill_clk)
             );
 
             always @(posedge push_clk) begin
-                if (!rst_n) begin
-                    saved_queue <= 6'd0;
-                    saved_value <= 64'd0;
-                end else begin
-                    saved_queue <= value_stage_queue;
-                    saved_value <= inc_rvalue;
-                end
+                saved_queue <= value_stage_queue;
+                saved_value <= inc_rvalue;
             end
 
             always @(posedge fill_clk) begin
-                if (!rst_n) begin
-                    saved_addr <= 45'd0;
-                end else begin
-                    saved_addr <= qctx_rd_row[108:64];
-                end
+                saved_addr <= qctx_rd_row[108:64];
             end
 
             assign writeback_queue[6*item +: 6]   = saved_queue;
@@ -707,7 +695,9 @@ module hws_retire (
         end
     end
 
-    // The write registers and the response ring load only on an issue.
+    // The write registers and the response ring load only on an issue, and
+    // are read only while a write or its response is outstanding, so they
+    // take no reset.
     wire [2:0]   issue_clk;
     reg  [63:0]  write_data_low;
     reg  [63:0]  write_data_high;
@@ -718,7 +708,7 @@ module hws_retire (
         for (part = 0; part < 3; part = part + 1) begin : issue_gate
             hws_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (issue | ~rst_n),
+                .enable      (issue),
                 .test_enable (test_mode),
                 .gated_clk   (issue_clk[part])
             );
@@ -726,31 +716,17 @@ module hws_retire (
     endgenerate
 
     always @(posedge issue_clk[0]) begin
-        if (!rst_n) begin
-            write_data_low <= 64'd0;
-        end else begin
-            write_data_low <= head_value;
-        end
+        write_data_low <= head_value;
     end
 
     always @(posedge issue_clk[1]) begin
-        if (!rst_n) begin
-            write_data_high <= 64'd0;
-        end else begin
-            write_data_high <= head_value;
-        end
+        write_data_high <= head_value;
     end
 
     always @(posedge issue_clk[2]) begin
-        if (!rst_n) begin
-            write_queue  <= 6'd0;
-            m_axi_awaddr <= 48'd0;
-            m_axi_wstrb  <= 16'd0;
-        end else begin
-            write_queue  <= head_queue;
-            m_axi_awaddr <= {head_addr, 3'd0};
-            m_axi_wstrb  <= head_addr[0] ? 16'hFF00 : 16'h00FF;
-        end
+        write_queue  <= head_queue;
+        m_axi_awaddr <= {head_addr, 3'd0};
+        m_axi_wstrb  <= head_addr[0] ? 16'hFF00 : 16'h00FF;
     end
 
     // -- Write responses --------------------------------------------------
@@ -769,16 +745,13 @@ module hws_retire (
         if (!rst_n) begin
             b_open         <= 1'b0;
             b_valid        <= 1'b0;
-            b_error        <= 1'b0;
             response_head  <= 4'd0;
             response_tail  <= 4'd0;
             response_count <= 5'd0;
             wr_error_valid <= 1'b0;
-            wr_error_queue <= 6'd0;
         end else begin
             b_open  <= 1'b1;
             b_valid <= m_axi_bvalid & b_open;
-            b_error <= (m_axi_bresp != 2'd0) | (m_axi_bid != 4'd0);
             if (issue) begin
                 response_tail <= response_tail + 4'd1;
             end
@@ -787,44 +760,37 @@ module hws_retire (
             end
             response_count <= response_count + {4'd0, issue} - {4'd0, response_pop};
             wr_error_valid <= response_pop & b_error;
-            if (response_pop) begin
-                wr_error_queue <= response_queue[6*response_head +: 6];
-            end
         end
     end
 
-    // The ring is gated in halves, each opened by an issue into it.
+    always @(posedge clk) begin
+        b_error <= (m_axi_bresp != 2'd0) | (m_axi_bid != 4'd0);
+        if (response_pop) begin
+            wr_error_queue <= response_queue[6*response_head +: 6];
+        end
+    end
+
+    // One gate per ring entry, opened by the issue into it.
+    genvar position;
     generate
-        for (part = 0; part < 2; part = part + 1) begin : response_half
-            localparam [0:0] NUMBER = part;
+        for (position = 0; position < RESPONSE_DEPTH; position = position + 1) begin : response_entry
+            localparam [3:0] NUMBER = position;
 
-            wire                        half_enable = (issue & (response_tail[3] == NUMBER)) | ~rst_n;
-            wire                        half_clk;
-            reg  [RESPONSE_DEPTH*3-1:0] half_queue;
+            wire         response_clk;
+            reg  [5:0]   queue;
 
-            localparam [RESPONSE_DEPTH*3-1:0] SLOT_MASK = {{(RESPONSE_DEPTH*3-6){1'b0}}, 6'h3f};
-
-            hws_clock_gate u_half_gate (
+            hws_clock_gate u_response_gate (
                 .clk         (clk),
-                .enable      (half_enable),
+                .enable      (issue & (response_tail == NUMBER)),
                 .test_enable (test_mode),
-                .gated_clk   (half_clk)
+                .gated_clk   (response_clk)
             );
 
-            always @(posedge half_clk) begin
-                if (!rst_n) begin
-                    half_queue <= {RESPONSE_DEPTH*3{1'b0}};
-                end else begin
-                    // The slot is written as a masked shift rather than an
-                    // indexed part-select: a re-read of the RTL in the
-                    // sign-off mutant check turned the part-select into one
-                    // with a negative base, which its simulator reads as 0.
-                    half_queue <= (half_queue & ~(SLOT_MASK << (6 * response_tail[2:0])))
-                                | ({{(RESPONSE_DEPTH*3-6){1'b0}}, head_queue} << (6 * response_tail[2:0]));
-                end
+            always @(posedge response_clk) begin
+                queue <= head_queue;
             end
 
-            assign response_queue[RESPONSE_DEPTH*3*part +: RESPONSE_DEPTH*3] = half_queue;
+            assign response_queue[6*position +: 6] = queue;
         end
     endgenerate
 
