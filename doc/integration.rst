@@ -42,9 +42,17 @@ They are listed in the table below with their source and state.
    ``timing/jinju_hws_MODE_C.rpt``     setup and hold paths, port paths, the pick    reports of the layout tool; the judged
                                        loop, the ``disp_*`` outputs and clock        figures are sign-off's
                                        skew, per mode and corner (ss, tt, ff)
-   ``jinju_hws_ir_vdd.png``,           static drop of each rail under the power      from sign-off's power and IR checks on
-   ``jinju_hws_ir_vdd.csv``            virus, as a map and as the node list;         the ECO layout; SRAM power is an
-                                       likewise ``_vss``                             estimate
+   ``jinju_hws_scan_chains.txt``       the 16 scan chains read from the ECO          checked against the flow's chain report
+                                       database, flop by flop in shift order from    as it is written, and not judged by
+                                       ``scan_in[i]`` to ``scan_out[i]``, with each  sign-off
+                                       flop's clock, scan-in pin and net, the
+                                       buffers on each link and the lockup latches
+   ``jinju_hws_ir_vdd.png``            drop map of each rail under the power         from sign-off's power and IR checks on
+                                       virus, coloured in mV and in percent of the   the ECO layout; SRAM power is an
+                                       supply, with the feed points and the worst    estimate
+                                       pin marked, likewise ``_vss``
+   ``jinju_hws_ir_vdd.csv``            the drop at every supply pin of each rail,    as above
+                                       likewise ``_vss``
    ==================================  ============================================  ========================================
 
 Each timing model and each timing report is written in a session of its own, with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output.

@@ -22,10 +22,11 @@ VIEWS_SDC  := $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/jinju_hws_$(mode).sdc
 VIEWS_RPT  := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
                   $(VIEWS_BUILD)/timing/jinju_hws_$(mode)_$(corner).rpt))
 VIEWS_IR   := $(foreach net,vdd vss,$(VIEWS_BUILD)/jinju_hws_ir_$(net).png $(VIEWS_BUILD)/jinju_hws_ir_$(net).csv)
+VIEWS_SCAN := $(VIEWS_BUILD)/jinju_hws_scan_chains.txt
 
 .PHONY: views
 views: $(VIEWS_BUILD)/jinju_hws.gds $(VIEWS_BUILD)/jinju_hws.lef $(VIEWS_LIBS) $(VIEWS_SPEF) \
-       $(VIEWS_BUILD)/jinju_hws.v $(VIEWS_SDC) $(VIEWS_RPT) $(VIEWS_IR)
+       $(VIEWS_BUILD)/jinju_hws.v $(VIEWS_SDC) $(VIEWS_RPT) $(VIEWS_SCAN) $(VIEWS_IR)
 
 # $(call views_run,script,log,variables): one layout session at a time.
 # The old output goes first, so that a session which writes nothing
@@ -115,6 +116,43 @@ endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_report_rule,$(mode),$(corner)))))
 
 # ======================================================================
+# Scan chains
+# ======================================================================
+# Each chain as the database holds it, walked from its scan input through
+# the buffers that repair put on its links, and compared with the flow's
+# chain report, which the scan shift check reads. The view fails on any
+# difference. The report is written with the clock tree.
+VIEWS_SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.txt
+
+$(FLOW_REPORTS)/scan_chains.txt: $(CTS_ODB)
+	@test -s $@
+
+$(VIEWS_SCAN): $(VIEWS_ODB) $(VIEWS_SCAN_REPORT) flow/views_scan.tcl
+	$(call views_run,flow/views_scan.tcl,scan, \
+	    HWS_ODB=$(VIEWS_ODB) HWS_SCAN_REPORT=$(VIEWS_SCAN_REPORT) HWS_SCAN_VIEW=$@)
+	@grep -E "^views_scan: (every|[0-9]+ members)" $(VIEWS_LOGS)/scan.log
+
+# A copy of the report with the first two flops of chain 0 swapped must
+# fail the comparison on their order.
+.PHONY: check-scan-view-case
+check-scan-view-case:
+	$(call require,scan_view_case,$(VIEWS_ODB))
+	$(call require,scan_view_case,$(VIEWS_SCAN_REPORT))
+	@mkdir -p $(CHECKS_BUILD)/scan_view_case
+	@awk 'NR == 2 {held = $$0; next} {print} NR == 3 {print held}' $(VIEWS_SCAN_REPORT) \
+	    > $(CHECKS_BUILD)/scan_view_case/scan_chains_swapped.txt
+	@log=$(CHECKS_BUILD)/scan_view_case/scan.log; \
+	if HWS_ODB=$(VIEWS_ODB) HWS_SCAN_REPORT=$(CHECKS_BUILD)/scan_view_case/scan_chains_swapped.txt \
+	    HWS_SCAN_VIEW=$(CHECKS_BUILD)/scan_view_case/jinju_hws_scan_chains.txt \
+	    $(call LAYOUT_RUN,flow/views_scan.tcl) > $$log 2>&1; then \
+	    echo "FAIL scan_view_case  the swapped report passed"; exit 1; \
+	elif grep -q "^views_scan: chain 0: position 1 holds" $$log; then \
+	    echo "PASS scan_view_case  $$(grep '^views_scan: chain 0: position 1' $$log | sed 's/^views_scan: //')"; \
+	else \
+	    echo "FAIL scan_view_case  stopped without the order fault"; tail -5 $$log; exit 1; \
+	fi
+
+# ======================================================================
 # Drop maps of the power virus
 # ======================================================================
 # The power and IR checks of the ECO's sign-off configuration on the
@@ -131,5 +169,7 @@ $(VIEWS_BUILD)/jinju_hws_ir_%.csv: $(ECO_IR_OUT)/ir/VDD.voltage.csv
 	@mkdir -p $(@D)
 	cp $(ECO_IR_OUT)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@
 
+# The map takes the supply and the power from the same run's solver log
+# and report, which stay in its sign-off folder.
 $(VIEWS_BUILD)/jinju_hws_ir_%.png: $(VIEWS_BUILD)/jinju_hws_ir_%.csv scripts/ir_map.py $(VIEWS_CONFIG)
-	python3 scripts/ir_map.py $(shell echo $* | tr a-z A-Z) $< $(VIEWS_CONFIG) $@
+	python3 scripts/ir_map.py $(shell echo $* | tr a-z A-Z) $< $(VIEWS_CONFIG) $@ --run $(ECO_IR_OUT)
