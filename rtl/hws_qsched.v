@@ -58,7 +58,7 @@ module hws_qsched (
     output reg              sched_chk_valid,
     input  wire             sched_chk_ready,
     output reg  [8:0]       sched_chk_event,
-    output reg  [5:0]       sched_chk_tag,
+    output wire [5:0]       sched_chk_tag,
     input  wire             sched_chk_rvalid,
     input  wire [5:0]       sched_chk_rtag,
     input  wire [63:0]      sched_chk_rvalue,
@@ -236,6 +236,7 @@ module hws_qsched (
     wire [63:0]  commit_hit     = commit ? choice_onehot : 64'd0;
 
     reg  [12:0]  choice_index;
+    wire         pick_clk;
 
     always @(*) begin : choice_mux
         integer q;
@@ -252,7 +253,9 @@ module hws_qsched (
     // ------------------------------------------------------------------
     // A queue context read returns its row two edges after the grant. The
     // address is added in two parts on the next two edges. Reads are granted
-    // only while the output queue has room for every result.
+    // only while the output queue has room for every result. Only the valid
+    // bits take a reset, because each data register is read only behind the
+    // valid bit of its stage.
     reg          read_first_valid;
     reg  [5:0]   read_first_queue;
     reg  [12:0]  read_first_index;
@@ -307,20 +310,10 @@ module hws_qsched (
             choice_onehot     <= 64'd0;
             pick_valid        <= 1'b0;
             pick_fresh        <= 1'b0;
-            pick_queue        <= 6'd0;
-            pick_index        <= 13'd0;
             pick_mask         <= 64'd0;
             read_first_valid  <= 1'b0;
-            read_first_queue  <= 6'd0;
-            read_first_index  <= 13'd0;
             read_second_valid <= 1'b0;
-            read_second_queue <= 6'd0;
-            read_second_index <= 13'd0;
             read_third_valid  <= 1'b0;
-            read_third_queue  <= 6'd0;
-            read_third_index  <= 13'd0;
-            read_third_base   <= 30'd0;
-            read_third_low    <= 13'd0;
         end else begin
             if (choose) begin
                 choice_valid  <= 1'b1;
@@ -332,64 +325,104 @@ module hws_qsched (
             pick_mask  <= above_64(pick_queue);
             if (commit) begin
                 pick_valid <= 1'b1;
-                pick_queue <= encode_64(choice_onehot);
-                pick_index <= choice_index;
             end else if (ctx_fetch_gnt) begin
                 pick_valid <= 1'b0;
             end
             read_first_valid  <= ctx_fetch_gnt;
-            read_first_queue  <= pick_queue;
-            read_first_index  <= pick_index;
             read_second_valid <= read_first_valid;
-            read_second_queue <= read_first_queue;
-            read_second_index <= read_first_index;
             read_third_valid  <= read_second_valid & ctx_fetch_rvalid;
-            read_third_queue  <= read_second_queue;
-            read_third_index  <= read_second_index;
-            read_third_base   <= ring_base[41:12];
-            read_third_low    <= ring_low;
         end
     end
 
     always @(posedge clk) begin
+        read_first_queue  <= pick_queue;
+        read_first_index  <= pick_index;
+        read_second_queue <= read_first_queue;
+        read_second_index <= read_first_index;
+        read_third_queue  <= read_second_queue;
+        read_third_index  <= read_second_index;
+        read_third_base   <= ring_base[41:12];
+        read_third_low    <= ring_low;
+    end
+
+    // pick_queue keeps its reset because pick_mask loads from it on every
+    // edge and the mask is read without a valid bit.
+    hws_clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (commit | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (pick_clk)
+    );
+
+    always @(posedge pick_clk) begin
+        if (!rst_n) begin
+            pick_queue <= 6'd0;
+        end else begin
+            pick_queue <= encode_64(choice_onehot);
+        end
+    end
+
+    always @(posedge pick_clk) begin
+        pick_index <= choice_index;
+    end
+
+    // output and spare registers
+    wire         out_load       = pop | (push & ~out_valid);
+    wire         out_from_spare = pop & spare_valid;
+    wire         out_clk;
+    wire         spare_clk;
+
+    always @(posedge clk) begin
         if (!rst_n) begin
             out_valid   <= 1'b0;
-            out_queue   <= 6'd0;
-            out_index   <= 13'd0;
-            out_addr    <= 42'd0;
             spare_valid <= 1'b0;
-            spare_queue <= 6'd0;
-            spare_index <= 13'd0;
-            spare_addr  <= 42'd0;
         end else begin
             if (pop) begin
                 if (spare_valid) begin
-                    out_queue   <= spare_queue;
-                    out_index   <= spare_index;
-                    out_addr    <= spare_addr;
                     spare_valid <= push;
                 end else begin
                     out_valid <= push;
-                    out_queue <= read_third_queue;
-                    out_index <= read_third_index;
-                    out_addr  <= packet_addr;
                 end
             end else if (push) begin
                 if (out_valid) begin
                     spare_valid <= 1'b1;
                 end else begin
                     out_valid <= 1'b1;
-                    out_queue <= read_third_queue;
-                    out_index <= read_third_index;
-                    out_addr  <= packet_addr;
                 end
             end
-            if (push) begin
-                spare_queue <= read_third_queue;
-                spare_index <= read_third_index;
-                spare_addr  <= packet_addr;
-            end
         end
+    end
+
+    hws_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_load),
+        .test_enable (test_mode),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
+        if (out_from_spare) begin
+            out_queue <= spare_queue;
+            out_index <= spare_index;
+            out_addr  <= spare_addr;
+        end else begin
+            out_queue <= read_third_queue;
+            out_index <= read_third_index;
+            out_addr  <= packet_addr;
+        end
+    end
+
+    hws_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (test_mode),
+        .gated_clk   (spare_clk)
+    );
+
+    always @(posedge spare_clk) begin
+        spare_queue <= read_third_queue;
+        spare_index <= read_third_index;
+        spare_addr  <= packet_addr;
     end
 
     // ------------------------------------------------------------------
@@ -398,6 +431,7 @@ module hws_qsched (
     reg          checking_valid;
     reg  [5:0]   checking_queue;
     reg  [8:0]   checking_event;
+    wire         checking_clk;
 
     wire [63:0]  checking_select = checking_valid ? (64'd1 << checking_queue) : 64'd0;
     wire [63:0]  met_hit         = fence_met ? checking_select : 64'd0;
@@ -405,17 +439,25 @@ module hws_qsched (
     always @(posedge clk) begin
         if (!rst_n) begin
             checking_valid <= 1'b0;
-            checking_queue <= 6'd0;
-            checking_event <= 9'd0;
         end else begin
             if (check_take) begin
                 checking_valid <= 1'b1;
-                checking_queue <= parser_chk_tag;
-                checking_event <= parser_chk_event;
             end else if (fence_met | fence_unmet) begin
                 checking_valid <= 1'b0;
             end
         end
+    end
+
+    hws_clock_gate u_checking_gate (
+        .clk         (clk),
+        .enable      (check_take),
+        .test_enable (test_mode),
+        .gated_clk   (checking_clk)
+    );
+
+    always @(posedge checking_clk) begin
+        checking_queue <= parser_chk_tag;
+        checking_event <= parser_chk_event;
     end
 
     // ------------------------------------------------------------------
@@ -503,37 +545,40 @@ module hws_qsched (
         end
     end
 
-    // The gate opens on any unmet fence, a superset of watch_take, to keep
-    // the wake compare out of the enable.
+    // The take gate opens on any unmet fence, a superset of watch_take, to
+    // keep the wake compare out of the enable. It opens only for a free
+    // entry, whose data no reader takes until watch_take sets its valid bit.
     generate
         for (g = 0; g < WATCH_ENTRIES; g = g + 1) begin : watch_entry
-            wire         entry_enable = (fence_unmet & watch_free[g]) | watch_hold_hit[g] | ~rst_n;
-            wire         entry_clk;
+            wire         take_clk;
+            wire         slot_clk;
             reg  [5:0]   entry_queue;
             reg  [8:0]   entry_event;
             reg  [63:0]  entry_value;
             reg  [6:0]   entry_slot;
 
-            hws_clock_gate u_entry_gate (
+            hws_clock_gate u_take_gate (
                 .clk         (clk),
-                .enable      (entry_enable),
+                .enable      (fence_unmet & watch_free[g]),
                 .test_enable (test_mode),
-                .gated_clk   (entry_clk)
+                .gated_clk   (take_clk)
             );
 
-            always @(posedge entry_clk) begin
-                if (!rst_n) begin
-                    entry_queue <= 6'd0;
-                    entry_event <= 9'd0;
-                    entry_value <= 64'd0;
-                    entry_slot  <= 7'd0;
-                end else if (watch_take && watch_free[g]) begin
-                    entry_queue <= checking_queue;
-                    entry_event <= checking_event;
-                    entry_value <= fence_wait_value;
-                end else if (watch_hold_hit[g]) begin
-                    entry_slot <= parse_slot;
-                end
+            hws_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (watch_hold_hit[g]),
+                .test_enable (test_mode),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge take_clk) begin
+                entry_queue <= checking_queue;
+                entry_event <= checking_event;
+                entry_value <= fence_wait_value;
+            end
+
+            always @(posedge slot_clk) begin
+                entry_slot <= parse_slot;
             end
 
             assign watch_queue[6*g +: 6]   = entry_queue;
@@ -554,6 +599,7 @@ module hws_qsched (
     reg          recheck_have_value;
     reg  [63:0]  recheck_wait;
     reg  [63:0]  recheck_value;
+    wire         recheck_clk;
     wire         recheck_wait_clk;
     wire         recheck_value_clk;
     reg  [63:0]  recheck_mask;
@@ -588,19 +634,13 @@ module hws_qsched (
             recheck_have_value  <= 1'b0;
             recheck_mask        <= 64'd0;
             ctx_recheck_req     <= 1'b0;
-            ctx_recheck_queue   <= 6'd0;
             sched_chk_valid     <= 1'b0;
-            sched_chk_event     <= 9'd0;
-            sched_chk_tag       <= 6'd0;
         end else begin
             recheck_mask <= above_64(ctx_recheck_queue);
             if (recheck_start) begin
-                recheck_busy      <= 1'b1;
-                ctx_recheck_req   <= 1'b1;
-                ctx_recheck_queue <= encode_64(recheck_onehot);
-                sched_chk_valid   <= 1'b1;
-                sched_chk_event   <= recheck_event_next;
-                sched_chk_tag     <= encode_64(recheck_onehot);
+                recheck_busy    <= 1'b1;
+                ctx_recheck_req <= 1'b1;
+                sched_chk_valid <= 1'b1;
             end else begin
                 if (ctx_recheck_gnt) begin
                     ctx_recheck_req <= 1'b0;
@@ -625,34 +665,49 @@ module hws_qsched (
         end
     end
 
+    // The re-check's queue is also its tag. ctx_recheck_queue keeps its
+    // reset because recheck_mask loads from it on every edge.
+    hws_clock_gate u_recheck_gate (
+        .clk         (clk),
+        .enable      (recheck_start | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (recheck_clk)
+    );
+
+    always @(posedge recheck_clk) begin
+        if (!rst_n) begin
+            ctx_recheck_queue <= 6'd0;
+        end else begin
+            ctx_recheck_queue <= encode_64(recheck_onehot);
+        end
+    end
+
+    always @(posedge recheck_clk) begin
+        sched_chk_event <= recheck_event_next;
+    end
+
+    assign sched_chk_tag = ctx_recheck_queue;
+
     hws_clock_gate u_recheck_wait_gate (
         .clk         (clk),
-        .enable      (ctx_recheck_rvalid | ~rst_n),
+        .enable      (ctx_recheck_rvalid & ~recheck_start),
         .test_enable (test_mode),
         .gated_clk   (recheck_wait_clk)
     );
 
     hws_clock_gate u_recheck_value_gate (
         .clk         (clk),
-        .enable      (recheck_response | ~rst_n),
+        .enable      (recheck_response & ~recheck_start),
         .test_enable (test_mode),
         .gated_clk   (recheck_value_clk)
     );
 
     always @(posedge recheck_wait_clk) begin
-        if (!rst_n) begin
-            recheck_wait <= 64'd0;
-        end else if (!recheck_start && ctx_recheck_rvalid) begin
-            recheck_wait <= qctx_rd_row[191:128];
-        end
+        recheck_wait <= qctx_rd_row[191:128];
     end
 
     always @(posedge recheck_value_clk) begin
-        if (!rst_n) begin
-            recheck_value <= 64'd0;
-        end else if (!recheck_start && recheck_response) begin
-            recheck_value <= sched_chk_rvalue;
-        end
+        recheck_value <= sched_chk_rvalue;
     end
 
     // ------------------------------------------------------------------
@@ -754,15 +809,23 @@ module hws_qsched (
     // ------------------------------------------------------------------
     // Gated queue state
     // ------------------------------------------------------------------
-    // Every write to this group comes with a parse outcome, a commit, a
-    // fence check, a control write or a write error of its queue, so one
-    // gate per queue covers the group. The gate also opens in reset,
-    // because the group takes a synchronous reset.
+    // Each field sits behind a gate per queue that opens only for the events
+    // that write it, so a gated edge always loads and no bit needs a hold
+    // multiplexer. The packet count and the skip flag change only with a
+    // parse outcome or a commit and share a gate. Gates of fields with a
+    // synchronous reset also open in reset. The wait event and the held slot
+    // take no reset, because they are read only while blocked or held is
+    // set, and each is loaded on the edge that sets that flag.
     generate
         for (g = 0; g < 64; g = g + 1) begin : queue_state
-            wire         state_enable = parse_select[g] | commit_hit[g] | check_hit[g]
-                                      | ctrl_hit[g] | write_failed[g] | ~rst_n;
+            wire         parse_error_hit = rewind_hit[g] & parse_failed & error_free[g];
+            wire         write_error_hit = write_failed[g] & error_free[g];
             wire         state_clk;
+            wire         control_clk;
+            wire         error_clk;
+            wire         index_clk;
+            wire         wait_clk;
+            wire         slot_clk;
             reg          state_enabled;
             reg          state_wb_enabled;
             reg  [2:0]   state_error;
@@ -772,45 +835,19 @@ module hws_qsched (
             reg  [8:0]   state_wait_event;
             reg  [6:0]   state_held_slot;
 
+            // packets in flight and skip
             hws_clock_gate u_state_gate (
                 .clk         (clk),
-                .enable      (state_enable),
+                .enable      (parse_select[g] | commit_hit[g] | ~rst_n),
                 .test_enable (test_mode),
                 .gated_clk   (state_clk)
             );
 
             always @(posedge state_clk) begin
                 if (!rst_n) begin
-                    state_enabled    <= 1'b0;
-                    state_wb_enabled <= 1'b0;
-                    state_error      <= 3'd0;
-                    state_read_index <= 13'd0;
-                    state_in_flight  <= 2'd0;
-                    state_skip       <= 1'b0;
-                    state_wait_event <= 9'd0;
-                    state_held_slot  <= 7'd0;
+                    state_in_flight <= 2'd0;
+                    state_skip      <= 1'b0;
                 end else begin
-                    // control register
-                    if (ctrl_hit[g]) begin
-                        state_enabled    <= cfg_ctrl_wdata[0];
-                        state_wb_enabled <= cfg_ctrl_wdata[1];
-                    end
-
-                    // error code, first error kept until cleared
-                    if (rewind_hit[g] && parse_failed && error_free[g]) begin
-                        state_error <= parse_error;
-                    end else if (write_failed[g] && error_free[g]) begin
-                        state_error <= ERROR_WRITE;
-                    end else if (error_clear[g]) begin
-                        state_error <= 3'd0;
-                    end
-
-                    // read index and packets in flight
-                    if (rewind_hit[g]) begin
-                        state_read_index <= parse_index;
-                    end else if (commit_hit[g]) begin
-                        state_read_index <= choice_index_next;
-                    end
                     state_in_flight <= state_in_flight + {1'b0, commit_hit[g]}
                                                        - {1'b0, parse_select[g]};
 
@@ -821,14 +858,87 @@ module hws_qsched (
                     end else if (stale_hit[g]) begin
                         state_skip <= 1'b0;
                     end
-
-                    if (check_hit[g]) begin
-                        state_wait_event <= parser_chk_event;
-                    end
-                    if (hold_hit[g]) begin
-                        state_held_slot <= parse_slot;
-                    end
                 end
+            end
+
+            // control register
+            hws_clock_gate u_control_gate (
+                .clk         (clk),
+                .enable      (ctrl_hit[g] | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (control_clk)
+            );
+
+            always @(posedge control_clk) begin
+                if (!rst_n) begin
+                    state_enabled    <= 1'b0;
+                    state_wb_enabled <= 1'b0;
+                end else begin
+                    state_enabled    <= cfg_ctrl_wdata[0];
+                    state_wb_enabled <= cfg_ctrl_wdata[1];
+                end
+            end
+
+            // error code, first error kept until cleared
+            hws_clock_gate u_error_gate (
+                .clk         (clk),
+                .enable      (parse_error_hit | write_error_hit | error_clear[g] | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (error_clk)
+            );
+
+            always @(posedge error_clk) begin
+                if (!rst_n) begin
+                    state_error <= 3'd0;
+                end else if (parse_error_hit) begin
+                    state_error <= parse_error;
+                end else if (write_error_hit) begin
+                    state_error <= ERROR_WRITE;
+                end else begin
+                    state_error <= 3'd0;
+                end
+            end
+
+            // read index
+            hws_clock_gate u_index_gate (
+                .clk         (clk),
+                .enable      (rewind_hit[g] | commit_hit[g] | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (index_clk)
+            );
+
+            always @(posedge index_clk) begin
+                if (!rst_n) begin
+                    state_read_index <= 13'd0;
+                end else if (rewind_hit[g]) begin
+                    state_read_index <= parse_index;
+                end else begin
+                    state_read_index <= choice_index_next;
+                end
+            end
+
+            // fence wait event
+            hws_clock_gate u_wait_gate (
+                .clk         (clk),
+                .enable      (check_hit[g]),
+                .test_enable (test_mode),
+                .gated_clk   (wait_clk)
+            );
+
+            always @(posedge wait_clk) begin
+                state_wait_event <= parser_chk_event;
+            end
+
+            // held kernel slot
+            hws_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (hold_hit[g]),
+                .test_enable (test_mode),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                state_held_slot <= parse_slot;
             end
 
             assign enabled[g]             = state_enabled;

@@ -429,6 +429,51 @@ module hws_qsched_tb;
     endtask
 
     // ==================================================================
+    // Outputs known out of reset
+    // ==================================================================
+    // Every run starts from unknown registers. Data outputs are checked
+    // only while their valid is set, because several of their registers
+    // take no reset. The two round-robin masks load on every edge and are
+    // read without a valid, so they must always be known.
+    int unknown_reports = 0;
+
+    function automatic void unknown_output(string name);
+        if (unknown_reports < 10) begin
+            fail($sformatf("%s unknown", name));
+        end else begin
+            errors++;
+        end
+        unknown_reports++;
+    endfunction
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            if ($isunknown({fetch_valid, ctx_fetch_req, ctx_recheck_req, sched_chk_valid,
+                            launch_valid, parse_launch_ready, q_ring_allowed, q_ctrl_rdata})) begin
+                unknown_output("valid, request or control output");
+            end
+            if ($isunknown({queue_blocked, queue_stopped, queue_skip, fence_wb_enable})) begin
+                unknown_output("queue state output");
+            end
+            if ($isunknown({ctx_fetch_queue, ctx_recheck_queue, sched_chk_tag, q_status_rdata})) begin
+                unknown_output("queue select or status output");
+            end
+            if ($isunknown({u_qsched.pick_mask, u_qsched.recheck_mask})) begin
+                unknown_output("round-robin mask");
+            end
+            if (fetch_valid && $isunknown({fetch_queue, fetch_index, fetch_addr})) begin
+                unknown_output("fetch request data");
+            end
+            if (sched_chk_valid && $isunknown(sched_chk_event)) begin
+                unknown_output("re-check event");
+            end
+            if (launch_valid && $isunknown(launch_slot)) begin
+                unknown_output("launch slot");
+            end
+        end
+    end
+
+    // ==================================================================
     // Run
     // ==================================================================
     initial begin
