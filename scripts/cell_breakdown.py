@@ -42,7 +42,7 @@ def parse(path, top):
             sys.exit(f"cell_breakdown: module {top} not found in {path}")
         body = text[start:text.find("endmodule", start)]
     cells = {}
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
     pin_pattern = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
     for match in pattern.finditer(body):
         master, name, pins = match.groups()
