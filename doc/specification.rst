@@ -234,6 +234,8 @@ The handshake and the two resets are the only crossings, and each crossing signa
 The ring side holds address, write flag and write data stable while the request crosses, and the core side holds read data and error stable while the acknowledge crosses.
 
 Clock gates (``hws_clock_gate``, the kit's ICG with test enable) sit on register banks with a common enable.
+In the queue scheduler and the retire unit each bank sits behind a gate that opens only for the events that write it, so every gated edge loads the bank and no bit needs a hold multiplexer.
+In test mode every gate is open, so these banks load on every capture edge.
 
 5.2 Resets
 ----------
@@ -243,6 +245,50 @@ Every other flop takes a synchronous reset from that synchronizer, because the A
 Three kinds of flop have no reset at all: the first stage of each ``hws_sync``, which only feeds the second, and the ring node's input byte and frame flops, which take the pins every cycle so that a frame can start in the second cycle after the ring reset is released.
 The macros are not reset.
 Every valid and ready output is ANDed with its domain's synchronizer output, so it falls as soon as the reset is asserted and no transfer completes on the first edge of a reset.
+
+In the queue scheduler and the retire unit a synchronous reset is kept only on state that needs it: every valid bit, pointer, counter, state flag and control output, and every register that is read before it is first written.
+The per-queue control bits, error code, read index, packet count and skip flag, the fence, wake, drain and held flags, the per-slot list flags and the watch-list and re-check state are reset.
+``pick_queue`` and ``ctx_recheck_queue`` are reset too, because the round-robin masks load from them on every edge and are read without a valid bit.
+The data registers in the table below take no reset.
+Each is read only while a valid bit with a reset is set, and that bit is set on the edge that loads the data or later.
+The scheduler's fetch request data (``fetch_queue``, ``fetch_index``, ``fetch_addr``) are therefore unknown after reset until the first request is loaded, while ``fetch_valid`` is low, and likewise the retire unit's release, free-slot and fence-write data while their valid outputs are low.
+
+.. table:: Registers without reset and the valid bits that qualify their readers
+
+   ============  ====================================================  ====================================================
+   Unit          Registers                                             Qualified by
+   ============  ====================================================  ====================================================
+   Scheduler     ``state_wait_event``, per queue                       ``blocked``
+   Scheduler     ``state_held_slot``, per queue                        ``held``
+   Scheduler     watch entries' queue, event and value                 ``watch_valid``
+   Scheduler     watch entries' slot                                   ``watch_held`` and ``watch_valid``
+   Scheduler     ``checking_queue``, ``checking_event``                ``checking_valid``
+   Scheduler     ``recheck_wait``, ``recheck_value``                   ``recheck_have_wait``, ``recheck_have_value``
+   Scheduler     ``sched_chk_event``                                   ``sched_chk_valid``
+   Scheduler     ``pick_index``                                        ``pick_valid``
+   Scheduler     read pipeline queue, index, base and low              the valid bit of each stage
+   Scheduler     output and spare queue, index and address             ``out_valid``, ``spare_valid``
+   Retire        ``e0_slot``, ``e0_core``, ``e1_slot``, ``e1_core``,   ``e0_valid``, ``e1_valid``
+                 ``e1_fresh``
+   Retire        ``e2_count``                                          ``e1_forward``
+   Retire        ``rel_core``, ``rel_waves``, ``rel_regs``,            ``rel_valid``
+                 ``rel_lds``
+   Retire        append slot, queue, event, done flag and tail         ``append_valid``, and ``tail_valid`` of the queue
+                 look-up                                               for the tail look-up
+   Retire        each slot's queue, event and next pointer             the slot's list flags (``slot_head``,
+                                                                       ``slot_tail``); a next pointer is read only for a
+                                                                       slot that is not its list's tail
+   Retire        each queue's tail pointer                             ``tail_valid``
+   Retire        ``pick_slot``                                         ``pick_valid``
+   Retire        increment and value stage slot, queue and event,      ``inc_stage_valid``, ``value_stage_valid``,
+                 ``free_slot``                                         ``free_valid``
+   Retire        write-back entries' queue, value and address          the write-back pointers (between push and issue)
+   Retire        ``retire_qctx_queue``                                 ``retire_qctx_req``
+   Retire        write data, ``write_queue``, ``m_axi_awaddr``,        ``aw_pending``, ``w_pending``
+                 ``m_axi_wstrb``
+   Retire        response-ring entries, ``wr_error_queue``,            ``response_count``, ``wr_error_valid``,
+                 ``b_error``                                           ``b_valid``
+   ============  ====================================================  ====================================================
 
 A core reset clears every queue, kernel and credit, disables all queues and returns all cores to full capacity.
 The clearing sweep then writes zero to all 512 events, both banks in parallel, in 256 cycles.
