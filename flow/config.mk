@@ -87,11 +87,16 @@ export HOLD_SLACK_MARGIN             = 4
 # budgets count from the tree. Hold is padded to 4 ps over the 8 ps of
 # hold uncertainty. The SRAM clocks leave the tree two stages above the
 # register leaves, and clk_ring arrives up to 15 ps ahead of clk_core.
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export HWS_SRAM_CLOCK_LEVELS  = 3
-export HWS_RING_LATENCY_GAP   = 15
+# Every clock cell is centred within HWS_CLOCK_FEED_DISTANCE (um) of the
+# rail via stacks of an M5 VDD and VSS strap, which keeps its own drop in
+# the M1 and M2 rails to 0.16% of the supply (Block specification,
+# Section 10).
+export PRE_CTS_TCL             = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export HWS_SRAM_CLOCK_LEVELS   = 3
+export HWS_RING_LATENCY_GAP    = 15
+export HWS_CLOCK_FEED_DISTANCE = 1.0
 
 # ======================================================================
 # Routing layers

@@ -109,6 +109,8 @@ dict for {name pins} $sram_pins {
     foreach pin $pins {
         [$sram findITerm $pin] connect $net
     }
+    # Beside the pin for now. The buffer goes to a strap feed with the
+    # other clock cells once the tree is complete.
     set box  [$sram getBBox]
     set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -3 : 3}]
     $buffer setLocation [expr {$x + $side * [$block getDefUnits]}] $y
@@ -180,10 +182,31 @@ puts [format "cts_post: clk_ring root takes %d buffers, mean arrival %.1f ps aga
           $stages $ring_mean $core_mean]
 
 # ======================================================================
+# Clock cells at strap feeds
+# ======================================================================
+# The site search assumes a legal placement, and the delay chain above
+# was inserted without legalization.
+detailed_placement
+source $::env(PROJECT_ROOT)/flow/clock_cell_place.tcl
+estimate_parasitics -placement
+
+# ======================================================================
 # Repair and legalization
 # ======================================================================
 repair_timing_helper
 detailed_placement
+
+# Clock cells free again, each still in reach of its feeds
+set unfed {}
+foreach inst [::clock_feed::cells $block] {
+    $inst setPlacementStatus PLACED
+    if {![::clock_feed::fed $inst]} {
+        lappend unfed [$inst getName]
+    }
+}
+if {[llength $unfed]} {
+    utl::error FLW 952 "cts_post: [llength $unfed] clock cells out of reach of a strap pair: [lrange $unfed 0 9]"
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -112,7 +112,7 @@ $(PLACED_DEF): $(FLOW_STAMPS)/place.sum
 # ======================================================================
 CTS_ODB    := $(FLOW_RESULTS)/4_cts.odb
 CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
-              flow/checks.tcl $(FLOW_SDC_ALL)
+              flow/clock_cell_place.tcl flow/checks.tcl $(FLOW_SDC_ALL)
 
 cts: $(CTS_ODB)
 
