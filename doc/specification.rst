@@ -501,43 +501,80 @@ The size stays above the estimate, and only a change of those two units' structu
 ===========
 
 The outline is a 2:1 rectangle whose utilization (standard cells, taps and macros over the core, after scan insertion and global placement) is 54%.
-Cells of about 8,500 um\ :sup:`2` and macros of 4,552 um\ :sup:`2` give a core of about 220 x 110 um.
-The placed design needs more: about 11,470 um\ :sup:`2` of cells and taps after scan insertion and global placement.
+The floorplan sizes it from the netlist: the standard cells after the scan swap, taps included, grow by 3.5% in global placement (lockup latches, port buffers and timing repair, measured on release 1.0), and the core takes the whole number of rows nearest 54%.
+The core sits twice as far from the west and east die edges as from the south and north ones (2.16 um), so core and die are both 2:1.
 
-The outline was fixed at the RTL freeze from that measured area.
-The core is 451 rows of 4,510 sites, 243.54 x 121.77 um, and it sits 4.32 um from the west and east die edges and 2.16 um from the south and north ones.
-Core and die are then both 2:1, and the die measures 252.18 x 126.09 um (31,797 um\ :sup:`2`).
-Utilization after scan insertion and global placement is 54.0%.
+The outline was fixed again at the RTL freeze of release 1.1 from the measured area.
+The core is 438 rows of 4,380 sites, 236.52 x 118.26 um, and the die measures 245.16 x 122.58 um (30,052 um\ :sup:`2`, against 31,797 um\ :sup:`2` in release 1.0).
+Utilization after scan insertion and global placement is 54.2%.
 
-The regions follow the data flow, north to south and back along the east side.
-Coordinates are fractions of the core, x from the west and y from the south.
+Every SRAM position is derived in um from the macro sizes, a 10 um pin channel in front of each pin edge and the 2 um halo, as listed below.
 
-.. table:: Floorplan regions
+.. table:: SRAM placement
 
-   ======================  ============  ============  ==================================================
-   Region                  x             y             Contents
-   ======================  ============  ============  ==================================================
-   West, middle            0 to 0.12     0.30 to 0.70  clock entry, reset synchronizers, ring node,
-                                                       crossing, scan ports
-   North, west and centre  0.12 to 0.55  0.65 to 1.0   AXI read slices, fetcher, packet buffer pair
-   Centre                  0.20 to 0.55  0.35 to 0.65  parser, slot free list
-   South, west             0.08 to 0.22  0 to 0.40     kernel descriptor pair, grid partitioner
-   South, centre           0.22 to 0.58  0 to 0.35     occupancy array, pick and ``disp_*`` registers
-   South, east             0.58 to 0.80  0 to 0.40     completion slice, retire logic, retire pair
-   North-east              0.55 to 0.80  0.60 to 1.0   doorbell slice, AXI write slices, scheduler
-   East column             0.80 to 1.0   0 to 1.0      event banks across a 10 um channel (south), queue
-                                                       context (north), wake logic
-   ======================  ============  ============  ==================================================
+   ==============================  ======  ==================================================
+   Instance                        Orient  Position
+   ==============================  ======  ==================================================
+   ``u_event_even``                R0      south-east corner of the core
+   ``u_event_odd``                 MY      west of ``u_event_even`` across a 10 um channel
+   ``u_qctx``                      R0      north-east corner of the core
+   ``u_retire_cnt``                R0      south edge, back to back with ``u_event_odd``
+   ``u_retire_rec``                R0      west of ``u_retire_cnt`` across a 10 um channel
+   ``u_kdesc_lo``                  MY      south edge, 20 um from the west core edge
+   ``u_kdesc_hi``                  MY      east of ``u_kdesc_lo`` across a 10 um channel
+   ``u_pktbuf_lo``, ``_hi``        R0, MY  north edge, side by side, where the AXI read
+                                           pins end
+   ==============================  ======  ==================================================
 
-The pins are about 490 on the north edge (AXI read west of AXI write, doorbells east), 171 on the south edge (dispatch centre-west, completion centre-east) and 59 on the west edge; the east edge has none.
+The east column runs from the west edge of ``u_event_odd`` to the east core edge (43.6 um).
+The 20 um strip along the west edge keeps the kernel descriptor pair away from the core corner that is farthest from one rail's bumps.
+
+Four units are held in fences during global placement, because left free the placer put the retire unit's logic in the north-west, about 130 um from its memories, and the occupancy array at the west edge, away from the dispatch pins.
+Each fence holds its unit's registers, clock gates and logic, where a logic cell belongs to the unit of the cells it feeds, and takes their area at 60% density.
+Placement keeps every other cell out of a region, whatever its type, so the fences stop short of the south edge, where the port buffers stand, and their groups are released before detailed placement, so that clock and repair buffers can stand anywhere.
+The fences of release 1.1 are listed below, in the order they are laid out.
+
+.. table:: Fences, release 1.1
+
+   ==============  ============================  ===============================  ====================================
+   Fence           Cells                         Box (um, core coordinates)       Rule
+   ==============  ============================  ===============================  ====================================
+   ``ring_node``   ring node and the             4.3 to 10.7 x 66.0 to 87.3       west edge beside the ring pins;
+                   ``clk_ring`` reset                                             width from the area
+                   synchronizer, 510 cells
+   ``retire``      retire unit, without its      126.2 to 197.3 x 3.2 to 73.4     from the east column west, from the
+                   write-back queue and AXI                                       south strip to the south edge of
+                   write slices, 12,006 cells                                     ``u_qctx``; width from the area
+   ``occupancy``   occupancy array and           61.5 to 126.2 x 3.2 to 54.8      from 10 um east of ``u_kdesc_hi`` to
+                   ``u_disp``, 13,156 cells                                       the retire fence; height from the
+                                                                                  area
+   ``scheduler``   queue scheduler,              43.9 to 197.3 x 73.4 to 108.0    above the retire fence, from the east
+                   17,317 cells                                                   column west, below the strip that
+                                                                                  the doorbell slice and the write-back
+                                                                                  queue need; width from the area
+   ==============  ============================  ===============================  ====================================
+
+The other units are placed without fences.
+In release 1.1 the fetcher lies along the north edge under the AXI read pins, the grid walker in front of the kernel descriptor pair, the parser and slot free list west of the occupancy fence between the packet buffers and the grid walker, and the dependency tracker and queue context logic in the east column.
+The doorbell slice settles in the north-west beside the scheduler fence, about 100 um west of its pins, because the scheduler fence takes the north-east; a fence for it was tried and dropped for congestion.
+The floorplan picture (``runs/jinju_hws_floorplan.png``) shows the fences and every unit's cells.
+
+The pins lie on three edges, as follows.
+On the north edge, from the west strip to the east column, the AXI read pins run west of the packet buffer pair, then the AXI write pins and the doorbells.
+On the south edge the completion pins end at the retire pair and the dispatch pins are centred over the occupancy fence.
+On the west edge the test ports lie at 0.26 to 0.46 of the core height, the clocks and resets at 0.46 to 0.54 and the ring at 0.54 to 0.72.
+The east edge has no pins.
 Signals use M1 to M7.
-No SRAM pair and no clock root sits at a point farthest from its rail's bumps.
+No SRAM and no clock root sits at a point farthest from its rail's bumps.
 
 9 Power grid
 ============
 
 VDD and VSS run as M1 and M2 followpins, M5, M6 and M7 straps, and M8 and M9 straps that carry power only.
-Bumps lie on a 50 um grid over the die, VDD and VSS alternating, and each bump feeds the M9 straps under its pad.
+Bumps lie on a 50 um grid, VDD and VSS alternating, with every 20 um pad wholly on the die, and each bump feeds the M9 straps under its pad.
+The pattern takes as many rows and columns as the die holds, and its origin is chosen over one pitch so that the points of the core farthest from each rail's bumps lie at least 20 um from every SRAM and from the ``clk_core`` and ``clk_ring`` ports; of those origins, the one with the nearest farthest point is used.
+On release 1.1's die (122.58 um high) three rows would leave the clock ports at one rail's farthest point, so the pattern has two rows and 10 bumps, the first (VDD) at 24, 36 um, with the farthest point 78 um from its rail and 20.2 um from the nearest SRAM or clock port.
+Release 1.0's pattern had 15 bumps, with ``u_event_even`` and ``u_retire_rec`` at farthest points.
 The kit gives M8 and M9 no resistance, so the flow sets them from the extraction rules before any drop analysis.
 
 Each SRAM counts as 1.5 mW at 900 MHz spread over its footprint, 13.5 mW for the nine.
@@ -577,6 +614,12 @@ The SRAM clock pins are taken off the tree while it is built, so that the tree b
 After the tree each macro takes a copy of the leaf buffer of its nearest free register, fed two tree stages above that leaf.
 The macros need 50 ps of hold on every input where a register needs about 10, so they are clocked about two stages (30 ps at FF) ahead of their registers, and the paths into them, which have over 80 ps of setup slack at SS, give up that time instead of taking hold buffers.
 Core-domain skew is at most 80 ps, and registers on port paths lie within 5% of the period or 30 ps of the mean arrival.
+
+Every clock buffer, clock inverter and clock gate, the SRAM clock buffers included, is placed with its centre within 1.0 um of the M2 to M5 via stacks of a VDD strap and of a VSS strap.
+A clock cell takes its current along the M1 and M2 followpins from the nearest via stack, from one side only at a row end or in a pin channel.
+The two rails in parallel have 27.9 ohm/um, and the largest clock cell draws about 40 uA under the power virus (an SRAM clock buffer), so each um of rail adds 1.12 mV, or 0.16% of the supply.
+The rails are given a tenth of the 1.6% clock-cell limit (Section 9), because an ECO above M4 cannot change them.
+After the tree and the ``clk_ring`` root delay, every clock cell out of reach moves to the nearest free site in reach and stays fixed through the timing repair that follows, and the stage fails if a clock cell is out of reach after legalization.
 
 ``clk_ring`` gets a small tree near the west edge, whose registers would be clocked over 100 ps before those of ``clk_core``.
 That does not matter in functional mode, where the clocks are asynchronous, but in shift mode the tester drives both clocks on the same edges, and every ring register that feeds a core register would need that much hold padding.

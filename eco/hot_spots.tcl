@@ -15,9 +15,6 @@ set weak_pct   0.58
 set logic_pct  1.6
 set clock_pct  1.6
 
-# Occupancy array, as fractions of the core (flow/pdn.tcl)
-set array_fractions {0.22 0.0 0.58 0.35}
-
 proc give_up {message} {
     puts "FAIL hot_spots  $message"
     exit 2
@@ -52,9 +49,13 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $tile_um))}]
 set rows    [expr {int(ceil(($core_y1 - $core_y0) / $tile_um))}]
 
-lassign $array_fractions fx0 fy0 fx1 fy1
-set array [list [expr {$core_x0 + $fx0 * ($core_x1 - $core_x0)}] [expr {$core_y0 + $fy0 * ($core_y1 - $core_y0)}] \
-                [expr {$core_x0 + $fx1 * ($core_x1 - $core_x0)}] [expr {$core_y0 + $fy1 * ($core_y1 - $core_y0)}]]
+# Occupancy array, from its fence (flow/macro_place.tcl)
+set region [$block findRegion occupancy]
+if {$region eq "NULL"} {
+    give_up "no occupancy fence in $::env(HWS_ODB)"
+}
+set box   [lindex [$region getBoundaries] 0]
+set array [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
 
 # Clock cells as the clock-drop check counts them: clock gates, and cells
 # other than registers that drive a clock net

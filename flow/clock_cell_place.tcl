@@ -169,10 +169,21 @@ foreach row [$block getRows] {
     set row_height [$site getHeight]
 }
 
-# Per band, the cells' spans sorted by their left edge. The placement is
-# legal when this runs, so the spans do not overlap.
+# Per band, the spans of the clock cells and of the fixed cells (taps,
+# end caps), sorted by their left edge. Other cells do not bar a site: a
+# clock cell may land on them, and the legalization after the timing
+# repair moves them aside. Beside a dense block or a macro's pin channel
+# the nearest free site can otherwise lie tens of um away, which would
+# move an SRAM's clock off its hold plan.
+set clock_names {}
+foreach inst [::clock_feed::cells $block] {
+    dict set clock_names [$inst getName] 1
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    if {![$inst isFixed] && ![dict exists $clock_names [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
@@ -209,8 +220,13 @@ proc ::clock_feed::drop {y x0 x1} {
 }
 
 # Legalization keeps a region's members inside it and every other movable
-# cell out of it, although the region is declared inclusive.
-foreach region [$block getRegions] {
+# cell out of it, although the region is declared inclusive. A region
+# whose group has been released binds no cell.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+        continue
+    }
     foreach boundary [$region getBoundaries] {
         lappend ::clock_feed::regions [list $region [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
     }
@@ -235,7 +251,8 @@ proc ::clock_feed::region_fits {x0 y0 x1 y1 home} {
 # ======================================================================
 # Moves
 # ======================================================================
-# Each unfed cell goes to the nearest free site, by x plus y displacement,
+# Each unfed cell goes to the nearest site free of clock and fixed cells,
+# by x plus y displacement,
 # whose centre lies in a window of its band. Every clock cell is then held
 # FIRM, so that legalization after the timing repair moves other cells
 # around it, and cts_post.tcl releases them afterwards.

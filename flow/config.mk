@@ -40,19 +40,27 @@ export GDS_ALLOW_EMPTY = fake.*
 # ======================================================================
 # Floorplan
 # ======================================================================
-# The floorplan hook estimates the core from the netlist's cell area:
-# 54% utilization after scan insertion, 2:1, with a fixed margin to the
-# die edge. At RTL freeze the outline was fixed from the measured
-# utilization after global placement: 451 rows of 4510 sites make a core
-# of 243.54 x 121.77 um, and margins of 4.32 and 2.16 um a die of
-# 252.18 x 126.09 um.
+# The floorplan hook sizes core and die from the netlist: 54% utilization
+# after scan insertion and global placement, both 2:1, with the x margin
+# twice the y margin. Global placement adds lockup latches, port buffers
+# and timing repair, so the standard cells of the netlist after the scan
+# swap, taps included, grow by HWS_CELL_GROWTH. Release 1.0 set it:
+# 11,147 um2 estimated against 11,536 um2 measured in 3_3_place_gp.odb.
+# Setting HWS_CORE_ROWS, HWS_CORE_SITES, HWS_MARGIN_X and HWS_MARGIN_Y
+# freezes the outline. Release 1.1 froze it at the RTL freeze from the
+# measured 54.2%: 438 rows of 4380 sites make a core of 236.52 x 118.26 um,
+# and margins of 4.32 and 2.16 um a die of 245.16 x 122.58 um (release
+# 1.0: 451 rows of 4510 sites). HWS_WEST_STRIP is the free strip between
+# the west core edge and the kernel descriptor pair and the north pins.
 export HWS_UTILIZATION      = 54
 export HWS_ASPECT           = 2
+export HWS_CELL_GROWTH      = 1.035
 export HWS_CORE_MARGIN      = 2.16
-export HWS_CORE_ROWS        = 451
-export HWS_CORE_SITES       = 4510
+export HWS_CORE_ROWS        = 438
+export HWS_CORE_SITES       = 4380
 export HWS_MARGIN_X         = 4.32
 export HWS_MARGIN_Y         = 2.16
+export HWS_WEST_STRIP       = 20
 export PRE_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/macro_place.tcl
@@ -65,17 +73,21 @@ export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/pdn_free.tcl
 # ======================================================================
 # Placement
 # ======================================================================
+# The floorplan's fences take most of the core, and the flow's lower
+# bound on density would count only the cells outside them, so the
+# density is set: 0.61, what that bound gave release 1.0. regions.tcl
+# releases the fences' groups before detailed placement.
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/port_buffers.tcl
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT_ROOT)/flow/regions.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/place_checks.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PLACE_PINS_ARGS               = -exclude right:*
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
-export PLACE_DENSITY_LB_ADDON        = 0.20
+export PLACE_DENSITY                 = 0.61
 export TNS_END_PERCENT               = 100
 export HOLD_SLACK_MARGIN             = 4
 

@@ -35,7 +35,9 @@ foreach inst [$block getInsts] {
 # ======================================================================
 # Core and die
 # ======================================================================
-# Taps stand every 25 um in every row, both ends included.
+# Taps stand every 25 um in every row, both ends included. Lockup
+# latches, port buffers and timing repair at global placement then grow
+# the standard cells by HWS_CELL_GROWTH.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
@@ -45,29 +47,33 @@ set row_height  [expr {double([$site getHeight]) / $dbu}]
 set tap_area    [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
 set utilization [expr {$::env(HWS_UTILIZATION) / 100.0}]
 set aspect      $::env(HWS_ASPECT)
+set growth      $::env(HWS_CELL_GROWTH)
 set margin      $::env(HWS_CORE_MARGIN)
 
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set core_area [expr {($growth * ($cell_area + $scan_area) + $macro_area) / $utilization}]
 set height    [expr {sqrt($core_area / $aspect)}]
 set taps      [expr {ceil($height / $row_height) * (ceil($aspect * $height / 25.0) + 1)}]
-set core_area [expr {$core_area + $taps * $tap_area / $utilization}]
-set height    [expr {sqrt($core_area / $aspect)}]
+set placed    [expr {$growth * ($cell_area + $scan_area + $taps * $tap_area) + $macro_area}]
+set height    [expr {sqrt($placed / $utilization / $aspect)}]
 
-set rows      [expr {int(ceil($height / $row_height))}]
-set sites     [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]
-set margin_x  $margin
+# Whole rows nearest the target, and the die margins in the core's own
+# aspect, so that core and die are both 2:1
+set rows      [expr {int(round($height / $row_height))}]
+set sites     [expr {int(round($aspect * $rows * $row_height / $site_width))}]
+set margin_x  [expr {$aspect * $margin}]
 set margin_y  $margin
+set estimate  [expr {100.0 * $placed / ($rows * $row_height * $sites * $site_width)}]
 
-# The frozen outline replaces the estimate. Its core sits twice as far
-# from the east and west edges as from the north and south ones, so that
-# core and die are both 2:1.
-if {[info exists ::env(HWS_CORE_ROWS)]} {
-    set estimate  [expr {100.0 * ($cell_area + $scan_area + $macro_area + $taps * $tap_area) / ($rows * $row_height * $sites * $site_width)}]
+# A frozen outline replaces the estimate.
+if {[info exists ::env(HWS_CORE_ROWS)] && $::env(HWS_CORE_ROWS) ne ""} {
+    set own       [format "%.1f%% at %d rows" $estimate $rows]
     set rows      $::env(HWS_CORE_ROWS)
     set sites     $::env(HWS_CORE_SITES)
     set margin_x  $::env(HWS_MARGIN_X)
     set margin_y  $::env(HWS_MARGIN_Y)
-    puts [format "floorplan: frozen outline, %d rows of %d sites (the estimate gave %.1f%% at its own size)" $rows $sites $estimate]
+    set estimate  [expr {100.0 * $placed / ($rows * $row_height * $sites * $site_width)}]
+    puts [format "floorplan: frozen outline, %d rows of %d sites, estimate %.1f%% (%s of its own)" \
+              $rows $sites $estimate $own]
 }
 set height    [expr {$rows * $row_height}]
 set width     [expr {$sites * $site_width}]
@@ -77,6 +83,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 \
                           [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 
-puts [format "floorplan: cells %.1f um2, scan growth %.1f, macros %.1f, taps %.1f" \
-          $cell_area $scan_area $macro_area [expr {$taps * $tap_area}]]
-puts [format "floorplan: core %.3f x %.3f um (%d rows), die %s" $width $height $rows $::env(DIE_AREA)]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f, macros %.1f, taps %.1f, growth %.3f" \
+          $cell_area $scan_area $macro_area [expr {$taps * $tap_area}] $growth]
+puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), die %s, estimated utilization %.1f%%" \
+          $width $height $rows $sites $::env(DIE_AREA) $estimate]

@@ -207,7 +207,8 @@ define ir_run
 	@cat $(2)/ir_summary.txt
 endef
 
-IR_SCRIPTS := flow/ir_early.tcl flow/ir_setup.tcl flow/liberty.tcl flow/layer_rc.tcl flow/picture.tcl
+IR_SCRIPTS := flow/ir_early.tcl flow/ir_setup.tcl flow/bump_sources.tcl flow/liberty.tcl flow/layer_rc.tcl \
+              flow/picture.tcl
 IR_BUILD   := $(FLOW_BUILD)/ir
 IR_FINAL   := $(FLOW_BUILD)/ir_final
 

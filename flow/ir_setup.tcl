@@ -45,24 +45,18 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # ======================================================================
 # Bumps
 # ======================================================================
-# 20 um pads on a 50 um grid over the die, VDD and VSS alternating, the
-# first centred 25 um in from the die's lower left corner.
-set die    [[ord::get_db_block] getDieArea]
-set dbu    [[ord::get_db_block] getDefUnits]
-set die_w  [expr {double([$die dx]) / $dbu}]
-set die_h  [expr {double([$die dy]) / $dbu}]
-set bumps  {VDD {} VSS {}}
-for {set column 0} {25.0 + 50.0 * $column < $die_w} {incr column} {
-    for {set row 0} {25.0 + 50.0 * $row < $die_h} {incr row} {
-        set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        dict lappend bumps $net [list [expr {25.0 + 50.0 * $column}] [expr {25.0 + 50.0 * $row}]]
-    }
-}
+# The block's own bump pattern (flow/bump_sources.tcl), one source a pad.
+set bump_procs_only 1
+source flow/bump_sources.tcl
+set bumps [block_bumps]
 foreach net {VDD VSS} {
     set volts [expr {$net eq "VDD" ? 0.70 : 0.0}]
     set file [open $ir_dir/$net.vsrc w]
-    foreach bump [dict get $bumps $net] {
-        puts $file [format "%.2f, %.2f, 20, %.2f" {*}$bump $volts]
+    foreach bump $bumps {
+        lassign $bump bump_net x y
+        if {$bump_net eq $net} {
+            puts $file [format "%.2f, %.2f, %.0f, %.2f" $x $y $bump_pad $volts]
+        }
     }
     close $file
 }

@@ -1,9 +1,12 @@
 # ----------------------------------------------------------------------
-# macro_place.tcl  SRAMs placed in their floorplan regions
+# macro_place.tcl  SRAMs and unit fences placed by the data flow
 # ----------------------------------------------------------------------
-# Regions follow the data flow. Signal pins lie on each macro's left edge
-# (M4), so R0 faces them west and MY east. Macros sit flush with the core
-# edge, because rows under 14 um beside a macro get no taps.
+# Every position comes from the macro sizes, the pin channels, the halo
+# and the units' cell area, in um, so that it holds at any core size.
+# Signal pins lie on each macro's left edge (M4), so R0 faces them west
+# and MY east. Macros sit flush with the core edge, because rows under
+# 14 um beside a macro get no taps, and two macros back to back stand
+# one halo apart each.
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -19,8 +22,12 @@ set site       [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Pin channel between macros that face each other or stand side by side
-set channel 10.0
+# Pin channel in front of a macro's pin edge, and the halo around every
+# macro. The west strip keeps the south-west pair 20 um from the core
+# corner, which the bump pattern leaves farthest from one rail.
+set channel    10.0
+set halo       [lindex $::env(MACRO_PLACE_HALO) 0]
+set west_strip $::env(HWS_WEST_STRIP)
 
 # The kit macro inside a wrapper instance, found by query
 proc sram_inst {name} {
@@ -137,36 +144,273 @@ proc place_sram {name x y orient side} {
 }
 
 # ======================================================================
-# North: packet buffer pair, pins facing the fetcher (west) and parser (east)
+# East column: event banks pin edge to pin edge (south), queue context (north)
 # ======================================================================
-lassign [macro_size u_pktbuf_lo] width height
-set x [expr {$core_x0 + 0.33 * $core_w - $width}]
-set y [expr {$core_y1 - $height}]
-set x [place_sram u_pktbuf_lo $x $y R0 -1]
-place_sram u_pktbuf_hi [expr {$x + $width + $site_width}] $y MY 1
+lassign [macro_size u_event_even] event_width event_height
+set x [place_sram u_event_even [expr {$core_x1 - $event_width}] $core_y0 R0 -1]
+set event_x [place_sram u_event_odd [expr {$x - $channel - $event_width}] $core_y0 MY -1]
+
+lassign [macro_size u_qctx] width height
+set qctx_x [place_sram u_qctx [expr {$core_x1 - $width}] [expr {$core_y1 - $height}] R0 -1]
+set column_x [expr {min($event_x, $qctx_x - $channel)}]
+
+# ======================================================================
+# South-east: retire pair, pins west toward the completion slice
+# ======================================================================
+# The counter stands back to back with the odd event bank.
+lassign [macro_size u_retire_cnt] width height
+set x [place_sram u_retire_cnt [expr {$column_x - 2 * $halo - $width}] $core_y0 R0 -1]
+place_sram u_retire_rec [expr {$x - $channel - $width}] $core_y0 R0 -1
 
 # ======================================================================
 # South-west: kernel descriptor pair, pins east toward the grid walker
 # ======================================================================
 lassign [macro_size u_kdesc_lo] width height
-set x [expr {$core_x0 + 0.08 * $core_w}]
-set x [place_sram u_kdesc_lo $x $core_y0 MY -1]
+set x [place_sram u_kdesc_lo [expr {$core_x0 + $west_strip}] $core_y0 MY 1]
 place_sram u_kdesc_hi [expr {$x + $width + $channel}] $core_y0 MY 1
 
 # ======================================================================
-# South-east: retire pair, pins west toward the completion slice
+# North: packet buffer pair between the AXI read and write pins
 # ======================================================================
-lassign [macro_size u_retire_rec] width height
-set x [expr {$core_x0 + 0.80 * $core_w - 2 * $width - $channel - 2.0}]
-set x [place_sram u_retire_rec $x $core_y0 R0 -1]
-place_sram u_retire_cnt [expr {$x + $width + $channel}] $core_y0 R0 1
+# The north pins run from the west strip to the east column, in one pitch
+# and in the order AXI read, packet buffers, AXI write, doorbells, so the
+# pair stands where the read pins end: the fetcher writes it from the
+# west, the parser reads it from the east and south.
+lassign [macro_size u_pktbuf_lo] width height
+set read_pins 0
+set north_pins 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(m_axi_|db_)} [$bterm getName]]} {
+        incr north_pins
+        if {[regexp {^m_axi_(ar|r)} [$bterm getName]]} {
+            incr read_pins
+        }
+    }
+}
+set pair_width [expr {2 * $width + $site_width + 2 * $halo}]
+set north_x0   [expr {$core_x0 + $west_strip}]
+set pin_pitch  [expr {($column_x - $north_x0 - $pair_width) / $north_pins}]
+set x [expr {$north_x0 + $read_pins * $pin_pitch + $halo}]
+set y [expr {$core_y1 - $height}]
+set x [place_sram u_pktbuf_lo $x $y R0 -1]
+place_sram u_pktbuf_hi [expr {$x + $width + $site_width}] $y MY 1
+
+puts [format "macro_place: east column %.2f um wide, north pins %d at %.3f um" \
+          [expr {$core_x1 - $column_x}] $north_pins $pin_pitch]
 
 # ======================================================================
-# East column: event banks pin edge to pin edge (south), queue context (north)
+# Unit of every cell
 # ======================================================================
-lassign [macro_size u_event_even] width height
-set x [place_sram u_event_even [expr {$core_x1 - $width}] $core_y0 R0 -1]
-place_sram u_event_odd [expr {$x - $channel - $width}] $core_y0 MY -1
+# Registers and clock gates keep their unit's instance name. A logic
+# cell takes the unit of the cells it feeds, the nearest first, and one
+# that feeds only ports takes the unit of its drivers. Scan pins cross
+# units and take no part. The retire unit's write-back queue and AXI
+# write slices count apart, because they belong at the north pins.
+set owners {
+    u_doorbell doorbell  u_qsched qsched  u_qctx qctx  u_qctx_rmw qctx
+    u_fetch fetch  u_pktbuf pktbuf  u_pktbuf_lo pktbuf  u_pktbuf_hi pktbuf
+    u_parser parser  u_dep dep  u_event_even dep  u_event_odd dep
+    u_kdesc kdesc  u_kdesc_lo kdesc  u_kdesc_hi kdesc  u_grid grid  u_occ occ
+    u_disp disp  u_retire retire  u_retire_rec retire  u_retire_cnt retire
+    u_cfg_ring cfg_ring  u_rst_ring_sync cfg_ring  u_cfg_regs cfg_regs  u_mbist mbist
+}
+set writeback {^u_retire\.(writeback_|write_data_|m_axi_|aw_|w_|b_|wr_error_)}
 
-lassign [macro_size u_qctx] width height
-place_sram u_qctx [expr {$core_x1 - $width}] [expr {$core_y1 - $height}] R0 -1
+array set unit {}
+set open {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE BLOCK}} {
+        continue
+    }
+    set name [$inst getName]
+    set top  [lindex [split $name .] 0]
+    if {[regexp $writeback $name]} {
+        set unit($name) writeback
+    } elseif {[string first . $name] > 0 && [dict exists $owners $top]} {
+        set unit($name) [dict get $owners $top]
+    } elseif {![$master isBlock]} {
+        lappend open $name
+    }
+}
+
+array set loads {}
+array set drivers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET SCAN}} {
+        continue
+    }
+    set sources {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {SI SE}} {
+            continue
+        }
+        set name [[$iterm getInst] getName]
+        if {[$iterm isOutputSignal]} {
+            lappend sources $name
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $name
+        }
+    }
+    foreach source $sources {
+        lappend loads($source) {*}$sinks
+        foreach sink $sinks {
+            lappend drivers($sink) $source
+        }
+    }
+}
+
+foreach neighbours {loads drivers} {
+    for {set round 0} {$round < 40 && [llength $open]} {incr round} {
+        set decided {}
+        set still {}
+        foreach name $open {
+            set votes [dict create]
+            if {[info exists ${neighbours}($name)]} {
+                foreach other [set ${neighbours}($name)] {
+                    if {[info exists unit($other)]} {
+                        dict incr votes $unit($other)
+                    }
+                }
+            }
+            if {[dict size $votes]} {
+                lappend decided $name [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $votes]] 0]
+            } else {
+                lappend still $name
+            }
+        }
+        if {![llength $decided]} {
+            break
+        }
+        foreach {name best} $decided {
+            set unit($name) $best
+        }
+        set open $still
+    }
+}
+
+# ======================================================================
+# Fences
+# ======================================================================
+# Placement keeps every cell outside a fence's group out of the fence,
+# whatever the region type, so a fence gets the area of its own cells at
+# fence_density and no more. The fences stop a strip above the south
+# edge, where the port buffers, which join no group, must stand. Clock
+# and repair buffers join no group either, so regions.tcl releases the
+# groups before detailed placement.
+set fence_density 0.6
+set south_strip   1.08
+
+# Cells and standard-cell area of some units
+proc unit_cells {units} {
+    upvar #0 unit unit
+    set dbu   [[ord::get_db_block] getDefUnits]
+    set cells {}
+    set area  0.0
+    foreach {name owner} [array get unit] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$owner ni $units || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend cells $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    list $cells $area
+}
+
+# Area that macros and their halos take from a box
+proc blocked_area {x0 y0 x1 y1} {
+    global halo
+    set dbu  [[ord::get_db_block] getDefUnits]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set dx [expr {min($x1, [$box xMax] / double($dbu) + $halo) - max($x0, [$box xMin] / double($dbu) - $halo)}]
+        set dy [expr {min($y1, [$box yMax] / double($dbu) + $halo) - max($y0, [$box yMin] / double($dbu) - $halo)}]
+        if {$dx > 0 && $dy > 0} {
+            set area [expr {$area + $dx * $dy}]
+        }
+    }
+    return $area
+}
+
+# Width of a fence that grows west from x1, or height of one that grows
+# north from y0, for the cells it must hold around the macros inside
+proc fence_width {area x1 y0 y1} {
+    global fence_density
+    set width [expr {$area / $fence_density / ($y1 - $y0)}]
+    for {set step 0} {$step < 20} {incr step} {
+        set blocked [blocked_area [expr {$x1 - $width}] $y0 $x1 $y1]
+        set width [expr {($area / $fence_density + $blocked) / ($y1 - $y0)}]
+    }
+    return $width
+}
+
+proc fence_height {area x0 x1 y0} {
+    global fence_density
+    set height [expr {$area / $fence_density / ($x1 - $x0)}]
+    for {set step 0} {$step < 20} {incr step} {
+        set blocked [blocked_area $x0 $y0 $x1 [expr {$y0 + $height}]]
+        set height [expr {($area / $fence_density + $blocked) / ($x1 - $x0)}]
+    }
+    return $height
+}
+
+proc fence {name x0 y0 x1 y1 cells area} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "macro_place: fence %-10s %5d cells, %6.1f um2 in %6.1f-%6.1f x %6.1f-%6.1f um" \
+              $name [llength $cells] $area $x0 $x1 $y0 $y1]
+}
+
+# South edge of the queue context
+set qctx_y0 [expr {double([[[sram_inst u_qctx] getBBox] yMin]) / $dbu}]
+
+# Ring node, its reset synchronizer and its logic at the west edge beside
+# the ring pins, so that clk_ring gets a small tree there. Left free, the
+# placer pulls the ring node's frame registers east toward the
+# configuration registers.
+lassign [unit_cells cfg_ring] cells area
+set y0 [expr {$core_y0 + 0.54 * $core_h}]
+set y1 [expr {$core_y0 + 0.72 * $core_h}]
+set x1 [expr {$core_x0 + $area / $fence_density / ($y1 - $y0)}]
+fence ring_node $core_x0 $y0 $x1 $y1 $cells $area
+
+# Retire: between the completion pins, the retire pair and the east
+# column, up to the level of the queue context. Left free, the retire
+# logic settles in the north-west, 150 um from its memories and pins.
+lassign [unit_cells retire] cells area
+set y0 [expr {$core_y0 + $south_strip}]
+set retire_x0 [expr {$column_x - [fence_width $area $column_x $y0 $qctx_y0]}]
+fence retire $retire_x0 $y0 $column_x $qctx_y0 $cells $area
+
+# Occupancy array with the dispatch registers: from the grid walker's
+# channel in front of the kernel descriptor pair to the retire fence
+lassign [unit_cells {occ disp}] cells area
+set x0 [expr {double([[[sram_inst u_kdesc_hi] getBBox] xMax]) / $dbu + $channel}]
+set y1 [expr {$y0 + [fence_height $area $x0 $retire_x0 $y0]}]
+fence occupancy $x0 $y0 $retire_x0 $y1 $cells $area
+
+# Scheduler: above the retire fence, west of the east column, below a
+# strip under the AXI write and doorbell pins. That strip holds the
+# doorbell slice and the write-back queue at the fence density, over
+# the width from the packet buffer pair to the column.
+lassign [unit_cells {doorbell writeback}] - strip_area
+set pair_x1 [expr {double([[[sram_inst u_pktbuf_hi] getBBox] xMax]) / $dbu + $halo}]
+set y1 [expr {$core_y1 - $strip_area / $fence_density / ($column_x - $pair_x1)}]
+lassign [unit_cells qsched] cells area
+set x0 [expr {$column_x - [fence_width $area $column_x $qctx_y0 $y1]}]
+fence scheduler $x0 $qctx_y0 $column_x $y1 $cells $area

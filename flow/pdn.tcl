@@ -37,12 +37,14 @@ set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_w  [expr {double([$core dx]) / $dbu}]
-set core_h  [expr {double([$core dy]) / $dbu}]
 
-# Occupancy array region, as fractions of the core
-set array [list [expr {$core_x0 + 0.22 * $core_w}] $core_y0 \
-                [expr {$core_x0 + 0.58 * $core_w}] [expr {$core_y0 + 0.35 * $core_h}]]
+# Occupancy array, from its fence
+set region [$block findRegion occupancy]
+if {$region eq "NULL"} {
+    utl::error FLW 907 "pdn: no occupancy fence"
+}
+set box   [lindex [$region getBoundaries] 0]
+set array [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
 
 # ======================================================================
 # Reserved strap sites over the array

@@ -2,8 +2,10 @@
 # check_floorplan.tcl  Placed design against floorplan and scan targets
 # ----------------------------------------------------------------------
 # Run in the layout tool from the project root:
-#   HWS_ODB=placed.odb [HWS_FLOW_CONFIG=flow/config.mk] check_floorplan.tcl
-# Prints one line per check and exits 1 if any check fails.
+#   HWS_ODB=placed.odb [HWS_FLOW_CONFIG=flow/config.mk] [HWS_CASE=edit.tcl]
+#   check_floorplan.tcl
+# Prints one line per check and exits 1 if any check fails. A case is a
+# Tcl edit of the database, sourced before the checks.
 
 set config_file [expr {[info exists ::env(HWS_FLOW_CONFIG)] ? $::env(HWS_FLOW_CONFIG) : "flow/config.mk"}]
 set failures 0
@@ -32,6 +34,9 @@ proc setting {name} {
 
 read_db $::env(HWS_ODB)
 set block [ord::get_db_block]
+if {[info exists ::env(HWS_CASE)]} {
+    source $::env(HWS_CASE)
+}
 set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
@@ -60,9 +65,11 @@ result utilization [expr {abs($utilization - $target) <= $tolerance}] \
     [format "%.1f%% of a %.1f x %.1f um core, target %s%% +- %.0f" \
          $utilization [um [$core dx]] [um [$core dy]] $target $tolerance]
 
-set aspect [expr {double([$core dx]) / [$core dy]}]
-result outline [expr {abs($aspect - [setting HWS_ASPECT]) < 0.02}] \
-    [format "core aspect %.3f, target %s" $aspect [setting HWS_ASPECT]]
+set aspect     [expr {double([$core dx]) / [$core dy]}]
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+result outline [expr {abs($aspect - [setting HWS_ASPECT]) < 0.02 && abs($die_aspect - [setting HWS_ASPECT]) < 0.02}] \
+    [format "core aspect %.3f, die aspect %.3f (%.2f x %.2f um), target %s" \
+         $aspect $die_aspect [um [$die dx]] [um [$die dy]] [setting HWS_ASPECT]]
 
 # ======================================================================
 # Macros: orientation, status, inside the core, halos
@@ -110,6 +117,95 @@ foreach macro $macros {
     }
 }
 result halos [expr {$intruders == 0}] "$intruders cells within $halo_x x $halo_y um of a macro"
+
+# A pin channel of 10 um in front of every SRAM's pin edge (west in R0
+# and MX, east in MY and R180) lies inside the core and clear of other
+# SRAMs.
+set channel [expr {round(10.0 * $dbu)}]
+set blocked {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$macro getOrient] in {R0 MX}} {
+        set lane [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        set lane [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+    }
+    lassign $lane x0 y0 x1 y1
+    if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
+        lappend blocked "[$macro getName] faces the core edge"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $macro && [$other_box xMax] > $x0 && [$other_box xMin] < $x1 &&
+            [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+            lappend blocked "[$other getName] in front of [$macro getName]"
+        }
+    }
+}
+result pin_channels [expr {![llength $blocked]}] \
+    "[expr {[llength $blocked] ? [join $blocked {, }] : "every SRAM's pins face 10 um of free core"}]"
+
+# ======================================================================
+# Fences
+# ======================================================================
+# The floorplan's fences stay in the database as regions. Each must be
+# honoured by its unit's registers and clock gates, and filled by the
+# cells inside it, because placement keeps other cells out.
+set fence_units {
+    ring_node {^u_cfg_ring\.}
+    retire    {^u_retire\.(?!writeback_|write_data_|m_axi_|aw_|w_|b_|wr_error_)}
+    occupancy {^u_(occ|disp)\.}
+    scheduler {^u_qsched\.}
+}
+set fences {}
+set report {}
+set faults {}
+foreach region [$block getRegions] {
+    set name [$region getName]
+    set box  [lindex [$region getBoundaries] 0]
+    lappend fences $name
+    if {![dict exists $fence_units $name]} {
+        lappend faults "$name has no unit"
+        continue
+    }
+    set pattern [dict get $fence_units $name]
+    set inside 0
+    set total 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL} || ![$inst isPlaced]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set in [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+        if {$in && ![string match TAPCELL* [$master getName]]} {
+            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+        if {[regexp $pattern [$inst getName]]} {
+            incr total
+            incr inside $in
+        }
+    }
+    set free [expr {[um [$box dx]] * [um [$box dy]]}]
+    foreach macro $macros {
+        set m [$macro getBBox]
+        set dx [expr {min([$m xMax], [$box xMax]) - max([$m xMin], [$box xMin])}]
+        set dy [expr {min([$m yMax], [$box yMax]) - max([$m yMin], [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set free [expr {$free - [um $dx] * [um $dy]}]
+        }
+    }
+    set fill [expr {100.0 * $area / $free}]
+    set share [expr {$total ? 100.0 * $inside / $total : 0.0}]
+    if {$share < 95.0 || $fill < 40.0} {
+        lappend faults [format "%s %.0f%% of %d unit cells inside, %.0f%% filled" $name $share $total $fill]
+    } else {
+        lappend report [format "%s %.0f%%, %.0f%% filled" $name $share $fill]
+    }
+}
+result fences [expr {[llength $fences] == [dict size $fence_units] && ![llength $faults]}] \
+    "[llength $fences] fences[expr {[llength $faults] ? ": [join $faults {, }]" : ", unit cells inside and fill: [join $report {, }]"}]"
 
 # ======================================================================
 # Reserved strap sites over the occupancy array
@@ -207,9 +303,20 @@ lassign [group_range {db_*}] doorbell_lo doorbell_hi
 lassign [group_range {disp_*}] dispatch_lo dispatch_hi
 lassign [group_range {cmpl_*}] completion_lo completion_hi
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-result pin_order [expr {$read_hi < $write_lo && $write_hi < $doorbell_lo && $dispatch_hi < $completion_lo
-                        && $dispatch_lo < $centre && $completion_hi > $centre}] \
-    "north: AXI read, AXI write, doorbells from west to east; south: dispatch centre-west, completion centre-east"
+set pair_lo   [[[$block findInst u_pktbuf_lo.u_ram] getBBox] xMin]
+set pair_hi   [[[$block findInst u_pktbuf_hi.u_ram] getBBox] xMax]
+set column    [[[$block findInst u_event_odd.u_ram] getBBox] xMin]
+set retire_lo [[[$block findInst u_retire_rec.u_ram] getBBox] xMin]
+set occupancy [$block findRegion occupancy]
+set over_occupancy 0
+if {$occupancy ne "NULL"} {
+    set box [lindex [$occupancy getBoundaries] 0]
+    set over_occupancy [expr {$dispatch_lo >= [$box xMin] && $dispatch_hi <= [$box xMax]}]
+}
+result pin_order [expr {$read_hi < $pair_lo && $pair_hi < $write_lo && $write_hi <= $doorbell_lo && $doorbell_hi <= $column
+                        && $dispatch_hi < $completion_lo && $completion_hi < $retire_lo
+                        && $dispatch_lo < $centre && $completion_hi > $centre && $over_occupancy}] \
+    "north: AXI read, packet buffers, AXI write, doorbells from west to east, none over the east column; south: dispatch centre-west over the occupancy fence, completion centre-east west of the retire pair"
 
 # ======================================================================
 # Routing layers
@@ -247,6 +354,42 @@ set supply_ok [expr {[dict exists $supply_top VDD M9] && [dict exists $supply_to
                      [dict exists $supply_top VDD M8] && [dict exists $supply_top VSS M8]}]
 result routing_layers [expr {$low in $signal_layers && $high eq "M7" && ![llength $signal_pins] && $supply_ok}] \
     "signals $low to $high, [llength $signal_pins] signal pins above M7, VDD and VSS straps on M8 and M9: [expr {$supply_ok ? "yes" : "no"}]"
+
+# ======================================================================
+# Bumps
+# ======================================================================
+# The points of the core farthest from each rail's bumps keep 20 um from
+# every SRAM and from the clock ports.
+set bump_procs_only 1
+source flow/bump_sources.tcl
+lassign [bump_origin] x0 y0 first
+set bumps [bump_pattern [um [$die dx]] [um [$die dy]] $x0 $y0 $first]
+set srams [lmap macro $macros {
+    set box [$macro getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}]
+set roots [lmap name {clk_core clk_ring} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}]
+set points {}
+for {set x [$core xMin]} {$x <= [$core xMax]} {incr x [expr {2 * $dbu}]} {
+    for {set y [$core yMin]} {$y <= [$core yMax]} {incr y [expr {2 * $dbu}]} {
+        lappend points [list [um $x] [um $y]]
+    }
+}
+lappend points [list [um [$core xMax]] [um [$core yMin]]] [list [um [$core xMax]] [um [$core yMax]]] \
+    [list [um [$core xMin]] [um [$core yMax]]]
+set texts {}
+set ok 1
+foreach net {VDD VSS} {
+    lassign [farthest_points $bumps $net $points] distance far
+    set margin [tcl::mathfunc::min {*}[lmap point $far {clearance {*}$point $srams $roots}]]
+    set ok [expr {$ok && $margin >= $bump_clearance}]
+    lappend texts [format "%s %d bumps, farthest point %.0f um from them at %.0f,%.0f, %.1f um from an SRAM or clock port" \
+                       $net [llength [lsearch -all -index 0 $bumps $net]] $distance {*}[lindex $far 0] $margin]
+}
+result bump_reach $ok [join $texts "; "]
 
 # ======================================================================
 # Scan chains

@@ -543,10 +543,15 @@ def main():
     layers += [(regions["buffer"], BUFFER_GREY), (regions["clock"], CLOCK_GREY)]
     canvas.paint_cells(layers)
 
-    # Ring-node region
-    for _, boxes in design.regions:
+    # Fences, each named at its upper left corner where it is wide enough
+    for name, boxes in design.regions:
         for x0, y0, x1, y1 in boxes:
-            canvas.paint(frame(snap(place(db.Box(x0, y0, x1, y1))), round(1.5 * pixel)), REGION_OUTLINE)
+            box = snap(place(db.Box(x0, y0, x1, y1)))
+            canvas.paint(frame(box, round(1.5 * pixel)), REGION_OUTLINE)
+            caption = name.replace("_", " ").upper()
+            if box.width() / pixel > text_width(caption) + 8:
+                canvas.paint(text(caption, box.left / pixel + 4, box.top / pixel - 3 - LABEL_HEIGHT / 2, pixel,
+                                  anchor="west"), REGION_OUTLINE)
 
     # Macros with their names
     for name, unit, box in macros:
@@ -596,7 +601,7 @@ def main():
     # Legend
     entries = [(name.upper(), colour, "fill") for name, colour, _ in UNITS]
     entries += [("BUFFERS, TIES", BUFFER_GREY, "fill"), ("CLOCK, RESET", CLOCK_GREY, "fill"),
-                ("RING NODE", REGION_OUTLINE, "frame")]
+                ("FENCE", REGION_OUTLINE, "frame")]
     column_width = PICTURE_WIDTH // LEGEND_COLUMNS
     for number, (caption, colour, style) in enumerate(entries):
         x = 10 + (number % LEGEND_COLUMNS) * column_width

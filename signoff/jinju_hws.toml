@@ -196,8 +196,9 @@ reason = "reserved bits of the doorbell word (only the queue in 5:0 and the writ
 # ======================================================================
 # Power
 # ======================================================================
-# Bumps on a 50 um grid over the die, VDD and VSS alternating, the first
-# 25 um in from the lower left corner. One feed point on each M9 strap
+# Bumps on a 50 um grid over the die, VDD and VSS alternating, each pad
+# wholly on the die, the origin chosen so that no SRAM or clock root sits
+# at a rail's farthest point (Block specification, Section 8). One feed point on each M9 strap
 # under a bump's 20 um pad, written by flow/bump_sources.tcl for the
 # current outline. The power virus's steady state alone gives the
 # activity: the window runs between the two times that the workload run
@@ -209,66 +210,46 @@ from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 macro_mw = { fakeregfile_64x64 = 1.5, fakeram7_64x256 = 1.5, fakeram_256x64 = 1.5, fakeregfile_128x64 = 1.5 }
 sources.VDD = [
-    ["M9", 34.820, 25.000],
-    ["M9", 29.820, 25.000],
-    ["M9", 24.820, 25.000],
-    ["M9", 19.820, 25.000],
-    ["M9", 34.820, 123.439],
-    ["M9", 29.820, 123.439],
-    ["M9", 24.820, 123.439],
-    ["M9", 19.820, 123.439],
-    ["M9", 84.820, 75.000],
-    ["M9", 79.820, 75.000],
-    ["M9", 74.820, 75.000],
-    ["M9", 69.820, 75.000],
-    ["M9", 134.820, 25.000],
-    ["M9", 129.820, 25.000],
-    ["M9", 124.820, 25.000],
-    ["M9", 119.820, 25.000],
-    ["M9", 134.820, 123.439],
-    ["M9", 129.820, 123.439],
-    ["M9", 124.820, 123.439],
-    ["M9", 119.820, 123.439],
-    ["M9", 184.820, 75.000],
-    ["M9", 179.820, 75.000],
-    ["M9", 174.820, 75.000],
-    ["M9", 169.820, 75.000],
-    ["M9", 234.820, 25.000],
-    ["M9", 229.820, 25.000],
-    ["M9", 224.820, 25.000],
-    ["M9", 219.820, 25.000],
-    ["M9", 234.820, 123.439],
-    ["M9", 229.820, 123.439],
-    ["M9", 224.820, 123.439],
-    ["M9", 219.820, 123.439]
+    ["M9", 29.820, 36.000],
+    ["M9", 24.820, 36.000],
+    ["M9", 19.820, 36.000],
+    ["M9", 14.820, 36.000],
+    ["M9", 79.820, 86.000],
+    ["M9", 74.820, 86.000],
+    ["M9", 69.820, 86.000],
+    ["M9", 64.820, 86.000],
+    ["M9", 129.820, 36.000],
+    ["M9", 124.820, 36.000],
+    ["M9", 119.820, 36.000],
+    ["M9", 114.820, 36.000],
+    ["M9", 179.820, 86.000],
+    ["M9", 174.820, 86.000],
+    ["M9", 169.820, 86.000],
+    ["M9", 164.820, 86.000],
+    ["M9", 229.820, 36.000],
+    ["M9", 224.820, 36.000],
+    ["M9", 219.820, 36.000],
+    ["M9", 214.820, 36.000]
 ]
 sources.VSS = [
-    ["M9", 32.320, 75.000],
-    ["M9", 27.320, 75.000],
-    ["M9", 22.320, 75.000],
-    ["M9", 17.320, 75.000],
-    ["M9", 82.320, 25.000],
-    ["M9", 77.320, 25.000],
-    ["M9", 72.320, 25.000],
-    ["M9", 67.320, 25.000],
-    ["M9", 82.320, 123.439],
-    ["M9", 77.320, 123.439],
-    ["M9", 72.320, 123.439],
-    ["M9", 67.320, 123.439],
-    ["M9", 132.320, 75.000],
-    ["M9", 127.320, 75.000],
-    ["M9", 122.320, 75.000],
-    ["M9", 117.320, 75.000],
-    ["M9", 182.320, 25.000],
-    ["M9", 177.320, 25.000],
-    ["M9", 172.320, 25.000],
-    ["M9", 167.320, 25.000],
-    ["M9", 182.320, 123.439],
-    ["M9", 177.320, 123.439],
-    ["M9", 172.320, 123.439],
-    ["M9", 167.320, 123.439],
-    ["M9", 232.320, 75.000],
-    ["M9", 227.320, 75.000],
-    ["M9", 222.320, 75.000],
-    ["M9", 217.320, 75.000]
+    ["M9", 32.320, 86.000],
+    ["M9", 27.320, 86.000],
+    ["M9", 22.320, 86.000],
+    ["M9", 17.320, 86.000],
+    ["M9", 82.320, 36.000],
+    ["M9", 77.320, 36.000],
+    ["M9", 72.320, 36.000],
+    ["M9", 67.320, 36.000],
+    ["M9", 132.320, 86.000],
+    ["M9", 127.320, 86.000],
+    ["M9", 122.320, 86.000],
+    ["M9", 117.320, 86.000],
+    ["M9", 182.320, 36.000],
+    ["M9", 177.320, 36.000],
+    ["M9", 172.320, 36.000],
+    ["M9", 167.320, 36.000],
+    ["M9", 232.320, 86.000],
+    ["M9", 227.320, 86.000],
+    ["M9", 222.320, 86.000],
+    ["M9", 217.320, 86.000]
 ]
