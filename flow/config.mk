@@ -109,6 +109,7 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export HWS_SRAM_CLOCK_LEVELS   = 3
 export HWS_RING_LATENCY_GAP    = 15
 export HWS_CLOCK_FEED_DISTANCE = 1.0
+export HWS_LEAF_EARLY_LIMIT    = 20
 
 # ======================================================================
 # Routing layers

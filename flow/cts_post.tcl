@@ -182,6 +182,62 @@ puts [format "cts_post: clk_ring root takes %d buffers, mean arrival %.1f ps aga
           $stages $ring_mean $core_mean]
 
 # ======================================================================
+# Early clk_core leaves
+# ======================================================================
+# Where the rows beside the south port buffers are full, the tree builder
+# reaches some leaves by a shorter path, up to 40 ps ahead of the mean,
+# and their registers include the dispatch port registers, which must lie
+# within 30 ps of it. Each leaf whose registers arrive more than
+# HWS_LEAF_EARLY_LIMIT ps ahead of the mean takes BUFx4 cells at its
+# input, beside it, until it no longer does.
+proc leaf_mean {leaf} {
+    set sum 0.0
+    set count 0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin [get_pins [$iterm getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+set core_mean [mean_arrival clk_core]
+set delayed 0
+set stages  0
+foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} {
+        continue
+    }
+    set mean [leaf_mean $leaf]
+    set added 0
+    while {$mean ne "" && $mean < $core_mean - $::env(HWS_LEAF_EARLY_LIMIT) && $added < 4} {
+        lassign [$leaf getLocation] x y
+        set stage [insert_buffer -load_pins [get_pins [$leaf getName]/A] -buffer_cell BUFx4_ASAP7_75t_L \
+                       -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
+                       -buffer_name clk_leaf_delay -net_name clk_leaf_delay]
+        set_dont_touch $stage
+        incr added
+        incr stages
+        estimate_parasitics -placement
+        set mean [leaf_mean $leaf]
+    }
+    if {$added} {
+        incr delayed
+    }
+}
+puts [format "cts_post: %d early clk_core leaves take %d delay buffers, mean arrival %.1f ps" \
+          $delayed $stages [mean_arrival clk_core]]
+
+# ======================================================================
 # Clock cells at strap feeds
 # ======================================================================
 # The site search assumes a legal placement, and the delay chain above

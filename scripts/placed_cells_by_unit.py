@@ -23,7 +23,7 @@ LEFT_OUT = re.compile(r"^(TAP|FILLER|DECAP|PHY_|WELLTAP)", re.I)
 MACRO = re.compile(r"^fake")
 LAYOUT_KINDS = [
     ("hold buffers", re.compile(r"^hold\d+$")),
-    ("clock tree", re.compile(r"^(clkbuf|clkload|clk_core_trunk|clk_ring_delay|hws_sram_clock_buffer)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|clk_core_trunk|clk_ring_delay|clk_leaf_delay|hws_sram_clock_buffer)")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("scan lockups and tie cells", re.compile(r"^(scan_lockup|jinju_hws_)")),
     ("repair", re.compile(r"^(rebuffer|split|remap|wire|max_length|max_cap|load_slew|gate_clone|clone|place|repair|buf|net)\d*")),
