@@ -104,8 +104,8 @@ A copy whose surroundings take more than these delays must be re-timed.
 The pins lie on three edges: AXI4 and the doorbells on the north edge, dispatch and completion on the south edge, and clocks, resets, ring and test pins on the west edge.
 The east edge has no pins.
 Signals use M1 to M7, and M8 and M9 carry power only.
-The block is fed through its M9 straps by bumps on a 50 um grid over the die, VDD and VSS alternating, the first bump (VDD) 25 um in from the lower left corner of the die.
-Sign-off feeds each rail at the M9 straps under each bump's 20 um pad: 32 VDD points under eight bumps and 28 VSS points under seven.
+The block is fed through its M9 straps by bumps on a 50 um grid over the die, VDD and VSS alternating, in two rows, the first bump (VDD) centred at 24, 36 um from the lower left corner of the die, with every 20 um pad wholly on the die.
+Sign-off feeds each rail at the M9 straps under each bump's pad: 20 VDD points under five bumps and 20 VSS points under five.
 A chip whose bumps lie elsewhere over the block must rerun the drop analysis with its own feed points.
 The block's own static drop is limited to 3% per rail at 1.25 times its power-virus power, and the chip's share of drop comes on top, since the drops of the levels add.
 The ECO's drop maps in ``build/views`` give the block's share under the power virus (1.09% on VDD and 0.94% on VSS at 25.96 mW, run 08).

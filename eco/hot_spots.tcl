@@ -11,7 +11,7 @@
 # specification, Section 12)
 set supply     0.70
 set tile_um    10.0
-set weak_pct   0.58
+set weak_pct   0.66
 set logic_pct  1.6
 set clock_pct  1.6
 

@@ -19,13 +19,14 @@ synth = "$flow_dir/synth/jinju_hws.v"
 def   = "$eco_dir/jinju_hws_eco.def"
 gds   = "$eco_dir/jinju_hws_eco.gds"
 
-# The ECO's own drop bar is the 1.6% that the grid is designed to on
-# each rail (Block specification, Sections 9 and 12). The locked limits
-# set ir_drop_pct, and the command refuses a second value for it even
-# under [limits], so the tighter bar is a goal on the same figure.
+# The ECO's own drop bar is the worst drop of the frozen design's map,
+# 0.78% (Block specification, Section 12), set before the ECO ran: metal
+# added by the ECO may not raise any node above it. The locked limits set
+# ir_drop_pct, and the command refuses a second value for it even under
+# [limits], so the tighter bar is a goal on the same figure.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 1.6
+max    = 0.78
 
 # ======================================================================
 # Frozen design
