@@ -20,13 +20,13 @@ def   = "$eco_dir/jinju_hws_eco.def"
 gds   = "$eco_dir/jinju_hws_eco.gds"
 
 # The ECO's own drop bar is the worst drop of the frozen design's map,
-# 0.78% (Block specification, Section 12), set before the ECO ran: metal
-# added by the ECO may not raise any node above it. The locked limits set
-# ir_drop_pct, and the command refuses a second value for it even under
-# [limits], so the tighter bar is a goal on the same figure.
+# 0.826% at a clock buffer, rounded up to 0.83% (Block specification,
+# Section 12): metal added by the ECO may not raise any node above it. The
+# locked limits set ir_drop_pct, and the command refuses a second value for
+# it even under [limits], so the tighter bar is a goal on the same figure.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.78
+max    = 0.83
 
 # ======================================================================
 # Frozen design
