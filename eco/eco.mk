@@ -87,7 +87,7 @@ $(ECO_HOT_SPOTS): $(ECO_STAMPS)/hot_spots.sum
 # ECO database and DEF
 # ======================================================================
 $(ECO_STAMPS)/eco.sum: eco-stamps-force | $(ECO_HOT_SPOTS)
-	$(call eco_stamp,eco,$(ECO_START_ODB) $(ECO_HOT_SPOTS) eco/eco.tcl)
+	$(call eco_stamp,eco,$(ECO_START_ODB) $(ECO_HOT_SPOTS) eco/eco.tcl flow/bump_sources.tcl)
 
 $(ECO_ODB): $(ECO_STAMPS)/eco.sum
 	@rm -f $@ $(ECO_DEF)

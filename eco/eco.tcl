@@ -6,18 +6,21 @@
 # and HWS_ECO_ODB and HWS_ECO_DEF name the results.
 #
 # New straps go over the supply pins of the SRAMs and into the reserved
-# strap sites near a hot tile, on M6 and M7, with vias down to M5 and up
-# to M8. A strap is split around every signal wire and via on its layer,
+# strap sites near a hot tile, and the hot rail takes more between its
+# hot tile and the nearest bump of that rail, all on M6 and M7, with vias
+# down to M5 and up to M8. A strap is split around every signal wire and via on its layer,
 # so that no net is rerouted and M1 to M4 stay as they were. Vias to the
 # SRAM pins would add M4 shapes, so the M5 straps over the SRAMs are left
 # as they are.
 
 # Reach around a hot tile, new pairs between each two of the grid's
-# 5.4 um pairs, clearance to other wiring and the shortest segment kept
-set near_um     10.0
-set offsets_um  {1.35 2.7 4.05}
-set clear_um    0.1
-set shortest_um 1.0
+# 5.4 um pairs, the hot rail's straps on the way to its bump, clearance
+# to other wiring and the shortest segment kept
+set near_um         10.0
+set offsets_um      {1.35 2.7 4.05}
+set path_offsets_um {0.9 1.35 1.8 2.25 2.7 3.15 3.6 4.05 4.5 4.95}
+set clear_um        0.1
+set shortest_um     1.0
 
 foreach name {HWS_ODB HWS_HOT_SPOTS HWS_ECO_ODB HWS_ECO_DEF} {
     if {![info exists ::env($name)]} {
@@ -59,6 +62,7 @@ proc grow {box amount} {
 # Hot tiles
 # ======================================================================
 set near {}
+set hot_rails {}
 set file [open $::env(HWS_HOT_SPOTS)]
 while {[gets $file line] >= 0} {
     if {[regexp {^\s*(#|$)} $line]} {
@@ -70,6 +74,15 @@ while {[gets $file line] >= 0} {
         exit 1
     }
     lappend near [grow [list [um $x0] [um $y0] [um $x1] [um $y1]] [um $near_um]]
+    set rails [lsort -unique [regexp -all -inline {VDD|VSS} [lrange $line 7 end]]]
+    if {$rails eq ""} {
+        close $file
+        puts "eco: line of $::env(HWS_HOT_SPOTS) names no rail: $line"
+        exit 1
+    }
+    foreach rail $rails {
+        lappend hot_rails [list $rail [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
 }
 close $file
 puts "eco: [llength $near] hot tiles"
@@ -255,8 +268,106 @@ if {$property ne "NULL"} {
         }
     }
 }
-set sites [dict values $sites]
-puts "eco: $sram_count SRAMs and $reserved_count reserved sites near hot tiles, [llength $sites] strap sites"
+
+# Copies of a net's straps on one layer, moved across by each offset and
+# cut to a box. A vertical layer is handled with x and y swapped.
+proc flip {box vertical} {
+    lassign $box x0 y0 x1 y1
+    return [expr {$vertical ? [list $y0 $x0 $y1 $x1] : $box}]
+}
+
+proc shifted_sites {net layer box offsets} {
+    set vertical [expr {[[$::tech findLayer $layer] getDirection] eq "VERTICAL"}]
+    lassign [flip $box $vertical] bx0 by0 bx1 by1
+    set count 0
+    foreach strap [dict get $::straps $net $layer] {
+        lassign [flip $strap $vertical] x0 y0 x1 y1
+        if {$x1 <= $bx0 || $x0 >= $bx1} {
+            continue
+        }
+        foreach offset $offsets {
+            set y [expr {$y0 + [um $offset]}]
+            if {$y >= $by0 && $y + $y1 - $y0 <= $by1} {
+                add_site $net $layer [flip [list [expr {max($x0, $bx0)}] $y [expr {min($x1, $bx1)}] [expr {$y + $y1 - $y0}]] $vertical]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# The drop of an SRAM node is spread over the M5 to M9 grid between the
+# node and its bumps, and M8 and M9 are drawn at their widest and closest.
+# So the hot rail takes M6 and M7 straps between the grid's pairs over the
+# whole box from its hot tile to the nearest bump of that rail.
+set bump_procs_only 1
+source flow/bump_sources.tcl
+set bumps [block_bumps]
+set path_count 0
+foreach hot $hot_rails {
+    lassign $hot net tx0 ty0 tx1 ty1
+    set centre_x [expr {($tx0 + $tx1) / 2.0 / $dbu}]
+    set centre_y [expr {($ty0 + $ty1) / 2.0 / $dbu}]
+    set nearest ""
+    foreach bump $bumps {
+        lassign $bump bump_net bump_x bump_y
+        set distance [expr {hypot($bump_x - $centre_x, $bump_y - $centre_y)}]
+        if {$bump_net eq $net && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+            set nearest [list $distance $bump_x $bump_y]
+        }
+    }
+    if {$nearest eq ""} {
+        puts "eco: no $net bump"
+        exit 1
+    }
+    lassign $nearest distance bump_x bump_y
+    lassign [grow [list $tx0 $ty0 $tx1 $ty1] [um $near_um]] wx0 wy0 wx1 wy1
+    set half [um [expr {$bump_pad / 2.0}]]
+    set wx0 [expr {min($wx0, [um $bump_x] - $half)}]
+    set wy0 [expr {min($wy0, [um $bump_y] - $half)}]
+    set wx1 [expr {max($wx1, [um $bump_x] + $half)}]
+    set wy1 [expr {max($wy1, [um $bump_y] + $half)}]
+    puts [format "eco: %s path from the hot tile to the bump at %.1f, %.1f, %.1f um away" $net $bump_x $bump_y $distance]
+    lappend near [list $wx0 $wy0 $wx1 $wy1]
+
+    foreach layer {M6 M7} {
+        incr path_count [shifted_sites $net $layer [list $wx0 $wy0 $wx1 $wy1] $path_offsets_um]
+    }
+}
+
+# Sites on one track that overlap or touch become one
+set tracks {}
+foreach site [dict values $sites] {
+    lassign $site net layer box
+    lassign $box x0 y0 x1 y1
+    if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
+        dict lappend tracks [list $net $layer V $x0 $x1] [list $y0 $y1]
+    } else {
+        dict lappend tracks [list $net $layer H $y0 $y1] [list $x0 $x1]
+    }
+}
+set sites {}
+dict for {track spans} $tracks {
+    lassign $track net layer direction low high
+    set runs {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span from to
+        if {[llength $runs] && $from <= [lindex $runs end 1]} {
+            lset runs end 1 [expr {max([lindex $runs end 1], $to)}]
+        } else {
+            lappend runs [list $from $to]
+        }
+    }
+    foreach run $runs {
+        lassign $run from to
+        if {$direction eq "V"} {
+            lappend sites [list $net $layer [list $low $from $high $to]]
+        } else {
+            lappend sites [list $net $layer [list $from $low $to $high]]
+        }
+    }
+}
+puts "eco: $sram_count SRAMs and $reserved_count reserved sites near hot tiles, $path_count sites on the paths to the bumps, [llength $sites] strap sites"
 
 # ======================================================================
 # Obstacles on M6 and M7
@@ -335,7 +446,8 @@ puts "eco: [llength [dict get $obstacles M6]] obstacles on M6, [llength [dict ge
 # Strap segments
 # ======================================================================
 # A site is cut wherever an obstacle, grown by the clearance, touches it.
-# Pieces shorter than shortest_um are dropped.
+# Pieces shorter than shortest_um are dropped. A piece that is kept is an
+# obstacle to the other net's sites, since sites of the two nets can overlap.
 proc segments {net layer box} {
     lassign $box x0 y0 x1 y1
     set vertical [expr {[[$::tech findLayer $layer] getDirection] eq "VERTICAL"}]
@@ -387,6 +499,7 @@ foreach site $sites {
     set kept 0
     foreach piece [segments $net $layer $box] {
         append_to new $net $layer $piece
+        dict lappend obstacles $layer [list $piece $net]
         lassign $piece px0 py0 px1 py1
         incr kept [expr {max($px1 - $px0, $py1 - $py0)}]
     }
