@@ -6,19 +6,19 @@ jinju_hws,bench_fence_release_cycles,11
 jinju_hws,bench_latency_dispatch_per_cycle,0.5789
 jinju_hws,bench_virus_end_ns,39689.8
 jinju_hws,bench_virus_start_ns,35135.1
-jinju_hws,cell_area_um2,11800.9
-jinju_hws,core_area_um2,29655.9
-jinju_hws,die_area_um2,31797.4
-jinju_hws,excepted_endpoints,676
+jinju_hws,cell_area_um2,10929.5
+jinju_hws,core_area_um2,27970.9
+jinju_hws,die_area_um2,30051.7
+jinju_hws,excepted_endpoints,692
 jinju_hws,exceptions,17
-jinju_hws,hold_slack_ns,0.005875
+jinju_hws,hold_slack_ns,0.003068
 jinju_hws,max_delays_ns,1.511
 jinju_hws,period_ns,1.111
-jinju_hws,power_mw,25.9584
-jinju_hws,setup_slack_ns,0.10277
-jinju_hws,synth_cells,69187
-jinju_hws,timed_endpoints,91365
-jinju_hws,wire_length_um,599507
+jinju_hws,power_mw,26.4951
+jinju_hws,setup_slack_ns,0.063017
+jinju_hws,synth_cells,58430
+jinju_hws,timed_endpoints,92844
+jinju_hws,wire_length_um,589684
 jinju_hws_eco,bench_completion_per_cycle,1
 jinju_hws_eco,bench_dispatch_per_cycle,1
 jinju_hws_eco,bench_errors_dispatch_per_cycle,0.9749
@@ -26,16 +26,16 @@ jinju_hws_eco,bench_fence_release_cycles,11
 jinju_hws_eco,bench_latency_dispatch_per_cycle,0.5789
 jinju_hws_eco,bench_virus_end_ns,39689.8
 jinju_hws_eco,bench_virus_start_ns,35135.1
-jinju_hws_eco,cell_area_um2,11800.9
-jinju_hws_eco,core_area_um2,29655.9
-jinju_hws_eco,die_area_um2,31797.4
-jinju_hws_eco,excepted_endpoints,676
+jinju_hws_eco,cell_area_um2,10929.5
+jinju_hws_eco,core_area_um2,27970.9
+jinju_hws_eco,die_area_um2,30051.7
+jinju_hws_eco,excepted_endpoints,692
 jinju_hws_eco,exceptions,17
-jinju_hws_eco,hold_slack_ns,0.005875
+jinju_hws_eco,hold_slack_ns,0.003182
 jinju_hws_eco,max_delays_ns,1.511
 jinju_hws_eco,period_ns,1.111
-jinju_hws_eco,power_mw,25.9588
-jinju_hws_eco,setup_slack_ns,0.10277
-jinju_hws_eco,synth_cells,69187
-jinju_hws_eco,timed_endpoints,91365
-jinju_hws_eco,wire_length_um,599507
+jinju_hws_eco,power_mw,26.4993
+jinju_hws_eco,setup_slack_ns,0.063017
+jinju_hws_eco,synth_cells,58430
+jinju_hws_eco,timed_endpoints,92844
+jinju_hws_eco,wire_length_um,589684
