@@ -108,13 +108,13 @@ The block is fed through its M9 straps by bumps on a 50 um grid over the die, VD
 Sign-off feeds each rail at the M9 straps under each bump's pad: 20 VDD points under five bumps and 20 VSS points under five.
 A chip whose bumps lie elsewhere over the block must rerun the drop analysis with its own feed points.
 The block's own static drop is limited to 3% per rail at 1.25 times its power-virus power, and the chip's share of drop comes on top, since the drops of the levels add.
-The ECO's drop maps in ``build/views`` give the block's share under the power virus (1.09% on VDD and 0.94% on VSS at 25.96 mW, run 08).
+The ECO's drop maps in ``build/views`` give the block's share under the power virus (0.80% on VDD and 0.76% on VSS at 26.50 mW, run 11).
 The SRAM power in them is the specified 1.5 mW per macro, an estimate, so the maps over the macros are estimates too.
 
 6 Test
 ======
 
-The block has 16 scan chains (``scan_in[i]`` to ``scan_out[i]``) of 902 or 903 flops each, shifted at 100 MHz with both clock pins driven in phase, ``test_mode`` and ``scan_en`` high.
+The block has 16 scan chains (``scan_in[i]`` to ``scan_out[i]``) of 901 or 902 flops each, shifted at 100 MHz with both clock pins driven in phase, ``test_mode`` and ``scan_en`` high.
 A chain that passes from ``clk_ring`` flops to ``clk_core`` flops does so through a lockup latch.
 The flow writes the order of every chain, flop by flop, to its scan-chain report (``scan_chains.txt`` among the flow's reports), which is not yet copied into ``build/views``.
 ``test_mode`` forces both reset synchronizers inactive.

@@ -493,9 +493,32 @@ The table below splits them by the step that made them.
    Total                                       54,000      78,502
    ==========================================  ==========  ==========
 
-The count is held up by the queue scheduler and the retire unit, which are two to three times their estimates, because they keep about 56 bits of state for each of the 64 queues and a per-slot list of 128 entries in flops, each flop with a synchronous reset and a load enable, with the multiplexers that walk them.
+The count was held up by the queue scheduler and the retire unit, which were two to three times their estimates, because they keep about 56 bits of state for each of the 64 queues and a per-slot list of 128 entries in flops, each flop with a synchronous reset and a hold multiplexer, with the multiplexers that walk them.
 The hold buffers were 7,459 in the first routed design (run 05); run 07 needs 2,848 after the causes in Section 10 were removed.
-The size stays above the estimate, and only a change of those two units' structure would bring it near 50,000.
+
+Release 1.1 rebuilt those two units (run 10): each bank loads behind a clock gate that opens only for its writes, so no bit keeps a hold multiplexer, and data registers that a reset valid bit qualifies take no reset (Section 5.2).
+Each synthesized alone, the scheduler went from 21,292 to 16,994 cells and the retire unit from 20,062 to 13,252, and the whole block from 69,196 to 58,439 cells at synthesis.
+The table below sets the placed design of release 1.1 by origin beside release 1.0's.
+
+.. table:: Placed cells by origin, release 1.0 and release 1.1
+
+   ==========================================  ===========  ===========
+   Origin                                      Release 1.0  Release 1.1
+   ==========================================  ===========  ===========
+   Logic from synthesis                        54,335       43,406
+   Registers, latches and clock gates          15,266       15,762
+   Timing and design repair buffers            4,031        4,570
+   Hold buffers                                2,848        3,279
+   Clock tree                                  1,377        1,150
+   Port buffers                                601          608
+   Scan lockup latches and tie cells           44           46
+   Total                                       78,502       68,821
+   ==========================================  ===========  ===========
+
+Of the release 1.1 hold buffers, 1,530 come with the clock tree and 1,749 at global route.
+The registers, latches and clock gates include 872 clock gates, 748 of them in the two rebuilt units.
+The size stays above the estimate.
+What holds it up is one flop and usually one output inverter per register bit, since the kit's scan flop has only an inverted output, the occupancy array's per-core counters and comparators (16,495 cells alone), the scheduler's per-queue comparators, and the repair and hold buffers; only removing function would bring it near 50,000.
 
 8 Floorplan
 ===========
@@ -587,20 +610,20 @@ Clock cells lie everywhere, so the grid is designed for 1.6% everywhere.
 The estimate is about 45 mW over 0.024 mm\ :sup:`2`, about 1.9 W/mm\ :sup:`2`, or about 16 mA per VDD bump.
 M8 and M9 straps of about 1.6 to 2 um in VDD and VSS pairs at 5 um pitch or less give each rail about a third of each layer.
 
-The power virus measured 25.96 mW on the routed design of run 07, 58% of the estimate, of which the nine SRAMs take 13.88 mW.
-The grid then has the margins given below.
+The power virus measures 26.50 mW on the frozen routed design of release 1.1 (run 10), 59% of the estimate, of which the nine SRAMs take 13.99 mW (release 1.0: 25.96 and 13.88 mW).
+The grid then has the margins given below, before the hot-spot ECO of Section 12.
 
-.. table:: Measured drop and margin per rail, run 07
+.. table:: Measured drop and margin per rail, release 1.1, run 10
 
    ======  ================  ========================  ===================  ===========================
    Rail    Worst drop at 1x  At 1.25 times the power   Limit at 1.25 times  Margin
    ======  ================  ========================  ===================  ===========================
-   VDD     7.7 mV (1.10%)    1.37%                     3%                   1.6 points, a factor of 2.2
-   VSS     6.6 mV (0.94%)    1.18%                     3%                   1.8 points, a factor of 2.5
+   VDD     5.8 mV (0.83%)    1.03%                     3%                   2.0 points, a factor of 2.9
+   VSS     5.3 mV (0.76%)    0.94%                     3%                   2.1 points, a factor of 3.2
    ======  ================  ========================  ===================  ===========================
 
-The worst clock buffer or clock gate sees 1.10% at 1x and 1.37% at 1.25 times the power, against its 2% limit.
-Both worst nodes lie beside SRAM clock buffers in the pin channels at the packet buffers (VDD) and the retire memories (VSS), where only every other M5 strap pair is drawn.
+The worst clock buffer or clock gate sees 0.83% at 1x and 1.03% at 1.25 times the power, against its 2% limit.
+Release 1.0 had 1.10% on VDD and 0.94% on VSS, both at SRAM clock buffers at row ends; Section 12.1 gives the worst nodes of release 1.1.
 
 Over the occupancy array the M5 to M7 strap pitch is relaxed, because the pick loop and the dispatch outputs need those tracks, and M8 and M9 carry the current there.
 Strap sites for a later reinforcement are reserved over the array from the first floorplan.
@@ -651,103 +674,95 @@ The bench prints the dispatch and completion rates over at least 4,096 consecuti
 
 After closure, the drop map of the routed database under the power virus gives the hot spots, and a metal-only ECO on that database clears them.
 
-The drop map of the routed database under the power virus is divided into 10 um tiles of the core, counted from its lower left corner (25 columns by 13 rows, the last ones partial).
+The drop map is divided into 10 um tiles of the core, counted from its lower left corner.
 Each node of the static analysis belongs to the tile that contains it, and a tile takes the worst drop of its nodes on each rail.
 A tile is a hot spot on a rail when one of the following holds:
 
-- a node of an SRAM, a node over an SRAM's footprint or a node inside the occupancy array drops more than 0.58% of the supply (4.1 mV);
+- a node of an SRAM, a node over an SRAM's footprint or a node inside the occupancy array drops more than the weak-node bar;
 - any node drops more than 1.6% of the supply (11.2 mV);
 - a clock buffer or clock gate in it drops more than its own limit of 1.6%.
 
 The tighter bar applies where the analysis is weakest.
 Each SRAM is counted at the specified 1.5 mW, which is an estimate, while the kit's Liberty states 2.5 to 5 mW per macro.
 The occupancy array switches every cycle under the power virus, which a static analysis sees only as an average, and it has half the M7 straps of the rest of the core.
-Such a node should not sit among the highest 1% of the map, so the bar lies 10% below the lower of the two rails' 99th percentiles of the frozen map (0.643%, VSS).
+Such a node should not sit among the highest 1% of the map, so the weak-node bar lies 10% below the lower of the two rails' 99th percentiles of the frozen map, rounded down to 0.01%.
 Elsewhere the bar is the clock-cell limit, since clock cells can stand in any tile and the grid was designed to it.
+The ECO's own drop bar is the frozen map's worst node, rounded up to 0.01%, so that no metal added by the ECO raises any node above the frozen design's worst.
+Both bars are set from the frozen map before the ECO runs.
 
-The bar was set on the frozen map of run 05, whose statistics are given below in percent of the 0.70 V supply, at 26.3 mW.
-Tiles over the SRAMs and over the array are those that overlap them.
+Release 1.0 set the weak-node bar at 0.58% from run 05's map.
+Release 1.1 has a new outline, grid feed and bump pattern, so its bars come from its own frozen map (run 10), given below in percent of the 0.70 V supply at 26.50 mW.
+The lower 99th percentile is 0.741% (VSS), which puts the weak-node bar at 0.66%, and the worst node is 0.826%, which puts the ECO's drop bar at 0.83%.
 
-.. table:: Drop statistics of the frozen routed database, run 05
-
-   ================================  ===========  ===========
-   Statistic                         VDD          VSS
-   ================================  ===========  ===========
-   Worst tile                        0.811        0.735
-   99th percentile of tiles          0.660        0.643
-   Median tile                       0.328        0.266
-   Worst tile over an SRAM (57)      0.660        0.735
-   Median tile over an SRAM          0.454        0.420
-   Worst tile over the array (50)    0.513        0.462
-   Worst SRAM node                   0.616        0.571
-   Worst array node                  0.464        0.373
-   Worst clock cell                  0.764        0.734
-   ================================  ===========  ===========
-
-The closure work changed the clock tree, so the signed-off database is that of run 07, which run 08 rebuilt from the same commit's scripts.
-Its map, in the table below, has a higher 99th percentile (0.773% on VSS), which would put the bar at 0.70%.
-The bar stays at 0.58%, the tighter of the two.
-
-.. table:: Drop statistics of the signed-off routed database, run 08
+.. table:: Drop statistics of the frozen routed database of release 1.1, run 10
 
    ================================  ===========  ===========
    Statistic                         VDD          VSS
    ================================  ===========  ===========
-   Worst tile                        1.100        0.943
-   99th percentile of tiles          0.797        0.773
-   Median tile                       0.328        0.270
-   Worst SRAM node                   0.618        0.555
-   Worst array node                  0.495        0.396
-   Worst clock cell                  1.100        0.943
+   Worst tile                        0.826        0.755
+   99th percentile of tiles          0.782        0.741
+   Median tile                       0.417        0.332
+   Worst SRAM node                   0.716        0.626
+   Worst array node                  0.608        0.515
+   Worst clock cell                  0.826        0.752
    ================================  ===========  ===========
 
-By this definition the signed-off map has two hot spots, both on VDD, at the two packet buffers.
-The retire memories, hot on run 05's map, now peak at 0.580% and 0.568%, at the bar but not above it.
+By this definition the frozen map has three hot spots, all on VDD, at the two packet buffers and the retire record memory.
 No array node and no clock cell is near its bar.
 
-.. table:: Hot spots of the signed-off routed database, run 08
+.. table:: Hot spots of the frozen routed database of release 1.1, run 10
 
-   ========  ====================  ==========  ==========  ================
+   ========  ====================  ==========  ==========  ==================
    Tile      Lower left (um)       VDD (%)     VSS (%)     Cause
-   ========  ====================  ==========  ==========  ================
-   7,10      74.32, 102.16         0.600       0.428       ``u_pktbuf_lo``
-   8,10      84.32, 102.16         0.618       0.491       ``u_pktbuf_hi``
-   ========  ====================  ==========  ==========  ================
+   ========  ====================  ==========  ==========  ==================
+   8,10      84.32, 102.16         0.678       0.626       ``u_pktbuf_lo``
+   9,10      94.32, 102.16         0.716       0.577       ``u_pktbuf_hi``
+   16,1      164.32, 12.16         0.664       0.356       ``u_retire_rec``
+   ========  ====================  ==========  ==========  ==================
 
-The cause column names the SRAM whose node exceeds 0.58%.
+The cause column names the SRAM whose node exceeds 0.66%.
 
 12.1 Worst nodes
 ----------------
 
-The worst node of each rail is no hot spot, and lies under an SRAM clock buffer.
-The clock tree gives each SRAM a buffer of its own, placed 3 um outside the macro beside its clock pins, two levels above the register leaves.
-On VDD the worst node (1.10%, 7.7 mV) is ``hws_sram_clock_buffer_5``, a BUFx6f that drives the two clock pins of ``u_pktbuf_lo``, at the end of the row at 120.7 um, against the macro.
-That row's last M5 strap pair stands at 69.4 um, since only every other pair is drawn where the M5 straps of the channel stop below the SRAM, so the buffer takes its current over about 4 um of M1 and M2 rail.
-Within 12 um along that row the best cell node drops 0.32%, so 0.78 of the 1.10 points lie in those rails.
-The VSS worst (0.94%) is the same case at ``hws_sram_clock_buffer_7`` beside the retire memories.
-These buffers came with the hold repair of run 07, which is why the worst drop rose from 0.80% in run 05, where the SRAM clock pins hung on register leaves inside the rows.
-Both stay below the clock-cell limit of 1.6% and, at 1.25 times the power, below the 2% limit (1.37%).
+The worst node of each rail is no hot spot.
+On VDD it is ``clkbuf_0__015915_`` (0.826%, 5.8 mV), a BUFx4 after one of the retire unit's slot gates, at the end of a row beside ``u_retire_rec``; along that row the drop climbs from 0.60% to 0.82% over the last 6 um of M1 and M2 rail before the macro's halo.
+On VSS it is ``hws_sram_clock_buffer_3`` (0.752%) beside the kernel-descriptor memories.
+In release 1.0 the worst nodes were SRAM clock buffers at row ends, 4 um of rail away from the last M5 strap pair (1.10% and 0.94%); every clock cell now stands within 1.0 um of a strap pair (Section 10), and with the new bump pattern the worst VDD node fell to 0.83%.
+The rest of these drops lies in M1 and M2 rails, which an ECO above M4 cannot change.
+Both worst nodes stay below the clock-cell limit of 1.6% and, at 1.25 times the power, below the 2% limit (1.03%).
 
 12.2 ECO
 --------
 
-The ECO adds M6 and M7 straps with their vias over the supply pins of the SRAMs next to hot tiles, and M7 straps in the reserved sites over the array where a hot tile lies there.
-Each strap is split around the signal wires and vias in its way, so no net is rerouted, and no cell is added, moved or removed.
-It signs off with the frozen design's limits and a drop bar of its own, 1.6% of the supply on each rail, which is the bar that the grid was designed to (Section 9) and the hot-spot bar for any node.
-An earlier bar of 0.75%, set below run 05's worst drop of 0.80%, was withdrawn: the signed-off design's worst nodes lie in M1 and M2 rails, which an ECO above M4 cannot change, so such a bar would not judge the ECO.
+The ECO adds M6 and M7 straps with their vias, and nothing else, in three kinds of site:
 
-On the signed-off database of run 08 the ECO finds the two hot tiles and adds 21 strap segments (29.9 um on M6 and 463.4 um on M7) and 198 vias over the two packet buffers.
+- pairs between the grid's pairs over the supply pins of each SRAM within 10 um of a hot tile;
+- the reserved sites over the array where a hot tile lies within 10 um of them;
+- the hot rail's straps every 0.45 um across the box that spans each hot tile, 10 um around it, and the pad of the nearest bump of that rail.
+
+The last kind is needed because the drop of an SRAM node is spread over the whole grid between the node and its bump, M6 over the packet buffers carries their signal wiring, and M8 and M9 are already at the widest and closest straps that the technology's rules allow.
+Each strap is split around the signal wires and vias in its way, so no net is rerouted, and no cell is added, moved or removed.
+It signs off with the frozen design's limits and the ECO's drop bar of 0.83%.
+In release 1.0 that bar was 1.6%, because the 0.75% first set there lay below the signed-off design's own worst node.
+
+On the frozen database of release 1.1 the ECO adds 636 strap segments (643.1 um on M6 and 3,315.8 um on M7) and 2,010 vias.
 The results are given below.
 
-.. table:: Drop before and after the ECO, run 08, in percent of the supply
+.. table:: Drop before and after the ECO, release 1.1, run 11, in percent of the supply
 
    ================================  ==============  ==============
    Figure                            Before          After
    ================================  ==============  ==============
-   Hot-spot tiles                    2               0
-   ``u_pktbuf_lo`` node, VDD         0.600           0.540
-   ``u_pktbuf_hi`` node, VDD         0.618           0.548
-   Worst drop, VDD                   1.100           1.094
-   Worst drop, VSS                   0.943           0.943
-   Worst clock cell                  1.100           1.094
+   Hot-spot tiles                    3               0
+   ``u_pktbuf_hi`` node, VDD         0.716           0.626
+   ``u_pktbuf_lo`` node, VDD         0.678           0.592
+   ``u_retire_rec`` node, VDD        0.664           0.600
+   Worst array node, VDD             0.608           0.599
+   Worst drop, VDD                   0.826           0.798
+   Worst drop, VSS                   0.755           0.756
+   Worst clock cell                  0.826           0.798
    ================================  ==============  ==============
+
+The worst VDD node, ``clkbuf_0__015915_``, lies inside the box between ``u_retire_rec`` and its bump, so it falls too.
+VSS takes no straps on the paths and moves by 0.001 points.

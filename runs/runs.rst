@@ -112,7 +112,27 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - 0
      - die 31,797
      - Runs 08 and 09: hot-spot ECO and release 1.0
+   * - 10
+     - 1b05949, clean checkout
+     - full sign-off of both levels, hot-spot check failing
+     - +0.063
+     - 0.000
+     - +0.003
+     - n/a
+     - 0
+     - die 30,052
+     - Run 10: area recovery in the queue scheduler and the retire unit
+   * - 11
+     - e135072, record bb15d8f, clean checkout
+     - full sign-off of both levels, release 1.1
+     - +0.063
+     - 0.000
+     - +0.003
+     - n/a
+     - 0
+     - die 30,052
+     - Run 10: area recovery in the queue scheduler and the retire unit
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 07 for ``jinju_hws`` and of run 08 for ``jinju_hws_eco``, which run 09 repeated.
-The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the ECO level's, both of run 08.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 11 for both levels.
+The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the ECO level's, both of run 11.
 ``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from the final DEF, and ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from the ECO's DEF.

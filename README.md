@@ -4,65 +4,67 @@ Jinju-HWS is the multi-queue hardware work scheduler of a data-center inference 
 Host doorbells announce work on 64 queues, and the block fetches command packets over an AXI4 manager port, resolves fence-wait and event-signal dependencies across 512 events, walks each kernel's 3-D grid into workgroups, sends each workgroup to one of 48 compute cores with room for it, and retires kernels in queue order as their completions return.
 It is one flat hardened level, `jinju_hws`, with nine SRAM macros.
 
-![Floorplan: SRAMs named, standard cells coloured by unit, pins on their edges](runs/jinju_hws_floorplan.png)
+![Floorplan: SRAMs named, fences outlined, standard cells coloured by unit, pins on their edges](runs/jinju_hws_floorplan.png)
 
 The routed layout with its signal wiring is in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png), and the layout after the hot-spot ECO in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png).
 
-**Release 1.0 is commit b6d8507.** Run 09 signed it off from clean checkouts: `make signoff` gave SIGNOFF PASS at `jinju_hws` and at `jinju_hws_eco`, with every own check and the hot-spot check passing, and `make release` (`signoff run signoff/jinju_hws_eco.toml --release`) gave SIGNOFF PASS under the release bars.
+**Release 1.1 candidate: commit bb15d8f.** Release 1.1 is the area and power recovery of release 1.0: the queue scheduler and the retire unit were rebuilt, the RTL frozen again, and the smaller block laid out in a new outline with a new floorplan, clock-cell placement and bump pattern (runs 10 and 11).
+Run 11's `make signoff` of commit e135072 from a clean checkout gave SIGNOFF PASS at `jinju_hws` (28 checks passed) and at `jinju_hws_eco` (29 passed), with every own check and the hot-spot check passing.
+Commit bb15d8f adds that run's record, against which `make release` compares the release run, and that run is not yet recorded here.
+**Release 1.0 is commit b6d8507** (run 09) and stays buildable: `git checkout b6d8507`, copy in the locked files, and run `make signoff` and `make release`.
 The block has two sign-off levels: `jinju_hws`, the frozen routed design, and `jinju_hws_eco`, the same database after a metal-only ECO that clears the power virus's hot spots; the hand-off views come from the second.
-The RTL was frozen at commit a898d0b; its one change since, the retire unit's response-ring store, is proved equal to the frozen RTL (run 07).
-The figures below come from run 09, the release runs of commit b6d8507 ([run records](runs/runs.rst)); run 08 gave the same.
+The figures below come from run 11 (commit e135072, recorded in bb15d8f, [run records](runs/runs.rst), [record of runs 10 and 11](runs/r10_area_recovery.rst)), and release 1.0's from run 09.
 
 ## Targets and results
 
-The table sets the specification's targets against what was measured at both levels.
+The table sets the specification's targets against what run 11 measured at both levels of release 1.1, with release 1.0 (run 09) beside them.
 "signoff" is the sign-off command's full run inside `make signoff`; "own" is one of the project's own checks, which `make signoff` runs on the same results.
 
-| Target | Limit | `jinju_hws` | `jinju_hws_eco` | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | +102.8 ps (func, bist), +353.6 ps (shift) | the same | signoff |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +5.9 ps (FF), +20.0 ps (SS) | the same | signoff |
-| Core-domain skew | <= 80 ps | 34.2 ps (sign-off reads 36.3 ps) | 36.3 ps | own, signoff |
-| Port registers against the mean arrival | budgets of the ports | within 13.8 ps; every port budget met | every port budget met | own, signoff |
-| Ring clock 200 MHz, asynchronous | crossings listed and bounded | 12 of 12 crossing items pass | the same | signoff |
-| Scan shift at 100 MHz, 16 balanced chains | within one flop | 16 chains of 902 to 903 flops; shift simulation passes | netlist unchanged | own |
-| Memory BIST in netlist simulation | passes, and a fault raises `bist_fail` | both runs pass on RTL, synthesized and final netlists | the same | signoff gatesim |
-| SLVT share | <= 25% of instances | 0.49% | unchanged | own |
-| Static IR drop per rail | 3% at 1.25 times the virus power (2.4% at 1x) | 1.10% VDD, 0.94% VSS at 25.96 mW | 1.09% VDD, 0.94% VSS | signoff |
-| ECO drop bar | 1.6% per rail (Block specification, Section 12) | | 1.09% | signoff goal |
-| Hot spots (SRAM and array nodes over 0.58%, any node or clock cell over 1.6%) | none after the ECO | 2 tiles, over the packet buffers | 0 | own |
-| Drop at clock buffers and clock gates | 2% (1.6% at 1x) | 1.10%, 1.37% at 1.25 times | 1.09%, 1.37% at 1.25 times | own |
-| ECO changes nothing but supply metal | no cell, pin or M1 to M4 shape changed | | 0 changes in 16 frozen items; 0 cells added, moved, removed or resized | signoff frozen |
-| Dispatch and completion rate under the power virus | 1 per cycle each | 1.0 and 1.0 | the same | signoff bench |
-| Fence release | <= 12 cycles | 11 cycles | the same | signoff bench |
-| Utilization after scan insertion and global placement | 54% | 54.2% | the same | own |
-| Outline | 2:1 | die 252.18 x 126.09 um (31,797 um2), core 243.54 x 121.77 um | the same | signoff |
-| Size | about 50,000 placed instances | 78,502 without taps and fill (**missed**, see Status) | the same | signoff |
-| Coverage of lines and branches | >= 90% | 100% and 99.5% | the same | signoff |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (survivors 0 and 93 proved to change no output, `tests/mutants`) | the same | signoff |
-| DRC, LVS, routing, antennas | clean | 0 router and 0 judged DRC violations, LVS passes | the same | signoff |
+| Target | Limit | 1.1 `jinju_hws` | 1.1 `jinju_hws_eco` | 1.0 (both levels) | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | +63.0 ps (func, bist), +211.9 ps (shift) | +63.0 ps (func, bist), +211.9 ps (shift) | +102.8 ps (func, bist), +353.6 ps (shift) | signoff |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +3.1 ps (FF), +11.9 ps (SS) | +3.2 ps (FF), +12.5 ps (SS) | +5.9 ps (FF), +20.0 ps (SS) | signoff |
+| Core-domain skew | <= 80 ps | 70.9 ps (sign-off 69.1 ps) | sign-off 69.5 ps | 34.2 ps (sign-off 36.3 ps) | own, signoff |
+| Port registers against the mean arrival | 30 ps, and the ports' budgets | within 26.0 ps (sign-off 26.8 ps) | every port budget met | within 13.8 ps | own, signoff |
+| Ring clock 200 MHz, asynchronous | crossings listed and bounded | 12 of 12 | the same | 12 of 12 | signoff |
+| Scan shift at 100 MHz, 16 balanced chains | within one flop | 901 to 902 flops | netlist unchanged | 902 to 903 flops | own |
+| Memory BIST in netlist simulation | passes, and a fault raises `bist_fail` | passes | the same | passes | signoff gatesim |
+| SLVT share | <= 25% of instances | 0.82% | unchanged | 0.49% | own |
+| Static IR drop per rail | 3% at 1.25 times the virus power (2.4% at 1x) | 0.83% VDD, 0.76% VSS at 26.50 mW | 0.80% VDD, 0.76% VSS at 26.50 mW | 1.10% VDD, 0.94% VSS at 25.96 mW | signoff |
+| ECO drop bar | the frozen map's worst drop, 0.83% (Block specification, Section 12) | | 0.80%, met | 1.6% | signoff goal |
+| Hot spots (SRAM and array nodes over 0.66%, any node or clock cell over 1.6%) | none after the ECO | 3 tiles (packet buffers, retire record memory) | none (worst SRAM node 0.644%) | 2, then 0 (bar 0.58%) | own |
+| Drop at clock buffers and clock gates | 2% (1.6% at 1x) | 0.83% (1.03% at 1.25x) | | 1.10% | own |
+| ECO changes nothing but supply metal | no cell, pin or M1 to M4 shape changed | | 0 changes in 16 items | 0 changes | signoff frozen |
+| Dispatch and completion rate under the power virus | 1 per cycle each | 1.0 and 1.0 | the same | 1.0 and 1.0 | signoff bench |
+| Fence release | <= 12 cycles | 11 cycles | the same | 11 cycles | signoff bench |
+| Utilization after scan insertion and global placement | 54% | 54.2% | the same | 54.2% | own |
+| Outline | 2:1 | die 245.16 x 122.58 um (30,052 um2), core 236.52 x 118.26 um | the same | die 252.18 x 126.09 um (31,797 um2) | signoff |
+| Size | about 50,000 placed instances | 68,821 without taps and fill (**missed**, see Status) | the same | 78,502 | signoff |
+| Coverage of lines and branches | >= 90% | 100% and 100% | the same | 100% and 99.5% | signoff |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 (survivors 0 and 94 proved, 16, 96 and 112 listed) | the same | 29 of 30 and 19 of 20 | signoff |
+| DRC, LVS, routing, antennas | clean | clean | clean | clean | signoff |
 
-Drop maps of the two rails under the power virus, with the bump feed points as crosses, before the ECO: [VDD](runs/jinju_hws_ir_vdd.png), [VSS](runs/jinju_hws_ir_vss.png); after it: [VDD](runs/jinju_hws_eco_ir_vdd.png), [VSS](runs/jinju_hws_eco_ir_vss.png).
+Drop maps of the two rails under the power virus, with the bump feed points as crosses and a scale in mV and percent of the supply, before the ECO: [VDD](runs/jinju_hws_ir_vdd.png), [VSS](runs/jinju_hws_ir_vss.png); after it: [VDD](runs/jinju_hws_eco_ir_vdd.png), [VSS](runs/jinju_hws_eco_ir_vss.png).
 
 ## Status
 
 Closed:
 
-- The trial netlist: specification, reference model, full-size RTL, self-checking testbench (12 runs, also in the four-state simulator), constraints by mode, the flow through placement, the early IR look, CI and the run records.
-- The first full pass: clock trees, routing, GDS, a full sign-off run in every mode and corner, the own checks, the hand-off views.
-- The RTL freeze, at commit a898d0b, with the outline fixed at 54% utilization.
-- The six cases of the second review of the plan, each with its test (Design review record, Section 3).
-- Closure of the frozen design (run 07): the retire unit's ring store rewritten as a shift and proved equal to the frozen RTL, the command's own mutant check passing, hold repair at its cause (hold buffers from 7,459 to 2,848), the re-check trial directed, the size and power figures in the specification, the floorplan picture, and SIGNOFF PASS from a clean checkout.
-- Mutant survivors: port-level checks catch five of the seven survivors of run 07, and proofs in `tests/mutants` show that the other two change no output (one of them only while `clk_core` rises at least twice per `clk_ring` period). The bench's 12 runs take 12.6 s.
-- Hot-spot ECO and release 1.0 (runs 08 and 09): the hot tiles found by query from the signed-off drop map, a metal-only ECO that clears them with no cell or signal wire changed, the hand-off views and timing reports from the ECO database, both levels signed off from clean checkouts, and the release run.
+- The trial netlist, the first full pass, the RTL freeze of release 1.0, the six review cases, closure (run 07), the mutant survivors of release 1.0, and the hot-spot ECO and release 1.0 (runs 01 to 09).
+- Area recovery (run 10): the size breakdown of the queue scheduler and the retire unit by what their cells implement, both units rebuilt so that each bank loads behind its own clock gate with no hold multiplexer and data that reset valid bits qualify take no reset (scheduler 21,292 to 16,994 cells alone, retire unit 20,062 to 13,252), the locked bench passing unchanged in the sign-off simulator and from X, and a new RTL freeze (commit 3e7089a) with coverage at 100% and the mutant check passing.
+- The outline re-derived at 54% and frozen again (30,052 um2, 5.5% smaller), SRAM positions in um, four fences that put the scheduler, retire unit, occupancy array and ring node where the data flow puts them, and a bump pattern with no SRAM or clock port at a rail's farthest point.
+- Every clock cell within 1.0 um of an M5 strap pair: the worst drop moved off the SRAM clock buffers, which were release 1.0's worst nodes.
+- The hot-spot ECO of release 1.1 (run 11): bars set from the new frozen map before the ECO ran (0.66% for SRAM and array nodes, 0.83% for the ECO's own drop), and the hot rail's M6 and M7 straps laid over the box from each hot tile to its nearest bump, which clears all three hot tiles (`u_pktbuf_hi` 0.716% to 0.626%).
+- The scan-chain order among the views (`jinju_hws_scan_chains.txt`, checked against the flow's report) and drop maps with a colour scale.
 
 Open:
 
-- **Size.** 78,502 placed cells without taps and fill against the estimate of about 50,000, at `NUM_CORES` = 48, the smallest accepted. The queue scheduler and the retire unit are two to three times their estimates, and registers and clock gates alone are 15,266 (Block specification, Section 7). The row stands in `signoff/pending`.
-- **Worst drop in the pin channels.** The worst node of each rail (1.09% VDD, 0.94% VSS) lies under an SRAM clock buffer at a row end beside its macro, where the nearest M5 strap pair is about 4 um away; most of that drop is in M1 and M2 rails that a metal-only ECO cannot reach. It is within every limit. The ECO's drop bar was reset from 0.75% to the grid's design bar of 1.6% once the signed-off map showed this, and the ECO would miss the old bar. Moving those buffers is a change of the frozen layout scripts.
-- **SRAM timing and power are estimates.** The kit's SRAMs have a typical timing view only (derated by 10%) and no power model; each counts at the specified 1.5 mW, so the drop maps over the macros are estimates too.
-- **Slow core clock with ring resets.** With `clk_core` slower than about 45 ns, a ring reset during a register access can hand the next ring frame the old access's acknowledge (the `resets` run with `+slow_access_ns=50` shows it). At the specified clocks an access ends long before a new frame can arrive, and the bench covers the case at 38 ns. The integration notes state the clock ratio the block needs.
-- **Weaknesses.** The bench runs register set-up with no traffic at a quarter of the core clock to save time; traffic and the power virus keep 1.111 ns. The view models carry no derates. Hold repair at global route still adds about 1,600 buffers on scan links that the placement estimate had above the margin. The scan-chain order is in the flow's reports but not yet among the views.
+- **Size.** 68,821 placed cells without taps and fill against the estimate of about 50,000, after the third attempt (release 1.0: 78,502). Registers, latches and clock gates are 15,762, nearly all with an output inverter, since the kit's scan flop has only an inverted output. The occupancy array's counters and comparators are 16,495 cells alone, and hold and repair buffers are 7,849. The row stands in `signoff/pending`.
+- **Setup margin.** The worst setup slack at SS is +63.0 ps against release 1.0's +102.8 ps. The pick loop keeps more margin than in release 1.0 (+101.9 against +93.1 ps in the layout tool's reports), and the time went to the fences' denser rows and to the delay buffers that bring the early clock leaves back to the mean (Block specification, Section 10).
+- **Mutant survivors 16, 96 and 112** wait for tests that the locked bench cannot take during this release; each is listed with the case that would catch it.
+- **SRAM timing and power are estimates.** The kit's SRAMs have a typical timing view only (derated by 10%) and no power model; each counts at the specified 1.5 mW.
+- **Slow core clock with ring resets.** With `clk_core` slower than about 45 ns, a ring reset during a register access can hand the next ring frame the old access's acknowledge; the integration notes state the clock ratio the block needs.
+- **Weaknesses.** The bench runs register set-up at a quarter of the core clock, and the view models carry no derates. In test mode the gated banks load on every capture edge. The doorbell slice sits about 100 um from its pins.
 
 ## Building
 
