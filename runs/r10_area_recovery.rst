@@ -274,7 +274,7 @@ Run 10 was ``make signoff`` of commit 1b05949 from a clean checkout with the loc
 It gave SIGNOFF PASS at ``jinju_hws`` (28 checks passed) and at ``jinju_hws_eco`` (29 passed), and every own check of the frozen level passed, but the hot-spot check failed on the ECO level with one hot tile (Section 8), so the target exited non-zero.
 Its build and log were lost with the machine's build cache, and its record stayed in the checkout.
 
-Run 11 was ``make signoff`` of commit e135072, which holds the ECO of Section 8, from a clean checkout:
+Run 11 was ``make signoff`` of commit e135072, which holds the ECO of Section 8, from a clean checkout, in 69 min:
 
 .. code-block:: text
 
@@ -288,6 +288,22 @@ Run 11 was ``make signoff`` of commit e135072, which holds the ECO of Section 8,
    PASS utilization  54.2% (67694 cells 10620 um2, macros 4552 um2, core 27971 um2), target 54% +- 2 ...
    SIGNOFF PASS jinju_hws_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    PASS hot_spots  no hot spot in build/signoff/jinju_hws_eco/ir
+
+Commit bb15d8f adds run 11's record, the drop maps and the ECO picture, and changes no other file.
+``make release`` on that commit, in the same checkout and build, ran the release bars of the ECO level against the record in 40 min, and is release 1.1:
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed, 177 s
+   PASS  ir           2 of 2 items passed, 1723 s
+   PASS  drc          3 of 3 items passed, 2064 s
+   PASS  mutants      2 of 2 items passed, 2405 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS jinju_hws_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS hot_spots  no hot spot in build/signoff/release/ir
+
+``.ci/run`` on a clean checkout of commit bb15d8f with an empty environment passed in 7 min 28 s.
 
 The table sets release 1.0 (run 09, commit b6d8507) against release 1.1 (run 11).
 Release 1.0's record keeps sign-off's setup slack at SS per mode and its hold slack at FF and SS only, and release 1.1's slacks are those of the frozen level, with the ECO level's where they differ.

@@ -123,7 +123,7 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - die 30,052
      - Run 10: area recovery in the queue scheduler and the retire unit
    * - 11
-     - e135072, record bb15d8f, clean checkout
+     - e135072, record bb15d8f (release 1.1), clean checkout
      - full sign-off of both levels, release 1.1
      - +0.063
      - 0.000

@@ -8,9 +8,9 @@ It is one flat hardened level, `jinju_hws`, with nine SRAM macros.
 
 The routed layout with its signal wiring is in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png), and the layout after the hot-spot ECO in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png).
 
-**Release 1.1 candidate: commit bb15d8f.** Release 1.1 is the area and power recovery of release 1.0: the queue scheduler and the retire unit were rebuilt, the RTL frozen again, and the smaller block laid out in a new outline with a new floorplan, clock-cell placement and bump pattern (runs 10 and 11).
+**Release 1.1 is commit bb15d8f.** Release 1.1 is the area and power recovery of release 1.0: the queue scheduler and the retire unit were rebuilt, the RTL frozen again, and the smaller block laid out in a new outline with a new floorplan, clock-cell placement and bump pattern (runs 10 and 11).
 Run 11's `make signoff` of commit e135072 from a clean checkout gave SIGNOFF PASS at `jinju_hws` (28 checks passed) and at `jinju_hws_eco` (29 passed), with every own check and the hot-spot check passing.
-Commit bb15d8f adds that run's record, against which `make release` compares the release run, and that run is not yet recorded here.
+Commit bb15d8f adds that run's record, and `make release` on it gave SIGNOFF PASS at `jinju_hws_eco` (30 passed, record 22 of 22) with the hot-spot check passing.
 **Release 1.0 is commit b6d8507** (run 09) and stays buildable: `git checkout b6d8507`, copy in the locked files, and run `make signoff` and `make release`.
 The block has two sign-off levels: `jinju_hws`, the frozen routed design, and `jinju_hws_eco`, the same database after a metal-only ECO that clears the power virus's hot spots; the hand-off views come from the second.
 The figures below come from run 11 (commit e135072, recorded in bb15d8f, [run records](runs/runs.rst), [record of runs 10 and 11](runs/r10_area_recovery.rst)), and release 1.0's from run 09.
