@@ -48,6 +48,7 @@ Registers and logic of the two units are two fifths of it.
 Each bank now sits behind a gate that opens only for the events that write it, so every gated edge loads the bank and no bit needs a hold multiplexer, and data registers whose every reader is qualified by a reset valid bit lose their reset (Block specification, Section 5.2).
 The registers that the round-robin masks load from every cycle, ``pick_queue`` and ``ctx_recheck_queue``, keep their reset.
 No function, queue, slot, core or check was cut, and no port changed.
+No state was moved from flops into a memory, since that is a change of the architecture that needs a port schedule of the macro at the full rate, a new pass through the fence-release budget and a review, and this release does not attempt it.
 
 .. table:: Changes and their gains, each unit alone
 
@@ -204,8 +205,22 @@ These reports come from the layout tool with one RC model, and sign-off's figure
 ================
 
 The power virus measures 26.50 mW on the release 1.1 layout against 25.96 mW in release 1.0, with the SRAMs at 13.99 against 13.88 mW.
-Sign-off's power run splits release 1.1's figure into 4.32 mW of clock network, 5.75 mW of registers, 2.44 mW of logic and 13.99 mW of SRAMs.
-Release 1.0's split was not recorded, so the rise of 0.43 mW outside the SRAMs is not assigned to a group.
+Sign-off's power run splits the two releases as the table below gives.
+Release 1.0's split comes from the same power run on its frozen layout, rebuilt from commit b6d8507 in this session, whose total equals its record (25.958 mW).
+
+.. table:: Power of the power virus by group, sign-off's power run, in mW
+
+   =================  ===========  ===========
+   Group              Release 1.0  Release 1.1
+   =================  ===========  ===========
+   Clock network      3.95         4.32
+   Registers          5.73         5.75
+   Logic              2.39         2.44
+   SRAMs              13.88        13.99
+   Total              25.96        26.50
+   =================  ===========  ===========
+
+Two thirds of the rise lies in the clock network, which now holds 872 clock gates against 369 and the delay cells of the early leaves, while the registers, nearly as many as before, draw the same.
 
 The worst drop of the frozen layout is 0.83% on VDD and 0.755% on VSS, against 1.10% and 0.94% in release 1.0.
 Placing every clock cell where a strap pair feeds it (Section 5) took the worst nodes off the SRAM clock buffers, and the new bump pattern brings every SRAM nearer its rail's bumps.
@@ -354,4 +369,5 @@ Release 1.0's clock gates are counted from its units: 245 in the two rebuilt uni
 - The SRAM timing views are typical only and the SRAM power is the specified 1.5 mW per macro, so paths and drops at the macros are estimates.
 - In test mode the gated banks load on every capture edge.
 - The doorbell slice sits about 100 um from its pins.
+- No per-queue or per-slot state was moved into a memory (Section 2), so the registers themselves stay the largest part of the size.
 - The what-if drop analysis of Section 8 is not part of the repository, and sign-off's power and drop runs give every judged figure.
