@@ -30,6 +30,13 @@ modes          = ["shift"]
 period_ns      = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.033]
 
+[[timing.clock]]
+name           = "*"
+modes          = ["capture"]
+period_ns      = 10.0               # scan capture at the tester's 100 MHz, both clocks on the same edges
+uncertainty_ns = [0.008, 0.033]
+optional       = true               # a level without the capture mode
+
 # Port budgets by interface
 [[timing.port]]
 name      = "disp_*"
