@@ -12,6 +12,7 @@ SIGNOFF_JOBS   ?= 4
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/feco.mk
 include flow/views.mk
 
 .PHONY: all ci bench units early signoff clean
@@ -124,7 +125,7 @@ clean:
 # input fails the check. Each prints one PASS or FAIL line.
 include tools/checks.mk
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD ?= build/checks
 RUN_CHECK    := python3 scripts/run_check.py
 
 # Inputs, each of which can be given on the command line
@@ -139,6 +140,7 @@ DROP_IR_DIR     ?=
 SLVT_NETLIST    ?= $(FLOW_RESULTS)/6_final.v
 PLACED_GP_ODB   ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CHECK_CASE      ?=
+CHECK_TB        ?= tb
 
 SIM_CELLS      := $(CHECKS_BUILD)/cells/asap7_cells.v
 SIM_CELL_FILES  = $(SIM_CELLS) tb/cells/ICGx1_ASAP7_75t_L.v $(sort $(wildcard rtl/sram_models/*.v))
@@ -177,17 +179,17 @@ own-scan-shift: $(SIM_CELLS)
 	    > $(CHECKS_BUILD)/scan/chains.log 2>&1 \
 	    || { echo "FAIL scan_shift  $$(tail -1 $(CHECKS_BUILD)/scan/chains.log)"; exit 1; }
 	@$(RUN_CHECK) scan_shift $(CHECKS_BUILD)/scan/sim.log 900 -- \
-	    $(call SIM_NETLIST,jinju_hws_scan_tb,$(SIM_CELL_FILES) $(SCAN_NETLIST) tb/scan/jinju_hws_scan_tb.sv,$(CHECKS_BUILD)/scan)
+	    $(call SIM_NETLIST,jinju_hws_scan_tb,$(SIM_CELL_FILES) $(SCAN_NETLIST) $(CHECK_TB)/scan/jinju_hws_scan_tb.sv,$(CHECKS_BUILD)/scan)
 
 # No control output unknown after reset, from X: RTL and synthesized netlist
 own-reset-x:
 	@$(RUN_CHECK) reset_x_rtl $(CHECKS_BUILD)/reset/rtl.log 300 -- \
-	    $(call SIM_RTL,jinju_hws_reset_tb,$(SIM_RTL_FILES) tb/reset/jinju_hws_reset_tb.sv,+check=reset_x_rtl)
+	    $(call SIM_RTL,jinju_hws_reset_tb,$(SIM_RTL_FILES) $(CHECK_TB)/reset/jinju_hws_reset_tb.sv,+check=reset_x_rtl)
 
 own-reset-x-netlist: $(SIM_CELLS)
 	$(call require,reset_x_netlist,$(RESET_NETLIST))
 	@$(RUN_CHECK) reset_x_netlist $(CHECKS_BUILD)/reset/netlist.log 900 -- \
-	    $(call SIM_NETLIST,jinju_hws_reset_tb,$(SIM_CELL_FILES) $(RESET_NETLIST) tb/reset/jinju_hws_reset_tb.sv,,+check=reset_x_netlist)
+	    $(call SIM_NETLIST,jinju_hws_reset_tb,$(SIM_CELL_FILES) $(RESET_NETLIST) $(CHECK_TB)/reset/jinju_hws_reset_tb.sv,,+check=reset_x_netlist)
 
 # Skew at the registers and port registers against the mean, SS and FF
 own-clock-skew:

@@ -41,10 +41,11 @@ ORFS = mkdir -p $(FLOW_BUILD) && flock $(FLOW_BUILD)/.orfs.lock \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_ORFS_VARS)
 
 # $(call mode_files,config,mode): a mode's constraint files as a sign-off
-# configuration lists them
-mode_files = $(shell python3 -c 'import sys, tomllib; \
-    modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
-    print(*next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2]))' $(1) $(2))
+# configuration lists them, with its [vars] filled in
+mode_files = $(shell python3 -c 'import sys, string, tomllib; \
+    config = tomllib.load(open(sys.argv[1], "rb")); \
+    files = next(mode["sdc"] for mode in config["mode"] if mode["name"] == sys.argv[2]); \
+    print(*(string.Template(name).substitute(config.get("vars", {})) for name in files))' $(1) $(2))
 
 # $(call stamp_in,folder,stage,files,words)
 define stamp_in

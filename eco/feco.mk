@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------
+# feco.mk  Functional ECO on the hot-spot ECO's database
+# ----------------------------------------------------------------------
+# Included from the project Makefile after eco.mk. The frozen design's
+# files stay as they are: the patches in eco/feco apply to a copy in
+# build/feco/src, whose design description is build/feco/design.json.
+# Each step reruns only when the content of its inputs changes.
+
+FECO_BUILD   ?= build/feco
+FECO_SRC     := $(FECO_BUILD)/src
+FECO_STAMPS  := $(FECO_BUILD)/stamps
+FECO_DESIGN  := $(FECO_BUILD)/design.json
+FECO_PATCHES := $(sort $(wildcard eco/feco/*.patch))
+
+# The frozen design's files that the copy starts from
+FECO_BASE_FILES = design.json $(sort $(wildcard rtl/*.v rtl/sram_models/*.v tb/*.sv tb/*/*.sv tb/*/*.v \
+                  model/*.sv constraints/*.sdc doc/*.rst))
+
+# $(call feco_stamp,step,files,words)
+feco_stamp = $(call stamp_in,$(FECO_STAMPS),$(1),$(2),$(3))
+
+.PHONY: feco feco-src feco-synth feco-stamps-force
+feco-stamps-force:
+
+# ======================================================================
+# Patched copy
+# ======================================================================
+# The whole copy is rebuilt from the frozen files and the patches, which
+# apply in name order and must apply without fuzz.
+feco-src: $(FECO_DESIGN)
+
+$(FECO_STAMPS)/src.sum: feco-stamps-force
+	$(call feco_stamp,src,$(FECO_BASE_FILES) $(FECO_PATCHES) eco/feco_design.py)
+
+$(FECO_DESIGN): $(FECO_STAMPS)/src.sum
+	@rm -rf $(FECO_SRC) && mkdir -p $(FECO_SRC)
+	@tar cf - $(FECO_BASE_FILES) | tar xf - -C $(FECO_SRC)
+	@for patch in $(FECO_PATCHES); do \
+	    patch -s -p1 -F0 --no-backup-if-mismatch -d $(FECO_SRC) < $$patch || { echo "FAIL $$patch"; exit 1; }; \
+	done
+	python3 eco/feco_design.py $(FECO_SRC)/design.json $(FECO_SRC) $@
+
+FECO_RTL_FILES = $(sort $(wildcard $(FECO_SRC)/rtl/*.v))
+
+# ======================================================================
+# Synthesis of the patched RTL
+# ======================================================================
+# The flow's own synthesis with the frozen design's settings, so that
+# every register keeps its name and the unchanged logic comes out alike.
+FECO_NETLIST := $(FECO_BUILD)/synth/jinju_hws.v
+
+feco-synth: $(FECO_NETLIST)
+
+$(FECO_STAMPS)/synth.sum: feco-stamps-force | $(FECO_DESIGN)
+	$(call feco_stamp,synth,$(FECO_DESIGN) $(FECO_RTL_FILES) tools/synth.tcl $(FLOW_SDC_ALL))
+
+$(FECO_NETLIST): $(FECO_STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(call SYNTH_RUN,$(@D),$(FLOW_SDC),$(FECO_RTL_FILES)) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(@D)/synth.log || true
+
+# ======================================================================
+# Sign-off of the functional ECO
+# ======================================================================
+# A full run of the ECO's configuration with its figures recorded, then
+# every own check on the ECO's results and the hot-spot check on its drop
+# reports. The target fails if any part fails.
+FECO_SIGNOFF_CONFIG := signoff/jinju_hws_feco.toml
+FECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/jinju_hws_feco
+FECO_CHECKS_BUILD   := build/checks_feco
+
+# The own checks' inputs at this level. Utilization is a figure of global
+# placement, which the ECO does not redo, so it reads the start's.
+FECO_CHECK_VARS = CHECKS_BUILD=$(FECO_CHECKS_BUILD) CHECK_TB=$(FECO_SRC)/tb \
+                  SCAN_NETLIST=$(FECO_VERILOG) SCAN_CHAINS=$(FECO_SCAN_CHAINS) \
+                  RESET_RTL_FILES="$(FECO_RTL_FILES)" RESET_NETLIST=$(FECO_NETLIST) \
+                  SKEW_ODB=$(FECO_ODB) SKEW_SPEF=$(FECO_SPEF) \
+                  DROP_ODB=$(FECO_ODB) DROP_IR_DIR=$(FECO_SIGNOFF_OUT)/ir \
+                  SLVT_NETLIST=$(FECO_VERILOG) \
+                  HOT_SPOT_ODB=$(FECO_ODB) HOT_SPOT_IR_DIR=$(FECO_SIGNOFF_OUT)/ir
+
+.PHONY: signoff-feco feco-own-checks feco-ir-maps
+
+signoff-feco: feco
+	@status=0; \
+	$(SIGNOFF) run $(FECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(FECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory feco-own-checks || status=1; \
+	$(MAKE) --no-print-directory feco-ir-maps || status=1; \
+	exit $$status
+
+feco-own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS) own-scan-capture check-hot-spots; do \
+	    $(MAKE) --no-print-directory -s $$check $(FECO_CHECK_VARS) || failed=1; \
+	done; \
+	exit $$failed
+
+feco-ir-maps:
+	@for net in VDD VSS; do \
+	    python3 scripts/ir_map.py $$net $(FECO_SIGNOFF_OUT)/ir/$$net.voltage.csv $(FECO_SIGNOFF_CONFIG) \
+	        runs/jinju_hws_feco_ir_$$(echo $$net | tr A-Z a-z).png --run $(FECO_SIGNOFF_OUT) || exit 1; \
+	done
