@@ -449,52 +449,49 @@ The estimate by unit is given below, for ``NUM_CORES`` = 64, without taps and fi
 The estimate proved low, and ``NUM_CORES`` is 48, the smallest value accepted, because every core fewer removes a row of occupancy counters and comparators.
 The first synthesis gave 74,403 cells at 64 cores and 70,273 at 48 (run 01).
 
-The table below sets the plan beside each unit synthesized alone at 64 cores (run 01) and beside the registers and clock gates that each unit holds in the placed design at 48 cores (run 07).
-Flat synthesis names only registers and clock gates by their unit, so the logic between them is counted as one figure further down.
+The placed design of release 1.1 holds 68,821 cells without taps and fill.
+The table below sets the estimate beside it, unit by unit, and is the size that a later plan should start from.
+Registers and clock gates carry their unit's instance name.
+A logic cell is counted with the unit of the cells that it feeds, by the rule that gives the fences their cells (Section 8), and the cells that layout adds are counted by kind.
 
-.. table:: Size by unit, planned and measured
+.. table:: Size by unit, estimate and placed design of release 1.1
 
-   ==================  ===============================  ===========================  ===========================
-   Unit                Plan (instances)                 Alone at 64 cores, run 01    Registers and clock gates,
-                                                                                     placed, run 07
-   ==================  ===============================  ===========================  ===========================
-   ``hws_qsched``      8,000 with doorbell and context  21,299                       3,894
-   ``hws_retire``      5,000                            18,224                       5,318
-   ``hws_occ``         14,000                           17,168                       1,788
-   ``hws_parser``      4,000                            5,137                        1,075
-   ``hws_doorbell``    (with the scheduler)             2,733                        917
-   ``hws_mbist``       4,000                            1,937                        91
-   ``hws_grid``        3,500 with dispatch              1,648                        382
-   ``hws_dep``         3,000                            1,582                        216
-   ``hws_qctx``        (with the scheduler)             1,448                        289
-   ``hws_pktbuf``      3,000 with fetch                 1,309                        507
-   ``hws_fetch``       (with the packet buffer)         938                          231
-   ``hws_cfg_regs``    2,500 with the ring              734                          156
-   ``hws_cfg_ring``    (with the registers)             504                          121
-   ``hws_disp``        (with the grid)                  436                          144
-   ``hws_kdesc``       (with the grid)                  (not run alone)              128
-   ==================  ===============================  ===========================  ===========================
+   ==================================================  ==========  ==============  ==========
+   Unit                                                Estimate    Registers and   Placed
+                                                                   clock gates
+   ==================================================  ==========  ==============  ==========
+   Occupancy                                           14,000      1,788           12,569
+   Queue state, scheduler, doorbell                    8,000       5,423           19,214
+   Retire                                              5,000       5,492           13,413
+   Parser and slot free list                           4,000       1,075           5,227
+   MBIST                                               4,000       91              1,160
+   Fetch, packet buffer control, AXI slices            3,000       738             2,379
+   Dependency tracker and wake                         3,000       216             1,227
+   Grid partitioner, dispatch                          3,500       654             2,180
+   Configuration ring, registers, crossing             2,500       285             1,197
+   Clock tree                                          1,000                       1,150
+   Hold and repair buffers                             6,000                       7,849
+   Port buffers, lockup latches, tie cells             (none)                      1,256
+   Total                                               54,000      15,762          68,821
+   ==================================================  ==========  ==============  ==========
 
-The placed design of run 07 holds 78,502 cells without taps and fill.
-The table below splits them by the step that made them.
+The units that part from the estimate do so for the reasons below, and the clock tree is near its own.
 
-.. table:: Placed cells by origin, run 07
+- The occupancy array is under its estimate only because it tracks 48 cores rather than 64, since its per-core counters of free waves, registers and local memory and their fit comparators grow with the cores (17,168 cells alone at 64 cores, run 01).
+- The scheduler, the doorbell slice and the queue-context unit keep about 56 bits of state for each of the 64 queues in flops, and around those 5,423 registers and clock gates lie their load enables and next state, the read multiplexers over the per-queue arrays and about 2,100 cells of per-queue comparators for the pending flag and the wake match.
+- The retire unit holds its 128-entry per-slot list (next pointer, queue and event), the tail pointers, the response ring and the write-back queue in 5,492 registers and clock gates, and most of its logic is their load enables and the read multiplexers over the slot arrays.
+- The parser adds to the estimate a multiplier that forms a kernel's workgroup total from its three 16-bit grid dimensions and a first-one search over the 128-slot free map.
+- The memory BIST is a quarter of its estimate, because each of its nine engines is only an address counter, a few state bits and a compare against all-zero or all-one data.
+- The fetcher and the packet buffer control keep the packets in the two packet-buffer macros, so beyond the AXI read slice they hold little more than the state of the 16 slots.
+- The dependency tracker keeps the events in their two macros, so its logic is the bank arbitration, one 64-bit incrementer with forwarding, the clearing sweep and the wake broadcast.
+- The grid partitioner reads each descriptor from its macros and holds only its launch queue, one descriptor ahead and the walk counters, and the dispatch unit holds only its credit counter and output registers.
+- The ring node shifts one byte a cycle and holds one frame's fields, and the register file decodes a few address ranges and takes its fields from the other units, so the two come to half their estimate.
+- The estimate counted hold and scan repair only, but timing and design repair adds 4,570 buffers beside 3,279 hold buffers, of which 1,530 come with the clock tree and 1,749 at global route.
+- The estimate had no row for the port buffers or for the 46 lockup latches and tie cells.
+  The 1,210 port buffers include 602 that global placement puts back behind ports whose buffer it had replaced, and the table by origin below counts those 602 with the logic from synthesis.
 
-   ==========================================  ==========  ==========
-   Origin                                      Plan        Placed
-   ==========================================  ==========  ==========
-   Logic from synthesis                        (in units)  54,335
-   Registers, latches and clock gates          (in units)  15,266
-   Timing and design repair buffers                        4,031
-   Hold buffers                                6,000       2,848
-   Clock tree                                  1,000       1,377
-   Port buffers                                            601
-   Scan lockup latches and tie cells                       44
-   Total                                       54,000      78,502
-   ==========================================  ==========  ==========
-
-The count was held up by the queue scheduler and the retire unit, which were two to three times their estimates, because they keep about 56 bits of state for each of the 64 queues and a per-slot list of 128 entries in flops, each flop with a synchronous reset and a hold multiplexer, with the multiplexers that walk them.
-The hold buffers were 7,459 in the first routed design (run 05); run 07 needs 2,848 after the causes in Section 10 were removed.
+In release 1.0 the count was held up by the queue scheduler and the retire unit, which were two to three times their estimates, because they kept about 56 bits of state for each of the 64 queues and a per-slot list of 128 entries in flops, each flop with a synchronous reset and a hold multiplexer, with the multiplexers that walk them.
+The hold buffers were 7,459 in the first routed design (run 05), and 2,848 in release 1.0 after the causes in Section 10 were removed.
 
 Release 1.1 rebuilt those two units (run 10): each bank loads behind a clock gate that opens only for its writes, so no bit keeps a hold multiplexer, and data registers that a reset valid bit qualifies take no reset (Section 5.2).
 Each synthesized alone, the scheduler went from 21,292 to 16,994 cells and the retire unit from 20,062 to 13,252, and the whole block from 69,196 to 58,439 cells at synthesis.
@@ -515,10 +512,9 @@ The table below sets the placed design of release 1.1 by origin beside release 1
    Total                                       78,502       68,821
    ==========================================  ===========  ===========
 
-Of the release 1.1 hold buffers, 1,530 come with the clock tree and 1,749 at global route.
 The registers, latches and clock gates include 872 clock gates, 748 of them in the two rebuilt units.
-The size stays above the estimate.
-What holds it up is one flop and usually one output inverter per register bit, since the kit's scan flop has only an inverted output, the occupancy array's per-core counters and comparators (16,495 cells alone), the scheduler's per-queue comparators, and the repair and hold buffers; only removing function would bring it near 50,000.
+The size target of about 50,000 placed cells stays missed, with 68,821 at release 1.1.
+What holds it up is the 15,762 registers and clock gates with their output inverters, since the kit's scan flop has only an inverted output, the occupancy array's per-core counters and comparators, the scheduler's per-queue logic, and 7,849 hold and repair buffers, and only removing function would bring it near 50,000.
 
 8 Floorplan
 ===========
