@@ -38,7 +38,7 @@ The headline figures are listed below.
 The ports, registers and formats that the block's users see are specified in the Jinju-HWS Interface Specification.
 This document covers the block's own structure: units, memories, pipelines, clocks, resets, floorplan, power grid and test.
 
-The RTL is frozen at commit a898d0b, whose RTL files are unchanged since commit 3de3ce7.
+The RTL of release 1.1 is frozen at commit 3e7089a.
 Later changes to the design are made as ECOs on the routed database.
 
 2 Operation
@@ -451,8 +451,9 @@ The first synthesis gave 74,403 cells at 64 cores and 70,273 at 48 (run 01).
 
 The placed design of release 1.1 holds 68,821 cells without taps and fill.
 The table below sets the estimate beside it, unit by unit, and is the size that a later plan should start from.
-Registers and clock gates carry their unit's instance name.
+Registers, clock gates and SRAMs carry their unit's instance name.
 A logic cell is counted with the unit of the cells that it feeds, by the rule that gives the fences their cells (Section 8), and the cells that layout adds are counted by kind.
+The placed figures are the output of ``scripts/placed_cells_by_unit.py --units`` on release 1.1's hot-spot ECO database, with the connections taken from the routed netlist.
 
 .. table:: Size by unit, estimate and placed design of release 1.1
 
@@ -461,14 +462,14 @@ A logic cell is counted with the unit of the cells that it feeds, by the rule th
                                                                    clock gates
    ==================================================  ==========  ==============  ==========
    Occupancy                                           14,000      1,788           12,569
-   Queue state, scheduler, doorbell                    8,000       5,423           19,214
-   Retire                                              5,000       5,492           13,413
-   Parser and slot free list                           4,000       1,075           5,227
-   MBIST                                               4,000       91              1,160
-   Fetch, packet buffer control, AXI slices            3,000       738             2,379
-   Dependency tracker and wake                         3,000       216             1,227
-   Grid partitioner, dispatch                          3,500       654             2,180
-   Configuration ring, registers, crossing             2,500       285             1,197
+   Queue state, scheduler, doorbell                    8,000       5,423           19,230
+   Retire                                              5,000       5,492           13,561
+   Parser and slot free list                           4,000       1,075           4,932
+   MBIST                                               4,000       91              1,136
+   Fetch, packet buffer control, AXI slices            3,000       738             2,390
+   Dependency tracker and wake                         3,000       216             1,168
+   Grid partitioner, dispatch                          3,500       654             2,403
+   Configuration ring, registers, crossing             2,500       285             1,177
    Clock tree                                          1,000                       1,150
    Hold and repair buffers                             6,000                       7,849
    Port buffers, lockup latches, tie cells             (none)                      1,256
@@ -487,8 +488,8 @@ The units that part from the estimate do so for the reasons below, and the clock
 - The grid partitioner reads each descriptor from its macros and holds only its launch queue, one descriptor ahead and the walk counters, and the dispatch unit holds only its credit counter and output registers.
 - The ring node shifts one byte a cycle and holds one frame's fields, and the register file decodes a few address ranges and takes its fields from the other units, so the two come to half their estimate.
 - The estimate counted hold and scan repair only, but timing and design repair adds 4,570 buffers beside 3,279 hold buffers, of which 1,530 come with the clock tree and 1,749 at global route.
-- The estimate had no row for the port buffers or for the 46 lockup latches and tie cells.
-  The 1,210 port buffers include 602 that global placement puts back behind ports whose buffer it had replaced, and the table by origin below counts those 602 with the logic from synthesis.
+- The estimate had no row for the 1,210 port buffers or for the 46 lockup latches and tie cells.
+  Of the port buffers, 602 are put back after global placement behind ports whose buffer it had replaced.
 
 In release 1.0 the count was held up by the queue scheduler and the retire unit, which were two to three times their estimates, because they kept about 56 bits of state for each of the 64 queues and a per-slot list of 128 entries in flops, each flop with a synchronous reset and a hold multiplexer, with the multiplexers that walk them.
 The hold buffers were 7,459 in the first routed design (run 05), and 2,848 in release 1.0 after the causes in Section 10 were removed.
@@ -502,12 +503,12 @@ The table below sets the placed design of release 1.1 by origin beside release 1
    ==========================================  ===========  ===========
    Origin                                      Release 1.0  Release 1.1
    ==========================================  ===========  ===========
-   Logic from synthesis                        54,335       43,406
+   Logic from synthesis                        53,740       42,804
    Registers, latches and clock gates          15,266       15,762
    Timing and design repair buffers            4,031        4,570
    Hold buffers                                2,848        3,279
    Clock tree                                  1,377        1,150
-   Port buffers                                601          608
+   Port buffers                                1,196        1,210
    Scan lockup latches and tie cells           44           46
    Total                                       78,502       68,821
    ==========================================  ===========  ===========

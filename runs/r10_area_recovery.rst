@@ -39,7 +39,7 @@ The tail pointers (448 bits, one gate per pair of queues) and the response ring 
 In the scheduler, one gate per queue opened for five kinds of event, so the read index, wait event, held slot, error code and control bits (2,240 bits) all kept hold multiplexers and resets.
 The per-queue comparators of the pending flag and the wake match (about 2,100 cells), the configuration status read (about 1,000) and the round-robin picks serve the function and stay.
 
-Release 1.0's placed design by origin is in the Block specification, Section 7: 54,335 cells of logic, 15,266 registers, latches and clock gates, 4,031 repair buffers, 2,848 hold buffers, 1,377 clock-tree cells, 601 port buffers and 44 lockup latches and tie cells.
+Release 1.0's placed design by origin is in the Block specification, Section 7: 53,740 cells of logic, 15,266 registers, latches and clock gates, 4,031 repair buffers, 2,848 hold buffers, 1,377 clock-tree cells, 1,196 port buffers and 44 lockup latches and tie cells.
 Registers and logic of the two units are two fifths of it.
 
 2 Changes
@@ -329,14 +329,14 @@ Release 1.0's record keeps sign-off's setup slack at SS per mode and its hold sl
    Figure                                     Release 1.0          Release 1.1
    =========================================  ===================  ===========================
    Placed cells without taps and fill         78,502               68,821
-   Logic from synthesis                       54,335               43,406
+   Logic from synthesis                       53,740               42,804
    Registers, latches and clock gates         15,266               15,762
    Registers at synthesis                     14,438               14,432
    Clock gates                                369                  872
    Timing and design repair buffers           4,031                4,570
    Hold buffers                               2,848                3,279
    Clock tree                                 1,377                1,150
-   Port buffers, lockup latches and ties      645                  654
+   Port buffers, lockup latches and ties      1,240                1,256
    Standard-cell area                         11,800.9 um2         10,929.5 um2
    Die                                        31,797 um2           30,052 um2
    Utilization after global placement         54.2%                54.2%
