@@ -19,7 +19,10 @@ FECO_BASE_FILES = design.json $(sort $(wildcard rtl/*.v rtl/sram_models/*.v tb/*
 # $(call feco_stamp,step,files,words)
 feco_stamp = $(call stamp_in,$(FECO_STAMPS),$(1),$(2),$(3))
 
-.PHONY: feco feco-src feco-synth feco-stamps-force
+# The ECO's sign-off configuration, whose modes the layout stages time
+FECO_SIGNOFF_CONFIG := signoff/jinju_hws_feco.toml
+
+.PHONY: feco feco-src feco-synth feco-hold feco-stamps-force
 feco-stamps-force:
 
 # ======================================================================
@@ -39,6 +42,10 @@ $(FECO_DESIGN): $(FECO_STAMPS)/src.sum
 	    patch -s -p1 -F0 --no-backup-if-mismatch -d $(FECO_SRC) < $$patch || { echo "FAIL $$patch"; exit 1; }; \
 	done
 	python3 eco/feco_design.py $(FECO_SRC)/design.json $(FECO_SRC) $@
+
+# A file of the copy is there once the copy is written.
+$(FECO_SRC)/%: $(FECO_DESIGN)
+	@test -e $@
 
 FECO_RTL_FILES = $(sort $(wildcard $(FECO_SRC)/rtl/*.v))
 
@@ -61,12 +68,16 @@ $(FECO_NETLIST): $(FECO_STAMPS)/synth.sum
 	@grep -E "FLOW-040" $(@D)/synth.log || true
 
 # ======================================================================
+# Layout stages after the patch
+# ======================================================================
+include eco/feco_layout.mk
+
+# ======================================================================
 # Sign-off of the functional ECO
 # ======================================================================
 # A full run of the ECO's configuration with its figures recorded, then
 # every own check on the ECO's results and the hot-spot check on its drop
 # reports. The target fails if any part fails.
-FECO_SIGNOFF_CONFIG := signoff/jinju_hws_feco.toml
 FECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/jinju_hws_feco
 FECO_CHECKS_BUILD   := build/checks_feco
 
@@ -91,7 +102,7 @@ signoff-feco: feco
 
 feco-own-checks:
 	@failed=0; \
-	for check in $(OWN_CHECKS) own-scan-capture check-hot-spots; do \
+	for check in $(OWN_CHECKS) own-scan-capture own-gate-test-enable check-hot-spots; do \
 	    $(MAKE) --no-print-directory -s $$check $(FECO_CHECK_VARS) || failed=1; \
 	done; \
 	exit $$failed
@@ -101,3 +112,17 @@ feco-ir-maps:
 	    python3 scripts/ir_map.py $$net $(FECO_SIGNOFF_OUT)/ir/$$net.voltage.csv $(FECO_SIGNOFF_CONFIG) \
 	        runs/jinju_hws_feco_ir_$$(echo $$net | tr A-Z a-z).png --run $(FECO_SIGNOFF_OUT) || exit 1; \
 	done
+
+# ======================================================================
+# Continuous integration of the ECO level
+# ======================================================================
+# The patched copy's bench, design rules, coverage and mutants, and its
+# constraints on the synthesized patched netlist, which CI does not lay
+# out.
+.PHONY: feco-bench feco-early
+
+feco-bench: $(FECO_DESIGN)
+	$(SIGNOFF) run $(FECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/feco_bench
+
+feco-early: $(FECO_NETLIST) macro-power-libs
+	$(SIGNOFF) run $(FECO_SIGNOFF_CONFIG) --early $(FECO_NETLIST) --out $(SIGNOFF_OUT)/feco_early

@@ -1,18 +1,16 @@
 # ----------------------------------------------------------------------
 # feco_layout.mk  Layout stages of the functional ECO
 # ----------------------------------------------------------------------
-# Read after eco/eco.mk. The patch stage leaves FECO_PATCH_ODB with its
+# Included from eco/feco.mk. The patch stage leaves FECO_PATCH_ODB with its
 # new cells in FECO_PATCH_CELLS and the nets whose pins changed in
 # FECO_PATCH_NETS, one name a line. Each stage below reads the database of
 # the one before, keeps its own in build/feco, and reruns only when the
 # content of its inputs changes, as in flow/flow.mk.
 
-FECO_BUILD        ?= build/feco
 FECO_PATCH_ODB    ?= $(FECO_BUILD)/jinju_hws_patched.odb
 FECO_PATCH_CELLS  ?= $(FECO_BUILD)/patch_cells.txt
 FECO_PATCH_NETS   ?= $(FECO_BUILD)/patch_nets.txt
 FECO_START_SDC    ?= $(ECO_START_SDC)
-FECO_CAPTURE_SDC  ?= constraints/jinju_hws_capture.sdc
 FECO_VARIANT      ?= feco
 FECO_RC_RULES      = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
@@ -21,27 +19,20 @@ FECO_RC_RULES      = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 FECO_ROUTE_THREADS = 6
 FECO_THREADS       = 4
 
-FECO_STAMPS    := $(FECO_BUILD)/stamps
 FECO_ODB       := $(FECO_BUILD)/jinju_hws_feco.odb
 FECO_DEF       := $(FECO_BUILD)/jinju_hws_feco.def
 FECO_VERILOG   := $(FECO_BUILD)/jinju_hws_feco.v
+FECO_SPEF      := $(FECO_BUILD)/jinju_hws_feco.spef
 FECO_GDS       := $(FECO_BUILD)/jinju_hws_feco.gds
 FECO_PICTURE   := $(FECO_BUILD)/jinju_hws_feco.png
 FECO_RESULTS    = $(ECO_WORK_HOME)/results/asap7/jinju_hws/$(FECO_VARIANT)
 
-# Hold is timed in every mode of the ECO's sign-off configuration, and in
-# capture once its constraint file exists.
-FECO_MODES   := func shift bist $(if $(wildcard $(FECO_CAPTURE_SDC)),capture)
+# Hold is timed in every mode of the ECO's sign-off configuration.
+FECO_MODES   := func shift bist capture
 FECO_CORNERS := ff ss
-feco_mode_sdc = $(if $(filter capture,$(1)),$(FECO_CAPTURE_SDC) constraints/jinju_hws_scan.sdc,$(call mode_files,$(ECO_SIGNOFF_CONFIG),$(1)))
+feco_mode_sdc = $(call mode_files,$(FECO_SIGNOFF_CONFIG),$(1))
 
-# $(call feco_stamp,step,files,words)
-feco_stamp = $(call stamp_in,$(FECO_STAMPS),$(1),$(2),$(3))
-
-.PHONY: feco feco-hold feco-stamps-force
-feco-stamps-force:
-
-feco: $(FECO_GDS) $(FECO_PICTURE)
+feco: $(FECO_GDS) $(FECO_PICTURE) $(FECO_SPEF)
 
 # ======================================================================
 # Placement and routing
@@ -199,6 +190,13 @@ $(FECO_ODB): private TOOL_THREADS = $(FECO_THREADS)
 
 $(FECO_DEF) $(FECO_VERILOG): $(FECO_ODB)
 	@test -s $@
+
+# Parasitics of the final database, for the own skew check
+$(FECO_SPEF): $(FECO_ODB) flow/views_spef.tcl
+	HWS_ODB=$(FECO_ODB) HWS_RC_RULES=$(FECO_RC_RULES) HWS_RC_MODEL=0 HWS_SPEF=$@ \
+	    $(call LAYOUT_RUN,flow/views_spef.tcl) > $(FECO_BUILD)/final_spef.log 2>&1 \
+	    || { tail -20 $(FECO_BUILD)/final_spef.log; rm -f $@; exit 1; }
+$(FECO_SPEF): private TOOL_THREADS = $(FECO_THREADS)
 
 # ======================================================================
 # GDS
