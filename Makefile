@@ -27,7 +27,7 @@ $(FLOW_RESULTS)/6_final.odb $(FINAL_GDS): $(FINAL_DEF)
 # ======================================================================
 # Continuous integration
 # ======================================================================
-ci: bench units place check-place-cases equivalence early check-floorplan
+ci: bench feco-bench units place check-place-cases equivalence early early-eco feco-early check-floorplan
 
 # Testbench, design rules, coverage (from the RTL freeze on) and mutants
 # on the RTL
@@ -84,6 +84,12 @@ units:
 # sign-off configuration come from make macro-power-libs
 early: $(PLACED_DEF) macro-power-libs
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# The hot-spot ECO adds only supply metal, so its level is held to its
+# constraints on the same placed layout.
+.PHONY: early-eco
+early-eco: $(PLACED_DEF) macro-power-libs
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early_eco
 
 # ======================================================================
 # Sign-off
@@ -180,6 +186,43 @@ own-scan-shift: $(SIM_CELLS)
 	    || { echo "FAIL scan_shift  $$(tail -1 $(CHECKS_BUILD)/scan/chains.log)"; exit 1; }
 	@$(RUN_CHECK) scan_shift $(CHECKS_BUILD)/scan/sim.log 900 -- \
 	    $(call SIM_NETLIST,jinju_hws_scan_tb,$(SIM_CELL_FILES) $(SCAN_NETLIST) $(CHECK_TB)/scan/jinju_hws_scan_tb.sv,$(CHECKS_BUILD)/scan)
+
+# One capture edge between two shifts: a flop whose clock gate has ENA at
+# 0 for the capture edge keeps the bit shifted in. The check and the one
+# below belong to the functional ECO's bench, so they run at its level
+# (CHECK_TB of the patched copy).
+.PHONY: own-scan-capture own-gate-test-enable check-scan-capture-case
+
+own-scan-capture: $(SIM_CELLS)
+	$(call require,scan_capture,$(SCAN_NETLIST))
+	$(call require,scan_capture,$(SCAN_CHAINS))
+	$(call require,scan_capture,$(CHECK_TB)/scan/jinju_hws_scan_capture_tb.sv)
+	@mkdir -p $(CHECKS_BUILD)/scan_capture
+	@python3 scripts/scan_capture_params.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan_capture/scan_gates.svh \
+	    > $(CHECKS_BUILD)/scan_capture/gates.log 2>&1 \
+	    || { echo "FAIL scan_capture  $$(tail -1 $(CHECKS_BUILD)/scan_capture/gates.log)"; exit 1; }
+	@$(RUN_CHECK) scan_capture $(CHECKS_BUILD)/scan_capture/sim.log 900 -- \
+	    $(call SIM_NETLIST,jinju_hws_scan_capture_tb,$(SIM_CELL_FILES) $(SCAN_NETLIST) $(CHECK_TB)/scan/jinju_hws_scan_capture_tb.sv,$(CHECKS_BUILD)/scan_capture)
+
+# Every clock gate of the RTL passes the clock in shift and follows its
+# enable in capture
+own-gate-test-enable:
+	$(call require,gate_test_enable,$(CHECK_TB)/scan/jinju_hws_gate_tb.sv)
+	@$(RUN_CHECK) gate_test_enable $(CHECKS_BUILD)/gates/rtl.log 300 -- \
+	    $(call SIM_RTL,jinju_hws_gate_tb,$(SIM_RTL_FILES) $(CHECK_TB)/scan/jinju_hws_gate_tb.sv,)
+
+# The capture run on the frozen design's netlist, whose clock gates take
+# test_mode at their test enable, must fail on flops behind closed gates.
+check-scan-capture-case: $(FECO_DESIGN)
+	@log=$(CHECKS_BUILD)/scan_capture_case.log; mkdir -p $(CHECKS_BUILD); \
+	if $(MAKE) --no-print-directory -s own-scan-capture CHECKS_BUILD=$(CHECKS_BUILD)/capture_case \
+	       CHECK_TB=$(FECO_SRC)/tb > $$log 2>&1; then \
+	    echo "FAIL scan_capture_case  the frozen netlist passed"; exit 1; \
+	elif grep -qE "^FAIL scan_capture .*flops behind gates with ENA 0 changed" $$log; then \
+	    echo "PASS scan_capture_case  $$(grep '^FAIL scan_capture' $$log | sed 's/^FAIL scan_capture *//')"; \
+	else \
+	    echo "FAIL scan_capture_case  stopped without the closed-gate fault"; tail -5 $$log; exit 1; \
+	fi
 
 # No control output unknown after reset, from X: RTL and synthesized netlist
 own-reset-x:
