@@ -7,9 +7,6 @@
 # the one before, keeps its own in build/feco, and reruns only when the
 # content of its inputs changes, as in flow/flow.mk.
 
-FECO_PATCH_ODB    ?= $(FECO_BUILD)/jinju_hws_patched.odb
-FECO_PATCH_CELLS  ?= $(FECO_BUILD)/patch_cells.txt
-FECO_PATCH_NETS   ?= $(FECO_BUILD)/patch_nets.txt
 FECO_START_SDC    ?= $(ECO_START_SDC)
 FECO_VARIANT      ?= feco
 FECO_RC_RULES      = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
