@@ -15,8 +15,8 @@
 # Filler window around a new cell's first location, in sites either side
 # beyond its own width and in rows above and below, widened step by step
 # for a cell that finds no place
-set window_sites  {8 24 48 96 160 240}
-set window_rows   {1 2 3 4 6 8}
+set window_sites  {8 24 48 96 160 240 400 600}
+set window_rows   {1 2 3 4 6 8 12 16}
 
 # Clearance from held M2 metal, and the reach on either side of an M1
 # pin that an M2 access wire needs
