@@ -94,20 +94,24 @@ early-eco: $(PLACED_DEF) macro-power-libs
 # ======================================================================
 # Sign-off
 # ======================================================================
-# The whole flow to GDS, the ECO and the views, then both levels side by
-# side: a full sign-off run of the frozen design with the own checks and
-# drop maps on its results, and a full run of the ECO with the hot-spot
-# check. Both runs record their figures in runs/signoff.csv, each its own
-# level's rows. Every part runs, and the target fails if any of them
-# failed. make release follows once the record is committed.
+# The whole flow to GDS, both ECOs and the views, then the three levels
+# in two chains side by side, since three whole runs at once do not fit
+# in memory: the frozen design's full run with the own checks and drop
+# maps, followed by the hot-spot ECO's run with the hot-spot check; and
+# the functional ECO's run with every own check at its level. Each run
+# records its figures in runs/signoff.csv, its own level's rows. Every
+# part runs, and the target fails if any of them failed. make release
+# follows once the record is committed.
 signoff: all
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_OUT)/signoff-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-feco > $(SIGNOFF_OUT)/signoff-feco.log 2>&1 & feco=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks DROP_IR_DIR=$(SIGNOFF_OUT)/full/ir || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
-	wait $$eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_OUT)/signoff-eco.log 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/signoff-eco.log; \
+	wait $$feco || status=1; \
+	cat $(SIGNOFF_OUT)/signoff-feco.log; \
 	exit $$status
 
 # Drop maps of both rails from the full run's static IR analysis

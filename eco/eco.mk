@@ -124,8 +124,7 @@ $(ECO_PICTURE): $(ECO_DEF) eco/picture.tcl
 # ======================================================================
 # A full run of the ECO's configuration with its figures recorded, then
 # the hot-spot check on its drop reports. The target fails if either
-# fails. The release run takes none of the record's figures as new: it
-# compares them, so it is a target of its own.
+# fails.
 ECO_SIGNOFF_CONFIG := signoff/jinju_hws_eco.toml
 ECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/jinju_hws_eco
 
@@ -134,16 +133,6 @@ signoff-eco: eco
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --record \
 	    --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-hot-spots HOT_SPOT_IR_DIR=$(ECO_SIGNOFF_OUT)/ir || status=1; \
-	exit $$status
-
-# The release bars on the ECO, against the committed record of both
-# levels, and the hot-spot check on its drop reports
-.PHONY: release
-release: eco
-	@status=0; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --release \
-	    --out $(SIGNOFF_OUT)/release || status=1; \
-	$(MAKE) --no-print-directory check-hot-spots HOT_SPOT_IR_DIR=$(SIGNOFF_OUT)/release/ir || status=1; \
 	exit $$status
 
 # ======================================================================
