@@ -46,19 +46,20 @@ $(FECO_BUILD)/$(1)_placed.odb: $(FECO_STAMPS)/$(1)_place.sum
 	@rm -f $$@ $(FECO_BUILD)/$(1)_placed.def
 	HWS_ODB=$(2) HWS_NEW_CELLS=$(3) HWS_CHANGED_NETS=$(4) HWS_PLACED_ODB=$$@ \
 	    HWS_PLACED_DEF=$(FECO_BUILD)/$(1)_placed.def HWS_PLACE_REPORT=$(FECO_BUILD)/$(1)_place.rpt \
+	    HWS_ROUTE_NETS=$(FECO_BUILD)/$(1)_route_nets.txt \
 	    $$(call LAYOUT_RUN,eco/feco_place.tcl) > $(FECO_BUILD)/$(1)_place.log 2>&1 \
 	    || { tail -20 $(FECO_BUILD)/$(1)_place.log; exit 1; }
 	@grep "^feco_place: .* placed" $(FECO_BUILD)/$(1)_place.log
 
-$(FECO_BUILD)/$(1)_placed.def: $(FECO_BUILD)/$(1)_placed.odb
+$(FECO_BUILD)/$(1)_placed.def $(FECO_BUILD)/$(1)_route_nets.txt: $(FECO_BUILD)/$(1)_placed.odb
 	@test -s $$@
 
 $(FECO_STAMPS)/$(1)_scratch.sum: feco-stamps-force | $(FECO_BUILD)/$(1)_placed.def
-	$$(call feco_stamp,$(1)_scratch,$(FECO_BUILD)/$(1)_placed.def $(4) eco/feco_route_scratch.tcl eco/feco_wires.tcl,$(FECO_ROUTE_THREADS))
+	$$(call feco_stamp,$(1)_scratch,$(FECO_BUILD)/$(1)_placed.def $(FECO_BUILD)/$(1)_route_nets.txt eco/feco_route_scratch.tcl eco/feco_wires.tcl,$(FECO_ROUTE_THREADS))
 
 $(FECO_BUILD)/$(1)_wires.txt: $(FECO_STAMPS)/$(1)_scratch.sum
 	@rm -f $$@
-	HWS_DEF=$(FECO_BUILD)/$(1)_placed.def HWS_CHANGED_NETS=$(4) HWS_WIRES=$$@.new \
+	HWS_DEF=$(FECO_BUILD)/$(1)_placed.def HWS_CHANGED_NETS=$(FECO_BUILD)/$(1)_route_nets.txt HWS_WIRES=$$@.new \
 	    HWS_DRC=$(FECO_BUILD)/$(1)_route_drc.rpt \
 	    $$(call LAYOUT_RUN,eco/feco_route_scratch.tcl) > $(FECO_BUILD)/$(1)_route_scratch.log 2>&1 \
 	    || { grep -E "^feco_route|DRT-1231|Violations left" $(FECO_BUILD)/$(1)_route_scratch.log; \
@@ -68,11 +69,11 @@ $(FECO_BUILD)/$(1)_wires.txt: $(FECO_STAMPS)/$(1)_scratch.sum
 
 $(FECO_STAMPS)/$(1)_route.sum: feco-stamps-force | $(FECO_BUILD)/$(1)_wires.txt
 	$$(call feco_stamp,$(1)_route,$(FECO_BUILD)/$(1)_placed.odb $(FECO_BUILD)/$(1)_placed.def \
-	    $(FECO_BUILD)/$(1)_wires.txt $(4) eco/feco_route.tcl eco/feco_wires.tcl,$(FECO_THREADS))
+	    $(FECO_BUILD)/$(1)_wires.txt $(FECO_BUILD)/$(1)_route_nets.txt eco/feco_route.tcl eco/feco_wires.tcl,$(FECO_THREADS))
 
 $(FECO_BUILD)/$(1)_routed.odb: $(FECO_STAMPS)/$(1)_route.sum
 	@rm -f $$@ $(FECO_BUILD)/$(1)_routed.def
-	HWS_ODB=$(FECO_BUILD)/$(1)_placed.odb HWS_DEF=$(FECO_BUILD)/$(1)_placed.def HWS_CHANGED_NETS=$(4) \
+	HWS_ODB=$(FECO_BUILD)/$(1)_placed.odb HWS_DEF=$(FECO_BUILD)/$(1)_placed.def HWS_CHANGED_NETS=$(FECO_BUILD)/$(1)_route_nets.txt \
 	    HWS_WIRES=$(FECO_BUILD)/$(1)_wires.txt HWS_ROUTED_ODB=$$@ HWS_ROUTED_DEF=$(FECO_BUILD)/$(1)_routed.def \
 	    HWS_HELD_REPORT=$(FECO_BUILD)/$(1)_held_nets.rpt \
 	    $$(call LAYOUT_RUN,eco/feco_route.tcl) > $(FECO_BUILD)/$(1)_route.log 2>&1 \
@@ -86,7 +87,34 @@ $(FECO_BUILD)/$(1)_placed.odb $(FECO_BUILD)/$(1)_routed.odb: private TOOL_THREAD
 $(FECO_BUILD)/$(1)_wires.txt: private TOOL_THREADS = $(FECO_ROUTE_THREADS)
 endef
 
-$(eval $(call feco_round,patch,$(FECO_PATCH_ODB),$(FECO_PATCH_CELLS),$(FECO_PATCH_NETS)))
+# ======================================================================
+# Repair of the new nets
+# ======================================================================
+# Design and setup repair at the slow corner on the new cones alone,
+# before they are placed. The buffers it adds join the patch's new cells.
+FECO_REPAIRED_ODB   := $(FECO_BUILD)/jinju_hws_repaired.odb
+FECO_REPAIRED_CELLS := $(FECO_BUILD)/repaired_cells.txt
+FECO_REPAIRED_NETS  := $(FECO_BUILD)/repaired_nets.txt
+FECO_REPAIR_LIST    := $(FECO_BUILD)/repair_list.txt
+
+$(FECO_STAMPS)/repair.sum: feco-stamps-force | $(FECO_PATCH_ODB)
+	$(call feco_stamp,repair,$(FECO_PATCH_ODB) $(FECO_PATCH_CELLS) $(FECO_PATCH_NETS) eco/feco_repair.tcl \
+	    flow/liberty.tcl $(call feco_mode_sdc,func),$(FECO_THREADS))
+
+$(FECO_REPAIRED_ODB): $(FECO_STAMPS)/repair.sum
+	@rm -f $@
+	HWS_ODB=$(FECO_PATCH_ODB) HWS_NEW_CELLS=$(FECO_PATCH_CELLS) HWS_CHANGED_NETS=$(FECO_PATCH_NETS) \
+	    HWS_MODE_SDC="$(call feco_mode_sdc,func)" HWS_REPAIRED_ODB=$@ HWS_REPAIRED_CELLS=$(FECO_REPAIRED_CELLS) \
+	    HWS_REPAIRED_NETS=$(FECO_REPAIRED_NETS) HWS_REPAIR_LIST=$(FECO_REPAIR_LIST) \
+	    $(call LAYOUT_RUN,eco/feco_repair.tcl) > $(FECO_BUILD)/repair.log 2>&1 \
+	    || { tail -20 $(FECO_BUILD)/repair.log; rm -f $@; exit 1; }
+	@grep "^feco_repair: " $(FECO_BUILD)/repair.log
+$(FECO_REPAIRED_ODB): private TOOL_THREADS = $(FECO_THREADS)
+
+$(FECO_REPAIRED_CELLS) $(FECO_REPAIRED_NETS) $(FECO_REPAIR_LIST): $(FECO_REPAIRED_ODB)
+	@test -f $@
+
+$(eval $(call feco_round,patch,$(FECO_REPAIRED_ODB),$(FECO_REPAIRED_CELLS),$(FECO_REPAIRED_NETS)))
 $(eval $(call feco_round,hold,$(FECO_BUILD)/hold_repaired.odb,$(FECO_BUILD)/hold_cells.txt,$(FECO_BUILD)/hold_nets.txt))
 
 # ======================================================================
@@ -127,11 +155,16 @@ feco_checks = $(foreach mode,$(FECO_MODES),$(foreach corner,$(FECO_CORNERS),$(FE
 right_paren    := )
 feco_sdc_cases  = $(foreach mode,$(FECO_MODES),$(mode)$(right_paren) sdc="$(call feco_mode_sdc,$(mode))";;)
 
-$(FECO_BUILD)/hold_repaired.odb: $(call feco_checks,patch) eco/feco_hold.tcl
+$(FECO_BUILD)/hold_repaired.odb: $(call feco_checks,patch) eco/feco_hold.tcl eco/feco_repair.tcl
 	@rm -f $@ $(FECO_BUILD)/hold_cells.txt $(FECO_BUILD)/hold_nets.txt
 	@cat $(call feco_checks,patch) > $(FECO_BUILD)/hold/patch_failing.txt
-	@cp $(FECO_BUILD)/patch_routed.odb $@.work
-	@: > $(FECO_BUILD)/hold_cells.txt; : > $(FECO_BUILD)/hold_nets.txt
+	HWS_ODB=$(FECO_BUILD)/patch_routed.odb HWS_SPEF=$(FECO_BUILD)/patch_routed.spef HWS_NEW_CELLS=$(FECO_REPAIRED_CELLS) \
+	    HWS_CHANGED_NETS=$(FECO_BUILD)/patch_route_nets.txt HWS_MODE_SDC="$(call feco_mode_sdc,func)" \
+	    HWS_TOUCHED_ONLY=1 HWS_REPAIRED_ODB=$@.work HWS_REPAIRED_CELLS=$(FECO_BUILD)/hold_cells.txt \
+	    HWS_REPAIRED_NETS=$(FECO_BUILD)/hold_nets.txt HWS_REPAIR_LIST=$(FECO_BUILD)/setup_repair_list.txt \
+	    $(call LAYOUT_RUN,eco/feco_repair.tcl) > $(FECO_BUILD)/hold/setup_repair.log 2>&1 \
+	    || { tail -20 $(FECO_BUILD)/hold/setup_repair.log; exit 1; }
+	@grep "^feco_repair: " $(FECO_BUILD)/hold/setup_repair.log
 	@for list in $(call feco_checks,patch); do \
 	    [ -s $$list ] || continue; \
 	    mode=$$(awk 'NR == 1 {print $$1}' $$list); corner=$$(awk 'NR == 1 {print $$2}' $$list); \
@@ -172,13 +205,14 @@ $(FECO_HOLD_SUMMARY): $(call feco_checks,hold)
 # Fill, supply pins and hand-off files
 # ======================================================================
 $(FECO_STAMPS)/final.sum: feco-stamps-force | $(FECO_BUILD)/hold_routed.odb $(FECO_HOLD_SUMMARY)
-	$(call feco_stamp,final,$(FECO_BUILD)/hold_routed.odb $(FECO_BUILD)/patch_placed.def $(FECO_PATCH_NETS) \
-	    $(FECO_BUILD)/hold_nets.txt $(FECO_HOLD_SUMMARY) eco/feco_final.tcl eco/feco_wires.tcl,$(FECO_THREADS))
+	$(call feco_stamp,final,$(FECO_BUILD)/hold_routed.odb $(FECO_BUILD)/patch_placed.def $(FECO_BUILD)/patch_route_nets.txt \
+	    $(FECO_BUILD)/hold_route_nets.txt $(FECO_HOLD_SUMMARY) eco/feco_final.tcl eco/feco_wires.tcl,$(FECO_THREADS))
 
 $(FECO_ODB): $(FECO_STAMPS)/final.sum
 	@rm -f $@ $(FECO_DEF) $(FECO_VERILOG)
 	HWS_ODB=$(FECO_BUILD)/hold_routed.odb HWS_FINAL_ODB=$@ HWS_FINAL_DEF=$(FECO_DEF) HWS_FINAL_VERILOG=$(FECO_VERILOG) \
-	    HWS_START_DEF=$(FECO_BUILD)/patch_placed.def HWS_CHANGED_NETS="$(FECO_PATCH_NETS) $(FECO_BUILD)/hold_nets.txt" \
+	    HWS_START_DEF=$(FECO_BUILD)/patch_placed.def \
+	    HWS_CHANGED_NETS="$(FECO_BUILD)/patch_route_nets.txt $(FECO_BUILD)/hold_route_nets.txt" \
 	    HWS_HELD_REPORT=$(FECO_BUILD)/final_held_nets.rpt \
 	    $(call LAYOUT_RUN,eco/feco_final.tcl) > $(FECO_BUILD)/final.log 2>&1 \
 	    || { tail -20 $(FECO_BUILD)/final.log; rm -f $@; exit 1; }
@@ -214,10 +248,10 @@ $(FECO_GDS): private TOOL_THREADS = $(FECO_THREADS)
 # ======================================================================
 # Picture
 # ======================================================================
-$(FECO_PICTURE): $(FECO_DEF) eco/feco_picture.tcl $(FECO_PATCH_CELLS) $(FECO_BUILD)/hold_cells.txt
+$(FECO_PICTURE): $(FECO_DEF) eco/feco_picture.tcl $(FECO_REPAIRED_CELLS) $(FECO_BUILD)/hold_cells.txt
 	HWS_DEF=$(FECO_DEF) HWS_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    HWS_NEW_CELLS="$(FECO_PATCH_CELLS) $(FECO_BUILD)/hold_cells.txt" \
-	    HWS_CHANGED_NETS="$(FECO_PATCH_NETS) $(FECO_BUILD)/hold_nets.txt" \
+	    HWS_NEW_CELLS="$(FECO_REPAIRED_CELLS) $(FECO_BUILD)/hold_cells.txt" \
+	    HWS_CHANGED_NETS="$(FECO_BUILD)/patch_route_nets.txt $(FECO_BUILD)/hold_route_nets.txt" \
 	    openroad -no_init -threads $(FECO_THREADS) -gui eco/feco_picture.tcl \
 	    > $(FECO_BUILD)/picture.log 2>&1 || { tail -20 $(FECO_BUILD)/picture.log; exit 1; }
 	@grep "^feco_picture: " $(FECO_BUILD)/picture.log

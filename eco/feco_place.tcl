@@ -16,14 +16,14 @@
 # beyond its own width and in rows above and below, widened step by step
 # for a cell that finds no place
 set window_sites  {8 24 48 96 160 240 400 600}
-set window_rows   {1 2 3 4 6 8 12 16}
+set window_rows   {1 2 3 4 6 8 16 32}
 
 # Clearance from held M2 metal, and the reach on either side of an M1
 # pin that an M2 access wire needs
 set clear_dbu  20
 set access_dbu 54
 
-foreach name {HWS_ODB HWS_NEW_CELLS HWS_CHANGED_NETS HWS_PLACED_ODB HWS_PLACED_DEF HWS_PLACE_REPORT} {
+foreach name {HWS_ODB HWS_NEW_CELLS HWS_CHANGED_NETS HWS_PLACED_ODB HWS_PLACED_DEF HWS_PLACE_REPORT HWS_ROUTE_NETS} {
     if {![info exists ::env($name)]} {
         puts "feco_place: $name is not set"
         exit 1
@@ -31,6 +31,7 @@ foreach name {HWS_ODB HWS_NEW_CELLS HWS_CHANGED_NETS HWS_PLACED_ODB HWS_PLACED_D
 }
 
 read_db $::env(HWS_ODB)
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set row   [lindex [$block getRows] 0]
@@ -104,7 +105,7 @@ foreach net [$block getNets] {
         } elseif {[[$shape getTechLayer] getName] ne "M2"} {
             continue
         }
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
         for {set index [row_of [$shape yMin]]} {$index <= [row_of [expr {[$shape yMax] - 1}]]} {incr index} {
             dict lappend held_m2 $index $box
         }
@@ -316,49 +317,151 @@ proc unplaced_cells {} {
     return $out
 }
 
+# A site that clashes with held wiring is barred and the cell placed
+# again, up to tries_per_window times before the window widens.
+set tries_per_window 12
 set removed 0
 set barred {}
 set unplaced [dict keys $new_cells]
+
+proc place_in_window {sites rows} {
+    global block start new_cells unplaced removed barred tries_per_window
+    incr removed [remove_fillers_near $unplaced $sites $rows]
+    for {set try 0} {$try < $tries_per_window && [llength $unplaced]} {incr try} {
+        dict for {name entry} $start {
+            [$block findInst $name] setPlacementStatus LOCKED
+        }
+        foreach name [dict keys $new_cells] {
+            [$block findInst $name] setPlacementStatus PLACED
+        }
+        set failed [catch {detailed_placement -report_file_name [file rootname $::env(HWS_PLACE_REPORT)]_unplaced.rpt} message]
+        dict for {name entry} $start {
+            [$block findInst $name] setPlacementStatus [lindex $entry 0]
+        }
+        set unplaced [unplaced_cells]
+        set clashes 0
+        foreach name [dict keys $new_cells] {
+            set inst [$block findInst $name]
+            if {$name in $unplaced} {
+                continue
+            }
+            set reason [wiring_clash $inst]
+            if {$reason ne ""} {
+                set box [$inst getBBox]
+                lappend barred [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend unplaced $name
+                incr clashes
+                puts "feco_place: $name at [$inst getLocation]: $reason"
+            }
+        }
+        puts "feco_place: window of $sites sites and $rows rows, try [expr {$try + 1}], $removed fillers removed,\
+              [llength $unplaced] cells without a place, $clashes of them for held wiring"
+        if {$failed} {
+            puts "feco_place: detailed placement stopped: $message"
+        }
+        if {$clashes == 0} {
+            break
+        }
+    }
+}
+
 foreach sites $window_sites rows $window_rows {
     if {![llength $unplaced]} {
         break
     }
-    incr removed [remove_fillers_near $unplaced $sites $rows]
-    dict for {name entry} $start {
-        [$block findInst $name] setPlacementStatus LOCKED
+    place_in_window $sites $rows
+}
+
+# A new cell that still finds no site takes another drive strength of
+# its function, whose pins lie elsewhere, and tries the widest window
+# again. The cell is new, so its size is free.
+foreach name $unplaced {
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)x[0-9p]+(_ASAP7_75t_.+)$} $master - function flavour]} {
+        continue
     }
-    foreach name [dict keys $new_cells] {
-        [$block findInst $name] setPlacementStatus PLACED
-    }
-    set failed [catch {detailed_placement -report_file_name [file rootname $::env(HWS_PLACE_REPORT)]_unplaced.rpt} message]
-    dict for {name entry} $start {
-        [$block findInst $name] setPlacementStatus [lindex $entry 0]
-    }
-    set unplaced [unplaced_cells]
-    set clashes 0
-    foreach name [dict keys $new_cells] {
-        set inst [$block findInst $name]
-        if {$name in $unplaced} {
-            continue
+    foreach lib [$db getLibs] {
+        foreach other [$lib getMasters] {
+            set other_name [$other getName]
+            if {$other_name ne $master && [string match "${function}x*${flavour}" $other_name]} {
+                $inst swapMaster $other
+                puts "feco_place: $name from $master to $other_name"
+                break
+            }
         }
-        set reason [wiring_clash $inst]
-        if {$reason ne ""} {
-            set box [$inst getBBox]
-            lappend barred [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            lappend unplaced $name
-            incr clashes
-            puts "feco_place: $name at [$inst getLocation]: $reason"
+        if {[[$inst getMaster] getName] ne $master} {
+            break
         }
     }
-    puts "feco_place: window of $sites sites and $rows rows, $removed fillers removed,\
-          [llength $unplaced] cells without a place, $clashes of them for held wiring"
-    if {$failed} {
-        puts "feco_place: detailed placement stopped: $message"
-    }
+}
+if {[llength $unplaced]} {
+    place_in_window [lindex $window_sites end] [lindex $window_rows end]
 }
 foreach blockage $barred {
     odb::dbBlockage_destroy $blockage
 }
+
+# A cell that has found no site with a free M2 track for every pin in any
+# window is placed on its nearest legal site all the same. Routing then
+# judges its pin access: the stage after it fails on any router
+# violation, and no held wire may change.
+if {[llength $unplaced]} {
+    set tries_per_window 1
+    set hard $unplaced
+    foreach name [dict keys $new_cells] {
+        if {$name ni $hard} {
+            [$block findInst $name] setPlacementStatus FIRM
+        }
+    }
+    dict for {name entry} $start {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
+    set failed [catch {detailed_placement} message]
+    dict for {name entry} $start {
+        [$block findInst $name] setPlacementStatus [lindex $entry 0]
+    }
+    foreach name [dict keys $new_cells] {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+    set unplaced [unplaced_cells]
+    foreach name $hard {
+        if {$name ni $unplaced} {
+            puts "feco_place: $name placed at [[$block findInst $name] getLocation] without a free M2 track for every pin"
+        }
+    }
+}
+
+# The held nets whose M2 wiring crosses such a cell are routed again with
+# the changed nets, so that the router can reach its pins. They are
+# listed, and every other net keeps its wiring.
+set freed {}
+foreach name [expr {[info exists hard] ? $hard : {}}] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $access_dbu}]
+    set x1 [expr {[$box xMax] + $access_dbu}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    for {set index [row_of $y0]} {$index <= [row_of [expr {$y1 - 1}]]} {incr index} {
+        if {![dict exists $held_m2 $index]} {
+            continue
+        }
+        foreach held [dict get $held_m2 $index] {
+            lassign $held hx0 hy0 hx1 hy1 net
+            if {$hx0 < $x1 && $x0 < $hx1 && $hy0 < $y1 && $y0 < $hy1 && $net ni $freed} {
+                lappend freed $net
+                puts "feco_place: $net routed again for the pins of $name"
+            }
+        }
+    }
+}
+set out [open $::env(HWS_ROUTE_NETS) w]
+foreach name [concat [dict keys $changed] $freed] {
+    puts $out $name
+}
+close $out
+puts "feco_place: [expr {[dict size $changed] + [llength $freed]}] nets to route, [llength $freed] of them freed for pin access"
 
 # ======================================================================
 # Checks
