@@ -6,7 +6,9 @@
 
 Paths in a design description count from the project root, so every
 path that names a file or folder of the copy gets the copy's folder in
-front. Paths to files that the copy does not hold stay as they are.
+front. Paths to files that the copy does not hold stay as they are, and
+so do the flow's constraint files, which the patch leaves unchanged and
+the sign-off modes name at the root.
 """
 
 import json
@@ -36,8 +38,6 @@ def main():
         if key in bench:
             bench[key] = [in_copy(path, copy_dir) for path in bench[key]]
 
-    if "flow" in design:
-        design["flow"]["sdc"] = [in_copy(path, copy_dir) for path in design["flow"]["sdc"]]
 
     missing = [path for path in design["files"] + bench["files"] if not os.path.exists(path)]
     if missing:
