@@ -68,7 +68,16 @@ if {$moved || [llength $open_supply]} {
 # ======================================================================
 write_db $::env(HWS_FINAL_ODB)
 write_def $::env(HWS_FINAL_DEF)
-write_verilog $::env(HWS_FINAL_VERILOG)
+# Taps, fillers and decaps carry no logic and have no simulation model.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(HWS_FINAL_VERILOG)
 
 # ======================================================================
 # Held nets from the patch to the end
