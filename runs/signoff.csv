@@ -39,3 +39,23 @@ jinju_hws_eco,setup_slack_ns,0.063017
 jinju_hws_eco,synth_cells,58430
 jinju_hws_eco,timed_endpoints,92844
 jinju_hws_eco,wire_length_um,589684
+jinju_hws_feco,bench_completion_per_cycle,1
+jinju_hws_feco,bench_dispatch_per_cycle,1
+jinju_hws_feco,bench_errors_dispatch_per_cycle,0.9749
+jinju_hws_feco,bench_fence_release_cycles,11
+jinju_hws_feco,bench_latency_dispatch_per_cycle,0.5789
+jinju_hws_feco,bench_virus_end_ns,39689.8
+jinju_hws_feco,bench_virus_start_ns,35135.1
+jinju_hws_feco,cell_area_um2,10926.8
+jinju_hws_feco,core_area_um2,27970.9
+jinju_hws_feco,die_area_um2,30051.7
+jinju_hws_feco,excepted_endpoints,716
+jinju_hws_feco,exceptions,21
+jinju_hws_feco,hold_slack_ns,0.003182
+jinju_hws_feco,max_delays_ns,1.511
+jinju_hws_feco,period_ns,1.111
+jinju_hws_feco,power_mw,26.5239
+jinju_hws_feco,setup_slack_ns,0.064752
+jinju_hws_feco,synth_cells,58539
+jinju_hws_feco,timed_endpoints,123775
+jinju_hws_feco,wire_length_um,597891
