@@ -112,34 +112,34 @@ The minor findings and the cases of the second pass are listed below.
 Release 1.2 is a functional ECO on release 1.1's routed database, for three faults of the released block (F1 to F3).
 The plan's section on late changes was reviewed once, from the requirements and that section alone, by working cases through it.
 The review found five serious faults (B1 to B5), and each was fixed in the plan.
-Every row is listed below, and its result stays open until the sign-off run of the ECO level.
+Every row is listed below, with its result from run 12, the sign-off run of all three levels.
 
 .. table:: Functional ECO, faults and review findings
 
    ====  ==========================================  ==========================================  ==========================================  ==========
    ID    Failing case                                Fix                                         Covered by                                  Result
    ====  ==========================================  ==========================================  ==========================================  ==========
-   F1    The 872 clock gates take ``test_mode`` at   Test enable from ``scan_en``, so the gates  The scan bench's capture run on the         open
+   F1    The 872 clock gates take ``test_mode`` at   Test enable from ``scan_en``, so the gates  The scan bench's capture run on the         pass
          their test enable, so every bank loads on   are open in shift and follow their          netlist, which loads a bank whose enable
          every capture edge. No scan test can        functional enable in capture. The buffer    is 0 and expects it unchanged (fails on
          observe a bank's enable (the write          tree that carries ``test_mode`` to the      release 1.1's netlist), and the
          decoders of the scheduler and the retire    gates alone is re-rooted on ``scan_en``,    equivalence checks.
          unit), and every flop switches at capture.  and the reset synchronizers keep
                                                      ``test_mode``.
-   F2    Sign-off times no capture edge, because     A fourth mode, ``capture``, with            The ``capture`` mode at the ECO's sign-off  open
+   F2    Sign-off times no capture edge, because     A fourth mode, ``capture``, with            The ``capture`` mode at the ECO's sign-off  pass
          its ``shift`` mode holds ``scan_en`` at 1.  ``test_mode`` 1, ``scan_en`` 0 and both     level.
          At capture the tester drives both clock     clocks at 10 ns on the same edges. The
          pins on the same edges, so paths between    locked limits hold its clocks like those
          ``clk_ring`` and ``clk_core`` registers     of ``shift``.
          are real, and sign-off does not check
          them.
-   F3    With ``clk_core`` slower than about 45 ns,  The request is a toggle that the            ``ring`` and ``resets`` runs at             open
+   F3    With ``clk_core`` slower than about 45 ns,  The request is a toggle that the            ``ring`` and ``resets`` runs at             pass
          the core's synchronizer can keep a sample   acknowledge echoes. Each reset's minimum    ``clk_core`` periods of 1.111, 10 and
          of the old ``req`` after a ring reset. The  length is restated for the slowest clock    100 ns.
          core then finishes or starts the access on  that it must clear, and the integration
          fields that the next frame is loading, and  notes lose the clock-ratio rule.
          acknowledges that frame.
-   B1    A synchronized idle level does not make F3  The toggle is cleared only by the core      ``ring`` and ``resets`` runs at             open
+   B1    A synchronized idle level does not make F3  The toggle is cleared only by the core      ``ring`` and ``resets`` runs at             pass
          safe. At a 100 ns core clock, ring write A  reset and never by the ring reset, and the  ``clk_core`` periods of 1.111, 10 and
          raises ``req`` and the core's first stage   held fields take no reset. The node loads   100 ns: a ring reset in each ``clk_ring``
          samples it. ``rst_ring_n`` is low for       new fields and flips the toggle only while  cycle of an access, each followed by a
@@ -148,26 +148,26 @@ Every row is listed below, and its result stays open until the sign-off run of t
          writes event 9 with B's half-loaded data.
          A one-bit tag that resets with the node
          fails every second access.
-   B2    The plan edited the frozen design's RTL     The frozen design's files stay. F1 to F3    ``make signoff`` at all three levels.       open
+   B2    The plan edited the frozen design's RTL     The frozen design's files stay. F1 to F3    ``make signoff`` at all three levels.       pass
          and bench in place. The frozen levels at    are a patch in ``eco/`` that make applies
          the new commit then run the new bench on a  to a copy, which the ECO level's
          layout of the old RTL and fail, and the     configuration names. New cases fold into
          bench already holds the command's twelve    the ``ring`` and ``resets`` runs.
          runs.
-   B3    The ``[frozen]`` exceptions named only the  The patch script writes the list of every   The frozen check at the ECO level with the  open
+   B3    The ``[frozen]`` exceptions named only the  The patch script writes the list of every   The frozen check at the ECO level with the  pass
          ``test_mode`` buffers. The patch copies     cell that it removes or adds, each with     patch's list of cells.
          the changed registers' fan-in cones and     its reason, and ``except`` takes that
          sweeps the dead gates, so it removes start  list.
          cells, and the ``placement`` key counts
          every one.
-   B4    Rewiring 872 test-enable pins onto          The gates' ``test_mode`` buffer tree is     Sign-off slack, the clocks check and the    open
+   B4    Rewiring 872 test-enable pins onto          The gates' ``test_mode`` buffer tree is     Sign-off slack, the clocks check and the    pass
          ``scan_en`` reroutes nets across the block  re-rooted, so one or two nets change. The   own skew check at the ECO level, beside
          and moves the wires beside them, where      untouched wiring is held as special nets,   release 1.1's figures.
          release 1.1 has 3.2 ps of hold at FF, port  and hold is repaired on every endpoint
          registers within 26.8 ps against 30 ps and  that fails after the ECO.
          69.5 ps of skew against 80 ps. Hold was
          repaired only on new paths.
-   B5    A new synchronizer pair cannot go into the  The pair is stitched adjacent in the        The crossings check, the scan-chain view    open
+   B5    A new synchronizer pair cannot go into the  The pair is stitched adjacent in the        The crossings check, the scan-chain view    pass
          shortest chains within one flop of each     ``clk_ring`` part of a chain that has one,  against the flow's report, and the scan
          other. Split, it fails the crossings        ahead of its lockup latch, and one          shift check.
          check, and together in a 901-flop chain it  ``clk_core`` flop moves from that chain's
@@ -176,6 +176,9 @@ Every row is listed below, and its result stays open until the sign-off run of t
 
 5 Results
 =========
+
+The rows of the functional ECO passed in run 12 (``make signoff`` of commit b72eb83): the patched bench's ``ring`` and ``resets`` runs at ``clk_core`` periods of 1.111, 10 and 100 ns, the netlist capture run (which fails on release 1.1's netlist), the capture mode's timing, the frozen check with the patch's 522 exceptions, and slack, clocks and the own skew check at the ECO level, all with the frozen levels passing unchanged.
+B5's case, a new synchronizer pair, did not arise, because the patched RTL adds no register; the register that it removes left one chain two flops short, and one ``clk_core`` flop moved from the end of another chain to restore the balance, which the scan shift check passed.
 
 The bench results are those of the sign-off bench check on commit 3de3ce7, where all twelve runs passed: the power virus gave 1.0 dispatch and 1.0 completion a cycle, the fence run 11 cycles at worst, the error run kept the other queues at 0.975 workgroups a cycle, and the latency run at 100 cycles gave 0.579 against the stated 64 / 112 = 0.571.
 The floorplan and drop results are those of run 02 (placement) and the later runs named in the run records.

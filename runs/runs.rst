@@ -132,7 +132,17 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - 0
      - die 30,052
      - Run 10: area recovery in the queue scheduler and the retire unit
+   * - 12
+     - b72eb83, clean checkout
+     - functional ECO to GDS, full sign-off of the three levels
+     - +0.065
+     - 0.000
+     - +0.003
+     - 0 router violations
+     - 0
+     - die 30,052
+     - Runs 12 and 13: functional ECO and release 1.2
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 11 for both levels.
-The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the ECO level's, both of run 11.
-``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from the final DEF, and ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from the ECO's DEF.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for the three levels.
+The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from the functional ECO level's, both of run 12, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the hot-spot ECO level's of run 11.
+``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from the final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from the hot-spot ECO's DEF, and ``jinju_hws_feco_layout.png`` by ``eco/feco_picture.tcl`` from the functional ECO's DEF, with the new cells named and the changed nets drawn.
