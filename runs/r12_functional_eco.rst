@@ -101,7 +101,7 @@ Fill goes back into the free sites, and the held-net comparison from the patch t
 5 Sign-off, run 12
 ==================
 
-Run 12 was ``make signoff`` of commit b72eb83 from a clean checkout with the locked files copied in, in about 110 min.
+Run 12 was ``make signoff`` of commit b72eb83 from a clean checkout with the locked files copied in, in 125 min, with a CI run beside it for part of that time.
 The first attempt of it was stopped after the layout stages, because a check of the trial database found that the ECO's hand-off netlist still held taps and fillers, which have no simulation model, so the scan shift and capture runs could not compile; commit b72eb83 writes it without them, as the frozen design's netlist is written.
 ``make signoff`` runs the three levels in two chains, since three whole runs at once do not fit in the machine's memory: the frozen level followed by the hot-spot ECO, beside the functional ECO.
 
@@ -134,7 +134,27 @@ The frozen check of the ECO level passed with the 522 exceptions of the patch li
 
 The utilization check reads the start's global placement, which the ECO does not redo.
 
-6 Figures against release 1.1
+Commit 2e6e7ab adds run 12's record, drop maps and layout picture, and commit 131372c its documents; neither changes a design file.
+
+6 Release 1.2, run 13
+=====================
+
+Run 13 was ``make release`` on commit 131372c, in a clean checkout with the build of run 12, in 69 min, and is release 1.2:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 207 s
+   PASS  equiv        6 of 6 items passed, 268 s
+   PASS  drc          3 of 3 items passed, 3544 s
+   PASS  mutants      2 of 2 items passed, 3937 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS jinju_hws_feco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS hot_spots  no hot spot in build/signoff/release/ir
+
+``.ci/run`` on a clean checkout of commit 131372c with an empty environment passed in 17 min 8 s, beside the release run, and on commit b72eb83 in 12 min 39 s, beside run 12.
+
+7 Figures against release 1.1
 =============================
 
 The table sets the functional ECO's level of run 12 against the hot-spot ECO's level of release 1.1, which run 12 measured again with run 11's figures.
@@ -175,7 +195,7 @@ The figures that move do so for these reasons.
 - The own skew check reads the ECO's own extraction (``flow/views_spef.tcl``), while the frozen level's reads the flow's final extraction, so part of the 3.8 ps may come from the two extractions.
 - The worst clock-cell drop falls from 0.83% to 0.80% because the frozen level's figure is before the hot-spot ECO's straps and this one after them.
 
-7 Not checked, or open
+8 Not checked, or open
 ======================
 
 - Two AO332 gates found no site with a free M2 track for each pin in any window or at either drive strength; they stand on their nearest sites, and the router reached them once the two held nets over the first were routed again.

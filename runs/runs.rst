@@ -142,6 +142,16 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - 0
      - die 30,052
      - Runs 12 and 13: functional ECO and release 1.2
+   * - 13
+     - 131372c (release 1.2), clean checkout
+     - release bars of the functional ECO's level
+     - +0.065
+     - 0.000
+     - +0.003
+     - n/a
+     - 0
+     - die 30,052
+     - Runs 12 and 13: functional ECO and release 1.2
 
 ``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for the three levels.
 The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from the functional ECO level's, both of run 12, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the hot-spot ECO level's of run 11.

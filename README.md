@@ -10,7 +10,9 @@ The routed layout with its signal wiring is in [runs/jinju_hws_layout.png](runs/
 
 **Release 1.2** is the functional ECO of release 1.1's routed block: every clock gate takes its test enable from `scan_en`, sign-off times the scan `capture` mode, and the ring crossing's request is a toggle that the register file echoes, so that register access works at any `clk_core` period up to 100 ns (Block specification, Section 5, in the patched copy; [run record](runs/r12_functional_eco.rst)).
 The frozen design's files are unchanged; the RTL, bench, document and constraint changes are patches in `eco/feco` that make applies to a copy in `build/feco/src`, and the ECO is a script on the hot-spot ECO's database that places only its new cells and routes only the nets it changes.
-Run 12's `make signoff` of commit b72eb83 from a clean checkout gave SIGNOFF PASS at `jinju_hws` (28 checks passed), `jinju_hws_eco` (29 passed) and `jinju_hws_feco` (29 passed), with every own check of the frozen level and of the ECO level and the hot-spot checks passing.
+**Release 1.2 is commit 131372c.** Run 12's `make signoff` of commit b72eb83 from a clean checkout gave SIGNOFF PASS at `jinju_hws` (28 checks passed), `jinju_hws_eco` (29 passed) and `jinju_hws_feco` (29 passed), with every own check of the frozen level and of the ECO level and the hot-spot checks passing.
+Commit 131372c adds that run's record and documents and changes no design file, and `make release` on it gave SIGNOFF PASS at `jinju_hws_feco` (30 passed, record 22 of 22) with the hot-spot check passing (run 13).
+`.ci/run` on a clean checkout of commit 131372c with an empty environment passed in 17 min 8 s, beside the release run.
 **Release 1.1 is commit bb15d8f** and **release 1.0 is commit b6d8507**; each stays buildable with `git checkout`, the locked files copied in, `make signoff` and `make release`.
 The block has three sign-off levels: `jinju_hws`, the frozen routed design; `jinju_hws_eco`, the same database after a metal-only ECO that clears the power virus's hot spots; and `jinju_hws_feco`, the functional ECO on that database, from which the hand-off views come.
 The figures below come from run 12 (commit b72eb83, [run records](runs/runs.rst)).
