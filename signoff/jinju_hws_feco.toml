@@ -1,313 +1,0 @@
-# ----------------------------------------------------------------------
-# jinju_hws_feco.toml  Sign-off configuration of the functional ECO
-# ----------------------------------------------------------------------
-# The ECO patches the netlist of the hot-spot ECO's routed database: the
-# clock gates' test enable from scan_en and the ring crossing's request
-# toggle. Its design is the patched copy of the RTL, bench and model that
-# make writes to build/feco/src. The limits are the frozen design's; the
-# ECO's own targets stand under Goals. Modes, ports, SRAMs, scan,
-# structure and power follow signoff/jinju_hws_eco.toml, with the capture
-# mode added.
-
-include = ["signoff/jinju_hws.limits.toml", "signoff/jinju_hws_feco_except.toml"]
-design  = "$feco_dir/design.json"
-
-# feco_dir holds the ECO's results and eco_dir the hot-spot ECO's.
-[vars]
-feco_dir = "build/feco"
-eco_dir  = "build/eco"
-
-[files]
-synth = "$feco_dir/synth/jinju_hws.v"
-def   = "$feco_dir/jinju_hws_feco.def"
-gds   = "$feco_dir/jinju_hws_feco.gds"
-
-# ======================================================================
-# Goals
-# ======================================================================
-# The hot-spot ECO's drop bar holds here too: no node may rise above the
-# frozen design's worst drop of 0.83% (Block specification, Section 12).
-[[goal]]
-figure = "ir_drop_pct"
-max    = 0.83
-
-# The ECO's extent, set from the size of the ring node and register file
-# before the patch was first run: no start cell moves or changes size,
-# and the cells and nets that change stay within those two units.
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 600
-
-[[goal]]
-figure = "cells_removed"
-max    = 600
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 1500
-
-# ======================================================================
-# Frozen design
-# ======================================================================
-# The start is the hot-spot ECO's routed database. The cells that the
-# patch removes or renames, and the flops that it adds to the clock tree,
-# stand under except in signoff/jinju_hws_feco_except.toml, which the
-# patch stage writes.
-[frozen]
-start  = "$eco_dir/jinju_hws_eco.def"
-keep   = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-reason = "functional ECO: patched cones of the ring node and register file, and the clock gates' test enable re-rooted on scan_en"
-
-# ======================================================================
-# Modes
-# ======================================================================
-# The scan ports are constrained in a file of their own, read after each
-# mode's file. The capture mode's file comes with the patch.
-[[mode]]
-name = "func"
-sdc  = ["constraints/jinju_hws_func.sdc", "constraints/jinju_hws_scan.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/jinju_hws_shift.sdc", "constraints/jinju_hws_scan.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/jinju_hws_bist.sdc", "constraints/jinju_hws_scan.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["$feco_dir/src/constraints/jinju_hws_capture.sdc", "constraints/jinju_hws_scan.sdc"]
-
-# ======================================================================
-# Ports beyond the locked budgets
-# ======================================================================
-# Every port is driven by a BUFx4 and loaded by 4 fF. The scan and BIST
-# status ports follow the period of clk_core, which is the shift clock in
-# shift mode. In shift and capture modes the functional ports keep their budgets.
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name       = "scan_*"
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name       = "bist_*"
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name      = "disp_*"
-modes     = ["shift", "capture"]
-input_ns  = [0.0, 0.720]
-output_ns = [0.0, 0.720]
-
-[[timing.port]]
-name      = "cmpl_*"
-modes     = ["shift", "capture"]
-input_ns  = [0.0, 0.720]
-output_ns = [0.0, 0.720]
-
-[[timing.port]]
-name      = "m_axi_*"
-modes     = ["shift", "capture"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name      = "db_*"
-modes     = ["shift", "capture"]
-input_ns  = [0.0, 0.445]
-output_ns = [0.0, 0.445]
-
-[[timing.port]]
-name      = "ring_*"
-modes     = ["shift", "capture"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-
-# ======================================================================
-# SRAMs
-# ======================================================================
-# The kit's views, with the project's behavioural models. Power and IR
-# read copies of the kit's Liberty without internal and leakage power,
-# built by make macro-power-libs, and [power] adds 1.5 mW an instance.
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["rtl/sram_models/fakeregfile_64x64.v"]
-lib   = { typical = "build/flow/macro_power/fakeregfile_64x64.lib" }
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["rtl/sram_models/fakeram7_64x256.v"]
-lib   = { typical = "build/flow/macro_power/fakeram7_64x256.lib" }
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["rtl/sram_models/fakeram_256x64.v"]
-lib   = { typical = "build/flow/macro_power/fakeram_256x64.lib" }
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["rtl/sram_models/fakeregfile_128x64.v"]
-lib   = { typical = "build/flow/macro_power/fakeregfile_128x64.lib" }
-
-# ======================================================================
-# Scan
-# ======================================================================
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after the first global placement"
-
-# ======================================================================
-# Crossings
-# ======================================================================
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["func", "bist"]
-reason = "asynchronous resets, released through u_rst_core_sync and u_rst_ring_sync"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["shift", "capture"]
-reason = "test_mode holds both synchronizer outputs inactive in shift and capture, and the raw resets reach only the synchronizers' clear pins"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg_ring.request*"]
-reason = "ring request toggle into u_cfg_regs.u_req_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg_regs.ack_out*"]
-reason = "core echo of the request toggle into u_cfg_ring.u_ack_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rst_core_sync.*"]
-reason = "core reset state into u_cfg_ring.u_core_reset_sync"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cfg_ring.frame_write*", "u_cfg_ring.frame_address*", "u_cfg_ring.frame_data*"]
-reason = "held while the request toggle differs from the echo, and taken by the core only after u_req_sync shows the new toggle"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cfg_regs.ack_data_out*", "u_cfg_regs.ack_error_out*"]
-reason = "held from the echo's flip until the next access ends, and taken by the ring node only after u_ack_sync shows the flip"
-
-[[crossing]]
-scheme = "static"
-from   = ["test_mode", "bist_mode"]
-reason = "set by the tester before a test and held for its whole length"
-
-# ======================================================================
-# Structure
-# ======================================================================
-# The lockup latches join a chain's clk_ring flops to its clk_core flops.
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "scan lockup latches between the clk_ring and clk_core parts of a chain, active only in shift"
-
-# The AXI4 manager makes two kinds of transfer only, with fixed burst
-# fields (Interface specification, Section 3.6), and reads whole 64-byte
-# packets.
-[[allow]]
-what   = "constant_output"
-names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
-          "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arid",
-          "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awid", "m_axi_wlast"]
-reason = "packet reads are 64-byte aligned four-beat INCR bursts of 16 bytes, fence writes single 8-byte INCR beats, both with ID 0"
-
-# Reserved fields of the doorbell and completion words are ignored.
-[[allow]]
-what   = "unread_input"
-names  = ["db_data[6]", "db_data[7]", "db_data[8]", "db_data[9]", "db_data[10]", "db_data[11]", "db_data[12]",
-          "db_data[13]", "db_data[14]", "db_data[15]",
-          "db_data[29]", "db_data[30]", "db_data[31]", "db_data[32]", "db_data[33]", "db_data[34]", "db_data[35]",
-          "db_data[36]", "db_data[37]", "db_data[38]", "db_data[39]", "db_data[40]", "db_data[41]", "db_data[42]",
-          "db_data[43]", "db_data[44]", "db_data[45]", "db_data[46]", "db_data[47]", "db_data[48]", "db_data[49]",
-          "db_data[50]", "db_data[51]", "db_data[52]", "db_data[53]", "db_data[54]", "db_data[55]", "db_data[56]",
-          "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]",
-          "cmpl_data[14]", "cmpl_data[15]", "cmpl_data[16]", "cmpl_data[17]", "cmpl_data[18]", "cmpl_data[19]",
-          "cmpl_data[20]", "cmpl_data[21]", "cmpl_data[22]", "cmpl_data[23]", "cmpl_data[24]", "cmpl_data[25]",
-          "cmpl_data[26]", "cmpl_data[27]", "cmpl_data[28]", "cmpl_data[29]", "cmpl_data[30]", "cmpl_data[31]"]
-reason = "reserved bits of the doorbell word (only the queue in 5:0 and the write index in 28:16 are read) and of the completion word (13:0 carry the slot and core)"
-
-# ======================================================================
-# Power
-# ======================================================================
-# Bumps on a 50 um grid over the die, VDD and VSS alternating, each pad
-# wholly on the die, the origin chosen so that no SRAM or clock root sits
-# at a rail's farthest point (Block specification, Section 8). One feed point on each M9 strap
-# under a bump's 20 um pad, written by flow/bump_sources.tcl for the
-# current outline. The power virus's steady state alone gives the
-# activity: the window runs between the two times that the workload run
-# prints.
-[power]
-mode     = "func"
-workload = "test=workload"
-from_ns  = "virus_start_ns"
-to_ns    = "virus_end_ns"
-macro_mw = { fakeregfile_64x64 = 1.5, fakeram7_64x256 = 1.5, fakeram_256x64 = 1.5, fakeregfile_128x64 = 1.5 }
-sources.VDD = [
-    ["M9", 29.820, 36.000],
-    ["M9", 24.820, 36.000],
-    ["M9", 19.820, 36.000],
-    ["M9", 14.820, 36.000],
-    ["M9", 79.820, 86.000],
-    ["M9", 74.820, 86.000],
-    ["M9", 69.820, 86.000],
-    ["M9", 64.820, 86.000],
-    ["M9", 129.820, 36.000],
-    ["M9", 124.820, 36.000],
-    ["M9", 119.820, 36.000],
-    ["M9", 114.820, 36.000],
-    ["M9", 179.820, 86.000],
-    ["M9", 174.820, 86.000],
-    ["M9", 169.820, 86.000],
-    ["M9", 164.820, 86.000],
-    ["M9", 229.820, 36.000],
-    ["M9", 224.820, 36.000],
-    ["M9", 219.820, 36.000],
-    ["M9", 214.820, 36.000]
-]
-sources.VSS = [
-    ["M9", 32.320, 86.000],
-    ["M9", 27.320, 86.000],
-    ["M9", 22.320, 86.000],
-    ["M9", 17.320, 86.000],
-    ["M9", 82.320, 36.000],
-    ["M9", 77.320, 36.000],
-    ["M9", 72.320, 36.000],
-    ["M9", 67.320, 36.000],
-    ["M9", 132.320, 86.000],
-    ["M9", 127.320, 86.000],
-    ["M9", 122.320, 86.000],
-    ["M9", 117.320, 86.000],
-    ["M9", 182.320, 36.000],
-    ["M9", 177.320, 36.000],
-    ["M9", 172.320, 36.000],
-    ["M9", 167.320, 36.000],
-    ["M9", 232.320, 86.000],
-    ["M9", 227.320, 86.000],
-    ["M9", 222.320, 86.000],
-    ["M9", 217.320, 86.000]
-]
