@@ -6,13 +6,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG := signoff/jinju_hws.toml
+SIGNOFF_CONFIG := signoff/jinju_hws_1ghz.toml
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_JOBS   ?= 4
 
 include flow/flow.mk
 include eco/eco.mk
-include eco/feco.mk
 include flow/views.mk
 
 .PHONY: all ci bench units early signoff clean
@@ -27,7 +26,7 @@ $(FLOW_RESULTS)/6_final.odb $(FINAL_GDS): $(FINAL_DEF)
 # ======================================================================
 # Continuous integration
 # ======================================================================
-ci: bench feco-bench units place check-place-cases equivalence early early-eco feco-early check-floorplan
+ci: bench units place place-slack check-place-cases equivalence early early-eco check-floorplan
 
 # Testbench, design rules, coverage (from the RTL freeze on) and mutants
 # on the RTL
@@ -94,24 +93,18 @@ early-eco: $(PLACED_DEF) macro-power-libs
 # ======================================================================
 # Sign-off
 # ======================================================================
-# The whole flow to GDS, both ECOs and the views, then the three levels
-# in two chains side by side, since three whole runs at once do not fit
-# in memory: the frozen design's full run with the own checks and drop
-# maps, followed by the hot-spot ECO's run with the hot-spot check; and
-# the functional ECO's run with every own check at its level. Each run
+# The whole flow to GDS, the hot-spot ECO and the views, then both
+# levels: the routed block's full run with the own checks and drop maps,
+# followed by the hot-spot ECO's run with the hot-spot check. Each run
 # records its figures in runs/signoff.csv, its own level's rows. Every
 # part runs, and the target fails if any of them failed. make release
 # follows once the record is committed.
 signoff: all
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	$(MAKE) --no-print-directory signoff-feco > $(SIGNOFF_OUT)/signoff-feco.log 2>&1 & feco=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks DROP_IR_DIR=$(SIGNOFF_OUT)/full/ir || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
-	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_OUT)/signoff-eco.log 2>&1 || status=1; \
-	cat $(SIGNOFF_OUT)/signoff-eco.log; \
-	wait $$feco || status=1; \
-	cat $(SIGNOFF_OUT)/signoff-feco.log; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Drop maps of both rails from the full run's static IR analysis
@@ -159,8 +152,8 @@ SIM_RTL_FILES   = $(RESET_RTL_FILES) tb/cells/ICGx1_ASAP7_75t_L.v $(sort $(wildc
 # $(call require,check,file)
 require = @test -r $(2) || { echo "FAIL $(1)  no $(2)"; exit 1; }
 
-OWN_CHECKS := own-scan-shift own-reset-x own-reset-x-netlist own-clock-skew own-clock-drop \
-              own-slvt-share own-utilization
+OWN_CHECKS := own-scan-shift own-scan-capture own-gate-test-enable own-reset-x own-reset-x-netlist \
+              own-clock-skew own-clock-drop own-slvt-share own-utilization
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -192,10 +185,8 @@ own-scan-shift: $(SIM_CELLS)
 	    $(call SIM_NETLIST,jinju_hws_scan_tb,$(SIM_CELL_FILES) $(SCAN_NETLIST) $(CHECK_TB)/scan/jinju_hws_scan_tb.sv,$(CHECKS_BUILD)/scan)
 
 # One capture edge between two shifts: a flop whose clock gate has ENA at
-# 0 for the capture edge keeps the bit shifted in. The check and the one
-# below belong to the functional ECO's bench, so they run at its level
-# (CHECK_TB of the patched copy).
-.PHONY: own-scan-capture own-gate-test-enable check-scan-capture-case
+# 0 for the capture edge keeps the bit shifted in
+.PHONY: own-scan-capture own-gate-test-enable
 
 own-scan-capture: $(SIM_CELLS)
 	$(call require,scan_capture,$(SCAN_NETLIST))
@@ -214,19 +205,6 @@ own-gate-test-enable:
 	$(call require,gate_test_enable,$(CHECK_TB)/scan/jinju_hws_gate_tb.sv)
 	@$(RUN_CHECK) gate_test_enable $(CHECKS_BUILD)/gates/rtl.log 300 -- \
 	    $(call SIM_RTL,jinju_hws_gate_tb,$(SIM_RTL_FILES) $(CHECK_TB)/scan/jinju_hws_gate_tb.sv,)
-
-# The capture run on the frozen design's netlist, whose clock gates take
-# test_mode at their test enable, must fail on flops behind closed gates.
-check-scan-capture-case: $(FECO_DESIGN)
-	@log=$(CHECKS_BUILD)/scan_capture_case.log; mkdir -p $(CHECKS_BUILD); \
-	if $(MAKE) --no-print-directory -s own-scan-capture CHECKS_BUILD=$(CHECKS_BUILD)/capture_case \
-	       CHECK_TB=$(FECO_SRC)/tb > $$log 2>&1; then \
-	    echo "FAIL scan_capture_case  the frozen netlist passed"; exit 1; \
-	elif grep -qE "^FAIL scan_capture .*flops behind gates with ENA 0 changed" $$log; then \
-	    echo "PASS scan_capture_case  $$(grep '^FAIL scan_capture' $$log | sed 's/^FAIL scan_capture *//')"; \
-	else \
-	    echo "FAIL scan_capture_case  stopped without the closed-gate fault"; tail -5 $$log; exit 1; \
-	fi
 
 # No control output unknown after reset, from X: RTL and synthesized netlist
 own-reset-x:

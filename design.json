@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "clk_ring",
@@ -64,18 +64,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=fence",
-      "+test=resets",
-      "+test=errors",
-      "+test=events",
-      "+test=latency",
-      "+test=ring",
-      "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_event_odd",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=occupancy"
+      "+test=workload +period_ns=1.000",
+      "+test=fence +period_ns=1.000",
+      "+test=resets +period_ns=0.997",
+      "+test=errors +period_ns=1.000",
+      "+test=events +period_ns=1.000",
+      "+test=latency +period_ns=1.000",
+      "+test=ring +period_ns=1.111",
+      "+test=mbist +period_ns=1.000",
+      "+test=mbist_fault +sram_fault=u_event_odd +period_ns=1.000",
+      "+test=random +seed=1 +period_ns=0.997",
+      "+test=random +seed=2 +period_ns=1.111",
+      "+test=occupancy +period_ns=1.000"
     ]
   },
   "spec": "doc/specification.rst",

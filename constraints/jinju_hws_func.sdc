@@ -6,7 +6,7 @@
 # ======================================================================
 # Clocks
 # ======================================================================
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period 1000 [get_ports clk_core]
 create_clock -name clk_ring -period 5000 [get_ports clk_ring]
 
 # ======================================================================

@@ -9,7 +9,7 @@
 # ======================================================================
 # Clocks
 # ======================================================================
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period 1000 [get_ports clk_core]
 create_clock -name clk_ring -period 5000 [get_ports clk_ring]
 
 # The views are written from the routed block, so the budgets count from

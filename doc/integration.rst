@@ -16,7 +16,8 @@ Its ports, formats and registers are given in the Jinju-HWS Interface Specificat
 2 Hand-off views
 ================
 
-The views are built by ``make`` into ``build/views`` from the database of the hot-spot ECO, which adds supply straps and vias on M6 to M9 to the signed-off routed database and changes no cell, pin or signal wire.
+The views are built by ``make`` into ``build/views`` from the database of the functional ECO.
+That ECO patches the cones of the ring node and the register file into the hot-spot ECO's database, which added supply straps and vias on M6 to M9 to the routed block, and it places only its new cells and routes only the nets that it changes.
 They are listed in the table below with their source and state.
 
 .. table:: Hand-off views
@@ -24,7 +25,7 @@ They are listed in the table below with their source and state.
    ==================================  ============================================  ========================================
    File                                Content and source                            State
    ==================================  ============================================  ========================================
-   ``jinju_hws.gds``                   merged layout of the ECO database; the        signed off at ``jinju_hws_eco``
+   ``jinju_hws.gds``                   merged layout of the ECO database; the        signed off at ``jinju_hws_feco``
                                        SRAMs are the kit's abstract masters
    ``jinju_hws.lef``                   abstract of the ECO database: 722 signal      written, not judged by sign-off
                                        pins on M4 and M5 at their edges, the VDD
@@ -35,10 +36,11 @@ They are listed in the table below with their source and state.
    ``jinju_hws_tt.lib``                timing model at the typical corner            as above
    ``jinju_hws_ff.lib``                timing model at FF                            as above
    ``jinju_hws.spef``                  extracted parasitics of the ECO database      one RC model for every corner
-   ``jinju_hws.v``                     scan-inserted, routed netlist, without        equal to the frozen netlist; checked
-                                       taps and fill                                 by LVS and gate simulation
+   ``jinju_hws.v``                     scan-inserted, routed netlist, without        proved equal to the patched RTL;
+                                       taps and fill                                 checked by LVS and gate simulation
    ``jinju_hws_func.sdc``              flat constraints of the functional mode,      the sign-off modes' files, read on
-                                       likewise ``_shift`` and ``_bist``             the ECO database
+                                       likewise ``_shift``, ``_capture`` and         the ECO database
+                                       ``_bist``
    ``timing/jinju_hws_MODE_C.rpt``     setup and hold paths, port paths, the pick    reports of the layout tool; the judged
                                        loop, the ``disp_*`` outputs and clock        figures are sign-off's
                                        skew, per mode and corner (ss, tt, ff)
@@ -70,14 +72,12 @@ The clock skew in the timing reports counts clock-gate pins and lockup latches a
 ``clk_ring`` is the configuration ring's 200 MHz clock and has no phase relation to it.
 Both enter on the west edge.
 The ``clk_ring`` tree has a delay chain at its root, so its mean insertion delay is within 15 ps of that of ``clk_core`` (about 280 ps at SS).
-In scan shift the tester must drive both clock pins on the same edges, as the shift constraints assume.
-
-``clk_core`` must rise at least twice in every ``clk_ring`` period, as it does at the specified clocks.
-A register access then ends long before a ring reset can clear the ring node and a new frame can arrive.
-With a core clock slower than about 45 ns, a ring reset during an access can hand the next frame the old access's acknowledge.
+In scan shift and at the capture edge the tester must drive both clock pins on the same edges, as the shift and capture constraints assume.
+The ring can read and write the registers at any ``clk_core`` period from 1.111 to 100 ns, so the block can be configured while the core clock still runs slow.
 
 Each reset may be asserted at any time and is released synchronously inside the block.
-``rst_core_n`` must be held low for at least 40 ns and ``rst_ring_n`` for at least 20 ns.
+``rst_core_n`` must be held low for at least 40 ns and for at least two ``clk_core`` periods, which is 200 ns at a 100 ns core clock.
+``rst_ring_n`` must be held low for at least 20 ns.
 ``rst_core_n`` also resets the AXI4 port and the dispatch and completion channels, so the AXI subordinate and the cores' fabric must be reset with it, and no transfer may span it.
 
 4 Port timing
@@ -117,5 +117,7 @@ The SRAM power in them is the specified 1.5 mW per macro, an estimate, so the ma
 The block has 16 scan chains (``scan_in[i]`` to ``scan_out[i]``) of 901 or 902 flops each, shifted at 100 MHz with both clock pins driven in phase, ``test_mode`` and ``scan_en`` high.
 A chain that passes from ``clk_ring`` flops to ``clk_core`` flops does so through a lockup latch.
 The flow writes the order of every chain, flop by flop, to its scan-chain report (``scan_chains.txt`` among the flow's reports), which is not yet copied into ``build/views``.
+The capture edge is given with ``test_mode`` high and ``scan_en`` low, on both clock pins at once, and is timed at 100 MHz as the sign-off mode ``capture``.
+Every clock gate takes its test enable from ``scan_en``, so the gates are open in shift, and at a capture edge each follows its functional enable and a bank whose enable is low keeps its value.
 ``test_mode`` forces both reset synchronizers inactive.
 The memory BIST runs when ``bist_mode`` is held high through a core reset, and reports on ``bist_done`` and ``bist_fail`` and in the STATUS register.

@@ -67,7 +67,7 @@ All but the ring and test ports are timed against ``clk_core``.
    ``ring_out``          out    8        clk_ring     ring byte out
    ``ring_out_frame``    out    1        clk_ring     ring frame out
    ``test_mode``         in     1        static       test mode
-   ``scan_en``           in     1        shift        scan enable
+   ``scan_en``           in     1        shift        scan enable and clock-gate test enable
    ``scan_in``           in     16       shift        scan chain inputs
    ``scan_out``          out    16       shift        scan chain outputs
    ``bist_mode``         in     1        static       run the memory BIST after core reset
@@ -333,7 +333,8 @@ A request frame (bit 7 clear) with a hop count other than 0 is forwarded with th
 A request with hop count 0 is taken by this node and not forwarded.
 Once the access is done the node sends a response frame in its place: hop 0, command 0x80 with bit 6 set on error and bit 0 as in the request, the same address, and the read data, the written data, or zero on error.
 The response starts only when no frame is being received or forwarded, so it never overlaps or directly follows a forwarded frame.
-A request for this node that arrives while an access or a response is still pending is dropped without a response, and so is a frame that starts while the response is being sent.
+The node passes the access to the core-side register file as a request toggle, which the register file echoes once the access is done, and it takes a request for itself only while the echo equals the toggle.
+A request for this node is dropped without a response when it arrives while an access or a response is still pending, or while the core side has not yet echoed an earlier access, and so is a frame that starts while the response is being sent.
 A ring reset cuts short any frame on ``ring_out``.
 
 6.2 Registers
@@ -373,19 +374,26 @@ While a domain is in reset its ports accept nothing and offer nothing: each vali
 
 .. table:: Resets
 
-   ==============  ========  =======================================================================
-   Reset           Minimum   Effect
-   ==============  ========  =======================================================================
-   ``rst_core_n``  40 ns     Clears every queue, kernel, credit and core count, disables every
-                             queue, and resets the AXI4 and core-side channels with it. Events are
-                             then cleared by a 256-cycle sweep, during which fence checks, signals,
-                             increments and ring event accesses wait. A ring access waiting on the
-                             core ends with an error response.
-   ``rst_ring_n``  20 ns     Loses the ring frames in progress and any pending response. A core-side
-                             access already started completes without a response. The core domain is
-                             untouched. A frame may start in the second ``clk_ring`` cycle after the
-                             reset is released.
-   ==============  ========  =======================================================================
+   ==============  ====================  =======================================================================
+   Reset           Minimum               Effect
+   ==============  ====================  =======================================================================
+   ``rst_core_n``  40 ns, or two         Clears every queue, kernel, credit and core count, disables every
+                   ``clk_core`` periods  queue, and resets the AXI4 and core-side channels with it. Events are
+                   if longer             then cleared by a 256-cycle sweep, during which fence checks, signals,
+                                         increments and ring event accesses wait. A ring access waiting on the
+                                         core ends with an error response. A request for this node that starts
+                                         during the reset gets an error response, or is dropped without one
+                                         in the first four ``clk_ring`` cycles of the reset, before the node
+                                         has seen the reset and cleared its toggle.
+   ``rst_ring_n``  20 ns                 Loses the ring frames in progress and any pending response. An access
+                                         is raised to the core side on the second ``clk_ring`` edge after the
+                                         edge that samples byte 11 of its frame. A reset asserted before that
+                                         edge cancels the access. One asserted after it lets the access complete
+                                         at the core (a write takes effect) without a response, and requests for
+                                         this node are dropped until the core side has echoed it. The core
+                                         domain is untouched. A frame may start in the second ``clk_ring`` cycle
+                                         after the reset is released.
+   ==============  ====================  =======================================================================
 
 The first cycle after a reset ends may carry a transfer on every port.
 ``bist_mode`` is held high through the core reset for a BIST run and is static otherwise.

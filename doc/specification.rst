@@ -229,20 +229,31 @@ A core-side port's 391 ps holds one wire and at most one gate, so its flop lies 
 ----------
 
 ``clk_core`` clocks everything but the ring node.
-``clk_ring`` clocks the ring node and its half of one request and acknowledge handshake with the core-side register file.
-The handshake and the two resets are the only crossings, and each crossing signal passes through a two-flop ``hws_sync``.
-The ring side holds address, write flag and write data stable while the request crosses, and the core side holds read data and error stable while the acknowledge crosses.
+``clk_ring`` clocks the ring node, which passes one register access at a time to the core-side register file as a request toggle that the register file echoes.
+The node loads the write flag, address and write data of a request frame and flips the toggle only while its synchronized copy of the echo equals the toggle, and it drops a request frame for itself that starts otherwise.
+The register file starts an access when its synchronized copy of the toggle differs from the echo, samples the held fields, performs the access, sets the read data and error, and then flips the echo.
+The node takes the response when its synchronized echo equals its toggle again.
+The toggle, the echo and the two resets are the only crossings, and each passes through a two-flop ``hws_sync``.
+The held fields stay stable from the toggle's flip until the echo returns, and the read data and error from the echo's flip until the next access ends, so neither needs a synchronizer.
+The crossing works at any ``clk_core`` period from 1.111 to 100 ns with ``clk_ring`` at 5 ns.
 
 Clock gates (``hws_clock_gate``, the kit's ICG with test enable) sit on register banks with a common enable.
 In the queue scheduler and the retire unit each bank sits behind a gate that opens only for the events that write it, so every gated edge loads the bank and no bit needs a hold multiplexer.
-In test mode every gate is open, so these banks load on every capture edge.
+Every gate takes its test enable from ``scan_en``, so in shift every gate is open, and at a capture edge each gate follows its functional enable and a bank whose enable is low keeps its value.
 
 5.2 Resets
 ----------
 
 Each reset is asserted asynchronously and released through ``hws_reset_sync`` in its own domain, whose two flops have an asynchronous clear.
 Every other flop takes a synchronous reset from that synchronizer, because the ASAP7 scan flop has no asynchronous reset.
-Three kinds of flop have no reset at all: the first stage of each ``hws_sync``, which only feeds the second, and the ring node's input byte and frame flops, which take the pins every cycle so that a frame can start in the second cycle after the ring reset is released.
+Some flops have no reset at all:
+
+- the first stage of each ``hws_sync``, which only feeds the second
+- the ring node's input byte and frame flops, which take the pins every cycle so that a frame can start in the second cycle after the ring reset is released
+- the ring node's held fields (write flag, address and write data), which the core side samples only on a change of the toggle, because a core reset in the middle of a frame would otherwise leave part-zeroed address bytes that a later request could carry to a wrong register
+- the ring node's synchronized copy of the core reset (the core-alive level), which the ring reset must leave alone
+
+The request toggle is held at 0 while the core-alive level is low, and takes no other reset.
 The macros are not reset.
 Every valid and ready output is ANDed with its domain's synchronizer output, so it falls as soon as the reset is asserted and no transfer completes on the first edge of a reset.
 
@@ -295,9 +306,15 @@ The clearing sweep then writes zero to all 512 events, both banks in parallel, i
 Fence checks, signals, completion increments and ring event accesses wait for it, so a signal issued right after the reset is never erased.
 ``rst_core_n`` is also the reset of the AXI4 interface and of the dispatch and completion channels, so the subordinate and the cores' fabric are reset with it.
 
-A ring reset alone loses the frames in progress and drops any response that was pending; a core-side access that had already started completes.
-The ring side's acknowledge synchronizer resets to one, so after a ring reset the node waits for the core side to drop its acknowledge before it raises a new request.
-A core reset alone ends a ring access that waits on the core with an error response: the ring side sees the core reset through a synchronized copy of the core reset synchronizer's output.
+A ring reset alone returns the node to idle, loses the frames in progress and drops any response that was pending.
+The toggle and the held fields ignore it.
+The toggle flips on the second ``clk_ring`` edge after the edge that samples byte 11 of the frame, provided the core is alive.
+A ring reset asserted before that edge cancels the access, and one asserted after it lets the access complete at the core, a write included, without a response.
+Requests for the node are then dropped until the echo of that access returns.
+
+A core reset alone ends a ring access that waits on the core with an error response.
+The node sees the core reset through its synchronized copy of the core reset synchronizer's output and clears its toggle, and the core reset itself clears the echo.
+A request for the node that starts while the cleared toggle still differs from the echo is dropped without a response.
 
 The minimum reset lengths are derived below.
 
@@ -306,13 +323,30 @@ The minimum reset lengths are derived below.
    ==============  ======================  =============================================================
    Reset           Minimum low time        Derivation
    ==============  ======================  =============================================================
-   ``rst_ring_n``  4 ``clk_ring`` cycles   two edges for the synchronizer to assert, one edge for every
-                                           synchronous reset, one cycle of margin
-   ``rst_core_n``  8 ``clk_ring`` cycles   the ring side needs up to four ring edges (20 ns) to see the
-                   (40 ns)                 core reset and drop its request, and the core side two core
-                                           cycles to see the request fall before it leaves reset; 40 ns
-                                           covers both with margin
+   ``rst_ring_n``  4 ``clk_ring`` cycles   The node's registers take the reset on every edge up to the
+                   (20 ns)                 second after release, so two ring edges must fall inside the
+                                           pulse. The toggle and the held fields ignore the ring reset,
+                                           and the other two cycles are margin.
+   ``rst_core_n``  the larger of 40 ns     The node sees the core reset through its synchronizer on the
+                   and two ``clk_core``    second or third ring edge and clears the toggle on the next,
+                   periods                 within 20 ns, and 40 ns doubles that. The core side takes its
+                                           first sample of the toggle on the second core edge after
+                                           release. Two core edges inside the pulse put every core
+                                           register at its reset value by the release.
    ==============  ======================  =============================================================
+
+The minimums at the core clock periods that the crossing supports are listed below.
+
+.. table:: Minimum reset lengths by core clock period
+
+   ====================  ================  ================
+   ``clk_core`` period   ``rst_core_n``    ``rst_ring_n``
+   ====================  ================  ================
+   1.111 ns              40 ns             20 ns
+   10 ns                 40 ns             20 ns
+   20 ns                 40 ns             20 ns
+   100 ns                200 ns            20 ns
+   ====================  ================  ================
 
 5.3 Modes
 ---------
@@ -321,17 +355,21 @@ The timing modes are listed below; the first is the main mode.
 
 .. table:: Modes
 
-   =========  =========================================  ============  ==================
-   Mode       Case analysis                              ``clk_core``  ``clk_ring``
-   =========  =========================================  ============  ==================
-   ``func``   ``test_mode`` 0, ``scan_en`` 0,            1.111 ns      5.0 ns
-              ``bist_mode`` 0
-   ``shift``  ``test_mode`` 1, ``scan_en`` 1             10 ns         10 ns, same edges
-   ``bist``   ``bist_mode`` 1, ``test_mode`` 0,          1.111 ns      5.0 ns
-              ``scan_en`` 0
-   =========  =========================================  ============  ==================
+   ===========  =========================================  ============  ==================
+   Mode         Case analysis                              ``clk_core``  ``clk_ring``
+   ===========  =========================================  ============  ==================
+   ``func``     ``test_mode`` 0, ``scan_en`` 0,            1.111 ns      5.0 ns
+                ``bist_mode`` 0
+   ``shift``    ``test_mode`` 1, ``scan_en`` 1             10 ns         10 ns, same edges
+   ``capture``  ``test_mode`` 1, ``scan_en`` 0,            10 ns         10 ns, same edges
+                ``bist_mode`` 0
+   ``bist``     ``bist_mode`` 1, ``test_mode`` 0,          1.111 ns      5.0 ns
+                ``scan_en`` 0
+   ===========  =========================================  ============  ==================
 
 In ``shift`` both clock pins are driven by the tester at 100 MHz in phase, the reset synchronizers' outputs are forced inactive by ``test_mode``, and a chain that passes from one clock's flops to the other's does so through a lockup latch.
+In ``capture`` the tester gives the capture edge on both clock pins at once, and every clock gate follows its functional enable.
+The paths between ``clk_ring`` and ``clk_core`` registers, asynchronous in ``func``, are then real and are timed like any other path.
 
 6 Memories
 ==========
@@ -642,7 +680,7 @@ The rails are given a tenth of the 1.6% clock-cell limit (Section 9), because an
 After the tree and the ``clk_ring`` root delay, every clock cell out of reach moves to the nearest free site in reach and stays fixed through the timing repair that follows, and the stage fails if a clock cell is out of reach after legalization.
 
 ``clk_ring`` gets a small tree near the west edge, whose registers would be clocked over 100 ps before those of ``clk_core``.
-That does not matter in functional mode, where the clocks are asynchronous, but in shift mode the tester drives both clocks on the same edges, and every ring register that feeds a core register would need that much hold padding.
+That does not matter in functional mode, where the clocks are asynchronous, but in shift and capture the tester drives both clocks on the same edges, and every ring register that feeds a core register would need that much hold padding.
 A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the mean ring arrival to within 15 ps below the mean core arrival (eight buffers in run 07).
 
 The hold repair pads every path to 4 ps above the 8 ps hold uncertainty.
@@ -654,7 +692,7 @@ Every flop but the reset synchronizers is swapped for a scan flop after the floo
 Once the clock tree is built, the ``clk_core`` part of each chain is put in order leaf by leaf, because all the shift hold misses of the first routed design lay on links between flops of different leaf buffers.
 The chains keep their flops, their ``clk_ring`` part and their last flop, and a link that layout repair has routed through a buffer stays as it is.
 A synchronizer's first stage feeds its own second stage in the chain, so that it drives no other flop, and no chain ends on a first stage.
-The scan ports are declared in the RTL with the outputs tied low, and ``scan_en`` gets a buffer tree.
+The scan ports are declared in the RTL with the outputs tied low, and ``scan_en`` gets a buffer tree that also reaches the test enable of every clock gate.
 A scan shift simulation runs through every chain.
 
 The memory BIST is RTL.

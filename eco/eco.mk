@@ -45,7 +45,7 @@ eco: $(ECO_GDS) $(ECO_PICTURE)
 # The power virus's drop map of the final layout, from the power and IR
 # checks of the frozen design's sign-off configuration alone. Anything
 # but a passing run stops the ECO.
-POWER_RUN_INPUTS = design.json signoff/jinju_hws.limits.toml $(HWS_RTL_FILES) $(HWS_NETLIST) \
+POWER_RUN_INPUTS = design.json signoff/jinju_hws_1ghz.limits.toml $(HWS_RTL_FILES) $(HWS_NETLIST) \
                    $(sort $(wildcard tb/*.sv model/*.sv rtl/sram_models/*.v)) $(FLOW_SDC_ALL) \
                    constraints/jinju_hws_func.sdc $(MACRO_POWER_LIBS)
 
@@ -124,15 +124,26 @@ $(ECO_PICTURE): $(ECO_DEF) eco/picture.tcl
 # ======================================================================
 # A full run of the ECO's configuration with its figures recorded, then
 # the hot-spot check on its drop reports. The target fails if either
-# fails.
-ECO_SIGNOFF_CONFIG := signoff/jinju_hws_eco.toml
-ECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/jinju_hws_eco
+# fails. The release run takes none of the record's figures as new: it
+# compares them, so it is a target of its own.
+ECO_SIGNOFF_CONFIG := signoff/jinju_hws_1ghz_eco.toml
+ECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/jinju_hws_1ghz_eco
 
 signoff-eco: eco
 	@status=0; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --record \
 	    --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-hot-spots HOT_SPOT_IR_DIR=$(ECO_SIGNOFF_OUT)/ir || status=1; \
+	exit $$status
+
+# The release bars on the ECO, against the committed record of both
+# levels, and the hot-spot check on its drop reports
+.PHONY: release
+release: eco
+	@status=0; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --release \
+	    --out $(SIGNOFF_OUT)/release || status=1; \
+	$(MAKE) --no-print-directory check-hot-spots HOT_SPOT_IR_DIR=$(SIGNOFF_OUT)/release/ir || status=1; \
 	exit $$status
 
 # ======================================================================
@@ -143,7 +154,7 @@ signoff-eco: eco
 # hot spot. The case runs it on the frozen design's own report, which
 # must fail with a list of hot tiles.
 HOT_SPOT_ODB    ?= $(ECO_ODB)
-HOT_SPOT_IR_DIR ?= $(SIGNOFF_OUT)/jinju_hws_eco/ir
+HOT_SPOT_IR_DIR ?= $(SIGNOFF_OUT)/jinju_hws_1ghz_eco/ir
 
 check-hot-spots:
 	$(call require,hot_spots,$(HOT_SPOT_ODB))
@@ -176,7 +187,7 @@ ECO_TIMING_ODB_frozen  := $(ECO_START_ODB)
 ECO_TIMING_ODB_eco     := $(ECO_ODB)
 
 .PHONY: eco-timing
-eco-timing: $(foreach db,frozen eco,$(foreach mode,func shift bist,$(foreach corner,ss tt ff, \
+eco-timing: $(foreach db,frozen eco,$(foreach mode,func shift bist capture,$(foreach corner,ss tt ff, \
                 $(ECO_TIMING)/$(db)_$(mode)_$(corner).rpt)))
 	@python3 scripts/eco_timing_table.py $(ECO_TIMING) > $(ECO_TIMING)/table.txt
 	@cat $(ECO_TIMING)/table.txt
@@ -196,5 +207,5 @@ $(ECO_TIMING)/$(1)_$(2)_$(3).rpt: $(ECO_TIMING_SPEF_$(1)) flow/views_timing.tcl 
 	    $(call LAYOUT_RUN,flow/views_timing.tcl) > $(ECO_TIMING)/$(1)_$(2)_$(3).log 2>&1 \
 	    || { tail -20 $(ECO_TIMING)/$(1)_$(2)_$(3).log; rm -f $$@; exit 1; }
 endef
-$(foreach db,frozen eco,$(foreach mode,func shift bist,$(foreach corner,ss tt ff, \
+$(foreach db,frozen eco,$(foreach mode,func shift bist capture,$(foreach corner,ss tt ff, \
     $(eval $(call eco_timing_rule,$(db),$(mode),$(corner))))))

@@ -61,7 +61,7 @@ endef
 # $(call content_stamp,stage,files,words)
 content_stamp = $(call stamp_in,$(FLOW_STAMPS),$(1),$(2),$(3))
 
-.PHONY: synth floorplan place cts route final ir-early check-floorplan check-place-cases \
+.PHONY: synth floorplan place place-slack cts route final ir-early check-floorplan check-place-cases \
         flow-stamps-force
 flow-stamps-force:
 
@@ -107,6 +107,16 @@ $(FLOW_STAMPS)/place.sum: flow-stamps-force | $(FLOW_RESULTS)/2_floorplan.odb
 $(PLACED_DEF): $(FLOW_STAMPS)/place.sum
 	$(ORFS) do-place
 	HWS_ODB=$(FLOW_RESULTS)/3_place.odb HWS_DEF=$@ $(call LAYOUT_RUN,flow/write_def.tcl)
+
+# Worst setup slack and total negative slack after detailed placement, as
+# the placement stage reports them in ps. Only printed: the target fails
+# when the report or either line is missing.
+PLACE_REPORT := $(FLOW_REPORTS)/3_detailed_place.rpt
+
+place-slack: $(PLACED_DEF)
+	@awk '/^worst slack max / {worst = $$4} /^tns max / {tns = $$3} \
+	     END {if (worst == "" || tns == "") exit 1; print "placed setup: worst slack " worst " ps, tns " tns " ps"}' \
+	    $(PLACE_REPORT) || { echo "FAIL place_slack  no worst slack or tns in $(PLACE_REPORT)"; exit 1; }
 
 # ======================================================================
 # Clock tree: trunk, tree, SRAM clocks, repair
@@ -169,7 +179,7 @@ runs/jinju_hws_floorplan.png: $(FINAL_DEF) scripts/floorplan_picture.py
 # SRAM Liberty for power and IR
 # ======================================================================
 # Copies without internal and leakage power, timing untouched, so that
-# sign-off counts each SRAM at the 1.5 mW that its configuration adds.
+# sign-off counts each SRAM at the 1.667 mW that its configuration adds.
 HWS_MACROS       := fakeregfile_64x64 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
 MACRO_POWER_LIBS := $(foreach m,$(HWS_MACROS),$(FLOW_BUILD)/macro_power/$(m).lib)
 
@@ -183,8 +193,9 @@ $(FLOW_BUILD)/macro_power/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scr
 # ======================================================================
 # Bump feed points for sign-off
 # ======================================================================
-# Rewrites the sources at the end of signoff/jinju_hws.toml for the
-# current outline and grid.
+# Rewrites the sources at the end of the routed block's sign-off
+# configuration for the current outline and grid. The hot-spot ECO's
+# configuration carries a copy, which must follow it.
 .PHONY: bump-sources
 bump-sources: $(PLACED_DEF)
 	HWS_ODB=$(FLOW_RESULTS)/3_place.odb $(call LAYOUT_RUN,flow/bump_sources.tcl) \

@@ -34,7 +34,7 @@ foreach net {VDD VSS} {
                        [expr {$percent <= 2.4 ? "met" : "MISSED"}]]
 }
 # Power as the grid sees it: the report's total with the SRAMs' Liberty
-# power replaced by 1.5 mW each (watts in the report's last column)
+# power replaced by 1.667 mW each (watts in the report's last column)
 set total 0.0
 set macro 0.0
 set file [open $ir_dir/power.rpt]
@@ -43,7 +43,7 @@ while {[gets $file line] >= 0} {
     regexp {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> macro
 }
 close $file
-set sram_power [expr {0.0015 * [llength $srams]}]
-puts $summary [format "power %.1f mW, of it SRAMs %.1f mW (%d at 1.5 mW)" \
+set sram_power [expr {0.001667 * [llength $srams]}]
+puts $summary [format "power %.1f mW, of it SRAMs %.1f mW (%d at 1.667 mW)" \
                    [expr {1000 * ($total - $macro + $sram_power)}] [expr {1000 * $sram_power}] [llength $srams]]
 close $summary

@@ -29,13 +29,13 @@ estimate_parasitics -placement
 # Power
 # ======================================================================
 # Before the power virus exists, inputs switch every other cycle and the
-# registers pass that on. Each SRAM counts as 1.5 mW, spread over its
+# registers pass that on. Each SRAM counts as 1.667 mW, spread over its
 # supply pins, in place of its Liberty power.
 set_power_activity -input -activity 0.5
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power 0.0015
+        set_pdnsim_inst_power -inst [$inst getName] -power 0.001667
         lappend srams [$inst getName]
     }
 }

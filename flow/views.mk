@@ -1,18 +1,17 @@
 # ----------------------------------------------------------------------
 # views.mk  Hand-off views of the routed block
 # ----------------------------------------------------------------------
-# Included from the project Makefile after flow.mk, eco/eco.mk and
-# eco/feco.mk. The views are built from the functional ECO's database,
-# the last one, which the hot-spot ECO's database started.
+# Included from the project Makefile after flow.mk and eco/eco.mk. The
+# views are built from the hot-spot ECO's database.
 
-ifndef FECO_ODB
-$(error flow/views.mk needs the variables of flow/flow.mk, eco/eco.mk and eco/feco.mk)
+ifndef ECO_ODB
+$(error flow/views.mk needs the variables of flow/flow.mk and eco/eco.mk)
 endif
 
 VIEWS_BUILD    := build/views
 VIEWS_LOGS     := $(VIEWS_BUILD)/logs
-VIEWS_ODB      := $(FECO_ODB)
-VIEWS_CONFIG   := $(FECO_SIGNOFF_CONFIG)
+VIEWS_ODB      := $(ECO_ODB)
+VIEWS_CONFIG   := $(ECO_SIGNOFF_CONFIG)
 VIEWS_RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_CORNERS  := ss tt ff
 VIEWS_MODES    := func shift bist capture
@@ -43,7 +42,7 @@ endef
 # ======================================================================
 # Layout: GDS and abstract
 # ======================================================================
-$(VIEWS_BUILD)/jinju_hws.gds: $(FECO_GDS)
+$(VIEWS_BUILD)/jinju_hws.gds: $(ECO_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -123,7 +122,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 # the buffers that repair put on its links, and compared with the flow's
 # chain report, which the scan shift check reads. The view fails on any
 # difference. The report is written with the clock tree.
-VIEWS_SCAN_REPORT ?= $(FECO_SCAN_CHAINS)
+VIEWS_SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.txt
 
 $(FLOW_REPORTS)/scan_chains.txt: $(CTS_ODB)
 	@test -s $@
@@ -156,23 +155,21 @@ check-scan-view-case:
 # ======================================================================
 # Drop maps of the power virus
 # ======================================================================
-# The power and IR checks of the functional ECO's sign-off configuration
-# on its layout, drawn and copied per rail. The workload is the patched
-# copy's bench.
-FECO_IR_OUT := $(SIGNOFF_OUT)/feco_ir
+# The power and IR checks of the ECO's sign-off configuration on the
+# ECO's layout, drawn and copied per rail.
+ECO_IR_OUT := $(SIGNOFF_OUT)/eco_ir
 
-$(FECO_STAMPS)/feco_ir.sum: feco-stamps-force | $(FECO_GDS) $(MACRO_POWER_LIBS)
-	$(call feco_stamp,feco_ir,$(FECO_DEF) $(FECO_GDS) $(FECO_SIGNOFF_CONFIG) $(FECO_EXCEPT) $(FECO_BASE_FILES) $(FECO_PATCHES) \
-	    $(FECO_NETLIST) $(MACRO_POWER_LIBS))
+$(ECO_STAMPS)/eco_ir.sum: eco-stamps-force | $(ECO_GDS) $(MACRO_POWER_LIBS)
+	$(call eco_stamp,eco_ir,$(ECO_DEF) $(ECO_GDS) $(ECO_SIGNOFF_CONFIG) $(POWER_RUN_INPUTS))
 
-$(FECO_IR_OUT)/ir/VDD.voltage.csv: $(FECO_STAMPS)/feco_ir.sum
-	$(call power_run,$(FECO_SIGNOFF_CONFIG),$(FECO_IR_OUT),$(FECO_BUILD)/feco_ir.log,)
+$(ECO_IR_OUT)/ir/VDD.voltage.csv: $(ECO_STAMPS)/eco_ir.sum
+	$(call power_run,$(ECO_SIGNOFF_CONFIG),$(ECO_IR_OUT),$(ECO_BUILD)/eco_ir.log,-D eco_dir=$(ECO_BUILD))
 
-$(VIEWS_BUILD)/jinju_hws_ir_%.csv: $(FECO_IR_OUT)/ir/VDD.voltage.csv
+$(VIEWS_BUILD)/jinju_hws_ir_%.csv: $(ECO_IR_OUT)/ir/VDD.voltage.csv
 	@mkdir -p $(@D)
-	cp $(FECO_IR_OUT)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@
+	cp $(ECO_IR_OUT)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@
 
 # The map takes the supply and the power from the same run's solver log
 # and report, which stay in its sign-off folder.
 $(VIEWS_BUILD)/jinju_hws_ir_%.png: $(VIEWS_BUILD)/jinju_hws_ir_%.csv scripts/ir_map.py $(VIEWS_CONFIG)
-	python3 scripts/ir_map.py $(shell echo $* | tr a-z A-Z) $< $(VIEWS_CONFIG) $@ --run $(FECO_IR_OUT)
+	python3 scripts/ir_map.py $(shell echo $* | tr a-z A-Z) $< $(VIEWS_CONFIG) $@ --run $(ECO_IR_OUT)

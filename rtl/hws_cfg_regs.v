@@ -8,13 +8,14 @@ module hws_cfg_regs #(
     input  wire        clk,
     input  wire        rst_n,
 
-    // request from the ring node, fields held while req is high
+    // request toggle from the ring node, fields held until ack echoes it
     input  wire        req,
     input  wire        req_write,
     input  wire [15:0] req_address,
     input  wire [63:0] req_wdata,
 
-    // acknowledge to the ring node, fields held while ack is high
+    // echo of the toggle to the ring node, fields held until the next
+    // access ends
     output wire        ack,
     output wire [63:0] ack_rdata,
     output wire        ack_error,
@@ -57,7 +58,6 @@ module hws_cfg_regs #(
     localparam [2:0] C_SAMPLE = 3'd2;
     localparam [2:0] C_QCTX   = 3'd3;
     localparam [2:0] C_EVENT  = 3'd4;
-    localparam [2:0] C_ACK    = 3'd5;
 
     // Queue register offsets
     localparam [1:0] Q_CTRL   = 2'd0;
@@ -179,9 +179,6 @@ module hws_cfg_regs #(
     // ------------------------------------------------------------------
     // Access sequence
     // ------------------------------------------------------------------
-    // An access whose request falls before it ends was given up by a ring
-    // reset. It still completes, but raises no acknowledge.
-    reg         abandoned;
     reg         ack_out;
     reg  [63:0] ack_data_out;
     reg         ack_error_out;
@@ -189,9 +186,9 @@ module hws_cfg_regs #(
     reg         qctx_request;
     reg         event_request;
 
-    wire        in_access;
+    wire        request_new;
 
-    assign in_access = (state != C_IDLE) & (state != C_ACK);
+    assign request_new = request_seen != ack_out;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -199,7 +196,6 @@ module hws_cfg_regs #(
             address <= 16'd0;
             write <= 1'b0;
             wdata <= 64'd0;
-            abandoned <= 1'b0;
             ack_out <= 1'b0;
             ack_data_out <= 64'd0;
             ack_error_out <= 1'b0;
@@ -209,16 +205,12 @@ module hws_cfg_regs #(
         end else begin
             ctrl_write <= 1'b0;
 
-            if (in_access && !request_seen)
-                abandoned <= 1'b1;
-
             case (state)
                 C_IDLE: begin
-                    if (request_seen) begin
+                    if (request_new) begin
                         address <= req_address;
                         write <= req_write;
                         wdata <= req_wdata;
-                        abandoned <= 1'b0;
                         state <= C_DECODE;
                     end
                 end
@@ -253,24 +245,17 @@ module hws_cfg_regs #(
                         event_request <= 1'b0;
                 end
 
-                // C_ACK
                 default: begin
-                    if (!request_seen) begin
-                        ack_out <= 1'b0;
-                        state <= C_IDLE;
-                    end
                 end
             endcase
 
+            // The echo flips on the edge that sets the response fields. An
+            // access given up by a ring reset still completes and flips it.
             if (finish) begin
                 ack_data_out <= finish_data;
                 ack_error_out <= finish_error;
-                if (abandoned || !request_seen) begin
-                    state <= C_IDLE;
-                end else begin
-                    ack_out <= 1'b1;
-                    state <= C_ACK;
-                end
+                ack_out <= ~ack_out;
+                state <= C_IDLE;
             end
         end
     end

@@ -2,14 +2,19 @@
 // hws_cfg_ring.v  Configuration ring node and ring side of crossing
 // ------------------------------------------------------------------
 
-// Crossing assumptions:
-//  - The core side holds ack_rdata and ack_error stable while ack is high,
-//    and drops ack only after it has seen req low.
-//  - rst_core_n stays low for at least 8 clk_ring cycles. The node needs up
-//    to three edges to see the core reset and one more to drop req, and the
-//    core side must then see req low before it leaves reset.
-//  - rst_ring_n stays low for at least 4 clk_ring cycles, so that req stays
-//    low long enough for the core side to see it fall.
+// Minimum reset lengths
+//  rst_core_n: the larger of 40 ns and two clk_core periods. The node sees
+//    the core reset through u_core_reset_sync on the second or third ring
+//    edge and clears the toggle and fields on the next, so within 20 ns. The
+//    core side takes its first request sample out of reset on the second
+//    core edge after release, when the toggle has long been 0, and 40 ns
+//    doubles the 20 ns. Two core periods put two core edges inside the
+//    pulse, so every core register holds its reset value by the release.
+//  rst_ring_n: 4 clk_ring cycles (20 ns). The toggle and fields ignore the
+//    ring reset, so the crossing needs nothing from it. The node's registers
+//    take the reset on every edge up to the second after release. The pulse
+//    length only has to put two ring edges inside it for the same reason as
+//    the core reset, and the rest is margin.
 
 module hws_cfg_ring (
     input  wire        clk,
@@ -22,13 +27,14 @@ module hws_cfg_ring (
     output wire [7:0]  ring_out,
     output wire        ring_out_frame,
 
-    // request to the core side, fields held while req is high
+    // request toggle to the core side, fields held until ack echoes it
     output wire        req,
     output wire        req_write,
     output wire [15:0] req_address,
     output wire [63:0] req_wdata,
 
-    // acknowledge from the core side, fields held while ack is high
+    // echo of the toggle from the core side, fields held until the next
+    // access ends
     input  wire        ack,
     input  wire [63:0] ack_rdata,
     input  wire        ack_error
@@ -54,8 +60,8 @@ module hws_cfg_ring (
     wire ack_seen;
     wire core_alive;
 
-    // Resets to 1 so that after a ring reset no request is raised before
-    // the core side has dropped an acknowledge left from before the reset.
+    // The reset value is never used. No frame can be taken before the second
+    // edge after a ring reset, and by then the second stage holds a sample.
     hws_sync #(
         .WIDTH       (1),
         .RESET_VALUE (1'b1)
@@ -66,12 +72,13 @@ module hws_cfg_ring (
         .data_out (ack_seen)
     );
 
+    // Kept out of the ring reset, which must leave the toggle alone
     hws_sync #(
         .WIDTH       (1),
         .RESET_VALUE (1'b0)
     ) u_core_reset_sync (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
         .data_in  (core_rst_n),
         .data_out (core_alive)
     );
@@ -117,6 +124,11 @@ module hws_cfg_ring (
     // ------------------------------------------------------------------
     // Frame classification
     // ------------------------------------------------------------------
+    reg        request;
+    wire       echo_match;
+
+    assign echo_match = ack_seen == request;
+
     reg  [2:0] state;
     reg        forwarding;
     reg        taking;
@@ -132,7 +144,7 @@ module hws_cfg_ring (
     assign response_frame = ring_in[7];
     assign for_this_node  = ~response_frame & (in_byte == 8'd0);
     assign start_forward  = frame_start & ~for_this_node & (state != S_RESPOND);
-    assign start_take     = frame_start & for_this_node & (state == S_IDLE);
+    assign start_take     = frame_start & for_this_node & (state == S_IDLE) & echo_match;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -153,24 +165,32 @@ module hws_cfg_ring (
     reg        frame_write;
     reg [15:0] frame_address;
     reg [63:0] frame_data;
-    reg        request;
     reg        response_error;
     reg [1:0]  settle_count;
     reg [3:0]  response_index;
 
     wire       take_byte;
+    wire       raise_request;
     wire       response_start;
 
     assign take_byte      = taking & in_frame & (state == S_IDLE);
+    assign raise_request  = rst_n & core_alive & (state == S_PENDING) & echo_match;
     assign response_start = (state == S_WAIT) & ~in_frame & ~out_frame;
 
+    // Request toggle
+    always @(posedge clk) begin
+        if (!core_alive)
+            request <= 1'b0;
+        else if (raise_request)
+            request <= ~request;
+    end
+
+    // The frame fields carry no ring reset, because an access already
+    // raised must complete with the fields it was raised with. They double
+    // as the held fields and load only while the echo matches the toggle.
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= S_IDLE;
-            frame_write <= 1'b0;
-            frame_address <= 16'd0;
-            frame_data <= 64'd0;
-            request <= 1'b0;
             response_error <= 1'b0;
             settle_count <= 2'd0;
             response_index <= 4'd0;
@@ -194,20 +214,17 @@ module hws_cfg_ring (
                         response_error <= 1'b1;
                         frame_data <= 64'd0;
                         state <= S_WAIT;
-                    end else if (!ack_seen) begin
-                        request <= 1'b1;
+                    end else if (echo_match) begin
                         state <= S_REQUEST;
                     end
                 end
 
                 S_REQUEST: begin
                     if (!core_alive) begin
-                        request <= 1'b0;
                         response_error <= 1'b1;
                         frame_data <= 64'd0;
                         state <= S_WAIT;
-                    end else if (ack_seen) begin
-                        request <= 1'b0;
+                    end else if (echo_match) begin
                         response_error <= ack_error;
                         if (ack_error)
                             frame_data <= 64'd0;
@@ -218,10 +235,12 @@ module hws_cfg_ring (
                     end
                 end
 
-                // The read data was taken on the edge that saw ack. A core
-                // reset can clear it just before that edge while its own
-                // synchronizer still shows the core alive, so the node
-                // watches the core reset for three more edges.
+                // The read data was taken on the edge that saw the echo. A
+                // core reset can clear it just before that edge while its own
+                // synchronizer still shows the core alive, and can clear the
+                // echo so that it matches the toggle as an acknowledge would.
+                // The node therefore watches the core reset for three more
+                // edges.
                 S_SETTLE: begin
                     if (!core_alive) begin
                         response_error <= 1'b1;

@@ -5,7 +5,7 @@
 module hws_doorbell (
     input  wire              clk,
     input  wire              rst_n,
-    input  wire              test_mode,
+    input  wire              scan_en,
 
     input  wire              db_valid,
     output wire              db_ready,
@@ -61,7 +61,7 @@ module hws_doorbell (
             hws_clock_gate u_index_gate (
                 .clk         (clk),
                 .enable      (index_enable),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (index_clk)
             );
 

@@ -6,7 +6,7 @@ module hws_mbist (
     // control and result
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         test_mode,
+    input  wire         scan_en,
     input  wire         bist_mode,
     output wire         bist_done,
     output wire         bist_fail,
@@ -112,7 +112,7 @@ module hws_mbist (
     hws_clock_gate u_engine_clock_gate (
         .clk         (clk),
         .enable      (engine_clk_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (engine_clk)
     );
 

@@ -7,7 +7,7 @@ module hws_occ #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
-    input  wire          test_mode,
+    input  wire          scan_en,
 
     // needs bound for the fit compare
     input  wire [5:0]    fit_waves,
@@ -174,7 +174,7 @@ module hws_occ #(
             hws_clock_gate u_count_gate (
                 .clk         (clk),
                 .enable      (count_enable),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (count_clk)
             );
 

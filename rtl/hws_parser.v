@@ -5,7 +5,7 @@
 module hws_parser (
     input  wire          clk,
     input  wire          rst_n,
-    input  wire          test_mode,
+    input  wire          scan_en,
 
     // completed packets
     input  wire          pkt_valid,
@@ -246,7 +246,7 @@ module hws_parser (
     reg          sample_skip;
 
     // The banks behind a gate load on every edge that the gate passes, since
-    // the gate enable is their only load condition. With test_mode set they
+    // the gate enable is their only load condition. With scan_en set they
     // load on every edge. A wide bank is split over several gates with one
     // enable, so that no gate drives more than about 70 registers and the
     // gated branches of the clock tree stay shallow.
@@ -270,7 +270,7 @@ module hws_parser (
             hws_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (row0_load | ~rst_n),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (row0_clk[part])
             );
         end
@@ -279,7 +279,7 @@ module hws_parser (
     hws_clock_gate u_row1_gate (
         .clk         (clk),
         .enable      (row1_load | ~rst_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (row1_clk)
     );
 
@@ -538,7 +538,7 @@ module hws_parser (
             hws_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (handoff | ~rst_n),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (back_clk[part])
             );
         end
@@ -635,7 +635,7 @@ module hws_parser (
     hws_clock_gate u_check_gate (
         .clk         (clk),
         .enable      (check_response | ~rst_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (check_clk)
     );
 
@@ -708,7 +708,7 @@ module hws_parser (
             hws_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (back_commit | ~rst_n),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (commit_clk[part])
             );
         end

@@ -5,7 +5,7 @@
 module hws_qsched (
     input  wire             clk,
     input  wire             rst_n,
-    input  wire             test_mode,
+    input  wire             scan_en,
 
     // write indices from the doorbells
     input  wire [64*13-1:0] db_write_index,
@@ -350,7 +350,7 @@ module hws_qsched (
     hws_clock_gate u_pick_gate (
         .clk         (clk),
         .enable      (commit | ~rst_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (pick_clk)
     );
 
@@ -396,7 +396,7 @@ module hws_qsched (
     hws_clock_gate u_out_gate (
         .clk         (clk),
         .enable      (out_load),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
@@ -415,7 +415,7 @@ module hws_qsched (
     hws_clock_gate u_spare_gate (
         .clk         (clk),
         .enable      (push),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (spare_clk)
     );
 
@@ -451,7 +451,7 @@ module hws_qsched (
     hws_clock_gate u_checking_gate (
         .clk         (clk),
         .enable      (check_take),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (checking_clk)
     );
 
@@ -560,14 +560,14 @@ module hws_qsched (
             hws_clock_gate u_take_gate (
                 .clk         (clk),
                 .enable      (fence_unmet & watch_free[g]),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (take_clk)
             );
 
             hws_clock_gate u_slot_gate (
                 .clk         (clk),
                 .enable      (watch_hold_hit[g]),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
 
@@ -670,7 +670,7 @@ module hws_qsched (
     hws_clock_gate u_recheck_gate (
         .clk         (clk),
         .enable      (recheck_start | ~rst_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (recheck_clk)
     );
 
@@ -691,14 +691,14 @@ module hws_qsched (
     hws_clock_gate u_recheck_wait_gate (
         .clk         (clk),
         .enable      (ctx_recheck_rvalid & ~recheck_start),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (recheck_wait_clk)
     );
 
     hws_clock_gate u_recheck_value_gate (
         .clk         (clk),
         .enable      (recheck_response & ~recheck_start),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (recheck_value_clk)
     );
 
@@ -839,7 +839,7 @@ module hws_qsched (
             hws_clock_gate u_state_gate (
                 .clk         (clk),
                 .enable      (parse_select[g] | commit_hit[g] | ~rst_n),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (state_clk)
             );
 
@@ -865,7 +865,7 @@ module hws_qsched (
             hws_clock_gate u_control_gate (
                 .clk         (clk),
                 .enable      (ctrl_hit[g] | ~rst_n),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (control_clk)
             );
 
@@ -883,7 +883,7 @@ module hws_qsched (
             hws_clock_gate u_error_gate (
                 .clk         (clk),
                 .enable      (parse_error_hit | write_error_hit | error_clear[g] | ~rst_n),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (error_clk)
             );
 
@@ -903,7 +903,7 @@ module hws_qsched (
             hws_clock_gate u_index_gate (
                 .clk         (clk),
                 .enable      (rewind_hit[g] | commit_hit[g] | ~rst_n),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (index_clk)
             );
 
@@ -921,7 +921,7 @@ module hws_qsched (
             hws_clock_gate u_wait_gate (
                 .clk         (clk),
                 .enable      (check_hit[g]),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (wait_clk)
             );
 
@@ -933,7 +933,7 @@ module hws_qsched (
             hws_clock_gate u_slot_gate (
                 .clk         (clk),
                 .enable      (hold_hit[g]),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
 

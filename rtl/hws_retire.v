@@ -5,7 +5,7 @@
 module hws_retire (
     input  wire          clk,
     input  wire          rst_n,
-    input  wire          test_mode,
+    input  wire          scan_en,
 
     // completions from the cores
     input  wire          cmpl_valid,
@@ -345,14 +345,14 @@ module hws_retire (
             hws_clock_gate u_fill_gate (
                 .clk         (clk),
                 .enable      (fill_enable),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (fill_clk)
             );
 
             hws_clock_gate u_link_gate (
                 .clk         (clk),
                 .enable      (link_enable),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (link_clk)
             );
 
@@ -384,7 +384,7 @@ module hws_retire (
             hws_clock_gate u_tail_gate (
                 .clk         (clk),
                 .enable      (append_valid & (append_queue == NUMBER)),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (tail_clk)
             );
 
@@ -458,7 +458,7 @@ module hws_retire (
             hws_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (pick_load | ~rst_n),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (pick_clk[part])
             );
         end
@@ -637,14 +637,14 @@ module hws_retire (
             hws_clock_gate u_push_gate (
                 .clk         (clk),
                 .enable      (entry_push),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (push_clk)
             );
 
             hws_clock_gate u_fill_gate (
                 .clk         (clk),
                 .enable      (entry_fill),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (fill_clk)
             );
 
@@ -709,7 +709,7 @@ module hws_retire (
             hws_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (issue),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (issue_clk[part])
             );
         end
@@ -782,7 +782,7 @@ module hws_retire (
             hws_clock_gate u_response_gate (
                 .clk         (clk),
                 .enable      (issue & (response_tail == NUMBER)),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (response_clk)
             );
 

@@ -401,7 +401,7 @@ module jinju_hws #(
     hws_doorbell u_doorbell (
         .clk            (clk_core),
         .rst_n          (rst_core_sync_n),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .db_valid       (db_valid),
         .db_ready       (db_ready),
         .db_data        (db_data),
@@ -411,7 +411,7 @@ module jinju_hws #(
     hws_qsched u_qsched (
         .clk                (clk_core),
         .rst_n              (rst_core_sync_n),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .db_write_index     (db_write_index),
         .fetch_valid        (fetch_valid),
         .fetch_ready        (fetch_ready),
@@ -510,7 +510,7 @@ module jinju_hws #(
     hws_parser u_parser (
         .clk                (clk_core),
         .rst_n              (rst_core_sync_n),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .pkt_valid          (pkt_valid),
         .pkt_slot           (pkt_slot),
         .pkt_queue          (pkt_queue),
@@ -672,7 +672,7 @@ module jinju_hws #(
     hws_retire u_retire (
         .clk                (clk_core),
         .rst_n              (rst_core_sync_n),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .cmpl_valid         (cmpl_valid),
         .cmpl_ready         (cmpl_ready),
         .cmpl_data          (cmpl_data),
@@ -788,7 +788,7 @@ module jinju_hws #(
     ) u_occ (
         .clk              (clk_core),
         .rst_n            (rst_core_sync_n),
-        .test_mode        (test_mode),
+        .scan_en          (scan_en),
         .fit_waves        (fit_waves),
         .fit_regs         (fit_regs),
         .fit_lds          (fit_lds),
@@ -892,7 +892,7 @@ module jinju_hws #(
     hws_mbist u_mbist (
         .clk                     (clk_core),
         .rst_n                   (rst_core_sync_n),
-        .test_mode               (test_mode),
+        .scan_en                 (scan_en),
         .bist_mode               (bist_mode),
         .bist_done               (bist_done),
         .bist_fail               (bist_fail),

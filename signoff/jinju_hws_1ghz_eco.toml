@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------
-# jinju_hws_eco.toml  Sign-off configuration of the hot-spot ECO
+# jinju_hws_1ghz_eco.toml  Sign-off configuration of the hot-spot ECO
 # ----------------------------------------------------------------------
 # The ECO adds supply metal to the frozen routed database. The limits are
 # the frozen design's, with a tighter drop bar. Modes, ports, SRAMs,
 # scan, crossings, structure and power are copies of the sections of
-# signoff/jinju_hws.toml and must follow them.
+# signoff/jinju_hws_1ghz.toml and must follow them.
 
-include = "signoff/jinju_hws.limits.toml"
+include = "signoff/jinju_hws_1ghz_eco.limits.toml"
 design  = "design.json"
 
 # eco_dir holds the ECO's results and flow_dir the frozen design's.
@@ -20,10 +20,12 @@ def   = "$eco_dir/jinju_hws_eco.def"
 gds   = "$eco_dir/jinju_hws_eco.gds"
 
 # The ECO's own drop bar is the worst drop of the frozen design's map,
-# 0.826% at a clock buffer, rounded up to 0.83% (Block specification,
-# Section 12): metal added by the ECO may not raise any node above it. The
-# locked limits set ir_drop_pct, and the command refuses a second value for
-# it even under [limits], so the tighter bar is a goal on the same figure.
+# rounded up (Block specification, Section 12): metal added by the ECO
+# may not raise any node above it. The value below is release 1.2's bar
+# (0.826% at a clock buffer) and stands until the 1.0 GHz frozen map has
+# been read. The locked limits set ir_drop_pct, and the command refuses a
+# second value for it even under [limits], so the tighter bar is a goal on
+# the same figure.
 [[goal]]
 figure = "ir_drop_pct"
 max    = 0.83
@@ -56,12 +58,16 @@ sdc  = ["constraints/jinju_hws_shift.sdc", "constraints/jinju_hws_scan.sdc"]
 name = "bist"
 sdc  = ["constraints/jinju_hws_bist.sdc", "constraints/jinju_hws_scan.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/jinju_hws_capture.sdc", "constraints/jinju_hws_scan.sdc"]
+
 # ======================================================================
 # Ports beyond the locked budgets
 # ======================================================================
 # Every port is driven by a BUFx4 and loaded by 4 fF. The scan and BIST
 # status ports follow the period of clk_core, which is the shift clock in
-# shift mode. In shift mode the functional ports keep their budgets.
+# shift mode. In shift and capture modes the functional ports keep their budgets.
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
@@ -78,31 +84,31 @@ output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name      = "disp_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 0.720]
 output_ns = [0.0, 0.720]
 
 [[timing.port]]
 name      = "cmpl_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 0.720]
 output_ns = [0.0, 0.720]
 
 [[timing.port]]
 name      = "m_axi_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = "db_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 
 [[timing.port]]
 name      = "ring_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
@@ -111,7 +117,8 @@ output_ns = [0.0, 2.5]
 # ======================================================================
 # The kit's views, with the project's behavioural models. Power and IR
 # read copies of the kit's Liberty without internal and leakage power,
-# built by make macro-power-libs, and [power] adds 1.5 mW an instance.
+# built by make macro-power-libs, and [power] adds 1.667 mW an instance,
+# the 1.5 mW of the specification at 900 MHz scaled to 1.0 GHz.
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/sram_models/fakeregfile_64x64.v"]
@@ -153,18 +160,18 @@ reason = "asynchronous resets, released through u_rst_core_sync and u_rst_ring_s
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["shift"]
-reason = "test_mode holds both synchronizer outputs inactive in shift, and the raw resets reach only the synchronizers' clear pins"
+modes  = ["shift", "capture"]
+reason = "test_mode holds both synchronizer outputs inactive in shift and capture, and the raw resets reach only the synchronizers' clear pins"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_ring.request*"]
-reason = "ring request into u_cfg_regs.u_req_sync"
+reason = "ring request toggle into u_cfg_regs.u_req_sync"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_regs.ack_out*"]
-reason = "core acknowledge into u_cfg_ring.u_ack_sync"
+reason = "core echo of the request toggle into u_cfg_ring.u_ack_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -174,12 +181,12 @@ reason = "core reset state into u_cfg_ring.u_core_reset_sync"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_ring.frame_write*", "u_cfg_ring.frame_address*", "u_cfg_ring.frame_data*"]
-reason = "held while the request is high, and taken by the core only after u_req_sync shows it"
+reason = "held while the request toggle differs from the echo, and taken by the core only after u_req_sync shows the new toggle"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_regs.ack_data_out*", "u_cfg_regs.ack_error_out*"]
-reason = "held while the acknowledge is high, and taken by the ring node only after u_ack_sync shows it"
+reason = "held from the echo's flip until the next access ends, and taken by the ring node only after u_ack_sync shows the flip"
 
 [[crossing]]
 scheme = "static"
@@ -235,7 +242,7 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
-macro_mw = { fakeregfile_64x64 = 1.5, fakeram7_64x256 = 1.5, fakeram_256x64 = 1.5, fakeregfile_128x64 = 1.5 }
+macro_mw = { fakeregfile_64x64 = 1.667, fakeram7_64x256 = 1.667, fakeram_256x64 = 1.667, fakeregfile_128x64 = 1.667 }
 sources.VDD = [
     ["M9", 29.820, 36.000],
     ["M9", 24.820, 36.000],

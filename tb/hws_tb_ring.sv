@@ -36,6 +36,7 @@
     bit [7:0] value;
     bit       forward;
     bit [7:0] expect_value;
+    bit       request_end;
   } ring_byte_t;
 
   typedef struct {
@@ -54,6 +55,9 @@
   bit           ring_busy;
   bit           ring_keep_tx;
 
+  // Ring edge that drove byte 11 of the last request for this node
+  longint       ring_request_end;
+
   function automatic void ring_init();
     ring_tx.delete();
     ring_expect.delete();
@@ -65,6 +69,7 @@
     ring_forwards     = 0;
     ring_busy         = 0;
     ring_keep_tx      = 0;
+    ring_request_end  = -1;
   endfunction
 
   // ================================================================
@@ -108,6 +113,8 @@
       return;
     end
     item = ring_tx.pop_front();
+    if (item.request_end)
+      ring_request_end = ring_cycle;
     ring_in_frame <= item.frame;
     ring_in       <= item.frame ? item.value : (noise_on ? 8'(rng.next64()) : 8'h00);
     if (item.frame && item.forward) begin
@@ -185,15 +192,30 @@
       item.value        = frame[8 * b +: 8];
       item.forward      = is_response || hop != 0;
       item.expect_value = item.value;
+      item.request_end  = b == 11 && !is_response && hop == 0;
       if (b == 0 && !is_response && hop != 0)
         item.expect_value = hop - 8'd1;
       ring_tx.push_back(item);
     end
-    item.frame   = 1'b0;
-    item.value   = 8'h00;
-    item.forward = 1'b0;
+    item.frame       = 1'b0;
+    item.value       = 8'h00;
+    item.forward     = 1'b0;
+    item.request_end = 1'b0;
     ring_tx.push_back(item);
   endfunction
+
+  // Ring cycles that a response may take, which grow with a slow core
+  function automatic int ring_response_limit();
+    return 400 + int'(40.0 * core_period_ns / ring_period_ns);
+  endfunction
+
+  // Returns 0.1 ns after ring edge target, or at once if it has passed
+  task automatic wait_ring_edge(longint target);
+    while (ring_cycle < target) begin
+      @(posedge clk_ring);
+      #0.1;
+    end
+  endtask
 
   task automatic ring_wait_idle();
     while (ring_tx.size() != 0 && rst_ring_n === 1'b1)
@@ -222,7 +244,7 @@
     end
     ring_send(8'h00, {7'h00, write}, addr, wdata);
     waited = 0;
-    while (ring_frames.size() == 0 && waited < 400) begin
+    while (ring_frames.size() == 0 && waited < ring_response_limit()) begin
       @(posedge clk_ring);
       if (rst_ring_n !== 1'b1)
         reset_seen = 1;
@@ -282,4 +304,63 @@
     ring_access(write, addr, wdata, rdata, error, got);
     if (got && !error)
       fail($sformatf("%s: %s of %h accepted, expected an error", what, write ? "write" : "read", addr));
+  endtask
+
+  // ================================================================
+  // Requests around resets
+  // ================================================================
+  // Called while rst_ring_n is low. The request's first byte is on
+  // ring_in in the second ring cycle after the release. got is 0 when no
+  // response came within limit ring cycles of the release, because the
+  // node dropped the request.
+  task automatic ring_request_behind_reset(input bit write, input bit [15:0] addr, input bit [63:0] wdata,
+                                           input int limit, output bit got, output bit [95:0] frame);
+    int waited;
+    got   = 0;
+    frame = 0;
+    ring_frames.delete();
+    ring_busy    = 1;
+    ring_keep_tx = 1;
+    ring_send(8'h00, {7'h00, write}, addr, wdata);
+    wait (rst_ring_n === 1'b1);
+    waited = 0;
+    while (ring_frames.size() == 0 && (ring_tx.size() != 0 || ring_partial.size() != 0 || waited < limit)) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    ring_keep_tx = 0;
+    if (ring_frames.size() != 0) begin
+      got   = 1;
+      frame = ring_frames.pop_front();
+    end
+    ring_frames.delete();
+    ring_busy = 0;
+  endtask
+
+  // A response must carry the request's command, address and data, or an
+  // error with zero data
+  function automatic bit response_matches(bit [95:0] frame, bit write, bit [15:0] addr, bit [63:0] data);
+    if (frame[7:0] != 8'h00 || frame[15] != 1'b1 || frame[8] != write || frame[13:9] != 5'h0 ||
+        frame[31:16] != addr)
+      return 0;
+    if (frame[14])
+      return frame[95:32] == 64'h0;
+    return frame[95:32] == data;
+  endfunction
+
+  // Read that retries a request the node dropped, for read-back while an
+  // access abandoned by a ring reset may still be open at the core
+  task automatic ring_read_settled(input bit [15:0] addr, output bit [63:0] data, input string what);
+    bit error;
+    bit got;
+    got = 0;
+    for (int attempt = 0; attempt < 4 && !got; attempt++) begin
+      ring_access(1'b0, addr, 64'h0, data, error, got, 1'b1);
+      if (!got)
+        wait_ring_cycles(20);
+    end
+    if (!got)
+      fail($sformatf("%s: no response to four reads of %h", what, addr));
+    else if (error)
+      fail($sformatf("%s: read of %h answered with an error", what, addr));
   endtask

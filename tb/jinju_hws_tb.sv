@@ -163,8 +163,12 @@ module jinju_hws_tb;
   // ================================================================
   // clk_ring starts 1.37 ns in, so its edges walk across clk_core's.
   // core_period_ns differs from period_ns only in register set-up and
-  // read-back with no traffic (slow_core_clock) and in the slow-core ring
-  // trials.
+  // read-back with no traffic (slow_core_clock), in the slow-core ring
+  // trials and in the phases at other core periods. core_clock_hold
+  // stops clk_core low at the end of a cycle.
+  bit core_clock_hold;
+  bit core_clock_stopped;
+
   initial begin
     clk_core  = 1'b0;
     period_ns = 1.111;
@@ -173,6 +177,11 @@ module jinju_hws_tb;
     core_period_ns = period_ns;
     #(period_ns * 0.3);
     forever begin
+      if (core_clock_hold) begin
+        core_clock_stopped = 1;
+        wait (!core_clock_hold);
+        core_clock_stopped = 0;
+      end
       clk_core = 1'b1;
       #(core_period_ns / 2.0);
       clk_core = 1'b0;
