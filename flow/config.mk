@@ -52,6 +52,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # and margins of 4.32 and 2.16 um a die of 245.16 x 122.58 um (release
 # 1.0: 451 rows of 4510 sites). HWS_WEST_STRIP is the free strip between
 # the west core edge and the kernel descriptor pair and the north pins.
+# The die must fit the chip's slot for the block, release 1.0's outline.
+export HWS_SLOT_WIDTH       = 252.18
+export HWS_SLOT_HEIGHT      = 126.09
 export HWS_UTILIZATION      = 54
 export HWS_ASPECT           = 2
 export HWS_CELL_GROWTH      = 1.035

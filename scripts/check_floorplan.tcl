@@ -71,6 +71,12 @@ result outline [expr {abs($aspect - [setting HWS_ASPECT]) < 0.02 && abs($die_asp
     [format "core aspect %.3f, die aspect %.3f (%.2f x %.2f um), target %s" \
          $aspect $die_aspect [um [$die dx]] [um [$die dy]] [setting HWS_ASPECT]]
 
+# The chip's slot bounds width and height, not only the area.
+set slot_width  [setting HWS_SLOT_WIDTH]
+set slot_height [setting HWS_SLOT_HEIGHT]
+result slot [expr {[um [$die dx]] <= $slot_width && [um [$die dy]] <= $slot_height}] \
+    [format "die %.2f x %.2f um, slot %s x %s um" [um [$die dx]] [um [$die dy]] $slot_width $slot_height]
+
 # ======================================================================
 # Macros: orientation, status, inside the core, halos
 # ======================================================================
