@@ -10,23 +10,24 @@ Jinju-HWS Integration Notes
 =======
 
 Jinju-HWS is delivered as one hardened block, ``jinju_hws``, placed and routed flat in ASAP7.
-The chip instantiates it four times, each copy feeding 64 cores.
+The chip instantiates it four times, each instance feeding 64 cores.
 Its ports, formats and registers are given in the Jinju-HWS Interface Specification, and its structure in the Jinju-HWS Block Specification.
+Release 2.0 is the 1.0 GHz speed grade, and the same block serves the 900 MHz part.
 
 2 Hand-off views
 ================
 
-The views are built by ``make`` into ``build/views`` from the database of the functional ECO.
-That ECO patches the cones of the ring node and the register file into the hot-spot ECO's database, which added supply straps and vias on M6 to M9 to the routed block, and it places only its new cells and routes only the nets that it changes.
+The views are built by ``make`` into ``build/views`` from the database of the hot-spot ECO, which adds supply straps and vias on M6 to M9 to the routed block and changes no cell, pin or signal wire.
 They are listed in the table below with their source and state.
+The views of release 2.0 have not been built yet, and the counts in this document (pins, chain lengths, insertion delay and drop) are those of release 1.2.
 
 .. table:: Hand-off views
 
    ==================================  ============================================  ========================================
    File                                Content and source                            State
    ==================================  ============================================  ========================================
-   ``jinju_hws.gds``                   merged layout of the ECO database; the        signed off at ``jinju_hws_feco``
-                                       SRAMs are the kit's abstract masters
+   ``jinju_hws.gds``                   merged layout of the ECO database; the        judged by sign-off at
+                                       SRAMs are the kit's abstract masters          ``jinju_hws_1ghz_eco``
    ``jinju_hws.lef``                   abstract of the ECO database: 722 signal      written, not judged by sign-off
                                        pins on M4 and M5 at their edges, the VDD
                                        and VSS straps on M9 as pins, every layer
@@ -36,8 +37,8 @@ They are listed in the table below with their source and state.
    ``jinju_hws_tt.lib``                timing model at the typical corner            as above
    ``jinju_hws_ff.lib``                timing model at FF                            as above
    ``jinju_hws.spef``                  extracted parasitics of the ECO database      one RC model for every corner
-   ``jinju_hws.v``                     scan-inserted, routed netlist, without        proved equal to the patched RTL;
-                                       taps and fill                                 checked by LVS and gate simulation
+   ``jinju_hws.v``                     scan-inserted, routed netlist, without        proved equal to the RTL; checked
+                                       taps and fill                                 by LVS and gate simulation
    ``jinju_hws_func.sdc``              flat constraints of the functional mode,      the sign-off modes' files, read on
                                        likewise ``_shift``, ``_capture`` and         the ECO database
                                        ``_bist``
@@ -68,12 +69,13 @@ The clock skew in the timing reports counts clock-gate pins and lockup latches a
 3 Clocks and resets
 ===================
 
-``clk_core`` must be the chip's 900 MHz core clock, shared with the memory fabric.
+``clk_core`` must be the chip's core clock, which the memory fabric shares at an eighth of the HBM3E pin rate.
+It runs at 1.0 GHz (1.000 ns) with 8.0 Gb/s pins, and at 900 MHz (1.111 ns) in the 900 MHz part with 7.2 Gb/s pins.
 ``clk_ring`` is the configuration ring's 200 MHz clock and has no phase relation to it.
 Both enter on the west edge.
-The ``clk_ring`` tree has a delay chain at its root, so its mean insertion delay is within 15 ps of that of ``clk_core`` (about 280 ps at SS).
+The ``clk_ring`` tree has a delay chain at its root, so its mean insertion delay is within 15 ps of that of ``clk_core`` (about 280 ps at SS in release 1.2).
 In scan shift and at the capture edge the tester must drive both clock pins on the same edges, as the shift and capture constraints assume.
-The ring can read and write the registers at any ``clk_core`` period from 1.111 to 100 ns, so the block can be configured while the core clock still runs slow.
+The ring can read and write the registers at any ``clk_core`` period from 1.000 to 100 ns, so the block can be configured while the core clock still runs slow.
 
 Each reset may be asserted at any time and is released synchronously inside the block.
 ``rst_core_n`` must be held low for at least 40 ns and for at least two ``clk_core`` periods, which is 200 ns at a 100 ns core clock.
@@ -84,7 +86,8 @@ Each reset may be asserted at any time and is released synchronously inside the 
 =============
 
 The block's budgets assume the external delays below, counted from the mean clock arrival at the block's registers.
-A copy whose surroundings take more than these delays must be re-timed.
+They are wire and fabric time, so they are the same at 1.0 GHz and at 900 MHz.
+An instance whose surroundings take more than these delays must be re-timed.
 
 .. table:: External delays
 
@@ -98,23 +101,28 @@ A copy whose surroundings take more than these delays must be re-timed.
    ``ring_*``    2.5 ns     on ``clk_ring``
    ============  =========  ===================================================
 
+One workgroup a cycle is sustained while the first R beat of every AXI4 read burst returns within 48 cycles of its AR handshake, which is 48 ns at 1.0 GHz and 53.3 ns at 900 MHz.
+
 5 Floorplan and supply
 ======================
 
+The outline is a 2:1 rectangle within the chip's slot for the block, 252.18 x 126.09 um (release 1.2: 245.16 x 122.58 um), and the pin edges and pin order are those of release 1.2.
 The pins lie on three edges: AXI4 and the doorbells on the north edge, dispatch and completion on the south edge, and clocks, resets, ring and test pins on the west edge.
 The east edge has no pins.
 Signals use M1 to M7, and M8 and M9 carry power only.
-The block is fed through its M9 straps by bumps on a 50 um grid over the die, VDD and VSS alternating, in two rows, the first bump (VDD) centred at 24, 36 um from the lower left corner of the die, with every 20 um pad wholly on the die.
+The block is fed through its M9 straps by bumps on a 50 um grid over the die, VDD and VSS alternating, with every 20 um pad wholly on the die.
+On release 1.2's die they lie in two rows, the first bump (VDD) centred at 24, 36 um from the lower left corner of the die.
 Sign-off feeds each rail at the M9 straps under each bump's pad: 20 VDD points under five bumps and 20 VSS points under five.
 A chip whose bumps lie elsewhere over the block must rerun the drop analysis with its own feed points.
 The block's own static drop is limited to 3% per rail at 1.25 times its power-virus power, and the chip's share of drop comes on top, since the drops of the levels add.
-The ECO's drop maps in ``build/views`` give the block's share under the power virus (0.80% on VDD and 0.76% on VSS at 26.50 mW, run 11).
-The SRAM power in them is the specified 1.5 mW per macro, an estimate, so the maps over the macros are estimates too.
+The ECO's drop maps in ``build/views`` give the block's share under the power virus (release 1.2 at 900 MHz: 0.80% on VDD and 0.76% on VSS at 26.52 mW).
+Each SRAM in them counts as the specified 1.5 mW at 900 MHz, or 1.667 mW at 1.0 GHz.
+That power is an estimate, so the maps over the macros are estimates too.
 
 6 Test
 ======
 
-The block has 16 scan chains (``scan_in[i]`` to ``scan_out[i]``) of 901 or 902 flops each, shifted at 100 MHz with both clock pins driven in phase, ``test_mode`` and ``scan_en`` high.
+The block has 16 scan chains (``scan_in[i]`` to ``scan_out[i]``) that differ in length by at most one flop (901 or 902 flops in release 1.2), shifted at 100 MHz with both clock pins driven in phase, ``test_mode`` and ``scan_en`` high.
 A chain that passes from ``clk_ring`` flops to ``clk_core`` flops does so through a lockup latch.
 The flow writes the order of every chain, flop by flop, to its scan-chain report (``scan_chains.txt`` among the flow's reports), which is not yet copied into ``build/views``.
 The capture edge is given with ``test_mode`` high and ``scan_en`` low, on both clock pins at once, and is timed at 100 MHz as the sign-off mode ``capture``.

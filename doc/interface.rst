@@ -20,7 +20,7 @@ The block's parameters are listed below.
    ====================  =======  ==============================================
    Name                  Value    Meaning
    ====================  =======  ==============================================
-   ``NUM_CORES``         64       cores tracked (48 to 96)
+   ``NUM_CORES``         48       cores tracked (48 to 96)
    ``DISPATCH_CREDITS``  16       dispatch credits held after reset
    Core waves            32       free waves of an idle core
    Core registers        2,048    free register units of an idle core
@@ -38,7 +38,7 @@ All but the ring and test ports are timed against ``clk_core``.
    ====================  =====  =======  ===========  ==============================================
    Port                  Dir    Width    Clock        Function
    ====================  =====  =======  ===========  ==============================================
-   ``clk_core``          in     1                     core clock, 900 MHz
+   ``clk_core``          in     1                     core clock, 1.0 GHz (900 MHz part: 1.111 ns)
    ``clk_ring``          in     1                     ring clock, 200 MHz, asynchronous
    ``rst_core_n``        in     1        async        core reset, active low
    ``rst_ring_n``        in     1        async        ring reset, active low
@@ -243,8 +243,8 @@ A fence-wait blocks its queue until the named event reaches the wait value; the 
 The one packet behind the fence may be fetched while the queue is blocked; a dispatch there is parsed and held, and anything else is dropped and fetched again once the queue is released.
 Every event write (an entry's retire, or a ring write) wakes the queues waiting on that event, and each is checked again against the event's value at its own check.
 A completion that retires the kernel a fence waits on puts the held kernel's first workgroup on the dispatch port within 12 cycles, when nothing else contends.
+The bound holds for every such release without contention, whether or not the queue is among the last four to block.
 The count runs from the edge at which the completion handshake takes place to the first edge at which the cores see ``disp_valid`` high with that kernel's slot.
-The design takes 11 for a queue among the last four to block; a queue released by a re-check takes longer by its two reads.
 
 The packet behind a fence is held only if it is a dispatch that would run without error.
 A packet there that would fail, or that has no workgroups, is dropped and rewound like any other, and its outcome follows the release.

@@ -22,7 +22,8 @@ The headline figures are listed below.
    Item                Value
    ==================  =====================================================================
    Process             ASAP7; setup at SS 0.63 V 100 C, hold also at FF; 5% OCV
-   Core clock          ``clk_core`` 900 MHz (1.111 ns); uncertainty 33 ps setup, 8 ps hold
+   Core clock          ``clk_core`` 1.0 GHz (1.000 ns), also used at 900 MHz (1.111 ns);
+                       uncertainty 33 ps setup, 8 ps hold
    Ring clock          ``clk_ring`` 200 MHz (5.0 ns), asynchronous to ``clk_core``
    Queues              64, ring indices of 13 bits, rings of 2 to 4,096 packets
    Events              512 of 64 bits
@@ -38,8 +39,16 @@ The headline figures are listed below.
 The ports, registers and formats that the block's users see are specified in the Jinju-HWS Interface Specification.
 This document covers the block's own structure: units, memories, pipelines, clocks, resets, floorplan, power grid and test.
 
-The RTL of release 1.1 is frozen at commit 3e7089a.
-Later changes to the design are made as ECOs on the routed database.
+Release 2.0 is the block's 1.0 GHz speed grade, for a chip that pairs it with HBM3E at 8.0 Gb/s a pin, since the core clock is shared with the memory fabric at an eighth of the pin rate.
+It is implemented again from the RTL at ``clk_core`` 1.000 ns, from synthesis to the hot-spot ECO and the hand-off views.
+Every target of this specification stands except the clock period.
+A block closed at 1.0 GHz also serves the 900 MHz part, because hold does not depend on the period and every setup and port check only eases at 1.111 ns.
+The release 2.0 changes for speed (the pick loop in Section 4.2, the re-check path in Section 4.3 and the port-edge reset flops in Section 5.2) are not yet in the RTL, which still has release 1.2's logic.
+
+The earlier releases ran at 900 MHz.
+Release 1.0 is commit b6d8507.
+Release 1.1 (commit bb15d8f) rebuilt the queue scheduler and the retire unit for area, with its RTL frozen at commit 3e7089a and a smaller outline.
+Release 1.2 (commit 131372c) took the clock gates' test enable from ``scan_en``, added the ``capture`` mode, and made the ring crossing's request a toggle that the register file echoes, with the reset minimums of Section 5.2.
 
 2 Operation
 ===========
@@ -159,6 +168,10 @@ The winner's counts drop at edge k + 1, and fit bits that include the drop are f
 The picks at edges k + 1 and k + 2 therefore mask both of the last two winners, so that no core is picked on a fit bit that does not yet include its previous pick.
 Releases from completions add to the counts in the same update.
 
+The pick is about 15 LVT gate levels in release 1.2, more than the 13 that a stage holds at 1.0 GHz (Section 4.6).
+It is a single-cycle recurrence, because a pick changes the counts that the next pick compares, so a register stage inside it would cost a bubble.
+Release 2.0 shortens the loop itself and keeps one pick a cycle, for example by forming the next cycle's compares from this cycle's counts and picks.
+
 4.3 Fence-release path
 ----------------------
 
@@ -185,7 +198,12 @@ Its budget is given below, one row per register edge; the completion handshake i
    =====  ===================================================================================
 
 The cores take the first workgroup at E11, the edge after ``disp_*`` is loaded, which is the count that the interface's 12-cycle limit uses.
-That leaves one register stage for the floorplan to spend.
+The limit holds for every fence release without contention, whichever path releases the queue, and no register stage is added to either path at 1.0 GHz.
+
+In release 1.2's RTL a queue released by a re-check takes about 13 cycles, two reads more than one on the watch list, and the bench of that release measured only the watch-list path.
+Release 2.0 shortens the re-check path, for example by comparing the woken queue's wait value with the broadcast value on the broadcast edge and reading the event again only while a later write to it is in flight.
+A directed top-level test measures the re-check release, and it fails on release 1.2's RTL.
+It blocks five queues on five events, so that the oldest is off the four-entry watch list, and then sends the completion that meets the oldest fence.
 
 4.4 Dispatch credits
 --------------------
@@ -202,25 +220,52 @@ At one kernel every four cycles, 128 slots carry kernels whose workgroups run up
 4.6 Timing budget
 -----------------
 
-A register-to-register stage has about 920 ps: the 1,111 ps period less 33 ps of uncertainty, 5% OCV on data and clock, and about 95 ps of LVT scan-flop overhead.
-The occupancy loop is about 15 gate levels, and the fit compare is a stage of its own.
+A register-to-register stage at 1.0 GHz has about 810 ps of logic and wire, or 13 LVT gate levels.
+The period loses 33 ps of setup uncertainty, about 95 ps of LVT scan-flop overhead (clock to output and setup) and 5% OCV on data and clock.
+At 1.111 ns these terms left 920 ps, so the 63 ps of OCV there are 46 ps on the data path (5% of 920 ps) and 17 ps on the clock paths, which do not scale with the period.
+The derivation at both periods is given below.
+
+.. table:: Stage budget
+
+   ========================================  ==========  ==========
+   Term                                      1.111 ns    1.000 ns
+   ========================================  ==========  ==========
+   Period                                    1,111 ps    1,000 ps
+   Setup uncertainty                         33 ps       33 ps
+   LVT scan-flop overhead                    95 ps       95 ps
+   Clock OCV                                 17 ps       17 ps
+   Data OCV, 5% of the logic and wire        46 ps       41 ps
+   Logic and wire                            920 ps      814 ps
+   ========================================  ==========  ==========
+
+Every RTL change for speed is sized against about 810 ps.
+The fit compare is a stage of its own, and the pick loop is shortened to fit (Section 4.2).
 A macro read costs 218 ps clock-to-output in its typical view, to which the 10% derate is added, and its inputs need 50 ps of setup and of hold.
 
-The port budgets follow from the external delays below; each counts from the mean clock arrival at the registers.
+Release 1.2's worst setup slack in sign-off is +64.8 ps at 1.111 ns, so its worst paths fail by about 46 ps at 1.0 ns before any change.
+Release 1.1's sign-off put the worst paths on the scheduler's re-check to fence release and the parser's slot allocation, and the layout tool's reports put them on the ``disp_*`` outputs and the pick loop.
+Release 2.0 therefore first times release 1.2's routed database at 1.0 ns and counts every endpoint below +50 ps by unit and path group, before any RTL is changed.
+Long paths are fixed in the RTL, and a stage added anywhere must keep one dispatch and one completion a cycle with no bubble.
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must reach at least -30 ps (3% of the period) before the layout goes on.
 
-.. table:: Port budgets
+The port budgets follow from the external delays below, which are wire and fabric time outside the block and so stay the same at either clock.
+Each counts from the mean clock arrival at the registers, and the time left inside is the period less the external delay and the 33 ps of setup uncertainty.
+
+.. table:: Port budgets at 1.0 GHz
 
    ===============  ===============  ===============
    Ports            External delay   Left inside
    ===============  ===============  ===============
-   ``disp_*``       720 ps           391 ps
-   ``cmpl_*``       720 ps           391 ps
-   ``m_axi_*``      500 ps           611 ps
-   ``db_*``         445 ps           666 ps
-   ``ring_*``       2.5 ns           2.5 ns
+   ``disp_*``       720 ps           247 ps
+   ``cmpl_*``       720 ps           247 ps
+   ``m_axi_*``      500 ps           467 ps
+   ``db_*``         445 ps           522 ps
+   ``ring_*``       2.5 ns           2.47 ns
    ===============  ===============  ===============
 
-A core-side port's 391 ps holds one wire and at most one gate, so its flop lies within about 40 um of its pin, and the occupancy array sits against the south edge.
+At 900 MHz each core-clock port has 111 ps more.
+A core-side output's 247 ps holds the clock to output of a register beside the pin, one port buffer and the pin wire, so the occupancy array and the dispatch registers sit against the south edge.
+The doorbell inputs' 522 ps put the doorbell slice within about 20 um of its north pins (Section 8).
 
 5 Clocks, resets and modes
 ==========================
@@ -235,7 +280,8 @@ The register file starts an access when its synchronized copy of the toggle diff
 The node takes the response when its synchronized echo equals its toggle again.
 The toggle, the echo and the two resets are the only crossings, and each passes through a two-flop ``hws_sync``.
 The held fields stay stable from the toggle's flip until the echo returns, and the read data and error from the echo's flip until the next access ends, so neither needs a synchronizer.
-The crossing works at any ``clk_core`` period from 1.111 to 100 ns with ``clk_ring`` at 5 ns.
+Every path between the two clocks is bounded to one core period (1,000 ps), so that the held fields have settled before the synchronized toggle lets the core sample them.
+The crossing works at any ``clk_core`` period from 1.000 to 100 ns with ``clk_ring`` at 5 ns.
 
 Clock gates (``hws_clock_gate``, the kit's ICG with test enable) sit on register banks with a common enable.
 In the queue scheduler and the retire unit each bank sits behind a gate that opens only for the events that write it, so every gated edge loads the bank and no bit needs a hold multiplexer.
@@ -256,6 +302,12 @@ Some flops have no reset at all:
 The request toggle is held at 0 while the core-alive level is low, and takes no other reset.
 The macros are not reset.
 Every valid and ready output is ANDed with its domain's synchronizer output, so it falls as soon as the reset is asserted and no transfer completes on the first edge of a reset.
+
+In release 2.0 each port edge has its own reset flop beside its port registers.
+The flop is cleared asynchronously by ``rst_core_n`` and loaded from the core reset synchronizer's output, and it alone gates that edge's valid and ready outputs (``disp_valid`` and ``cmpl_ready`` on the south edge), so the outputs still fall as soon as the reset is asserted.
+It counts as a port register in the 30 ps window of Section 10.
+The RTL does not have these flops yet, and they come with the RTL changes for speed.
+Until then the outputs are gated by the synchronizer's output itself, a high-fanout net from one flop that also carries every synchronous reset, and the ``disp_*`` group used about 267 ps in release 1.1 against the 247 ps left at 1.0 GHz.
 
 In the queue scheduler and the retire unit a synchronous reset is kept only on state that needs it: every valid bit, pointer, counter, state flag and control output, and every register that is read before it is first written.
 The per-queue control bits, error code, read index, packet count and skip flag, the fence, wake, drain and held flags, the per-slot list flags and the watch-list and re-check state are reset.
@@ -342,6 +394,7 @@ The minimums at the core clock periods that the crossing supports are listed bel
    ====================  ================  ================
    ``clk_core`` period   ``rst_core_n``    ``rst_ring_n``
    ====================  ================  ================
+   1.000 ns              40 ns             20 ns
    1.111 ns              40 ns             20 ns
    10 ns                 40 ns             20 ns
    20 ns                 40 ns             20 ns
@@ -358,18 +411,19 @@ The timing modes are listed below; the first is the main mode.
    ===========  =========================================  ============  ==================
    Mode         Case analysis                              ``clk_core``  ``clk_ring``
    ===========  =========================================  ============  ==================
-   ``func``     ``test_mode`` 0, ``scan_en`` 0,            1.111 ns      5.0 ns
+   ``func``     ``test_mode`` 0, ``scan_en`` 0,            1.000 ns      5.0 ns
                 ``bist_mode`` 0
    ``shift``    ``test_mode`` 1, ``scan_en`` 1             10 ns         10 ns, same edges
    ``capture``  ``test_mode`` 1, ``scan_en`` 0,            10 ns         10 ns, same edges
                 ``bist_mode`` 0
-   ``bist``     ``bist_mode`` 1, ``test_mode`` 0,          1.111 ns      5.0 ns
+   ``bist``     ``bist_mode`` 1, ``test_mode`` 0,          1.000 ns      5.0 ns
                 ``scan_en`` 0
    ===========  =========================================  ============  ==================
 
 In ``shift`` both clock pins are driven by the tester at 100 MHz in phase, the reset synchronizers' outputs are forced inactive by ``test_mode``, and a chain that passes from one clock's flops to the other's does so through a lockup latch.
 In ``capture`` the tester gives the capture edge on both clock pins at once, and every clock gate follows its functional enable.
 The paths between ``clk_ring`` and ``clk_core`` registers, asynchronous in ``func``, are then real and are timed like any other path.
+The 900 MHz part uses the same modes with ``clk_core`` at 1.111 ns in ``func`` and ``bist``.
 
 6 Memories
 ==========
@@ -566,6 +620,12 @@ The outline was fixed again at the RTL freeze of release 1.1 from the measured a
 The core is 438 rows of 4,380 sites, 236.52 x 118.26 um, and the die measures 245.16 x 122.58 um (30,052 um\ :sup:`2`, against 31,797 um\ :sup:`2` in release 1.0).
 Utilization after scan insertion and global placement is 54.2%.
 
+Release 2.0 must fit the chip's slot for the block, which is release 1.0's outline of 252.18 x 126.09 um (31,797.4 um\ :sup:`2`), with the pin edges and pin order of release 1.2.
+At 54% the slot's core holds about 11,460 um\ :sup:`2` of standard cells, only about 8% more than release 1.2's 10,620 um\ :sup:`2`.
+The first synthesis at 1.0 GHz is therefore held to an area budget before placement, and every upsizing, added stage and buffer is paid for within it.
+Release 1.2's outline of 245.16 x 122.58 um is kept while utilization after scan insertion and global placement stays within 54 +- 2%, and otherwise the outline is derived again at 54% inside the slot.
+Sign-off bounds only the die area, so the floorplan check must also hold the width and the height to the slot.
+
 Every SRAM position is derived in um from the macro sizes, a 10 um pin channel in front of each pin edge and the 2 um halo, as listed below.
 
 .. table:: SRAM placement
@@ -615,6 +675,7 @@ The fences of release 1.1 are listed below, in the order they are laid out.
 The other units are placed without fences.
 In release 1.1 the fetcher lies along the north edge under the AXI read pins, the grid walker in front of the kernel descriptor pair, the parser and slot free list west of the occupancy fence between the packet buffers and the grid walker, and the dependency tracker and queue context logic in the east column.
 The doorbell slice settles in the north-west beside the scheduler fence, about 100 um west of its pins, because the scheduler fence takes the north-east; a fence for it was tried and dropped for congestion.
+In release 2.0 the fences follow the data flow as in release 1.2, except that the doorbell slice lies within about 20 um of its north pins, because its inputs keep 522 ps inside the block (Section 4.6).
 The floorplan picture (``runs/jinju_hws_floorplan.png``) shows the fences and every unit's cells.
 
 The pins lie on three edges, as follows.
@@ -635,17 +696,17 @@ On release 1.1's die (122.58 um high) three rows would leave the clock ports at 
 Release 1.0's pattern had 15 bumps, with ``u_event_even`` and ``u_retire_rec`` at farthest points.
 The kit gives M8 and M9 no resistance, so the flow sets them from the extraction rules before any drop analysis.
 
-Each SRAM counts as 1.5 mW at 900 MHz spread over its footprint, 13.5 mW for the nine.
-The kit's fakeram Liberty states 2.5 to 5 mW per macro, so the power and drop runs read build-time copies of the four macro Liberty files with internal and leakage power removed and timing untouched, and the configuration adds 1.5 mW per instance.
+Each SRAM counts as 1.5 mW at 900 MHz spread over its footprint, which is 1.667 mW at 1.0 GHz and 15.0 mW for the nine.
+The kit's fakeram Liberty states 2.5 to 5 mW per macro, so the power and drop runs read build-time copies of the four macro Liberty files with internal and leakage power removed and timing untouched, and the configuration adds 1.667 mW per instance.
 
 The limit is 3% static drop on each rail at 1.25 times the power-virus power.
 Drop is linear in current, so the limit is 2.4% at the measured power, and 1.6% for any clock buffer or clock gate, whose limit is 2% at 1.25 times the power.
 At the 0.7 V typical supply these are 16.8 mV and 11.2 mV.
 Clock cells lie everywhere, so the grid is designed for 1.6% everywhere.
-The estimate is about 45 mW over 0.024 mm\ :sup:`2`, about 1.9 W/mm\ :sup:`2`, or about 16 mA per VDD bump.
+The estimate at 900 MHz is about 45 mW over 0.024 mm\ :sup:`2`, about 1.9 W/mm\ :sup:`2`, or about 16 mA per VDD bump, and it scales to about 50 mW at 1.0 GHz.
 M8 and M9 straps of about 1.6 to 2 um in VDD and VSS pairs at 5 um pitch or less give each rail about a third of each layer.
 
-The power virus measures 26.50 mW on the frozen routed design of release 1.1 (run 10), 59% of the estimate, of which the nine SRAMs take 13.99 mW (release 1.0: 25.96 and 13.88 mW).
+At 900 MHz the power virus measures 26.50 mW on the frozen routed design of release 1.1 (run 10), 59% of the estimate, of which the nine SRAMs take 13.99 mW (release 1.0: 25.96 and 13.88 mW).
 The grid then has the margins given below, before the hot-spot ECO of Section 12.
 
 .. table:: Measured drop and margin per rail, release 1.1, run 10
@@ -670,8 +731,13 @@ Strap sites for a later reinforcement are reserved over the array from the first
 A trunk with double width and spacing runs to the centre of the core, and the tree builder, bounded by a maximum skew, drives the registers.
 The SRAM clock pins are taken off the tree while it is built, so that the tree builder does not give the macros a tree of their own.
 After the tree each macro takes a copy of the leaf buffer of its nearest free register, fed two tree stages above that leaf.
-The macros need 50 ps of hold on every input where a register needs about 10, so they are clocked about two stages (30 ps at FF) ahead of their registers, and the paths into them, which have over 80 ps of setup slack at SS, give up that time instead of taking hold buffers.
-Core-domain skew is at most 80 ps, and registers on port paths lie within 5% of the period or 30 ps of the mean arrival.
+The macros need 50 ps of hold on every input where a register needs about 10, so they are clocked about two stages (30 ps at FF) ahead of their registers, and the paths into them give up that time at SS instead of taking hold buffers.
+In release 1.1 those paths had over 80 ps of setup slack at SS, which 111 ps less period would turn into about -30 ps, so at 1.0 GHz they are among the paths sized against the stage budget (Section 4.6).
+
+Core-domain skew is at most 80 ps, and registers on port paths lie within 30 ps of the mean arrival.
+In release 2.0 the tree is built to these with margin, to a core skew of at most 70 ps and port registers within 25 ps of the mean.
+No delay cells are added after the tree to pull early leaves back.
+Release 1.1 needed them because the tree builder reached leaves beside the south port buffers early where the rows were full, so room for tree buffers is kept beside the port registers, and the SRAM clock pins and the port registers are planned sink groups.
 
 Every clock buffer, clock inverter and clock gate, the SRAM clock buffers included, is placed with its centre within 1.0 um of the M2 to M5 via stacks of a VDD strap and of a VSS strap.
 A clock cell takes its current along the M1 and M2 followpins from the nearest via stack, from one side only at a row end or in a pin channel.
@@ -684,6 +750,7 @@ That does not matter in functional mode, where the clocks are asynchronous, but 
 A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the mean ring arrival to within 15 ps below the mean core arrival (eight buffers in run 07).
 
 The hold repair pads every path to 4 ps above the 8 ps hold uncertainty.
+Hold at FF is repaired with the clock fixed, and the hold buffers are counted by unit.
 
 11 Test
 =======
@@ -728,6 +795,7 @@ Both bars are set from the frozen map before the ECO runs.
 Release 1.0 set the weak-node bar at 0.58% from run 05's map.
 Release 1.1 has a new outline, grid feed and bump pattern, so its bars come from its own frozen map (run 10), given below in percent of the 0.70 V supply at 26.50 mW.
 The lower 99th percentile is 0.741% (VSS), which puts the weak-node bar at 0.66%, and the worst node is 0.826%, which puts the ECO's drop bar at 0.83%.
+Release 2.0 takes both bars from its own frozen map at 1.0 GHz before its ECO runs, and until that map has been read its ECO level holds release 1.2's drop bar of 0.83%.
 
 .. table:: Drop statistics of the frozen routed database of release 1.1, run 10
 
@@ -801,3 +869,40 @@ The results are given below.
 
 The worst VDD node, ``clkbuf_0__015915_``, lies inside the box between ``u_retire_rec`` and its bump, so it falls too.
 VSS takes no straps on the paths and moves by 0.001 points.
+
+13 Verification
+===============
+
+The self-checking top-level testbench checks the block against the reference model in the twelve runs below, on the RTL and on the netlists.
+Each run sets its own ``clk_core`` period ahead of the one that sign-off adds to every run, because at exactly 1.000 ns against the 5 ns ring clock every ring edge keeps one phase to the core edges for the whole run.
+The workload run and the runs that give goal figures use 1.000 ns, since the power run's activity must match the constraint period within 1%.
+The resets run and one random seed use 0.997 ns, so that the ring-to-core phase walks by about 15 ps a ring cycle, and the ring run and the other seed use 1.111 ns, the ratio of the 900 MHz part.
+
+.. table:: Bench runs and their core periods
+
+   ===============  ===========  ==============================================================
+   Run              Period       Covers
+   ===============  ===========  ==============================================================
+   ``workload``     1.000 ns     power virus, dispatch and completion rates (Section 12)
+   ``fence``        1.000 ns     fence-release time and fence races
+   ``resets``       0.997 ns     each reset alone and both together, in mid-traffic and in each
+                                 cycle of a ring access, at ``clk_core`` periods of 1.111, 10
+                                 and 100 ns as well
+   ``errors``       1.000 ns     every error code on one queue while the others run
+   ``events``       1.000 ns     event values, signal order and ring races
+   ``latency``      1.000 ns     AXI read latency beyond the 48-cycle bound
+   ``ring``         1.111 ns     register access, also at ``clk_core`` periods of 10 and 100 ns
+   ``mbist``        1.000 ns     memory BIST on all nine macros
+   ``mbist_fault``  1.000 ns     memory BIST with a fault in ``u_event_odd``
+   ``random``       0.997 ns     mixed traffic with back-pressure on every handshake, seed 1
+   ``random``       1.111 ns     the same, seed 2
+   ``occupancy``    1.000 ns     two cores with room for one workgroup each
+   ===============  ===========  ==============================================================
+
+A case that depends on the count of core cycles within a ring access must hold at every period from 0.997 to 1.111 ns and show that it lands where it means to.
+The bench is made fit for 1.0 GHz in this way before any RTL change for speed, and it is then locked.
+
+The RTL of release 2.0 is frozen after the first full pass at 1.0 GHz.
+Later RTL changes need a reason from a report, a review or a failing test, and the mutants are drawn anew from the frozen RTL.
+The sign-off levels are ``jinju_hws_1ghz``, the routed block, and ``jinju_hws_1ghz_eco``, the hot-spot ECO on its routed database, from which the hand-off views come.
+Both have the modes of Section 5.3, and each is held to locked limits of its own name, which differ only in their header.
