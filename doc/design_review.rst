@@ -189,3 +189,159 @@ R11 missed at placement: the early drop was 3.0% on VDD and 3.3% on VSS against 
 m6 is covered by the index width in the RTL, but no run fills a ring to its size, because the bench's rings are small and a full 13-bit wrap takes 8,192 packets.
 
 A weakness found by a probe of the bench is listed too: one hand mutant, which removes the condition that a blocked queue's drain waits for no packet in flight, survived every run, and is followed in the mutant records.
+
+6 Review of the 1.0 GHz speed grade (release 2.0)
+=================================================
+
+Release 2.0 closes the block at ``clk_core`` 1.000 ns, implemented again from its RTL, with release 1.2's changes folded into the source.
+Its plan (the changes C1 to C17, now in the Block specification) was reviewed once, from the requirements, the plan and the draft limits of the two new levels, by working cases through them against release 1.2's design.
+The review found five serious faults (G1 to G5), each fixed in the plan or the limits, and five minor findings (g1 to g5).
+Every row stays open until the test or run that covers it has passed.
+
+.. table:: Release 2.0, changes and review findings
+
+   ====  ==========================================  ========  ==========================================  ========================================  ======
+   ID    Failing case                                Severity  Fix                                         Covered by                                Status
+   ====  ==========================================  ========  ==========================================  ========================================  ======
+   C1    Release 1.2's worst setup slack, +64.8 ps   serious   The block is implemented again from its     ``make signoff`` at ``jinju_hws_1ghz``    open
+         at 1.111 ns, is about -46 ps at 1.000 ns,             RTL at ``clk_core`` 1.000 ns: synthesis,    and ``jinju_hws_1ghz_eco``.
+         so its routed database cannot serve the               floorplan, scan, clock tree, routing,
+         new grade.                                            hot-spot ECO and views.
+   C2    Release 1.2's changes stood as patches      serious   The patches become the source files, with   Bench check at ``jinju_hws_1ghz``         open
+         applied to a copy of the source.                      no backup, reject or second copy of the     (``ring`` and ``resets`` runs), the own
+         Implemented again from the unpatched                  old specification. The 1.x levels and the   capture and clock-gate checks, and
+         files, the block would lose the clock                 stages that patch 1.x databases leave       equivalence of the netlist with the RTL.
+         gates' test enable from ``scan_en``, the              ``make signoff``.
+         ``capture`` mode and the request toggle.
+   C3    Sign-off adds the first clock's period to   serious   Each run sets its own core period ahead of  Bench check at ``jinju_hws_1ghz`` and     open
+         every bench run, so every run would be at             sign-off's (Block specification,            ``jinju_hws_1ghz_eco``.
+         1.000 ns. At that period one case of the              Section 13). The failing case is made to
+         ``resets`` run fails, because the                     hold at every period from 0.997 to
+         256-cycle clearing sweep ends before the              1.111 ns before the bench is locked.
+         second of the two ring accesses that it
+         expects inside the sweep.
+   C4    A stage of 920 ps of logic and wire, the    serious   About 810 ps (13 LVT levels), derived with  Placed timing at SS, and sign-off setup   open
+         budget at 1.111 ns, misses by about 110 ps            the terms that gave 920 ps (Block           at SS.
+         at 1.000 ns.                                          specification, Section 4.6). Every RTL
+                                                               change is sized against it.
+   C5    Release 1.2's worst paths fail by about     serious   Release 1.2's routed database is first      Timing of release 1.2's routed database   open
+         46 ps at 1.0 ns. Release 1.1's sign-off               timed at 1.0 ns, with every endpoint below  at 1.0 ns, placed timing at SS, and the
+         puts its worst paths on the re-check to               +50 ps counted by unit and path group.      ``workload`` run's rates.
+         fence release and the parser's slot                   Long paths are fixed in the RTL, and a
+         allocation, and the layout tool's reports             stage added anywhere keeps one dispatch
+         on the ``disp_*`` outputs and the pick                and one completion a cycle with no bubble.
+         loop.
+   C6    The pick is about 15 LVT levels against     serious   The loop is shortened with no bubble, for   ``occupancy`` run and the occupancy unit  open
+         13. It is a single-cycle recurrence, so a             example by forming the next cycle's         test, the ``workload`` run's rates, and
+         register stage inside it costs a bubble               compares from this cycle's counts and       placed timing on the loop.
+         and the dispatch rate falls below one a               picks.
+         cycle.
+   C7    The earlier rule, placed timing within 5%   minor     Placed timing at SS, with scan flops,       Placed slack at SS in CI.                 open
+         of the period before the first full pass,             clock gates, OCV and uncertainty, reaches
+         allows -50 ps at 1.0 ns. A stage re-timed             at least -30 ps (3% of the period) before
+         to 845 ps ends near -35 ps at placement               the layout goes on.
+         (G3) and would pass it.
+   C8    A queue released by a re-check takes about  serious   No stage is added to either fence-release   Directed top-level test with five queues  open
+         13 cycles in release 1.2 (G5).                        path, and the re-check path is shortened,   blocked on five events, which fails on
+                                                               for example by comparing the wait value     release 1.2's RTL, and the ``fence``
+                                                               with the broadcast value on the broadcast   run.
+                                                               edge.
+   C9    ``disp_valid`` and ``cmpl_ready`` are       serious   Each port edge has its own reset flop       Sign-off port timing in ``func`` and      open
+         gated by the core reset synchronizer's                beside its port registers, cleared          ``bist``, the ``resets`` run, and the
+         output and miss the 247 ps left at 1.0 ns             asynchronously by ``rst_core_n`` and        own port-register check.
+         (G4).                                                 loaded from the synchronizer, which alone
+                                                               gates that edge's valid and ready outputs
+                                                               and counts in the port-register window.
+                                                               Not yet in the RTL.
+   C10   The doorbell inputs keep 522 ps at 1.0 ns,  serious   The slice lies within about 20 um of its    Sign-off port timing of ``db_*``, and     open
+         and release 1.2 has the doorbell slice                north pins, and the other fences follow     the floorplan picture.
+         about 100 um from its pins.                           the data flow as in release 1.2.
+   C11   The window was written as 5% of the period  minor     Port registers stay within 30 ps of the     The own port-register check, and          open
+         or 30 ps, and 5% of 1.0 ns is 50 ps, which            mean clock arrival at any period.           sign-off port timing.
+         a core-side output's 247 ps cannot spare.
+   C12   Every constraint that held 1,111 ps would   serious   Every such constraint holds 1,000 ps: the   Sign-off constraint and crossing checks   open
+         time the block at 900 MHz, and the                    clocks of the modes, the flow, the views    in every mode, and CI's early run.
+         crossing's bound at 1,111 ps would let the            and the unit runs, and the crossing's
+         held fields settle later than one core                bound in both directions.
+         period after the toggle.
+   C13   Release 1.2's own checks give 74.7 ps of    serious   The tree is built to at most 70 ps and      The own skew and port-register checks,    open
+         core skew against 80 ps and port registers            25 ps with no delay cells after it. Room    sign-off's clocks check, and hold at FF.
+         within 26.6 ps of 30 ps. Release 1.1 met              for tree buffers is kept beside the port
+         them only with delay cells after the tree,            registers, and the SRAM clock pins and
+         for leaves that the builder reached early             port registers are planned sink groups.
+         beside the full rows at the south port                Hold at FF is repaired with the clock
+         buffers.                                              fixed.
+   C14   The chip's slot is release 1.0's outline,   serious   The first synthesis is held to an area      CI's floorplan check, and sign-off's die  open
+         and its core holds about 11,460 um2 of                budget. Release 1.2's outline is kept       area goal.
+         standard cells at 54%, only about 8% above            while utilization stays within 54 +- 2%,
+         release 1.2's 10,620 um2. Sign-off bounds             and otherwise derived again at 54% inside
+         only the die area.                                    the slot, with the pin edges and order of
+                                                               release 1.2.
+   C15   Release 1.2's bars come from release 1.1's  minor     The hot-spot definition and ECO of Block    The hot-spot check and the drop goal at   open
+         map at 900 MHz. At 1.0 GHz the currents               specification, Section 12, with both bars   ``jinju_hws_1ghz_eco``.
+         are about 11% higher and the layout is                taken from the new frozen map before the
+         new, so the old bars would judge tiles                ECO runs.
+         against another design's map.
+   C16   Mutants drawn from the release 1.x RTL      minor     The RTL is frozen after the first full      Sign-off mutant check at                  open
+         would not match the RTL after the changes             pass at 1.0 GHz, later RTL changes need a   ``jinju_hws_1ghz`` after the freeze.
+         for speed.                                            reason from a report, a review or a
+                                                               failing test, and the mutants are drawn
+                                                               anew from the frozen RTL.
+   C17   The hot-spot ECO adds supply metal only,    minor     ``clock_tree`` is in the keep list of the   The frozen check at                       open
+         but without ``clock_tree`` in its keep                ECO level's frozen table.                   ``jinju_hws_1ghz_eco``.
+         list a moved trunk or clock cell would not
+         show.
+   G1    Earlier releases could no longer be         serious   An earlier release is rebuilt from a        Lock, design and bench checks from a      open
+         rebuilt. The draft lock held release 1.2's            checkout of its commit on its own, which    checkout of commit 131372c on its own.
+         bench, which differs from the bench of                holds the bench and limits that it was
+         commits 131372c, bb15d8f and b6d8507.                 signed against. With no lock beside it,
+         Copied into such a checkout, it runs the              sign-off's lock check does not apply. The
+         new ring cases at a 100 ns core clock on              README gives the recipe.
+         release 1.1's RTL, which fails above about
+         45 ns, and release 1.2's bench patch no
+         longer applies.
+   G2    At exactly 1.000 ns against the 5 ns ring   serious   Workload and goal runs at 1.000 ns, the     Bench check at ``jinju_hws_1ghz`` and     open
+         clock every ring edge keeps one phase to              ``resets`` run and one random seed at       ``jinju_hws_1ghz_eco``, each run's
+         the core edges. The ``ring``, ``resets``              0.997 ns, and the ``ring`` run and the      period in its name.
+         and ``random`` runs would see one                     other seed at 1.111 ns (C3).
+         alignment only, and no run would keep the
+         900 MHz part's ratio.
+   G3    The draft stage budget of 890 ps left out   serious   About 810 ps (13 LVT levels), and every     Placed timing at SS of at least -30 ps    open
+         the scan-flop overhead and clock OCV that             RTL change is sized against it (C4).        before the layout goes on, and sign-off
+         the specification's own method counts. A                                                          setup at SS.
+         stage re-timed to 845 ps ends near -35 ps
+         at placement.
+   G4    ``disp_valid`` and ``cmpl_ready`` are       serious   Port-edge reset flops (C9).                 Sign-off port timing in ``func`` and      open
+         gated by the core reset synchronizer's                                                            ``bist``, the ``resets`` run, and the
+         output, a high-fanout net from one flop                                                           own port-register check.
+         that also carries every synchronous reset.
+         The ``disp_*`` group used about 267 ps in
+         release 1.1 and fails the 247 ps left at
+         1.0 ns.
+   G5    The draft spent the fence path's spare      serious   No stage on either path, and the re-check   Directed top-level test with five queues  open
+         stage on the re-check path, which already             path shortened so that every fence release  blocked on five events, which fails on
+         takes about 13 cycles, because a queue                without contention stays within 12 cycles   release 1.2's RTL.
+         released by a re-check needs two reads                (C8).
+         more than one on the four-entry watch list
+         and the bench measured only the latter.
+         Five queues blocked on five events, then
+         the completion that meets the oldest
+         fence, take 14 cycles with the stage.
+   g1    The locked limits need a file for the ECO   minor     Both levels include locked limits of their  Sign-off lock check at both levels.       open
+         level's own name, or that level is held to            own names, which differ only in their
+         none.                                                 header.
+   g2    The draft's slacks mixed release 1.1's      minor     Each slack quoted names its source (Block   Block specification, Section 4.6.         open
+         sign-off figures with its layout tool's               specification, Section 4.6).
+         reports.
+   g3    The slot leaves about 8% more               minor     An area budget at the first synthesis, and  CI's floorplan check.                     open
+         standard-cell area than release 1.2 at                the floorplan check holds width and height
+         54%, and sign-off bounds only the die                 to the slot (C14).
+         area.
+   g4    The AXI read-latency bound of 48 cycles     minor     The integration notes give it in both,      Integration notes, Section 4, and the     open
+         shrinks from 53 ns to 48 ns.                          48 ns at 1.0 GHz and 53.3 ns at 900 MHz.    ``latency`` run.
+   g5    Release 1.2's document patch carries a      minor     No copy of the old specification enters     The duplicate check on the documents,     open
+         copy of the old specification, which the              the source, and the constraints follow the  and sign-off's constraint checks.
+         fold must not bring in, and every                     period (C12).
+         constraint that holds 1,111 ps must follow
+         the new period.
+   ====  ==========================================  ========  ==========================================  ========================================  ======
