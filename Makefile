@@ -13,6 +13,7 @@ SIGNOFF_JOBS   ?= 4
 include flow/flow.mk
 include eco/eco.mk
 include flow/views.mk
+include flow/endpoints.mk
 
 .PHONY: all ci bench units early signoff clean
 
