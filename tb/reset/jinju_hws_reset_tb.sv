@@ -6,10 +6,12 @@
 
 module jinju_hws_reset_tb;
 
-  localparam realtime CORE_HALF   = 0.5555;
-  localparam realtime RING_HALF   = 2.5;
-  localparam realtime RING_RESET  = 4 * 2 * RING_HALF;
-  localparam realtime CORE_RESET  = 8 * 2 * RING_HALF;
+  // clk_core at the 1.0 GHz grade, clk_ring at 200 MHz, and each reset
+  // held for its minimum (the core's 40 ns exceeds two core periods)
+  localparam realtime CORE_PERIOD = 1.000;
+  localparam realtime RING_PERIOD = 5.0;
+  localparam realtime RING_RESET  = 20.0;
+  localparam realtime CORE_RESET  = 40.0;
   localparam int      CORE_CYCLES = 400;
 
   // ================================================================
@@ -34,10 +36,10 @@ module jinju_hws_reset_tb;
 
   // The ring clock starts 0.37 ns late, so that its edges stay apart
   // from those of the core clock.
-  always #(CORE_HALF) clk_core = ~clk_core;
+  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
   initial begin
     #(0.37);
-    forever #(RING_HALF) clk_ring = ~clk_ring;
+    forever #(RING_PERIOD / 2) clk_ring = ~clk_ring;
   end
 
   jinju_hws dut (

@@ -21,7 +21,7 @@ module hws_gate_watch (
 
   // Both are settled 0.1 ns before the rising edge
   always @(negedge clk) begin
-    #4.9;
+    #(jinju_hws_gate_tb.TEST_PERIOD / 2 - 0.1);
     enable_low  = enable;
     scan_en_low = jinju_hws_gate_tb.scan_en;
   end
@@ -46,73 +46,22 @@ module jinju_hws_gate_tb;
   // ================================================================
   // Block with both clocks on one 100 MHz clock
   // ================================================================
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  bit   checking = 0;
-  int   gates = 0;
-  int   shift_misses = 0;
-  int   capture_misses = 0;
+  localparam realtime TEST_PERIOD = 10.0;
 
-  always #5 clk = ~clk;
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  wire  [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+  bit          checking = 0;
+  int          gates = 0;
+  int          shift_misses = 0;
+  int          capture_misses = 0;
 
-  jinju_hws dut (
-    .clk_core      (clk),
-    .clk_ring      (clk),
-    .rst_core_n    (rst_n),
-    .rst_ring_n    (rst_n),
-    .db_valid      (1'b0),
-    .db_ready      (),
-    .db_data       (64'd0),
-    .m_axi_arvalid (),
-    .m_axi_arready (1'b0),
-    .m_axi_araddr  (),
-    .m_axi_arlen   (),
-    .m_axi_arsize  (),
-    .m_axi_arburst (),
-    .m_axi_arid    (),
-    .m_axi_rvalid  (1'b0),
-    .m_axi_rready  (),
-    .m_axi_rdata   (128'd0),
-    .m_axi_rresp   (2'd0),
-    .m_axi_rlast   (1'b0),
-    .m_axi_rid     (4'd0),
-    .m_axi_awvalid (),
-    .m_axi_awready (1'b0),
-    .m_axi_awaddr  (),
-    .m_axi_awlen   (),
-    .m_axi_awsize  (),
-    .m_axi_awburst (),
-    .m_axi_awid    (),
-    .m_axi_wvalid  (),
-    .m_axi_wready  (1'b0),
-    .m_axi_wdata   (),
-    .m_axi_wstrb   (),
-    .m_axi_wlast   (),
-    .m_axi_bvalid  (1'b0),
-    .m_axi_bready  (),
-    .m_axi_bresp   (2'd0),
-    .m_axi_bid     (4'd0),
-    .disp_valid    (),
-    .disp_core     (),
-    .disp_desc     (),
-    .disp_credit   (1'b0),
-    .cmpl_valid    (1'b0),
-    .cmpl_ready    (),
-    .cmpl_data     (32'd0),
-    .ring_in       (8'd0),
-    .ring_in_frame (1'b0),
-    .ring_out      (),
-    .ring_out_frame(),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .scan_in       (16'd0),
-    .scan_out      (),
-    .bist_mode     (1'b0),
-    .bist_done     (),
-    .bist_fail     ()
-  );
+  always #(TEST_PERIOD / 2) clk = ~clk;
+
+  `include "jinju_hws_scan_dut.svh"
 
   bind hws_clock_gate hws_gate_watch u_watch (
     .clk       (clk),

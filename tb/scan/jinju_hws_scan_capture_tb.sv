@@ -11,71 +11,19 @@ module jinju_hws_scan_capture_tb;
   // ================================================================
   // Block in test mode
   // ================================================================
-  // Both clock pins take one 100 MHz clock, as the tester drives them in
-  // shift and in capture.
+  // Both clock pins take one 100 MHz clock in shift and in capture.
+  localparam realtime TEST_PERIOD = 10.0;
+
   logic        clk = 1'b0;
+  wire         rst_n = 1'b1;
+  wire         test_mode = 1'b1;
   logic        scan_en = 1'b1;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
-  always #5 clk = ~clk;
+  always #(TEST_PERIOD / 2) clk = ~clk;
 
-  jinju_hws dut (
-    .clk_core      (clk),
-    .clk_ring      (clk),
-    .rst_core_n    (1'b1),
-    .rst_ring_n    (1'b1),
-    .db_valid      (1'b0),
-    .db_ready      (),
-    .db_data       (64'd0),
-    .m_axi_arvalid (),
-    .m_axi_arready (1'b0),
-    .m_axi_araddr  (),
-    .m_axi_arlen   (),
-    .m_axi_arsize  (),
-    .m_axi_arburst (),
-    .m_axi_arid    (),
-    .m_axi_rvalid  (1'b0),
-    .m_axi_rready  (),
-    .m_axi_rdata   (128'd0),
-    .m_axi_rresp   (2'd0),
-    .m_axi_rlast   (1'b0),
-    .m_axi_rid     (4'd0),
-    .m_axi_awvalid (),
-    .m_axi_awready (1'b0),
-    .m_axi_awaddr  (),
-    .m_axi_awlen   (),
-    .m_axi_awsize  (),
-    .m_axi_awburst (),
-    .m_axi_awid    (),
-    .m_axi_wvalid  (),
-    .m_axi_wready  (1'b0),
-    .m_axi_wdata   (),
-    .m_axi_wstrb   (),
-    .m_axi_wlast   (),
-    .m_axi_bvalid  (1'b0),
-    .m_axi_bready  (),
-    .m_axi_bresp   (2'd0),
-    .m_axi_bid     (4'd0),
-    .disp_valid    (),
-    .disp_core     (),
-    .disp_desc     (),
-    .disp_credit   (1'b0),
-    .cmpl_valid    (1'b0),
-    .cmpl_ready    (),
-    .cmpl_data     (32'd0),
-    .ring_in       (8'd0),
-    .ring_in_frame (1'b0),
-    .ring_out      (),
-    .ring_out_frame(),
-    .test_mode     (1'b1),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .bist_mode     (1'b0),
-    .bist_done     (),
-    .bist_fail     ()
-  );
+  `include "jinju_hws_scan_dut.svh"
 
   // CHAIN_LENGTH, CHAIN_INVERTS, CHAIN_GATE and the gate_enable probes,
   // written from the stitched chain order and the netlist
@@ -120,9 +68,9 @@ module jinju_hws_scan_capture_tb;
       end
       scan_en = cycle != CAPTURE;
 
-      // Gate enables just before the capture edge
+      // Gate enables 1 ns before the capture edge
       if (cycle == CAPTURE) begin
-        #4.0;
+        #(TEST_PERIOD / 2 - 1.0);
         for (int gate = 0; gate < GATES; gate++) begin
           enable_at_capture[gate] = gate_enable[gate];
           if ($isunknown(gate_enable[gate]))
