@@ -55,8 +55,10 @@
   bit           ring_busy;
   bit           ring_keep_tx;
 
-  // Ring edge that drove byte 11 of the last request for this node
+  // Ring edge that drove byte 11 of the last request for this node, and
+  // the core cycles since the end of the core reset at its request edge
   longint       ring_request_end;
+  longint       ring_request_core_cycle;
 
   function automatic void ring_init();
     ring_tx.delete();
@@ -70,6 +72,7 @@
     ring_busy         = 0;
     ring_keep_tx      = 0;
     ring_request_end  = -1;
+    ring_request_core_cycle = -1;
   endfunction
 
   // ================================================================
@@ -78,6 +81,13 @@
   always @(posedge clk_ring) begin
     ring_cycle = ring_cycle + 1;
     if (model != null) begin
+      if (ring_request_end >= 0 && ring_cycle == ring_request_end + 3)
+        ring_request_core_cycle = core_live;
+      if (ring_cycle > watchdog_ring_cycles && !stopping) begin
+        $display("BENCH FAIL watchdog: %s still running at ring cycle %0d", test_name, ring_cycle);
+        stopping = 1;
+        $finish;
+      end
       if (rst_ring_n !== 1'b1) begin
         ring_live = 0;
         if (!ring_keep_tx)
@@ -113,8 +123,10 @@
       return;
     end
     item = ring_tx.pop_front();
-    if (item.request_end)
-      ring_request_end = ring_cycle;
+    if (item.request_end) begin
+      ring_request_end        = ring_cycle;
+      ring_request_core_cycle = -1;
+    end
     ring_in_frame <= item.frame;
     ring_in       <= item.frame ? item.value : (noise_on ? 8'(rng.next64()) : 8'h00);
     if (item.frame && item.forward) begin

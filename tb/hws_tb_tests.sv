@@ -5,8 +5,15 @@
   // ================================================================
   // Common steps
   // ================================================================
-  // Core periods of the crossing phases of the ring and resets runs
-  real core_periods [3] = '{1.111, 10.0, 100.0};
+  // Core periods of the crossing phases of the ring and resets runs: the
+  // run's own, set at the start, and two far slower ones
+  real core_periods [3];
+
+  // Clearing sweep after a core reset, and the core edges allowed from a
+  // request edge to the event access (two synchronizer stages, the
+  // decode and the event port, with margin)
+  localparam int SWEEP_CYCLES        = 256;
+  localparam int REQUEST_TAKE_CYCLES = 8;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk_core);
@@ -14,6 +21,35 @@
 
   task automatic wait_ring_cycles(int count);
     repeat (count) @(posedge clk_ring);
+  endtask
+
+  // Core cycles that a number of ring cycles span at the present core period
+  function automatic int ring_in_core_cycles(real ring_cycles);
+    return int'($ceil(ring_cycles * ring_period_ns / core_period_ns));
+  endfunction
+
+  function automatic bit [63:0] random_fence();
+    return {16'h0, 45'(rng.next64()), 3'h0};
+  endfunction
+
+  // The last request must have been taken by the core inside the
+  // clearing sweep, counted in core cycles from the end of the core
+  // reset. It must also start after the four ring edges in which the
+  // node may still see the core in reset and answer for it.
+  function automatic void check_in_sweep(string what);
+    if (ring_request_end < 0 || ring_request_end - 9 <= core_release_ring_cycle + 4)
+      fail($sformatf("%s: request started %0d ring cycles after the core reset, before the node could see its end",
+                     what, ring_request_end - 9 - core_release_ring_cycle));
+    else if (ring_request_core_cycle < 0 || ring_request_core_cycle + REQUEST_TAKE_CYCLES > SWEEP_CYCLES)
+      fail($sformatf("%s: request edge at core cycle %0d after the core reset, too late to be taken by cycle %0d, the end of the sweep",
+                     what, ring_request_core_cycle, SWEEP_CYCLES));
+    else if (verbose)
+      $display("bench: %s: request edge at core cycle %0d of the sweep", what, ring_request_core_cycle);
+  endfunction
+
+  task automatic event_access_in_sweep(bit write, int e, bit [63:0] wdata, string what);
+    ring_expect_error(write, reg_event(e), wdata, what);
+    check_in_sweep(what);
   endtask
 
   // Register set-up and read-back with no traffic in flight run clk_core
@@ -52,6 +88,7 @@
     else
       model.num_cores = int'(id[38:32]);
     wait_cycles(200);
+    wait_sweep_done();
   endtask
 
   function automatic bit [63:0] id_value();
@@ -193,6 +230,22 @@
     wait_cycles(40);
   endtask
 
+  task automatic wait_every_queue_dispatched(int limit);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      all = 1;
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (!model.queue_dispatched(q))
+          all = 0;
+      if (!all) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!all && waited < limit);
+  endtask
+
   task automatic wait_until_dispatched(hws_entry k, int limit, string what);
     int waited;
     waited = 0;
@@ -275,7 +328,6 @@
     real    dispatch_rate;
     real    completion_rate;
     realtime start_ns;
-    int     waited;
     read_latency = 48;
     core_latency = 64;
     credit_delay = 12;
@@ -291,18 +343,7 @@
     for (int q = 0; q < NUM_QUEUES; q++)
       ring_doorbell(q, host_written[q]);
 
-    waited = 0;
-    while (waited < 20000) begin
-      int all;
-      all = 1;
-      for (int q = 0; q < NUM_QUEUES; q++)
-        if (!model.queue_dispatched(q))
-          all = 0;
-      if (all)
-        break;
-      @(posedge clk_core);
-      waited++;
-    end
+    wait_every_queue_dispatched(20000);
     start    = cycle;
     start_ns = $realtime;
     d0       = disp_total;
@@ -330,7 +371,6 @@
     longint d0;
     real    measured;
     real    expected;
-    int     waited;
     read_latency = 100;
     core_latency = 64;
     credit_delay = 12;
@@ -347,18 +387,7 @@
     wait_cycles(2);
     for (int q = 0; q < NUM_QUEUES; q++)
       ring_doorbell(q, 14);
-    waited = 0;
-    while (waited < 20000) begin
-      int all;
-      all = 1;
-      for (int q = 0; q < NUM_QUEUES; q++)
-        if (!model.queue_dispatched(q))
-          all = 0;
-      if (all)
-        break;
-      @(posedge clk_core);
-      waited++;
-    end
+    wait_every_queue_dispatched(20000);
     start = cycle;
     d0    = disp_total;
     wait_cycles(4096);
@@ -1132,7 +1161,8 @@
   endtask
 
   // Both packets in flight return after the disable has landed, so the
-  // first is dropped with a rewind and the second is stale.
+  // first is dropped with a rewind and the second is stale. Their reads
+  // are held for 200 core cycles beyond the 40 ring cycles of the write.
   task automatic disable_in_flight(int q);
     hws_entry  kernel [3];
     bit [63:0] expected;
@@ -1142,7 +1172,7 @@
     for (int i = 0; i < 3; i++)
       kernel[i] = push(q, kernel_packet(q, 2, 1, 1, 1, 4, 4, 250));
     for (int i = 0; i < 2; i++)
-      read_delay[model.queues[q].ring_base + (48'(kernel[i].index % model.queues[q].ring_entries()) << 6)] = 400;
+      read_delay[model.queues[q].ring_base + (48'(kernel[i].index % model.queues[q].ring_entries()) << 6)] = ring_in_core_cycles(40) + 200;
     ring_queue(q);
     waited = 0;
     while (reads_of(q, kernel[1].index) == 0 && waited < 400) begin
@@ -1456,7 +1486,7 @@
     slow_core_clock(1);
     for (int q = 0; q < NUM_QUEUES; q++) begin
       qring[q]  = {12'h0, 4'(1 + rng.below(12)), 42'(rng.next64()), 6'h0};
-      qfence[q] = {16'h0, 45'(rng.next64()), 3'h0};
+      qfence[q] = random_fence();
       qctrl[q]  = {62'h0, 2'(rng.below(4))};
       ring_write(reg_qring(q), qring[q]);
       ring_write(reg_qfence(q), qfence[q]);
@@ -1548,7 +1578,7 @@
     ring_busy = 1;
     ring_send(8'd0, 8'h00, reg_event(5), 64'h0);
     ring_send(8'd0, 8'h80, reg_event(6), 64'h2222);
-    wait_ring_cycles(80);
+    wait_ring_cycles(ring_response_limit());
     if (ring_frames.size() != 1)
       fail($sformatf("%0d responses to one request behind a passing response", ring_frames.size()));
     else if (ring_frames[0][95:32] != events[5])
@@ -1558,7 +1588,7 @@
     // A second request while the first is pending is dropped
     ring_send(8'd0, 8'h01, reg_qfence(1), 64'h0000_0000_00AB_C000);
     ring_send(8'd0, 8'h01, reg_qfence(1), 64'h0000_0000_00DE_F000);
-    wait_ring_cycles(80);
+    wait_ring_cycles(ring_response_limit());
     if (ring_frames.size() != 1)
       fail($sformatf("%0d responses to two requests sent back to back, expected 1", ring_frames.size()));
     ring_frames.delete();
@@ -1634,6 +1664,7 @@
     bit [63:0] wait_value;
     bit [63:0] status;
     int        q;
+    int        first_doorbell;
     for (int b = 25; b < 29; b++) begin
       ring_write(reg_qctrl(b), 64'h0);
       model.configure_ring(b, ring_base_of(b), 4);
@@ -1658,18 +1689,22 @@
     model.configure_ctrl(q, 1'b1, 1'b1);
     ring_write(reg_qctrl(q), 64'h3);
     host_auto_ring[q] = 0;
+
+    // The Q_FENCE write reaches the queue context about 15 ring cycles
+    // and 7 core cycles after it is sent, and the fence writes its wait
+    // value about 33 core cycles after its doorbell. The doorbell steps
+    // across that meeting in twelve trials, 3 core cycles apart.
+    first_doorbell = ring_in_core_cycles(14.5) + 7 - 33 - 15;
     for (int trial = 0; trial < 12; trial++) begin
       wait_value = model.expected_event(50) + 64'd10;
       fence = push(q, fence_packet(50, wait_value));
       held  = push(q, kernel_packet(q, 1, 1, 1, 1, 4, 4, 51));
       addr  = fence_addr_of(q) + 48'(64 * (trial + 1));
       model.configure_fence(q, addr);
-      // The write's frame takes about 60 core cycles to reach the core,
-      // and the fence check follows its doorbell by about 20
       fork
         ring_write(reg_qfence(q), {16'h0, addr});
         begin
-          wait_cycles(24 + 3 * trial);
+          wait_cycles(first_doorbell + 3 * trial);
           ring_queue(q);
         end
       join
@@ -1733,12 +1768,17 @@
     slow_core_clock(0);
   endtask
 
-  task automatic core_reset_pulse(real low_ns);
+  // Core reset of the minimum length, now or just after a core edge
+  task automatic core_reset_now();
+    rst_core_n = 1'b0;
+    #(core_reset_min_ns());
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse();
     @(posedge clk_core);
     #0.3;
-    rst_core_n = 1'b0;
-    #(low_ns);
-    rst_core_n = 1'b1;
+    core_reset_now();
   endtask
 
   task automatic ring_reset_pulse(real low_ns);
@@ -1775,6 +1815,19 @@
     return ring_request_end >= 0 && reset_edge < start_edge && reset_edge >= start_edge - 4;
   endfunction
 
+  // Q_FENCE after an access cut by a reset: a write answered without
+  // error has landed, any other write has landed whole or not at all,
+  // and a read of ID leaves it alone
+  function automatic void check_cut_write(string what, bit write, bit got, bit error,
+                                          bit [63:0] old_value, bit [63:0] new_value, bit [63:0] now_value);
+    if (write && got && !error && now_value != new_value)
+      fail($sformatf("%s: answered without error but Q_FENCE reads %h, written %h", what, now_value, new_value));
+    else if (!write && now_value != old_value)
+      fail($sformatf("%s: Q_FENCE changed by a read of ID, %h from %h", what, now_value, old_value));
+    else if (now_value != old_value && now_value != new_value)
+      fail($sformatf("%s: Q_FENCE reads %h, neither %h nor %h", what, now_value, old_value, new_value));
+  endfunction
+
   // fence_value holds Q_FENCE of queue 5 as last read, which no reset
   // changes, and is left at the value read after the reset.
   task automatic reset_in_transfer(input bit core_side, input int at, inout bit [63:0] fence_value);
@@ -1786,7 +1839,7 @@
     bit        got;
     longint    reset_edge;
     old_value = fence_value;
-    new_value = {16'h0, 45'(rng.next64()), 3'h0};
+    new_value = random_fence();
     got   = 0;
     error = 0;
     ring_request_end = -1;
@@ -1797,9 +1850,7 @@
         #0.7;
         reset_edge = ring_cycle;
         if (core_side) begin
-          rst_core_n = 1'b0;
-          #40.0;
-          rst_core_n = 1'b1;
+          core_reset_now();
         end else begin
           rst_ring_n = 1'b0;
           #20.0;
@@ -1816,11 +1867,7 @@
     if (core_side)
       wait_cycles(20);
     ring_read_settled(reg_qfence(5), now_value, $sformatf("reset at ring cycle %0d", at));
-    if (got && !error && now_value != new_value)
-      fail($sformatf("reset at ring cycle %0d: write answered without error but Q_FENCE reads %h, written %h",
-                     at, now_value, new_value));
-    if (now_value != old_value && now_value != new_value)
-      fail($sformatf("reset at ring cycle %0d: Q_FENCE reads %h, neither %h nor %h", at, now_value, old_value, new_value));
+    check_cut_write($sformatf("reset at ring cycle %0d", at), 1'b1, got, error, old_value, new_value, now_value);
     fence_value = now_value;
   endtask
 
@@ -1951,7 +1998,7 @@
       ring_access(1'b0, reg_qstatus(1), 64'h0, in_flight_value, in_flight_error, in_flight_got, 1'b1);
     join_none
     wait_ring_cycles(15);
-    core_reset_pulse(40.0);
+    core_reset_pulse();
 
     // A doorbell to the disabled queue in the first cycle after it, then
     // STATUS inside the sweep and the enable; the signal behind them may
@@ -1966,6 +2013,7 @@
     if (!in_flight_got)
       fail("ring access waiting on the core got no response across the core reset");
     ring_read(REG_STATUS, value);
+    check_in_sweep("STATUS read during the sweep");
     if (!value[0])
       fail($sformatf("STATUS %h: clearing sweep not running %0d cycles after the core reset", value, cycle - released));
     model.configure_ctrl(0, 1'b1, 1'b1);
@@ -2001,7 +2049,7 @@
     hold_kobj[k.pkt.kobj] = 1;
     ring_queue(0);
     wait_all_dispatched(k, 600, "cores full before a core reset");
-    core_reset_pulse(40.0);
+    core_reset_pulse();
     model.configure_ctrl(0, 1'b1, 1'b1);
     ring_write(reg_qctrl(0), 64'h3);
     k = push(0, kernel_packet(0, model.num_cores, 1, 1, CORE_WAVES, CORE_REGS, CORE_LDS, 74));
@@ -2011,11 +2059,16 @@
     release_kernel(k.pkt.kobj, cycle + 2);
     wait_finished(2000, "cores after a core reset with every core full");
 
-    // Core reset with the ring idle, then event accesses in the sweep
-    core_reset_pulse(40.0);
-    ring_expect_error(1'b0, reg_event(3), 64'h0, "event read during the sweep");
-    ring_expect_error(1'b1, reg_event(3), 64'h55, "event write during the sweep");
-    wait_cycles(300);
+    // Core reset with the ring idle, then an event read and an event
+    // write, each in a sweep of its own. Two accesses outlast one sweep
+    // at the stated period.
+    core_reset_pulse();
+    wait_ring_cycles(6);
+    event_access_in_sweep(1'b0, 3, 64'h0, "event read during the sweep");
+    core_reset_pulse();
+    wait_ring_cycles(6);
+    event_access_in_sweep(1'b1, 3, 64'h55, "event write during the sweep");
+    wait_sweep_done();
     ring_expect_read(reg_event(3), 64'h0, "event after a write rejected in the sweep");
 
     // Ring reset alone, in traffic
@@ -2061,9 +2114,7 @@
       begin
         @(posedge clk_core);
         #0.3;
-        rst_core_n = 1'b0;
-        #40.0;
-        rst_core_n = 1'b1;
+        core_reset_now();
       end
       begin
         @(posedge clk_ring);
@@ -2136,8 +2187,11 @@
     $display("bench: clk_core at %0.3f ns from %0.1f ns", ns, $realtime);
   endtask
 
+  // Counted from the end of the core reset, past the 256 cycles of the
+  // sweep and the reset synchronizer
   task automatic wait_sweep_done();
-    wait_cycles(300);
+    while (core_live < SWEEP_CYCLES + 44)
+      @(posedge clk_core);
   endtask
 
   // Ring cycles of one Q_FENCE write, from its first byte to the last
@@ -2149,7 +2203,7 @@
     longint    begin_cycle;
     ring_wait_idle();
     begin_cycle = ring_cycle;
-    value = {16'h0, 45'(rng.next64()), 3'h0};
+    value = random_fence();
     ring_access(1'b1, reg_qfence(q), value, rdata, error, got);
     cycles = int'(ring_cycle - begin_cycle);
   endtask
@@ -2168,8 +2222,9 @@
     at = $sformatf("clk_core %0.3f ns", ns);
     change_core_period(ns);
 
-    // First accesses, inside the sweep from 10 ns on. The first may find
-    // the core still in reset and end with an error.
+    // First accesses. The first may find the core still in reset and end
+    // with an error. An event read follows where it can still meet the
+    // sweep, which is at the slow periods.
     begin
       bit error;
       bit got;
@@ -2181,15 +2236,15 @@
     ring_read(REG_STATUS, value);
     if (value[63:1] != 0)
       fail($sformatf("%s: STATUS %h after a core reset", at, value));
-    if (ns >= 10.0)
-      ring_expect_error(1'b0, reg_event(9), 64'h0, {"event read in the sweep, ", at});
+    if (core_live + ring_in_core_cycles(20) + REQUEST_TAKE_CYCLES <= SWEEP_CYCLES)
+      event_access_in_sweep(1'b0, 9, 64'h0, {"event read in the sweep, ", at});
     wait_sweep_done();
 
     // Queue registers of four queues
     for (int i = 0; i < 4; i++) begin
       queues[i] = 8 * i + rng.below(8);
       qring[i]  = {12'h0, 4'(1 + rng.below(12)), 42'(rng.next64()), 6'h0};
-      qfence[i] = {16'h0, 45'(rng.next64()), 3'h0};
+      qfence[i] = random_fence();
       model.configure_ring(queues[i], qring[i][47:0], int'(qring[i][51:48]));
       ring_write(reg_qring(queues[i]), qring[i]);
       ring_write(reg_qfence(queues[i]), qfence[i]);
@@ -2228,12 +2283,12 @@
   task automatic ring_pending_trials(string at, int q, int e);
     bit [63:0] first;
     bit [63:0] value;
-    first = {16'h0, 45'(rng.next64()), 3'h0};
+    first = random_fence();
     ring_wait_idle();
     ring_busy = 1;
     ring_frames.delete();
     ring_send(8'd0, 8'h01, reg_qfence(q), first);
-    ring_send(8'd0, 8'h01, reg_qfence(q), {16'h0, 45'(rng.next64()), 3'h0});
+    ring_send(8'd0, 8'h01, reg_qfence(q), random_fence());
     wait_ring_cycles(ring_response_limit());
     if (ring_frames.size() != 1)
       fail($sformatf("%s: %0d responses to two requests sent back to back, expected 1", at, ring_frames.size()));
@@ -2272,8 +2327,8 @@
     for (int trial = 0; trial < 2; trial++) begin
       bit write;
       write       = trial == 0;
-      old_value   = {16'h0, 45'(rng.next64()), 3'h0};
-      new_value   = {16'h0, 45'(rng.next64()), 3'h0};
+      old_value   = random_fence();
+      new_value   = random_fence();
       noise       = rng.next64() | 64'h1;
       ring_write(reg_qfence(q), old_value);
       event_value = model.expected_event(e);
@@ -2335,7 +2390,7 @@
     for (int start = 0; start <= length + 1; start++) begin
       string what;
       what         = $sformatf("%s: ring reset %0d ring cycles into a write", at, start);
-      new_value    = {16'h0, 45'(rng.next64()), 3'h0};
+      new_value    = random_fence();
       behind_value = rng.next64();
       behind_write = start % 2 == 0;
       event_value  = model.expected_event(e);
@@ -2391,10 +2446,11 @@
   // ----------------------------------------------------------------
   // Core reset in the middle of a write (resets)
   // ----------------------------------------------------------------
-  // A reset that falls a ring cycle after the request edge comes before
-  // the core can take the request at 10 and 100 ns, so that write must
-  // end with an error and leave Q_FENCE alone. Later ones may end either
-  // way, but never with a partial write.
+  // A reset that falls less than a core period after the request edge
+  // finds the request still in the core's synchronizer, so that write
+  // must end with an error and leave Q_FENCE alone. At the slow core
+  // periods that holds for a reset one ring cycle after the request edge.
+  // Later ones may end either way, but never with a partial write.
   task automatic core_reset_in_write(string at, int q, int after);
     bit [63:0] old_value;
     bit [63:0] new_value;
@@ -2402,10 +2458,12 @@
     bit [63:0] now_value;
     bit        error;
     bit        got;
+    bit        early;
     string     what;
-    what = $sformatf("%s: core reset %0d ring cycles after the request edge of a write", at, after);
+    what  = $sformatf("%s: core reset %0d ring cycles after the request edge of a write", at, after);
+    early = real'(after) * ring_period_ns + 0.7 < core_period_ns;
     ring_read(reg_qfence(q), old_value);
-    new_value = {16'h0, 45'(rng.next64()), 3'h0};
+    new_value = random_fence();
     ring_request_end = -1;
     fork
       ring_access(1'b1, reg_qfence(q), new_value, rdata, error, got, 1'b1);
@@ -2413,22 +2471,17 @@
         wait (ring_request_end >= 0);
         wait_ring_edge(ring_request_end + 3 + after);
         #0.6;
-        rst_core_n = 1'b0;
-        #(core_reset_min_ns());
-        rst_core_n = 1'b1;
+        core_reset_now();
       end
     join
     if (!got)
       fail({what, ": no response"});
-    else if (!error && core_period_ns >= 10.0 && after <= 1)
+    else if (!error && early)
       fail({what, ": no error"});
     wait_cycles(40);
     ring_read(reg_qfence(q), now_value);
-    if (got && !error && now_value != new_value)
-      fail($sformatf("%s: answered without error but Q_FENCE reads %h, written %h", what, now_value, new_value));
-    else if (now_value != old_value && now_value != new_value)
-      fail($sformatf("%s: Q_FENCE reads %h, neither %h nor %h", what, now_value, old_value, new_value));
-    else if (core_period_ns >= 10.0 && after <= 1 && now_value != old_value)
+    check_cut_write(what, 1'b1, got, error, old_value, new_value, now_value);
+    if (early && now_value != old_value)
       fail($sformatf("%s: Q_FENCE reads %h, expected %h unchanged", what, now_value, old_value));
   endtask
 
@@ -2451,7 +2504,7 @@
     what  = $sformatf("%s: request edge %0d ring cycles after the core reset ends", at, offset);
     write = offset % 2 != 0;
     ring_read(reg_qfence(q), old_value);
-    new_value = {16'h0, 45'(rng.next64()), 3'h0};
+    new_value = random_fence();
     ring_wait_idle();
     rst_core_n = 1'b0;
     #(core_reset_min_ns());
@@ -2482,12 +2535,9 @@
       fail($sformatf("%s: ID reads %h", what, rdata));
     wait_cycles(20);
     ring_read(reg_qfence(q), now_value);
-    if (write && got && !error && now_value != new_value)
-      fail($sformatf("%s: answered without error but Q_FENCE reads %h, written %h", what, now_value, new_value));
-    else if (write && got && error && now_value != old_value)
+    check_cut_write(what, write, got, error, old_value, new_value, now_value);
+    if (write && got && error && now_value != old_value)
       fail($sformatf("%s: error response but Q_FENCE reads %h, was %h", what, now_value, old_value));
-    else if (!write && now_value != old_value)
-      fail($sformatf("%s: Q_FENCE changed by a read of ID, %h from %h", what, now_value, old_value));
   endtask
 
   // ----------------------------------------------------------------
@@ -2515,7 +2565,7 @@
     what      = $sformatf("%s: %s reset %0.2f ns into a %s", at, kind == 0 ? "ring" : kind == 1 ? "core" : "both",
                           delay_ns, write ? "write" : "read");
     ring_read(reg_qfence(q), old_value);
-    new_value = {16'h0, 45'(rng.next64()), 3'h0};
+    new_value = random_fence();
     ring_request_end = -1;
     fork
       ring_access(write, write ? reg_qfence(q) : REG_ID, new_value, rdata, error, got, 1'b1);
@@ -2533,9 +2583,7 @@
         if (kind == 2 && skew_ns > 0.0)
           #(skew_ns);
         if (kind != 0) begin
-          rst_core_n = 1'b0;
-          #(core_reset_min_ns());
-          rst_core_n = 1'b1;
+          core_reset_now();
         end
         #25.0;
       end
@@ -2547,10 +2595,7 @@
     wait_cycles(40);
     ring_frames.delete();
     ring_read_settled(reg_qfence(q), now_value, what);
-    if (got && !error && write && now_value != new_value)
-      fail($sformatf("%s: answered without error but Q_FENCE reads %h, written %h", what, now_value, new_value));
-    else if (now_value != old_value && (now_value != new_value || !write))
-      fail($sformatf("%s: Q_FENCE reads %h, neither %h nor %h", what, now_value, old_value, new_value));
+    check_cut_write(what, write, got, error, old_value, new_value, now_value);
     ring_expect_read(REG_ID, id_value(), {what, ", then ID"});
   endtask
 
@@ -2563,7 +2608,7 @@
     change_core_period(ns);
     wait_sweep_done();
     for (int q = 42; q < 45; q++)
-      ring_write(reg_qfence(q), {16'h0, 45'(rng.next64()), 3'h0});
+      ring_write(reg_qfence(q), random_fence());
     ring_reset_sweep(at, 41, 9);
     core_reset_in_write(at, 42, 1);
     core_reset_in_write(at, 42, 3 + int'(2.0 * ns / ring_period_ns));
@@ -2624,6 +2669,7 @@
   // Dispatch of the named run
   // ================================================================
   task automatic run_test();
+    core_periods = '{period_ns, 10.0, 100.0};
     case (test_name)
       "workload":    test_workload();
       "latency":     test_latency();

@@ -145,8 +145,9 @@ module jinju_hws_tb;
   int          seed;
   real         period_ns;
   real         core_period_ns;
-  real         ring_period_ns;
+  real         ring_period_ns = 5.0;
   longint      watchdog_cycles;
+  longint      watchdog_ring_cycles;
 
   hws_model    model;
   hws_random   rng;
@@ -169,29 +170,43 @@ module jinju_hws_tb;
   bit core_clock_hold;
   bit core_clock_stopped;
 
+  // The run's own +period_ns comes first on the command line, ahead of
+  // the one that sign-off appends, and $value$plusargs takes the first.
+  function automatic real stated_period();
+    real ns;
+    if (!$value$plusargs("period_ns=%f", ns))
+      ns = 1.000;
+    return ns;
+  endfunction
+
+  // Edges are placed from an exact running time, because each delay is
+  // rounded to 1 ps and a half period such as 0.4985 ns would otherwise
+  // stretch every cycle.
   initial begin
-    clk_core  = 1'b0;
-    period_ns = 1.111;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.111;
+    realtime edge_ns;
+    clk_core       = 1'b0;
+    period_ns      = stated_period();
     core_period_ns = period_ns;
-    #(period_ns * 0.3);
+    edge_ns        = period_ns * 0.3;
+    #(edge_ns);
     forever begin
       if (core_clock_hold) begin
         core_clock_stopped = 1;
         wait (!core_clock_hold);
         core_clock_stopped = 0;
+        edge_ns = $realtime;
       end
       clk_core = 1'b1;
-      #(core_period_ns / 2.0);
+      edge_ns += core_period_ns / 2.0;
+      #(edge_ns - $realtime);
       clk_core = 1'b0;
-      #(core_period_ns - core_period_ns / 2.0);
+      edge_ns += core_period_ns / 2.0;
+      #(edge_ns - $realtime);
     end
   end
 
   initial begin
-    clk_ring       = 1'b0;
-    ring_period_ns = 5.0;
+    clk_ring = 1'b0;
     #1.37;
     forever begin
       clk_ring = 1'b1;
@@ -355,6 +370,12 @@ module jinju_hws_tb;
     if (model != null)
       core_side_reset();
 
+  // Ring edge at the end of the last core reset
+  longint core_release_ring_cycle;
+
+  always @(posedge rst_core_n)
+    core_release_ring_cycle = ring_cycle;
+
   // ================================================================
   // Output checks in reset
   // ================================================================
@@ -384,12 +405,30 @@ module jinju_hws_tb;
       check_ring_quiet("just asserted");
   end
 
+  // A clock edge in the time step in which its reset falls is not
+  // judged, because the reset may reach the block after the edge there.
+  // The settled flags rise 1 ps after the fall.
+  bit core_reset_settled;
+  bit ring_reset_settled;
+
+  always @(rst_core_n) begin
+    core_reset_settled = 0;
+    #0.001;
+    core_reset_settled = rst_core_n === 1'b0;
+  end
+
+  always @(rst_ring_n) begin
+    ring_reset_settled = 0;
+    #0.001;
+    ring_reset_settled = rst_ring_n === 1'b0;
+  end
+
   always @(clk_core)
-    if (rst_core_n === 1'b0 && model != null)
+    if (rst_core_n === 1'b0 && core_reset_settled && model != null)
       check_core_quiet("clock edge");
 
   always @(clk_ring)
-    if (rst_ring_n === 1'b0 && model != null)
+    if (rst_ring_n === 1'b0 && ring_reset_settled && model != null)
       check_ring_quiet("clock edge");
 
   // ================================================================
@@ -892,6 +931,7 @@ module jinju_hws_tb;
     aw_last              = 0;
     w_last               = 0;
     watchdog_cycles      = 400000;
+    watchdog_ring_cycles = 800000;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       host_written[q]   = 0;
       host_consumed[q]  = 0;
@@ -905,6 +945,7 @@ module jinju_hws_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     verbose = $test$plusargs("verbose");
+    period_ns = stated_period();
     rng   = new(64'(seed) * 64'd7919 + 64'd17);
     model = new();
     model.verbose = verbose;
