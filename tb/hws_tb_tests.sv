@@ -568,6 +568,63 @@
     wait_finished(3000, "fence ring release");
   endtask
 
+  // Queues 3 to 7 block in turn on five events, one more than the watch
+  // list holds, and queues 8 to 12 run the awaited kernels. The
+  // completion that meets the oldest fence comes first, with all five
+  // blocked. The one for the fifth queue, which found the list full and
+  // waits for a re-check, follows. Each release time runs from the
+  // completion handshake to the held kernel's first workgroup.
+  task automatic fence_recheck_release();
+    hws_entry  awaited [5];
+    hws_entry  fence [5];
+    hws_entry  held [5];
+    bit [63:0] status;
+    longint    release_cycles;
+    int        order [2];
+    for (int i = 0; i < 5; i++) begin
+      awaited[i] = push(8 + i, kernel_packet(8 + i, 1, 1, 1, 1, 16, 16, 70 + i));
+      hold_kobj[awaited[i].pkt.kobj] = 1;
+      ring_queue(8 + i);
+      wait_until_dispatched(awaited[i], 400, "re-check release");
+    end
+    for (int i = 0; i < 5; i++) begin
+      fence[i] = push(3 + i, fence_packet(70 + i, model.expected_event(70 + i) + 64'd1));
+      held[i]  = push(3 + i, kernel_packet(3 + i, 2, 1, 1, 1, 8, 8, 75 + i));
+      ring_queue(3 + i);
+      wait_cycles(read_latency + 40);
+    end
+    for (int i = 0; i < 5; i++) begin
+      ring_read(reg_qstatus(3 + i), status);
+      if (status[34:32] != 3'b111)
+        fail($sformatf("re-check release: queue %0d status %h, not blocked with a held kernel", 3 + i, status));
+    end
+
+    order = '{0, 4};
+    foreach (order[j]) begin
+      int    i;
+      string which;
+      i     = order[j];
+      which = "fifth";
+      if (i == 0)
+        which = "oldest";
+      release_kernel(awaited[i].pkt.kobj, cycle + 2);
+      wait_until_dispatched(held[i], 400, "re-check release");
+      release_cycles = held[i].first_cycle - fence[i].met_cycle;
+      $display("bench: fence release of queue %0d, %s of five blocked: %0d cycles", 3 + i, which, release_cycles);
+      if (release_cycles > fence_worst)
+        fence_worst = release_cycles;
+      fence_measured++;
+      wait_cycles(40);
+    end
+    for (int i = 1; i < 4; i++)
+      if (held[i].dispatched != 0)
+        fail($sformatf("re-check release: queue %0d released before its event was signalled", 3 + i));
+    for (int i = 1; i < 4; i++)
+      release_kernel(awaited[i].pkt.kobj, cycle + 2 + i);
+    wait_finished(3000, "re-check release");
+    check_events(70, 10, "re-check release");
+  endtask
+
   task automatic test_fence();
     read_latency = 8;
     core_latency = 20;
@@ -605,6 +662,7 @@
 
     fence_eight_waiters();
     fence_ring_release();
+    fence_recheck_release();
 
     $display("bench: %0d fence releases measured", fence_measured);
     if (fence_measured == 0)
