@@ -213,7 +213,7 @@ Every row stays open until the test or run that covers it has passed.
          files, the block would lose the clock                 stages that patch 1.x databases leave       equivalence of the netlist with the RTL.
          gates' test enable from ``scan_en``, the              ``make signoff``.
          ``capture`` mode and the request toggle.
-   C3    Sign-off adds the first clock's period to   serious   Each run sets its own core period ahead of  Bench check at ``jinju_hws_1ghz`` and     open
+   C3    Sign-off adds the first clock's period to   serious   Each run sets its own core period ahead of  Bench check at ``jinju_hws_1ghz`` and     closed
          every bench run, so every run would be at             sign-off's (Block specification,            ``jinju_hws_1ghz_eco``.
          1.000 ns. At that period one case of the              Section 13). The failing case is made to
          ``resets`` run fails, because the                     hold at every period from 0.997 to
@@ -291,7 +291,7 @@ Every row stays open until the test or run that covers it has passed.
          but without ``clock_tree`` in its keep                ECO level's frozen table.                   ``jinju_hws_1ghz_eco``.
          list a moved trunk or clock cell would not
          show.
-   G1    Earlier releases could no longer be         serious   An earlier release is rebuilt from a        Lock, design and bench checks from a      open
+   G1    Earlier releases could no longer be         serious   An earlier release is rebuilt from a        Lock, design and bench checks from a      closed
          rebuilt. The draft lock held release 1.2's            checkout of its commit on its own, which    checkout of commit 131372c on its own.
          bench, which differs from the bench of                holds the bench and limits that it was
          commits 131372c, bb15d8f and b6d8507.                 signed against. With no lock beside it,
@@ -300,7 +300,7 @@ Every row stays open until the test or run that covers it has passed.
          release 1.1's RTL, which fails above about
          45 ns, and release 1.2's bench patch no
          longer applies.
-   G2    At exactly 1.000 ns against the 5 ns ring   serious   Workload and goal runs at 1.000 ns, the     Bench check at ``jinju_hws_1ghz`` and     open
+   G2    At exactly 1.000 ns against the 5 ns ring   serious   Workload and goal runs at 1.000 ns, the     Bench check at ``jinju_hws_1ghz`` and     closed
          clock every ring edge keeps one phase to              ``resets`` run and one random seed at       ``jinju_hws_1ghz_eco``, each run's
          the core edges. The ``ring``, ``resets``              0.997 ns, and the ``ring`` run and the      period in its name.
          and ``random`` runs would see one                     other seed at 1.111 ns (C3).
@@ -327,21 +327,43 @@ Every row stays open until the test or run that covers it has passed.
          Five queues blocked on five events, then
          the completion that meets the oldest
          fence, take 14 cycles with the stage.
-   g1    The locked limits need a file for the ECO   minor     Both levels include locked limits of their  Sign-off lock check at both levels.       open
+   g1    The locked limits need a file for the ECO   minor     Both levels include locked limits of their  Sign-off lock check at both levels.       closed
          level's own name, or that level is held to            own names, which differ only in their
          none.                                                 header.
-   g2    The draft's slacks mixed release 1.1's      minor     Each slack quoted names its source (Block   Block specification, Section 4.6.         open
+   g2    The draft's slacks mixed release 1.1's      minor     Each slack quoted names its source (Block   Block specification, Section 4.6.         closed
          sign-off figures with its layout tool's               specification, Section 4.6).
          reports.
-   g3    The slot leaves about 8% more               minor     An area budget at the first synthesis, and  CI's floorplan check.                     open
+   g3    The slot leaves about 8% more               minor     An area budget at the first synthesis, and  CI's floorplan check.                     closed
          standard-cell area than release 1.2 at                the floorplan check holds width and height
          54%, and sign-off bounds only the die                 to the slot (C14).
          area.
-   g4    The AXI read-latency bound of 48 cycles     minor     The integration notes give it in both,      Integration notes, Section 4, and the     open
+   g4    The AXI read-latency bound of 48 cycles     minor     The integration notes give it in both,      Integration notes, Section 4, and the     closed
          shrinks from 53 ns to 48 ns.                          48 ns at 1.0 GHz and 53.3 ns at 900 MHz.    ``latency`` run.
-   g5    Release 1.2's document patch carries a      minor     No copy of the old specification enters     The duplicate check on the documents,     open
+   g5    Release 1.2's document patch carries a      minor     No copy of the old specification enters     The duplicate check on the documents,     closed
          copy of the old specification, which the              the source, and the constraints follow the  and sign-off's constraint checks.
          fold must not bring in, and every                     period (C12).
          constraint that holds 1,111 ps must follow
          the new period.
    ====  ==========================================  ========  ==========================================  ========================================  ======
+
+The closed rows passed in the runs below (runs 15 and 16 of the run records).
+
+.. table:: Closed rows of release 2.0
+
+   ====  ===================================================================================
+   ID    Run and result
+   ====  ===================================================================================
+   G1    Run 15: lock not applicable, design 14 of 14 and bench 16 of 16 at ``jinju_hws_feco``
+         and ``jinju_hws`` from a checkout of commit 131372c on its own.
+   G2    Run 16: bench check at ``jinju_hws_1ghz``, 16 of 16, with each run's period in its
+   C3    name; the failing ``resets`` case holds from 0.997 to 1.111 ns and fails itself if
+         an access lands after the sweep. The ECO level runs the same bench.
+   g1    Run 16: the lock check passes at both levels.
+   g2    Block specification, Section 4.6 names the source of each slack that it quotes.
+   g3    Run 14 gives the area budget, and in run 16 the floorplan check passes with its
+         slot check, which fails on a die 4 um taller.
+   g4    Integration notes give the bound at both clocks, and the ``latency`` run passes in
+         run 16.
+   g5    No copy of the old specification is in the source, and in run 16 the early runs'
+         constraint checks pass at 1,000 ps.
+   ====  ===================================================================================

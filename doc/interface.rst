@@ -243,7 +243,7 @@ A fence-wait blocks its queue until the named event reaches the wait value; the 
 The one packet behind the fence may be fetched while the queue is blocked; a dispatch there is parsed and held, and anything else is dropped and fetched again once the queue is released.
 Every event write (an entry's retire, or a ring write) wakes the queues waiting on that event, and each is checked again against the event's value at its own check.
 A completion that retires the kernel a fence waits on puts the held kernel's first workgroup on the dispatch port within 12 cycles, when nothing else contends.
-The bound holds for every such release without contention, whether or not the queue is among the last four to block.
+The bound holds for every such release without contention, whether the queue is released from the watch list or by a re-check.
 The count runs from the edge at which the completion handshake takes place to the first edge at which the cores see ``disp_valid`` high with that kernel's slot.
 
 The packet behind a fence is held only if it is a dispatch that would run without error.

@@ -93,7 +93,8 @@ Each blocked queue that waits on that event sets a woken flag, which it keeps un
 A re-check reads the wait value from ``u_qctx`` and the event's current value from its bank, so several queues woken by one broadcast are checked one after another against the value that stands at their own check.
 A met re-check releases the queue, and its held kernel goes straight to the grid.
 
-The wait values of the last four unmet fences are also kept in the scheduler's flops, as a watch list.
+The wait values of up to four unmet fences are also kept in the scheduler's flops, as a watch list.
+An unmet fence takes a free entry, so the list holds the first four fences that are still unmet, and a later one waits for an entry to be freed.
 A broadcast is compared with them in the cycle it arrives, and a watched queue that it satisfies is released at once, without a ``u_qctx`` read.
 A queue that is not on the list, or whose broadcast did not satisfy it, takes the re-check path.
 
@@ -200,10 +201,12 @@ Its budget is given below, one row per register edge; the completion handshake i
 The cores take the first workgroup at E11, the edge after ``disp_*`` is loaded, which is the count that the interface's 12-cycle limit uses.
 The limit holds for every fence release without contention, whichever path releases the queue, and no register stage is added to either path at 1.0 GHz.
 
-In release 1.2's RTL a queue released by a re-check takes about 13 cycles, two reads more than one on the watch list, and the bench of that release measured only the watch-list path.
+In release 1.2's RTL a queue on the watch list is released in 11 cycles, but one released by a re-check takes 17, and the bench of that release measured only the watch-list path.
+The re-check starts at E6, one edge after the woken flag is set, requests its reads at E7, has both values at E9, applies at E10, and loads the launch register at E11, six edges later than the watch list's E5.
 Release 2.0 shortens the re-check path, for example by comparing the woken queue's wait value with the broadcast value on the broadcast edge and reading the event again only while a later write to it is in flight.
 A directed top-level test measures the re-check release, and it fails on release 1.2's RTL.
-It blocks five queues on five events, so that the oldest is off the four-entry watch list, and then sends the completion that meets the oldest fence.
+It blocks five queues on five events, so that the fifth is off the four-entry watch list, and sends the completion that meets the oldest fence and then the one that meets the fifth.
+On release 1.2's RTL the oldest is released in 11 cycles and the fifth in 17.
 
 4.4 Dispatch credits
 --------------------
