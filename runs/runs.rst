@@ -152,7 +152,37 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - 0
      - die 30,052
      - Runs 12 and 13: functional ECO and release 1.2
+   * - 14
+     - routed database of 131372c, constraints of a2fff57
+     - timing of release 1.2 at 1.0 GHz
+     - -0.046 (sign-off's timer), -0.068 (layout tool)
+     - -3.439, -3.780
+     - +0.003
+     - n/a
+     - n/a
+     - standard cells 10,620 (placed release 1.2)
+     - Run 14: release 1.2 timed at 1.0 GHz and the RTL plan for speed
+   * - 15
+     - 131372c, own checkout
+     - lock, design and bench of release 1.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Runs 15 and 16: an earlier release rebuilt, and the folded tree at 1.0 GHz
+   * - 16
+     - 2877362 to 8b14ce6
+     - bench at each run's period; placement at 1.0 GHz
+     - -0.076
+     - -0.138
+     - +0.002 (placed)
+     - n/a
+     - n/a
+     - standard cells 10,656
+     - Runs 15 and 16: an earlier release rebuilt, and the folded tree at 1.0 GHz
 
 ``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for the three levels.
 The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from the functional ECO level's, both of run 12, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the hot-spot ECO level's of run 11.
-``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from the final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from the hot-spot ECO's DEF, and ``jinju_hws_feco_layout.png`` by ``eco/feco_picture.tcl`` from the functional ECO's DEF, with the new cells named and the changed nets drawn.
+``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from the final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from the hot-spot ECO's DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.
