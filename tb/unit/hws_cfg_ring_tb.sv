@@ -237,27 +237,85 @@ module hws_cfg_ring_tb;
     end
 
     // ------------------------------------------------------------------
-    // Crossing rules
+    // Crossing rules, ring side
     // ------------------------------------------------------------------
-    logic        last_req = 1'b0;
-    logic [80:0] last_request_fields;
-    logic        last_ack = 1'b0;
-    logic [64:0] last_ack_fields;
+    // Each edge checks what the previous edge did. The node's copies of the
+    // core-alive level and the echo are modelled as two-flop synchronizers,
+    // so at an edge they show the samples of two edges before. The histories
+    // start unknown, which keeps the checks off until the first core-alive
+    // sample has cleared the toggle.
+    longint      ring_edge = 0;
+    longint      request_end_edge = -100;
+    int          toggle_flips = 0;
+
+    logic        last_req = 1'bx;
+    logic        last_ring_rst_n = 1'b0;
+    logic [2:0]  alive_history = 'x;
+    logic [2:0]  echo_history = 'x;
+    logic        held_open = 1'b0;
+    logic [80:0] held_fields;
 
     always @(posedge clk_ring) begin
-        if (req && last_req)
-            check({req_write, req_address, req_wdata} == last_request_fields, "request fields changed while req high");
-        last_req <= req;
-        last_request_fields <= {req_write, req_address, req_wdata};
+        logic        alive;
+        logic        echo_seen;
+        logic [80:0] fields;
+
+        ring_edge++;
+        alive = alive_history[2];
+        echo_seen = echo_history[2];
+        fields = {req_write, req_address, req_wdata};
+
+        // toggle
+        if (alive === 1'b0) begin
+            check(req === 1'b0, "toggle not held at 0 while the core-alive level is low");
+        end else if (alive === 1'b1 && req !== last_req) begin
+            toggle_flips++;
+            check(last_ring_rst_n === 1'b1, "toggle flipped in a ring reset");
+            check(echo_seen === last_req, "toggle flipped while the synchronized echo differed from it");
+            check(ring_edge - 1 == request_end_edge + 2,
+                  $sformatf("toggle flipped %0d edges after the one that sampled byte 11, expected 2",
+                            ring_edge - 1 - request_end_edge));
+        end
+
+        // held fields
+        if (held_open && req === last_req)
+            check(fields === held_fields, "held fields changed before the echo returned");
+        if (alive === 1'b1 && req !== last_req && req !== ack) begin
+            held_open = 1'b1;
+            held_fields = fields;
+            check(!$isunknown(fields), "held fields unknown at the toggle's flip");
+        end else if (req === ack || req !== last_req) begin
+            held_open = 1'b0;
+        end
+
+        alive_history = {alive_history[1:0], core_rst_n};
+        echo_history = {echo_history[1:0], ack};
+        last_req = req;
+        last_ring_rst_n = ring_rst_n;
+
         if (!ring_rst_n)
             check(!ring_out_frame, "ring_out_frame high in ring reset");
     end
 
+    // ------------------------------------------------------------------
+    // Crossing rules, core side
+    // ------------------------------------------------------------------
+    // Outside a core reset the read data and error change only on the edge
+    // that flips the echo, which ends the next access.
+    logic        last_ack = 1'bx;
+    logic [64:0] last_response;
+    logic        last_core_rst_n = 1'b0;
+
     always @(posedge clk_core) begin
-        if (ack && last_ack)
-            check({ack_error, ack_rdata} == last_ack_fields, "acknowledge fields changed while ack high");
-        last_ack <= ack;
-        last_ack_fields <= {ack_error, ack_rdata};
+        if (last_core_rst_n === 1'b1) begin
+            if (ack !== last_ack)
+                check(ack === req, "echo flipped with no toggle to answer");
+            else
+                check({ack_error, ack_rdata} === last_response, "read data or error changed before the next access ended");
+        end
+        last_ack = ack;
+        last_response = {ack_error, ack_rdata};
+        last_core_rst_n = core_rst_n;
     end
 
     // ------------------------------------------------------------------
@@ -303,11 +361,14 @@ module hws_cfg_ring_tb;
         return frame;
     endfunction
 
+    // A byte driven here is sampled on the next rising edge
     task automatic send_frame(input frame_t frame);
         for (int i = 0; i < 12; i++) begin
             @(negedge clk_ring);
             ring_in = frame[i];
             ring_in_frame = 1'b1;
+            if (i == 11 && frame[0] == 8'd0 && !frame[1][7])
+                request_end_edge = ring_edge + 1;
         end
         @(negedge clk_ring);
         ring_in = 8'd0;
@@ -331,7 +392,22 @@ module hws_cfg_ring_tb;
         frames.delete();
     endtask
 
-    // One access through the node, checked against the response format
+    // Response format
+    task automatic check_response(input frame_t response, input bit write, input logic [15:0] address,
+                                  input logic [63:0] data, output logic [63:0] rdata, output bit error);
+        for (int i = 0; i < 8; i++)
+            rdata[8*i +: 8] = response[4 + i];
+        error = response[1][6];
+        check(response[0] == 8'd0, "response hop count not 0");
+        check(response[1] == {1'b1, error, 5'd0, write}, $sformatf("response command 0x%02h", response[1]));
+        check({response[3], response[2]} == address, "response address");
+        if (error)
+            check(rdata == 64'd0, "response data not zero on error");
+        else if (write)
+            check(rdata == data, "write response does not carry the written data");
+    endtask
+
+    // One access through the node
     task automatic access(input bit write, input logic [15:0] address, input logic [63:0] data,
                           output logic [63:0] rdata, output bit error);
         frame_t response;
@@ -344,16 +420,7 @@ module hws_cfg_ring_tb;
             check(1'b0, $sformatf("no response to the access of 0x%04h", address));
             return;
         end
-        for (int i = 0; i < 8; i++)
-            rdata[8*i +: 8] = response[4 + i];
-        error = response[1][6];
-        check(response[0] == 8'd0, "response hop count not 0");
-        check(response[1] == {1'b1, error, 5'd0, write}, $sformatf("response command 0x%02h", response[1]));
-        check({response[3], response[2]} == address, "response address");
-        if (error)
-            check(rdata == 64'd0, "response data not zero on error");
-        else if (write)
-            check(rdata == data, "write response does not carry the written data");
+        check_response(response, write, address, data, rdata, error);
     endtask
 
     task automatic expect_read(input logic [15:0] address, input logic [63:0] value, input bit error_expected);
@@ -489,6 +556,9 @@ module hws_cfg_ring_tb;
         frame_t response;
         frame_t seen;
         bit     received;
+        int     flips;
+
+        flips = toggle_flips;
 
         // request for a later node: hop count less one, nothing else changed
         request = make_frame(8'd3, 8'h01, 16'h0100, 64'h0102_0304_0506_0708);
@@ -509,7 +579,7 @@ module hws_cfg_ring_tb;
         expect_silence(30, "unexpected frame after forwarding");
 
         // the request for a later node never reached the core side
-        check(!req, "forwarded frame raised a request");
+        check(toggle_flips == flips, "forwarded frame flipped the toggle");
     endtask
 
     task automatic test_busy_and_overlap;
@@ -586,7 +656,9 @@ module hws_cfg_ring_tb;
 
     task automatic test_ring_reset;
         frame_t seen;
+        frame_t forward;
         bit     received;
+        int     flips;
 
         // reset while the core side performs a write: the write lands, no response
         stub_delay = 60;
@@ -619,10 +691,13 @@ module hws_cfg_ring_tb;
         join
         expect_silence(40, "tail of a frame cut by a reset was forwarded");
 
-        // An access left running by a ring reset raises no acknowledge, even
-        // when it outlasts the next request. The stub is slower here than
-        // the units are allowed to be.
-        stub_delay = 150;
+        // A ring reset after the toggle's flip leaves the read open at the
+        // core. A frame for a later node still passes without touching the
+        // held fields, and a request for this node is dropped until the echo
+        // returns. The stub is slower here than the units are allowed to be,
+        // so that both frames fall inside the open access.
+        stub_delay = 300;
+        flips = toggle_flips;
         fork
             send_frame(make_frame(8'd0, 8'h00, queue_address(7, 2), 64'd0));
             begin
@@ -630,16 +705,39 @@ module hws_cfg_ring_tb;
                 pulse_ring_reset();
             end
         join
+        check(toggle_flips == flips + 1 && req !== ack, "read cut by a ring reset not open at the core");
+        forward = make_frame(8'd2, 8'h01, queue_address(7, 2), 64'h0000_0000_0000_BAD0);
+        send_frame(forward);
+        send_frame(make_frame(8'd0, 8'h01, queue_address(7, 2), 64'h0000_0000_0000_BAD0));
+        check(req !== ack, "echo returned before the request behind the open read ended");
+        wait_frame(seen, received);
+        forward[0] = 8'd1;
+        check(received && seen == forward, "frame for a later node not forwarded while a read was open");
+        expect_silence(60, "request answered while the echo differed from the toggle");
+        check(toggle_flips == flips + 1, "request taken while the echo differed from the toggle");
+        for (int i = 0; i < RESPONSE_LIMIT && req !== ack; i++)
+            @(posedge clk_ring);
+        check(req === ack, "echo of the read cut by a ring reset never returned");
         stub_delay = 3;
-        expect_read(queue_address(5, 1), 64'h000C_0000_0000_0040, 1'b0);
+        repeat (4) @(posedge clk_ring);
         expect_read(queue_address(7, 2), 64'h0000_0000_0000_7770, 1'b0);
+        expect_read(queue_address(5, 1), 64'h000C_0000_0000_0040, 1'b0);
 
         // access in the first cycle after the ring domain leaves reset
         pulse_ring_reset();
         expect_read(16'h0000, ID_VALUE, 1'b0);
 
-        // reset at every offset into an access, then a clean access
+        // Reset at every offset into a write, then a clean access. Byte 11
+        // is driven on the twelfth falling edge and the toggle flips on the
+        // second rising edge after the one that samples it, so the write
+        // lands exactly when the reset falls on the fifteenth falling edge
+        // or later.
         for (int offset = 0; offset < 30; offset++) begin
+            logic [63:0] previous;
+            bit          lands;
+            previous = event_value[offset];
+            lands = offset + 1 >= 15;
+            flips = toggle_flips;
             fork
                 send_frame(make_frame(8'd0, 8'h01, 16'h1000 + 16'(offset), 64'(offset + 1)));
                 begin
@@ -649,6 +747,10 @@ module hws_cfg_ring_tb;
             join
             repeat (20) @(posedge clk_ring);
             frames.delete();
+            check((toggle_flips == flips + 1) == lands && toggle_flips - flips <= 1,
+                  $sformatf("offset %0d: %0d toggle flips", offset, toggle_flips - flips));
+            check(event_value[offset] == (lands ? 64'(offset + 1) : previous),
+                  $sformatf("offset %0d: event reads 0x%016h after the reset", offset, event_value[offset]));
             expect_read(16'h0000, ID_VALUE, 1'b0);
         end
     endtask
@@ -656,6 +758,8 @@ module hws_cfg_ring_tb;
     task automatic test_core_reset;
         logic [63:0] rdata;
         bit          error;
+        frame_t      response;
+        bit          received;
 
         // reset while the access waits on the core: error response
         stub_delay = 60;
@@ -679,6 +783,31 @@ module hws_cfg_ring_tb;
         repeat (2) @(posedge clk_core);
         expect_read(16'h0000, ID_VALUE, 1'b0);
         expect_read(queue_address(5, 0), 64'd0, 1'b0);
+
+        // Requests in a core reset that finds the toggle high. The echo is
+        // cleared at once and the toggle only once the node sees the reset,
+        // so a request that starts in the first four ring cycles may be
+        // dropped. A frame starts on the second rising edge after its byte 0
+        // is driven, delay + 2.5 ring cycles into the reset here.
+        for (int delay = 0; delay < 8; delay++) begin
+            if (req !== 1'b1)
+                expect_read(16'h0000, ID_VALUE, 1'b0);
+            check(req === 1'b1, "toggle not high before the core reset");
+            @(negedge clk_ring);
+            rst_core_n = 1'b0;
+            repeat (delay) @(negedge clk_ring);
+            send_frame(make_frame(8'd0, 8'h00, 16'h0000, 64'd0));
+            wait_frame(response, received);
+            if (received) begin
+                check_response(response, 1'b0, 16'h0000, 64'd0, rdata, error);
+                check(error, $sformatf("delay %0d: request in a core reset answered without error", delay));
+            end else begin
+                check(delay + 2.5 < 4.0, $sformatf("delay %0d: request in a core reset dropped", delay));
+            end
+            rst_core_n = 1'b1;
+            repeat (3) @(posedge clk_core);
+        end
+        expect_read(16'h0000, ID_VALUE, 1'b0);
 
         // reset at every offset into an access, then a clean access
         for (int offset = 0; offset < 60; offset += 2) begin

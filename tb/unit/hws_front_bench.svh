@@ -11,7 +11,7 @@
     // ==================================================================
     logic clk = 1'b0;
     logic rst_n = 1'b0;
-    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
 
     always #1 clk = ~clk;
 

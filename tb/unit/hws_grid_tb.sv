@@ -127,15 +127,15 @@ module hws_grid_tb;
     );
 
     // The clock gates' test enable is held low, as the top holds it
-    // outside test mode. Left open it would read as X and clock every bank.
-    logic test_mode = 1'b0;
+    // outside shift. Left open it would read as X and clock every bank.
+    logic scan_en = 1'b0;
 
     hws_occ #(
         .NUM_CORES (NUM_CORES)
     ) occ (
         .clk              (clk),
         .rst_n            (rst_n),
-        .test_mode        (test_mode),
+        .scan_en          (scan_en),
         .fit_waves        (fit_waves),
         .fit_regs         (fit_regs),
         .fit_lds          (fit_lds),

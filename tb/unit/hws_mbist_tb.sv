@@ -13,6 +13,7 @@ module hws_mbist_tb;
     logic clk = 1'b0;
     logic rst_core_n = 1'b0;
     logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
     logic bist_mode = 1'b0;
     logic         rst_n;
 
@@ -260,7 +261,7 @@ module hws_mbist_tb;
     hws_mbist u_mbist (
         .clk                     (clk),
         .rst_n                   (rst_n),
-        .test_mode               (test_mode),
+        .scan_en                 (scan_en),
         .bist_mode               (bist_mode),
         .bist_done               (bist_done),
         .bist_fail               (bist_fail),

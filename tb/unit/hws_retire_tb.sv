@@ -8,7 +8,7 @@ module hws_retire_tb;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
-    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
 
     always #1 clk = ~clk;
 
@@ -114,7 +114,7 @@ module hws_retire_tb;
     hws_retire retire (
         .clk                (clk),
         .rst_n              (rst_n),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .cmpl_valid         (cmpl_valid),
         .cmpl_ready         (cmpl_ready),
         .cmpl_data          (cmpl_data),
