@@ -92,6 +92,13 @@ The review of the plan had expected about 13.
 
 The bench's runs took 32.1 s together on an idle machine and 43 to 56 s on a loaded one, against the 40 s that sign-off asks for; the resets run's 100 ns crossing phase takes about 6 s of it.
 
+The unit benches had been written for release 1.1's RTL, and release 1.2's CI ran them on the frozen files only, so on the folded tree they failed.
+Eight of nine stopped at compilation on the units' new ``scan_en`` port (``hws_occ has no port test_mode``), and the ring node's bench failed 595 times on the old level protocol (``request fields changed while req high``).
+The benches now connect ``scan_en``, held low, and the ring node's bench checks the toggle and echo as Block specification, Section 5.1 gives them.
+Its held fields are checked stable from the toggle's flip until the echo returns, the read data and error from the echo's flip until the next access ends, and the toggle is checked held at 0 while the core-alive level is low.
+A ring reset that cuts an access now expects the next request for the node to be dropped until the echo returns, where the old case expected it answered.
+Each new check was seen to fail on a copy of the RTL with a fault put in, and ``make units`` passes with all nine benches and the BIST fault run.
+
 2.2 Flow through placement
 --------------------------
 
@@ -148,6 +155,13 @@ They give run 12's figures:
    PASS slvt_share  0.82% SLVT (566 of 68742 instances, 158 masters), limit 25%
    PASS utilization  54.2% (67694 cells 10620 um2, macros 4552 um2, core 27971 um2), target 54% +- 2
    PASS hot_spots  no hot spot in the functional ECO level's drop report
+
+2.4 CI
+------
+
+Run 17 was ``.ci/run`` on a clean checkout of commit adb4d1a beside the locked files, with an empty environment.
+It passed in 6 min 32 s: lock 3 of 3, design, bench 16 of 16 with the fence figure at 17, coverage, mutants (30 of 30 and 19 of 20, survivor 93), the nine unit benches, placement with ``placed setup: worst slack -75.76 ps, tns -137.75 ps``, the eight broken inputs, equivalence, the early runs of both levels and the floorplan check.
+The placed slack is the same as in run 16, since the flow's inputs did not change.
 
 3 Not run
 =========

@@ -182,6 +182,16 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - n/a
      - standard cells 10,656
      - Runs 15 and 16: an earlier release rebuilt, and the folded tree at 1.0 GHz
+   * - 17
+     - adb4d1a, clean checkout
+     - CI: bench, units, placement at 1.0 GHz, equivalence, early runs
+     - -0.076
+     - -0.138
+     - +0.002 (placed)
+     - n/a
+     - n/a
+     - standard cells 10,656
+     - Runs 15 and 16: an earlier release rebuilt, and the folded tree at 1.0 GHz
 
 ``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for the three levels.
 The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from the functional ECO level's, both of run 12, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the hot-spot ECO level's of run 11.

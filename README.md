@@ -11,6 +11,7 @@ It is one flat hardened level, `jinju_hws`, with nine SRAM macros.
 Release 2.0 is implemented again from the RTL at `clk_core` 1.000 ns, and every other target of the specification stands.
 So far main holds release 1.2 folded into the source tree, the bench made fit for 1.0 GHz, the levels `jinju_hws_1ghz` and `jinju_hws_1ghz_eco`, and the timing of release 1.2's routed block at 1.0 ns with the RTL plan drawn from it.
 No RTL has changed for speed yet, so the placed design misses setup at 1.0 GHz and nothing of release 2.0 is signed off.
+`.ci/run` passed on a clean checkout of commit adb4d1a in 6 min 32 s (run 17); the release 2.0 figures below come from runs 14 to 17 on commits 2877362 to adb4d1a.
 
 The picture above and the routed layout in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png) are release 1.2's frozen layout of run 12; the layout after the hot-spot ECO is in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png), and the functional ECO's new cells and changed nets in [runs/jinju_hws_feco_layout.png](runs/jinju_hws_feco_layout.png).
 
@@ -23,7 +24,7 @@ Each release below was signed off from a clean checkout of its commit ([run reco
 | 1.0 | b6d8507 | 900 MHz | `jinju_hws`, `jinju_hws_eco` | +102.8 ps | +5.9 / +20.0 ps | 1.09% / 0.94% | 78,502 | 07 to 09 |
 | 1.1 | bb15d8f | 900 MHz | `jinju_hws`, `jinju_hws_eco` | +63.0 ps | +3.2 / +12.5 ps | 0.80% / 0.76% | 68,821 | 10, 11 |
 | 1.2 | 131372c | 900 MHz | `jinju_hws`, `jinju_hws_eco`, `jinju_hws_feco` | +64.8 ps | +3.2 / +9.9 ps | 0.80% / 0.76% | 68,733 | 12, 13 |
-| 2.0 | main, in progress | 1.0 GHz | `jinju_hws_1ghz`, `jinju_hws_1ghz_eco` | not routed; placed -75.8 ps | | | | 14 to 17 |
+| 2.0 | main, in progress | 1.0 GHz | `jinju_hws_1ghz`, `jinju_hws_1ghz_eco` | not routed; placed -75.8 ps | not routed | not routed | not routed | 14 to 17 |
 
 An earlier release is rebuilt from a checkout of its commit on its own, since that checkout holds the bench, the model and the limits that the release was signed against.
 With no lock beside the checkout, sign-off's lock check reads not applicable, and `make signoff` and `make release` then rebuild and judge the release as before.
@@ -61,6 +62,7 @@ Closed:
 - Release 1.2 folded into the source tree: its RTL, bench, scan benches, documents and capture constraints are the files themselves, and the 1.x levels and the stages that patched 1.x databases have left `make signoff`, `make release` and CI (the commits after 3b399dd).
 - The levels of release 2.0, `jinju_hws_1ghz` and `jinju_hws_1ghz_eco`, with the modes `func`, `shift`, `capture` and `bist`, their locked limits, every constraint at 1,000 ps and each SRAM at 1.667 mW.
 - The bench made fit for 1.0 GHz: each run has its own core period, and the `resets` case that outlasted the event-clearing sweep at 1.000 ns now counts core cycles (run 16).
+- The unit benches brought up to the folded RTL's ports and crossing (run 16).
 - The recipe for rebuilding an earlier release (run 15).
 - Release 1.2's routed block timed at 1.0 ns, and the RTL plan against the 810 ps stage budget with its area budget (run 14).
 - The floorplan check holds width and height to the chip's slot.
