@@ -20,19 +20,18 @@ Both of its configurations were then run with the lock, design and bench checks:
 .. code-block:: text
 
    signoff run signoff/jinju_hws_feco.toml --only lock,design,bench -j 4
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        16 of 16 items passed, 75 s
    figures: bench_dispatch_per_cycle=1 bench_completion_per_cycle=1 ... bench_fence_release_cycles=11
    SIGNOFF PARTIAL jinju_hws_feco (not signed off): 2 passed; not applicable: lock; not run: ...
 
    signoff run signoff/jinju_hws.toml --only lock,design,bench -j 4
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 6 s
    PASS  bench        16 of 16 items passed, 58 s
    SIGNOFF PARTIAL jinju_hws (not signed off): 2 passed; not applicable: lock; not run: ...
 
-The release's own bench passes on its own RTL at 1.111 ns, and the lock check has nothing to compare, so it reads not applicable rather than failing.
+The release's own bench passes on its own RTL at 1.111 ns.
+The lock check, whose line is left out above, read not applicable at both levels, because no locked files stand beside the checkout and it has nothing to compare.
 The README gives the recipe.
 A whole ``make signoff`` of the old checkout was not run, since runs 12 and 13 signed that commit off.
 
