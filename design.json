@@ -3,6 +3,7 @@
   "files": [
     "rtl/hws_sync.v",
     "rtl/hws_reset_sync.v",
+    "rtl/hws_edge_reset.v",
     "rtl/hws_clock_gate.v",
     "rtl/hws_sram_rf64x64.v",
     "rtl/hws_sram_rf128x64.v",

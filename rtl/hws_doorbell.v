@@ -5,6 +5,7 @@
 module hws_doorbell (
     input  wire              clk,
     input  wire              rst_n,
+    input  wire              edge_rst_n,
     input  wire              scan_en,
 
     input  wire              db_valid,
@@ -23,7 +24,7 @@ module hws_doorbell (
 
     wire        doorbell_take = db_valid & db_ready;
 
-    assign db_ready = ready_reg & rst_n;
+    assign db_ready = ready_reg & edge_rst_n;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -5,6 +5,7 @@
 module hws_fetch (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          edge_rst_n,
 
     // fetch requests
     input  wire          fetch_valid,
@@ -89,7 +90,7 @@ module hws_fetch (
         end
     end
 
-    assign m_axi_arvalid = address_valid & rst_n;
+    assign m_axi_arvalid = address_valid & edge_rst_n;
     assign m_axi_araddr  = {address_value, 6'd0};
     assign m_axi_arlen   = 8'd3;
     assign m_axi_arsize  = 3'd4;
@@ -107,7 +108,7 @@ module hws_fetch (
 
     wire         data_take = m_axi_rvalid & m_axi_rready;
 
-    assign m_axi_rready = ready_reg & rst_n;
+    assign m_axi_rready = ready_reg & edge_rst_n;
 
     always @(posedge clk) begin
         if (!rst_n) begin

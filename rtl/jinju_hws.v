@@ -103,6 +103,44 @@ module jinju_hws #(
         .rst_out_n (rst_ring_sync_n)
     );
 
+    // port-edge reset copies, one beside each edge's port registers
+    wire rst_south_disp_n;
+    wire rst_south_cmpl_n;
+    wire rst_north_axi_n;
+    wire rst_north_db_n;
+
+    hws_edge_reset u_disp_edge_reset (
+        .clk        (clk_core),
+        .rst_in_n   (rst_core_n),
+        .rst_sync_n (rst_core_sync_n),
+        .test_mode  (test_mode),
+        .rst_edge_n (rst_south_disp_n)
+    );
+
+    hws_edge_reset u_cmpl_edge_reset (
+        .clk        (clk_core),
+        .rst_in_n   (rst_core_n),
+        .rst_sync_n (rst_core_sync_n),
+        .test_mode  (test_mode),
+        .rst_edge_n (rst_south_cmpl_n)
+    );
+
+    hws_edge_reset u_axi_edge_reset (
+        .clk        (clk_core),
+        .rst_in_n   (rst_core_n),
+        .rst_sync_n (rst_core_sync_n),
+        .test_mode  (test_mode),
+        .rst_edge_n (rst_north_axi_n)
+    );
+
+    hws_edge_reset u_db_edge_reset (
+        .clk        (clk_core),
+        .rst_in_n   (rst_core_n),
+        .rst_sync_n (rst_core_sync_n),
+        .test_mode  (test_mode),
+        .rst_edge_n (rst_north_db_n)
+    );
+
     // scan chains are stitched after placement
     assign scan_out = 16'd0;
 
@@ -401,6 +439,7 @@ module jinju_hws #(
     hws_doorbell u_doorbell (
         .clk            (clk_core),
         .rst_n          (rst_core_sync_n),
+        .edge_rst_n     (rst_north_db_n),
         .scan_en        (scan_en),
         .db_valid       (db_valid),
         .db_ready       (db_ready),
@@ -570,6 +609,7 @@ module jinju_hws #(
     hws_fetch u_fetch (
         .clk            (clk_core),
         .rst_n          (rst_core_sync_n),
+        .edge_rst_n     (rst_north_axi_n),
         .fetch_valid    (fetch_valid),
         .fetch_ready    (fetch_ready),
         .fetch_queue    (fetch_queue),

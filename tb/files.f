@@ -5,6 +5,7 @@ rtl/hws_clock_gate.v
 rtl/hws_dep.v
 rtl/hws_disp.v
 rtl/hws_doorbell.v
+rtl/hws_edge_reset.v
 rtl/hws_fetch.v
 rtl/hws_grid.v
 rtl/hws_kdesc.v
