@@ -99,6 +99,7 @@ module hws_parser (
     localparam ERROR_NEEDS = 3'd4;
 
     genvar part;
+    genvar section;
 
     // ------------------------------------------------------------------
     // Priority and encoding functions
@@ -597,6 +598,44 @@ module hws_parser (
     // ------------------------------------------------------------------
     // Fence check
     // ------------------------------------------------------------------
+    // check_value >= back_row1 as a tree of 4-bit groups. The group flags
+    // are kept as nets so that synthesis does not fold the tree into the
+    // bit-serial compare again.
+    function [1:0] compare_four;
+        input [3:0] above;
+        input [3:0] same;
+        begin
+            compare_four[1] = above[3]
+                            | (same[3] & above[2])
+                            | (same[3] & same[2] & above[1])
+                            | (same[3] & same[2] & same[1] & above[0]);
+            compare_four[0] = &same;
+        end
+    endfunction
+
+    (* keep *) wire [15:0] nibble_greater;
+    (* keep *) wire [15:0] nibble_equal;
+    (* keep *) wire [3:0]  quarter_greater;
+    (* keep *) wire [3:0]  quarter_equal;
+
+    generate
+        for (section = 0; section < 16; section = section + 1) begin : nibble
+            wire [3:0] value = check_value[4*section +: 4];
+            wire [3:0] bound = back_row1[4*section +: 4];
+
+            assign {nibble_greater[section], nibble_equal[section]} = compare_four(value & ~bound,
+                                                                                   ~(value ^ bound));
+        end
+
+        for (section = 0; section < 4; section = section + 1) begin : quarter
+            assign {quarter_greater[section], quarter_equal[section]}
+                = compare_four(nibble_greater[4*section +: 4], nibble_equal[4*section +: 4]);
+        end
+    endgenerate
+
+    wire [1:0]   value_compare  = compare_four(quarter_greater, quarter_equal);
+    wire         value_at_least = |value_compare;
+
     // The queue is marked blocked by the scheduler on the handshake edge.
     wire         check_response = check_waiting & parser_chk_rvalid & (parser_chk_rtag == back_queue);
 
@@ -621,7 +660,7 @@ module hws_parser (
             end
             check_returned <= check_response;
             check_answered <= check_returned;
-            check_met      <= check_value >= back_row1;
+            check_met      <= value_at_least;
             if (check_answered && !check_met) begin
                 ctx_wait_req <= 1'b1;
             end else if (ctx_wait_gnt) begin
