@@ -102,34 +102,8 @@ module hws_parser (
     genvar section;
 
     // ------------------------------------------------------------------
-    // Priority and encoding functions
+    // Partial product reduction
     // ------------------------------------------------------------------
-    function [127:0] first_one_128;
-        input [127:0] value;
-        reg   [127:0] below;
-        integer step;
-        begin
-            below = value;
-            for (step = 1; step < 128; step = step * 2) begin
-                below = below | (below << step);
-            end
-            first_one_128 = value & ~(below << 1);
-        end
-    endfunction
-
-    function [6:0] encode_128;
-        input [127:0] onehot;
-        integer slot_index;
-        begin
-            encode_128 = 7'd0;
-            for (slot_index = 0; slot_index < 128; slot_index = slot_index + 1) begin
-                if (onehot[slot_index]) begin
-                    encode_128 = encode_128 | slot_index[6:0];
-                end
-            end
-        end
-    endfunction
-
     // Sixteen rows of partial products reduced to a sum and a carry row by
     // six levels of 3:2 adders. Rows are 35 bits wide. The reduced pair adds
     // up, modulo 2^35, to the exact product, which is always below 2^35.
@@ -691,6 +665,59 @@ module hws_parser (
     // ------------------------------------------------------------------
     // alloc_slot trails the map by a cycle. Two allocations are always at
     // least three cycles apart, so it never names a slot already taken.
+    // The first free slot is found in 16 groups of eight, then over the
+    // groups in four quarters, all within the one cycle. The group flags
+    // are kept as nets for the same reason as in the fence compare.
+    (* keep *) wire [15:0] group_free;
+    (* keep *) wire [47:0] group_first;
+    (* keep *) wire [3:0]  quarter_free;
+    wire [15:0]  group_chosen;
+
+    generate
+        for (section = 0; section < 16; section = section + 1) begin : slot_group
+            wire [7:0] free = free_map[8*section +: 8];
+
+            assign group_free[section]          = |free;
+            assign group_first[3*section +: 3]  = free[0] ? 3'd0
+                                              : free[1] ? 3'd1
+                                              : free[2] ? 3'd2
+                                              : free[3] ? 3'd3
+                                              : free[4] ? 3'd4
+                                              : free[5] ? 3'd5
+                                              : free[6] ? 3'd6
+                                              :           3'd7;
+        end
+
+        for (section = 0; section < 4; section = section + 1) begin : slot_quarter
+            assign quarter_free[section] = |group_free[4*section +: 4];
+        end
+    endgenerate
+
+    wire [3:0]   quarter_clear = {~|quarter_free[2:0], ~|quarter_free[1:0], ~quarter_free[0], 1'b1};
+
+    generate
+        for (section = 0; section < 16; section = section + 1) begin : slot_choice
+            if (section % 4 == 0) begin : head
+                assign group_chosen[section] = group_free[section] & quarter_clear[section/4];
+            end else begin : tail
+                assign group_chosen[section] = group_free[section] & quarter_clear[section/4]
+                                           & ~|group_free[section-1 : section - section%4];
+            end
+        end
+    endgenerate
+
+    reg  [6:0]   first_free;
+
+    always @(*) begin : first_free_encode
+        integer chosen;
+        first_free = 7'd0;
+        for (chosen = 0; chosen < 16; chosen = chosen + 1) begin
+            if (group_chosen[chosen]) begin
+                first_free = first_free | {chosen[3:0], group_first[3*chosen +: 3]};
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             free_map       <= {128{1'b1}};
@@ -703,8 +730,8 @@ module hws_parser (
             if (free_valid) begin
                 free_map[free_slot] <= 1'b1;
             end
-            alloc_slot     <= encode_128(first_one_128(free_map));
-            slot_available <= |free_map;
+            alloc_slot     <= first_free;
+            slot_available <= |quarter_free;
         end
     end
 
