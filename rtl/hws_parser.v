@@ -99,6 +99,7 @@ module hws_parser (
     localparam ERROR_NEEDS = 3'd4;
 
     genvar part;
+    genvar bit_index;
     genvar section;
 
     // ------------------------------------------------------------------
@@ -357,8 +358,6 @@ module hws_parser (
         end
     end
 
-    wire [34:0]  product_xy = saved_xy[34:0] + saved_xy[69:35];
-
     // ------------------------------------------------------------------
     // Back stage: outcome, slot, rows and launch
     // ------------------------------------------------------------------
@@ -391,7 +390,101 @@ module hws_parser (
         end
     end
 
-    wire [34:0]  product_xyz = saved_xyz[34:0] + saved_xyz[69:35];
+    // ------------------------------------------------------------------
+    // Product sums and size checks
+    // ------------------------------------------------------------------
+    // Only bits 18 to 0 of a product are added. While those are zero, the
+    // carry into bit i is a[i-1] | b[i-1], so bits 34 to 19 are all zero
+    // exactly when a[i] ^ b[i] matches it at every bit, with the low sum's
+    // carry at bit 19. The carry out of bit 34 is dropped, as in the sum.
+    wire [139:0] product_pairs = {saved_xyz, saved_xy};
+    wire [37:0]  product_sums;
+    wire [1:0]   product_big;
+
+    generate
+        for (part = 0; part < 2; part = part + 1) begin : product
+            wire [34:0]  first  = product_pairs[70*part +: 35];
+            wire [34:0]  second = product_pairs[70*part + 35 +: 35];
+            wire [34:0]  half   = first ^ second;
+            wire [18:0]  both   = first[18:0] & second[18:0];
+            wire [33:0]  either = first[33:0] | second[33:0];
+
+            // carries within groups of four
+            wire [18:0]  run_generate;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [18:0]  run_propagate;
+            /* verilator lint_on UNUSEDSIGNAL */
+            for (bit_index = 0; bit_index < 19; bit_index = bit_index + 1) begin : run
+                if (bit_index % 4 == 0) begin : head
+                    assign run_generate[bit_index]  = both[bit_index];
+                    assign run_propagate[bit_index] = either[bit_index];
+                end else begin : tail
+                    assign run_generate[bit_index]  = both[bit_index]
+                                                    | (either[bit_index] & run_generate[bit_index-1]);
+                    assign run_propagate[bit_index] = either[bit_index] & run_propagate[bit_index-1];
+                end
+            end
+
+            // carries into the groups
+            (* keep *) wire [4:0] group_generate = {run_generate[18], run_generate[15], run_generate[11],
+                                            run_generate[7], run_generate[3]};
+            (* keep *) wire [4:1] group_propagate = {run_propagate[18], run_propagate[15], run_propagate[11],
+                                            run_propagate[7]};
+            wire [5:0]   group_carry;
+
+            assign group_carry[0] = 1'b0;
+            assign group_carry[1] = group_generate[0];
+            assign group_carry[2] = group_generate[1]
+                                  | (group_propagate[1] & group_generate[0]);
+            assign group_carry[3] = group_generate[2]
+                                  | (group_propagate[2] & group_generate[1])
+                                  | (group_propagate[2] & group_propagate[1] & group_generate[0]);
+            assign group_carry[4] = group_generate[3]
+                                  | (group_propagate[3] & group_generate[2])
+                                  | (group_propagate[3] & group_propagate[2] & group_generate[1])
+                                  | (group_propagate[3] & group_propagate[2] & group_propagate[1]
+                                     & group_generate[0]);
+            // The carry into bit 19 is an OR of kept terms, so that synthesis
+            // does not chain it through the carries of the low sum.
+            (* keep *) wire [4:0] carry_term;
+
+            assign carry_term[4]  = group_generate[4];
+            assign carry_term[3]  = group_propagate[4] & group_generate[3];
+            assign carry_term[2]  = group_propagate[4] & group_propagate[3] & group_generate[2];
+            assign carry_term[1]  = group_propagate[4] & group_propagate[3] & group_propagate[2]
+                                  & group_generate[1];
+            assign carry_term[0]  = group_propagate[4] & group_propagate[3] & group_propagate[2]
+                                  & group_propagate[1] & group_generate[0];
+            assign group_carry[5] = |carry_term;
+
+            // low sum
+            wire [18:0]  carry;
+
+            for (bit_index = 0; bit_index < 19; bit_index = bit_index + 1) begin : sum
+                if (bit_index % 4 == 0) begin : head
+                    assign carry[bit_index] = group_carry[bit_index/4];
+                end else begin : tail
+                    assign carry[bit_index] = run_generate[bit_index-1]
+                                            | (run_propagate[bit_index-1] & group_carry[bit_index/4]);
+                end
+            end
+
+            assign product_sums[19*part +: 19] = half[18:0] ^ carry;
+
+            // upper bits zero
+            wire [34:20] upper_match = ~(half[34:20] ^ either[33:19]);
+            wire [3:0]   upper_quad  = {&upper_match[34:32], &upper_match[31:28],
+                                        &upper_match[27:24], &upper_match[23:20]};
+            wire         carry_match = ~(half[19] ^ group_carry[5]);
+
+            assign product_big[part] = ~(&upper_quad & carry_match);
+        end
+    endgenerate
+
+    wire [18:0]  sum_xy  = product_sums[18:0];
+    wire [18:0]  sum_xyz = product_sums[37:19];
+    wire         big_xy  = product_big[0];
+    wire         big_xyz = product_big[1];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -400,8 +493,8 @@ module hws_parser (
             back_total_big <= 1'b0;
         end else begin
             saved_xyz      <= carry_save_16(rows_xyz);
-            back_total     <= product_xyz[18:0];
-            back_total_big <= |product_xyz[34:19];
+            back_total     <= sum_xyz;
+            back_total_big <= big_xyz;
         end
     end
 
@@ -537,7 +630,7 @@ module hws_parser (
             back_x  <= grid_x;
             back_y  <= grid_y;
             back_z  <= grid_z;
-            back_xy <= product_xy[18:0];
+            back_xy <= sum_xy;
         end
     end
 
@@ -565,7 +658,7 @@ module hws_parser (
             back_lds        <= need_lds;
             back_zero       <= grid_zero;
             back_needs_bad  <= needs_bad;
-            back_xy_big     <= |product_xy[34:19];
+            back_xy_big     <= big_xy;
         end
     end
 
