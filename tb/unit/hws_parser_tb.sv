@@ -389,6 +389,158 @@ module hws_parser_tb;
     endtask
 
     // ==================================================================
+    // Size check, fence compare and slot search against plain operators
+    // ==================================================================
+    // The product registers, the compare operands and the free map are
+    // forced while the front end is idle, so that operands that no packet
+    // reaches are covered too.
+    logic [69:0]  forced_xy;
+    logic [69:0]  forced_xyz;
+    logic [63:0]  forced_value;
+    logic [63:0]  forced_bound;
+    logic [127:0] forced_map;
+
+    function automatic logic [34:0] pair_operand(int unsigned pick);
+        logic [34:0] value = {$urandom, $urandom};
+        case (pick % 6)
+            0: return '1;
+            1: return 35'h7_ffff;
+            2: return value & ~35'h7_ffff;
+            3: return value | 35'h7_ffff;
+            4: return 35'd1 << ($urandom % 35);
+            default: return value;
+        endcase
+    endfunction
+
+    task automatic check_pair(logic [34:0] first, logic [34:0] second);
+        logic [34:0] total = first + second;
+        forced_xy  = {second, first};
+        forced_xyz = {first, second};
+        force u_parser.saved_xy  = forced_xy;
+        force u_parser.saved_xyz = forced_xyz;
+        #1;
+        if (u_parser.sum_xy !== total[18:0] || u_parser.big_xy !== |total[34:19]
+            || u_parser.sum_xyz !== total[18:0] || u_parser.big_xyz !== |total[34:19]) begin
+            fail($sformatf("pair %09h + %09h: sums %05h %05h, flags %b %b, expected %05h %b",
+                           first, second, u_parser.sum_xy, u_parser.sum_xyz, u_parser.big_xy,
+                           u_parser.big_xyz, total[18:0], |total[34:19]));
+        end
+    endtask
+
+    task automatic test_size_check();
+        int mark = errors;
+        logic [34:0] first;
+        logic [34:0] total;
+        reset_bench();
+        check_pair('1, '1);
+        check_pair('1, 35'd1);
+        check_pair(35'h7_ffff, 35'd1);
+        check_pair(35'h7_ffff, 35'd0);
+        check_pair(35'h7_fff8_0000, 35'h8_0000);
+        check_pair(35'h4_0000_0000, 35'h4_0000_0000);
+        for (int bit_index = 0; bit_index < 35; bit_index++) begin
+            check_pair(35'd1 << bit_index, '1);
+            check_pair(35'd1 << bit_index, 35'd1 << bit_index);
+            check_pair((35'd1 << bit_index) - 35'd1, 35'd1);
+        end
+        for (int n = 0; n < 6000; n++) begin
+            first = pair_operand($urandom);
+            if (n % 2 == 0) begin
+                check_pair(first, pair_operand($urandom));
+            end else begin
+                // sums at and around the boundary at bit 19
+                case (n % 8)
+                    1: total = $urandom % (1 << 19);
+                    3: total = (35'd1 << 19) + $urandom % 4;
+                    5: total = 35'd0;
+                    default: total = {$urandom, $urandom};
+                endcase
+                check_pair(first, total - first);
+            end
+        end
+        release u_parser.saved_xy;
+        release u_parser.saved_xyz;
+        finish_test("size check and low sum against a plain add", mark);
+    endtask
+
+    task automatic check_compare(logic [63:0] value, logic [63:0] bound);
+        forced_value = value;
+        forced_bound = bound;
+        force u_parser.check_value = forced_value;
+        force u_parser.back_row1   = forced_bound;
+        #1;
+        if (u_parser.value_at_least !== (value >= bound)) begin
+            fail($sformatf("compare %016h >= %016h gave %b", value, bound, u_parser.value_at_least));
+        end
+    endtask
+
+    task automatic test_fence_compare();
+        int mark = errors;
+        logic [63:0] ends [2] = '{64'd0, '1};
+        logic [63:0] value;
+        logic [63:0] mask;
+        reset_bench();
+        foreach (ends[i]) begin
+            foreach (ends[j]) begin
+                check_compare(ends[i], ends[j]);
+            end
+        end
+        for (int bit_index = 0; bit_index < 64; bit_index++) begin
+            value = {$urandom, $urandom};
+            check_compare(value, value ^ (64'd1 << bit_index));
+            check_compare(value ^ (64'd1 << bit_index), value);
+            check_compare(value, value);
+        end
+        for (int n = 0; n < 6000; n++) begin
+            // a shared top of random length, then random low bits
+            value = {$urandom, $urandom};
+            mask  = '1 << ($urandom % 65);
+            check_compare(value, (value & mask) | ({$urandom, $urandom} & ~mask));
+        end
+        release u_parser.check_value;
+        release u_parser.back_row1;
+        finish_test("fence compare against a plain compare", mark);
+    endtask
+
+    task automatic check_search(logic [127:0] map);
+        int first = 0;
+        for (int slot = 127; slot >= 0; slot--) begin
+            if (map[slot]) begin
+                first = slot;
+            end
+        end
+        forced_map = map;
+        force u_parser.free_map = forced_map;
+        #1;
+        if (u_parser.first_free !== first[6:0] || u_parser.quarter_free !== {
+                |map[127:96], |map[95:64], |map[63:32], |map[31:0]}) begin
+            fail($sformatf("free map %032h: slot %0d, expected %0d", map, u_parser.first_free, first));
+        end
+    endtask
+
+    task automatic test_slot_search();
+        int mark = errors;
+        logic [127:0] map;
+        reset_bench();
+        check_search('0);
+        check_search('1);
+        for (int slot = 0; slot < 128; slot++) begin
+            check_search(128'd1 << slot);
+            check_search('1 << slot);
+            check_search((128'd1 << slot) | (128'd1 << 127));
+        end
+        for (int n = 0; n < 4000; n++) begin
+            map = {$urandom, $urandom, $urandom, $urandom};
+            repeat (n % 5) begin
+                map &= {$urandom, $urandom, $urandom, $urandom};
+            end
+            check_search(map & ('1 << ($urandom % 128)));
+        end
+        release u_parser.free_map;
+        finish_test("slot search against a plain search", mark);
+    endtask
+
+    // ==================================================================
     // Run
     // ==================================================================
     initial begin
@@ -399,6 +551,9 @@ module hws_parser_tb;
         test_hold_rows();
         test_drop_race();
         test_met_fence();
+        test_size_check();
+        test_fence_compare();
+        test_slot_search();
         $display("hws_parser_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $fatal(1, "hws_parser_tb failed");
