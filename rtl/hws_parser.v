@@ -99,36 +99,12 @@ module hws_parser (
     localparam ERROR_NEEDS = 3'd4;
 
     genvar part;
+    genvar bit_index;
+    genvar section;
 
     // ------------------------------------------------------------------
-    // Priority and encoding functions
+    // Partial product reduction
     // ------------------------------------------------------------------
-    function [127:0] first_one_128;
-        input [127:0] value;
-        reg   [127:0] below;
-        integer step;
-        begin
-            below = value;
-            for (step = 1; step < 128; step = step * 2) begin
-                below = below | (below << step);
-            end
-            first_one_128 = value & ~(below << 1);
-        end
-    endfunction
-
-    function [6:0] encode_128;
-        input [127:0] onehot;
-        integer slot_index;
-        begin
-            encode_128 = 7'd0;
-            for (slot_index = 0; slot_index < 128; slot_index = slot_index + 1) begin
-                if (onehot[slot_index]) begin
-                    encode_128 = encode_128 | slot_index[6:0];
-                end
-            end
-        end
-    endfunction
-
     // Sixteen rows of partial products reduced to a sum and a carry row by
     // six levels of 3:2 adders. Rows are 35 bits wide. The reduced pair adds
     // up, modulo 2^35, to the exact product, which is always below 2^35.
@@ -382,8 +358,6 @@ module hws_parser (
         end
     end
 
-    wire [34:0]  product_xy = saved_xy[34:0] + saved_xy[69:35];
-
     // ------------------------------------------------------------------
     // Back stage: outcome, slot, rows and launch
     // ------------------------------------------------------------------
@@ -416,7 +390,101 @@ module hws_parser (
         end
     end
 
-    wire [34:0]  product_xyz = saved_xyz[34:0] + saved_xyz[69:35];
+    // ------------------------------------------------------------------
+    // Product sums and size checks
+    // ------------------------------------------------------------------
+    // Only bits 18 to 0 of a product are added. While those are zero, the
+    // carry into bit i is a[i-1] | b[i-1], so bits 34 to 19 are all zero
+    // exactly when a[i] ^ b[i] matches it at every bit, with the low sum's
+    // carry at bit 19. The carry out of bit 34 is dropped, as in the sum.
+    wire [139:0] product_pairs = {saved_xyz, saved_xy};
+    wire [37:0]  product_sums;
+    wire [1:0]   product_big;
+
+    generate
+        for (part = 0; part < 2; part = part + 1) begin : product
+            wire [34:0]  first  = product_pairs[70*part +: 35];
+            wire [34:0]  second = product_pairs[70*part + 35 +: 35];
+            wire [34:0]  half   = first ^ second;
+            wire [18:0]  both   = first[18:0] & second[18:0];
+            wire [33:0]  either = first[33:0] | second[33:0];
+
+            // carries within groups of four
+            wire [18:0]  run_generate;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [18:0]  run_propagate;
+            /* verilator lint_on UNUSEDSIGNAL */
+            for (bit_index = 0; bit_index < 19; bit_index = bit_index + 1) begin : run
+                if (bit_index % 4 == 0) begin : head
+                    assign run_generate[bit_index]  = both[bit_index];
+                    assign run_propagate[bit_index] = either[bit_index];
+                end else begin : tail
+                    assign run_generate[bit_index]  = both[bit_index]
+                                                    | (either[bit_index] & run_generate[bit_index-1]);
+                    assign run_propagate[bit_index] = either[bit_index] & run_propagate[bit_index-1];
+                end
+            end
+
+            // carries into the groups
+            (* keep *) wire [4:0] group_generate = {run_generate[18], run_generate[15], run_generate[11],
+                                            run_generate[7], run_generate[3]};
+            (* keep *) wire [4:1] group_propagate = {run_propagate[18], run_propagate[15], run_propagate[11],
+                                            run_propagate[7]};
+            wire [5:0]   group_carry;
+
+            assign group_carry[0] = 1'b0;
+            assign group_carry[1] = group_generate[0];
+            assign group_carry[2] = group_generate[1]
+                                  | (group_propagate[1] & group_generate[0]);
+            assign group_carry[3] = group_generate[2]
+                                  | (group_propagate[2] & group_generate[1])
+                                  | (group_propagate[2] & group_propagate[1] & group_generate[0]);
+            assign group_carry[4] = group_generate[3]
+                                  | (group_propagate[3] & group_generate[2])
+                                  | (group_propagate[3] & group_propagate[2] & group_generate[1])
+                                  | (group_propagate[3] & group_propagate[2] & group_propagate[1]
+                                     & group_generate[0]);
+            // The carry into bit 19 is an OR of kept terms, so that synthesis
+            // does not chain it through the carries of the low sum.
+            (* keep *) wire [4:0] carry_term;
+
+            assign carry_term[4]  = group_generate[4];
+            assign carry_term[3]  = group_propagate[4] & group_generate[3];
+            assign carry_term[2]  = group_propagate[4] & group_propagate[3] & group_generate[2];
+            assign carry_term[1]  = group_propagate[4] & group_propagate[3] & group_propagate[2]
+                                  & group_generate[1];
+            assign carry_term[0]  = group_propagate[4] & group_propagate[3] & group_propagate[2]
+                                  & group_propagate[1] & group_generate[0];
+            assign group_carry[5] = |carry_term;
+
+            // low sum
+            wire [18:0]  carry;
+
+            for (bit_index = 0; bit_index < 19; bit_index = bit_index + 1) begin : sum
+                if (bit_index % 4 == 0) begin : head
+                    assign carry[bit_index] = group_carry[bit_index/4];
+                end else begin : tail
+                    assign carry[bit_index] = run_generate[bit_index-1]
+                                            | (run_propagate[bit_index-1] & group_carry[bit_index/4]);
+                end
+            end
+
+            assign product_sums[19*part +: 19] = half[18:0] ^ carry;
+
+            // upper bits zero
+            wire [34:20] upper_match = ~(half[34:20] ^ either[33:19]);
+            wire [3:0]   upper_quad  = {&upper_match[34:32], &upper_match[31:28],
+                                        &upper_match[27:24], &upper_match[23:20]};
+            wire         carry_match = ~(half[19] ^ group_carry[5]);
+
+            assign product_big[part] = ~(&upper_quad & carry_match);
+        end
+    endgenerate
+
+    wire [18:0]  sum_xy  = product_sums[18:0];
+    wire [18:0]  sum_xyz = product_sums[37:19];
+    wire         big_xy  = product_big[0];
+    wire         big_xyz = product_big[1];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -425,8 +493,8 @@ module hws_parser (
             back_total_big <= 1'b0;
         end else begin
             saved_xyz      <= carry_save_16(rows_xyz);
-            back_total     <= product_xyz[18:0];
-            back_total_big <= |product_xyz[34:19];
+            back_total     <= sum_xyz;
+            back_total_big <= big_xyz;
         end
     end
 
@@ -562,7 +630,7 @@ module hws_parser (
             back_x  <= grid_x;
             back_y  <= grid_y;
             back_z  <= grid_z;
-            back_xy <= product_xy[18:0];
+            back_xy <= sum_xy;
         end
     end
 
@@ -590,13 +658,51 @@ module hws_parser (
             back_lds        <= need_lds;
             back_zero       <= grid_zero;
             back_needs_bad  <= needs_bad;
-            back_xy_big     <= |product_xy[34:19];
+            back_xy_big     <= big_xy;
         end
     end
 
     // ------------------------------------------------------------------
     // Fence check
     // ------------------------------------------------------------------
+    // check_value >= back_row1 as a tree of 4-bit groups. The group flags
+    // are kept as nets so that synthesis does not fold the tree into the
+    // bit-serial compare again.
+    function [1:0] compare_four;
+        input [3:0] above;
+        input [3:0] same;
+        begin
+            compare_four[1] = above[3]
+                            | (same[3] & above[2])
+                            | (same[3] & same[2] & above[1])
+                            | (same[3] & same[2] & same[1] & above[0]);
+            compare_four[0] = &same;
+        end
+    endfunction
+
+    (* keep *) wire [15:0] nibble_greater;
+    (* keep *) wire [15:0] nibble_equal;
+    (* keep *) wire [3:0]  quarter_greater;
+    (* keep *) wire [3:0]  quarter_equal;
+
+    generate
+        for (section = 0; section < 16; section = section + 1) begin : nibble
+            wire [3:0] value = check_value[4*section +: 4];
+            wire [3:0] bound = back_row1[4*section +: 4];
+
+            assign {nibble_greater[section], nibble_equal[section]} = compare_four(value & ~bound,
+                                                                                   ~(value ^ bound));
+        end
+
+        for (section = 0; section < 4; section = section + 1) begin : quarter
+            assign {quarter_greater[section], quarter_equal[section]}
+                = compare_four(nibble_greater[4*section +: 4], nibble_equal[4*section +: 4]);
+        end
+    endgenerate
+
+    wire [1:0]   value_compare  = compare_four(quarter_greater, quarter_equal);
+    wire         value_at_least = |value_compare;
+
     // The queue is marked blocked by the scheduler on the handshake edge.
     wire         check_response = check_waiting & parser_chk_rvalid & (parser_chk_rtag == back_queue);
 
@@ -621,7 +727,7 @@ module hws_parser (
             end
             check_returned <= check_response;
             check_answered <= check_returned;
-            check_met      <= check_value >= back_row1;
+            check_met      <= value_at_least;
             if (check_answered && !check_met) begin
                 ctx_wait_req <= 1'b1;
             end else if (ctx_wait_gnt) begin
@@ -652,6 +758,59 @@ module hws_parser (
     // ------------------------------------------------------------------
     // alloc_slot trails the map by a cycle. Two allocations are always at
     // least three cycles apart, so it never names a slot already taken.
+    // The first free slot is found in 16 groups of eight, then over the
+    // groups in four quarters, all within the one cycle. The group flags
+    // are kept as nets for the same reason as in the fence compare.
+    (* keep *) wire [15:0] group_free;
+    (* keep *) wire [47:0] group_first;
+    (* keep *) wire [3:0]  quarter_free;
+    wire [15:0]  group_chosen;
+
+    generate
+        for (section = 0; section < 16; section = section + 1) begin : slot_group
+            wire [7:0] free = free_map[8*section +: 8];
+
+            assign group_free[section]          = |free;
+            assign group_first[3*section +: 3]  = free[0] ? 3'd0
+                                              : free[1] ? 3'd1
+                                              : free[2] ? 3'd2
+                                              : free[3] ? 3'd3
+                                              : free[4] ? 3'd4
+                                              : free[5] ? 3'd5
+                                              : free[6] ? 3'd6
+                                              :           3'd7;
+        end
+
+        for (section = 0; section < 4; section = section + 1) begin : slot_quarter
+            assign quarter_free[section] = |group_free[4*section +: 4];
+        end
+    endgenerate
+
+    wire [3:0]   quarter_clear = {~|quarter_free[2:0], ~|quarter_free[1:0], ~quarter_free[0], 1'b1};
+
+    generate
+        for (section = 0; section < 16; section = section + 1) begin : slot_choice
+            if (section % 4 == 0) begin : head
+                assign group_chosen[section] = group_free[section] & quarter_clear[section/4];
+            end else begin : tail
+                assign group_chosen[section] = group_free[section] & quarter_clear[section/4]
+                                           & ~|group_free[section-1 : section - section%4];
+            end
+        end
+    endgenerate
+
+    reg  [6:0]   first_free;
+
+    always @(*) begin : first_free_encode
+        integer chosen;
+        first_free = 7'd0;
+        for (chosen = 0; chosen < 16; chosen = chosen + 1) begin
+            if (group_chosen[chosen]) begin
+                first_free = first_free | {chosen[3:0], group_first[3*chosen +: 3]};
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             free_map       <= {128{1'b1}};
@@ -664,8 +823,8 @@ module hws_parser (
             if (free_valid) begin
                 free_map[free_slot] <= 1'b1;
             end
-            alloc_slot     <= encode_128(first_one_128(free_map));
-            slot_available <= |free_map;
+            alloc_slot     <= first_free;
+            slot_available <= |quarter_free;
         end
     end
 
