@@ -24,6 +24,7 @@ module hws_qctx (
     input  wire [5:0]    ctx_recheck_queue,
     output wire          ctx_recheck_gnt,
     output reg           ctx_recheck_rvalid,
+    output wire [63:0]   ctx_recheck_wait,
 
     // wait value writes from the parser
     input  wire          ctx_wait_req,
@@ -135,19 +136,16 @@ module hws_qctx (
     // Read results
     // ------------------------------------------------------------------
     reg          fetch_owner;
-    reg          recheck_owner;
     reg          retire_owner;
     reg          cfg_read_owner;
     reg          cfg_read_fence;
     reg          row_load;
     reg  [45:0]  row_ring;
     reg  [44:0]  row_fence;
-    reg  [63:0]  row_wait;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             fetch_owner        <= 1'b0;
-            recheck_owner      <= 1'b0;
             retire_owner       <= 1'b0;
             cfg_read_owner     <= 1'b0;
             cfg_read_fence     <= 1'b0;
@@ -157,26 +155,28 @@ module hws_qctx (
             retire_qctx_rvalid <= 1'b0;
             row_ring           <= 46'd0;
             row_fence          <= 45'd0;
-            row_wait           <= 64'd0;
         end else begin
             fetch_owner        <= fetch_take;
-            recheck_owner      <= recheck_take;
             retire_owner       <= retire_take;
             cfg_read_owner     <= cfg_take & ~cfg_qctx_we;
             cfg_read_fence     <= cfg_qctx_field;
-            row_load           <= fetch_take | recheck_take | retire_take;
+            row_load           <= fetch_take | retire_take;
             ctx_fetch_rvalid   <= fetch_owner;
-            ctx_recheck_rvalid <= recheck_owner;
+            ctx_recheck_rvalid <= recheck_take;
             retire_qctx_rvalid <= retire_owner;
             if (row_load) begin
                 row_ring  <= qctx_rd_data[45:0];
                 row_fence <= qctx_rd_data[108:64];
-                row_wait  <= qctx_rd_data[191:128];
             end
         end
     end
 
-    assign qctx_rd_row = {64'd0, row_wait, 19'd0, row_fence, 18'd0, row_ring};
+    assign qctx_rd_row = {128'd0, 19'd0, row_fence, 18'd0, row_ring};
+
+    // A re-check takes its wait value straight from the macro in the cycle
+    // after the read, one edge ahead of the registered row, so that its
+    // compare is registered on the edge that the row would load.
+    assign ctx_recheck_wait = qctx_rd_data[191:128];
 
     // ------------------------------------------------------------------
     // Configuration access

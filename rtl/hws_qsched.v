@@ -26,6 +26,7 @@ module hws_qsched (
     output reg  [5:0]       ctx_recheck_queue,
     input  wire             ctx_recheck_gnt,
     input  wire             ctx_recheck_rvalid,
+    input  wire [63:0]      ctx_recheck_wait,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [255:0]     qctx_rd_row,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -62,6 +63,11 @@ module hws_qsched (
     input  wire             sched_chk_rvalid,
     input  wire [5:0]       sched_chk_rtag,
     input  wire [63:0]      sched_chk_rvalue,
+
+    // event increment announced by retire
+    input  wire             inc_valid,
+    input  wire             inc_ready,
+    input  wire [8:0]       inc_event,
 
     // wake broadcast
     input  wire             wake_valid,
@@ -104,6 +110,36 @@ module hws_qsched (
     // ------------------------------------------------------------------
     // Priority and encoding functions
     // ------------------------------------------------------------------
+    // The searches and compares below are built from groups of four or
+    // eight, because at this period synthesis maps a flat priority or
+    // compare as a chain.
+    function [7:0] first_one_8;
+        input [7:0] value;
+        integer k;
+        begin
+            for (k = 0; k < 8; k = k + 1) begin
+                first_one_8[k] = value[k] & ~|(value & ((8'd1 << k) - 8'd1));
+            end
+        end
+    endfunction
+
+    function [2:0] encode_8;
+        input [7:0] onehot;
+        begin
+            encode_8[0] = |(onehot & 8'b1010_1010);
+            encode_8[1] = |(onehot & 8'b1100_1100);
+            encode_8[2] = |(onehot & 8'b1111_0000);
+        end
+    endfunction
+
+    function [7:0] group_any_64;
+        input [63:0] value;
+        begin
+            group_any_64 = {|value[63:56], |value[55:48], |value[47:40], |value[39:32],
+                            |value[31:24], |value[23:16], |value[15:8],  |value[7:0]};
+        end
+    endfunction
+
     function [63:0] first_one_64;
         input [63:0] value;
         reg   [63:0] below;
@@ -117,6 +153,23 @@ module hws_qsched (
         end
     endfunction
 
+    // index of the first one: the group's from the group flags, the
+    // member's from each group's own search
+    function [5:0] first_index_64;
+        input [63:0] value;
+        reg   [7:0]  group_first;
+        reg   [2:0]  member;
+        integer group;
+        begin
+            group_first = first_one_8(group_any_64(value));
+            member      = 3'd0;
+            for (group = 0; group < 8; group = group + 1) begin
+                member = member | (encode_8(first_one_8(value[8*group +: 8])) & {3{group_first[group]}});
+            end
+            first_index_64 = {encode_8(group_first), member};
+        end
+    endfunction
+
     function [5:0] encode_64;
         input [63:0] onehot;
         integer position;
@@ -127,6 +180,40 @@ module hws_qsched (
                     encode_64 = encode_64 | position[5:0];
                 end
             end
+        end
+    endfunction
+
+    // greater and equal flags of 16 bits from those of their nibbles
+    function [1:0] compare_16;
+        input [15:0] a;
+        input [15:0] b;
+        reg   [3:0]  greater;
+        reg   [3:0]  equal;
+        begin
+            greater = {a[15:12] > b[15:12], a[11:8] > b[11:8], a[7:4] > b[7:4], a[3:0] > b[3:0]};
+            equal   = {a[15:12] == b[15:12], a[11:8] == b[11:8], a[7:4] == b[7:4], a[3:0] == b[3:0]};
+            compare_16[1] = greater[3]
+                          | (equal[3] & greater[2])
+                          | (equal[3] & equal[2] & greater[1])
+                          | (equal[3] & equal[2] & equal[1] & greater[0]);
+            compare_16[0] = &equal;
+        end
+    endfunction
+
+    // unsigned a >= b, the 16-bit flags combined in one more level
+    function at_least_64;
+        input [63:0] a;
+        input [63:0] b;
+        reg   [1:0]  part [0:3];
+        begin
+            part[3] = compare_16(a[63:48], b[63:48]);
+            part[2] = compare_16(a[47:32], b[47:32]);
+            part[1] = compare_16(a[31:16], b[31:16]);
+            part[0] = compare_16(a[15:0], b[15:0]);
+            at_least_64 = part[3][1]
+                        | (part[3][0] & part[2][1])
+                        | (part[3][0] & part[2][0] & part[1][1])
+                        | (part[3][0] & part[2][0] & part[1][0] & (part[0][1] | part[0][0]));
         end
     endfunction
 
@@ -173,6 +260,7 @@ module hws_qsched (
     wire [63:0]      in_flight_one;
     wire [63:0]      in_flight_two;
     wire [63:0]      wait_match;
+    wire [63:0]      inc_match;
 
     generate
         for (g = 0; g < 64; g = g + 1) begin : queue_flags
@@ -181,6 +269,7 @@ module hws_qsched (
             assign in_flight_one[g]  = in_flight[2*g +: 2] == 2'd1;
             assign in_flight_two[g]  = in_flight[2*g +: 2] == 2'd2;
             assign wait_match[g]     = wait_event[9*g +: 9] == wake_event;
+            assign inc_match[g]      = wait_event[9*g +: 9] == inc_event;
         end
     endgenerate
 
@@ -589,46 +678,71 @@ module hws_qsched (
     endgenerate
 
     // ------------------------------------------------------------------
-    // Re-checks of woken queues
+    // Re-checks
     // ------------------------------------------------------------------
-    // One at a time: the wait value from the queue context and the event
-    // value from its bank, then the compare.
+    // One at a time, with the wait value from the queue context. A woken
+    // queue takes the event value from its bank. A blocked queue off the
+    // watch list whose event retire announces is checked at once against
+    // the broadcast of that increment, so its read of the queue context is
+    // under way before the broadcast. The compare is registered as each
+    // operand arrives, and the apply edge only unblocks the queue and loads
+    // the launch register.
     reg          recheck_busy;
+    reg          recheck_fast;
+    reg          recheck_new;
     reg          recheck_chk_waiting;
     reg          recheck_have_wait;
     reg          recheck_have_value;
+    reg          recheck_met;
+    reg          recheck_held;
+    reg  [6:0]   recheck_slot;
     reg  [63:0]  recheck_wait;
     reg  [63:0]  recheck_value;
+    reg  [63:0]  recheck_mask;
     wire         recheck_clk;
+    wire         recheck_event_clk;
+    wire         recheck_held_clk;
     wire         recheck_wait_clk;
     wire         recheck_value_clk;
-    reg  [63:0]  recheck_mask;
 
+    // woken queues, round robin
     wire [63:0]  recheck_candidates = woken & blocked & ~watched & ~checking_select;
     wire [63:0]  recheck_above      = recheck_candidates & recheck_mask;
-    wire [63:0]  recheck_onehot     = |recheck_above ? first_one_64(recheck_above)
-                                                     : first_one_64(recheck_candidates);
-    wire         recheck_start      = ~recheck_busy & |recheck_candidates;
-    wire         recheck_apply      = recheck_busy & recheck_have_wait & recheck_have_value;
-    wire         recheck_met        = recheck_value >= recheck_wait;
-    wire [63:0]  recheck_unblock    = (recheck_apply & recheck_met) ? (64'd1 << ctx_recheck_queue)
-                                                                    : 64'd0;
+    wire [5:0]   recheck_index      = |recheck_above ? first_index_64(recheck_above)
+                                                     : first_index_64(recheck_candidates);
+    wire         recheck_any        = |recheck_candidates;
+    wire         recheck_start      = ~recheck_busy & recheck_any;
+
+    // A queue is taken on the announcement only if its wait value is
+    // already in the queue context, so a queue whose check is in flight
+    // is left to the woken re-check. A woken queue goes there as well.
+    wire         inc_take           = inc_valid & inc_ready;
+    wire [63:0]  fast_candidates    = inc_match & blocked & ~watched & ~woken & ~checking_select;
+    wire         fast_start         = inc_take & ~recheck_busy & ~recheck_any & |fast_candidates;
+    wire [5:0]   fast_index         = first_index_64(fast_candidates);
+
+    // operands as they arrive
     wire         recheck_response   = recheck_chk_waiting & sched_chk_rvalid
                                     & (sched_chk_rtag == sched_chk_tag);
+    wire         broadcast_hit      = recheck_busy & recheck_fast & wake_valid
+                                    & (wake_event == sched_chk_event);
+    wire         value_arrives      = recheck_response | broadcast_hit;
+    wire         wait_arrives       = recheck_busy & ctx_recheck_rvalid;
+    wire [63:0]  value_operand      = ({64{recheck_response}} & sched_chk_rvalue)
+                                    | ({64{broadcast_hit}} & wake_value)
+                                    | ({64{~value_arrives}} & recheck_value);
+    wire [63:0]  wait_operand       = wait_arrives ? ctx_recheck_wait : recheck_wait;
 
-    reg  [8:0]   recheck_event_next;
-
-    always @(*) begin : recheck_event_mux
-        integer q;
-        recheck_event_next = 9'd0;
-        for (q = 0; q < 64; q = q + 1) begin
-            recheck_event_next = recheck_event_next | (wait_event[9*q +: 9] & {9{recheck_onehot[q]}});
-        end
-    end
+    wire         recheck_apply      = recheck_busy & recheck_have_wait & recheck_have_value;
+    wire         recheck_release    = recheck_apply & recheck_met;
+    wire         recheck_launch     = recheck_release & recheck_held;
+    wire [63:0]  recheck_select     = 64'd1 << ctx_recheck_queue;
+    wire [63:0]  recheck_unblock    = recheck_release ? recheck_select : 64'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             recheck_busy        <= 1'b0;
+            recheck_new         <= 1'b0;
             recheck_chk_waiting <= 1'b0;
             recheck_have_wait   <= 1'b0;
             recheck_have_value  <= 1'b0;
@@ -637,23 +751,27 @@ module hws_qsched (
             sched_chk_valid     <= 1'b0;
         end else begin
             recheck_mask <= above_64(ctx_recheck_queue);
-            if (recheck_start) begin
+            recheck_new  <= recheck_start;
+            if (recheck_start | fast_start) begin
                 recheck_busy    <= 1'b1;
                 ctx_recheck_req <= 1'b1;
-                sched_chk_valid <= 1'b1;
             end else begin
                 if (ctx_recheck_gnt) begin
                     ctx_recheck_req <= 1'b0;
                 end
-                if (recheck_issue) begin
+                if (recheck_new) begin
+                    sched_chk_valid <= 1'b1;
+                end else if (recheck_issue) begin
                     sched_chk_valid     <= 1'b0;
                     recheck_chk_waiting <= 1'b1;
                 end
-                if (ctx_recheck_rvalid) begin
+                if (wait_arrives) begin
                     recheck_have_wait <= 1'b1;
                 end
+                if (value_arrives) begin
+                    recheck_have_value <= 1'b1;
+                end
                 if (recheck_response) begin
-                    recheck_have_value  <= 1'b1;
                     recheck_chk_waiting <= 1'b0;
                 end
                 if (recheck_apply) begin
@@ -669,7 +787,7 @@ module hws_qsched (
     // reset because recheck_mask loads from it on every edge.
     hws_clock_gate u_recheck_gate (
         .clk         (clk),
-        .enable      (recheck_start | ~rst_n),
+        .enable      (recheck_start | fast_start | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (recheck_clk)
     );
@@ -677,44 +795,80 @@ module hws_qsched (
     always @(posedge recheck_clk) begin
         if (!rst_n) begin
             ctx_recheck_queue <= 6'd0;
+        end else if (recheck_start) begin
+            ctx_recheck_queue <= recheck_index;
         end else begin
-            ctx_recheck_queue <= encode_64(recheck_onehot);
+            ctx_recheck_queue <= fast_index;
         end
     end
 
     always @(posedge recheck_clk) begin
-        sched_chk_event <= recheck_event_next;
+        recheck_fast <= ~recheck_start;
     end
 
     assign sched_chk_tag = ctx_recheck_queue;
 
+    // The bank read of a woken queue is issued on the edge after the start,
+    // from its wait event. The fast check keeps the announced event here to
+    // match the broadcasts.
+    hws_clock_gate u_recheck_event_gate (
+        .clk         (clk),
+        .enable      (recheck_new | fast_start),
+        .test_enable (scan_en),
+        .gated_clk   (recheck_event_clk)
+    );
+
+    always @(posedge recheck_event_clk) begin
+        if (fast_start) begin
+            sched_chk_event <= inc_event;
+        end else begin
+            sched_chk_event <= wait_event[9*ctx_recheck_queue +: 9];
+        end
+    end
+
+    // held kernel of the queue, sampled while the re-check runs
+    hws_clock_gate u_recheck_held_gate (
+        .clk         (clk),
+        .enable      (recheck_busy),
+        .test_enable (scan_en),
+        .gated_clk   (recheck_held_clk)
+    );
+
+    always @(posedge recheck_held_clk) begin
+        recheck_held <= held[ctx_recheck_queue];
+        recheck_slot <= held_slot[7*ctx_recheck_queue +: 7];
+    end
+
+    // operands and the registered compare
     hws_clock_gate u_recheck_wait_gate (
         .clk         (clk),
-        .enable      (ctx_recheck_rvalid & ~recheck_start),
+        .enable      (wait_arrives),
         .test_enable (scan_en),
         .gated_clk   (recheck_wait_clk)
     );
 
     hws_clock_gate u_recheck_value_gate (
         .clk         (clk),
-        .enable      (recheck_response & ~recheck_start),
+        .enable      (value_arrives | wait_arrives),
         .test_enable (scan_en),
         .gated_clk   (recheck_value_clk)
     );
 
     always @(posedge recheck_wait_clk) begin
-        recheck_wait <= qctx_rd_row[191:128];
+        recheck_wait <= ctx_recheck_wait;
     end
 
     always @(posedge recheck_value_clk) begin
-        recheck_value <= sched_chk_rvalue;
+        recheck_value <= value_operand;
+        recheck_met   <= at_least_64(value_operand, wait_operand);
     end
 
     // ------------------------------------------------------------------
     // Launch port
     // ------------------------------------------------------------------
     // Held kernels go first: the watch list's on the edge of the wake, then
-    // any released queue, then the parser's own launches.
+    // the re-check's on its apply edge, then any released queue, then the
+    // parser's own launches.
     reg          launch_reg_valid;
     reg  [6:0]   launch_reg_slot;
     reg  [6:0]   release_slot;
@@ -724,11 +878,13 @@ module hws_qsched (
     wire         release_any        = |release_candidates;
     wire         launch_space       = ~launch_reg_valid | launch_ready;
     wire         load_watch         = launch_space & watch_launch_any;
-    wire         load_release       = launch_space & ~watch_launch_any & release_any;
-    wire         load_parser        = launch_space & ~watch_launch_any & ~release_any
+    wire         load_recheck       = launch_space & ~watch_launch_any & recheck_launch;
+    wire         load_release       = launch_space & ~watch_launch_any & ~recheck_launch & release_any;
+    wire         load_parser        = launch_space & ~watch_launch_any & ~recheck_launch & ~release_any
                                     & parse_launch_valid;
     wire [63:0]  release_hit        = (load_release ? release_onehot : 64'd0)
-                                    | (load_watch ? watch_release : 64'd0);
+                                    | (load_watch ? watch_release : 64'd0)
+                                    | (load_recheck ? recheck_select : 64'd0);
 
     assign parse_launch_ready = load_parser;
     assign launch_valid       = launch_reg_valid;
@@ -747,10 +903,12 @@ module hws_qsched (
             launch_reg_valid <= 1'b0;
             launch_reg_slot  <= 7'd0;
         end else begin
-            launch_reg_valid <= load_watch | load_release | load_parser
+            launch_reg_valid <= load_watch | load_recheck | load_release | load_parser
                               | (launch_reg_valid & ~launch_ready);
             if (load_watch) begin
                 launch_reg_slot <= watch_launch_slot;
+            end else if (load_recheck) begin
+                launch_reg_slot <= recheck_slot;
             end else if (load_release) begin
                 launch_reg_slot <= release_slot;
             end else if (load_parser) begin

@@ -286,6 +286,7 @@ module jinju_hws #(
     wire [5:0]        ctx_recheck_queue;
     wire              ctx_recheck_gnt;
     wire              ctx_recheck_rvalid;
+    wire [63:0]       ctx_recheck_wait;
     wire [63:0]       queue_blocked;
     wire [63:0]       queue_stopped;
     wire [63:0]       queue_skip;
@@ -426,6 +427,7 @@ module jinju_hws #(
         .ctx_recheck_queue  (ctx_recheck_queue),
         .ctx_recheck_gnt    (ctx_recheck_gnt),
         .ctx_recheck_rvalid (ctx_recheck_rvalid),
+        .ctx_recheck_wait   (ctx_recheck_wait),
         .qctx_rd_row        (qctx_rd_row),
         .queue_blocked      (queue_blocked),
         .queue_stopped      (queue_stopped),
@@ -452,6 +454,9 @@ module jinju_hws #(
         .sched_chk_rvalid   (sched_chk_rvalid),
         .sched_chk_rtag     (sched_chk_rtag),
         .sched_chk_rvalue   (sched_chk_rvalue),
+        .inc_valid          (inc_valid),
+        .inc_ready          (inc_ready),
+        .inc_event          (inc_event),
         .wake_valid         (wake_valid),
         .wake_event         (wake_event),
         .wake_value         (wake_value),
@@ -489,6 +494,7 @@ module jinju_hws #(
         .ctx_recheck_queue  (ctx_recheck_queue),
         .ctx_recheck_gnt    (ctx_recheck_gnt),
         .ctx_recheck_rvalid (ctx_recheck_rvalid),
+        .ctx_recheck_wait   (ctx_recheck_wait),
         .ctx_wait_req       (ctx_wait_req),
         .ctx_wait_queue     (ctx_wait_queue),
         .ctx_wait_value     (ctx_wait_value),

@@ -25,6 +25,7 @@
     int kernel_time   = 6;
     int chk_latency   = 1;
     bit chk_open      = 1'b1;
+    bit inc_announce  = 1'b0;
     bit grid_open     = 1'b1;
     bit retire_open   = 1'b1;
 
@@ -54,6 +55,7 @@
     logic [5:0]       ctx_recheck_queue;
     logic             ctx_recheck_gnt;
     logic             ctx_recheck_rvalid;
+    logic [63:0]      ctx_recheck_wait;
     logic             ctx_wait_req;
     logic [5:0]       ctx_wait_queue;
     logic [63:0]      ctx_wait_value;
@@ -108,6 +110,9 @@
     logic             sched_chk_rvalid;
     logic [5:0]       sched_chk_rtag;
     logic [63:0]      sched_chk_rvalue;
+    logic             inc_valid;
+    logic             inc_ready;
+    logic [8:0]       inc_event;
     logic             wake_valid;
     logic [8:0]       wake_event;
     logic [63:0]      wake_value;
@@ -353,6 +358,8 @@
     logic [63:0]  events [0:511];
     event_write_t event_writes [$];
     int           event_write_count [512];
+    bit           inc_stage_valid [2];
+    int           inc_stage_event [2];
     logic [63:0]  parser_pipe_value [2];
     logic [5:0]   parser_pipe_tag   [2];
     bit           parser_pipe_valid [2];
@@ -360,7 +367,10 @@
     logic [5:0]   sched_pipe_tag    [2];
     bit           sched_pipe_valid  [2];
 
-    // A write queued for cycle 0 lands as soon as the banks are free.
+    // A write queued for cycle 0 lands as soon as the banks are free. With
+    // inc_announce set, an increment is announced on inc_valid two edges
+    // before it lands and is broadcast, as retire and the banks do, and no
+    // other write is taken until it has landed.
     function automatic void event_increment(int ev, int when = 0);
         event_write_t w;
         w.when  = when;
@@ -389,7 +399,11 @@
             for (int p = 0; p < 2; p++) begin
                 parser_pipe_valid[p] = 1'b0;
                 sched_pipe_valid[p]  = 1'b0;
+                inc_stage_valid[p]   = 1'b0;
             end
+            inc_valid         <= 1'b0;
+            inc_ready         <= 1'b0;
+            inc_event         <= 9'd0;
             wake_valid        <= 1'b0;
             wake_event        <= 9'd0;
             wake_value        <= 64'd0;
@@ -406,21 +420,44 @@
 
             // one write a cycle, the earliest due first, before any read
             chosen = -1;
-            for (int i = 0; i < event_writes.size(); i++) begin
-                if (chosen < 0 && event_writes[i].when <= cycle) begin
-                    chosen = i;
+            if (!inc_stage_valid[0] && !inc_stage_valid[1]) begin
+                for (int i = 0; i < event_writes.size(); i++) begin
+                    if (chosen < 0 && event_writes[i].when <= cycle) begin
+                        chosen = i;
+                    end
                 end
             end
             wake_valid <= 1'b0;
+            inc_valid  <= 1'b0;
+            inc_ready  <= 1'b1;
+            if (inc_stage_valid[1]) begin
+                int ev;
+                ev = inc_stage_event[1];
+                events[ev] = events[ev] + 64'd1;
+                event_write_count[ev]++;
+                wake_valid <= 1'b1;
+                wake_event <= ev[8:0];
+                wake_value <= events[ev];
+            end
+            inc_stage_valid[1] = inc_stage_valid[0];
+            inc_stage_event[1] = inc_stage_event[0];
+            inc_stage_valid[0] = 1'b0;
             if (chosen >= 0) begin
                 event_write_t w;
                 w = event_writes[chosen];
                 event_writes.delete(chosen);
-                events[w.ev] = w.set ? w.value : events[w.ev] + 64'd1;
-                event_write_count[w.ev]++;
-                wake_valid <= 1'b1;
-                wake_event <= w.ev[8:0];
-                wake_value <= events[w.ev];
+                if (inc_announce && !w.set) begin
+                    inc_stage_valid[0] = 1'b1;
+                    inc_stage_event[0] = w.ev;
+                    inc_valid <= 1'b1;
+                    inc_event <= w.ev[8:0];
+                end else begin
+                    events[w.ev] = w.set ? w.value : events[w.ev] + 64'd1;
+                    event_write_count[w.ev]++;
+                    wake_valid <= 1'b1;
+                    wake_event <= w.ev[8:0];
+                    wake_value <= events[w.ev];
+                end
             end
 
             // check reads, answered after chk_latency edges
@@ -686,6 +723,7 @@
         kernel_time   = 6;
         chk_latency   = 1;
         chk_open      = 1'b1;
+        inc_announce  = 1'b0;
         grid_open     = 1'b1;
         retire_open   = 1'b1;
         host_rows.delete();
@@ -716,7 +754,8 @@
             @(posedge clk);
             spent++;
             if (pkt_valid || fetch_valid || entry_valid || launch_valid || parse_done
-                || queue_unretired != 64'd0 || event_writes.size() > 0) begin
+                || queue_unretired != 64'd0 || event_writes.size() > 0
+                || inc_stage_valid[0] || inc_stage_valid[1]) begin
                 quiet = 0;
             end else begin
                 quiet++;

@@ -260,6 +260,205 @@ module hws_qsched_tb;
     endtask
 
     // ==================================================================
+    // Re-check release on the increment's announcement
+    // ==================================================================
+    // Queues 1 to 5 block on events 11 to 15 in turn, so that queue 5 finds
+    // the watch list full. Retire announces each increment two edges before
+    // it lands. A watched queue launches two edges after the landing, and
+    // queue 5 one edge later from the fast re-check, or five edges later
+    // from a woken re-check when increments are not announced.
+    task automatic five_queue_scene(bit announce, int fifth_wait = 1);
+        reset_bench();
+        inc_announce = announce;
+        for (int q = 1; q <= 5; q++) begin
+            setup_queue(q, RING_A + 64'h10_0000 * q, 3);
+            put_fence(q, 0, 10 + q, q == 5 ? fifth_wait : 1);
+            put_dispatch(q, 1, 30, 'h500 + q);
+            doorbell(q, 2);
+            repeat (30) @(posedge clk);
+        end
+        run_until_quiet();
+        if (u_qsched.held[5:1] != 5'h1f || u_qsched.watched[5:1] != 5'h0f) begin
+            fail($sformatf("held %02h watched %02h before the signals", u_qsched.held[5:1],
+                           u_qsched.watched[5:1]));
+        end
+    endtask
+
+    task automatic expect_release(int ev, longint tag, int edges, string name);
+        int write_at;
+        int launched;
+        write_at = cycle + 5;
+        event_increment(ev, write_at);
+        run_until_quiet();
+        launched = launch_cycle(tag);
+        $display("  %s: event write taken at edge %0d, launch handshake at edge %0d", name, write_at,
+                 launched);
+        if (launched != write_at + edges) begin
+            fail($sformatf("%s launched %0d edges after the write was taken, expected %0d", name,
+                           launched - write_at, edges));
+        end
+    endtask
+
+    task automatic test_announced_release();
+        int mark = errors;
+        five_queue_scene(1'b1);
+        expect_release(11, 'h501, 4, "watched queue 1");
+        expect_release(15, 'h505, 5, "queue 5 off the list");
+        for (int q = 2; q <= 4; q++) begin
+            event_increment(10 + q);
+        end
+        run_until_quiet();
+        for (int q = 1; q <= 5; q++) begin
+            expect_launches(q, '{'h500 + q});
+        end
+        if (u_qsched.recheck_busy || u_qsched.woken[5:1] != 5'd0) begin
+            fail("re-check left busy or a queue left woken");
+        end
+
+        five_queue_scene(1'b0);
+        expect_release(15, 'h505, 7, "queue 5, woken re-check");
+        finish_test("release of the queue off the watch list at E6, woken re-check at E10", mark);
+    endtask
+
+    // An unmet fast check leaves the queue to its woken re-check. A write
+    // to the event while the fast check is open is the value it compares.
+    task automatic test_announced_fallback();
+        int mark = errors;
+        int write_at;
+        five_queue_scene(1'b1, 2);
+        event_increment(15);
+        run_until_quiet();
+        if (launch_log[5].size() != 0) begin
+            fail("queue 5 released at 1 of 2");
+        end
+        if (u_qsched.woken[5] || !u_qsched.blocked[5]) begin
+            fail("queue 5 not left blocked after its re-checks");
+        end
+        event_increment(15);
+        run_until_quiet();
+        expect_launches(5, '{'h505});
+
+        // A ring write that lands on the apply edge is left to the woken
+        // re-check. One that lands while the fast read waits for the port
+        // is the value that the fast check compares.
+        for (int delayed = 0; delayed < 2; delayed++) begin
+            five_queue_scene(1'b1, 5);
+            write_at = cycle + 5;
+            if (delayed) begin
+                fence_write_queue = 2;
+                fence_write_value = 64'h0000_0000_0000_1000;
+                fence_write_cycle = write_at;
+            end
+            event_increment(15, write_at);
+            event_set(15, 64'd5, write_at + 3);
+            run_until_quiet();
+            fence_write_cycle = -1;
+            expect_launches(5, '{'h505});
+            $display("  ring write %s: launch %0d edges after the announcement",
+                     delayed ? "while the read waits" : "on the apply edge", launch_cycle('h505) - write_at);
+            if (delayed && launch_cycle('h505) > write_at + 8) begin
+                fail("ring write during the fast check not compared by it");
+            end
+            if (!delayed && launch_cycle('h505) < write_at + 10) begin
+                fail("ring write on the apply edge released the queue without a re-check");
+            end
+        end
+
+        // and one below the wait value does not release it
+        five_queue_scene(1'b1, 7);
+        write_at = cycle + 5;
+        event_set(15, 64'd6, write_at + 1);
+        event_increment(15, write_at);
+        event_set(15, 64'd3, write_at + 3);
+        run_until_quiet();
+        if (launch_log[5].size() != 0) begin
+            fail("queue 5 released by a value below its wait value");
+        end
+        event_set(15, 64'd7);
+        run_until_quiet();
+        expect_launches(5, '{'h505});
+        finish_test("unmet and raced fast re-checks fall back", mark);
+    endtask
+
+    // Two queues off the list on one event: one is checked on the
+    // announcement, the other by its woken re-check. A Q_FENCE write takes
+    // the queue context port in the cycle of the fast read.
+    task automatic test_announced_contention();
+        int mark = errors;
+        int write_at;
+        reset_bench();
+        inc_announce = 1'b1;
+        for (int q = 1; q <= 6; q++) begin
+            setup_queue(q, RING_A + 64'h10_0000 * q, 3);
+            put_fence(q, 0, q <= 4 ? 10 + q : 16, 1);
+            put_dispatch(q, 1, 30, 'h600 + q);
+            doorbell(q, 2);
+            repeat (30) @(posedge clk);
+        end
+        run_until_quiet();
+        event_increment(16);
+        run_until_quiet();
+        expect_launches(5, '{'h605});
+        expect_launches(6, '{'h606});
+
+        five_queue_scene(1'b1);
+        fence_write_queue = 2;
+        fence_write_value = 64'h0000_0000_0000_1000;
+        write_at = cycle + 5;
+        fence_write_cycle = write_at;
+        event_increment(15, write_at);
+        run_until_quiet();
+        fence_write_cycle = -1;
+        expect_launches(5, '{'h505});
+        $display("  queue context port taken: launch %0d edges after the announcement",
+                 launch_cycle('h505) - write_at);
+        if (launch_cycle('h505) <= write_at + 5) begin
+            fail("fast read not delayed by the queue context write");
+        end
+        finish_test("two queues on one event and a busy queue context port", mark);
+    endtask
+
+    // The fifth queue's own fence check around the announcement: the
+    // queue is released exactly once and never before its event is met.
+    bit verbose_offsets = 1'b0;
+
+    task automatic test_announced_offsets();
+        int mark = errors;
+        for (int offset = -8; offset <= 8; offset++) begin
+            int sub = errors;
+            reset_bench();
+            inc_announce = 1'b1;
+            for (int q = 1; q <= 4; q++) begin
+                setup_queue(q, RING_A + 64'h10_0000 * q, 3);
+                put_fence(q, 0, 10 + q, 1);
+                put_dispatch(q, 1, 30, 'h500 + q);
+                doorbell(q, 2);
+                repeat (30) @(posedge clk);
+            end
+            run_until_quiet();
+            setup_queue(5, RING_A + 64'h50_0000, 3);
+            put_fence(5, 0, 15, 1);
+            put_dispatch(5, 1, 30, 'h505);
+            doorbell(5, 2);
+            event_increment(15, cycle + 30 + offset);
+            run_until_quiet();
+            expect_launches(5, '{'h505});
+            if (u_qsched.blocked[5] || u_qsched.woken[5]) begin
+                fail($sformatf("offset %0d: queue 5 left blocked or woken", offset));
+            end
+            for (int q = 1; q <= 4; q++) begin
+                if (launch_log[q].size() != 0) begin
+                    fail($sformatf("offset %0d: queue %0d released", offset, q));
+                end
+            end
+            if (verbose_offsets) begin
+                $display("  increment at %0d: %s", offset, verdict(sub));
+            end
+        end
+        finish_test("fence check of the queue around the announcement", mark);
+    endtask
+
+    // ==================================================================
     // Ring write of Q_FENCE racing the wait-value write
     // ==================================================================
     localparam logic [63:0] WAIT_BASE = 64'h0123_4567_89ab_cd00;
@@ -483,6 +682,10 @@ module hws_qsched_tb;
         test_late_doorbell();
         eight_queue_case(1'b1);
         eight_queue_case(1'b0);
+        test_announced_release();
+        test_announced_fallback();
+        test_announced_contention();
+        test_announced_offsets();
         test_fence_race();
         test_queue_control();
         $display("hws_qsched_tb: %0d passed, %0d failed", passed, failed);
