@@ -183,37 +183,29 @@ module hws_qsched (
         end
     endfunction
 
-    // greater and equal flags of 16 bits from those of their nibbles
-    function [1:0] compare_16;
-        input [15:0] a;
-        input [15:0] b;
-        reg   [3:0]  greater;
-        reg   [3:0]  equal;
+    // greater and equal flags of four parts combined, highest part first
+    function [1:0] compare_16_flags;
+        input [3:0] greater;
+        input [3:0] equal;
         begin
-            greater = {a[15:12] > b[15:12], a[11:8] > b[11:8], a[7:4] > b[7:4], a[3:0] > b[3:0]};
-            equal   = {a[15:12] == b[15:12], a[11:8] == b[11:8], a[7:4] == b[7:4], a[3:0] == b[3:0]};
-            compare_16[1] = greater[3]
-                          | (equal[3] & greater[2])
-                          | (equal[3] & equal[2] & greater[1])
-                          | (equal[3] & equal[2] & equal[1] & greater[0]);
-            compare_16[0] = &equal;
+            compare_16_flags[1] = greater[3]
+                                | (equal[3] & greater[2])
+                                | (equal[3] & equal[2] & greater[1])
+                                | (equal[3] & equal[2] & equal[1] & greater[0]);
+            compare_16_flags[0] = &equal;
         end
     endfunction
 
-    // unsigned a >= b, the 16-bit flags combined in one more level
-    function at_least_64;
-        input [63:0] a;
-        input [63:0] b;
-        reg   [1:0]  part [0:3];
+    function at_least_parts;
+        input [1:0] part_3;
+        input [1:0] part_2;
+        input [1:0] part_1;
+        input [1:0] part_0;
+        reg   [1:0] whole;
         begin
-            part[3] = compare_16(a[63:48], b[63:48]);
-            part[2] = compare_16(a[47:32], b[47:32]);
-            part[1] = compare_16(a[31:16], b[31:16]);
-            part[0] = compare_16(a[15:0], b[15:0]);
-            at_least_64 = part[3][1]
-                        | (part[3][0] & part[2][1])
-                        | (part[3][0] & part[2][0] & part[1][1])
-                        | (part[3][0] & part[2][0] & part[1][0] & (part[0][1] | part[0][0]));
+            whole          = compare_16_flags({part_3[1], part_2[1], part_1[1], part_0[1]},
+                                              {part_3[0], part_2[0], part_1[0], part_0[0]});
+            at_least_parts = whole[1] | whole[0];
         end
     endfunction
 
@@ -569,9 +561,22 @@ module hws_qsched (
 
     generate
         for (g = 0; g < WATCH_ENTRIES; g = g + 1) begin : watch_compare
+            (* keep *) wire [15:0] greater;
+            (* keep *) wire [15:0] equal;
+            (* keep *) wire [1:0]  quarter [0:3];
+            genvar n;
+
+            for (n = 0; n < 16; n = n + 1) begin : nibble
+                assign greater[n] = wake_value[4*n +: 4] > watch_value[64*g + 4*n +: 4];
+                assign equal[n]   = wake_value[4*n +: 4] == watch_value[64*g + 4*n +: 4];
+            end
+            for (n = 0; n < 4; n = n + 1) begin : part
+                assign quarter[n] = compare_16_flags(greater[4*n +: 4], equal[4*n +: 4]);
+            end
+
             assign watch_hit[g] = watch_valid[g] & wake_valid
                                 & (watch_event[9*g +: 9] == wake_event)
-                                & (wake_value >= watch_value[64*g +: 64]);
+                                & at_least_parts(quarter[3], quarter[2], quarter[1], quarter[0]);
             assign watch_hold_hit[g] = watch_valid[g] & parse_done
                                      & (parse_outcome == OUTCOME_HOLD)
                                      & (watch_queue[6*g +: 6] == parse_queue);
@@ -589,12 +594,10 @@ module hws_qsched (
 
     always @(*) begin : watch_collect
         integer k;
-        watched           = 64'd0;
         watch_unblock     = 64'd0;
         watch_release     = 64'd0;
         watch_launch_slot = 7'd0;
         for (k = 0; k < WATCH_ENTRIES; k = k + 1) begin
-            watched = watched | watch_select[k];
             if (watch_hit[k]) begin
                 watch_unblock = watch_unblock | watch_select[k];
             end
@@ -611,6 +614,16 @@ module hws_qsched (
                                 | (wake_valid & (wake_event == checking_event));
     wire         watch_take     = fence_unmet & checking_valid & ~checking_woken & ~&watch_valid;
     wire [WATCH_ENTRIES-1:0] watch_free = first_one_4(~watch_valid);
+
+    // The watched queues are kept as a mask beside the entries rather than
+    // decoded from them, set on the take and cleared on the entry's hit.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            watched <= 64'd0;
+        end else begin
+            watched <= (watched & ~watch_unblock) | (watch_take ? checking_select : 64'd0);
+        end
+    end
 
     always @(posedge clk) begin : watch_update
         integer k;
@@ -732,6 +745,25 @@ module hws_qsched (
                                     | ({64{broadcast_hit}} & wake_value)
                                     | ({64{~value_arrives}} & recheck_value);
     wire [63:0]  wait_operand       = wait_arrives ? ctx_recheck_wait : recheck_wait;
+
+    // compare tree: nibble flags, then four nibbles, then four quarters,
+    // kept apart so that synthesis does not fold them into a chain
+    (* keep *) wire [15:0] met_greater;
+    (* keep *) wire [15:0] met_equal;
+    (* keep *) wire [1:0]  met_quarter [0:3];
+
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : met_nibble
+            assign met_greater[g] = value_operand[4*g +: 4] > wait_operand[4*g +: 4];
+            assign met_equal[g]   = value_operand[4*g +: 4] == wait_operand[4*g +: 4];
+        end
+        for (g = 0; g < 4; g = g + 1) begin : met_part
+            assign met_quarter[g] = compare_16_flags(met_greater[4*g +: 4], met_equal[4*g +: 4]);
+        end
+    endgenerate
+
+    wire         recheck_met_next = at_least_parts(met_quarter[3], met_quarter[2], met_quarter[1],
+                                                   met_quarter[0]);
 
     wire         recheck_apply      = recheck_busy & recheck_have_wait & recheck_have_value;
     wire         recheck_release    = recheck_apply & recheck_met;
@@ -860,7 +892,7 @@ module hws_qsched (
 
     always @(posedge recheck_value_clk) begin
         recheck_value <= value_operand;
-        recheck_met   <= at_least_64(value_operand, wait_operand);
+        recheck_met   <= recheck_met_next;
     end
 
     // ------------------------------------------------------------------
