@@ -110,9 +110,9 @@ module hws_qsched (
     // ------------------------------------------------------------------
     // Priority and encoding functions
     // ------------------------------------------------------------------
-    // The searches and compares below are built from groups of four or
-    // eight, because at this period synthesis maps a flat priority or
-    // compare as a chain.
+    // The searches, compares and carries below are built from groups of
+    // four or eight, because at this period synthesis maps a flat priority,
+    // compare or carry as a chain.
     function [7:0] first_one_8;
         input [7:0] value;
         integer k;
@@ -140,19 +140,6 @@ module hws_qsched (
         end
     endfunction
 
-    function [63:0] first_one_64;
-        input [63:0] value;
-        reg   [63:0] below;
-        integer step;
-        begin
-            below = value;
-            for (step = 1; step < 64; step = step * 2) begin
-                below = below | (below << step);
-            end
-            first_one_64 = value & ~(below << 1);
-        end
-    endfunction
-
     // index of the first one: the group's from the group flags, the
     // member's from each group's own search
     function [5:0] first_index_64;
@@ -172,14 +159,14 @@ module hws_qsched (
 
     function [5:0] encode_64;
         input [63:0] onehot;
-        integer position;
+        reg   [2:0]  member;
+        integer group;
         begin
-            encode_64 = 6'd0;
-            for (position = 0; position < 64; position = position + 1) begin
-                if (onehot[position]) begin
-                    encode_64 = encode_64 | position[5:0];
-                end
+            member = 3'd0;
+            for (group = 0; group < 8; group = group + 1) begin
+                member = member | encode_8(onehot[8*group +: 8]);
             end
+            encode_64 = {encode_8(group_any_64(onehot)), member};
         end
     endfunction
 
@@ -310,8 +297,30 @@ module hws_qsched (
                                & ~recent_pick;
 
     wire [63:0]  eligible_above = eligible & pick_mask;
-    wire [63:0]  choice_next    = |eligible_above ? first_one_64(eligible_above)
-                                                  : first_one_64(eligible);
+
+    // first eligible queue above the last pick, else the first of all, by
+    // groups of eight
+    (* keep *) wire [7:0]  above_group_any;
+    (* keep *) wire [7:0]  all_group_any;
+    (* keep *) wire [7:0]  above_group;
+    (* keep *) wire [7:0]  all_group;
+    (* keep *) wire [63:0] above_member;
+    (* keep *) wire [63:0] all_member;
+    wire [63:0]  choice_next;
+
+    assign above_group_any = group_any_64(eligible_above);
+    assign all_group_any   = group_any_64(eligible);
+    assign above_group     = first_one_8(above_group_any);
+    assign all_group       = first_one_8(all_group_any);
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : choice_search
+            assign above_member[8*g +: 8] = first_one_8(eligible_above[8*g +: 8]);
+            assign all_member[8*g +: 8]   = first_one_8(eligible[8*g +: 8]);
+            assign choice_next[8*g +: 8]  = |above_group_any ? above_member[8*g +: 8] & {8{above_group[g]}}
+                                                             : all_member[8*g +: 8] & {8{all_group[g]}};
+        end
+    endgenerate
     wire         commit         = choice_valid & (~pick_valid | ctx_fetch_gnt);
     wire         choose         = |eligible & (~choice_valid | commit);
     wire [63:0]  commit_hit     = commit ? choice_onehot : 64'd0;
@@ -327,7 +336,22 @@ module hws_qsched (
         end
     end
 
-    wire [12:0]  choice_index_next = choice_index + 13'd1;
+    // next read index, the carries formed from kept groups of four bits
+    (* keep *) wire [3:0] index_group_ones;
+    wire [15:0]  index_padded = {3'd0, choice_index};
+    wire [12:0]  choice_carry;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : index_group
+            assign index_group_ones[g] = &index_padded[4*g +: 4];
+        end
+        for (g = 0; g < 13; g = g + 1) begin : index_bit
+            assign choice_carry[g] = &(index_group_ones | ~((4'd1 << (g / 4)) - 4'd1))
+                                   & &(index_padded[4*(g / 4) +: 4] | ~((4'd1 << (g % 4)) - 4'd1));
+        end
+    endgenerate
+
+    wire [12:0]  choice_index_next = choice_index ^ choice_carry;
 
     // ------------------------------------------------------------------
     // Ring address pipeline
@@ -376,7 +400,26 @@ module hws_qsched (
     end
 
     wire [12:0]  ring_low    = {1'b0, ring_base[11:0]} + {1'b0, read_second_index[11:0] & ring_mask};
-    wire [41:0]  packet_addr = {read_third_base + {29'd0, read_third_low[12]}, read_third_low[11:0]};
+    // upper address: the ring base plus the low part's carry, with the
+    // carry into each bit formed from kept group terms of five bits
+    (* keep *) wire [5:0] base_group_ones;
+    (* keep *) wire [5:0] base_group_carry;
+    wire [29:0]  base_carry;
+
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : base_group
+            assign base_group_ones[g]  = &read_third_base[5*g +: 5];
+            assign base_group_carry[g] = read_third_low[12]
+                                       & &(base_group_ones | ~((6'd1 << g) - 6'd1));
+        end
+        for (g = 0; g < 30; g = g + 1) begin : base_bit
+            assign base_carry[g] = base_group_carry[g / 5]
+                                 & &(read_third_base[5*(g / 5) +: 5] | ~((5'd1 << (g % 5)) - 5'd1));
+        end
+    endgenerate
+
+    wire [29:0]  packet_high = read_third_base ^ base_carry;
+    wire [41:0]  packet_addr = {packet_high, read_third_low[11:0]};
     wire         push        = read_third_valid;
     wire         pop         = out_valid & fetch_ready;
 
@@ -905,9 +948,31 @@ module hws_qsched (
     reg  [6:0]   launch_reg_slot;
     reg  [6:0]   release_slot;
 
+    // released queues, first by group of eight and then within the group
     wire [63:0]  release_candidates = held & ~blocked;
-    wire [63:0]  release_onehot     = first_one_64(release_candidates);
-    wire         release_any        = |release_candidates;
+    wire [7:0]   release_group_any  = group_any_64(release_candidates);
+    wire [7:0]   release_group      = first_one_8(release_group_any);
+    wire         release_any        = |release_group_any;
+    wire [63:0]  release_onehot;
+    wire [8*7-1:0] release_group_slot;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : release_search
+            wire [7:0]   member = first_one_8(release_candidates[8*g +: 8]);
+            reg  [6:0]   slot;
+
+            always @(*) begin : slot_mux
+                integer m;
+                slot = 7'd0;
+                for (m = 0; m < 8; m = m + 1) begin
+                    slot = slot | (held_slot[7*(8*g+m) +: 7] & {7{member[m]}});
+                end
+            end
+
+            assign release_onehot[8*g +: 8]   = member & {8{release_group[g]}};
+            assign release_group_slot[7*g +: 7] = slot;
+        end
+    endgenerate
     wire         launch_space       = ~launch_reg_valid | launch_ready;
     wire         load_watch         = launch_space & watch_launch_any;
     wire         load_recheck       = launch_space & ~watch_launch_any & recheck_launch;
@@ -923,12 +988,19 @@ module hws_qsched (
     assign launch_slot        = launch_reg_slot;
 
     always @(*) begin : release_slot_mux
-        integer q;
+        integer k;
         release_slot = 7'd0;
-        for (q = 0; q < 64; q = q + 1) begin
-            release_slot = release_slot | (held_slot[7*q +: 7] & {7{release_onehot[q]}});
+        for (k = 0; k < 8; k = k + 1) begin
+            release_slot = release_slot | (release_group_slot[7*k +: 7] & {7{release_group[k]}});
         end
     end
+
+    // The other sources are chosen first, so that the watch list's compare
+    // meets only the last multiplexer and the load enable.
+    (* keep *) wire [6:0] other_slot = recheck_launch ? recheck_slot
+                                     : release_any    ? release_slot
+                                     :                  parse_launch_slot;
+    wire         other_load          = recheck_launch | release_any | parse_launch_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -939,12 +1011,8 @@ module hws_qsched (
                               | (launch_reg_valid & ~launch_ready);
             if (load_watch) begin
                 launch_reg_slot <= watch_launch_slot;
-            end else if (load_recheck) begin
-                launch_reg_slot <= recheck_slot;
-            end else if (load_release) begin
-                launch_reg_slot <= release_slot;
-            end else if (load_parser) begin
-                launch_reg_slot <= parse_launch_slot;
+            end else if (launch_space && other_load) begin
+                launch_reg_slot <= other_slot;
             end
         end
     end
