@@ -245,6 +245,19 @@ Every event write (an entry's retire, or a ring write) wakes the queues waiting 
 A completion that retires the kernel a fence waits on puts the held kernel's first workgroup on the dispatch port within 12 cycles, when nothing else contends.
 The bound holds for every such release without contention, whether the queue is released from the watch list or by a re-check.
 The count runs from the edge at which the completion handshake takes place to the first edge at which the cores see ``disp_valid`` high with that kernel's slot.
+The counts of the two paths are given below.
+
+.. table:: Fence release
+
+   ====================================================  ==========
+   Release                                               Cycles
+   ====================================================  ==========
+   Queue on the watch list (first four unmet fences)     11
+   Any other queue, checked on the retire increment      12
+   ====================================================  ==========
+
+Contention here is another re-check under way, an earlier write to the same event whose check of the queue is still due, a second queue waiting on the same event, or a fence check of the queue still in flight.
+A queue released after such contention is checked again against the event's value and takes 16 cycles or more.
 
 The packet behind a fence is held only if it is a dispatch that would run without error.
 A packet there that would fail, or that has no workgroups, is dropped and rewound like any other, and its outcome follows the release.

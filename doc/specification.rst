@@ -177,8 +177,9 @@ Release 2.0 shortens the loop itself and keeps one pick a cycle, for example by 
 ----------------------
 
 The fence-release path runs from a completion that retires the kernel a fence waits on to the first workgroup of the held kernel at the dispatch port.
-For a queue on the watch list three SRAM reads lie on it; a queue released by a re-check adds the ``u_qctx`` read and the event re-read at E5 and is released at E7.
-Its budget is given below, one row per register edge; the completion handshake is edge E0.
+A blocked queue is released from the watch list, by a re-check started on the increment's announcement, or by the re-check of a woken queue.
+The first two meet the interface's 12-cycle limit without contention, and the third covers every other case.
+The watch-list release is given below, one row per register edge, with the completion handshake at edge E0.
 
 .. table:: Fence-release budget
 
@@ -199,14 +200,54 @@ Its budget is given below, one row per register edge; the completion handshake i
    =====  ===================================================================================
 
 The cores take the first workgroup at E11, the edge after ``disp_*`` is loaded, which is the count that the interface's 12-cycle limit uses.
-The limit holds for every fence release without contention, whichever path releases the queue, and no register stage is added to either path at 1.0 GHz.
+No register stage is added to either release path at 1.0 GHz.
 
-In release 1.2's RTL a queue on the watch list is released in 11 cycles, but one released by a re-check takes 17, and the bench of that release measured only the watch-list path.
-The re-check starts at E6, one edge after the woken flag is set, requests its reads at E7, has both values at E9, applies at E10, and loads the launch register at E11, six edges later than the watch list's E5.
-Release 2.0 shortens the re-check path, for example by comparing the woken queue's wait value with the broadcast value on the broadcast edge and reading the event again only while a later write to it is in flight.
-A directed top-level test measures the re-check release, and it fails on release 1.2's RTL.
+Retire presents the increment to the event banks in the cycle before E3 (``inc_valid``, ``inc_ready``, ``inc_event``), and the scheduler sees the same handshake.
+In that cycle the announced event is compared with the wait event of every blocked queue that is off the watch list, is not woken and has no fence check in flight.
+The first such queue is taken when no other re-check runs or starts, and its re-check then proceeds as listed below.
+
+.. table:: Re-check on the increment's announcement
+
+   =====  ===================================================================================
+   Edge   Stage
+   =====  ===================================================================================
+   E3     re-check queue, announced event and ``u_qctx`` read request registered
+   E4     ``u_qctx`` read; incremented value written and broadcast
+   E5     wait value from the macro's output and broadcast value compared into ``recheck_met``
+   E6     queue unblocked; launch register loaded, after a watch-list launch on the same edge
+   =====  ===================================================================================
+
+The stages from the launch handshake on are those of the watch list one edge later, so the cores take the first workgroup at E12.
+While the re-check is open, every later broadcast of its event replaces the value, because the latest broadcast is the event's current value.
+If the ``u_qctx`` port is taken in the E3 cycle, the read waits for it and the release is later by as many cycles.
+The queue must have no fence check in flight because its wait value may not yet be in ``u_qctx``.
+The parser's wait write is granted before the check clears, and ``hws_qctx`` serves it ahead of any re-check read, so a queue taken after that always reads its own wait value.
+
+The cases below fall back to the re-check of the woken queue, which the broadcast of the event sets at E5.
+
+.. table:: Fallback to the woken re-check
+
+   ==============================================  ==================================================
+   Case                                            Reason
+   ==============================================  ==================================================
+   Another re-check runs or starts                 One re-check runs at a time.
+   The queue is already woken                      Its re-check is due and reads the bank.
+   The queue's fence check is in flight            Its wait value may not be in ``u_qctx`` yet.
+   A second queue waits on the announced event     One queue is taken per announcement.
+   A ring write to the event                       A ring write is not announced.
+   The queue blocks after the announcement         It was not a candidate in that cycle.
+   A later write lands on the apply edge           The compare used the earlier value, so an unmet
+                                                   result leaves the queue woken.
+   ==============================================  ==================================================
+
+A woken re-check starts on the edge after the woken flag is set, which is E6 after an increment.
+It requests its ``u_qctx`` read on that edge and issues its bank read on the next, registers the compare on the edge that brings the second value (E9), and loads the launch register at E10, so that its release takes 16 cycles.
+In both re-checks the compare is registered as its operands arrive, and the apply edge only decodes the queue into the 64 queue updates and loads the launch register.
+
+In release 1.2's RTL a queue off the watch list was released only by the woken re-check, in 17 cycles.
+A directed top-level test measures the re-check release.
 It blocks five queues on five events, so that the fifth is off the four-entry watch list, and sends the completion that meets the oldest fence and then the one that meets the fifth.
-On release 1.2's RTL the oldest is released in 11 cycles and the fifth in 17.
+Release 1.2's RTL releases the oldest in 11 cycles and the fifth in 17, and release 2.0's releases them in 11 and 12 cycles.
 
 4.4 Dispatch credits
 --------------------
