@@ -140,23 +140,6 @@ module hws_qsched (
         end
     endfunction
 
-    // index of the first one: the group's from the group flags, the
-    // member's from each group's own search
-    function [5:0] first_index_64;
-        input [63:0] value;
-        reg   [7:0]  group_first;
-        reg   [2:0]  member;
-        integer group;
-        begin
-            group_first = first_one_8(group_any_64(value));
-            member      = 3'd0;
-            for (group = 0; group < 8; group = group + 1) begin
-                member = member | (encode_8(first_one_8(value[8*group +: 8])) & {3{group_first[group]}});
-            end
-            first_index_64 = {encode_8(group_first), member};
-        end
-    endfunction
-
     function [5:0] encode_64;
         input [63:0] onehot;
         reg   [2:0]  member;
@@ -764,18 +747,54 @@ module hws_qsched (
     // woken queues, round robin
     wire [63:0]  recheck_candidates = woken & blocked & ~watched & ~checking_select;
     wire [63:0]  recheck_above      = recheck_candidates & recheck_mask;
-    wire [5:0]   recheck_index      = |recheck_above ? first_index_64(recheck_above)
-                                                     : first_index_64(recheck_candidates);
-    wire         recheck_any        = |recheck_candidates;
-    wire         recheck_start      = ~recheck_busy & recheck_any;
 
     // A queue is taken on the announcement only if its wait value is
     // already in the queue context, so a queue whose check is in flight
     // is left to the woken re-check. A woken queue goes there as well.
     wire         inc_take           = inc_valid & inc_ready;
     wire [63:0]  fast_candidates    = inc_match & blocked & ~watched & ~woken & ~checking_select;
-    wire         fast_start         = inc_take & ~recheck_busy & ~recheck_any & |fast_candidates;
-    wire [5:0]   fast_index         = first_index_64(fast_candidates);
+
+    // first of each vector by groups of eight: woken queues above the last
+    // re-check, all woken queues, and the announced event's queues
+    wire [63:0]  search_value [0:2];
+    (* keep *) wire [7:0] search_group_any [0:2];
+    (* keep *) wire [7:0] search_group [0:2];
+    wire [5:0]   search_index [0:2];
+
+    assign search_value[0] = recheck_above;
+    assign search_value[1] = recheck_candidates;
+    assign search_value[2] = fast_candidates;
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : search
+            (* keep *) wire [8*3-1:0] member;
+            reg  [2:0]   member_index;
+            genvar k;
+
+            assign search_group_any[g] = group_any_64(search_value[g]);
+            assign search_group[g]     = first_one_8(search_group_any[g]);
+
+            for (k = 0; k < 8; k = k + 1) begin : group
+                assign member[3*k +: 3] = encode_8(first_one_8(search_value[g][8*k +: 8]));
+            end
+
+            always @(*) begin : member_mux
+                integer m;
+                member_index = 3'd0;
+                for (m = 0; m < 8; m = m + 1) begin
+                    member_index = member_index | (member[3*m +: 3] & {3{search_group[g][m]}});
+                end
+            end
+
+            assign search_index[g] = {encode_8(search_group[g]), member_index};
+        end
+    endgenerate
+
+    wire [5:0]   recheck_index      = |search_group_any[0] ? search_index[0] : search_index[1];
+    wire         recheck_any        = |search_group_any[1];
+    wire         recheck_start      = ~recheck_busy & recheck_any;
+    wire         fast_start         = inc_take & ~recheck_busy & ~recheck_any & |search_group_any[2];
+    wire [5:0]   fast_index         = search_index[2];
 
     // operands as they arrive
     wire         recheck_response   = recheck_chk_waiting & sched_chk_rvalid
@@ -894,10 +913,10 @@ module hws_qsched (
     );
 
     always @(posedge recheck_event_clk) begin
-        if (fast_start) begin
-            sched_chk_event <= inc_event;
-        end else begin
+        if (recheck_new) begin
             sched_chk_event <= wait_event[9*ctx_recheck_queue +: 9];
+        end else begin
+            sched_chk_event <= inc_event;
         end
     end
 
