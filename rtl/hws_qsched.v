@@ -26,6 +26,7 @@ module hws_qsched (
     output reg  [5:0]       ctx_recheck_queue,
     input  wire             ctx_recheck_gnt,
     input  wire             ctx_recheck_rvalid,
+    input  wire [63:0]      ctx_recheck_wait,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [255:0]     qctx_rd_row,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -62,6 +63,11 @@ module hws_qsched (
     input  wire             sched_chk_rvalid,
     input  wire [5:0]       sched_chk_rtag,
     input  wire [63:0]      sched_chk_rvalue,
+
+    // event increment announced by retire
+    input  wire             inc_valid,
+    input  wire             inc_ready,
+    input  wire [8:0]       inc_event,
 
     // wake broadcast
     input  wire             wake_valid,
@@ -104,29 +110,72 @@ module hws_qsched (
     // ------------------------------------------------------------------
     // Priority and encoding functions
     // ------------------------------------------------------------------
-    function [63:0] first_one_64;
-        input [63:0] value;
-        reg   [63:0] below;
-        integer step;
+    // The searches, compares and carries below are built from groups of
+    // four or eight, because at this period synthesis maps a flat priority,
+    // compare or carry as a chain.
+    function [7:0] first_one_8;
+        input [7:0] value;
+        integer k;
         begin
-            below = value;
-            for (step = 1; step < 64; step = step * 2) begin
-                below = below | (below << step);
+            for (k = 0; k < 8; k = k + 1) begin
+                first_one_8[k] = value[k] & ~|(value & ((8'd1 << k) - 8'd1));
             end
-            first_one_64 = value & ~(below << 1);
+        end
+    endfunction
+
+    function [2:0] encode_8;
+        input [7:0] onehot;
+        begin
+            encode_8[0] = |(onehot & 8'b1010_1010);
+            encode_8[1] = |(onehot & 8'b1100_1100);
+            encode_8[2] = |(onehot & 8'b1111_0000);
+        end
+    endfunction
+
+    function [7:0] group_any_64;
+        input [63:0] value;
+        begin
+            group_any_64 = {|value[63:56], |value[55:48], |value[47:40], |value[39:32],
+                            |value[31:24], |value[23:16], |value[15:8],  |value[7:0]};
         end
     endfunction
 
     function [5:0] encode_64;
         input [63:0] onehot;
-        integer position;
+        reg   [2:0]  member;
+        integer group;
         begin
-            encode_64 = 6'd0;
-            for (position = 0; position < 64; position = position + 1) begin
-                if (onehot[position]) begin
-                    encode_64 = encode_64 | position[5:0];
-                end
+            member = 3'd0;
+            for (group = 0; group < 8; group = group + 1) begin
+                member = member | encode_8(onehot[8*group +: 8]);
             end
+            encode_64 = {encode_8(group_any_64(onehot)), member};
+        end
+    endfunction
+
+    // greater and equal flags of four parts combined, highest part first
+    function [1:0] compare_16_flags;
+        input [3:0] greater;
+        input [3:0] equal;
+        begin
+            compare_16_flags[1] = greater[3]
+                                | (equal[3] & greater[2])
+                                | (equal[3] & equal[2] & greater[1])
+                                | (equal[3] & equal[2] & equal[1] & greater[0]);
+            compare_16_flags[0] = &equal;
+        end
+    endfunction
+
+    function at_least_parts;
+        input [1:0] part_3;
+        input [1:0] part_2;
+        input [1:0] part_1;
+        input [1:0] part_0;
+        reg   [1:0] whole;
+        begin
+            whole          = compare_16_flags({part_3[1], part_2[1], part_1[1], part_0[1]},
+                                              {part_3[0], part_2[0], part_1[0], part_0[0]});
+            at_least_parts = whole[1] | whole[0];
         end
     endfunction
 
@@ -173,6 +222,7 @@ module hws_qsched (
     wire [63:0]      in_flight_one;
     wire [63:0]      in_flight_two;
     wire [63:0]      wait_match;
+    wire [63:0]      inc_match;
 
     generate
         for (g = 0; g < 64; g = g + 1) begin : queue_flags
@@ -181,6 +231,7 @@ module hws_qsched (
             assign in_flight_one[g]  = in_flight[2*g +: 2] == 2'd1;
             assign in_flight_two[g]  = in_flight[2*g +: 2] == 2'd2;
             assign wait_match[g]     = wait_event[9*g +: 9] == wake_event;
+            assign inc_match[g]      = wait_event[9*g +: 9] == inc_event;
         end
     endgenerate
 
@@ -229,8 +280,30 @@ module hws_qsched (
                                & ~recent_pick;
 
     wire [63:0]  eligible_above = eligible & pick_mask;
-    wire [63:0]  choice_next    = |eligible_above ? first_one_64(eligible_above)
-                                                  : first_one_64(eligible);
+
+    // first eligible queue above the last pick, else the first of all, by
+    // groups of eight
+    (* keep *) wire [7:0]  above_group_any;
+    (* keep *) wire [7:0]  all_group_any;
+    (* keep *) wire [7:0]  above_group;
+    (* keep *) wire [7:0]  all_group;
+    (* keep *) wire [63:0] above_member;
+    (* keep *) wire [63:0] all_member;
+    wire [63:0]  choice_next;
+
+    assign above_group_any = group_any_64(eligible_above);
+    assign all_group_any   = group_any_64(eligible);
+    assign above_group     = first_one_8(above_group_any);
+    assign all_group       = first_one_8(all_group_any);
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : choice_search
+            assign above_member[8*g +: 8] = first_one_8(eligible_above[8*g +: 8]);
+            assign all_member[8*g +: 8]   = first_one_8(eligible[8*g +: 8]);
+            assign choice_next[8*g +: 8]  = |above_group_any ? above_member[8*g +: 8] & {8{above_group[g]}}
+                                                             : all_member[8*g +: 8] & {8{all_group[g]}};
+        end
+    endgenerate
     wire         commit         = choice_valid & (~pick_valid | ctx_fetch_gnt);
     wire         choose         = |eligible & (~choice_valid | commit);
     wire [63:0]  commit_hit     = commit ? choice_onehot : 64'd0;
@@ -246,7 +319,22 @@ module hws_qsched (
         end
     end
 
-    wire [12:0]  choice_index_next = choice_index + 13'd1;
+    // next read index, the carries formed from kept groups of four bits
+    (* keep *) wire [3:0] index_group_ones;
+    wire [15:0]  index_padded = {3'd0, choice_index};
+    wire [12:0]  choice_carry;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : index_group
+            assign index_group_ones[g] = &index_padded[4*g +: 4];
+        end
+        for (g = 0; g < 13; g = g + 1) begin : index_bit
+            assign choice_carry[g] = &(index_group_ones | ~((4'd1 << (g / 4)) - 4'd1))
+                                   & &(index_padded[4*(g / 4) +: 4] | ~((4'd1 << (g % 4)) - 4'd1));
+        end
+    endgenerate
+
+    wire [12:0]  choice_index_next = choice_index ^ choice_carry;
 
     // ------------------------------------------------------------------
     // Ring address pipeline
@@ -295,7 +383,26 @@ module hws_qsched (
     end
 
     wire [12:0]  ring_low    = {1'b0, ring_base[11:0]} + {1'b0, read_second_index[11:0] & ring_mask};
-    wire [41:0]  packet_addr = {read_third_base + {29'd0, read_third_low[12]}, read_third_low[11:0]};
+    // upper address: the ring base plus the low part's carry, with the
+    // carry into each bit formed from kept group terms of five bits
+    (* keep *) wire [5:0] base_group_ones;
+    (* keep *) wire [5:0] base_group_carry;
+    wire [29:0]  base_carry;
+
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : base_group
+            assign base_group_ones[g]  = &read_third_base[5*g +: 5];
+            assign base_group_carry[g] = read_third_low[12]
+                                       & &(base_group_ones | ~((6'd1 << g) - 6'd1));
+        end
+        for (g = 0; g < 30; g = g + 1) begin : base_bit
+            assign base_carry[g] = base_group_carry[g / 5]
+                                 & &(read_third_base[5*(g / 5) +: 5] | ~((5'd1 << (g % 5)) - 5'd1));
+        end
+    endgenerate
+
+    wire [29:0]  packet_high = read_third_base ^ base_carry;
+    wire [41:0]  packet_addr = {packet_high, read_third_low[11:0]};
     wire         push        = read_third_valid;
     wire         pop         = out_valid & fetch_ready;
 
@@ -480,9 +587,22 @@ module hws_qsched (
 
     generate
         for (g = 0; g < WATCH_ENTRIES; g = g + 1) begin : watch_compare
+            (* keep *) wire [15:0] greater;
+            (* keep *) wire [15:0] equal;
+            (* keep *) wire [1:0]  quarter [0:3];
+            genvar n;
+
+            for (n = 0; n < 16; n = n + 1) begin : nibble
+                assign greater[n] = wake_value[4*n +: 4] > watch_value[64*g + 4*n +: 4];
+                assign equal[n]   = wake_value[4*n +: 4] == watch_value[64*g + 4*n +: 4];
+            end
+            for (n = 0; n < 4; n = n + 1) begin : part
+                assign quarter[n] = compare_16_flags(greater[4*n +: 4], equal[4*n +: 4]);
+            end
+
             assign watch_hit[g] = watch_valid[g] & wake_valid
                                 & (watch_event[9*g +: 9] == wake_event)
-                                & (wake_value >= watch_value[64*g +: 64]);
+                                & at_least_parts(quarter[3], quarter[2], quarter[1], quarter[0]);
             assign watch_hold_hit[g] = watch_valid[g] & parse_done
                                      & (parse_outcome == OUTCOME_HOLD)
                                      & (watch_queue[6*g +: 6] == parse_queue);
@@ -500,12 +620,10 @@ module hws_qsched (
 
     always @(*) begin : watch_collect
         integer k;
-        watched           = 64'd0;
         watch_unblock     = 64'd0;
         watch_release     = 64'd0;
         watch_launch_slot = 7'd0;
         for (k = 0; k < WATCH_ENTRIES; k = k + 1) begin
-            watched = watched | watch_select[k];
             if (watch_hit[k]) begin
                 watch_unblock = watch_unblock | watch_select[k];
             end
@@ -522,6 +640,16 @@ module hws_qsched (
                                 | (wake_valid & (wake_event == checking_event));
     wire         watch_take     = fence_unmet & checking_valid & ~checking_woken & ~&watch_valid;
     wire [WATCH_ENTRIES-1:0] watch_free = first_one_4(~watch_valid);
+
+    // The watched queues are kept as a mask beside the entries rather than
+    // decoded from them, set on the take and cleared on the entry's hit.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            watched <= 64'd0;
+        end else begin
+            watched <= (watched & ~watch_unblock) | (watch_take ? checking_select : 64'd0);
+        end
+    end
 
     always @(posedge clk) begin : watch_update
         integer k;
@@ -589,46 +717,126 @@ module hws_qsched (
     endgenerate
 
     // ------------------------------------------------------------------
-    // Re-checks of woken queues
+    // Re-checks
     // ------------------------------------------------------------------
-    // One at a time: the wait value from the queue context and the event
-    // value from its bank, then the compare.
+    // One at a time, with the wait value from the queue context. A woken
+    // queue takes the event value from its bank. A blocked queue off the
+    // watch list whose event retire announces is checked at once against
+    // the broadcast of that increment, so its read of the queue context is
+    // under way before the broadcast. The compare is registered as each
+    // operand arrives, and the apply edge only unblocks the queue and loads
+    // the launch register.
     reg          recheck_busy;
+    reg          recheck_fast;
+    reg          recheck_new;
     reg          recheck_chk_waiting;
     reg          recheck_have_wait;
     reg          recheck_have_value;
+    reg          recheck_met;
+    reg          recheck_held;
+    reg  [6:0]   recheck_slot;
     reg  [63:0]  recheck_wait;
     reg  [63:0]  recheck_value;
+    reg  [63:0]  recheck_mask;
     wire         recheck_clk;
+    wire         recheck_event_clk;
+    wire         recheck_held_clk;
     wire         recheck_wait_clk;
     wire         recheck_value_clk;
-    reg  [63:0]  recheck_mask;
 
+    // woken queues, round robin
     wire [63:0]  recheck_candidates = woken & blocked & ~watched & ~checking_select;
     wire [63:0]  recheck_above      = recheck_candidates & recheck_mask;
-    wire [63:0]  recheck_onehot     = |recheck_above ? first_one_64(recheck_above)
-                                                     : first_one_64(recheck_candidates);
-    wire         recheck_start      = ~recheck_busy & |recheck_candidates;
-    wire         recheck_apply      = recheck_busy & recheck_have_wait & recheck_have_value;
-    wire         recheck_met        = recheck_value >= recheck_wait;
-    wire [63:0]  recheck_unblock    = (recheck_apply & recheck_met) ? (64'd1 << ctx_recheck_queue)
-                                                                    : 64'd0;
+
+    // A queue is taken on the announcement only if its wait value is
+    // already in the queue context, so a queue whose check is in flight
+    // is left to the woken re-check. A woken queue goes there as well.
+    wire         inc_take           = inc_valid & inc_ready;
+    wire [63:0]  fast_candidates    = inc_match & blocked & ~watched & ~woken & ~checking_select;
+
+    // first of each vector by groups of eight: woken queues above the last
+    // re-check, all woken queues, and the announced event's queues
+    wire [63:0]  search_value [0:2];
+    (* keep *) wire [7:0] search_group_any [0:2];
+    (* keep *) wire [7:0] search_group [0:2];
+    wire [5:0]   search_index [0:2];
+
+    assign search_value[0] = recheck_above;
+    assign search_value[1] = recheck_candidates;
+    assign search_value[2] = fast_candidates;
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : search
+            (* keep *) wire [8*3-1:0] member;
+            reg  [2:0]   member_index;
+            genvar k;
+
+            assign search_group_any[g] = group_any_64(search_value[g]);
+            assign search_group[g]     = first_one_8(search_group_any[g]);
+
+            for (k = 0; k < 8; k = k + 1) begin : group
+                assign member[3*k +: 3] = encode_8(first_one_8(search_value[g][8*k +: 8]));
+            end
+
+            always @(*) begin : member_mux
+                integer m;
+                member_index = 3'd0;
+                for (m = 0; m < 8; m = m + 1) begin
+                    member_index = member_index | (member[3*m +: 3] & {3{search_group[g][m]}});
+                end
+            end
+
+            assign search_index[g] = {encode_8(search_group[g]), member_index};
+        end
+    endgenerate
+
+    wire [5:0]   recheck_index      = |search_group_any[0] ? search_index[0] : search_index[1];
+    wire         recheck_any        = |search_group_any[1];
+    wire         recheck_start      = ~recheck_busy & recheck_any;
+    wire         fast_start         = inc_take & ~recheck_busy & ~recheck_any & |search_group_any[2];
+    wire [5:0]   fast_index         = search_index[2];
+
+    // operands as they arrive
     wire         recheck_response   = recheck_chk_waiting & sched_chk_rvalid
                                     & (sched_chk_rtag == sched_chk_tag);
+    wire         broadcast_hit      = recheck_busy & recheck_fast & wake_valid
+                                    & (wake_event == sched_chk_event);
+    wire         value_arrives      = recheck_response | broadcast_hit;
+    wire         wait_arrives       = recheck_busy & ctx_recheck_rvalid;
+    wire [63:0]  value_operand      = ({64{recheck_response}} & sched_chk_rvalue)
+                                    | ({64{broadcast_hit}} & wake_value)
+                                    | ({64{~value_arrives}} & recheck_value);
+    wire [63:0]  wait_operand       = wait_arrives ? ctx_recheck_wait : recheck_wait;
 
-    reg  [8:0]   recheck_event_next;
+    // compare tree: nibble flags, then four nibbles, then four quarters,
+    // kept apart so that synthesis does not fold them into a chain
+    (* keep *) wire [15:0] met_greater;
+    (* keep *) wire [15:0] met_equal;
+    (* keep *) wire [1:0]  met_quarter [0:3];
 
-    always @(*) begin : recheck_event_mux
-        integer q;
-        recheck_event_next = 9'd0;
-        for (q = 0; q < 64; q = q + 1) begin
-            recheck_event_next = recheck_event_next | (wait_event[9*q +: 9] & {9{recheck_onehot[q]}});
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : met_nibble
+            assign met_greater[g] = value_operand[4*g +: 4] > wait_operand[4*g +: 4];
+            assign met_equal[g]   = value_operand[4*g +: 4] == wait_operand[4*g +: 4];
         end
-    end
+        for (g = 0; g < 4; g = g + 1) begin : met_part
+            assign met_quarter[g] = compare_16_flags(met_greater[4*g +: 4], met_equal[4*g +: 4]);
+        end
+    endgenerate
+
+    wire         recheck_met_next = at_least_parts(met_quarter[3], met_quarter[2], met_quarter[1],
+                                                   met_quarter[0]);
+
+    wire         recheck_apply      = recheck_busy & recheck_have_wait & recheck_have_value;
+    wire         recheck_release    = recheck_apply & recheck_met;
+    wire         recheck_launch     = recheck_release & recheck_held;
+    wire [63:0]  recheck_select     = 64'd1 << ctx_recheck_queue;
+    wire [63:0]  recheck_unblock    = recheck_release ? recheck_select : 64'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             recheck_busy        <= 1'b0;
+            recheck_new         <= 1'b0;
             recheck_chk_waiting <= 1'b0;
             recheck_have_wait   <= 1'b0;
             recheck_have_value  <= 1'b0;
@@ -637,23 +845,27 @@ module hws_qsched (
             sched_chk_valid     <= 1'b0;
         end else begin
             recheck_mask <= above_64(ctx_recheck_queue);
-            if (recheck_start) begin
+            recheck_new  <= recheck_start;
+            if (recheck_start | fast_start) begin
                 recheck_busy    <= 1'b1;
                 ctx_recheck_req <= 1'b1;
-                sched_chk_valid <= 1'b1;
             end else begin
                 if (ctx_recheck_gnt) begin
                     ctx_recheck_req <= 1'b0;
                 end
-                if (recheck_issue) begin
+                if (recheck_new) begin
+                    sched_chk_valid <= 1'b1;
+                end else if (recheck_issue) begin
                     sched_chk_valid     <= 1'b0;
                     recheck_chk_waiting <= 1'b1;
                 end
-                if (ctx_recheck_rvalid) begin
+                if (wait_arrives) begin
                     recheck_have_wait <= 1'b1;
                 end
+                if (value_arrives) begin
+                    recheck_have_value <= 1'b1;
+                end
                 if (recheck_response) begin
-                    recheck_have_value  <= 1'b1;
                     recheck_chk_waiting <= 1'b0;
                 end
                 if (recheck_apply) begin
@@ -669,7 +881,7 @@ module hws_qsched (
     // reset because recheck_mask loads from it on every edge.
     hws_clock_gate u_recheck_gate (
         .clk         (clk),
-        .enable      (recheck_start | ~rst_n),
+        .enable      (recheck_start | fast_start | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (recheck_clk)
     );
@@ -677,84 +889,149 @@ module hws_qsched (
     always @(posedge recheck_clk) begin
         if (!rst_n) begin
             ctx_recheck_queue <= 6'd0;
+        end else if (recheck_start) begin
+            ctx_recheck_queue <= recheck_index;
         end else begin
-            ctx_recheck_queue <= encode_64(recheck_onehot);
+            ctx_recheck_queue <= fast_index;
         end
     end
 
     always @(posedge recheck_clk) begin
-        sched_chk_event <= recheck_event_next;
+        recheck_fast <= ~recheck_start;
     end
 
     assign sched_chk_tag = ctx_recheck_queue;
 
+    // The bank read of a woken queue is issued on the edge after the start,
+    // from its wait event. The fast check keeps the announced event here to
+    // match the broadcasts.
+    hws_clock_gate u_recheck_event_gate (
+        .clk         (clk),
+        .enable      (recheck_new | fast_start),
+        .test_enable (scan_en),
+        .gated_clk   (recheck_event_clk)
+    );
+
+    always @(posedge recheck_event_clk) begin
+        if (recheck_new) begin
+            sched_chk_event <= wait_event[9*ctx_recheck_queue +: 9];
+        end else begin
+            sched_chk_event <= inc_event;
+        end
+    end
+
+    // held kernel of the queue, sampled while the re-check runs
+    hws_clock_gate u_recheck_held_gate (
+        .clk         (clk),
+        .enable      (recheck_busy),
+        .test_enable (scan_en),
+        .gated_clk   (recheck_held_clk)
+    );
+
+    always @(posedge recheck_held_clk) begin
+        recheck_held <= held[ctx_recheck_queue];
+        recheck_slot <= held_slot[7*ctx_recheck_queue +: 7];
+    end
+
+    // operands and the registered compare
     hws_clock_gate u_recheck_wait_gate (
         .clk         (clk),
-        .enable      (ctx_recheck_rvalid & ~recheck_start),
+        .enable      (wait_arrives),
         .test_enable (scan_en),
         .gated_clk   (recheck_wait_clk)
     );
 
     hws_clock_gate u_recheck_value_gate (
         .clk         (clk),
-        .enable      (recheck_response & ~recheck_start),
+        .enable      (value_arrives | wait_arrives),
         .test_enable (scan_en),
         .gated_clk   (recheck_value_clk)
     );
 
     always @(posedge recheck_wait_clk) begin
-        recheck_wait <= qctx_rd_row[191:128];
+        recheck_wait <= ctx_recheck_wait;
     end
 
     always @(posedge recheck_value_clk) begin
-        recheck_value <= sched_chk_rvalue;
+        recheck_value <= value_operand;
+        recheck_met   <= recheck_met_next;
     end
 
     // ------------------------------------------------------------------
     // Launch port
     // ------------------------------------------------------------------
     // Held kernels go first: the watch list's on the edge of the wake, then
-    // any released queue, then the parser's own launches.
+    // the re-check's on its apply edge, then any released queue, then the
+    // parser's own launches.
     reg          launch_reg_valid;
     reg  [6:0]   launch_reg_slot;
     reg  [6:0]   release_slot;
 
+    // released queues, first by group of eight and then within the group
     wire [63:0]  release_candidates = held & ~blocked;
-    wire [63:0]  release_onehot     = first_one_64(release_candidates);
-    wire         release_any        = |release_candidates;
+    wire [7:0]   release_group_any  = group_any_64(release_candidates);
+    wire [7:0]   release_group      = first_one_8(release_group_any);
+    wire         release_any        = |release_group_any;
+    wire [63:0]  release_onehot;
+    wire [8*7-1:0] release_group_slot;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : release_search
+            wire [7:0]   member = first_one_8(release_candidates[8*g +: 8]);
+            reg  [6:0]   slot;
+
+            always @(*) begin : slot_mux
+                integer m;
+                slot = 7'd0;
+                for (m = 0; m < 8; m = m + 1) begin
+                    slot = slot | (held_slot[7*(8*g+m) +: 7] & {7{member[m]}});
+                end
+            end
+
+            assign release_onehot[8*g +: 8]   = member & {8{release_group[g]}};
+            assign release_group_slot[7*g +: 7] = slot;
+        end
+    endgenerate
     wire         launch_space       = ~launch_reg_valid | launch_ready;
     wire         load_watch         = launch_space & watch_launch_any;
-    wire         load_release       = launch_space & ~watch_launch_any & release_any;
-    wire         load_parser        = launch_space & ~watch_launch_any & ~release_any
+    wire         load_recheck       = launch_space & ~watch_launch_any & recheck_launch;
+    wire         load_release       = launch_space & ~watch_launch_any & ~recheck_launch & release_any;
+    wire         load_parser        = launch_space & ~watch_launch_any & ~recheck_launch & ~release_any
                                     & parse_launch_valid;
     wire [63:0]  release_hit        = (load_release ? release_onehot : 64'd0)
-                                    | (load_watch ? watch_release : 64'd0);
+                                    | (load_watch ? watch_release : 64'd0)
+                                    | (load_recheck ? recheck_select : 64'd0);
 
     assign parse_launch_ready = load_parser;
     assign launch_valid       = launch_reg_valid;
     assign launch_slot        = launch_reg_slot;
 
     always @(*) begin : release_slot_mux
-        integer q;
+        integer k;
         release_slot = 7'd0;
-        for (q = 0; q < 64; q = q + 1) begin
-            release_slot = release_slot | (held_slot[7*q +: 7] & {7{release_onehot[q]}});
+        for (k = 0; k < 8; k = k + 1) begin
+            release_slot = release_slot | (release_group_slot[7*k +: 7] & {7{release_group[k]}});
         end
     end
+
+    // The other sources are chosen first, so that the watch list's compare
+    // meets only the last multiplexer and the load enable.
+    (* keep *) wire [6:0] other_slot = recheck_launch ? recheck_slot
+                                     : release_any    ? release_slot
+                                     :                  parse_launch_slot;
+    wire         other_load          = recheck_launch | release_any | parse_launch_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             launch_reg_valid <= 1'b0;
             launch_reg_slot  <= 7'd0;
         end else begin
-            launch_reg_valid <= load_watch | load_release | load_parser
+            launch_reg_valid <= load_watch | load_recheck | load_release | load_parser
                               | (launch_reg_valid & ~launch_ready);
             if (load_watch) begin
                 launch_reg_slot <= watch_launch_slot;
-            end else if (load_release) begin
-                launch_reg_slot <= release_slot;
-            end else if (load_parser) begin
-                launch_reg_slot <= parse_launch_slot;
+            end else if (launch_space && other_load) begin
+                launch_reg_slot <= other_slot;
             end
         end
     end
