@@ -43,7 +43,7 @@ Release 2.0 is the block's 1.0 GHz speed grade, for a chip that pairs it with HB
 It is implemented again from the RTL at ``clk_core`` 1.000 ns, from synthesis to the hot-spot ECO and the hand-off views.
 Every target of this specification stands except the clock period.
 A block closed at 1.0 GHz also serves the 900 MHz part, because hold does not depend on the period and every setup and port check only eases at 1.111 ns.
-The release 2.0 changes for speed (the pick loop in Section 4.2, the re-check path in Section 4.3 and the port-edge reset flops in Section 5.2) are not yet in the RTL, which still has release 1.2's logic.
+The release 2.0 changes for speed shorten the long paths of release 1.2 with explicit levels of logic, shorten the pick loop (Section 4.2) and the re-check path (Section 4.3), and add the port-edge reset flops (Section 5.2).
 
 The earlier releases ran at 900 MHz.
 Release 1.0 is commit b6d8507.
@@ -92,6 +92,7 @@ Every event write (a signal, a kernel's completion increment, or a ring write) i
 Each blocked queue that waits on that event sets a woken flag, which it keeps until its re-check is done.
 A re-check reads the wait value from ``u_qctx`` and the event's current value from its bank, so several queues woken by one broadcast are checked one after another against the value that stands at their own check.
 A met re-check releases the queue, and its held kernel goes straight to the grid.
+A completion's increment is announced to the scheduler a cycle before the bank is read, and one blocked queue off the watch list that waits on the announced event is then re-checked at once, with its wait value read from ``u_qctx`` while the increment is in flight and compared with the broadcast value (Section 4.3).
 
 The wait values of up to four unmet fences are also kept in the scheduler's flops, as a watch list.
 An unmet fence takes a free entry, so the list holds the first four fences that are still unmet, and a later one waits for an entry to be freed.
@@ -347,11 +348,26 @@ The request toggle is held at 0 while the core-alive level is low, and takes no 
 The macros are not reset.
 Every valid and ready output is ANDed with its domain's synchronizer output, so it falls as soon as the reset is asserted and no transfer completes on the first edge of a reset.
 
-In release 2.0 each port edge has its own reset flop beside its port registers.
-The flop is cleared asynchronously by ``rst_core_n`` and loaded from the core reset synchronizer's output, and it alone gates that edge's valid and ready outputs (``disp_valid`` and ``cmpl_ready`` on the south edge), so the outputs still fall as soon as the reset is asserted.
-It counts as a port register in the 30 ps window of Section 10.
-The RTL does not have these flops yet, and they come with the RTL changes for speed.
-Until then the outputs are gated by the synchronizer's output itself, a high-fanout net from one flop that also carries every synchronous reset, and the ``disp_*`` group used about 267 ps in release 1.1 against the 247 ps left at 1.0 GHz.
+Each port edge has its own reset flop, ``hws_edge_reset``, beside its port registers.
+The flop is cleared asynchronously by ``rst_core_n`` and loaded from the core reset synchronizer's output, and its output, ORed with ``test_mode``, alone gates that edge's valid and ready outputs.
+The outputs therefore still fall as soon as the reset is asserted, and the synchronizer's high-fanout net, which also carries every synchronous reset, leaves the output paths.
+The four flops and the outputs that each gates are listed below.
+
+.. table:: Port-edge reset flops
+
+   =====================  ======  =================================================================================
+   Instance               Edge    Outputs gated
+   =====================  ======  =================================================================================
+   ``u_disp_edge_reset``  south   ``disp_valid``
+   ``u_cmpl_edge_reset``  south   ``cmpl_ready``
+   ``u_axi_edge_reset``   north   ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+                                  ``m_axi_bready``
+   ``u_db_edge_reset``    north   ``db_ready``
+   =====================  ======  =================================================================================
+
+A flop opens on the first edge after the synchronizer's release, which is also the first edge on which a register behind the port can leave its reset value, so no output rises later than it would behind the synchronizer itself.
+Each counts as a port register in the window of Section 10.
+``bist_done`` and ``bist_fail`` stay gated by the synchronizer's output, since their budget leaves a wide margin.
 
 In the queue scheduler and the retire unit a synchronous reset is kept only on state that needs it: every valid bit, pointer, counter, state flag and control output, and every register that is read before it is first written.
 The per-queue control bits, error code, read index, packet count and skip flag, the fence, wake, drain and held flags, the per-slot list flags and the watch-list and re-check state are reset.
@@ -370,7 +386,9 @@ The scheduler's fetch request data (``fetch_queue``, ``fetch_index``, ``fetch_ad
    Scheduler     watch entries' queue, event and value                 ``watch_valid``
    Scheduler     watch entries' slot                                   ``watch_held`` and ``watch_valid``
    Scheduler     ``checking_queue``, ``checking_event``                ``checking_valid``
-   Scheduler     ``recheck_wait``, ``recheck_value``                   ``recheck_have_wait``, ``recheck_have_value``
+   Scheduler     ``recheck_wait``, ``recheck_value``,                  ``recheck_have_wait``, ``recheck_have_value``
+                 ``recheck_met``
+   Scheduler     ``recheck_fast``, ``recheck_held``, ``recheck_slot``  ``recheck_busy``
    Scheduler     ``sched_chk_event``                                   ``sched_chk_valid``
    Scheduler     ``pick_index``                                        ``pick_valid``
    Scheduler     read pipeline queue, index, base and low              the valid bit of each stage
