@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# endpoints.mk  Endpoint timing of a released routed database
+# endpoints.mk  Endpoint timing of a routed or stage database
 # ----------------------------------------------------------------------
 # Included from the project Makefile after flow.mk. ENDPOINTS_RELEASE is
 # the root of the release's checkout, with its build folder linked in.
@@ -63,3 +63,31 @@ $(foreach reader,layout openroad,$(foreach mode,func bist,$(foreach corner,ss ff
 $(ENDPOINTS_TABLES): $(ENDPOINTS_SUMMARIES) scripts/endpoint_tables.py
 	python3 scripts/endpoint_tables.py $(ENDPOINTS_BUILD) > $@.new
 	mv $@.new $@
+
+# ======================================================================
+# Stage database by path group
+# ======================================================================
+# Any stage database of this flow, timed at SS with its own SDC, the
+# parasitics estimated from placement and the clocks ideal before the
+# tree. Nothing is built: a missing database fails the target.
+PLACED_ENDPOINTS_ODB ?= $(FLOW_RESULTS)/3_place.odb
+PLACED_ENDPOINTS_SDC ?= $(basename $(PLACED_ENDPOINTS_ODB)).sdc
+PLACED_ENDPOINTS_OUT ?= $(ENDPOINTS_BUILD)/placed
+
+.PHONY: placed-endpoints placed-endpoints-cases
+placed-endpoints:
+	@test -r $(PLACED_ENDPOINTS_ODB) || { echo "FAIL placed_endpoints  no $(PLACED_ENDPOINTS_ODB)"; exit 1; }
+	@test -r $(PLACED_ENDPOINTS_SDC) || { echo "FAIL placed_endpoints  no $(PLACED_ENDPOINTS_SDC)"; exit 1; }
+	@mkdir -p $(PLACED_ENDPOINTS_OUT)
+	@rm -f $(PLACED_ENDPOINTS_OUT)/summary.txt $(PLACED_ENDPOINTS_OUT)/table.rst
+	HWS_CORNER=ss HWS_ODB=$(PLACED_ENDPOINTS_ODB) HWS_SDC=$(PLACED_ENDPOINTS_SDC) HWS_OUT=$(PLACED_ENDPOINTS_OUT) \
+	    $(call LAYOUT_RUN,scripts/endpoint_timing.tcl) > $(PLACED_ENDPOINTS_OUT)/timing.log 2>&1 \
+	    || { tail -20 $(PLACED_ENDPOINTS_OUT)/timing.log; exit 1; }
+	python3 scripts/placed_table.py $(PLACED_ENDPOINTS_OUT) > $(PLACED_ENDPOINTS_OUT)/table.rst.new
+	@mv $(PLACED_ENDPOINTS_OUT)/table.rst.new $(PLACED_ENDPOINTS_OUT)/table.rst
+	@cat $(PLACED_ENDPOINTS_OUT)/table.rst
+
+# The table must refuse a run folder without its summary and one with a
+# line that does not parse.
+placed-endpoints-cases:
+	python3 tests/cases/placed_table_broken_report.py $(PLACED_ENDPOINTS_OUT)

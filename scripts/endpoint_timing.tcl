@@ -1,10 +1,14 @@
 # ----------------------------------------------------------------------
-# endpoint_timing.tcl  Endpoint slack of a routed database, by unit
+# endpoint_timing.tcl  Endpoint slack of a stage database, by unit
 # ----------------------------------------------------------------------
-# Run from the project root with HWS_CORNER, HWS_SPEF, HWS_MODE_SDC and
-# HWS_OUT set, and HWS_ODB or HWS_DEF. The mode files are read from
-# HWS_SDC_ROOT when it is set, so that another checkout's constraints
-# source their own files. Slack is in ps.
+# Run from the project root with HWS_CORNER and HWS_OUT set, and HWS_ODB
+# or HWS_DEF. With HWS_SPEF the parasitics are read, and without it they
+# are estimated from the placement as the flow does. HWS_MODE_SDC names
+# a mode's files, read from HWS_SDC_ROOT when that is set, so that
+# another checkout's constraints source their own files. Without it the
+# stage's own SDC is read, HWS_SDC or the file beside the database.
+# Clocks are propagated once the tree is built and ideal before it;
+# HWS_CLOCKS (ideal or propagated) overrides that. Slack is in ps.
 #
 # Every search frees the paths of the one before it, so each path is
 # read into a record at once and only records are kept.
@@ -31,20 +35,65 @@ if {[info exists ::env(HWS_DEF)]} {
 } else {
     read_db $::env(HWS_ODB)
 }
-read_spef $::env(HWS_SPEF)
+
+# The tree is built once no register, clock gate or SRAM clock pin hangs
+# on a clock port's own net.
+proc tree_built {} {
+    foreach name {clk_core clk_ring} {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+if {[info exists ::env(HWS_CLOCKS)]} {
+    set clocks $::env(HWS_CLOCKS)
+} else {
+    set clocks [expr {[tree_built] ? "propagated" : "ideal"}]
+}
+if {$clocks ni {ideal propagated}} {
+    error "endpoint_timing: HWS_CLOCKS is $clocks, not ideal or propagated"
+}
+
+if {[info exists ::env(HWS_SPEF)] && $::env(HWS_SPEF) ne ""} {
+    read_spef $::env(HWS_SPEF)
+    set parasitics "[file tail $::env(HWS_SPEF)]"
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
 
 # The budgets' reference register is picked from the clock arrivals as
 # the files are read.
-set ::clock_tree_built 1
+if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+}
+if {[info exists ::env(HWS_MODE_SDC)]} {
+    set sdc_files $::env(HWS_MODE_SDC)
+} elseif {[info exists ::env(HWS_SDC)]} {
+    set sdc_files [list $::env(HWS_SDC)]
+} else {
+    set sdc_files [list [file rootname $::env(HWS_ODB)].sdc]
+}
 set project_root [pwd]
 if {[info exists ::env(HWS_SDC_ROOT)]} {
     cd $::env(HWS_SDC_ROOT)
 }
-foreach sdc $::env(HWS_MODE_SDC) {
+foreach sdc $sdc_files {
     read_sdc $sdc
 }
 cd $project_root
-set_propagated_clock [all_clocks]
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
 
 # ======================================================================
 # Path records
@@ -334,7 +383,9 @@ set hold_tns  [total_negative_slack -min]
 
 set channel [open $out_dir/summary.txt w]
 puts $channel "corner           $corner"
-puts $channel "mode_files       $::env(HWS_MODE_SDC)"
+puts $channel "mode_files       $sdc_files"
+puts $channel "clocks           $clocks"
+puts $channel "parasitics       $parasitics"
 puts $channel "clk_core         [get_property [get_clocks clk_core] period]"
 puts $channel [format "setup_wns        %.1f" $setup_wns]
 puts $channel [format "setup_tns        %.1f" $setup_tns]
