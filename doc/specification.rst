@@ -677,8 +677,28 @@ The fences of release 1.1 are listed below, in the order they are laid out.
 
 The other units are placed without fences.
 In release 1.1 the fetcher lies along the north edge under the AXI read pins, the grid walker in front of the kernel descriptor pair, the parser and slot free list west of the occupancy fence between the packet buffers and the grid walker, and the dependency tracker and queue context logic in the east column.
-The doorbell slice settles in the north-west beside the scheduler fence, about 100 um west of its pins, because the scheduler fence takes the north-east; a fence for it was tried and dropped for congestion.
-In release 2.0 the fences follow the data flow as in release 1.2, except that the doorbell slice lies within about 20 um of its north pins, because its inputs keep 522 ps inside the block (Section 4.6).
+In release 1.1 the doorbell slice settled in the north-west beside the scheduler fence, about 100 um west of its pins, because the scheduler fence takes the north-east.
+A fence for the whole unit was tried then and dropped for congestion.
+
+In release 2.0 the fences follow the data flow as in release 1.2, and a fifth fence holds the doorbell slice against its pins, because the ``db_*`` inputs keep 522 ps inside the block (Section 4.6).
+The slice is the skid stage of ``hws_doorbell`` (the ready, valid, queue and index registers and their logic, 21 registers and 63 cells).
+The 64 queue write indices and their clock gates stay outside the fence, since the scheduler reads them and they would not fit within 20 um of the pins at the fence density.
+The table below gives the fence as the floorplan lays it out for the present netlist.
+
+.. table:: Doorbell fence, release 2.0
+
+   ==============  ============================  ===============================  ====================================
+   Fence           Cells                         Box (um, core coordinates)       Rule
+   ==============  ============================  ===============================  ====================================
+   ``doorbell``    doorbell skid stage,          176.8 to 197.3 x 118.3 to 119.3  under the doorbell pins, from their
+                   63 cells                                                       west end to the east column, below
+                                                                                  a 1.08 um strip for the port
+                                                                                  buffers; whole rows for the area,
+                                                                                  two at least
+   ==============  ============================  ===============================  ====================================
+
+Every register and clock gate of the slice, and the far corner of its fence, must lie within 20 um of the nearest ``db_*`` pin, measured along x plus y.
+The floorplan check measures both, and on the present placed layout the farthest register lies 5.2 um from a pin.
 The floorplan picture (``runs/jinju_hws_floorplan.png``) shows the fences and every unit's cells.
 
 The pins lie on three edges, as follows.

@@ -205,7 +205,8 @@ puts [format "macro_place: east column %.2f um wide, north pins %d at %.3f um" \
 # cell takes the unit of the cells it feeds, the nearest first, and one
 # that feeds only ports takes the unit of its drivers. Scan pins cross
 # units and take no part. The retire unit's write-back queue and AXI
-# write slices count apart, because they belong at the north pins.
+# write slices count apart, because they belong at the north pins, and
+# so do the doorbell's queue write indices, which the scheduler reads.
 set owners {
     u_doorbell doorbell  u_qsched qsched  u_qctx qctx  u_qctx_rmw qctx
     u_fetch fetch  u_pktbuf pktbuf  u_pktbuf_lo pktbuf  u_pktbuf_hi pktbuf
@@ -215,6 +216,7 @@ set owners {
     u_cfg_ring cfg_ring  u_rst_ring_sync cfg_ring  u_cfg_regs cfg_regs  u_mbist mbist
 }
 set writeback {^u_retire\.(writeback_|write_data_|m_axi_|aw_|w_|b_|wr_error_)}
+set doorbell_index {^u_doorbell\.queue_index}
 
 array set unit {}
 set open {}
@@ -227,6 +229,8 @@ foreach inst [$block getInsts] {
     set top  [lindex [split $name .] 0]
     if {[regexp $writeback $name]} {
         set unit($name) writeback
+    } elseif {[regexp $doorbell_index $name]} {
+        set unit($name) doorbell_index
     } elseif {[string first . $name] > 0 && [dict exists $owners $top]} {
         set unit($name) [dict get $owners $top]
     } elseif {![$master isBlock]} {
@@ -408,9 +412,25 @@ fence occupancy $x0 $y0 $retire_x0 $y1 $cells $area
 # strip under the AXI write and doorbell pins. That strip holds the
 # doorbell slice and the write-back queue at the fence density, over
 # the width from the packet buffer pair to the column.
-lassign [unit_cells {doorbell writeback}] - strip_area
+lassign [unit_cells {doorbell doorbell_index writeback}] - strip_area
 set pair_x1 [expr {double([[[sram_inst u_pktbuf_hi] getBBox] xMax]) / $dbu + $halo}]
 set y1 [expr {$core_y1 - $strip_area / $fence_density / ($column_x - $pair_x1)}]
 lassign [unit_cells qsched] cells area
 set x0 [expr {$column_x - [fence_width $area $column_x $qctx_y0 $y1]}]
 fence scheduler $x0 $qctx_y0 $column_x $y1 $cells $area
+
+# Doorbell slice: under the doorbell pins, which end at the east column,
+# below a strip as deep as the south one for their port buffers. The db_*
+# inputs keep 522 ps inside the block, so the slice must stay within
+# 20 um of its pins. Its fence takes whole rows for the slice's area.
+lassign [unit_cells doorbell] cells area
+set doorbell_pins 0
+foreach bterm [$block getBTerms] {
+    if {[string match db_* [$bterm getName]]} {
+        incr doorbell_pins
+    }
+}
+set x0 [expr {$column_x - $doorbell_pins * $pin_pitch}]
+set y1 [expr {$core_y1 - $south_strip}]
+set rows [expr {max(2, int(ceil($area / $fence_density / ($column_x - $x0) / $row_height)))}]
+fence doorbell $x0 [expr {$y1 - $rows * $row_height}] $column_x $y1 $cells $area

@@ -162,6 +162,7 @@ set fence_units {
     retire    {^u_retire\.(?!writeback_|write_data_|m_axi_|aw_|w_|b_|wr_error_)}
     occupancy {^u_(occ|disp)\.}
     scheduler {^u_qsched\.}
+    doorbell  {^u_doorbell\.(?!queue_index)}
 }
 set fences {}
 set report {}
@@ -212,6 +213,61 @@ foreach region [$block getRegions] {
 }
 result fences [expr {[llength $fences] == [dict size $fence_units] && ![llength $faults]}] \
     "[llength $fences] fences[expr {[llength $faults] ? ": [join $faults {, }]" : ", unit cells inside and fill: [join $report {, }]"}]"
+
+# ======================================================================
+# Doorbell slice at its pins
+# ======================================================================
+# The db_* inputs keep 522 ps inside the block, so every register and
+# clock gate of the slice, and the far corner of its fence, must lie
+# within 20 um of the nearest db_* pin, measured as a wire runs (x + y).
+set doorbell_limit 20.0
+set doorbell_pins {}
+foreach bterm [$block getBTerms] {
+    if {[string match db_* [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend doorbell_pins [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+}
+proc pin_distance {x y pins} {
+    set best 1e9
+    foreach pin $pins {
+        lassign $pin px py
+        set best [expr {min($best, abs($x - $px) + abs($y - $py))}]
+    }
+    return $best
+}
+set slice_cells 0
+set farthest {0.0 none}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^u_doorbell\.(?!queue_index)} [$inst getName]] || ![$inst isPlaced]
+        || ![regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+        continue
+    }
+    incr slice_cells
+    set box [$inst getBBox]
+    set distance [pin_distance [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                      [um [expr {([$box yMin] + [$box yMax]) / 2}]] $doorbell_pins]
+    if {$distance > [lindex $farthest 0]} {
+        set farthest [list $distance [$inst getName]]
+    }
+}
+set region [$block findRegion doorbell]
+set fence_distance ""
+if {$region ne "NULL"} {
+    set box [lindex [$region getBoundaries] 0]
+    set fence_distance 0.0
+    foreach x [list [$box xMin] [$box xMax]] {
+        foreach y [list [$box yMin] [$box yMax]] {
+            set fence_distance [expr {max($fence_distance, [pin_distance [um $x] [um $y] $doorbell_pins])}]
+        }
+    }
+}
+result doorbell_reach [expr {[llength $doorbell_pins] && $slice_cells && [lindex $farthest 0] <= $doorbell_limit
+                             && $fence_distance ne "" && $fence_distance <= $doorbell_limit}] \
+    [format "%d slice registers and clock gates, farthest %.1f um from a db_* pin (%s), fence corner %s, limit %.0f um" \
+         $slice_cells {*}$farthest \
+         [expr {$fence_distance eq "" ? "missing" : [format "%.1f um" $fence_distance]}] $doorbell_limit]
 
 # ======================================================================
 # Reserved strap sites over the occupancy array
