@@ -760,7 +760,25 @@ In release 1.1 those paths had over 80 ps of setup slack at SS, which 111 ps les
 Core-domain skew is at most 80 ps, and registers on port paths lie within 30 ps of the mean arrival.
 In release 2.0 the tree is built to these with margin, to a core skew of at most 70 ps and port registers within 25 ps of the mean.
 No delay cells are added after the tree to pull early leaves back.
-Release 1.1 needed them because the tree builder reached leaves beside the south port buffers early where the rows were full, so room for tree buffers is kept beside the port registers, and the SRAM clock pins and the port registers are planned sink groups.
+Release 1.1 needed them because the tree builder reached leaves beside the south port buffers early where the rows were full.
+Release 2.0 plans those sinks instead, as follows.
+
+- The SRAM clock pins form their own group, taken off the tree while it is built and hung on register leaves after it, as described above.
+- Every register on a port path keeps four free sites on each side in detailed placement, so that a leaf buffer (a BUFx4 takes seven) finds room beside it. The clock tree stage sets no padding, so its buffers take those sites.
+- After the tree, a port register on the ungated tree that arrives more than 15 ps from the mean moves to the ungated leaf within 20 um whose registers arrive nearest the mean, if that leaf drives fewer than 32 pins. No cell is added.
+
+Without the last step the tree builder left the port registers up to 25.6 ps ahead of the mean, all of them early, on leaves near the trunk and at the south edge.
+The table below gives the tree on the present placed layout, read at SS with the placement's parasitics and the clock wires on M5, as the tree builder prices them.
+
+.. table:: Clock tree before routing, release 2.0
+
+   ==========================================  ==========  ==========
+   Reading                                     Result      Target
+   ==========================================  ==========  ==========
+   Core skew                                   65.5 ps     70 ps
+   Port registers from the mean arrival        21.3 ps     25 ps
+   Port registers moved to other leaves        42
+   ==========================================  ==========  ==========
 
 Every clock buffer, clock inverter and clock gate, the SRAM clock buffers included, is placed with its centre within 1.0 um of the M2 to M5 via stacks of a VDD strap and of a VSS strap.
 A clock cell takes its current along the M1 and M2 followpins from the nearest via stack, from one side only at a row end or in a pin channel.
@@ -772,8 +790,8 @@ After the tree and the ``clk_ring`` root delay, every clock cell out of reach mo
 That does not matter in functional mode, where the clocks are asynchronous, but in shift and capture the tester drives both clocks on the same edges, and every ring register that feeds a core register would need that much hold padding.
 A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the mean ring arrival to within 15 ps below the mean core arrival (eight buffers in run 07).
 
-The hold repair pads every path to 4 ps above the 8 ps hold uncertainty.
-Hold at FF is repaired with the clock fixed, and the hold buffers are counted by unit.
+The hold repair pads every path to 6 ps above the 8 ps hold uncertainty, and the clock tree stage fails if any path is left below +5 ps, since legalization after the repair takes up to a picosecond back.
+Hold at FF is repaired with the clock fixed, and the stage counts the hold buffers by the unit of the cell that each one pads.
 
 11 Test
 =======

@@ -79,7 +79,9 @@ export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/pdn_free.tcl
 # The floorplan's fences take most of the core, and the flow's lower
 # bound on density would count only the cells outside them, so the
 # density is set: 0.61, what that bound gave release 1.0. regions.tcl
-# releases the fences' groups before detailed placement.
+# releases the fences' groups before detailed placement, and keeps
+# HWS_PORT_REGISTER_PAD sites free beside each port register for the
+# clock tree's leaf buffers (a BUFx4 takes 7 sites).
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/port_buffers.tcl
@@ -92,16 +94,21 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PLACE_DENSITY                 = 0.61
 export TNS_END_PERCENT               = 100
-export HOLD_SLACK_MARGIN             = 4
+export HWS_PORT_REGISTER_PAD         = 4
+export HOLD_SLACK_MARGIN             = 6
 
 # ======================================================================
 # Clock tree
 # ======================================================================
 # The tree is built without repair. Repair follows in the post hook once
 # the SRAMs hang on the tree, clk_ring has its root delay and the port
-# budgets count from the tree. Hold is padded to 4 ps over the 8 ps of
-# hold uncertainty. The SRAM clocks leave the tree two stages above the
-# register leaves, and clk_ring arrives up to 15 ps ahead of clk_core.
+# budgets count from the tree. Hold is padded to 6 ps over the 8 ps of
+# hold uncertainty, and the stage fails below HWS_HOLD_FLOOR (ps),
+# since legalization after the repair takes up to a picosecond back. The
+# SRAM clocks leave the tree two stages above the register leaves, and
+# clk_ring arrives up to 15 ps ahead of clk_core. No delay cells follow
+# the tree: a port register more than HWS_PORT_LEAF_LIMIT ps from the
+# mean arrival moves to a leaf within HWS_PORT_LEAF_REACH um instead.
 # Every clock cell is centred within HWS_CLOCK_FEED_DISTANCE (um) of the
 # rail via stacks of an M5 VDD and VSS strap, which keeps its own drop in
 # the M1 and M2 rails to 0.16% of the supply (Block specification,
@@ -112,7 +119,9 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export HWS_SRAM_CLOCK_LEVELS   = 3
 export HWS_RING_LATENCY_GAP    = 15
 export HWS_CLOCK_FEED_DISTANCE = 1.0
-export HWS_LEAF_EARLY_LIMIT    = 20
+export HWS_HOLD_FLOOR          = 5
+export HWS_PORT_LEAF_LIMIT     = 15
+export HWS_PORT_LEAF_REACH     = 20
 
 # ======================================================================
 # Routing layers

@@ -182,66 +182,106 @@ puts [format "cts_post: clk_ring root takes %d buffers, mean arrival %.1f ps aga
           $stages $ring_mean $core_mean]
 
 # ======================================================================
-# Early clk_core leaves
+# Port registers onto leaves near the mean
 # ======================================================================
-# Where the rows beside the south port buffers are full, the tree builder
-# reaches some leaves by a shorter path, up to 40 ps ahead of the mean,
-# and their registers include the dispatch port registers, which must lie
-# within 30 ps of it. Each leaf whose registers arrive more than
-# HWS_LEAF_EARLY_LIMIT ps ahead of the mean takes BUFx4 cells at its
-# input, beside it, until it no longer does.
-proc leaf_mean {leaf} {
+# The tree builder feeds some port registers from shallow leaves, and
+# they arrive over 20 ps ahead of the mean arrival, from which their
+# budgets count. Each port register on the free tree that arrives more
+# than HWS_PORT_LEAF_LIMIT ps from the mean moves to the free leaf within
+# HWS_PORT_LEAF_REACH um whose registers arrive nearest the mean, if they
+# arrive nearer it than those of its own leaf and the leaf drives fewer
+# than 32 pins. No cell is added.
+proc pin_arrival {iterm} {
+    set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    expr {[string is double -strict $arrival] ? $arrival : ""}
+}
+
+proc register_mean {net} {
     set sum 0.0
     set count 0
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock] || ![string match SDFH* [$master getName]]} {
             continue
         }
-        if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            continue
-        }
-        set pin [get_pins [$iterm getName]]
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival]} {
+        set arrival [pin_arrival $iterm]
+        if {$arrival ne ""} {
             set sum [expr {$sum + $arrival}]
             incr count
         }
     }
-    return [expr {$count ? $sum / $count : ""}]
+    expr {$count ? $sum / $count : ""}
 }
 
+set dbu [$block getDefUnits]
+set reach [expr {$::env(HWS_PORT_LEAF_REACH) * $dbu}]
+set limit $::env(HWS_PORT_LEAF_LIMIT)
 set core_mean [mean_arrival clk_core]
-set delayed 0
-set stages  0
-foreach leaf [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$leaf getName]]} {
+
+# Free leaves with their place and mean arrival
+set leaf_nets {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
         continue
     }
-    set mean [leaf_mean $leaf]
-    set added 0
-    while {$mean ne "" && $mean < $core_mean - $::env(HWS_LEAF_EARLY_LIMIT) && $added < 4} {
-        lassign [$leaf getLocation] x y
-        set stage [insert_buffer -load_pins [get_pins [$leaf getName]/A] -buffer_cell BUFx4_ASAP7_75t_L \
-                       -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
-                       -buffer_name clk_leaf_delay -net_name clk_leaf_delay]
-        set_dont_touch $stage
-        incr added
-        incr stages
-        estimate_parasitics -placement
-        set mean [leaf_mean $leaf]
+    set net [[$inst findITerm Y] getNet]
+    if {![dict exists $leaves [$net getName]] || ![dict get $leaves [$net getName]]} {
+        continue
     }
-    if {$added} {
-        incr delayed
+    set mean [register_mean $net]
+    if {$mean ne ""} {
+        lassign [$inst getLocation] x y
+        dict set leaf_nets [$net getName] [list $net $x $y $mean]
     }
 }
-puts [format "cts_post: %d early clk_core leaves take %d delay buffers, mean arrival %.1f ps" \
-          $delayed $stages [mean_arrival clk_core]]
+
+set port_patterns {db_* m_axi_* disp_* cmpl_* bist_done bist_fail}
+set inputs  [get_ports -quiet -filter "direction == input"  $port_patterns]
+set outputs [get_ports -quiet -filter "direction == output" $port_patterns]
+set port_registers {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                     [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+        dict set port_registers [$inst getName] $inst
+    }
+}
+
+set moved 0
+dict for {name inst} $port_registers {
+    set iterm [$inst findITerm CLK]
+    set arrival [pin_arrival $iterm]
+    set own [[$iterm getNet] getName]
+    if {$arrival eq "" || abs($arrival - $core_mean) <= $limit || ![dict exists $leaf_nets $own]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set offset [expr {[lindex [dict get $leaf_nets $own] 3] - $core_mean}]
+    set best ""
+    dict for {leaf entry} $leaf_nets {
+        lassign $entry net lx ly mean
+        if {abs($lx - $x) + abs($ly - $y) > $reach || [llength [$net getITerms]] > 32} {
+            continue
+        }
+        if {abs($mean - $core_mean) < abs($offset)} {
+            set offset [expr {$mean - $core_mean}]
+            set best $net
+        }
+    }
+    if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+}
+estimate_parasitics -placement
+puts [format "cts_post: %d port registers moved to leaves nearer the mean arrival of %.1f ps" $moved $core_mean]
 
 # ======================================================================
 # Clock cells at strap feeds
 # ======================================================================
-# The site search assumes a legal placement, and the delay chain above
-# was inserted without legalization.
+# The site search assumes a legal placement, and the clk_ring delay
+# chain was inserted without legalization.
 detailed_placement
 source $::env(PROJECT_ROOT)/flow/clock_cell_place.tcl
 estimate_parasitics -placement
@@ -270,6 +310,68 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ======================================================================
+# Hold buffers by unit
+# ======================================================================
+# A hold buffer counts with the unit of the cell that it pads, found
+# through the chain of hold buffers behind it.
+proc padded_unit {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        if {[llength [$net getBTerms]]} {
+            return port
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getInst]
+                if {![regexp {^hold[0-9]+$} [$next getName]]} {
+                    break
+                }
+            }
+        }
+        if {$next eq ""} {
+            return none
+        }
+        if {![regexp {^hold[0-9]+$} [$next getName]]} {
+            set name [$next getName]
+            set dot [string first . $name]
+            return [expr {$dot < 0 ? "top" : [string range $name 0 [expr {$dot - 1}]]}]
+        }
+        set inst $next
+    }
+    return none
+}
+set hold_units {}
+foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        dict incr hold_units [padded_unit $inst]
+    }
+}
+set channel [open $::env(REPORTS_DIR)/4_cts_hold_buffers.txt w]
+set total 0
+foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $hold_units] {
+    puts $channel [format "%-16s %6d" $unit $count]
+    incr total $count
+}
+puts $channel [format "%-16s %6d" all $total]
+close $channel
+puts "cts_post: $total hold buffers, by unit: $hold_units"
+
+# ======================================================================
+# Hold after repair
+# ======================================================================
+# Repair aims at HOLD_SLACK_MARGIN, and legalization after it may take a
+# little back, so the stage holds the result to HWS_HOLD_FLOOR (ps).
+set hold_worst [worst_slack -min]
+if {$hold_worst < $::env(HWS_HOLD_FLOOR)} {
+    utl::error FLW 953 [format "cts_post: worst hold slack %.2f ps, below %s ps" $hold_worst $::env(HWS_HOLD_FLOOR)]
+}
+puts [format "cts_post: worst hold slack %.2f ps, floor %s ps" $hold_worst $::env(HWS_HOLD_FLOOR)]
 
 hws_check_constrained
 hws_check_supplies

@@ -133,6 +133,22 @@ $(FLOW_STAMPS)/cts.sum: flow-stamps-force | $(PLACED_DEF)
 $(CTS_ODB): $(FLOW_STAMPS)/cts.sum
 	$(ORFS) do-cts
 
+# Clock arrival spread of the tree before routing, from the placement's
+# parasitics with clock wires on M5 as the tree was built. Nothing is
+# built: a missing database fails the target.
+CTS_SKEW_ODB  ?= $(CTS_ODB)
+CTS_SKEW_SPEF := $(FLOW_BUILD)/cts_skew/4_cts_estimate.spef
+
+.PHONY: cts-skew
+cts-skew:
+	@test -r $(CTS_SKEW_ODB) || { echo "FAIL cts_skew  no $(CTS_SKEW_ODB)"; exit 1; }
+	@mkdir -p $(dir $(CTS_SKEW_SPEF))
+	PROJECT_ROOT=$(CURDIR) HWS_ODB=$(CTS_SKEW_ODB) HWS_SPEF=$(CTS_SKEW_SPEF) \
+	    $(call LAYOUT_RUN,flow/estimate_spef.tcl) > $(dir $(CTS_SKEW_SPEF))/estimate.log 2>&1 \
+	    || { tail -20 $(dir $(CTS_SKEW_SPEF))/estimate.log; exit 1; }
+	@$(MAKE) --no-print-directory own-clock-skew SKEW_ODB=$(CTS_SKEW_ODB) SKEW_SPEF=$(CTS_SKEW_SPEF) \
+	    CHECKS_BUILD=$(FLOW_BUILD)/cts_skew
+
 # ======================================================================
 # Routing: global route and its gate, detailed route, filler cells
 # ======================================================================
