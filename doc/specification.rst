@@ -627,6 +627,8 @@ Release 2.0 must fit the chip's slot for the block, which is release 1.0's outli
 At 54% the slot's core holds about 11,460 um\ :sup:`2` of standard cells, only about 8% more than release 1.2's 10,620 um\ :sup:`2`.
 The first synthesis at 1.0 GHz is therefore held to an area budget before placement, and every upsizing, added stage and buffer is paid for within it.
 Release 1.2's outline of 245.16 x 122.58 um is kept while utilization after scan insertion and global placement stays within 54 +- 2%, and otherwise the outline is derived again at 54% inside the slot.
+On the first 1.0 GHz netlist it is 54.4%, so the outline stands.
+Emptying the frozen row count of the flow settings derives the outline again from the netlist's area (439 rows of 4,390 sites and a die of 245.70 x 122.85 um for that netlist), and the floorplan stops if the derived die would not fit the slot.
 Sign-off bounds only the die area, so the floorplan check must also hold the width and the height to the slot.
 
 Every SRAM position is derived in um from the macro sizes, a 10 um pin channel in front of each pin edge and the 2 um halo, as listed below.

@@ -50,9 +50,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # freezes the outline. Release 1.1 froze it at the RTL freeze from the
 # measured 54.2%: 438 rows of 4380 sites make a core of 236.52 x 118.26 um,
 # and margins of 4.32 and 2.16 um a die of 245.16 x 122.58 um (release
-# 1.0: 451 rows of 4510 sites). HWS_WEST_STRIP is the free strip between
-# the west core edge and the kernel descriptor pair and the north pins.
-# The die must fit the chip's slot for the block, release 1.0's outline.
+# 1.0: 451 rows of 4510 sites). Release 2.0 keeps it while utilization
+# after global placement stays within 54 +- 2% (54.4% on the 1.0 GHz
+# netlist). Emptying HWS_CORE_ROWS alone derives the outline again from
+# the netlist's area, and the floorplan stops if that die leaves the
+# chip's slot for the block (release 1.0's outline). HWS_WEST_STRIP is
+# the free strip between the west core edge and the kernel descriptor
+# pair and the north pins.
 export HWS_SLOT_WIDTH       = 252.18
 export HWS_SLOT_HEIGHT      = 126.09
 export HWS_UTILIZATION      = 54

@@ -78,6 +78,14 @@ if {[info exists ::env(HWS_CORE_ROWS)] && $::env(HWS_CORE_ROWS) ne ""} {
 set height    [expr {$rows * $row_height}]
 set width     [expr {$sites * $site_width}]
 
+# The die must fit the chip's slot, whichever way the outline was found.
+set die_width  [expr {2 * $margin_x + $width}]
+set die_height [expr {2 * $margin_y + $height}]
+if {$die_width > $::env(HWS_SLOT_WIDTH) + 1e-6 || $die_height > $::env(HWS_SLOT_HEIGHT) + 1e-6} {
+    utl::error FLW 908 [format "floorplan: die %.3f x %.3f um exceeds the slot of %s x %s um" \
+                            $die_width $die_height $::env(HWS_SLOT_WIDTH) $::env(HWS_SLOT_HEIGHT)]
+}
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
                           [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 \
