@@ -686,6 +686,8 @@ Release 2.0 must fit the chip's slot for the block, which is release 1.0's outli
 At 54% the slot's core holds about 11,460 um\ :sup:`2` of standard cells, only about 8% more than release 1.2's 10,620 um\ :sup:`2`.
 The first synthesis at 1.0 GHz is therefore held to an area budget before placement, and every upsizing, added stage and buffer is paid for within it.
 Release 1.2's outline of 245.16 x 122.58 um is kept while utilization after scan insertion and global placement stays within 54 +- 2%, and otherwise the outline is derived again at 54% inside the slot.
+On the first 1.0 GHz netlist it is 54.4%, so the outline stands.
+Emptying the frozen row count of the flow settings derives the outline again from the netlist's area (439 rows of 4,390 sites and a die of 245.70 x 122.85 um for that netlist), and the floorplan stops if the derived die would not fit the slot.
 Sign-off bounds only the die area, so the floorplan check must also hold the width and the height to the slot.
 
 Every SRAM position is derived in um from the macro sizes, a 10 um pin channel in front of each pin edge and the 2 um halo, as listed below.
@@ -736,8 +738,28 @@ The fences of release 1.1 are listed below, in the order they are laid out.
 
 The other units are placed without fences.
 In release 1.1 the fetcher lies along the north edge under the AXI read pins, the grid walker in front of the kernel descriptor pair, the parser and slot free list west of the occupancy fence between the packet buffers and the grid walker, and the dependency tracker and queue context logic in the east column.
-The doorbell slice settles in the north-west beside the scheduler fence, about 100 um west of its pins, because the scheduler fence takes the north-east; a fence for it was tried and dropped for congestion.
-In release 2.0 the fences follow the data flow as in release 1.2, except that the doorbell slice lies within about 20 um of its north pins, because its inputs keep 522 ps inside the block (Section 4.6).
+In release 1.1 the doorbell slice settled in the north-west beside the scheduler fence, about 100 um west of its pins, because the scheduler fence takes the north-east.
+A fence for the whole unit was tried then and dropped for congestion.
+
+In release 2.0 the fences follow the data flow as in release 1.2, and a fifth fence holds the doorbell slice against its pins, because the ``db_*`` inputs keep 522 ps inside the block (Section 4.6).
+The slice is the skid stage of ``hws_doorbell`` (the ready, valid, queue and index registers and their logic, 21 registers and 63 cells).
+The 64 queue write indices and their clock gates stay outside the fence, since the scheduler reads them and they would not fit within 20 um of the pins at the fence density.
+The table below gives the fence as the floorplan lays it out for the present netlist.
+
+.. table:: Doorbell fence, release 2.0
+
+   ==============  ============================  ===============================  ====================================
+   Fence           Cells                         Box (um, core coordinates)       Rule
+   ==============  ============================  ===============================  ====================================
+   ``doorbell``    doorbell skid stage,          176.8 to 197.3 x 118.3 to 119.3  under the doorbell pins, from their
+                   63 cells                                                       west end to the east column, below
+                                                                                  a 1.08 um strip for the port
+                                                                                  buffers; whole rows for the area,
+                                                                                  two at least
+   ==============  ============================  ===============================  ====================================
+
+Every register and clock gate of the slice, and the far corner of its fence, must lie within 20 um of the nearest ``db_*`` pin, measured along x plus y.
+The floorplan check measures both, and on the present placed layout the farthest register lies 5.2 um from a pin.
 The floorplan picture (``runs/jinju_hws_floorplan.png``) shows the fences and every unit's cells.
 
 The pins lie on three edges, as follows.
@@ -799,7 +821,25 @@ In release 1.1 those paths had over 80 ps of setup slack at SS, which 111 ps les
 Core-domain skew is at most 80 ps, and registers on port paths lie within 30 ps of the mean arrival.
 In release 2.0 the tree is built to these with margin, to a core skew of at most 70 ps and port registers within 25 ps of the mean.
 No delay cells are added after the tree to pull early leaves back.
-Release 1.1 needed them because the tree builder reached leaves beside the south port buffers early where the rows were full, so room for tree buffers is kept beside the port registers, and the SRAM clock pins and the port registers are planned sink groups.
+Release 1.1 needed them because the tree builder reached leaves beside the south port buffers early where the rows were full.
+Release 2.0 plans those sinks instead, as follows.
+
+- The SRAM clock pins form their own group, taken off the tree while it is built and hung on register leaves after it, as described above.
+- Every register on a port path keeps four free sites on each side in detailed placement, so that a leaf buffer (a BUFx4 takes seven) finds room beside it. The clock tree stage sets no padding, so its buffers take those sites.
+- After the tree, a port register on the ungated tree that arrives more than 15 ps from the mean moves to the ungated leaf within 20 um whose registers arrive nearest the mean, if that leaf drives fewer than 32 pins. No cell is added.
+
+Without the last step the tree builder left the port registers up to 25.6 ps ahead of the mean, all of them early, on leaves near the trunk and at the south edge.
+The table below gives the tree on the present placed layout, read at SS with the placement's parasitics and the clock wires on M5, as the tree builder prices them.
+
+.. table:: Clock tree before routing, release 2.0
+
+   ==========================================  ==========  ==========
+   Reading                                     Result      Target
+   ==========================================  ==========  ==========
+   Core skew                                   65.5 ps     70 ps
+   Port registers from the mean arrival        21.3 ps     25 ps
+   Port registers moved to other leaves        42
+   ==========================================  ==========  ==========
 
 Every clock buffer, clock inverter and clock gate, the SRAM clock buffers included, is placed with its centre within 1.0 um of the M2 to M5 via stacks of a VDD strap and of a VSS strap.
 A clock cell takes its current along the M1 and M2 followpins from the nearest via stack, from one side only at a row end or in a pin channel.
@@ -811,8 +851,8 @@ After the tree and the ``clk_ring`` root delay, every clock cell out of reach mo
 That does not matter in functional mode, where the clocks are asynchronous, but in shift and capture the tester drives both clocks on the same edges, and every ring register that feeds a core register would need that much hold padding.
 A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the mean ring arrival to within 15 ps below the mean core arrival (eight buffers in run 07).
 
-The hold repair pads every path to 4 ps above the 8 ps hold uncertainty.
-Hold at FF is repaired with the clock fixed, and the hold buffers are counted by unit.
+The hold repair pads every path to 6 ps above the 8 ps hold uncertainty, and the clock tree stage fails if any path is left below +5 ps, since legalization after the repair takes up to a picosecond back.
+Hold at FF is repaired with the clock fixed, and the stage counts the hold buffers by the unit of the cell that each one pads.
 
 11 Test
 =======

@@ -50,9 +50,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # freezes the outline. Release 1.1 froze it at the RTL freeze from the
 # measured 54.2%: 438 rows of 4380 sites make a core of 236.52 x 118.26 um,
 # and margins of 4.32 and 2.16 um a die of 245.16 x 122.58 um (release
-# 1.0: 451 rows of 4510 sites). HWS_WEST_STRIP is the free strip between
-# the west core edge and the kernel descriptor pair and the north pins.
-# The die must fit the chip's slot for the block, release 1.0's outline.
+# 1.0: 451 rows of 4510 sites). Release 2.0 keeps it while utilization
+# after global placement stays within 54 +- 2% (54.4% on the 1.0 GHz
+# netlist). Emptying HWS_CORE_ROWS alone derives the outline again from
+# the netlist's area, and the floorplan stops if that die leaves the
+# chip's slot for the block (release 1.0's outline). HWS_WEST_STRIP is
+# the free strip between the west core edge and the kernel descriptor
+# pair and the north pins.
 export HWS_SLOT_WIDTH       = 252.18
 export HWS_SLOT_HEIGHT      = 126.09
 export HWS_UTILIZATION      = 54
@@ -79,7 +83,9 @@ export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/pdn_free.tcl
 # The floorplan's fences take most of the core, and the flow's lower
 # bound on density would count only the cells outside them, so the
 # density is set: 0.61, what that bound gave release 1.0. regions.tcl
-# releases the fences' groups before detailed placement.
+# releases the fences' groups before detailed placement, and keeps
+# HWS_PORT_REGISTER_PAD sites free beside each port register for the
+# clock tree's leaf buffers (a BUFx4 takes 7 sites).
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/port_buffers.tcl
@@ -92,16 +98,21 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PLACE_DENSITY                 = 0.61
 export TNS_END_PERCENT               = 100
-export HOLD_SLACK_MARGIN             = 4
+export HWS_PORT_REGISTER_PAD         = 4
+export HOLD_SLACK_MARGIN             = 6
 
 # ======================================================================
 # Clock tree
 # ======================================================================
 # The tree is built without repair. Repair follows in the post hook once
 # the SRAMs hang on the tree, clk_ring has its root delay and the port
-# budgets count from the tree. Hold is padded to 4 ps over the 8 ps of
-# hold uncertainty. The SRAM clocks leave the tree two stages above the
-# register leaves, and clk_ring arrives up to 15 ps ahead of clk_core.
+# budgets count from the tree. Hold is padded to 6 ps over the 8 ps of
+# hold uncertainty, and the stage fails below HWS_HOLD_FLOOR (ps),
+# since legalization after the repair takes up to a picosecond back. The
+# SRAM clocks leave the tree two stages above the register leaves, and
+# clk_ring arrives up to 15 ps ahead of clk_core. No delay cells follow
+# the tree: a port register more than HWS_PORT_LEAF_LIMIT ps from the
+# mean arrival moves to a leaf within HWS_PORT_LEAF_REACH um instead.
 # Every clock cell is centred within HWS_CLOCK_FEED_DISTANCE (um) of the
 # rail via stacks of an M5 VDD and VSS strap, which keeps its own drop in
 # the M1 and M2 rails to 0.16% of the supply (Block specification,
@@ -112,7 +123,9 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export HWS_SRAM_CLOCK_LEVELS   = 3
 export HWS_RING_LATENCY_GAP    = 15
 export HWS_CLOCK_FEED_DISTANCE = 1.0
-export HWS_LEAF_EARLY_LIMIT    = 20
+export HWS_HOLD_FLOOR          = 5
+export HWS_PORT_LEAF_LIMIT     = 15
+export HWS_PORT_LEAF_REACH     = 20
 
 # ======================================================================
 # Routing layers
