@@ -93,8 +93,7 @@ module hws_dep (
     wire         write_even = write_pending & ~write_event[0];
     wire         write_odd  = write_pending &  write_event[0];
 
-    wire [63:0]  read_value  = write_event[0] ? event_odd_rd_data : event_even_rd_data;
-    wire [63:0]  incremented = read_value + 64'd1;
+    wire [63:0]  read_value = write_event[0] ? event_odd_rd_data : event_even_rd_data;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -107,6 +106,61 @@ module hws_dep (
             end
         end
     end
+
+    // -- Increment carries ------------------------------------------------
+
+    // The carry into bit n is the AND of all bits below it, taken from flags
+    // of 4-bit and 16-bit blocks in three levels. The level nets are kept,
+    // because synthesis folds an unkept tree back into a 64-bit chain
+    // wherever its wireless estimate shows slack.
+    (* keep *) wire [14:0]  nibble_ones;
+    (* keep *) wire [2:0]   block_ones;
+    (* keep *) wire [63:0]  carry;
+    wire       [63:0]  incremented;
+
+    genvar nibble;
+    genvar block;
+    genvar position;
+    generate
+        for (nibble = 0; nibble < 15; nibble = nibble + 1) begin : nibble_flag
+            assign nibble_ones[nibble] = &read_value[4*nibble +: 4];
+        end
+
+        for (block = 0; block < 3; block = block + 1) begin : block_flag
+            assign block_ones[block] = &nibble_ones[4*block +: 4];
+        end
+
+        for (position = 0; position < 64; position = position + 1) begin : carry_bit
+            localparam BIT    = position % 4;
+            localparam NIBBLE = (position / 4) % 4;
+            localparam BLOCK  = position / 16;
+
+            (* keep *) wire bits_below;
+            (* keep *) wire nibbles_below;
+            (* keep *) wire blocks_below;
+
+            if (BIT == 0) begin : first_bit
+                assign bits_below = 1'b1;
+            end else begin : later_bit
+                assign bits_below = &read_value[position-BIT +: BIT];
+            end
+
+            if (NIBBLE == 0) begin : first_nibble
+                assign nibbles_below = 1'b1;
+            end else begin : later_nibble
+                assign nibbles_below = &nibble_ones[4*BLOCK +: NIBBLE];
+            end
+
+            if (BLOCK == 0) begin : first_block
+                assign blocks_below = 1'b1;
+            end else begin : later_block
+                assign blocks_below = &block_ones[0 +: BLOCK];
+            end
+
+            assign carry[position]       = bits_below & nibbles_below & blocks_below;
+            assign incremented[position] = read_value[position] ^ carry[position];
+        end
+    endgenerate
 
     // -- Ring access ------------------------------------------------------
 
