@@ -241,7 +241,6 @@ module hws_retire (
     // pick stage
     reg          pick_valid;
     reg  [6:0]   pick_slot;
-    wire [127:0] pick_above;
 
     // increment stage
     reg          inc_stage_valid;
@@ -398,48 +397,183 @@ module hws_retire (
 
     // -- Round-robin pick of a done head ----------------------------------
 
-    wire [127:0] ready       = slot_done & slot_head;
-    wire [127:0] ready_above = ready & pick_above;
+    // The search runs over 16 groups of eight slots: the first done head of
+    // each group, then the first group, above the last pick before all. The
+    // last pick is held as the groups above it, its own group and the slots
+    // above it there. Every OR below takes at most four inputs a level and
+    // the level nets are kept, because synthesis otherwise shares the
+    // prefixes as one chain over all 128 slots.
+    wire [127:0] ready = slot_done & slot_head;
 
-    reg  [127:0] below_ready;
-    reg  [127:0] below_above;
+    reg  [15:0]  pick_group_above;
+    reg  [15:0]  pick_group;
+    reg  [7:1]   pick_member_above;
 
-    // prefix OR: bit n is set when a lower bit is set
-    always @(*) begin : prefix
-        integer step;
-        below_ready = {ready[126:0], 1'b0};
-        below_above = {ready_above[126:0], 1'b0};
-        for (step = 1; step < 128; step = step * 2) begin
-            below_ready = below_ready | (below_ready << step);
-            below_above = below_above | (below_above << step);
+    (* keep *) wire [15:0]  group_ready;
+    (* keep *) wire [15:0]  group_above;
+    wire [111:0] below_ready;
+    wire [111:0] below_above;
+    wire [47:0]  member_ready;
+    wire [47:0]  member_above;
+
+    function automatic or_16 (input [15:0] terms);
+        or_16 = (|terms[3:0] | |terms[7:4]) | (|terms[11:8] | |terms[15:12]);
+    endfunction
+
+    function automatic [2:0] member_number (input [7:1] first);
+        member_number = {first[4] | first[5] | first[6] | first[7],
+                         first[2] | first[3] | first[6] | first[7],
+                         first[1] | first[3] | first[5] | first[7]};
+    endfunction
+
+    genvar group;
+    genvar member;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : group_search
+            wire [7:0]   ready_bits = ready[8*group +: 8];
+            wire [7:0]   above_bits = ready_bits & ({8{pick_group_above[group]}}
+                                                   | ({8{pick_group[group]}} & {pick_member_above, 1'b0}));
+            (* keep *) wire [1:0] ready_half;
+            (* keep *) wire [1:0] above_half;
+            (* keep *) wire [7:1] pick_ready;
+            (* keep *) wire [7:1] pick_above;
+
+            assign ready_half = {|ready_bits[7:4], |ready_bits[3:0]};
+            assign above_half = {|above_bits[7:4], |above_bits[3:0]};
+
+            assign group_ready[group] = |ready_half;
+            assign group_above[group] = |above_half;
+
+            for (member = 1; member < 8; member = member + 1) begin : member_below
+                if (member < 4) begin : low_half
+                    assign below_ready[7*group+member-1] = |ready_bits[0 +: member];
+                    assign below_above[7*group+member-1] = |above_bits[0 +: member];
+                end else if (member == 4) begin : half
+                    assign below_ready[7*group+member-1] = ready_half[0];
+                    assign below_above[7*group+member-1] = above_half[0];
+                end else begin : high_half
+                    assign below_ready[7*group+member-1] = ready_half[0] | |ready_bits[4 +: member-4];
+                    assign below_above[7*group+member-1] = above_half[0] | |above_bits[4 +: member-4];
+                end
+            end
+
+            assign pick_ready = ready_bits[7:1] & ~below_ready[7*group +: 7];
+            assign pick_above = above_bits[7:1] & ~below_above[7*group +: 7];
+
+            assign member_ready[3*group +: 3] = member_number(pick_ready);
+            assign member_above[3*group +: 3] = member_number(pick_above);
         end
-    end
+    endgenerate
 
-    wire         any_above  = |ready_above;
-    wire [127:0] first      = any_above ? (ready_above & ~below_above) : (ready & ~below_ready);
-    wire [127:0] next_above = any_above ? below_above : below_ready;
+    // first group, slots above the last pick before all
+    (* keep *) wire [3:0]   quad_ready;
+    (* keep *) wire [3:0]   quad_above;
+    (* keep *) wire [15:0]  chosen_ready;
+    (* keep *) wire [15:0]  chosen_above;
+    wire [15:0]  groups_ready_below;
+    wire [15:0]  groups_above_below;
+    wire [15:0]  chosen;
+    wire [15:0]  next_group_above;
+    wire [47:0]  chosen_member;
+    wire [111:0] chosen_below;
 
-    reg  [6:0]   first_slot;
-
-    always @(*) begin : encode
-        integer position;
-        first_slot = 7'd0;
-        for (position = 0; position < 128; position = position + 1) begin
-            first_slot = first_slot | (first[position] ? position[6:0] : 7'd0);
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : quad_flag
+            assign quad_ready[group] = |group_ready[4*group +: 4];
+            assign quad_above[group] = |group_above[4*group +: 4];
         end
-    end
+    endgenerate
 
-    // The pick, write-back and write registers load on every edge that
-    // their gate passes, since the gate enable is their only load condition.
-    // A wide bank is split over several gates with one enable, so that no
-    // gate drives more than about 70 registers and the gated branches of the
-    // clock tree stay shallow.
-    wire         pick_load = ~pick_valid & |ready;
-    wire [1:0]   pick_clk;
-    reg  [63:0]  pick_above_low;
-    reg  [63:0]  pick_above_high;
+    wire         any_ready = |quad_ready;
+    wire         any_above = |quad_above;
 
-    assign pick_above = {pick_above_high, pick_above_low};
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : group_pick
+            localparam QUAD   = group / 4;
+            localparam WITHIN = group % 4;
+
+            wire quads_ready;
+            wire quads_above;
+            wire within_ready;
+            wire within_above;
+
+            if (QUAD == 0) begin : first_quad
+                assign quads_ready = 1'b0;
+                assign quads_above = 1'b0;
+            end else begin : later_quad
+                assign quads_ready = |quad_ready[0 +: QUAD];
+                assign quads_above = |quad_above[0 +: QUAD];
+            end
+
+            if (WITHIN == 0) begin : first_group
+                assign within_ready = 1'b0;
+                assign within_above = 1'b0;
+            end else begin : later_group
+                assign within_ready = |group_ready[4*QUAD +: WITHIN];
+                assign within_above = |group_above[4*QUAD +: WITHIN];
+            end
+
+            assign groups_ready_below[group] = quads_ready | within_ready;
+            assign groups_above_below[group] = quads_above | within_above;
+
+            assign chosen_above[group]     = group_above[group] & ~groups_above_below[group];
+            assign chosen_ready[group]     = ~any_above & group_ready[group] & ~groups_ready_below[group];
+            assign next_group_above[group] = any_above ? groups_above_below[group] : groups_ready_below[group];
+
+            assign chosen[group] = chosen_above[group] | chosen_ready[group];
+
+            assign chosen_member[3*group +: 3] = ({3{chosen_above[group]}} & member_above[3*group +: 3])
+                                               | ({3{chosen_ready[group]}} & member_ready[3*group +: 3]);
+            assign chosen_below[7*group +: 7]  = ({7{chosen_above[group]}} & below_above[7*group +: 7])
+                                               | ({7{chosen_ready[group]}} & below_ready[7*group +: 7]);
+        end
+    endgenerate
+
+    // slot number from the group and member indices
+    wire [6:0]   first_slot;
+    wire [7:1]   next_member_above;
+
+    genvar index;
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : group_bit
+            wire [15:0] groups;
+
+            for (group = 0; group < 16; group = group + 1) begin : group_member
+                if ((group >> index) % 2 == 1) begin : set
+                    assign groups[group] = chosen[group];
+                end else begin : clear
+                    assign groups[group] = 1'b0;
+                end
+            end
+
+            assign first_slot[index+3] = or_16(groups);
+        end
+
+        for (index = 0; index < 3; index = index + 1) begin : member_bit
+            wire [15:0] members;
+
+            for (group = 0; group < 16; group = group + 1) begin : member_group
+                assign members[group] = chosen_member[3*group+index];
+            end
+
+            assign first_slot[index] = or_16(members);
+        end
+
+        for (index = 1; index < 8; index = index + 1) begin : above_bit
+            wire [15:0] members;
+
+            for (group = 0; group < 16; group = group + 1) begin : above_group
+                assign members[group] = chosen_below[7*group+index-1];
+            end
+
+            assign next_member_above[index] = or_16(members);
+        end
+    endgenerate
+
+    // The pick registers load on every edge that their gate passes, since
+    // the gate enable is their only load condition.
+    wire         pick_load = ~pick_valid & any_ready;
+    wire         pick_clk;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -448,39 +582,31 @@ module hws_retire (
             if (stage_free) begin
                 pick_valid <= 1'b0;
             end
-        end else if (|ready) begin
+        end else if (any_ready) begin
             pick_valid <= 1'b1;
         end
     end
 
-    generate
-        for (part = 0; part < 2; part = part + 1) begin : pick_gate
-            hws_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (pick_load | ~rst_n),
-                .test_enable (scan_en),
-                .gated_clk   (pick_clk[part])
-            );
-        end
-    endgenerate
+    hws_clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (pick_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clk)
+    );
 
-    always @(posedge pick_clk[0]) begin
+    always @(posedge pick_clk) begin
         if (!rst_n) begin
-            pick_above_low <= 64'd0;
+            pick_group_above  <= 16'd0;
+            pick_group        <= 16'd0;
+            pick_member_above <= 7'd0;
         end else begin
-            pick_above_low <= next_above[63:0];
+            pick_group_above  <= next_group_above;
+            pick_group        <= chosen;
+            pick_member_above <= next_member_above;
         end
     end
 
-    always @(posedge pick_clk[1]) begin
-        if (!rst_n) begin
-            pick_above_high <= 64'd0;
-        end else begin
-            pick_above_high <= next_above[127:64];
-        end
-    end
-
-    always @(posedge pick_clk[1]) begin
+    always @(posedge pick_clk) begin
         pick_slot <= first_slot;
     end
 
