@@ -165,18 +165,70 @@ module hws_retire (
     wire [18:0]  count_before = e1_forward ? e2_count
                               : e1_fresh   ? 19'd0
                               :              cnt_rd_data[18:0];
-    wire [18:0]  count_after  = count_before + 19'd1;
 
-    // Done is compared against total - 1 for each count source, and the
-    // source is picked last, to keep the adder off the path into the pop.
-    wire [18:0]  total           = rec_rd_data[18:0];
-    wire [18:0]  total_minus_one = total - 19'd1;
-    wire         done_forward    = (e2_count == total_minus_one);
-    wire         done_fresh      = (total == 19'd1);
-    wire         done_memory     = (cnt_rd_data[18:0] == total_minus_one);
-    wire         kernel_done     = e1_valid & (e1_forward ? done_forward
-                                             : e1_fresh   ? done_fresh
-                                             :              done_memory);
+    // count increment, carries from kept 4-bit flags
+    (* keep *) wire [3:0]   count_nibbles;
+    (* keep *) wire [18:0]  count_carry;
+    wire       [19:0]  count_padded = {1'b0, count_before};
+    wire       [18:0]  count_after;
+
+    assign count_nibbles = {&count_before[15:12], &count_before[11:8], &count_before[7:4], &count_before[3:0]};
+
+    genvar place;
+    generate
+        for (place = 0; place < 19; place = place + 1) begin : count_bit
+            localparam       NIBBLE      = place / 4;
+            localparam [3:0] BIT_MASK    = (1 << (place % 4)) - 1;
+            localparam [3:0] NIBBLE_MASK = (1 << NIBBLE) - 1;
+
+            assign count_carry[place] = &(count_padded[4*NIBBLE +: 4] | ~BIT_MASK)
+                                      & &(count_nibbles | ~NIBBLE_MASK);
+            assign count_after[place] = count_before[place] ^ count_carry[place];
+        end
+    endgenerate
+
+    // Done is tested as count + 1 == total for each count source without a
+    // carry, and the source is picked last, to keep adders off the path
+    // into the pop. The sum matches exactly when count ^ total is a run of
+    // ones from bit 0 and count is set below the run's top bit and clear at
+    // it, the top bit of the word aside for the wrap.
+    function automatic [36:0] plus_one_terms (input [18:0] count, input [18:0] total);
+        integer index;
+        reg [18:0] flips;
+        begin
+            flips             = count ^ total;
+            plus_one_terms[0] = flips[0];
+            for (index = 1; index < 19; index = index + 1) begin
+                plus_one_terms[index] = ~flips[index] | flips[index-1];
+            end
+            for (index = 0; index < 18; index = index + 1) begin
+                plus_one_terms[19+index] = ~flips[index] | (count[index] ~^ flips[index+1]);
+            end
+        end
+    endfunction
+
+    wire [18:0]  total          = rec_rd_data[18:0];
+    wire [36:0]  forward_terms  = plus_one_terms(e2_count, total);
+    wire [36:0]  memory_terms   = plus_one_terms(cnt_rd_data[18:0], total);
+
+    (* keep *) wire [9:0]   forward_quads;
+    (* keep *) wire [9:0]   memory_quads;
+
+    generate
+        for (place = 0; place < 10; place = place + 1) begin : done_quad
+            localparam WIDTH = (place == 9) ? 1 : 4;
+
+            assign forward_quads[place] = &forward_terms[4*place +: WIDTH];
+            assign memory_quads[place]  = &memory_terms[4*place +: WIDTH];
+        end
+    endgenerate
+
+    wire         done_forward = &forward_quads;
+    wire         done_fresh   = (total == 19'd1);
+    wire         done_memory  = &memory_quads;
+    wire         kernel_done  = e1_valid & (e1_forward ? done_forward
+                                          : e1_fresh   ? done_fresh
+                                          :              done_memory);
 
     assign cnt_wr_en   = e1_valid;
     assign cnt_wr_addr = e1_slot;
@@ -263,13 +315,15 @@ module hws_retire (
     wire         fast_move = ~pick_valid & stage_free & kernel_done & slot_head[e1_slot];
     wire         pop       = pick_move | fast_move;
 
-    wire         append_linked = tail_valid[append_queue]
-                               & ~(pop & pop_tail & (pop_queue == append_queue));
-
     // The tail that an append links behind is looked up a cycle ahead, with
     // the append in progress forwarded, so that the gates of the slot table
-    // take their enable from registers.
+    // take their enable from registers. Whether the queue has a tail is
+    // looked up the same way, and a pop in that cycle that emptied the queue
+    // is applied after the edge from inc_stage_queue, which the pop loaded.
     reg  [6:0]   append_after;
+    reg          append_same;
+    reg          append_seen;
+    reg          pop_emptied;
 
     always @(posedge clk) begin
         if (append_valid && append_queue == entry_queue) begin
@@ -278,6 +332,23 @@ module hws_retire (
             append_after <= tail_slot[7*entry_queue +: 7];
         end
     end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            append_same <= 1'b0;
+            append_seen <= 1'b0;
+            pop_emptied <= 1'b0;
+        end else begin
+            append_same <= append_valid & (append_queue == entry_queue);
+            append_seen <= tail_valid[entry_queue];
+            pop_emptied <= pop & pop_tail;
+        end
+    end
+
+    wire         append_has_tail = append_same
+                                 | (append_seen & ~(pop_emptied & (inc_stage_queue == append_queue)));
+    wire         append_linked   = append_has_tail
+                                 & ~(pop & pop_tail & (pop_queue == append_queue));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -311,7 +382,7 @@ module hws_retire (
                 slot_done[append_slot]   <= append_done;
                 slot_tail[append_slot]   <= 1'b1;
                 tail_valid[append_queue] <= 1'b1;
-                if (tail_valid[append_queue]) begin
+                if (append_has_tail) begin
                     slot_tail[append_after] <= 1'b0;
                 end
                 if (!append_linked) begin
@@ -334,7 +405,7 @@ module hws_retire (
             localparam [6:0] NUMBER = slot;
 
             wire         fill_enable = append_valid & (append_slot == NUMBER);
-            wire         link_enable = append_valid & tail_valid[append_queue] & (append_after == NUMBER);
+            wire         link_enable = append_valid & append_has_tail & (append_after == NUMBER);
             wire         fill_clk;
             wire         link_clk;
             reg  [6:0]   table_next;
@@ -474,8 +545,8 @@ module hws_retire (
     wire [15:0]  groups_above_below;
     wire [15:0]  chosen;
     wire [15:0]  next_group_above;
-    wire [47:0]  chosen_member;
-    wire [111:0] chosen_below;
+    wire [223:0] ready_fields;
+    wire [223:0] above_fields;
 
     generate
         for (group = 0; group < 4; group = group + 1) begin : quad_flag
@@ -489,8 +560,9 @@ module hws_retire (
 
     generate
         for (group = 0; group < 16; group = group + 1) begin : group_pick
-            localparam QUAD   = group / 4;
-            localparam WITHIN = group % 4;
+            localparam       QUAD   = group / 4;
+            localparam       WITHIN = group % 4;
+            localparam [3:0] NUMBER = group;
 
             wire quads_ready;
             wire quads_above;
@@ -517,58 +589,42 @@ module hws_retire (
             assign groups_above_below[group] = quads_above | within_above;
 
             assign chosen_above[group]     = group_above[group] & ~groups_above_below[group];
-            assign chosen_ready[group]     = ~any_above & group_ready[group] & ~groups_ready_below[group];
+            assign chosen_ready[group]     = group_ready[group] & ~groups_ready_below[group];
             assign next_group_above[group] = any_above ? groups_above_below[group] : groups_ready_below[group];
 
-            assign chosen[group] = chosen_above[group] | chosen_ready[group];
-
-            assign chosen_member[3*group +: 3] = ({3{chosen_above[group]}} & member_above[3*group +: 3])
-                                               | ({3{chosen_ready[group]}} & member_ready[3*group +: 3]);
-            assign chosen_below[7*group +: 7]  = ({7{chosen_above[group]}} & below_above[7*group +: 7])
-                                               | ({7{chosen_ready[group]}} & below_ready[7*group +: 7]);
+            assign ready_fields[14*group +: 14] = {14{chosen_ready[group]}}
+                                                & {below_ready[7*group +: 7], NUMBER, member_ready[3*group +: 3]};
+            assign above_fields[14*group +: 14] = {14{chosen_above[group]}}
+                                                & {below_above[7*group +: 7], NUMBER, member_above[3*group +: 3]};
         end
     endgenerate
 
-    // slot number from the group and member indices
+    assign chosen = any_above ? chosen_above : chosen_ready;
+
+    // slot number from the group and member indices, from both searches
+    // apart and chosen last, so that any_above only drives the selects
+    wire [13:0]  ready_pick;
+    wire [13:0]  above_pick;
     wire [6:0]   first_slot;
     wire [7:1]   next_member_above;
 
     genvar index;
     generate
-        for (index = 0; index < 4; index = index + 1) begin : group_bit
-            wire [15:0] groups;
+        for (index = 0; index < 14; index = index + 1) begin : pick_field
+            wire [15:0] ready_column;
+            wire [15:0] above_column;
 
-            for (group = 0; group < 16; group = group + 1) begin : group_member
-                if ((group >> index) % 2 == 1) begin : set
-                    assign groups[group] = chosen[group];
-                end else begin : clear
-                    assign groups[group] = 1'b0;
-                end
+            for (group = 0; group < 16; group = group + 1) begin : field_group
+                assign ready_column[group] = ready_fields[14*group+index];
+                assign above_column[group] = above_fields[14*group+index];
             end
 
-            assign first_slot[index+3] = or_16(groups);
-        end
-
-        for (index = 0; index < 3; index = index + 1) begin : member_bit
-            wire [15:0] members;
-
-            for (group = 0; group < 16; group = group + 1) begin : member_group
-                assign members[group] = chosen_member[3*group+index];
-            end
-
-            assign first_slot[index] = or_16(members);
-        end
-
-        for (index = 1; index < 8; index = index + 1) begin : above_bit
-            wire [15:0] members;
-
-            for (group = 0; group < 16; group = group + 1) begin : above_group
-                assign members[group] = chosen_below[7*group+index-1];
-            end
-
-            assign next_member_above[index] = or_16(members);
+            assign ready_pick[index] = or_16(ready_column);
+            assign above_pick[index] = or_16(above_column);
         end
     endgenerate
+
+    assign {next_member_above, first_slot} = any_above ? above_pick : ready_pick;
 
     // The pick registers load on every edge that their gate passes, since
     // the gate enable is their only load condition.
