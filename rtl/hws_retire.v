@@ -165,18 +165,70 @@ module hws_retire (
     wire [18:0]  count_before = e1_forward ? e2_count
                               : e1_fresh   ? 19'd0
                               :              cnt_rd_data[18:0];
-    wire [18:0]  count_after  = count_before + 19'd1;
 
-    // Done is compared against total - 1 for each count source, and the
-    // source is picked last, to keep the adder off the path into the pop.
-    wire [18:0]  total           = rec_rd_data[18:0];
-    wire [18:0]  total_minus_one = total - 19'd1;
-    wire         done_forward    = (e2_count == total_minus_one);
-    wire         done_fresh      = (total == 19'd1);
-    wire         done_memory     = (cnt_rd_data[18:0] == total_minus_one);
-    wire         kernel_done     = e1_valid & (e1_forward ? done_forward
-                                             : e1_fresh   ? done_fresh
-                                             :              done_memory);
+    // count increment, carries from kept 4-bit flags
+    (* keep *) wire [3:0]   count_nibbles;
+    (* keep *) wire [18:0]  count_carry;
+    wire       [19:0]  count_padded = {1'b0, count_before};
+    wire       [18:0]  count_after;
+
+    assign count_nibbles = {&count_before[15:12], &count_before[11:8], &count_before[7:4], &count_before[3:0]};
+
+    genvar place;
+    generate
+        for (place = 0; place < 19; place = place + 1) begin : count_bit
+            localparam       NIBBLE      = place / 4;
+            localparam [3:0] BIT_MASK    = (1 << (place % 4)) - 1;
+            localparam [3:0] NIBBLE_MASK = (1 << NIBBLE) - 1;
+
+            assign count_carry[place] = &(count_padded[4*NIBBLE +: 4] | ~BIT_MASK)
+                                      & &(count_nibbles | ~NIBBLE_MASK);
+            assign count_after[place] = count_before[place] ^ count_carry[place];
+        end
+    endgenerate
+
+    // Done is tested as count + 1 == total for each count source without a
+    // carry, and the source is picked last, to keep adders off the path
+    // into the pop. The sum matches exactly when count ^ total is a run of
+    // ones from bit 0 and count is set below the run's top bit and clear at
+    // it, the top bit of the word aside for the wrap.
+    function automatic [36:0] plus_one_terms (input [18:0] count, input [18:0] total);
+        integer index;
+        reg [18:0] flips;
+        begin
+            flips             = count ^ total;
+            plus_one_terms[0] = flips[0];
+            for (index = 1; index < 19; index = index + 1) begin
+                plus_one_terms[index] = ~flips[index] | flips[index-1];
+            end
+            for (index = 0; index < 18; index = index + 1) begin
+                plus_one_terms[19+index] = ~flips[index] | (count[index] ~^ flips[index+1]);
+            end
+        end
+    endfunction
+
+    wire [18:0]  total          = rec_rd_data[18:0];
+    wire [36:0]  forward_terms  = plus_one_terms(e2_count, total);
+    wire [36:0]  memory_terms   = plus_one_terms(cnt_rd_data[18:0], total);
+
+    (* keep *) wire [9:0]   forward_quads;
+    (* keep *) wire [9:0]   memory_quads;
+
+    generate
+        for (place = 0; place < 10; place = place + 1) begin : done_quad
+            localparam WIDTH = (place == 9) ? 1 : 4;
+
+            assign forward_quads[place] = &forward_terms[4*place +: WIDTH];
+            assign memory_quads[place]  = &memory_terms[4*place +: WIDTH];
+        end
+    endgenerate
+
+    wire         done_forward = &forward_quads;
+    wire         done_fresh   = (total == 19'd1);
+    wire         done_memory  = &memory_quads;
+    wire         kernel_done  = e1_valid & (e1_forward ? done_forward
+                                          : e1_fresh   ? done_fresh
+                                          :              done_memory);
 
     assign cnt_wr_en   = e1_valid;
     assign cnt_wr_addr = e1_slot;
@@ -241,7 +293,6 @@ module hws_retire (
     // pick stage
     reg          pick_valid;
     reg  [6:0]   pick_slot;
-    wire [127:0] pick_above;
 
     // increment stage
     reg          inc_stage_valid;
@@ -264,13 +315,15 @@ module hws_retire (
     wire         fast_move = ~pick_valid & stage_free & kernel_done & slot_head[e1_slot];
     wire         pop       = pick_move | fast_move;
 
-    wire         append_linked = tail_valid[append_queue]
-                               & ~(pop & pop_tail & (pop_queue == append_queue));
-
     // The tail that an append links behind is looked up a cycle ahead, with
     // the append in progress forwarded, so that the gates of the slot table
-    // take their enable from registers.
+    // take their enable from registers. Whether the queue has a tail is
+    // looked up the same way, and a pop in that cycle that emptied the queue
+    // is applied after the edge from inc_stage_queue, which the pop loaded.
     reg  [6:0]   append_after;
+    reg          append_same;
+    reg          append_seen;
+    reg          pop_emptied;
 
     always @(posedge clk) begin
         if (append_valid && append_queue == entry_queue) begin
@@ -279,6 +332,23 @@ module hws_retire (
             append_after <= tail_slot[7*entry_queue +: 7];
         end
     end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            append_same <= 1'b0;
+            append_seen <= 1'b0;
+            pop_emptied <= 1'b0;
+        end else begin
+            append_same <= append_valid & (append_queue == entry_queue);
+            append_seen <= tail_valid[entry_queue];
+            pop_emptied <= pop & pop_tail;
+        end
+    end
+
+    wire         append_has_tail = append_same
+                                 | (append_seen & ~(pop_emptied & (inc_stage_queue == append_queue)));
+    wire         append_linked   = append_has_tail
+                                 & ~(pop & pop_tail & (pop_queue == append_queue));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -312,7 +382,7 @@ module hws_retire (
                 slot_done[append_slot]   <= append_done;
                 slot_tail[append_slot]   <= 1'b1;
                 tail_valid[append_queue] <= 1'b1;
-                if (tail_valid[append_queue]) begin
+                if (append_has_tail) begin
                     slot_tail[append_after] <= 1'b0;
                 end
                 if (!append_linked) begin
@@ -335,7 +405,7 @@ module hws_retire (
             localparam [6:0] NUMBER = slot;
 
             wire         fill_enable = append_valid & (append_slot == NUMBER);
-            wire         link_enable = append_valid & tail_valid[append_queue] & (append_after == NUMBER);
+            wire         link_enable = append_valid & append_has_tail & (append_after == NUMBER);
             wire         fill_clk;
             wire         link_clk;
             reg  [6:0]   table_next;
@@ -398,48 +468,168 @@ module hws_retire (
 
     // -- Round-robin pick of a done head ----------------------------------
 
-    wire [127:0] ready       = slot_done & slot_head;
-    wire [127:0] ready_above = ready & pick_above;
+    // The search runs over 16 groups of eight slots: the first done head of
+    // each group, then the first group, above the last pick before all. The
+    // last pick is held as the groups above it, its own group and the slots
+    // above it there. Every OR below takes at most four inputs a level and
+    // the level nets are kept, because synthesis otherwise shares the
+    // prefixes as one chain over all 128 slots.
+    wire [127:0] ready = slot_done & slot_head;
 
-    reg  [127:0] below_ready;
-    reg  [127:0] below_above;
+    reg  [15:0]  pick_group_above;
+    reg  [15:0]  pick_group;
+    reg  [7:1]   pick_member_above;
 
-    // prefix OR: bit n is set when a lower bit is set
-    always @(*) begin : prefix
-        integer step;
-        below_ready = {ready[126:0], 1'b0};
-        below_above = {ready_above[126:0], 1'b0};
-        for (step = 1; step < 128; step = step * 2) begin
-            below_ready = below_ready | (below_ready << step);
-            below_above = below_above | (below_above << step);
+    (* keep *) wire [15:0]  group_ready;
+    (* keep *) wire [15:0]  group_above;
+    wire [111:0] below_ready;
+    wire [111:0] below_above;
+    wire [47:0]  member_ready;
+    wire [47:0]  member_above;
+
+    function automatic or_16 (input [15:0] terms);
+        or_16 = (|terms[3:0] | |terms[7:4]) | (|terms[11:8] | |terms[15:12]);
+    endfunction
+
+    function automatic [2:0] member_number (input [7:1] first);
+        member_number = {first[4] | first[5] | first[6] | first[7],
+                         first[2] | first[3] | first[6] | first[7],
+                         first[1] | first[3] | first[5] | first[7]};
+    endfunction
+
+    genvar group;
+    genvar member;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : group_search
+            wire [7:0]   ready_bits = ready[8*group +: 8];
+            wire [7:0]   above_bits = ready_bits & ({8{pick_group_above[group]}}
+                                                   | ({8{pick_group[group]}} & {pick_member_above, 1'b0}));
+            (* keep *) wire [1:0] ready_half;
+            (* keep *) wire [1:0] above_half;
+            (* keep *) wire [7:1] pick_ready;
+            (* keep *) wire [7:1] pick_above;
+
+            assign ready_half = {|ready_bits[7:4], |ready_bits[3:0]};
+            assign above_half = {|above_bits[7:4], |above_bits[3:0]};
+
+            assign group_ready[group] = |ready_half;
+            assign group_above[group] = |above_half;
+
+            for (member = 1; member < 8; member = member + 1) begin : member_below
+                if (member < 4) begin : low_half
+                    assign below_ready[7*group+member-1] = |ready_bits[0 +: member];
+                    assign below_above[7*group+member-1] = |above_bits[0 +: member];
+                end else if (member == 4) begin : half
+                    assign below_ready[7*group+member-1] = ready_half[0];
+                    assign below_above[7*group+member-1] = above_half[0];
+                end else begin : high_half
+                    assign below_ready[7*group+member-1] = ready_half[0] | |ready_bits[4 +: member-4];
+                    assign below_above[7*group+member-1] = above_half[0] | |above_bits[4 +: member-4];
+                end
+            end
+
+            assign pick_ready = ready_bits[7:1] & ~below_ready[7*group +: 7];
+            assign pick_above = above_bits[7:1] & ~below_above[7*group +: 7];
+
+            assign member_ready[3*group +: 3] = member_number(pick_ready);
+            assign member_above[3*group +: 3] = member_number(pick_above);
         end
-    end
+    endgenerate
 
-    wire         any_above  = |ready_above;
-    wire [127:0] first      = any_above ? (ready_above & ~below_above) : (ready & ~below_ready);
-    wire [127:0] next_above = any_above ? below_above : below_ready;
+    // first group, slots above the last pick before all
+    (* keep *) wire [3:0]   quad_ready;
+    (* keep *) wire [3:0]   quad_above;
+    (* keep *) wire [15:0]  chosen_ready;
+    (* keep *) wire [15:0]  chosen_above;
+    wire [15:0]  groups_ready_below;
+    wire [15:0]  groups_above_below;
+    wire [15:0]  chosen;
+    wire [15:0]  next_group_above;
+    wire [223:0] ready_fields;
+    wire [223:0] above_fields;
 
-    reg  [6:0]   first_slot;
-
-    always @(*) begin : encode
-        integer position;
-        first_slot = 7'd0;
-        for (position = 0; position < 128; position = position + 1) begin
-            first_slot = first_slot | (first[position] ? position[6:0] : 7'd0);
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : quad_flag
+            assign quad_ready[group] = |group_ready[4*group +: 4];
+            assign quad_above[group] = |group_above[4*group +: 4];
         end
-    end
+    endgenerate
 
-    // The pick, write-back and write registers load on every edge that
-    // their gate passes, since the gate enable is their only load condition.
-    // A wide bank is split over several gates with one enable, so that no
-    // gate drives more than about 70 registers and the gated branches of the
-    // clock tree stay shallow.
-    wire         pick_load = ~pick_valid & |ready;
-    wire [1:0]   pick_clk;
-    reg  [63:0]  pick_above_low;
-    reg  [63:0]  pick_above_high;
+    wire         any_ready = |quad_ready;
+    wire         any_above = |quad_above;
 
-    assign pick_above = {pick_above_high, pick_above_low};
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : group_pick
+            localparam       QUAD   = group / 4;
+            localparam       WITHIN = group % 4;
+            localparam [3:0] NUMBER = group;
+
+            wire quads_ready;
+            wire quads_above;
+            wire within_ready;
+            wire within_above;
+
+            if (QUAD == 0) begin : first_quad
+                assign quads_ready = 1'b0;
+                assign quads_above = 1'b0;
+            end else begin : later_quad
+                assign quads_ready = |quad_ready[0 +: QUAD];
+                assign quads_above = |quad_above[0 +: QUAD];
+            end
+
+            if (WITHIN == 0) begin : first_group
+                assign within_ready = 1'b0;
+                assign within_above = 1'b0;
+            end else begin : later_group
+                assign within_ready = |group_ready[4*QUAD +: WITHIN];
+                assign within_above = |group_above[4*QUAD +: WITHIN];
+            end
+
+            assign groups_ready_below[group] = quads_ready | within_ready;
+            assign groups_above_below[group] = quads_above | within_above;
+
+            assign chosen_above[group]     = group_above[group] & ~groups_above_below[group];
+            assign chosen_ready[group]     = group_ready[group] & ~groups_ready_below[group];
+            assign next_group_above[group] = any_above ? groups_above_below[group] : groups_ready_below[group];
+
+            assign ready_fields[14*group +: 14] = {14{chosen_ready[group]}}
+                                                & {below_ready[7*group +: 7], NUMBER, member_ready[3*group +: 3]};
+            assign above_fields[14*group +: 14] = {14{chosen_above[group]}}
+                                                & {below_above[7*group +: 7], NUMBER, member_above[3*group +: 3]};
+        end
+    endgenerate
+
+    assign chosen = any_above ? chosen_above : chosen_ready;
+
+    // slot number from the group and member indices, from both searches
+    // apart and chosen last, so that any_above only drives the selects
+    wire [13:0]  ready_pick;
+    wire [13:0]  above_pick;
+    wire [6:0]   first_slot;
+    wire [7:1]   next_member_above;
+
+    genvar index;
+    generate
+        for (index = 0; index < 14; index = index + 1) begin : pick_field
+            wire [15:0] ready_column;
+            wire [15:0] above_column;
+
+            for (group = 0; group < 16; group = group + 1) begin : field_group
+                assign ready_column[group] = ready_fields[14*group+index];
+                assign above_column[group] = above_fields[14*group+index];
+            end
+
+            assign ready_pick[index] = or_16(ready_column);
+            assign above_pick[index] = or_16(above_column);
+        end
+    endgenerate
+
+    assign {next_member_above, first_slot} = any_above ? above_pick : ready_pick;
+
+    // The pick registers load on every edge that their gate passes, since
+    // the gate enable is their only load condition.
+    wire         pick_load = ~pick_valid & any_ready;
+    wire         pick_clk;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -448,39 +638,31 @@ module hws_retire (
             if (stage_free) begin
                 pick_valid <= 1'b0;
             end
-        end else if (|ready) begin
+        end else if (any_ready) begin
             pick_valid <= 1'b1;
         end
     end
 
-    generate
-        for (part = 0; part < 2; part = part + 1) begin : pick_gate
-            hws_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (pick_load | ~rst_n),
-                .test_enable (scan_en),
-                .gated_clk   (pick_clk[part])
-            );
-        end
-    endgenerate
+    hws_clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (pick_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clk)
+    );
 
-    always @(posedge pick_clk[0]) begin
+    always @(posedge pick_clk) begin
         if (!rst_n) begin
-            pick_above_low <= 64'd0;
+            pick_group_above  <= 16'd0;
+            pick_group        <= 16'd0;
+            pick_member_above <= 7'd0;
         end else begin
-            pick_above_low <= next_above[63:0];
+            pick_group_above  <= next_group_above;
+            pick_group        <= chosen;
+            pick_member_above <= next_member_above;
         end
     end
 
-    always @(posedge pick_clk[1]) begin
-        if (!rst_n) begin
-            pick_above_high <= 64'd0;
-        end else begin
-            pick_above_high <= next_above[127:64];
-        end
-    end
-
-    always @(posedge pick_clk[1]) begin
+    always @(posedge pick_clk) begin
         pick_slot <= first_slot;
     end
 
