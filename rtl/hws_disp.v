@@ -5,6 +5,7 @@
 module hws_disp (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          edge_rst_n,
 
     // pick
     input  wire          dispatch,
@@ -77,7 +78,7 @@ module hws_disp (
         end
     end
 
-    assign disp_valid = valid_reg & rst_n;
+    assign disp_valid = valid_reg & edge_rst_n;
     assign disp_core  = core_reg;
     assign disp_desc  = desc_reg;
 

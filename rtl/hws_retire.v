@@ -5,6 +5,8 @@
 module hws_retire (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          cmpl_rst_n,
+    input  wire          axi_rst_n,
     input  wire          scan_en,
 
     // completions from the cores
@@ -107,7 +109,7 @@ module hws_retire (
     reg  [6:0]   e0_slot;
     reg  [6:0]   e0_core;
 
-    assign cmpl_ready = cmpl_open & rst_n;
+    assign cmpl_ready = cmpl_open & cmpl_rst_n;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -849,14 +851,14 @@ module hws_retire (
 
     reg          b_open;
 
-    assign m_axi_awvalid = aw_pending & rst_n;
+    assign m_axi_awvalid = aw_pending & axi_rst_n;
     assign m_axi_awlen   = 8'd0;
     assign m_axi_awsize  = 3'd3;
     assign m_axi_awburst = 2'd1;
     assign m_axi_awid    = 4'd0;
-    assign m_axi_wvalid  = w_pending & rst_n;
+    assign m_axi_wvalid  = w_pending & axi_rst_n;
     assign m_axi_wlast   = 1'b1;
-    assign m_axi_bready  = b_open & rst_n;
+    assign m_axi_bready  = b_open & axi_rst_n;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -718,6 +718,8 @@ module jinju_hws #(
     hws_retire u_retire (
         .clk                (clk_core),
         .rst_n              (rst_core_sync_n),
+        .cmpl_rst_n         (rst_south_cmpl_n),
+        .axi_rst_n          (rst_north_axi_n),
         .scan_en            (scan_en),
         .cmpl_valid         (cmpl_valid),
         .cmpl_ready         (cmpl_ready),
@@ -855,6 +857,7 @@ module jinju_hws #(
     hws_disp u_disp (
         .clk               (clk_core),
         .rst_n             (rst_core_sync_n),
+        .edge_rst_n        (rst_south_disp_n),
         .dispatch          (dispatch),
         .dispatch_core     (dispatch_core),
         .credit_available  (credit_available),

@@ -65,6 +65,7 @@ module hws_fetch_tb;
     hws_fetch fetch (
         .clk            (clk),
         .rst_n          (rst_n),
+        .edge_rst_n     (rst_n),
         .fetch_valid    (fetch_valid),
         .fetch_ready    (fetch_ready),
         .fetch_queue    (fetch_queue),

@@ -156,6 +156,7 @@ module hws_grid_tb;
     hws_disp disp (
         .clk               (clk),
         .rst_n             (rst_n),
+        .edge_rst_n        (rst_n),
         .dispatch          (dispatch),
         .dispatch_core     (dispatch_core),
         .credit_available  (credit_available),

@@ -114,6 +114,8 @@ module hws_retire_tb;
     hws_retire retire (
         .clk                (clk),
         .rst_n              (rst_n),
+        .cmpl_rst_n         (rst_n),
+        .axi_rst_n          (rst_n),
         .scan_en            (scan_en),
         .cmpl_valid         (cmpl_valid),
         .cmpl_ready         (cmpl_ready),
