@@ -97,7 +97,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum
 # Placement: chains, pins, global placement, repair, legalization
 # ======================================================================
 PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/pins.tcl flow/place_checks.tcl \
-                flow/checks.tcl flow/regions.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl
+                flow/checks.tcl flow/regions.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/edge_reset_place.tcl \
+                flow/write_def.tcl
 
 place: $(PLACED_DEF)
 

@@ -48,3 +48,8 @@ foreach bterm [$block getBTerms] {
     incr kept
 }
 puts "port_buffers: $kept port buffers kept, $added of them added here"
+
+# ======================================================================
+# Port-edge reset flops
+# ======================================================================
+source $::env(PROJECT_ROOT)/flow/edge_reset_place.tcl
