@@ -626,8 +626,11 @@ module hws_retire (
 
     assign {next_member_above, first_slot} = any_above ? above_pick : ready_pick;
 
-    // The pick registers load on every edge that their gate passes, since
-    // the gate enable is their only load condition.
+    // The pick, write-back and write registers load on every edge that
+    // their gate passes, since the gate enable is their only load condition.
+    // A wide bank is split over several gates with one enable, so that no
+    // gate drives more than about 70 registers and the gated branches of the
+    // clock tree stay shallow. The pick's 46 registers take one gate.
     wire         pick_load = ~pick_valid & any_ready;
     wire         pick_clk;
 
