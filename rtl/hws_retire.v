@@ -336,13 +336,15 @@ module hws_retire (
     always @(posedge clk) begin
         if (!rst_n) begin
             append_same <= 1'b0;
-            append_seen <= 1'b0;
             pop_emptied <= 1'b0;
         end else begin
             append_same <= append_valid & (append_queue == entry_queue);
-            append_seen <= tail_valid[entry_queue];
             pop_emptied <= pop & pop_tail;
         end
+    end
+
+    always @(posedge clk) begin
+        append_seen <= tail_valid[entry_queue];
     end
 
     wire         append_has_tail = append_same
