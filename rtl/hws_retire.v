@@ -338,13 +338,15 @@ module hws_retire (
     always @(posedge clk) begin
         if (!rst_n) begin
             append_same <= 1'b0;
-            append_seen <= 1'b0;
             pop_emptied <= 1'b0;
         end else begin
             append_same <= append_valid & (append_queue == entry_queue);
-            append_seen <= tail_valid[entry_queue];
             pop_emptied <= pop & pop_tail;
         end
+    end
+
+    always @(posedge clk) begin
+        append_seen <= tail_valid[entry_queue];
     end
 
     wire         append_has_tail = append_same
@@ -628,8 +630,11 @@ module hws_retire (
 
     assign {next_member_above, first_slot} = any_above ? above_pick : ready_pick;
 
-    // The pick registers load on every edge that their gate passes, since
-    // the gate enable is their only load condition.
+    // The pick, write-back and write registers load on every edge that
+    // their gate passes, since the gate enable is their only load condition.
+    // A wide bank is split over several gates with one enable, so that no
+    // gate drives more than about 70 registers and the gated branches of the
+    // clock tree stay shallow. The pick's 46 registers take one gate.
     wire         pick_load = ~pick_valid & any_ready;
     wire         pick_clk;
 
