@@ -197,10 +197,16 @@ foreach pair $pairs {
     if {$chain_f == $chain_s && $domain_f == $domain_s && $index_s == $index_f + 1} {
         continue
     }
+    set length_f [llength [lindex [dict get $order_dict $chain_f] $domain_f]]
     if {$index_s > 0} {
         set order_dict [chain_swap $order_dict $at_first [list $chain_s $domain_s [expr {$index_s - 1}]]]
-    } else {
+    } elseif {$index_f + 1 < $length_f} {
         set order_dict [chain_swap $order_dict $at_second [list $chain_f $domain_f [expr {$index_f + 1}]]]
+    } else {
+        # second stage at the head of its part and first stage at the tail
+        # of its own: the second stage steps back one place first
+        set order_dict [chain_swap $order_dict $at_second [list $chain_s $domain_s 1]]
+        set order_dict [chain_swap $order_dict [chain_place $order_dict $first] [list $chain_s $domain_s 0]]
     }
 }
 foreach pair $pairs {
