@@ -112,7 +112,10 @@ export HOLD_SLACK_MARGIN             = 6
 # SRAM clocks leave the tree two stages above the register leaves, and
 # clk_ring arrives up to 15 ps ahead of clk_core. No delay cells follow
 # the tree: a port register more than HWS_PORT_LEAF_LIMIT ps from the
-# mean arrival moves to a leaf within HWS_PORT_LEAF_REACH um instead.
+# mean arrival moves to a leaf within HWS_PORT_LEAF_REACH um instead, and
+# any other register more than HWS_CORE_LEAF_LIMIT ps from it to one
+# within HWS_CORE_LEAF_REACH um, in HWS_LEAF_PASSES passes with at most
+# HWS_LEAF_TAKE registers added to a leaf in each.
 # Every clock cell is centred within HWS_CLOCK_FEED_DISTANCE (um) of the
 # rail via stacks of an M5 VDD and VSS strap, which keeps its own drop in
 # the M1 and M2 rails to 0.16% of the supply (Block specification,
@@ -125,7 +128,11 @@ export HWS_RING_LATENCY_GAP    = 15
 export HWS_CLOCK_FEED_DISTANCE = 1.0
 export HWS_HOLD_FLOOR          = 5
 export HWS_PORT_LEAF_LIMIT     = 15
-export HWS_PORT_LEAF_REACH     = 20
+export HWS_PORT_LEAF_REACH     = 30
+export HWS_CORE_LEAF_LIMIT     = 30
+export HWS_CORE_LEAF_REACH     = 30
+export HWS_LEAF_TAKE           = 2
+export HWS_LEAF_PASSES         = 1
 
 # ======================================================================
 # Routing layers

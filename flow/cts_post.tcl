@@ -182,26 +182,34 @@ puts [format "cts_post: clk_ring root takes %d buffers, mean arrival %.1f ps aga
           $stages $ring_mean $core_mean]
 
 # ======================================================================
-# Port registers onto leaves near the mean
+# Outlying registers onto leaves near the mean
 # ======================================================================
-# The tree builder feeds some port registers from shallow leaves, and
-# they arrive over 20 ps ahead of the mean arrival, from which their
-# budgets count. Each port register on the free tree that arrives more
-# than HWS_PORT_LEAF_LIMIT ps from the mean moves to the free leaf within
-# HWS_PORT_LEAF_REACH um whose registers arrive nearest the mean, if they
-# arrive nearer it than those of its own leaf and the leaf drives fewer
-# than 32 pins. No cell is added.
+# The tree builder feeds some registers from shallow leaves, up to 40 ps
+# ahead of the mean arrival, and port budgets count from that mean. No
+# delay cell may follow the tree, so in each of HWS_LEAF_PASSES passes a
+# register on the free tree that arrives more than HWS_PORT_LEAF_LIMIT
+# ps (port registers) or HWS_CORE_LEAF_LIMIT ps (the rest) from the mean
+# moves to the free leaf within HWS_PORT_LEAF_REACH or
+# HWS_CORE_LEAF_REACH um whose registers arrive nearest the mean, if
+# nearer than its own leaf's. A leaf takes at most HWS_LEAF_TAKE
+# registers a pass and never drives more than 32 pins, so that the
+# added load does not move its own arrival far. No cell is added.
 proc pin_arrival {iterm} {
     set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
     expr {[string is double -strict $arrival] ? $arrival : ""}
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[string match SDFH* [$master getName]] ||
+          ([string match DFF* [$master getName]] && [string match u_*_edge_reset.* [$inst getName]])}
 }
 
 proc register_mean {net} {
     set sum 0.0
     set count 0
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] || [$master isBlock] || ![string match SDFH* [$master getName]]} {
+        if {[$iterm isOutputSignal] || ![is_register [$iterm getInst]]} {
             continue
         }
         set arrival [pin_arrival $iterm]
@@ -213,26 +221,53 @@ proc register_mean {net} {
     expr {$count ? $sum / $count : ""}
 }
 
-set dbu [$block getDefUnits]
-set reach [expr {$::env(HWS_PORT_LEAF_REACH) * $dbu}]
-set limit $::env(HWS_PORT_LEAF_LIMIT)
-set core_mean [mean_arrival clk_core]
-
 # Free leaves with their place and mean arrival
-set leaf_nets {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
-        continue
+proc free_leaves {block leaves} {
+    set ::leaf_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {![dict exists $leaves [$net getName]] || ![dict get $leaves [$net getName]]} {
+            continue
+        }
+        set mean [register_mean $net]
+        if {$mean ne ""} {
+            lassign [$inst getLocation] x y
+            dict set ::leaf_nets [$net getName] [list $net $x $y $mean]
+        }
     }
-    set net [[$inst findITerm Y] getNet]
-    if {![dict exists $leaves [$net getName]] || ![dict get $leaves [$net getName]]} {
-        continue
+}
+
+proc move_to_leaf {inst limit reach} {
+    set iterm [$inst findITerm CLK]
+    set arrival [pin_arrival $iterm]
+    set own [[$iterm getNet] getName]
+    if {$arrival eq "" || abs($arrival - $::core_mean) <= $limit || ![dict exists $::leaf_nets $own]} {
+        return 0
     }
-    set mean [register_mean $net]
-    if {$mean ne ""} {
-        lassign [$inst getLocation] x y
-        dict set leaf_nets [$net getName] [list $net $x $y $mean]
+    lassign [$inst getLocation] x y
+    set offset [expr {$arrival - $::core_mean}]
+    set best ""
+    dict for {leaf entry} $::leaf_nets {
+        lassign $entry net lx ly mean
+        if {abs($lx - $x) + abs($ly - $y) > $reach || [llength [$net getITerms]] > 32
+            || ([dict exists $::leaf_taken $leaf] && [dict get $::leaf_taken $leaf] >= $::env(HWS_LEAF_TAKE))} {
+            continue
+        }
+        if {abs($mean - $::core_mean) < abs($offset)} {
+            set offset [expr {$mean - $::core_mean}]
+            set best $net
+        }
     }
+    if {$best eq ""} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict incr ::leaf_taken [$best getName]
+    return 1
 }
 
 set port_patterns {db_* m_axi_* disp_* cmpl_* bist_done bist_fail}
@@ -242,40 +277,34 @@ set port_registers {}
 foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
                      [get_fanin -to $outputs -startpoints_only -only_cells]] {
     set inst [$block findInst [get_full_name $cell]]
-    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    if {$inst ne "NULL" && [is_register $inst]} {
         dict set port_registers [$inst getName] $inst
     }
 }
 
-set moved 0
-dict for {name inst} $port_registers {
-    set iterm [$inst findITerm CLK]
-    set arrival [pin_arrival $iterm]
-    set own [[$iterm getNet] getName]
-    if {$arrival eq "" || abs($arrival - $core_mean) <= $limit || ![dict exists $leaf_nets $own]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set offset [expr {[lindex [dict get $leaf_nets $own] 3] - $core_mean}]
-    set best ""
-    dict for {leaf entry} $leaf_nets {
-        lassign $entry net lx ly mean
-        if {abs($lx - $x) + abs($ly - $y) > $reach || [llength [$net getITerms]] > 32} {
+set dbu [$block getDefUnits]
+set port_reach [expr {$::env(HWS_PORT_LEAF_REACH) * $dbu}]
+set core_reach [expr {$::env(HWS_CORE_LEAF_REACH) * $dbu}]
+for {set pass 1} {$pass <= $::env(HWS_LEAF_PASSES)} {incr pass} {
+    set ::core_mean [mean_arrival clk_core]
+    free_leaves $block $leaves
+    set ::leaf_taken {}
+    set ports 0
+    set others 0
+    foreach inst [$block getInsts] {
+        if {![is_register $inst]} {
             continue
         }
-        if {abs($mean - $core_mean) < abs($offset)} {
-            set offset [expr {$mean - $core_mean}]
-            set best $net
+        if {[dict exists $port_registers [$inst getName]]} {
+            incr ports [move_to_leaf $inst $::env(HWS_PORT_LEAF_LIMIT) $port_reach]
+        } else {
+            incr others [move_to_leaf $inst $::env(HWS_CORE_LEAF_LIMIT) $core_reach]
         }
     }
-    if {$best ne ""} {
-        $iterm disconnect
-        $iterm connect $best
-        incr moved
-    }
+    estimate_parasitics -placement
+    puts [format "cts_post: pass %d moved %d port and %d other registers to leaves nearer the mean arrival of %.1f ps" \
+              $pass $ports $others $::core_mean]
 }
-estimate_parasitics -placement
-puts [format "cts_post: %d port registers moved to leaves nearer the mean arrival of %.1f ps" $moved $core_mean]
 
 # ======================================================================
 # Clock cells at strap feeds

@@ -44,7 +44,7 @@ UNIT_COLOUR = {name: colour for name, colour, _ in UNITS}
 
 BUFFER_GREY = (190, 190, 190)
 CLOCK_GREY = (130, 130, 130)
-CLOCK_CELL = re.compile(r"clkbuf_|clk_core_trunk$|hws_sram_clock_buffer_|u_rst_core_sync\.|u_rst_ring_sync\.")
+CLOCK_CELL = re.compile(r"clkbuf_|clk_core_trunk$|hws_sram_clock_buffer_|u_rst_core_sync\.|u_rst_ring_sync\.|u_[a-z]+_edge_reset\.")
 BUFFER_CELL = re.compile(r"(hold|rebuffer|remap|load_slew|input|output)\d+$|jinju_hws_\d+$|scan_lockup_")
 
 # Pin groups by port name

@@ -239,7 +239,7 @@ reason = "reserved bits of the doorbell word (only the queue in 5:0 and the writ
 # prints.
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=1.000"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 macro_mw = { fakeregfile_64x64 = 1.667, fakeram7_64x256 = 1.667, fakeram_256x64 = 1.667, fakeregfile_128x64 = 1.667 }
