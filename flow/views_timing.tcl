@@ -14,7 +14,7 @@ set data_outputs [all_outputs]
 
 # The occupancy array's one-cycle pick and the disp_* ports lie under the
 # array's straps.
-set pick_registers [get_cells -quiet {u_occ.winner_* u_occ.upper*}]
+set pick_registers [get_cells -quiet {u_occ.winner_* u_occ.upper* u_occ.request_* u_occ.last_*}]
 
 proc worst_to {endpoints delay} {
     set paths [find_timing_paths -to $endpoints -path_delay $delay]
