@@ -27,7 +27,14 @@ $(FLOW_RESULTS)/6_final.odb $(FINAL_GDS): $(FINAL_DEF)
 # ======================================================================
 # Continuous integration
 # ======================================================================
-ci: bench units place place-slack check-place-cases equivalence early early-eco check-floorplan
+ci: bench units place place-slack placed-table check-place-cases equivalence early early-eco check-floorplan
+
+# Placed endpoints by path group, and the table's refusal of a broken
+# report, once placement is done
+.PHONY: placed-table
+placed-table: $(PLACED_DEF)
+	@$(MAKE) --no-print-directory placed-endpoints
+	@$(MAKE) --no-print-directory placed-endpoints-cases
 
 # Testbench, design rules, coverage (from the RTL freeze on) and mutants
 # on the RTL
