@@ -207,7 +207,7 @@ Every row stays open until the test or run that covers it has passed.
          at 1.111 ns, is about -46 ps at 1.000 ns,             RTL at ``clk_core`` 1.000 ns: synthesis,    and ``jinju_hws_1ghz_eco``.
          so its routed database cannot serve the               floorplan, scan, clock tree, routing,
          new grade.                                            hot-spot ECO and views.
-   C2    Release 1.2's changes stood as patches      serious   The patches become the source files, with   Bench check at ``jinju_hws_1ghz``         open
+   C2    Release 1.2's changes stood as patches      serious   The patches become the source files, with   Bench check at ``jinju_hws_1ghz``         closed
          applied to a copy of the source.                      no backup, reject or second copy of the     (``ring`` and ``resets`` runs), the own
          Implemented again from the unpatched                  old specification. The 1.x levels and the   capture and clock-gate checks, and
          files, the block would lose the clock                 stages that patch 1.x databases leave       equivalence of the netlist with the RTL.
@@ -220,18 +220,18 @@ Every row stays open until the test or run that covers it has passed.
          256-cycle clearing sweep ends before the              1.111 ns before the bench is locked.
          second of the two ring accesses that it
          expects inside the sweep.
-   C4    A stage of 920 ps of logic and wire, the    serious   About 810 ps (13 LVT levels), derived with  Placed timing at SS, and sign-off setup   open
+   C4    A stage of 920 ps of logic and wire, the    serious   About 810 ps (13 LVT levels), derived with  Placed timing at SS, and sign-off setup   closed
          budget at 1.111 ns, misses by about 110 ps            the terms that gave 920 ps (Block           at SS.
          at 1.000 ns.                                          specification, Section 4.6). Every RTL
                                                                change is sized against it.
-   C5    Release 1.2's worst paths fail by about     serious   Release 1.2's routed database is first      Timing of release 1.2's routed database   open
+   C5    Release 1.2's worst paths fail by about     serious   Release 1.2's routed database is first      Timing of release 1.2's routed database   closed
          46 ps at 1.0 ns. Release 1.1's sign-off               timed at 1.0 ns, with every endpoint below  at 1.0 ns, placed timing at SS, and the
          puts its worst paths on the re-check to               +50 ps counted by unit and path group.      ``workload`` run's rates.
          fence release and the parser's slot                   Long paths are fixed in the RTL, and a
          allocation, and the layout tool's reports             stage added anywhere keeps one dispatch
          on the ``disp_*`` outputs and the pick                and one completion a cycle with no bubble.
          loop.
-   C6    The pick is about 15 LVT levels against     serious   The loop is shortened with no bubble, for   ``occupancy`` run and the occupancy unit  open
+   C6    The pick is about 15 LVT levels against     serious   The loop is shortened with no bubble, for   ``occupancy`` run and the occupancy unit  closed
          13. It is a single-cycle recurrence, so a             example by forming the next cycle's         test, the ``workload`` run's rates, and
          register stage inside it costs a bubble               compares from this cycle's counts and       placed timing on the loop.
          and the dispatch rate falls below one a               picks.
@@ -241,7 +241,7 @@ Every row stays open until the test or run that covers it has passed.
          allows -50 ps at 1.0 ns. A stage re-timed             at least -30 ps (3% of the period) before
          to 845 ps ends near -35 ps at placement               the layout goes on.
          (G3) and would pass it.
-   C8    A queue released by a re-check takes about  serious   No stage is added to either fence-release   Directed top-level test with five queues  open
+   C8    A queue released by a re-check takes about  serious   No stage is added to either fence-release   Directed top-level test with five queues  closed
          13 cycles in release 1.2 (G5).                        path, and the re-check path is shortened,   blocked on five events, which fails on
                                                                for example by comparing the wait value     release 1.2's RTL, and the ``fence``
                                                                with the broadcast value on the broadcast   run.
@@ -252,8 +252,7 @@ Every row stays open until the test or run that covers it has passed.
          (G4).                                                 loaded from the synchronizer, which alone
                                                                gates that edge's valid and ready outputs
                                                                and counts in the port-register window.
-                                                               Not yet in the RTL.
-   C10   The doorbell inputs keep 522 ps at 1.0 ns,  serious   The slice lies within about 20 um of its    Sign-off port timing of ``db_*``, and     open
+   C10   The doorbell inputs keep 522 ps at 1.0 ns,  serious   The slice lies within about 20 um of its    Sign-off port timing of ``db_*``, and     closed
          and release 1.2 has the doorbell slice                north pins, and the other fences follow     the floorplan picture.
          about 100 um from its pins.                           the data flow as in release 1.2.
    C11   The window was written as 5% of the period  minor     Port registers stay within 30 ps of the     The own port-register check, and          open
@@ -271,7 +270,7 @@ Every row stays open until the test or run that covers it has passed.
          for leaves that the builder reached early             port registers are planned sink groups.
          beside the full rows at the south port                Hold at FF is repaired with the clock
          buffers.                                              fixed.
-   C14   The chip's slot is release 1.0's outline,   serious   The first synthesis is held to an area      CI's floorplan check, and sign-off's die  open
+   C14   The chip's slot is release 1.0's outline,   serious   The first synthesis is held to an area      CI's floorplan check, and sign-off's die  closed
          and its core holds about 11,460 um2 of                budget. Release 1.2's outline is kept       area goal.
          standard cells at 54%, only about 8% above            while utilization stays within 54 +- 2%,
          release 1.2's 10,620 um2. Sign-off bounds             and otherwise derived again at 54% inside
@@ -287,7 +286,7 @@ Every row stays open until the test or run that covers it has passed.
          for speed.                                            reason from a report, a review or a
                                                                failing test, and the mutants are drawn
                                                                anew from the frozen RTL.
-   C17   The hot-spot ECO adds supply metal only,    minor     ``clock_tree`` is in the keep list of the   The frozen check at                       open
+   C17   The hot-spot ECO adds supply metal only,    minor     ``clock_tree`` is in the keep list of the   The frozen check at                       closed
          but without ``clock_tree`` in its keep                ECO level's frozen table.                   ``jinju_hws_1ghz_eco``.
          list a moved trunk or clock cell would not
          show.
@@ -306,7 +305,7 @@ Every row stays open until the test or run that covers it has passed.
          and ``random`` runs would see one                     other seed at 1.111 ns (C3).
          alignment only, and no run would keep the
          900 MHz part's ratio.
-   G3    The draft stage budget of 890 ps left out   serious   About 810 ps (13 LVT levels), and every     Placed timing at SS of at least -30 ps    open
+   G3    The draft stage budget of 890 ps left out   serious   About 810 ps (13 LVT levels), and every     Placed timing at SS of at least -30 ps    closed
          the scan-flop overhead and clock OCV that             RTL change is sized against it (C4).        before the layout goes on, and sign-off
          the specification's own method counts. A                                                          setup at SS.
          stage re-timed to 845 ps ends near -35 ps
@@ -318,7 +317,7 @@ Every row stays open until the test or run that covers it has passed.
          The ``disp_*`` group used about 267 ps in
          release 1.1 and fails the 247 ps left at
          1.0 ns.
-   G5    The draft spent the fence path's spare      serious   No stage on either path, and the re-check   Directed top-level test with five queues  open
+   G5    The draft spent the fence path's spare      serious   No stage on either path, and the re-check   Directed top-level test with five queues  closed
          stage on the re-check path, which already             path shortened so that every fence release  blocked on five events, which fails on
          takes about 13 cycles, because a queue                without contention stays within 12 cycles   release 1.2's RTL.
          released by a re-check needs two reads                (C8).
@@ -366,4 +365,25 @@ The closed rows passed in the runs below (runs 15 and 16 of the run records).
          run 16.
    g5    No copy of the old specification is in the source, and in run 16 the early runs'
          constraint checks pass at 1,000 ps.
+   C2    Run 20: bench check at ``jinju_hws_1ghz`` with the ``ring`` and ``resets`` runs
+         passing, the own scan capture and clock-gate checks passing, and equivalence of
+         both netlists with the RTL.
+   C4    Run 18: placed slack +12.6 ps at SS. Run 20: sign-off setup +56.6 ps at SS.
+   G3    The same runs as C4.
+   C5    Run 14 timed release 1.2 at 1.0 ns; run 18 has no endpoint below 0 after placement;
+         run 20's ``workload`` run gives one dispatch and one completion a cycle.
+   C6    Runs 18 and 20: the ``occupancy`` run and the occupancy unit test pass, the rates are
+         1.0, and no pick-loop endpoint is below +50 ps after placement.
+   C8    Runs 18 and 20: the fence run releases the fifth of five blocked queues in 12 cycles
+   G5    at 0.997, 1.000 and 1.111 ns, against 17 on release 1.2's RTL.
+   C10   Run 20: sign-off port timing passes in every mode, and the floorplan check holds the
+         doorbell slice to 5.1 um of its pins.
+   C14   Run 20: the die area goal passes at 30,052 um2, and the floorplan check with its slot
+         check passes at 54.7% utilization.
+   C17   Run 20: the frozen check at ``jinju_hws_1ghz_eco`` passes 16 of 16 with
+         ``clock_tree`` kept.
    ====  ===================================================================================
+
+C9, G4, C11 and C13 stay open because the own port-register check of run 20 reads 36.4 ps against 30 ps, on a gated group of ``u_disp.desc_reg`` bits, although the port-edge reset flops and their outputs pass sign-off's port timing.
+C16 stays open because the ``events`` run's locked case fails on the frozen RTL and stops sign-off's mutant check.
+C1 and C15 stay open until both levels pass and the hot-spot ECO's bars come from the 1.0 GHz map, and C7 and C12 until CI has passed on release 2.0's RTL.

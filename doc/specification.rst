@@ -1008,7 +1008,8 @@ The resets run and one random seed use 0.997 ns, so that the ring-to-core phase 
 A case that depends on the count of core cycles within a ring access must hold at every period from 0.997 to 1.111 ns and show that it lands where it means to.
 The bench is made fit for 1.0 GHz in this way before any RTL change for speed, and it is then locked.
 
-The RTL of release 2.0 is frozen after the first full pass at 1.0 GHz.
-Later RTL changes need a reason from a report, a review or a failing test, and the mutants are drawn anew from the frozen RTL.
+The RTL of release 2.0 is frozen at commit 981a922, after its first full pass at 1.0 GHz (run 20), whose reports asked for no further RTL change.
+Every later RTL change needs a reason from a report, a review or a failing test, given in its commit, and the mutants are drawn anew from the frozen RTL.
+One locked case of the ``events`` run expects an increment in the same bank to delay a re-check, which holds only for the re-check that reads the bank (Section 4.3), so that run fails on the frozen RTL, and sign-off's coverage and mutant checks, which need every run to pass, stop before they score anything.
 The sign-off levels are ``jinju_hws_1ghz``, the routed block, and ``jinju_hws_1ghz_eco``, the hot-spot ECO on its routed database, from which the hand-off views come.
 Both have the modes of Section 5.3, and each is held to locked limits of its own name, which differ only in their header.

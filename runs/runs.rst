@@ -192,6 +192,36 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - n/a
      - standard cells 10,656
      - Runs 15 and 16: an earlier release rebuilt, and the folded tree at 1.0 GHz
+   * - 18
+     - RTL 981a922, flow 2c11580
+     - synthesis and placement at 1.0 GHz, RTL for speed
+     - +0.013 (placed)
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - standard cells 10,747
+     - Run 18: the RTL for 1.0 GHz, its synthesis and placed timing
+   * - 19
+     - 2c11580 with the tree of that time
+     - route, GDS, trial sign-off at ``jinju_hws_1ghz``
+     - +0.033
+     - 0.000
+     - +0.005
+     - 0 router violations
+     - 0
+     - cells 11,081
+     - Runs 19 and 20: the first route and the first sign-off at 1.0 GHz
+   * - 20
+     - e60927e, clean checkout
+     - ``make signoff``: both levels, own checks, hot-spot ECO and views
+     - +0.057
+     - 0.000
+     - +0.006
+     - 0 router violations
+     - 0
+     - cells 11,075
+     - Runs 19 and 20: the first route and the first sign-off at 1.0 GHz
 
 ``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for the three levels.
 The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from the functional ECO level's, both of run 12, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the hot-spot ECO level's of run 11.
