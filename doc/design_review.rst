@@ -236,7 +236,7 @@ Every row stays open until the test or run that covers it has passed.
          register stage inside it costs a bubble               compares from this cycle's counts and       placed timing on the loop.
          and the dispatch rate falls below one a               picks.
          cycle.
-   C7    The earlier rule, placed timing within 5%   minor     Placed timing at SS, with scan flops,       Placed slack at SS in CI.                 open
+   C7    The earlier rule, placed timing within 5%   minor     Placed timing at SS, with scan flops,       Placed slack at SS in CI.                 closed
          of the period before the first full pass,             clock gates, OCV and uncertainty, reaches
          allows -50 ps at 1.0 ns. A stage re-timed             at least -30 ps (3% of the period) before
          to 845 ps ends near -35 ps at placement               the layout goes on.
@@ -258,7 +258,7 @@ Every row stays open until the test or run that covers it has passed.
    C11   The window was written as 5% of the period  minor     Port registers stay within 30 ps of the     The own port-register check, and          open
          or 30 ps, and 5% of 1.0 ns is 50 ps, which            mean clock arrival at any period.           sign-off port timing.
          a core-side output's 247 ps cannot spare.
-   C12   Every constraint that held 1,111 ps would   serious   Every such constraint holds 1,000 ps: the   Sign-off constraint and crossing checks   open
+   C12   Every constraint that held 1,111 ps would   serious   Every such constraint holds 1,000 ps: the   Sign-off constraint and crossing checks   closed
          time the block at 900 MHz, and the                    clocks of the modes, the flow, the views    in every mode, and CI's early run.
          crossing's bound at 1,111 ps would let the            and the unit runs, and the crossing's
          held fields settle later than one core                bound in both directions.
@@ -382,8 +382,11 @@ The closed rows passed in the runs below (runs 15 and 16 of the run records).
          check passes at 54.7% utilization.
    C17   Run 20: the frozen check at ``jinju_hws_1ghz_eco`` passes 16 of 16 with
          ``clock_tree`` kept.
+   C7    Run 21: CI on a clean checkout of commit c442e3a prints the placed slack, +12.6 ps.
+   C12   Runs 20 and 21: sign-off's constraint, exception and crossing checks pass in every
+         mode, and CI's early runs of both levels pass.
    ====  ===================================================================================
 
 C9, G4, C11 and C13 stay open because the own port-register check of run 20 reads 36.4 ps against 30 ps, on a gated group of ``u_disp.desc_reg`` bits, although the port-edge reset flops and their outputs pass sign-off's port timing.
 C16 stays open because the ``events`` run's locked case fails on the frozen RTL and stops sign-off's mutant check.
-C1 and C15 stay open until both levels pass and the hot-spot ECO's bars come from the 1.0 GHz map, and C7 and C12 until CI has passed on release 2.0's RTL.
+C1 and C15 stay open until both levels pass and the hot-spot ECO's bars come from the 1.0 GHz map.

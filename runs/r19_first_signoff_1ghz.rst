@@ -30,7 +30,7 @@ The other failures were coverage, mutants and the events run on both netlists, a
 2 Run 20, ``make signoff`` from a clean checkout
 ================================================
 
-``make signoff`` ran from 11:10 to about 13:20 on 15 cores, with the flow at eight threads and sign-off at four jobs.
+``make signoff`` took 125 min 24 s on 15 cores, with the flow at eight threads and sign-off at four jobs.
 At ``jinju_hws_1ghz`` the verdict is:
 
 .. code-block:: text
@@ -91,11 +91,22 @@ The row ``clock_skew`` is on the pending list with both figures.
 The hot-spot ECO ran on the routed database with release 1.2's bars, since the 1.0 GHz frozen map had not been read before it.
 That map has seven tiles over release 1.2's SRAM bar of 0.66%, at ``u_pktbuf_hi`` (0.812%), ``u_pktbuf_lo``, ``u_retire_rec``, ``u_retire_cnt``, ``u_kdesc_lo``, ``u_event_even`` and one standard-cell tile, and the ECO laid 557 M6 and 772 M7 strap segments with no net rerouted and no cell added.
 Setting both bars from the new map is the next work, as the Block specification, Section 12 asks.
+At ``jinju_hws_1ghz_eco`` the verdict is:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jinju_hws_1ghz_eco (not signed off): 24 passed; failed: coverage, mutants, gatesim, goals;
+   open: bench; not applicable: antenna, rebuilt, levels, faults, record
+           fail ir_drop_pct: 0.859 (at most 0.83)
+   FAIL hot_spots  2 hot-spot tiles in build/signoff/jinju_hws_1ghz_eco/ir
+
+The frozen check passed 16 of 16, with no change to ports, logic, netlist, placement, clock tree, pins or the layers up to M4, and setup (+58.1 ps), hold (+5.2 ps at FF), clocks, DRC and LVS passed as at the frozen level.
+The drop goal of 0.83% and the two hot tiles left are judged against release 1.2's bars, and both stand on the pending list until the bars come from the new map.
 
 3 Not checked, or open
 ======================
 
 - Coverage and mutants were not scored by sign-off (pending list). With the events run left out of a scratch copy of ``design.json``, sign-off's coverage gave 99.94% of lines and 99.49% of branches and its mutant check 27 of 30 and 15 of 20 caught; that copy is not the project's bench and its figures sign off nothing. Its survivors were numbers 2, 26, 30, 95, 96, 99, 108 and 110: the re-check compare tree (2, 96, 108), the ``watched`` update (26), the announcement (99, 110), ``cmpl_open`` held at 1 (30) and ``doorbell_valid`` held at 1 (95, which the proof case ``doorbell_valid_high`` shows to change no output). None of them was classified further.
 - The clock tree misses its own targets for the port registers and the core (above).
-- The hot-spot ECO level ran with release 1.2's bars.
+- The hot-spot ECO level ran with release 1.2's bars, and misses its drop goal (0.859% against 0.83%) and the hot-spot check (two tiles) against them.
 - The floorplan check is not part of ``make signoff``. Run after it on run 20's placement (``make check-floorplan``), it passed every item, with the doorbell slice 5.1 um from its pins, and its case ``check_floorplan_doorbell_far`` failed there as it must, at 30.1 um.

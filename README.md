@@ -13,7 +13,7 @@ Release 2.0 is implemented again from the RTL at `clk_core` 1.000 ns, and every 
 Its first full pass, `make signoff` of a clean checkout of commit e60927e (run 20), meets setup in every mode at SS with +56.6 ps and hold at FF with +5.7 ps, and passes DRC, LVS, routing, electrical, clocks, drop, crossings and equivalence.
 Release 2.0 is **not signed off**: a locked bench case that expects the old re-check fails on the new RTL and stops coverage and the mutant check, the port registers' window misses the own check, the hot-spot ECO still has release 1.2's bars, and the size estimate stays missed.
 Each of these stands in `signoff/pending`, and the list under Status gives them.
-The release 2.0 figures below come from runs 18 to 20 on commits 981a922 (RTL) to e60927e (flow), and `.ci/run` passed on a clean checkout of the commit named in the run table (run 21).
+The release 2.0 figures below come from runs 18 to 20 on commits 981a922 (RTL) to e60927e (flow), and `.ci/run` passed on a clean checkout of commit c442e3a in 5 min 32 s (run 21).
 
 The picture above and the routed layout in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png) are release 2.0's routed layout of run 20, and the drop maps [runs/jinju_hws_ir_vdd.png](runs/jinju_hws_ir_vdd.png) and [runs/jinju_hws_ir_vss.png](runs/jinju_hws_ir_vss.png) are its frozen level's.
 The layout after release 1.1's hot-spot ECO is in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png), and release 1.2's functional ECO's new cells and changed nets in [runs/jinju_hws_feco_layout.png](runs/jinju_hws_feco_layout.png).
@@ -78,7 +78,7 @@ Open:
 
 - **The `events` run's locked case.** `recheck_timed` expects an increment in the same event bank to delay a re-check, which only the bank-reading re-check does; the announced re-check of release 2.0 is released in 12 cycles at every offset. The case fails on the RTL and both netlists, and because coverage and the mutant check need every run to pass, **sign-off scores neither** for release 2.0. The bench is locked, so the rows stand in `signoff/pending` (bench, coverage, mutants, gatesim). With the `events` run left out of a scratch copy of `design.json`, coverage was 99.94% and 99.49% and the mutants 27 of 30 and 15 of 20, with eight survivors not yet classified (run 20's record); those figures sign off nothing.
 - **Port registers' window.** 36.4 ps against 30 ps in the own check (sign-off's reading 36.3 ps passes its 50 ps), set by a gated group of `u_disp.desc_reg` bits that the tree builder taps high in the tree. Core skew is 71.8 ps, inside 80 ps but over the 70 ps that release 2.0 builds to. The row `clock_skew` stands in `signoff/pending`.
-- **Hot-spot ECO bars.** The ECO level still has release 1.2's bars. Run 20's frozen map has seven tiles over release 1.2's SRAM bar of 0.66%, and the bars must be set from it before the ECO (Block specification, Section 12).
+- **Hot-spot ECO bars.** The ECO level still has release 1.2's bars. Run 20's frozen map has seven tiles over release 1.2's SRAM bar of 0.66%; after the ECO two are left and the ECO level's drop is 0.859% against the old 0.83% goal, so `jinju_hws_1ghz_eco` fails its goals and the hot-spot check. The bars must be set from the new map before the ECO (Block specification, Section 12); both rows stand in `signoff/pending`.
 - **Size.** 70,261 placed cells without taps and fill against the estimate of about 50,000; the row stands in `signoff/pending`.
 - **SRAM timing and power are estimates.** The kit's SRAMs have a typical timing view only (derated by 10%) and no power model; each counts at 1.667 mW.
 - **Bench time.** The bench's runs took 29.3 s in run 20, against the 40 s that sign-off asks for, but have taken 43 to 56 s on a loaded machine.
