@@ -387,6 +387,6 @@ The closed rows passed in the runs below (runs 15 and 16 of the run records).
          mode, and CI's early runs of both levels pass.
    ====  ===================================================================================
 
-C9, G4, C11 and C13 stay open because the own port-register check of run 20 reads 36.4 ps against 30 ps, on a gated group of ``u_disp.desc_reg`` bits, although the port-edge reset flops and their outputs pass sign-off's port timing.
+C9, G4, C11 and C13 stay open because the own port-register check of run 20 reads 36.4 ps against 30 ps, on a leaf of ``u_disp.desc_reg`` bits that the tree builder drives early, although the port-edge reset flops and their outputs pass sign-off's port timing.
 C16 stays open because the ``events`` run's locked case fails on the frozen RTL and stops sign-off's mutant check.
 C1 and C15 stay open until both levels pass and the hot-spot ECO's bars come from the 1.0 GHz map.

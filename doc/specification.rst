@@ -829,7 +829,7 @@ Release 2.0 plans those sinks instead, as follows.
 - After the tree, one pass moves the registers that the tree builder left far from the mean arrival. A register on the ungated tree that arrives more than 15 ps from the mean (a port register, the port-edge reset flops included) or more than 30 ps from it (any other) moves to the ungated leaf within 30 um whose registers arrive nearest the mean, if nearer than its own arrival. A leaf takes at most two such registers and never drives more than 32 pins, so that the added load does not move its own arrival far. No cell is added.
 
 Without the last step the tree builder left registers up to 40 ps ahead of the mean, on leaves near the trunk and at the south edge, and the core skew at 76.4 ps.
-Registers behind clock gates cannot move this way, and a gated group that the tree builder taps early stays early.
+Registers behind clock gates cannot move this way, and a leaf takes only two moved registers, so a whole early leaf mostly stays early.
 The table below gives the tree of commit e60927e, read at SS with the placement's parasitics and the clock wires on M5, as the tree builder prices them (``make cts-skew``).
 
 .. table:: Clock tree before routing, release 2.0
@@ -843,7 +843,7 @@ The table below gives the tree of commit e60927e, read at SS with the placement'
    Other registers moved to other leaves       12
    ==========================================  ==========  ==========
 
-The port registers' figure is set by a gated group of ``u_disp.desc_reg`` bits that arrive 36 ps early.
+The port registers' figure is set by a leaf of ``u_disp.desc_reg`` bits beside the south pins that arrives about 26 ps early (36 ps in the own check's reading), with only two later leaves within reach.
 
 Every clock buffer, clock inverter and clock gate, the SRAM clock buffers included, is placed with its centre within 1.0 um of the M2 to M5 via stacks of a VDD strap and of a VSS strap.
 A clock cell takes its current along the M1 and M2 followpins from the nearest via stack, from one side only at a row end or in a pin channel.

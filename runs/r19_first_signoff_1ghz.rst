@@ -1,14 +1,15 @@
 .. ------------------------------------------------------------------
-.. r19_first_signoff_1ghz.rst  Runs 19 and 20: first route and sign-off at 1.0 GHz
+.. r19_first_signoff_1ghz.rst  Runs 19 to 22: first route and sign-off at 1.0 GHz
 .. ------------------------------------------------------------------
 
-=========================================================================
-Runs 19 and 20: the first route and the first sign-off at 1.0 GHz
-=========================================================================
+======================================================
+Runs 19 to 22: the first route and sign-off at 1.0 GHz
+======================================================
 
 Run 19 took run 18's placement through the clock tree and routing to GDS and ran sign-off on it as a trial, to find what a full pass would stop on.
 Run 20 is ``make signoff`` of a clean checkout of commit e60927e with ``build/`` empty, which rebuilt the block from synthesis to GDS, the hot-spot ECO and the views, and ran both levels.
 Both runs have the RTL of commit 981a922, so run 20 is the first full pass of release 2.0's frozen RTL.
+Run 21 is ``.ci/run`` on a clean checkout of commit c442e3a beside the lock with an empty environment, which passed in 5 min 32 s and printed the placed table by path group, and run 22 is three attempts on the port registers' window after run 20.
 
 1 Run 19, the trial
 ===================
@@ -82,8 +83,8 @@ The own checks gave:
    PASS utilization       54.7% (69630 cells 10747 um2, macros 4552 um2, core 27971 um2), target 54% +- 2
 
 The port registers' window fails.
-The registers that set it are bits of ``u_disp.desc_reg`` behind one clock gate, which the tree builder taps high in the tree, so the whole gated group arrives about 36 ps ahead of the mean.
-The leaf moves after the tree work only on ungated leaves and cannot reach it.
+The registers that set it are bits of ``u_disp.desc_reg`` beside the south pins, most of them on one ungated leaf (``clkbuf_leaf_49``, 27 registers) that the tree builder drives about 26 ps ahead of the mean (36 ps in the check's reading).
+The leaf moves after the tree take at most two registers into each nearby later leaf, and only two such leaves lie within 30 um, so most of the group stays.
 Sign-off's own port-skew check reads the same group at 36.3 ps and passes it against its 50 ps.
 The core skew of 71.8 ps is inside the specification's 80 ps but over the 70 ps that release 2.0 builds to.
 The row ``clock_skew`` is on the pending list with both figures.
@@ -103,7 +104,28 @@ At ``jinju_hws_1ghz_eco`` the verdict is:
 The frozen check passed 16 of 16, with no change to ports, logic, netlist, placement, clock tree, pins or the layers up to M4, and setup (+58.1 ps), hold (+5.2 ps at FF), clocks, DRC and LVS passed as at the frozen level.
 The drop goal of 0.83% and the two hot tiles left are judged against release 1.2's bars, and both stand on the pending list until the bars come from the new map.
 
-3 Not checked, or open
+3 Run 22: three attempts on the port registers' window
+=======================================================
+
+After run 20 the clock tree stage was run three more times on the same placement, each time with one change to ``flow/cts_post.tcl`` and read with ``make cts-skew`` (SS, placement parasitics, clock wires on M5).
+
+.. table:: Attempts on the port registers' window, before routing
+
+   ==========================================================  ==========  ==============
+   Change after the tree                                       Core skew   Port registers
+   ==========================================================  ==========  ==============
+   Registers moved to nearby later leaves (commit e60927e)     67.3 ps     36.2 ps
+   Also clock gates whose registers are early fed from later   81.6 ps     52.4 ps
+   tree nets (115 gates moved)
+   Instead whole early leaves fed from later tree nets         93.0 ps     42.6 ps
+   (42 leaves moved)
+   ==========================================================  ==========  ==============
+
+Feeding a gate or a leaf from another tree net changes the load and the wire of that net as well, so the branches it already drove move too, and both attempts spread the arrivals further.
+Before them, the tree builder's own options (``-max_skew`` 60 and 70, ``-max_slew 45``, ``-sink_clustering_max_diameter 30``, ``-load_ratio 0.45``) gave the same tree or a core skew of 80 to 85 ps.
+Neither change was kept, and the window stays on the pending list with the first figure.
+
+4 Not checked, or open
 ======================
 
 - Coverage and mutants were not scored by sign-off (pending list). With the events run left out of a scratch copy of ``design.json``, sign-off's coverage gave 99.94% of lines and 99.49% of branches and its mutant check 27 of 30 and 15 of 20 caught; that copy is not the project's bench and its figures sign off nothing. Its survivors were numbers 2, 26, 30, 95, 96, 99, 108 and 110: the re-check compare tree (2, 96, 108), the ``watched`` update (26), the announcement (99, 110), ``cmpl_open`` held at 1 (30) and ``doorbell_valid`` held at 1 (95, which the proof case ``doorbell_valid_high`` shows to change no output). None of them was classified further.

@@ -77,7 +77,7 @@ Closed:
 Open:
 
 - **The `events` run's locked case.** `recheck_timed` expects an increment in the same event bank to delay a re-check, which only the bank-reading re-check does; the announced re-check of release 2.0 is released in 12 cycles at every offset. The case fails on the RTL and both netlists, and because coverage and the mutant check need every run to pass, **sign-off scores neither** for release 2.0. The bench is locked, so the rows stand in `signoff/pending` (bench, coverage, mutants, gatesim). With the `events` run left out of a scratch copy of `design.json`, coverage was 99.94% and 99.49% and the mutants 27 of 30 and 15 of 20, with eight survivors not yet classified (run 20's record); those figures sign off nothing.
-- **Port registers' window.** 36.4 ps against 30 ps in the own check (sign-off's reading 36.3 ps passes its 50 ps), set by a gated group of `u_disp.desc_reg` bits that the tree builder taps high in the tree. Core skew is 71.8 ps, inside 80 ps but over the 70 ps that release 2.0 builds to. The row `clock_skew` stands in `signoff/pending`.
+- **Port registers' window.** 36.4 ps against 30 ps in the own check (sign-off's reading 36.3 ps passes its 50 ps), set by a leaf of `u_disp.desc_reg` bits beside the south pins that the tree builder drives early; three attempts after the tree missed it (run 22). Core skew is 71.8 ps, inside 80 ps but over the 70 ps that release 2.0 builds to. The row `clock_skew` stands in `signoff/pending`.
 - **Hot-spot ECO bars.** The ECO level still has release 1.2's bars. Run 20's frozen map has seven tiles over release 1.2's SRAM bar of 0.66%; after the ECO two are left and the ECO level's drop is 0.859% against the old 0.83% goal, so `jinju_hws_1ghz_eco` fails its goals and the hot-spot check. The bars must be set from the new map before the ECO (Block specification, Section 12); both rows stand in `signoff/pending`.
 - **Size.** 70,261 placed cells without taps and fill against the estimate of about 50,000; the row stands in `signoff/pending`.
 - **SRAM timing and power are estimates.** The kit's SRAMs have a typical timing view only (derated by 10%) and no power model; each counts at 1.667 mW.
