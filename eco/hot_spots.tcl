@@ -8,10 +8,12 @@
 # judged.
 
 # Supply (V), tile size and bars in percent of the supply (Block
-# specification, Section 12)
+# specification, Section 12). The weak-node bar comes from the 1.0 GHz
+# frozen map of run 20: 10% below the lower 99th percentile of its tiles
+# (0.797% on VSS), rounded down.
 set supply     0.70
 set tile_um    10.0
-set weak_pct   0.66
+set weak_pct   0.71
 set logic_pct  1.6
 set clock_pct  1.6
 

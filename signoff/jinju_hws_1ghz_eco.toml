@@ -21,14 +21,13 @@ gds   = "$eco_dir/jinju_hws_eco.gds"
 
 # The ECO's own drop bar is the worst drop of the frozen design's map,
 # rounded up (Block specification, Section 12): metal added by the ECO
-# may not raise any node above it. The value below is release 1.2's bar
-# (0.826% at a clock buffer) and stands until the 1.0 GHz frozen map has
-# been read. The locked limits set ir_drop_pct, and the command refuses a
-# second value for it even under [limits], so the tighter bar is a goal on
-# the same figure.
+# may not raise any node above it. The 1.0 GHz frozen map of run 20 has
+# its worst node at 0.922% (VDD). The locked limits set ir_drop_pct, and
+# the command refuses a second value for it even under [limits], so the
+# tighter bar is a goal on the same figure.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.83
+max    = 0.93
 
 # ======================================================================
 # Frozen design
