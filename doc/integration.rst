@@ -60,7 +60,9 @@ The views of release 2.0 have not been built yet, and the counts in this documen
 
 Each timing model and each timing report is written in a session of its own, with only that corner's libraries loaded, because a session with several corners gives the fast model the slow clock-to-output.
 The models are written from constraints without a driving cell on the inputs, so that the top's own drivers take its place.
-The models carry no derate, and the top applies its own.
+The models carry no derate.
+Sign-off times the block with ``set_timing_derate`` at 0.95 early and 1.05 late on every cell and net delay, and at 0.90 and 1.10 on the cell delays of the four SRAM masters, whose views are typical only.
+The chip's timing must apply the same to the block: 0.95 early and 1.05 late on every arc of the ``jinju_hws`` models (``set_timing_derate -cell_delay`` on the block's library cell), on top of the top's own derates for its cells and nets.
 The functional model leaves out the false path to ``scan_out``, which makes it stricter than the block, not looser.
 ASAP7's extraction rules hold one RC model, so one parasitics file serves every corner.
 The SRAM timing is the kit's typical view at every corner, so the paths through the macros are estimates.

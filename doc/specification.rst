@@ -901,7 +901,36 @@ Both bars are set from the frozen map before the ECO runs.
 Release 1.0 set the weak-node bar at 0.58% from run 05's map.
 Release 1.1 has a new outline, grid feed and bump pattern, so its bars come from its own frozen map (run 10), given below in percent of the 0.70 V supply at 26.50 mW.
 The lower 99th percentile is 0.741% (VSS), which puts the weak-node bar at 0.66%, and the worst node is 0.826%, which puts the ECO's drop bar at 0.83%.
-Release 2.0 takes both bars from its own frozen map at 1.0 GHz before its ECO runs, and until that map has been read its ECO level holds release 1.2's drop bar of 0.83%.
+Release 2.0 takes both bars from its own frozen map at 1.0 GHz (run 20, at 29.58 mW), read before its ECO ran.
+Its lower 99th percentile is 0.797% (VSS), which puts the weak-node bar at 0.71%, and its worst node is 0.922% (VDD), which puts the ECO's drop bar at 0.93%.
+
+.. table:: Drop statistics of the frozen routed database of release 2.0, run 20
+
+   ================================  ===========  ===========
+   Statistic                         VDD          VSS
+   ================================  ===========  ===========
+   Worst tile                        0.922        0.825
+   99th percentile of tiles          0.891        0.797
+   Median tile                       0.466        0.380
+   Worst SRAM node                   0.812        0.715
+   Worst array node                  0.687        0.621
+   Worst clock cell                  0.901        0.822
+   ================================  ===========  ===========
+
+By this definition release 2.0's frozen map has four hot spots, at the two packet buffers and the two retire memories, all on VDD and one on VSS as well.
+
+.. table:: Hot spots of the frozen routed database of release 2.0, run 20
+
+   ========  ====================  ==========  ==========  ==================
+   Tile      Lower left (um)       VDD (%)     VSS (%)     Cause
+   ========  ====================  ==========  ==========  ==================
+   8,10      84.32, 102.16         0.768       0.715       ``u_pktbuf_lo``
+   9,10      94.32, 102.16         0.812       0.659       ``u_pktbuf_hi``
+   16,1      164.32, 12.16         0.737       0.387       ``u_retire_rec``
+   18,1      184.32, 12.16         0.737       0.507       ``u_retire_cnt``
+   ========  ====================  ==========  ==========  ==================
+
+The tables of release 1.1 follow.
 
 .. table:: Drop statistics of the frozen routed database of release 1.1, run 10
 
@@ -940,6 +969,8 @@ On VSS it is ``hws_sram_clock_buffer_3`` (0.752%) beside the kernel-descriptor m
 In release 1.0 the worst nodes were SRAM clock buffers at row ends, 4 um of rail away from the last M5 strap pair (1.10% and 0.94%); every clock cell now stands within 1.0 um of a strap pair (Section 10), and with the new bump pattern the worst VDD node fell to 0.83%.
 The rest of these drops lies in M1 and M2 rails, which an ECO above M4 cannot change.
 Both worst nodes stay below the clock-cell limit of 1.6% and, at 1.25 times the power, below the 2% limit (1.03%).
+
+In release 2.0's frozen map (run 20) the worst nodes are logic cells, ``_080119_`` at (182.0, 3.5) um on VDD (0.922%, 6.45 mV) and ``_065495_`` at (40.9, 22.1) um on VSS (0.825%, 5.77 mV), neither of them in a hot spot, and at 1.25 times the power both stay below the 2% clock-cell limit.
 
 12.2 ECO
 --------

@@ -82,7 +82,7 @@ Open:
 - **Size.** 70,261 placed cells without taps and fill against the estimate of about 50,000; the row stands in `signoff/pending`.
 - **SRAM timing and power are estimates.** The kit's SRAMs have a typical timing view only (derated by 10%) and no power model; each counts at 1.667 mW.
 - **Bench time.** The bench's runs took 29.3 s in run 20, against the 40 s that sign-off asks for, but have taken 43 to 56 s on a loaded machine.
-- **Weaknesses.** The view models carry no derates. The capture run checks only the flops behind closed gates. The layout tool reads full-adder chains about 20 ps slower and the core-side outputs 26 to 34 ps slower than sign-off's timer (run 14). Leaf moves after the tree reach only ungated registers. The floorplan check runs in CI but not in `make signoff`.
+- **Weaknesses.** The view models carry no derates; the integration notes, Section 2, state the 0.95 and 1.05 that the chip's timing must apply to them. The capture run checks only the flops behind closed gates. The layout tool reads full-adder chains about 20 ps slower and the core-side outputs 26 to 34 ps slower than sign-off's timer (run 14). Leaf moves after the tree reach only ungated registers. The floorplan check runs in CI but not in `make signoff`.
 
 ## Building
 
