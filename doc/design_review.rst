@@ -389,4 +389,4 @@ The closed rows passed in the runs below (runs 15 and 16 of the run records).
 
 C9, G4, C11 and C13 stay open because the own port-register check of run 20 reads 36.4 ps against 30 ps, on a leaf of ``u_disp.desc_reg`` bits that the tree builder drives early, although the port-edge reset flops and their outputs pass sign-off's port timing.
 C16 stays open because the ``events`` run's locked case fails on the frozen RTL and stops sign-off's mutant check.
-C1 and C15 stay open until both levels pass and the hot-spot ECO's bars come from the 1.0 GHz map.
+C1 stays open until both levels pass, and C15 until the hot-spot check passes: run 23 takes both bars from the 1.0 GHz map and meets the drop goal at 0.861% against 0.93%, but leaves one tile, ``u_pktbuf_hi`` at 0.718% against 0.71%.

@@ -1,15 +1,15 @@
 .. ------------------------------------------------------------------
-.. r19_first_signoff_1ghz.rst  Runs 19 to 22: first route and sign-off at 1.0 GHz
+.. r19_first_signoff_1ghz.rst  Runs 19 to 23: first route and sign-off at 1.0 GHz
 .. ------------------------------------------------------------------
 
 ======================================================
-Runs 19 to 22: the first route and sign-off at 1.0 GHz
+Runs 19 to 23: the first route and sign-off at 1.0 GHz
 ======================================================
 
 Run 19 took run 18's placement through the clock tree and routing to GDS and ran sign-off on it as a trial, to find what a full pass would stop on.
 Run 20 is ``make signoff`` of a clean checkout of commit e60927e with ``build/`` empty, which rebuilt the block from synthesis to GDS, the hot-spot ECO and the views, and ran both levels.
 Both runs have the RTL of commit 981a922, so run 20 is the first full pass of release 2.0's frozen RTL.
-Run 21 is ``.ci/run`` on a clean checkout of commit c442e3a beside the lock with an empty environment, which passed in 5 min 32 s and printed the placed table by path group, and run 22 is three attempts on the port registers' window after run 20.
+Run 21 is ``.ci/run`` on a clean checkout of commit c442e3a beside the lock with an empty environment, which passed in 5 min 32 s and printed the placed table by path group, run 22 is three attempts on the port registers' window after run 20, and run 23 the hot-spot ECO again with the bars from run 20's map.
 
 1 Run 19, the trial
 ===================
@@ -125,10 +125,43 @@ Feeding a gate or a leaf from another tree net changes the load and the wire of 
 Before them, the tree builder's own options (``-max_skew`` 60 and 70, ``-max_slew 45``, ``-sink_clustering_max_diameter 30``, ``-load_ratio 0.45``) gave the same tree or a core skew of 80 to 85 ps.
 Neither change was kept, and the window stays on the pending list with the first figure.
 
-4 Not checked, or open
+4 Run 23: the hot-spot bars from the 1.0 GHz map
+================================================
+
+Run 20's frozen map (``build/signoff/frozen_ir``) gives the bars of the Block specification, Section 12: the lower 99th percentile of its tiles is 0.797% (VSS), so the weak-node bar is 0.71%, and its worst node is 0.922% (VDD), so the ECO's own drop bar is 0.93% (commit 2c24e60).
+With these bars the frozen map has four hot tiles, at the two packet buffers and the two retire memories.
+``make eco views signoff-eco`` on run 20's build at that commit laid 348 M6 and 584 M7 strap segments (3,423 and 6,514 um) with 8,846 vias, rerouted no net and added no cell.
+
+.. table:: Drop of the ECO level before and after the ECO with the new bars, in percent of the supply
+
+   ================================  ==============  ==============
+   Figure                            Before          After
+   ================================  ==============  ==============
+   Worst node, VDD / VSS             0.922 / 0.825   0.861 / 0.824
+   ``u_pktbuf_hi`` VDD               0.812           0.718
+   ``u_pktbuf_lo`` VDD / VSS         0.768 / 0.715   0.666 / 0.696
+   ``u_retire_rec`` VDD              0.737           0.570
+   ``u_retire_cnt`` VDD              0.737           0.507
+   Hot tiles                         4               1
+   ================================  ==============  ==============
+
+At ``jinju_hws_1ghz_eco`` the run gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jinju_hws_1ghz_eco (not signed off): 24 passed; failed: goals; open: bench, coverage, mutants, gatesim
+           fail pending/ir_drop_pct: nothing fails under the pending row jinju_hws_1ghz_eco:goals:ir_drop_pct: remove the row
+   FAIL hot_spots  1 hot-spot tile in build/signoff/jinju_hws_1ghz_eco/ir
+
+The drop goal itself passes (0.861% against 0.93%), and the goals check failed only on the pending row of the old bar, which has left the list since, so the level's remaining misses are the ``events`` case's four rows.
+Setup is +58.7 ps at SS and hold +5.3 ps at FF, and the frozen check passes 16 of 16.
+``u_pktbuf_hi`` stays 0.008% over the bar, as in release 1.1, where the M6 over the macro carries its signal wiring.
+A trial with the reach around a hot tile doubled to 20 um added 28 M7 segments and brought it only to 0.715%, so it was not kept.
+
+5 Not checked, or open
 ======================
 
 - Coverage and mutants were not scored by sign-off (pending list). With the events run left out of a scratch copy of ``design.json``, sign-off's coverage gave 99.94% of lines and 99.49% of branches and its mutant check 27 of 30 and 15 of 20 caught; that copy is not the project's bench and its figures sign off nothing. Its survivors were numbers 2, 26, 30, 95, 96, 99, 108 and 110: the re-check compare tree (2, 96, 108), the ``watched`` update (26), the announcement (99, 110), ``cmpl_open`` held at 1 (30) and ``doorbell_valid`` held at 1 (95, which the proof case ``doorbell_valid_high`` shows to change no output). None of them was classified further.
 - The clock tree misses its own targets for the port registers and the core (above).
-- The hot-spot ECO level ran with release 1.2's bars, and misses its drop goal (0.859% against 0.83%) and the hot-spot check (two tiles) against them.
+- Run 20's hot-spot ECO ran with release 1.2's bars; run 23 ran it again with the bars from run 20's map and leaves one tile, ``u_pktbuf_hi`` at 0.718% against 0.71%.
 - The floorplan check is not part of ``make signoff``. Run after it on run 20's placement (``make check-floorplan``), it passed every item, with the doorbell slice 5.1 um from its pins, and its case ``check_floorplan_doorbell_far`` failed there as it must, at 30.1 um.

@@ -211,7 +211,7 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - 0 router violations
      - 0
      - cells 11,081
-     - Runs 19 to 22: the first route and sign-off at 1.0 GHz
+     - Runs 19 to 23: the first route and sign-off at 1.0 GHz
    * - 20
      - e60927e, clean checkout
      - ``make signoff``: both levels, own checks, hot-spot ECO and views
@@ -221,7 +221,7 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - 0 router violations
      - 0
      - cells 11,075
-     - Runs 19 to 22: the first route and sign-off at 1.0 GHz
+     - Runs 19 to 23: the first route and sign-off at 1.0 GHz
    * - 21
      - c442e3a, clean checkout
      - CI: bench, units, placement at 1.0 GHz with the path groups, equivalence, early runs
@@ -231,7 +231,7 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - n/a
      - n/a
      - standard cells 10,747
-     - Runs 19 to 22: the first route and sign-off at 1.0 GHz
+     - Runs 19 to 23: the first route and sign-off at 1.0 GHz
    * - 22
      - e60927e with three changes after the tree, not kept
      - clock tree, three attempts on the port registers' window
@@ -241,8 +241,18 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - n/a
      - n/a
      - n/a
-     - Runs 19 to 22: the first route and sign-off at 1.0 GHz
+     - Runs 19 to 23: the first route and sign-off at 1.0 GHz
+   * - 23
+     - 2c24e60 on run 20's build
+     - hot-spot bars from the 1.0 GHz map, ECO, views and the ECO level's sign-off
+     - +0.059
+     - 0.000
+     - +0.005
+     - 0 router violations
+     - 0
+     - cells 11,075
+     - Runs 19 to 23: the first route and sign-off at 1.0 GHz
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels and those of run 20 for ``jinju_hws_1ghz`` and ``jinju_hws_1ghz_eco``.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels and those of run 20 for ``jinju_hws_1ghz`` and of run 23 for ``jinju_hws_1ghz_eco``.
 The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 20, ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from release 1.1's hot-spot ECO level's of run 11.
 ``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 20's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 11's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.

@@ -51,11 +51,11 @@ jinju_hws_1ghz_eco,core_area_um2,27970.9
 jinju_hws_1ghz_eco,die_area_um2,30051.7
 jinju_hws_1ghz_eco,excepted_endpoints,748
 jinju_hws_1ghz_eco,exceptions,21
-jinju_hws_1ghz_eco,hold_slack_ns,0.005181
+jinju_hws_1ghz_eco,hold_slack_ns,0.005257
 jinju_hws_1ghz_eco,max_delays_ns,1.4
 jinju_hws_1ghz_eco,period_ns,1
-jinju_hws_1ghz_eco,power_mw,29.5915
-jinju_hws_1ghz_eco,setup_slack_ns,0.058106
+jinju_hws_1ghz_eco,power_mw,29.587
+jinju_hws_1ghz_eco,setup_slack_ns,0.058687
 jinju_hws_1ghz_eco,synth_cells,59755
 jinju_hws_1ghz_eco,timed_endpoints,123275
 jinju_hws_1ghz_eco,wire_length_um,629552

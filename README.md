@@ -11,9 +11,9 @@ It is one flat hardened level, `jinju_hws`, with nine SRAM macros.
 Release 2.0 is implemented again from the RTL at `clk_core` 1.000 ns, and every other target of the specification stands.
 **Its RTL is frozen at commit 981a922** (Block specification, Section 13).
 Its first full pass, `make signoff` of a clean checkout of commit e60927e (run 20), meets setup in every mode at SS with +56.6 ps and hold at FF with +5.7 ps, and passes DRC, LVS, routing, electrical, clocks, drop, crossings and equivalence.
-Release 2.0 is **not signed off**: a locked bench case that expects the old re-check fails on the new RTL and stops coverage and the mutant check, the port registers' window misses the own check, the hot-spot ECO still has release 1.2's bars, and the size estimate stays missed.
+Release 2.0 is **not signed off**: a locked bench case that expects the old re-check fails on the new RTL and stops coverage and the mutant check, the port registers' window misses the own check, one hot tile is left after the hot-spot ECO, and the size estimate stays missed.
 Each of these stands in `signoff/pending`, and the list under Status gives them.
-The release 2.0 figures below come from runs 18 to 20 on commits 981a922 (RTL) to e60927e (flow), and `.ci/run` passed on a clean checkout of commit c442e3a in 5 min 32 s (run 21).
+The release 2.0 figures below come from runs 18 to 20 on commits 981a922 (RTL) to e60927e (flow) and run 23 on commit 2c24e60 (hot-spot bars), and `.ci/run` passed on a clean checkout of commit c442e3a in 5 min 32 s (run 21).
 
 The picture above and the routed layout in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png) are release 2.0's routed layout of run 20, and the drop maps [runs/jinju_hws_ir_vdd.png](runs/jinju_hws_ir_vdd.png) and [runs/jinju_hws_ir_vss.png](runs/jinju_hws_ir_vss.png) are its frozen level's.
 The layout after release 1.1's hot-spot ECO is in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png), and release 1.2's functional ECO's new cells and changed nets in [runs/jinju_hws_feco_layout.png](runs/jinju_hws_feco_layout.png).
@@ -47,7 +47,7 @@ The table sets the specification's targets against release 1.2 as signed (run 12
 | Scan shift and capture at 100 MHz, 16 balanced chains | within one flop | 901 to 902 flops; 7,979 flops behind closed gates kept their bits | 897 to 898 flops; 8,467 flops behind closed gates kept their bits | own |
 | Memory BIST in netlist simulation | passes, and a fault raises `bist_fail` | passes | passes on both netlists | signoff |
 | SLVT share | <= 25% of instances | 0.82% | 1.52% | own |
-| Static IR drop per rail | 3% at 1.25 times the virus power | 0.80% VDD, 0.76% VSS at 26.52 mW | 0.92% VDD, 0.82% VSS at 29.58 mW, with each SRAM at 1.667 mW | signoff |
+| Static IR drop per rail | 3% at 1.25 times the virus power | 0.80% VDD, 0.76% VSS at 26.52 mW | 0.92% VDD, 0.82% VSS at 29.58 mW, with each SRAM at 1.667 mW; 0.86% and 0.82% after the hot-spot ECO, one hot tile left (run 23) | signoff, own |
 | Dispatch and completion rate under the power virus | 1 per cycle each | 1.0 and 1.0 | 1.0 and 1.0 | signoff bench |
 | Fence release | <= 12 cycles, every release without contention | 11 cycles (from the watch list only) | 11 from the watch list and 12 by the announced re-check, with five queues blocked, at 0.997, 1.000 and 1.111 ns | signoff bench |
 | Outline | 2:1, inside the chip's slot of 252.18 x 126.09 um | die 245.16 x 122.58 um | the same outline; utilization 54.7% after global placement | signoff, own |
@@ -78,7 +78,7 @@ Open:
 
 - **The `events` run's locked case.** `recheck_timed` expects an increment in the same event bank to delay a re-check, which only the bank-reading re-check does; the announced re-check of release 2.0 is released in 12 cycles at every offset. The case fails on the RTL and both netlists, and because coverage and the mutant check need every run to pass, **sign-off scores neither** for release 2.0. The bench is locked, so the rows stand in `signoff/pending` (bench, coverage, mutants, gatesim). With the `events` run left out of a scratch copy of `design.json`, coverage was 99.94% and 99.49% and the mutants 27 of 30 and 15 of 20, with eight survivors not yet classified (run 20's record); those figures sign off nothing.
 - **Port registers' window.** 36.4 ps against 30 ps in the own check (sign-off's reading 36.3 ps passes its 50 ps), set by a leaf of `u_disp.desc_reg` bits beside the south pins that the tree builder drives early; three attempts after the tree missed it (run 22). Core skew is 71.8 ps, inside 80 ps but over the 70 ps that release 2.0 builds to. The row `clock_skew` stands in `signoff/pending`.
-- **Hot-spot ECO bars.** The ECO level still has release 1.2's bars. Run 20's frozen map has seven tiles over release 1.2's SRAM bar of 0.66%; after the ECO two are left and the ECO level's drop is 0.859% against the old 0.83% goal, so `jinju_hws_1ghz_eco` fails its goals and the hot-spot check. The bars must be set from the new map before the ECO (Block specification, Section 12); both rows stand in `signoff/pending`.
+- **Hot-spot ECO.** The bars now come from run 20's frozen map (weak-node bar 0.71%, ECO drop bar 0.93%; Block specification, Section 12). The ECO of run 23 clears three of the four hot tiles and brings the worst node from 0.922% to 0.861%, within its 0.93% goal, but `u_pktbuf_hi` stays at 0.718% against 0.71%, so the hot-spot check fails on one tile; the row `hot_spots` stands in `signoff/pending`.
 - **Size.** 70,261 placed cells without taps and fill against the estimate of about 50,000; the row stands in `signoff/pending`.
 - **SRAM timing and power are estimates.** The kit's SRAMs have a typical timing view only (derated by 10%) and no power model; each counts at 1.667 mW.
 - **Bench time.** The bench's runs took 29.3 s in run 20, against the 40 s that sign-off asks for, but have taken 43 to 56 s on a loaded machine.
