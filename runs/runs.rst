@@ -254,5 +254,5 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - Runs 19 to 23: the first route and sign-off at 1.0 GHz
 
 ``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels and those of run 20 for ``jinju_hws_1ghz`` and of run 23 for ``jinju_hws_1ghz_eco``.
-The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 20, ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from release 1.1's hot-spot ECO level's of run 11.
-``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 20's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 11's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.
+The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 20, ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the hot-spot ECO level's of run 23.
+``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 20's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 23's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.

@@ -16,7 +16,7 @@ Each of these stands in `signoff/pending`, and the list under Status gives them.
 The release 2.0 figures below come from runs 18 to 20 on commits 981a922 (RTL) to e60927e (flow) and run 23 on commit 2c24e60 (hot-spot bars), and `.ci/run` passed on a clean checkout of commit c442e3a in 5 min 32 s (run 21).
 
 The picture above and the routed layout in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png) are release 2.0's routed layout of run 20, and the drop maps [runs/jinju_hws_ir_vdd.png](runs/jinju_hws_ir_vdd.png) and [runs/jinju_hws_ir_vss.png](runs/jinju_hws_ir_vss.png) are its frozen level's.
-The layout after release 1.1's hot-spot ECO is in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png), and release 1.2's functional ECO's new cells and changed nets in [runs/jinju_hws_feco_layout.png](runs/jinju_hws_feco_layout.png).
+The layout after release 2.0's hot-spot ECO of run 23 is in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png) with its drop maps beside it, and release 1.2's functional ECO's new cells and changed nets in [runs/jinju_hws_feco_layout.png](runs/jinju_hws_feco_layout.png).
 
 ## Releases
 
