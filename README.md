@@ -13,7 +13,7 @@ Release 2.0 is implemented again from the RTL at `clk_core` 1.000 ns, and every 
 Its first full pass, `make signoff` of a clean checkout of commit e60927e (run 20), meets setup in every mode at SS with +56.6 ps and hold at FF with +5.7 ps, and passes DRC, LVS, routing, electrical, clocks, drop, crossings and equivalence.
 Release 2.0 is **not signed off**: a locked bench case that expects the old re-check fails on the new RTL and stops coverage and the mutant check, the port registers' window misses the own check, one hot tile is left after the hot-spot ECO, and the size estimate stays missed.
 Each of these stands in `signoff/pending`, and the list under Status gives them.
-The release 2.0 figures below come from runs 18 to 20 on commits 981a922 (RTL) to e60927e (flow) and run 23 on commit 2c24e60 (hot-spot bars), and `.ci/run` passed on a clean checkout of commit c442e3a in 5 min 32 s (run 21).
+The release 2.0 figures below come from runs 18 to 20 on commits 981a922 (RTL) to e60927e (flow) and run 23 on commit 2c24e60 (hot-spot bars), and `.ci/run` passed on clean checkouts of commit c442e3a in 5 min 32 s (run 21) and of commit d05920a in 6 min 3 s.
 
 The picture above and the routed layout in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png) are release 2.0's routed layout of run 20, and the drop maps [runs/jinju_hws_ir_vdd.png](runs/jinju_hws_ir_vdd.png) and [runs/jinju_hws_ir_vss.png](runs/jinju_hws_ir_vss.png) are its frozen level's.
 The layout after release 2.0's hot-spot ECO of run 23 is in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png) with its drop maps beside it, and release 1.2's functional ECO's new cells and changed nets in [runs/jinju_hws_feco_layout.png](runs/jinju_hws_feco_layout.png).
@@ -27,7 +27,7 @@ Each release below was signed off from a clean checkout of its commit ([run reco
 | 1.0 | b6d8507 | 900 MHz | `jinju_hws`, `jinju_hws_eco` | +102.8 ps | +5.9 / +20.0 ps | 1.09% / 0.94% | 78,502 | 07 to 09 |
 | 1.1 | bb15d8f | 900 MHz | `jinju_hws`, `jinju_hws_eco` | +63.0 ps | +3.2 / +12.5 ps | 0.80% / 0.76% | 68,821 | 10, 11 |
 | 1.2 | 131372c | 900 MHz | `jinju_hws`, `jinju_hws_eco`, `jinju_hws_feco` | +64.8 ps | +3.2 / +9.9 ps | 0.80% / 0.76% | 68,733 | 12, 13 |
-| 2.0 | main, in progress (RTL 981a922) | 1.0 GHz | `jinju_hws_1ghz`, `jinju_hws_1ghz_eco` | +56.6 ps (not signed off) | +5.7 / +16.3 ps | 0.92% / 0.82% | 70,261 | 14 to 21 |
+| 2.0 | main, in progress (RTL 981a922) | 1.0 GHz | `jinju_hws_1ghz`, `jinju_hws_1ghz_eco` | +56.6 ps (not signed off) | +5.7 / +16.3 ps | 0.92% / 0.82% | 70,261 | 14 to 23 |
 
 An earlier release is rebuilt from a checkout of its commit on its own, since that checkout holds the bench, the model and the limits that the release was signed against.
 With no lock beside the checkout, sign-off's lock check reads not applicable, and `make signoff` and `make release` then rebuild and judge the release as before.
