@@ -275,9 +275,11 @@ module hws_qsched (
 
     wire [63:0]  choice_select = choice_valid ? choice_onehot : 64'd0;
     wire [63:0]  recent_pick   = choice_select | (pick_fresh ? (64'd1 << pick_queue) : 64'd0);
+    // A queue with a held kernel fetches nothing more until that kernel is
+    // launched, because a second hold would overwrite the held slot.
     wire [63:0]  fetch_allowed = (blocked & after_fence) | (~blocked & ~drain);
     wire [63:0]  eligible      = enabled & ~error_any & pending & ~in_flight_two & fetch_allowed
-                               & ~recent_pick;
+                               & ~held & ~recent_pick;
 
     wire [63:0]  eligible_above = eligible & pick_mask;
 
@@ -368,7 +370,13 @@ module hws_qsched (
     wire [2:0]   reads_owed = {2'd0, read_first_valid} + {2'd0, read_second_valid}
                             + {2'd0, read_third_valid} + {2'd0, out_valid} + {2'd0, spare_valid};
 
-    assign ctx_fetch_req   = pick_valid & (reads_owed < 3'd2);
+    // A request of a queue that has stopped is dropped wherever it waits:
+    // in the pick register, at the output or in the spare. One is dropped a
+    // cycle, oldest first. The pick's flag is registered and trails the stop
+    // by a cycle, so a pick granted in that cycle is dropped at the output.
+    reg          pick_dead;
+
+    assign ctx_fetch_req   = pick_valid & ~pick_dead & (reads_owed < 3'd2);
     assign ctx_fetch_queue = pick_queue;
 
     wire [41:0]  ring_base = qctx_rd_row[41:0];
@@ -404,9 +412,18 @@ module hws_qsched (
     wire [29:0]  packet_high = read_third_base ^ base_carry;
     wire [41:0]  packet_addr = {packet_high, read_third_low[11:0]};
     wire         push        = read_third_valid;
-    wire         pop         = out_valid & fetch_ready;
 
-    assign fetch_valid = out_valid;
+    // No drop in a cycle of a parser rewind, so the two share one index.
+    wire         drop_allowed = ~(parse_done & (parse_outcome == OUTCOME_REWIND));
+    wire         out_dead    = queue_stopped[out_queue];
+    wire         spare_dead  = queue_stopped[spare_queue];
+    wire         drop_out    = out_valid & out_dead & drop_allowed;
+    wire         drop_spare  = spare_valid & spare_dead & drop_allowed & ~drop_out;
+    wire         drop_pick   = pick_valid & pick_dead & drop_allowed & ~drop_out & ~drop_spare;
+    wire         pop         = (out_valid & ~out_dead & fetch_ready) | drop_out;
+    wire         spare_keep  = spare_valid & ~drop_spare;
+
+    assign fetch_valid = out_valid & ~out_dead;
     assign fetch_queue = out_queue;
     assign fetch_index = out_index;
     assign fetch_addr  = out_addr;
@@ -416,6 +433,7 @@ module hws_qsched (
             choice_valid      <= 1'b0;
             choice_onehot     <= 64'd0;
             pick_valid        <= 1'b0;
+            pick_dead         <= 1'b0;
             pick_fresh        <= 1'b0;
             pick_mask         <= 64'd0;
             read_first_valid  <= 1'b0;
@@ -432,9 +450,10 @@ module hws_qsched (
             pick_mask  <= above_64(pick_queue);
             if (commit) begin
                 pick_valid <= 1'b1;
-            end else if (ctx_fetch_gnt) begin
+            end else if (ctx_fetch_gnt || drop_pick) begin
                 pick_valid <= 1'b0;
             end
+            pick_dead <= commit ? |(choice_onehot & queue_stopped) : queue_stopped[pick_queue];
             read_first_valid  <= ctx_fetch_gnt;
             read_second_valid <= read_first_valid;
             read_third_valid  <= read_second_valid & ctx_fetch_rvalid;
@@ -475,7 +494,7 @@ module hws_qsched (
 
     // output and spare registers
     wire         out_load       = pop | (push & ~out_valid);
-    wire         out_from_spare = pop & spare_valid;
+    wire         out_from_spare = pop & spare_keep;
     wire         out_clk;
     wire         spare_clk;
 
@@ -485,11 +504,14 @@ module hws_qsched (
             spare_valid <= 1'b0;
         end else begin
             if (pop) begin
-                if (spare_valid) begin
+                if (spare_keep) begin
                     spare_valid <= push;
                 end else begin
-                    out_valid <= push;
+                    out_valid   <= push;
+                    spare_valid <= 1'b0;
                 end
+            end else if (drop_spare) begin
+                spare_valid <= push;
             end else if (push) begin
                 if (out_valid) begin
                     spare_valid <= 1'b1;
@@ -531,6 +553,44 @@ module hws_qsched (
         spare_index <= read_third_index;
         spare_addr  <= packet_addr;
     end
+
+    // dropped request
+    // A queue has at most two packets in flight. The other one is older
+    // than the dropped one unless it waits behind it in this pipeline. A
+    // drop rewinds the read index to its packet, except behind an earlier
+    // rewind (skip set, nothing older in flight), where it only clears skip.
+    // Each source's flags are formed from its own queue number, so that the
+    // drop choice meets them only at the last multiplexer.
+    wire         drop_valid   = drop_out | drop_spare | drop_pick;
+    wire [12:0]  drop_index   = drop_out ? out_index : drop_spare ? spare_index : pick_index;
+
+    wire         pick_has_out = pick_valid & (pick_queue == out_queue);
+    wire         pick_has_spare = pick_valid & (pick_queue == spare_queue);
+    wire         stage_has_out = (read_first_valid  & (read_first_queue  == out_queue))
+                               | (read_second_valid & (read_second_queue == out_queue))
+                               | (read_third_valid  & (read_third_queue  == out_queue));
+    wire         stage_has_spare = (read_first_valid  & (read_first_queue  == spare_queue))
+                                 | (read_second_valid & (read_second_queue == spare_queue))
+                                 | (read_third_valid  & (read_third_queue  == spare_queue));
+    wire         out_older    = in_flight_two[out_queue]
+                              & ~((spare_valid & (spare_queue == out_queue)) | stage_has_out | pick_has_out);
+    wire         spare_older  = in_flight_two[spare_queue] & ~(stage_has_spare | pick_has_spare);
+    wire         pick_older   = in_flight_two[pick_queue];
+    wire         out_stale    = skip[out_queue] & ~out_older;
+    wire         spare_stale  = skip[spare_queue] & ~spare_older;
+    wire         pick_stale   = skip[pick_queue] & ~pick_older;
+    wire         out_younger  = in_flight_two[out_queue] & ~out_older;
+    wire         spare_younger = in_flight_two[spare_queue] & ~spare_older;
+
+    wire         drop_older   = drop_out ? out_older   : drop_spare ? spare_older   : pick_older;
+    wire         drop_younger = drop_out ? out_younger : drop_spare ? spare_younger : 1'b0;
+    wire         drop_stale   = drop_out ? out_stale   : drop_spare ? spare_stale   : pick_stale;
+    wire [63:0]  drop_hit     = drop_out   ? (64'd1 << out_queue)
+                              : drop_spare ? (64'd1 << spare_queue)
+                              : drop_pick  ? (64'd1 << pick_queue)
+                              :              64'd0;
+    wire [63:0]  drop_rewind  = drop_stale ? 64'd0 : drop_hit;
+    wire [12:0]  rewind_index = drop_valid ? drop_index : parse_index;
 
     // ------------------------------------------------------------------
     // Fence check in flight from the parser
@@ -960,15 +1020,24 @@ module hws_qsched (
     // ------------------------------------------------------------------
     // Launch port
     // ------------------------------------------------------------------
-    // Held kernels go first: the watch list's on the edge of the wake, then
-    // the re-check's on its apply edge, then any released queue, then the
-    // parser's own launches.
+    // Kernels load in the order of their launch. A held kernel is launched
+    // when its queue is released: released queues that wait for space go
+    // first, then the watch list's kernel on the edge of the wake, then the
+    // re-check's on its apply edge, then the parser's request. A parser
+    // request that has waited goes ahead of every queue released after it
+    // arrived.
     reg          launch_reg_valid;
     reg  [6:0]   launch_reg_slot;
     reg  [6:0]   release_slot;
+    reg          parser_waited;
+    reg  [63:0]  release_ahead;
+
+    wire         parser_old         = parse_launch_valid & parser_waited;
+    wire [63:0]  release_waiting    = held & ~blocked;
+    wire         release_waiting_any = |release_waiting;
 
     // released queues, first by group of eight and then within the group
-    wire [63:0]  release_candidates = held & ~blocked;
+    wire [63:0]  release_candidates = parser_old ? release_waiting & release_ahead : release_waiting;
     wire [7:0]   release_group_any  = group_any_64(release_candidates);
     wire [7:0]   release_group      = first_one_8(release_group_any);
     wire         release_any        = |release_group_any;
@@ -993,11 +1062,12 @@ module hws_qsched (
         end
     endgenerate
     wire         launch_space       = ~launch_reg_valid | launch_ready;
-    wire         load_watch         = launch_space & watch_launch_any;
-    wire         load_recheck       = launch_space & ~watch_launch_any & recheck_launch;
-    wire         load_release       = launch_space & ~watch_launch_any & ~recheck_launch & release_any;
-    wire         load_parser        = launch_space & ~watch_launch_any & ~recheck_launch & ~release_any
-                                    & parse_launch_valid;
+    wire         direct_allowed     = ~release_waiting_any & ~parser_old;
+    wire         load_watch         = launch_space & watch_launch_any & direct_allowed;
+    wire         load_recheck       = launch_space & ~watch_launch_any & recheck_launch & direct_allowed;
+    wire         load_release       = launch_space & release_any;
+    wire         load_parser        = launch_space & parse_launch_valid & ~release_any
+                                    & (parser_old | (~watch_launch_any & ~recheck_launch));
     wire [63:0]  release_hit        = (load_release ? release_onehot : 64'd0)
                                     | (load_watch ? watch_release : 64'd0)
                                     | (load_recheck ? recheck_select : 64'd0);
@@ -1016,10 +1086,26 @@ module hws_qsched (
 
     // The other sources are chosen first, so that the watch list's compare
     // meets only the last multiplexer and the load enable.
-    (* keep *) wire [6:0] other_slot = recheck_launch ? recheck_slot
-                                     : release_any    ? release_slot
-                                     :                  parse_launch_slot;
-    wire         other_load          = recheck_launch | release_any | parse_launch_valid;
+    wire         recheck_first       = recheck_launch & ~parser_old;
+    (* keep *) wire [6:0] other_slot = release_any   ? release_slot
+                                     : recheck_first ? recheck_slot
+                                     :                 parse_launch_slot;
+    wire         other_load          = release_any | recheck_first | parse_launch_valid;
+
+    // A queue released while the parser's request waits is not ahead of it.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            parser_waited <= 1'b0;
+            release_ahead <= {64{1'b1}};
+        end else begin
+            parser_waited <= parse_launch_valid & ~load_parser;
+            if (parse_launch_valid && !load_parser && parser_waited) begin
+                release_ahead <= release_ahead & release_waiting;
+            end else begin
+                release_ahead <= {64{1'b1}};
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -1115,7 +1201,7 @@ module hws_qsched (
             // packets in flight and skip
             hws_clock_gate u_state_gate (
                 .clk         (clk),
-                .enable      (parse_select[g] | commit_hit[g] | ~rst_n),
+                .enable      (parse_select[g] | commit_hit[g] | drop_hit[g] | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (state_clk)
             );
@@ -1126,7 +1212,8 @@ module hws_qsched (
                     state_skip      <= 1'b0;
                 end else begin
                     state_in_flight <= state_in_flight + {1'b0, commit_hit[g]}
-                                                       - {1'b0, parse_select[g]};
+                                                       - {1'b0, parse_select[g]}
+                                                       - {1'b0, drop_hit[g]};
 
                     // A packet of the queue still in flight behind a rewound
                     // one, or committed on the same edge, is stale.
@@ -1134,6 +1221,9 @@ module hws_qsched (
                         state_skip <= in_flight_two[g] | commit_hit[g];
                     end else if (stale_hit[g]) begin
                         state_skip <= 1'b0;
+                    end else if (drop_hit[g]) begin
+                        state_skip <= ~drop_stale & (drop_younger | commit_hit[g]
+                                                     | (state_skip & drop_older));
                     end
                 end
             end
@@ -1179,7 +1269,7 @@ module hws_qsched (
             // read index
             hws_clock_gate u_index_gate (
                 .clk         (clk),
-                .enable      (rewind_hit[g] | commit_hit[g] | ~rst_n),
+                .enable      (rewind_hit[g] | drop_rewind[g] | commit_hit[g] | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (index_clk)
             );
@@ -1187,8 +1277,8 @@ module hws_qsched (
             always @(posedge index_clk) begin
                 if (!rst_n) begin
                     state_read_index <= 13'd0;
-                end else if (rewind_hit[g]) begin
-                    state_read_index <= parse_index;
+                end else if (rewind_hit[g] || drop_rewind[g]) begin
+                    state_read_index <= rewind_index;
                 end else begin
                     state_read_index <= choice_index_next;
                 end

@@ -27,7 +27,11 @@
     bit chk_open      = 1'b1;
     bit inc_announce  = 1'b0;
     bit grid_open     = 1'b1;
+    bit grid_walk     = 1'b0;
     bit retire_open   = 1'b1;
+
+    // per-queue read latency, -1 for fetch_latency
+    int queue_fetch_latency [64] = '{default: -1};
 
     int errors = 0;
 
@@ -305,7 +309,8 @@
                 request.index = fetch_index;
                 request.line  = {22'd0, fetch_addr};
                 request.slot  = slot_tail;
-                request.due   = cycle + fetch_latency;
+                request.due   = cycle + (queue_fetch_latency[fetch_queue] < 0 ? fetch_latency
+                                                                          : queue_fetch_latency[fetch_queue]);
                 if (request.line != packet_line(request.queue, request.index)) begin
                     fail($sformatf("fetch address %0h for queue %0d index %0d", request.line,
                                    request.queue, request.index));
@@ -514,6 +519,7 @@
     longint       launch_log [64][$];
     int           launch_cycle_log [$];
     int           retire_pointer;
+    int           grid_free_cycle;
     logic [44:0]  fence_address_seen [64];
     int           fence_reads_pending [$];
 
@@ -531,6 +537,7 @@
             end
             fence_reads_pending.delete();
             retire_pointer = 0;
+            grid_free_cycle = 0;
             free_valid      <= 1'b0;
             free_slot       <= 7'd0;
             queue_unretired <= 64'd0;
@@ -593,8 +600,11 @@
                 slot_due[launch_slot] = cycle + kernel_time;
                 launch_log[slot_queue_of[launch_slot]].push_back(longint'(kdesc_mem[launch_slot][119:78]));
                 launch_cycle_log.push_back(cycle);
+                grid_free_cycle = cycle + int'(rec_mem[launch_slot][18:0]);
             end
-            launch_ready <= grid_open;
+            // a walking grid takes the next kernel once the last one's
+            // workgroups have gone, one a cycle
+            launch_ready <= grid_open && (!grid_walk || cycle + 1 >= grid_free_cycle);
 
             for (int s = 0; s < 128; s++) begin
                 if (slot_due[s] == cycle) begin
@@ -725,6 +735,7 @@
         chk_open      = 1'b1;
         inc_announce  = 1'b0;
         grid_open     = 1'b1;
+        grid_walk     = 1'b0;
         retire_open   = 1'b1;
         host_rows.delete();
         host_bad.delete();
@@ -733,6 +744,7 @@
             entry_log[q].delete();
             launch_log[q].delete();
             fetch_blocked_count[q] = 0;
+            queue_fetch_latency[q] = -1;
             fence_address_seen[q]  = 45'd0;
         end
         launch_cycle_log.delete();
