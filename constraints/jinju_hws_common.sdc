@@ -63,8 +63,19 @@ hws_budget clk_ring ring_*  2500
 # ======================================================================
 # Asynchronous resets
 # ======================================================================
-# Both resets are asserted asynchronously and reach only the clear pins of
-# their synchronizers. The bound keeps the raw reset short at those pins,
-# and removal is not checked because the synchronizer releases it.
+# Both resets are asserted asynchronously. They clear the two stages of
+# their synchronizers, and rst_core_n also clears the four port-edge reset
+# flops (u_disp_edge_reset, u_cmpl_edge_reset, u_axi_edge_reset and
+# u_db_edge_reset). The bound keeps the raw reset short at those pins.
+# Removal is not checked at these eight clear pins alone. Each synchronizer
+# releases its own stages, and each port-edge flop loads the core
+# synchronizer's output, which stays low for two edges after the release,
+# so the flop holds 0 whichever edge the release meets.
 set_max_delay -ignore_clock_latency 400 -from [get_ports {rst_core_n rst_ring_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+set reset_clear_pins [get_pins -quiet {u_rst_core_sync.*_stage*/RESETN u_rst_ring_sync.*_stage*/RESETN
+                                       u_*_edge_reset.edge_stage*/RESETN}]
+if {[llength $reset_clear_pins] == 8} {
+    # no removal check at the synchronizer and port-edge clear pins
+    set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}] -to $reset_clear_pins
+}

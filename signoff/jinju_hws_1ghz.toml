@@ -126,13 +126,13 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func", "bist"]
-reason = "asynchronous resets, released through u_rst_core_sync and u_rst_ring_sync"
+reason = "asynchronous resets, released through u_rst_core_sync and u_rst_ring_sync; rst_core_n also clears the port-edge reset flops u_disp_edge_reset, u_cmpl_edge_reset, u_axi_edge_reset and u_db_edge_reset, which are released safely because their D input, the core synchronizer's output, stays 0 for two edges after the release"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["shift", "capture"]
-reason = "test_mode holds both synchronizer outputs inactive in shift and capture, and the raw resets reach only the synchronizers' clear pins"
+reason = "test_mode holds both synchronizer outputs and the port-edge reset outputs inactive in shift and capture; the raw resets reach only the clear pins of the synchronizers and of the port-edge reset flops u_disp_edge_reset, u_cmpl_edge_reset, u_axi_edge_reset and u_db_edge_reset, which are released safely because their D input, the core synchronizer's output, stays 0 for two edges after the release"
 
 [[crossing]]
 scheme = "synchroniser"
