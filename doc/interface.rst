@@ -221,7 +221,9 @@ Beyond that the rate falls to about 64 / (L + 12) workgroups a cycle for a first
 
 Each enabled queue fetches its packets in ring order, at most two in flight, and the queues are served round-robin.
 Entries of one queue (kernels, zero-workgroup kernels and signals) retire strictly in packet order; entries of different queues retire independently.
-Kernels reach the grid in launch order, and the workgroups of a kernel are sent in grid order, x fastest, then y, then z, at most one a cycle.
+Kernels reach the grid in launch order, and a dispatch held behind a fence is launched when its queue is released.
+Held kernels of several queues that wait for launch space at the same time go in queue-number order.
+The workgroups of a kernel are sent in grid order, x fastest, then y, then z, at most one a cycle.
 A workgroup goes only to a core whose free waves, registers and local memory each cover its needs.
 The core's free counts drop by the needs when the workgroup is sent and rise again at its completion, so a core is never overfilled.
 Which core is picked among those with room is free, and a testbench must not predict it.
@@ -249,14 +251,15 @@ The counts of the two paths are given below.
 
 .. table:: Fence release
 
-   ====================================================  ==========
-   Release                                               Cycles
-   ====================================================  ==========
-   Queue on the watch list (first four unmet fences)     11
-   Any other queue, checked on the retire increment      12
-   ====================================================  ==========
+   ==========================================================================  ======
+   Release                                                                     Cycles
+   ==========================================================================  ======
+   Queue on the watch list (an entry was free when its fence check completed)  11
+   Any other queue, checked on the retire increment                            12
+   ==========================================================================  ======
 
-Contention here is another re-check under way, an earlier write to the same event whose check of the queue is still due, a second queue waiting on the same event, or a fence check of the queue still in flight.
+Contention here is another entry's retire or event write in the same cycles, any other access to the queue context in the re-check's read cycle, another re-check under way, an earlier write to the same event whose check of the queue is still due, a second queue waiting on the same event, a fence check of the queue still in flight, or an earlier kernel still waiting for launch space.
+Each entry of the queue that the same completion retires ahead of the awaited kernel adds two cycles, to 11 + 2n and 12 + 2n cycles.
 A queue released after such contention is checked again against the event's value and takes 16 cycles or more.
 
 The packet behind a fence is held only if it is a dispatch that would run without error.
@@ -281,10 +284,13 @@ The per-queue error codes are listed below.
 
 An error stops only its queue: it fetches nothing more and executes none of its packets not yet executed.
 Entries it had already launched, and a dispatch held behind a fence, still dispatch and retire.
-The first error is kept.
+The first error in packet order is kept.
 The read index is rewound to the first packet not executed, so ``Q_STATUS`` names the failing packet, and enabling the queue again fetches from it.
 Writing 0 to the queue's enable clears the error; an error that arrives in the same cycle as the clear is kept.
 Disabling a queue likewise stops its fetches and rewinds the read index over packets fetched but not executed.
+A stopped queue issues no read address more than 16 cycles after its error is recorded or its disabling write takes effect.
+A read already waiting in the AXI4 read-address slice for ``m_axi_arready`` is still issued.
+A queue disabled while blocked stays blocked, and a dispatch held behind its fence still runs once the fence is met.
 
 5 Requests that meet
 ====================
@@ -316,8 +322,8 @@ The outcomes below hold wherever two requests meet on one address or resource.
    A ring access and the scheduler on the queue    Served one after another through the one
    context                                         read-merge-write unit; neither write is lost; the
                                                    ring waits at most 32 cycles.
-   ``Q_RING`` write while the queue is enabled or  Rejected with an error response, no change.
-   busy
+   ``Q_RING`` write while the queue is enabled,    Rejected with an error response, no change.
+   busy or blocked
    A reset in mid-transfer                         See Section 7.
    ==============================================  ==================================================
 
@@ -341,10 +347,10 @@ Frames are separated by at least one idle cycle, and only one request is outstan
    4 to 11  data, little-endian
    =======  ================================================================
 
-Every byte is forwarded to ``ring_out`` two cycles later, with ``ring_out_frame``: a byte on ``ring_in`` at edge n leaves at edge n + 2, because the node must see the command byte before it forwards or takes the hop count.
+Every byte is forwarded to ``ring_out`` two cycles later, with ``ring_out_frame``: a byte sampled from ``ring_in`` at edge n is driven on ``ring_out`` from edge n + 1, so that the next node samples it at edge n + 2, because the node must see the command byte before it forwards or takes the hop count.
 A request frame (bit 7 clear) with a hop count other than 0 is forwarded with the hop count less one, and a response frame is forwarded unchanged.
 A request with hop count 0 is taken by this node and not forwarded.
-Once the access is done the node sends a response frame in its place: hop 0, command 0x80 with bit 6 set on error and bit 0 as in the request, the same address, and the read data, the written data, or zero on error.
+Once the access is done the node sends a response frame in its place: hop 0, command 0x80 with bit 6 set on error and bit 0 as in the request, the same address, and the read data, the request's write data, or zero on error.
 The response starts only when no frame is being received or forwarded, so it never overlaps or directly follows a forwarded frame.
 The node passes the access to the core-side register file as a request toggle, which the register file echoes once the access is done, and it takes a request for itself only while the echo equals the toggle.
 A request for this node is dropped without a response when it arrives while an access or a response is still pending, or while the core side has not yet echoed an earlier access, and so is a frame that starts while the response is being sent.
@@ -354,7 +360,8 @@ A ring reset cuts short any frame on ``ring_out``.
 -------------
 
 The registers are 64 bits wide and listed below, with q the queue (0 to 63) and e the event (0 to 511).
-An address not listed reads zero with the error bit set and ignores writes, and a write to a read-only register sets the error bit.
+An access to an address not listed reads zero or writes nothing, and sets the error bit, and a write to a read-only register sets the error bit.
+Bits not listed read zero.
 
 .. table:: Registers
 
@@ -369,8 +376,8 @@ An address not listed reads zero with the error bit set and ignores writes, and 
    0x0100 + 4q + 1   Q_RING     RW    [47:6] ring base, [51:48] log2 of ring entries (1 to 12)
    0x0100 + 4q + 2   Q_FENCE    RW    [47:3] fence write-back address
    0x0100 + 4q + 3   Q_STATUS   RO    [12:0] read index, [28:16] write index, [32] blocked,
-                                      [33] a dispatch is held, [34] busy, [38:36] error code,
-                                      [40] enabled
+                                      [33] a dispatch is held, [34] busy (a packet in flight or an
+                                      entry unretired), [38:36] error code, [40] enabled
    0x1000 + e        EVENT      RW    event value
    ================  =========  ====  ============================================================
 
@@ -391,13 +398,18 @@ While a domain is in reset its ports accept nothing and offer nothing: each vali
    Reset           Minimum               Effect
    ==============  ====================  =======================================================================
    ``rst_core_n``  40 ns, or two         Clears every queue, kernel, credit and core count, disables every
-                   ``clk_core`` periods  queue, and resets the AXI4 and core-side channels with it. Events are
-                   if longer             then cleared by a 256-cycle sweep, during which fence checks, signals,
-                                         increments and ring event accesses wait. A ring access waiting on the
-                                         core ends with an error response. A request for this node that starts
-                                         during the reset gets an error response, or is dropped without one
-                                         in the first four ``clk_ring`` cycles of the reset, before the node
-                                         has seen the reset and cleared its toggle.
+                   ``clk_core`` periods  queue, and resets the AXI4 and core-side channels with it. ``Q_RING``
+                   if longer             and ``Q_FENCE`` keep their values. Events are then cleared by a
+                                         256-cycle sweep, during which fence checks, signals, increments and
+                                         ring event accesses wait, and STATUS bit 0 falls on the 258th rising
+                                         ``clk_core`` edge after ``rst_core_n`` rises. A ring access waiting
+                                         on the core ends with an error response. A request for this node
+                                         that starts during the reset gets an error response, or is dropped
+                                         without one in the first four ``clk_ring`` cycles of the reset, or up
+                                         to four ``clk_ring`` cycles after its first ``clk_core`` edge if that
+                                         is later, while the node's toggle and the core side's echo differ. A
+                                         ring access raised within three ``clk_ring`` cycles after the core
+                                         reset ends may still get an error response.
    ``rst_ring_n``  20 ns                 Loses the ring frames in progress and any pending response. An access
                                          is raised to the core side on the second ``clk_ring`` edge after the
                                          edge that samples byte 11 of its frame. A reset asserted before that
@@ -408,5 +420,6 @@ While a domain is in reset its ports accept nothing and offer nothing: each vali
                                          after the reset is released.
    ==============  ====================  =======================================================================
 
+The core reset ends on the third rising ``clk_core`` edge after ``rst_core_n`` rises (one edge later if the release meets an edge), when the readies rise.
 The first cycle after a reset ends may carry a transfer on every port.
 ``bist_mode`` is held high through the core reset for a BIST run and is static otherwise.

@@ -86,7 +86,7 @@ An unmet check writes the wait value into the queue's row of ``u_qctx``.
 While a queue is blocked it may still fetch the one packet behind its fence, whenever that packet's doorbell arrives.
 A dispatch there is parsed into a kernel slot and held in the scheduler's flops rather than launched.
 Any other packet there is dropped, and the queue's read index is rewound to it in the same action; it is fetched again only after the queue is released.
-The parser samples the blocked flag once a packet, at row 0, and a released queue resumes fetching only when it has no packet in flight.
+The parser samples the blocked flag once a packet, at row 0, and a released queue resumes fetching only when it has no packet in flight and its held kernel has been launched.
 
 Every event write (a signal, a kernel's completion increment, or a ring write) is broadcast with the event number and its new value.
 Each blocked queue that waits on that event sets a woken flag, which it keeps until its re-check is done.
@@ -95,7 +95,8 @@ A met re-check releases the queue, and its held kernel goes straight to the grid
 A completion's increment is announced to the scheduler a cycle before the bank is read, and one blocked queue off the watch list that waits on the announced event is then re-checked at once, with its wait value read from ``u_qctx`` while the increment is in flight and compared with the broadcast value (Section 4.3).
 
 The wait values of up to four unmet fences are also kept in the scheduler's flops, as a watch list.
-An unmet fence takes a free entry, so the list holds the first four fences that are still unmet, and a later one waits for an entry to be freed.
+An unmet fence takes an entry if one is free when its check completes and no write to its event arrived during the check.
+Any other unmet fence stays off the list until its queue is released.
 A broadcast is compared with them in the cycle it arrives, and a watched queue that it satisfies is released at once, without a ``u_qctx`` read.
 A queue that is not on the list, or whose broadcast did not satisfy it, takes the re-check path.
 
@@ -106,6 +107,8 @@ Packets of one queue are parsed in order, and a queue's next packet waits for th
 
 An AXI read error, an unknown packet type, a grid of 2\ :sup:`19` workgroups or more, needs beyond a core's capacity, or an AXI write error puts only the affected queue into an error state.
 That queue fetches and executes nothing more, and entries it had already launched still dispatch and retire.
+Its fetch requests that still wait in the scheduler (in the pick, output and spare registers) are dropped, one a cycle, and each drop rewinds the read index to its packet unless an earlier rewind of the queue already covers it.
+A packet already handed to the AXI4 read is dropped and rewound by the parser when it returns.
 The other queues keep their full rate.
 The codes are given in the Interface Specification, and a write of 0 to the queue's enable clears the state.
 
@@ -370,7 +373,7 @@ Each counts as a port register in the window of Section 10.
 ``bist_done`` and ``bist_fail`` stay gated by the synchronizer's output, since their budget leaves a wide margin.
 
 In the queue scheduler and the retire unit a synchronous reset is kept only on state that needs it: every valid bit, pointer, counter, state flag and control output, and every register that is read before it is first written.
-The per-queue control bits, error code, read index, packet count and skip flag, the fence, wake, drain and held flags, the per-slot list flags and the watch-list and re-check state are reset.
+The per-queue control bits, error code, read index, packet count and skip flag, the fence, wake, drain and held flags, the per-slot list flags, the launch-order flags and the watch-list and re-check state are reset.
 ``pick_queue`` and ``ctx_recheck_queue`` are reset too, because the round-robin masks load from them on every edge and are read without a valid bit.
 The data registers in the table below take no reset.
 Each is read only while a valid bit with a reset is set, and that bit is set on the edge that loads the data or later.
@@ -415,7 +418,8 @@ The scheduler's fetch request data (``fetch_queue``, ``fetch_index``, ``fetch_ad
                  ``b_error``                                           ``b_valid``
    ============  ====================================================  ====================================================
 
-A core reset clears every queue, kernel and credit, disables all queues and returns all cores to full capacity.
+A core reset clears the state of every queue, kernel and credit, disables all queues and returns all cores to full capacity.
+``Q_RING`` and ``Q_FENCE`` in ``u_qctx`` keep their values.
 The clearing sweep then writes zero to all 512 events, both banks in parallel, in 256 cycles.
 Fence checks, signals, completion increments and ring event accesses wait for it, so a signal issued right after the reset is never erased.
 ``rst_core_n`` is also the reset of the AXI4 interface and of the dispatch and completion channels, so the subordinate and the cores' fabric are reset with it.
@@ -1039,8 +1043,8 @@ The resets run and one random seed use 0.997 ns, so that the ring-to-core phase 
 A case that depends on the count of core cycles within a ring access must hold at every period from 0.997 to 1.111 ns and show that it lands where it means to.
 The bench is made fit for 1.0 GHz in this way before any RTL change for speed, and it is then locked.
 
-The RTL of release 2.0 is frozen at commit 981a922, after its first full pass at 1.0 GHz (run 20), whose reports asked for no further RTL change.
-Every later RTL change needs a reason from a report, a review or a failing test, given in its commit, and the mutants are drawn anew from the frozen RTL.
-One locked case of the ``events`` run expects an increment in the same bank to delay a re-check, which holds only for the re-check that reads the bank (Section 4.3), so that run fails on the frozen RTL, and sign-off's coverage and mutant checks, which need every run to pass, stop before they score anything.
+The RTL of release 2.0 was frozen at commit 981a922, after its first full pass at 1.0 GHz (run 20).
+Every later RTL change needs a reason from a report, a review or a failing test, given in its commit.
+The one change since is the queue scheduler's repair of commit 247f75c, for three faults against the Interface Specification, Sections 4.1, 4.3 and 4.4, each shown by a case of the unit bench ``hws_front_order_tb`` that fails on the frozen RTL.
 The sign-off levels are ``jinju_hws_1ghz``, the routed block, and ``jinju_hws_1ghz_eco``, the hot-spot ECO on its routed database, from which the hand-off views come.
 Both have the modes of Section 5.3, and each is held to locked limits of its own name, which differ only in their header.

@@ -9,9 +9,10 @@ It is one flat hardened level, `jinju_hws`, with nine SRAM macros.
 **Release 1.2 (commit 131372c) is the signed release**, at 900 MHz.
 **main holds release 2.0 in progress**, a 1.0 GHz speed grade for a chip that pairs the block with HBM3E at 8.0 Gb/s a pin (Block specification, Section 1).
 Release 2.0 is implemented again from the RTL at `clk_core` 1.000 ns, and every other target of the specification stands.
-**Its RTL is frozen at commit 981a922** (Block specification, Section 13).
-Its first full pass, `make signoff` of a clean checkout of commit e60927e (run 20), meets setup in every mode at SS with +56.6 ps and hold at FF with +5.7 ps, and passes DRC, LVS, routing, electrical, clocks, drop, crossings and equivalence.
-Release 2.0 is **not signed off**: a locked bench case that expects the old re-check fails on the new RTL and stops coverage and the mutant check, the port registers' window misses the own check, one hot tile is left after the hot-spot ECO, and the size estimate stays missed.
+Its RTL was frozen at commit 981a922 and repaired at commit 247f75c, where the queue scheduler keeps a held kernel until it is launched, launches kernels in order and drops a stopped queue's waiting fetches (Block specification, Section 13).
+The layout and sign-off figures below are still those of the RTL before the repair: its first full pass, `make signoff` of a clean checkout of commit e60927e (run 20), met setup in every mode at SS with +56.6 ps and hold at FF with +5.7 ps, and passed DRC, LVS, routing, electrical, clocks, drop, crossings and equivalence.
+The repaired RTL passes the bench (16 of 16, with the `events` run) and coverage through `signoff`, and places at +35.7 ps at SS in the layout tool; its full pass has not been recorded yet.
+Release 2.0 is **not signed off**: the port registers' window misses the own check, one hot tile is left after the hot-spot ECO, and the size estimate stays missed.
 Each of these stands in `signoff/pending`, and the list under Status gives them.
 The release 2.0 figures below come from runs 18 to 20 on commits 981a922 (RTL) to e60927e (flow) and run 23 on commit 2c24e60 (hot-spot bars), and `.ci/run` passed on clean checkouts of commit c442e3a in 5 min 32 s (run 21) and of commit d05920a in 6 min 3 s.
 
@@ -71,18 +72,20 @@ Closed:
 - **Fence release within 12 cycles** by the re-check too: the fifth of five blocked queues is released in 12 cycles, against 17 before, at all three bench periods (run 18).
 - **Setup and hold at 1.0 GHz** after routing, in every mode and corner (run 20), with hold at FF repaired to +6.0 ps in the layout tool's reading and no delay cell after the clock tree.
 - **The first full pass**: `make signoff` of a clean checkout ran both levels, the own checks, the hot-spot ECO and the views to the end (run 20). Every miss is in `signoff/pending`.
-- **RTL freeze of release 2.0** at commit 981a922.
+- **RTL freeze of release 2.0** at commit 981a922, and the queue scheduler's repair at commit 247f75c: a held kernel is kept until launched, kernels reach the grid in launch order, and a stopped queue's fetches that wait in the scheduler are dropped with the read index rewound. The unit bench `hws_front_order_tb` gives 0 of 6 on the frozen RTL and 6 of 6 on the repaired one.
+- **The `events` run** on the updated locked bench, which bounds the timed re-check release alone at 12 cycles; its exemption and those of coverage, the mutant check and both netlists have left `signoff/pending`.
+- **The reset exceptions** name the four port-edge reset flops with the reason they are safe (their D input stays 0 for two edges after the release), and the removal cut covers only the eight clear pins of the synchronizers and those flops.
 - The doorbell slice within 20 um of its pins (5.1 um), with the floorplan check holding it there.
 
 Open:
 
-- **The `events` run's locked case.** `recheck_timed` expects an increment in the same event bank to delay a re-check, which only the bank-reading re-check does; the announced re-check of release 2.0 is released in 12 cycles at every offset. The case fails on the RTL and both netlists, and because coverage and the mutant check need every run to pass, **sign-off scores neither** for release 2.0. The bench is locked, so the rows stand in `signoff/pending` (bench, coverage, mutants, gatesim). With the `events` run left out of a scratch copy of `design.json`, coverage was 99.94% and 99.49% and the mutants 27 of 30 and 15 of 20, with eight survivors not yet classified (run 20's record); those figures sign off nothing.
+- **The full pass of the repaired RTL** (commit 247f75c) through layout, both sign-off levels, the hot-spot ECO and the views, and sign-off's mutant check on it.
 - **Port registers' window.** 36.4 ps against 30 ps in the own check (sign-off's reading 36.3 ps passes its 50 ps), set by a leaf of `u_disp.desc_reg` bits beside the south pins that the tree builder drives early; three attempts after the tree missed it (run 22). Core skew is 71.8 ps, inside 80 ps but over the 70 ps that release 2.0 builds to. The row `clock_skew` stands in `signoff/pending`.
 - **Hot-spot ECO.** The bars now come from run 20's frozen map (weak-node bar 0.71%, ECO drop bar 0.93%; Block specification, Section 12). The ECO of run 23 clears three of the four hot tiles and brings the worst node from 0.922% to 0.861%, within its 0.93% goal, but `u_pktbuf_hi` stays at 0.718% against 0.71%, so the hot-spot check fails on one tile; the row `hot_spots` stands in `signoff/pending`.
 - **Size.** 70,261 placed cells without taps and fill against the estimate of about 50,000; the row stands in `signoff/pending`.
 - **SRAM timing and power are estimates.** The kit's SRAMs have a typical timing view only (derated by 10%) and no power model; each counts at 1.667 mW.
 - **Bench time.** The bench's runs took 29.3 s in run 20, against the 40 s that sign-off asks for, but have taken 43 to 56 s on a loaded machine.
-- **Weaknesses.** The view models carry no derates; the integration notes, Section 2, state the 0.95 and 1.05 that the chip's timing must apply to them. The capture run checks only the flops behind closed gates. The layout tool reads full-adder chains about 20 ps slower and the core-side outputs 26 to 34 ps slower than sign-off's timer (run 14). Leaf moves after the tree reach only ungated registers. The floorplan check runs in CI but not in `make signoff`.
+- **Weaknesses.** The view models carry no derates; the integration notes, Section 2, state the 0.95 and 1.05 that the chip's timing must apply to them. The capture run checks only the flops behind closed gates. The layout tool reads full-adder chains about 20 ps slower and the core-side outputs 26 to 34 ps slower than sign-off's timer (run 14). Leaf moves after the tree reach only ungated registers. The floorplan check runs in CI but not in `make signoff`. Held kernels of several queues that wait for launch space at the same time go in queue-number order, not in the order of their release (Interface Specification, Section 4.1). A read that already waits in the AXI4 read-address slice when its queue stops is still issued, however long `m_axi_arready` stays low.
 
 ## Building
 
