@@ -630,10 +630,11 @@ module hws_qsched (
     // ------------------------------------------------------------------
     // Watch list
     // ------------------------------------------------------------------
-    // The wait values of the last unmet fences are kept in flops, so a wake
-    // is compared on the cycle it arrives and the held kernel is launched on
-    // the next edge, without reading the queue context. Every other blocked
-    // queue is woken and re-checked through the queue context.
+    // The wait values of unmet fences that found a free entry are kept in
+    // flops, so a wake is compared on the cycle it arrives and the held
+    // kernel is launched on the next edge, without reading the queue context.
+    // Every other blocked queue is woken and re-checked through the queue
+    // context.
     reg  [WATCH_ENTRIES-1:0]    watch_valid;
     wire [WATCH_ENTRIES*6-1:0]  watch_queue;
     wire [WATCH_ENTRIES*9-1:0]  watch_event;
