@@ -70,8 +70,8 @@ proc clock_port {inst} {
 
 # Scan loads of a net: SI pins of scan flops, D pins of lockup latches
 # and scan outputs, each with the cells passed on the way. Layout repair
-# puts buffers and inverter pairs on the links, so the search passes
-# through both.
+# puts buffers and inverter pairs on the links, clock inverters among
+# them, so the search passes through all three.
 proc scan_loads {net} {
     set loads {}
     set queue [list [list $net {}]]
@@ -94,7 +94,7 @@ proc scan_loads {net} {
                 lappend loads [list flop $inst $net $cells]
             } elseif {$pin eq "D" && [string match DLL* $master]} {
                 lappend loads [list latch $inst $net $cells]
-            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
                 set out [output_net $inst]
                 if {$out ne "NULL"} {
                     lappend queue [list $out [concat $cells [list $inst]]]
@@ -108,7 +108,7 @@ proc scan_loads {net} {
 proc inverters {cells} {
     set count 0
     foreach inst $cells {
-        if {[string match INV* [[$inst getMaster] getName]]} {
+        if {[regexp {^(INV|CKINVDC)} [[$inst getMaster] getName]]} {
             incr count
         }
     }
