@@ -321,6 +321,16 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
+# Legalization can take back part of the hold that repair gave. While the
+# clock cells are still fixed, one more hold round closes a path that
+# fell below the floor.
+estimate_parasitics -placement
+if {[worst_slack -min] < $::env(HWS_HOLD_FLOOR)} {
+    puts [format "cts_post: hold %.2f ps after legalization, one more hold round" [worst_slack -min]]
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    detailed_placement
+}
+
 # Clock cells free again, each still in reach of its feeds
 set unfed {}
 foreach inst [::clock_feed::cells $block] {

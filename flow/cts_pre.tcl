@@ -6,6 +6,16 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ======================================================================
+# Doorbell slice released
+# ======================================================================
+# Its fence held the slice through placement. The tree's legalization
+# would keep clock and hold buffers out of it, so its group goes now, as
+# the other fences' groups went before detailed placement.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+
+# ======================================================================
 # Tree settings
 # ======================================================================
 # Clock wires run on M5 and up. The platform's estimate is that of a

@@ -302,7 +302,8 @@ foreach neighbours {loads drivers} {
 # fence_density and no more. The fences stop a strip above the south
 # edge, where the port buffers, which join no group, must stand. Clock
 # and repair buffers join no group either, so regions.tcl releases the
-# groups before detailed placement.
+# groups before detailed placement, and cts_pre.tcl the doorbell slice's
+# before the clock tree.
 set fence_density 0.6
 set south_strip   1.08
 
@@ -432,5 +433,17 @@ foreach bterm [$block getBTerms] {
 }
 set x0 [expr {$column_x - $doorbell_pins * $pin_pitch}]
 set y1 [expr {$core_y1 - $south_strip}]
+
+# Every register of the slice is a port register, which keeps
+# HWS_PORT_REGISTER_PAD free sites on each side at legalization, and the
+# slice stays fenced through the placement's legalization, so the fence
+# takes those sites too.
+set registers 0
+foreach inst $cells {
+    if {[[$inst getMaster] isSequential]} {
+        incr registers
+    }
+}
+set area [expr {$area + $registers * 2 * $::env(HWS_PORT_REGISTER_PAD) * $site_width * $row_height}]
 set rows [expr {max(2, int(ceil($area / $fence_density / ($column_x - $x0) / $row_height)))}]
 fence doorbell $x0 [expr {$y1 - $rows * $row_height}] $column_x $y1 $cells $area

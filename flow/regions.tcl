@@ -6,10 +6,17 @@
 # detailed placement, here and after the clock tree, would move every
 # such buffer that stands in a fence out of it, so the groups are
 # removed here. The regions stay as the record of the floorplan.
+# The doorbell slice keeps its group until the clock tree, with its fence
+# made inclusive, because this legalization otherwise moved some of its
+# registers a row out toward their pins.
 
 set block [ord::get_db_block]
 set released 0
 foreach group [$block getGroups] {
+    if {[$group getName] eq "doorbell"} {
+        [$group getRegion] setRegionType INCLUSIVE
+        continue
+    }
     incr released [llength [$group getInsts]]
     odb::dbGroup_destroy $group
 }
