@@ -13,6 +13,18 @@ def   = "build/flow/jinju_hws_final.def"
 gds   = "build/flow/jinju_hws.gds"
 
 # ======================================================================
+# Extra testbench
+# ======================================================================
+# Directed runs of the same top for stops with fetches waiting for a
+# packet slot, the re-check compare and releases off the watch list.
+[[extra_bench]]
+top       = "jinju_hws_extra_tb"
+files     = ["tb/extra/jinju_hws_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=stop_error", "+test=stop_disable", "+test=stop_queues", "+test=compare", "+test=watch",
+             "+test=recheck"]
+
+# ======================================================================
 # Modes
 # ======================================================================
 # The scan ports are constrained in a file of their own, read after each

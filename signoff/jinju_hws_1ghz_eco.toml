@@ -19,6 +19,18 @@ synth = "$flow_dir/synth/jinju_hws.v"
 def   = "$eco_dir/jinju_hws_eco.def"
 gds   = "$eco_dir/jinju_hws_eco.gds"
 
+# ======================================================================
+# Extra testbench
+# ======================================================================
+# Directed runs of the same top for stops with fetches waiting for a
+# packet slot, the re-check compare and releases off the watch list.
+[[extra_bench]]
+top       = "jinju_hws_extra_tb"
+files     = ["tb/extra/jinju_hws_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=stop_error", "+test=stop_disable", "+test=stop_queues", "+test=compare", "+test=watch",
+             "+test=recheck"]
+
 # The ECO's own drop bar is the worst drop of the frozen design's map,
 # rounded up (Block specification, Section 12): metal added by the ECO
 # may not raise any node above it. The 1.0 GHz frozen map of run 20 has
