@@ -252,7 +252,37 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - 0
      - cells 11,075
      - Runs 19 to 23: the first route and sign-off at 1.0 GHz
+   * - 24
+     - 643fb2e, clean checkout, resumed on d651190
+     - full sign-off of the repaired RTL, stopped after coverage; superseded by run 25
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Runs 24 to 26: the scheduler repair and its full pass at 1.0 GHz
+   * - 25
+     - 6efd407, clean checkout, restarted on 38efa30
+     - full sign-off, SIGNOFF PASS at ``jinju_hws_1ghz``; hot-spot ECO and views
+     - +0.032
+     - 0.000
+     - +0.006
+     - 0 router violations
+     - 0
+     - cells 11,323
+     - Runs 24 to 26: the scheduler repair and its full pass at 1.0 GHz
+   * - 26
+     - d651190 and 38efa30, clean checkouts
+     - CI with the mutant check scored
+     - +0.007 (placed, 38efa30)
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Runs 24 to 26: the scheduler repair and its full pass at 1.0 GHz
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels and those of run 20 for ``jinju_hws_1ghz`` and of run 23 for ``jinju_hws_1ghz_eco``.
-The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 20, ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12, and ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the hot-spot ECO level's of run 23.
-``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 20's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 23's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels, those of run 25 for ``jinju_hws_1ghz`` and those of run 23 for ``jinju_hws_1ghz_eco``.
+The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 25, ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the power and drop run on run 25's hot-spot ECO database that the views take their maps from, and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12.
+``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 25's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 25's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.
