@@ -124,18 +124,25 @@ Run 25's frozen map is a little lower than run 20's and has five hot tiles, the 
    hot   18,1  u_retire_cnt.u_ram VDD 0.734% over 0.71%
 
 The ECO added 600 M6 and 721 M7 strap segments with 12,370 vias, rerouted no net and added no cell.
-On the power and drop run of the ECO's database from which the views take their maps, the worst node is 0.77% on VDD and 0.79% on VSS, within the 0.93% goal, and the hot-spot check leaves one tile:
+On the ECO level's sign-off the worst node is 0.77% on VDD and 0.79% on VSS, within the 0.93% goal, and the hot-spot check leaves one tile:
 
 .. code-block:: text
 
    hot   9,10  u_pktbuf_hi.u_ram VDD 0.721% over 0.71%
-   FAIL hot_spots  1 hot-spot tiles in build/signoff/eco_ir/ir
+   FAIL hot_spots  1 hot-spot tiles in build/signoff/jinju_hws_1ghz_eco/ir
 
 This is the tile that run 23 left at 0.718%.
-The sign-off of the ECO level was still running when this record was written.
+The ECO level's verdict, after 105 minutes, is:
+
+.. code-block:: text
+
+   SIGNOFF PASS jinju_hws_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its setup is +33.1 ps at SS and its hold +5.9 ps at FF, the frozen table holds (16 of 16) and the goals pass (5 of 5); ``make signoff`` took 229 min 47 s in all, with the flow stages of the first start reused.
 
 5 Run 26, CI
 ============
 
 ``.ci/run`` on a clean checkout of commit d651190 failed the floorplan check (section 2), after the mutant check had passed with the top-level bench alone (26 of 30 and 16 of 20).
 On commit 38efa30 it ran in 12 min 36 s with the extra testbench in the mutant check, and placement gave +7.2 ps at SS in the layout tool.
+On commit e06b8c8 it passed in 16 min 5 s with exit status 0.

@@ -264,7 +264,7 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - Runs 24 to 26: the scheduler repair and its full pass at 1.0 GHz
    * - 25
      - 6efd407, clean checkout, restarted on 38efa30
-     - full sign-off, SIGNOFF PASS at ``jinju_hws_1ghz``; hot-spot ECO and views
+     - full sign-off, SIGNOFF PASS at ``jinju_hws_1ghz`` and ``jinju_hws_1ghz_eco``; hot-spot ECO and views
      - +0.032
      - 0.000
      - +0.006
@@ -283,6 +283,6 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - n/a
      - Runs 24 to 26: the scheduler repair and its full pass at 1.0 GHz
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels, those of run 25 for ``jinju_hws_1ghz`` and those of run 23 for ``jinju_hws_1ghz_eco``.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels and those of run 25 for ``jinju_hws_1ghz`` and ``jinju_hws_1ghz_eco``.
 The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 25, ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the power and drop run on run 25's hot-spot ECO database that the views take their maps from, and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12.
 ``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 25's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 25's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.

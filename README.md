@@ -10,10 +10,10 @@ It is one flat hardened level, `jinju_hws`, with nine SRAM macros.
 **main holds release 2.0 in progress**, a 1.0 GHz speed grade for a chip that pairs the block with HBM3E at 8.0 Gb/s a pin (Block specification, Section 1).
 Release 2.0 is implemented again from the RTL at `clk_core` 1.000 ns, and every other target of the specification stands.
 Its RTL was frozen at commit 981a922 and repaired at commit 247f75c, where the queue scheduler keeps a held kernel until it is launched, launches kernels in order and drops a stopped queue's waiting fetches (Block specification, Section 13).
-The full pass of the repaired RTL, `make signoff` of a clean checkout of commit 6efd407 restarted on commit 38efa30 (run 25), gives **SIGNOFF PASS at `jinju_hws_1ghz`** with setup in every mode at SS (+32.3 ps), hold at FF (+5.9 ps), coverage of 99.7% and 98.9% and 30 of 30 and 19 of 20 mutants caught, and it passes DRC, LVS, routing, electrical, clocks, drop, crossings and equivalence. The sign-off of its hot-spot ECO level, `jinju_hws_1ghz_eco`, was still running when these figures were written, and its row in `runs/signoff.csv` is still run 23's.
+The full pass of the repaired RTL, `make signoff` of a clean checkout of commit 6efd407 restarted on commit 38efa30 (run 25), gives **SIGNOFF PASS at `jinju_hws_1ghz`** with setup in every mode at SS (+32.3 ps), hold at FF (+5.9 ps), coverage of 99.7% and 98.9% and 30 of 30 and 19 of 20 mutants caught, and it passes DRC, LVS, routing, electrical, clocks, drop, crossings and equivalence. Its hot-spot ECO level, `jinju_hws_1ghz_eco`, from which the views come, also gives **SIGNOFF PASS** (29 passed, frozen 16 of 16, setup +33.1 ps and hold +5.9 ps, worst node 0.79% against the ECO's 0.93% goal).
 Release 2.0 is **not signed off**: no release run has been made, the own clock-skew check misses (core skew 90.2 ps against 80 ps, port registers within 36.1 ps against 30 ps), one hot tile is left after the hot-spot ECO, and the size estimate stays missed.
 Each of these stands in `signoff/pending`, and the list under Status gives them.
-The release 2.0 figures below come from run 25 unless another run is named, and `.ci/run` passed on a clean checkout of commit 38efa30 in 12 min 36 s (run 26).
+The release 2.0 figures below come from run 25 unless another run is named, and `.ci/run` passed on clean checkouts of commit 38efa30 in 12 min 36 s and of commit e06b8c8 in 16 min 5 s (run 26).
 
 The picture above and the routed layout in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png) are release 2.0's routed layout of run 25, and the drop maps [runs/jinju_hws_ir_vdd.png](runs/jinju_hws_ir_vdd.png) and [runs/jinju_hws_ir_vss.png](runs/jinju_hws_ir_vss.png) are its frozen level's.
 The layout after release 2.0's hot-spot ECO of run 25 is in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png) with its drop maps beside it, and release 1.2's functional ECO's new cells and changed nets in [runs/jinju_hws_feco_layout.png](runs/jinju_hws_feco_layout.png).
@@ -27,7 +27,7 @@ Each release below was signed off from a clean checkout of its commit ([run reco
 | 1.0 | b6d8507 | 900 MHz | `jinju_hws`, `jinju_hws_eco` | +102.8 ps | +5.9 / +20.0 ps | 1.09% / 0.94% | 78,502 | 07 to 09 |
 | 1.1 | bb15d8f | 900 MHz | `jinju_hws`, `jinju_hws_eco` | +63.0 ps | +3.2 / +12.5 ps | 0.80% / 0.76% | 68,821 | 10, 11 |
 | 1.2 | 131372c | 900 MHz | `jinju_hws`, `jinju_hws_eco`, `jinju_hws_feco` | +64.8 ps | +3.2 / +9.9 ps | 0.80% / 0.76% | 68,733 | 12, 13 |
-| 2.0 | main, in progress (RTL 247f75c) | 1.0 GHz | `jinju_hws_1ghz`, `jinju_hws_1ghz_eco` | +32.3 ps (not signed off) | +5.9 / +15.0 ps | 0.89% / 0.88% | 72,908 | 14 to 26 |
+| 2.0 | main, in progress (RTL 247f75c) | 1.0 GHz | `jinju_hws_1ghz`, `jinju_hws_1ghz_eco` | +32.3 ps (levels pass, not released) | +5.9 / +15.0 ps | 0.89% / 0.88% | 72,908 | 14 to 26 |
 
 An earlier release is rebuilt from a checkout of its commit on its own, since that checkout holds the bench, the model and the limits that the release was signed against.
 With no lock beside the checkout, sign-off's lock check reads not applicable, and `make signoff` and `make release` then rebuild and judge the release as before.
@@ -47,7 +47,7 @@ The table sets the specification's targets against release 1.2 as signed (run 12
 | Scan shift and capture at 100 MHz, 16 balanced chains | within one flop | 901 to 902 flops; 7,979 flops behind closed gates kept their bits | 901 to 902 flops; 8,752 flops behind closed gates kept their bits | own |
 | Memory BIST in netlist simulation | passes, and a fault raises `bist_fail` | passes | passes on both netlists | signoff |
 | SLVT share | <= 25% of instances | 0.82% | 1.20% | own |
-| Static IR drop per rail | 3% at 1.25 times the virus power | 0.80% VDD, 0.76% VSS at 26.52 mW | 0.89% VDD, 0.88% VSS at 29.80 mW, with each SRAM at 1.667 mW; 0.77% and 0.79% after the hot-spot ECO, one hot tile left, by the power and drop run from which the views take their maps (run 25) | signoff, own |
+| Static IR drop per rail | 3% at 1.25 times the virus power | 0.80% VDD, 0.76% VSS at 26.52 mW | 0.89% VDD, 0.88% VSS at 29.80 mW, with each SRAM at 1.667 mW; 0.77% and 0.79% after the hot-spot ECO, one hot tile left (run 25) | signoff, own |
 | Dispatch and completion rate under the power virus | 1 per cycle each | 1.0 and 1.0 | 1.0 and 1.0 | signoff bench |
 | Fence release | <= 12 cycles, every release without contention | 11 cycles (from the watch list only) | 11 from the watch list and 12 by the announced re-check, with five queues blocked, at 0.997, 1.000 and 1.111 ns | signoff bench |
 | Outline | 2:1, inside the chip's slot of 252.18 x 126.09 um | die 245.16 x 122.58 um | the same outline; utilization 55.5% after global placement | signoff, own |
