@@ -84,3 +84,8 @@ max    = 12
 [[goal]]
 figure = "die_area_um2"
 max    = 31797.4
+
+# Core-domain clock skew, the specification's 80 ps
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.080
