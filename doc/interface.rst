@@ -222,7 +222,8 @@ Beyond that the rate falls to about 64 / (L + 12) workgroups a cycle for a first
 Each enabled queue fetches its packets in ring order, at most two in flight, and the queues are served round-robin.
 Entries of one queue (kernels, zero-workgroup kernels and signals) retire strictly in packet order; entries of different queues retire independently.
 Kernels reach the grid in launch order, and a dispatch held behind a fence is launched when its queue is released.
-Held kernels of several queues that wait for launch space at the same time go in queue-number order.
+Held kernels that wait for launch space are launched in the order of their queues' release, and a dispatch whose parse ends after that release counts from the end of its parse.
+Held kernels of queues released in the same cycle go in queue-number order.
 The workgroups of a kernel are sent in grid order, x fastest, then y, then z, at most one a cycle.
 A workgroup goes only to a core whose free waves, registers and local memory each cover its needs.
 The core's free counts drop by the needs when the workgroup is sent and rise again at its completion, so a core is never overfilled.
@@ -258,7 +259,7 @@ The counts of the two paths are given below.
    Any other queue, checked on the retire increment                            12
    ==========================================================================  ======
 
-Contention here is another entry's retire or event write in the same cycles, any other access to the queue context in the re-check's read cycle, another re-check under way, an earlier write to the same event whose check of the queue is still due, a second queue waiting on the same event, a fence check of the queue still in flight, or an earlier kernel still waiting for launch space.
+Contention here is another entry's retire or event write in the same cycles, any other access to the queue context in the re-check's read cycle, another re-check under way, an earlier write to the same event whose check of the queue is still due, a second queue waiting on the same event, a fence check of the queue still in flight, another held kernel released in the same cycle, or an earlier kernel still waiting for launch space.
 Each entry of the queue that the same completion retires ahead of the awaited kernel adds two cycles, to 11 + 2n and 12 + 2n cycles.
 A queue released after such contention is checked again against the event's value and takes 16 cycles or more.
 

@@ -91,8 +91,15 @@ The parser samples the blocked flag once a packet, at row 0, and a released queu
 Every event write (a signal, a kernel's completion increment, or a ring write) is broadcast with the event number and its new value.
 Each blocked queue that waits on that event sets a woken flag, which it keeps until its re-check is done.
 A re-check reads the wait value from ``u_qctx`` and the event's current value from its bank, so several queues woken by one broadcast are checked one after another against the value that stands at their own check.
-A met re-check releases the queue, and its held kernel goes straight to the grid.
+A met re-check releases the queue, and its held kernel goes to the launch register.
 A completion's increment is announced to the scheduler a cycle before the bank is read, and one blocked queue off the watch list that waits on the announced event is then re-checked at once, with its wait value read from ``u_qctx`` while the increment is in flight and compared with the broadcast value (Section 4.3).
+
+Held kernels of released queues are loaded into the launch register in the order in which they begin to wait for it, which is at the release or, for a dispatch parsed after the release, at the end of its parse.
+Each edge on which held kernels begin to wait takes the next value of a 6-bit count, and each of those queues keeps that value in its own flops.
+Only the kernels with the oldest value still waiting are loaded, the lowest queue first.
+A kernel that begins to wait alone, with none waiting before it, is loaded at once, the watch list's on the edge of the wake and a re-check's on its apply edge.
+A parser launch request that has waited keeps the value that the next release takes, and kernels with that value or a later one wait for it.
+At most 64 queues wait, and a parser request's own queue can only be released after the request arrived, so fewer than 64 values are older than its mark and the count never wraps onto a value still in use.
 
 The wait values of up to four unmet fences are also kept in the scheduler's flops, as a watch list.
 An unmet fence takes an entry if one is free when its check completes and no write to its event arrived during the check.
@@ -218,7 +225,7 @@ The first such queue is taken when no other re-check runs or starts, and its re-
    E3     re-check queue, announced event and ``u_qctx`` read request registered
    E4     ``u_qctx`` read; incremented value written and broadcast
    E5     wait value from the macro's output and broadcast value compared into ``recheck_met``
-   E6     queue unblocked; launch register loaded, after a watch-list launch on the same edge
+   E6     queue unblocked; launch register loaded if no other kernel is released on this edge
    =====  ===================================================================================
 
 The stages from the launch handshake on are those of the watch list one edge later, so the cores take the first workgroup at E12.
@@ -373,7 +380,7 @@ Each counts as a port register in the window of Section 10.
 ``bist_done`` and ``bist_fail`` stay gated by the synchronizer's output, since their budget leaves a wide margin.
 
 In the queue scheduler and the retire unit a synchronous reset is kept only on state that needs it: every valid bit, pointer, counter, state flag and control output, and every register that is read before it is first written.
-The per-queue control bits, error code, read index, packet count and skip flag, the fence, wake, drain and held flags, the per-slot list flags, the launch-order flags and the watch-list and re-check state are reset.
+The per-queue control bits, error code, read index, packet count and skip flag, the fence, wake, drain and held flags, the per-slot list flags, the launch-order counts and the watch-list and re-check state are reset.
 ``pick_queue`` and ``ctx_recheck_queue`` are reset too, because the round-robin masks load from them on every edge and are read without a valid bit.
 The data registers in the table below take no reset.
 Each is read only while a valid bit with a reset is set, and that bit is set on the edge that loads the data or later.
@@ -386,6 +393,7 @@ The scheduler's fetch request data (``fetch_queue``, ``fetch_index``, ``fetch_ad
    ============  ====================================================  ====================================================
    Scheduler     ``state_wait_event``, per queue                       ``blocked``
    Scheduler     ``state_held_slot``, per queue                        ``held``
+   Scheduler     launch-order value, per queue                         ``held`` without ``blocked``
    Scheduler     watch entries' queue, event and value                 ``watch_valid``
    Scheduler     watch entries' slot                                   ``watch_held`` and ``watch_valid``
    Scheduler     ``checking_queue``, ``checking_event``                ``checking_valid``

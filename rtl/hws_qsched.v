@@ -1021,24 +1021,73 @@ module hws_qsched (
     // ------------------------------------------------------------------
     // Launch port
     // ------------------------------------------------------------------
-    // Kernels load in the order of their launch. A held kernel is launched
-    // when its queue is released: released queues that wait for space go
-    // first, then the watch list's kernel on the edge of the wake, then the
-    // re-check's on its apply edge, then the parser's request. A parser
-    // request that has waited goes ahead of every queue released after it
-    // arrived.
+    // Kernels load in the order of their launch. A held kernel waits for
+    // launch space from its queue's release, or from the end of its parse
+    // if that comes later. Waiting kernels go in the order in which they
+    // began to wait, and those that began on the same edge in queue order.
+    // A kernel that begins to wait alone, with none waiting before it, loads
+    // at once: the watch list's on the edge of the wake, the re-check's on
+    // its apply edge. A parser request that has waited goes ahead of every
+    // queue released after it arrived.
     reg          launch_reg_valid;
     reg  [6:0]   launch_reg_slot;
     reg  [6:0]   release_slot;
     reg          parser_waited;
-    reg  [63:0]  release_ahead;
 
-    wire         parser_old         = parse_launch_valid & parser_waited;
-    wire [63:0]  release_waiting    = held & ~blocked;
+    wire         parser_old          = parse_launch_valid & parser_waited;
+    wire [63:0]  release_waiting     = held & ~blocked;
     wire         release_waiting_any = |release_waiting;
 
-    // released queues, first by group of eight and then within the group
-    wire [63:0]  release_candidates = parser_old ? release_waiting & release_ahead : release_waiting;
+    // kernels that begin to wait on this edge, by the path that releases them
+    wire [63:0]  holding             = held | hold_hit;
+    wire         watch_begins        = |(watch_unblock & holding);
+    wire         met_begins          = |(met_hit & holding);
+    wire         recheck_begins      = |(recheck_unblock & holding);
+    wire         parse_begins        = |(hold_hit & ~blocked);
+    wire         release_begins      = watch_begins | met_begins | recheck_begins | parse_begins;
+    wire         watch_hit_any       = |watch_hit;
+    wire         watch_hit_several   = (watch_hit[0] & |watch_hit[3:1]) | (watch_hit[1] & |watch_hit[3:2])
+                                     | (watch_hit[2] & watch_hit[3]);
+
+    // Release order. Each edge on which kernels begin to wait takes the
+    // next number, and those kernels keep it. Only the kernels of the
+    // oldest number still waiting, the head, are launched.
+    reg  [5:0]   release_next;
+    reg  [5:0]   release_head;
+    reg  [5:0]   parser_mark;
+    wire [5:0]   release_next_value  = release_next + {5'd0, release_begins};
+    wire [63:0]  release_match;
+
+    // A queue's number loads on every edge while it holds a kernel behind
+    // its fence, and on its hold, so it has the number of the edge on
+    // which it begins to wait. It needs no reset, because it is read only
+    // while the queue waits.
+    generate
+        for (g = 0; g < 64; g = g + 1) begin : release_entry
+            wire         number_clk;
+            reg  [5:0]   number;
+
+            hws_clock_gate u_number_gate (
+                .clk         (clk),
+                .enable      ((held[g] & blocked[g]) | hold_hit[g]),
+                .test_enable (scan_en),
+                .gated_clk   (number_clk)
+            );
+
+            always @(posedge number_clk) begin
+                number <= release_next;
+            end
+
+            assign release_match[g] = number == release_head;
+        end
+    endgenerate
+
+    // A waiting parser request holds back every number from its mark on.
+    wire [63:0]  head_members        = release_waiting & release_match;
+    wire         parser_ahead        = parser_old & (release_head == parser_mark);
+
+    // head kernels, first by group of eight and then within the group
+    wire [63:0]  release_candidates = parser_ahead ? 64'd0 : head_members;
     wire [7:0]   release_group_any  = group_any_64(release_candidates);
     wire [7:0]   release_group      = first_one_8(release_group_any);
     wire         release_any        = |release_group_any;
@@ -1062,16 +1111,40 @@ module hws_qsched (
             assign release_group_slot[7*g +: 7] = slot;
         end
     endgenerate
+
+    // A kernel loads at once only if no other begins to wait on the same
+    // edge, so that kernels released together keep queue order.
     wire         launch_space       = ~launch_reg_valid | launch_ready;
-    wire         direct_allowed     = ~release_waiting_any & ~parser_old;
-    wire         load_watch         = launch_space & watch_launch_any & direct_allowed;
-    wire         load_recheck       = launch_space & ~watch_launch_any & recheck_launch & direct_allowed;
+    wire         direct_allowed     = ~release_waiting_any & ~parser_old & ~met_begins & ~parse_begins;
+    wire         load_watch         = launch_space & watch_launch_any & direct_allowed
+                                    & ~watch_hit_several & ~recheck_begins;
+    wire         load_recheck       = launch_space & ~watch_hit_any & recheck_launch & direct_allowed;
     wire         load_release       = launch_space & release_any;
     wire         load_parser        = launch_space & parse_launch_valid & ~release_any
                                     & (parser_old | (~watch_launch_any & ~recheck_launch));
     wire [63:0]  release_hit        = (load_release ? release_onehot : 64'd0)
                                     | (load_watch ? watch_release : 64'd0)
                                     | (load_recheck ? recheck_select : 64'd0);
+
+    // The head moves on once its last kernel has gone, and stands at the
+    // next number while nothing waits.
+    wire         head_present       = |head_members;
+    wire         head_remains       = |(head_members & ~release_onehot);
+    wire         head_left          = load_release ? head_remains : head_present;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            release_next <= 6'd0;
+            release_head <= 6'd0;
+        end else begin
+            release_next <= release_next_value;
+            if (!release_waiting_any) begin
+                release_head <= release_next;
+            end else if (!head_left) begin
+                release_head <= release_head + 6'd1;
+            end
+        end
+    end
 
     assign parse_launch_ready = load_parser;
     assign launch_valid       = launch_reg_valid;
@@ -1093,17 +1166,16 @@ module hws_qsched (
                                      :                 parse_launch_slot;
     wire         other_load          = release_any | recheck_first | parse_launch_valid;
 
-    // A queue released while the parser's request waits is not ahead of it.
+    // The mark is the number that the first release after the request's
+    // arrival takes.
     always @(posedge clk) begin
         if (!rst_n) begin
             parser_waited <= 1'b0;
-            release_ahead <= {64{1'b1}};
+            parser_mark   <= 6'd0;
         end else begin
             parser_waited <= parse_launch_valid & ~load_parser;
-            if (parse_launch_valid && !load_parser && parser_waited) begin
-                release_ahead <= release_ahead & release_waiting;
-            end else begin
-                release_ahead <= {64{1'b1}};
+            if (!(parse_launch_valid && !load_parser && parser_waited)) begin
+                parser_mark <= release_next_value;
             end
         end
     end

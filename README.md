@@ -86,7 +86,7 @@ Open:
 - **Size.** 72,908 placed cells without taps and fill against the estimate of about 50,000; the row stands in `signoff/pending`.
 - **SRAM timing and power are estimates.** The kit's SRAMs have a typical timing view only (derated by 10%) and no power model; each counts at 1.667 mW.
 - **Bench time.** The top-level bench's runs took 50 s in run 25 against the 40 s that sign-off asks for, and the extra testbench adds about 10 s.
-- **Weaknesses.** The view models carry no derates; the integration notes, Section 2, state the 0.95 and 1.05 that the chip's timing must apply to them. The capture run checks only the flops behind closed gates. The layout tool reads full-adder chains about 20 ps slower and the core-side outputs 26 to 34 ps slower than sign-off's timer (run 14). Leaf moves after the tree reach only ungated registers. The floorplan check runs in CI but not in `make signoff`. Held kernels of several queues that wait for launch space at the same time go in queue-number order, not in the order of their release (Interface Specification, Section 4.1). A read that already waits in the AXI4 read-address slice when its queue stops is still issued, however long `m_axi_arready` stays low.
+- **Weaknesses.** The view models carry no derates; the integration notes, Section 2, state the 0.95 and 1.05 that the chip's timing must apply to them. The capture run checks only the flops behind closed gates. The layout tool reads full-adder chains about 20 ps slower and the core-side outputs 26 to 34 ps slower than sign-off's timer (run 14). Leaf moves after the tree reach only ungated registers. The floorplan check runs in CI but not in `make signoff`. A read that already waits in the AXI4 read-address slice when its queue stops is still issued, however long `m_axi_arready` stays low.
 
 ## Building
 
