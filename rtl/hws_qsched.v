@@ -640,6 +640,7 @@ module hws_qsched (
     wire [WATCH_ENTRIES*9-1:0]  watch_event;
     wire [WATCH_ENTRIES*64-1:0] watch_value;
     reg  [WATCH_ENTRIES-1:0]    watch_held;
+    reg  [WATCH_ENTRIES-1:0]    watch_prior;
     wire [WATCH_ENTRIES*7-1:0]  watch_slot;
 
     wire [WATCH_ENTRIES-1:0]    watch_hit;
@@ -700,6 +701,10 @@ module hws_qsched (
     wire         checking_woken = |(woken & checking_select)
                                 | (wake_valid & (wake_event == checking_event));
     wire         watch_take     = fence_unmet & checking_valid & ~checking_woken & ~&watch_valid;
+
+    // A kernel held before the entry is taken keeps its slot in the queue
+    // state, so the entry only notes that the queue holds one.
+    wire         checking_holds = |((held | hold_hit) & checking_select);
     wire [WATCH_ENTRIES-1:0] watch_free = first_one_4(~watch_valid);
 
     // The watched queues are kept as a mask beside the entries rather than
@@ -717,11 +722,13 @@ module hws_qsched (
         if (!rst_n) begin
             watch_valid <= {WATCH_ENTRIES{1'b0}};
             watch_held  <= {WATCH_ENTRIES{1'b0}};
+            watch_prior <= {WATCH_ENTRIES{1'b0}};
         end else begin
             for (k = 0; k < WATCH_ENTRIES; k = k + 1) begin
                 if (watch_take && watch_free[k]) begin
                     watch_valid[k] <= 1'b1;
                     watch_held[k]  <= 1'b0;
+                    watch_prior[k] <= checking_holds;
                 end else begin
                     if (watch_hit[k]) begin
                         watch_valid[k] <= 1'b0;
@@ -1040,7 +1047,7 @@ module hws_qsched (
 
     // kernels that begin to wait on this edge, by the path that releases them
     wire [63:0]  holding             = held | hold_hit;
-    wire         watch_begins        = |(watch_unblock & holding);
+    wire         watch_begins        = |(watch_hit & (watch_held | watch_prior | watch_hold_hit));
     wire         met_begins          = |(met_hit & holding);
     wire         recheck_begins      = |(recheck_unblock & holding);
     wire         parse_begins        = |(hold_hit & ~blocked);
