@@ -115,7 +115,10 @@ export HOLD_SLACK_MARGIN             = 6
 # mean arrival moves to a leaf within HWS_PORT_LEAF_REACH um instead, and
 # any other register more than HWS_CORE_LEAF_LIMIT ps from it to one
 # within HWS_CORE_LEAF_REACH um, in HWS_LEAF_PASSES passes with at most
-# HWS_LEAF_TAKE registers added to a leaf in each.
+# HWS_LEAF_TAKE registers added to a leaf in each. Once the clock cells
+# stand at strap feeds, a leaf buffer or clock gate whose registers arrive
+# more than HWS_EARLY_LIMIT ps ahead of the mean gets a clock buffer of
+# its own in front of it, in HWS_EARLY_PASSES passes.
 # Every clock cell is centred within HWS_CLOCK_FEED_DISTANCE (um) of the
 # rail via stacks of an M5 VDD and VSS strap, which keeps its own drop in
 # the M1 and M2 rails to 0.16% of the supply (Block specification,
@@ -133,6 +136,8 @@ export HWS_CORE_LEAF_LIMIT     = 30
 export HWS_CORE_LEAF_REACH     = 30
 export HWS_LEAF_TAKE           = 2
 export HWS_LEAF_PASSES         = 1
+export HWS_EARLY_LIMIT         = 30
+export HWS_EARLY_PASSES        = 2
 
 # ======================================================================
 # Routing layers

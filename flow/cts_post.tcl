@@ -316,6 +316,56 @@ source $::env(PROJECT_ROOT)/flow/clock_cell_place.tcl
 estimate_parasitics -placement
 
 # ======================================================================
+# Early leaves and clock gates
+# ======================================================================
+# The tree builder hangs some clock gates of two or three registers, and
+# a few leaves, straight off its third level, so that their registers
+# arrive up to 55 ps ahead of the mean. In each of HWS_EARLY_PASSES
+# passes, every leaf buffer or clock gate whose clk_core registers arrive
+# more than HWS_EARLY_LIMIT ps ahead of the mean gets a clock buffer of
+# its own in front of it, which then goes to a strap feed like the other
+# clock cells. The passes follow the move to the feeds, which can add
+# 7 ps to the spread.
+for {set pass 1} {$pass <= $::env(HWS_EARLY_PASSES)} {incr pass} {
+    set ::core_mean [mean_arrival clk_core]
+    set early {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set input CLK
+            set output GCLK
+        } elseif {[string match BUF* $master]} {
+            set input A
+            set output Y
+        } else {
+            continue
+        }
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set mean [register_mean $net]
+        if {$mean ne "" && $mean < $::core_mean - $::env(HWS_EARLY_LIMIT)} {
+            lappend early [list $inst $input]
+        }
+    }
+    foreach entry $early {
+        lassign $entry inst input
+        lassign [$inst getLocation] x y
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$input] \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                        -buffer_name clk_core_early -net_name clk_core_early]
+        set buffer [$block findInst [get_full_name $buffer]]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+    }
+    detailed_placement
+    source $::env(PROJECT_ROOT)/flow/clock_cell_place.tcl
+    estimate_parasitics -placement
+    puts [format "cts_post: pass %d put a clock buffer in front of %d early leaves and gates, mean arrival %.1f ps" \
+              $pass [llength $early] $::core_mean]
+}
+
+# ======================================================================
 # Repair and legalization
 # ======================================================================
 repair_timing_helper
