@@ -28,8 +28,8 @@ SYNTH_UNIT_RUN = HWS_SYNTH_TOP=$(1) $(GATESYN) tools/synth.tcl $(2) $(3) $(TOOL_
 # ======================================================================
 # ORFS runs every stage script in the layout tool, which takes OpenROAD's
 # commands; the synthesized netlist comes in as SYNTH_NETLIST_FILES.
-# The tree builder trades skew for slack unless -max_skew bounds it: 50 ps
-# keeps the core within 80 ps and port registers near the mean arrival.
+# The tree builder trades skew for slack unless -max_skew bounds it. The
+# flow evens out the early leaves and clock gates after the tree.
 LAYOUT_CTS_ARGS  = -max_skew 50
 LAYOUT_ORFS_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 
