@@ -834,28 +834,28 @@ Core-domain skew is at most 80 ps, and registers on port paths lie within 30 ps 
 In release 2.0 the tree is built to these with margin, to a core skew of at most 70 ps and port registers within 25 ps of the mean.
 No delay cells are added after the tree to pull early leaves back.
 Release 1.1 needed them because the tree builder reached leaves beside the south port buffers early where the rows were full.
-Release 2.0 plans those sinks instead, as follows.
+Release 2.0 plans those sinks instead, and evens out the early end of the tree with clock buffers, as follows.
 
 - The SRAM clock pins form their own group, taken off the tree while it is built and hung on register leaves after it, as described above.
 - Every register on a port path keeps four free sites on each side in detailed placement, so that a leaf buffer (a BUFx4 takes seven) finds room beside it. The clock tree stage sets no padding, so its buffers take those sites.
 - After the tree, one pass moves the registers that the tree builder left far from the mean arrival. A register on the ungated tree that arrives more than 15 ps from the mean (a port register, the port-edge reset flops included) or more than 30 ps from it (any other) moves to the ungated leaf within 30 um whose registers arrive nearest the mean, if nearer than its own arrival. A leaf takes at most two such registers and never drives more than 32 pins, so that the added load does not move its own arrival far. No cell is added.
+- Once the clock cells stand at their strap feeds, every leaf buffer or clock gate whose ``clk_core`` registers arrive more than 30 ps ahead of the mean gets a BUFx4 of its own in front of it, in two passes, and the new buffers go to strap feeds like the other clock cells. The tree builder hangs many of the scheduler's per-queue clock gates, each with two or three registers, and a few register leaves straight off its third level, up to 55 ps ahead of the mean. The move to the feeds adds about 7 ps to the spread, so the passes follow it.
 
-Without the last step the tree builder left registers up to 40 ps ahead of the mean, on leaves near the trunk and at the south edge, and the core skew at 76.4 ps.
-Registers behind clock gates cannot move this way, and a leaf takes only two moved registers, so a whole early leaf mostly stays early.
-The table below gives the tree of commit e60927e, read at SS with the placement's parasitics and the clock wires on M5, as the tree builder prices them (``make cts-skew``).
+Registers behind clock gates cannot move to another leaf, and a leaf takes only two moved registers, so a whole early leaf or gate stays early until the last step.
+Without that step the tree of the repaired RTL (commit d2b7aa6) read 85.4 ps of core skew and port registers within 44.6 ps of the mean.
+The table below gives the tree of commit 201e79c, read at SS with the placement's parasitics and the clock wires on M5, as the tree builder prices them (``make cts-skew``).
 
 .. table:: Clock tree before routing, release 2.0
 
    ==========================================  ==========  ==========
    Reading                                     Result      Target
    ==========================================  ==========  ==========
-   Core skew                                   67.3 ps     70 ps
-   Port registers from the mean arrival        36.2 ps     25 ps
-   Port registers moved to other leaves        67
-   Other registers moved to other leaves       12
+   Core skew                                   64.9 ps     70 ps
+   Port registers from the mean arrival        26.1 ps     25 ps
+   Port registers moved to other leaves        14
+   Other registers moved to other leaves       109
+   Buffers before early leaves and gates       86
    ==========================================  ==========  ==========
-
-The port registers' figure is set by a leaf of ``u_disp.desc_reg`` bits beside the south pins that arrives about 26 ps early (36 ps in the own check's reading), with only two later leaves within reach.
 
 Every clock buffer, clock inverter and clock gate, the SRAM clock buffers included, is placed with its centre within 1.0 um of the M2 to M5 via stacks of a VDD strap and of a VSS strap.
 A clock cell takes its current along the M1 and M2 followpins from the nearest via stack, from one side only at a row end or in a pin channel.
@@ -1053,6 +1053,7 @@ The bench is made fit for 1.0 GHz in this way before any RTL change for speed, a
 
 The RTL of release 2.0 was frozen at commit 981a922, after its first full pass at 1.0 GHz (run 20).
 Every later RTL change needs a reason from a report, a review or a failing test, given in its commit.
-The one change since is the queue scheduler's repair of commit 247f75c, for three faults against the Interface Specification, Sections 4.1, 4.3 and 4.4, each shown by a case of the unit bench ``hws_front_order_tb`` that fails on the frozen RTL.
+The first change since is the queue scheduler's repair of commit 247f75c, for three faults against the Interface Specification, Sections 4.1, 4.3 and 4.4, each shown by a case of the unit bench ``hws_front_order_tb`` that fails on the frozen RTL.
+The second, in commits d2b7aa6 and 0d160ee, launches held kernels in the order of their queues' release (Section 2.2), for the fault against Section 4.1 that the unit bench ``hws_release_order_tb`` shows in 29 of its 64 cases on the RTL before it.
 The sign-off levels are ``jinju_hws_1ghz``, the routed block, and ``jinju_hws_1ghz_eco``, the hot-spot ECO on its routed database, from which the hand-off views come.
 Both have the modes of Section 5.3, and each is held to locked limits of its own name, which differ only in their header.
