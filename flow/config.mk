@@ -47,24 +47,25 @@ export GDS_ALLOW_EMPTY = fake.*
 # swap, taps included, grow by HWS_CELL_GROWTH. Release 1.0 set it:
 # 11,147 um2 estimated against 11,536 um2 measured in 3_3_place_gp.odb.
 # Setting HWS_CORE_ROWS, HWS_CORE_SITES, HWS_MARGIN_X and HWS_MARGIN_Y
-# freezes the outline. Release 1.1 froze it at the RTL freeze from the
-# measured 54.2%: 438 rows of 4380 sites make a core of 236.52 x 118.26 um,
-# and margins of 4.32 and 2.16 um a die of 245.16 x 122.58 um (release
-# 1.0: 451 rows of 4510 sites). Release 2.0 keeps it while utilization
-# after global placement stays within 54 +- 2% (54.4% on the 1.0 GHz
-# netlist). Emptying HWS_CORE_ROWS alone derives the outline again from
-# the netlist's area, and the floorplan stops if that die leaves the
-# chip's slot for the block (release 1.0's outline). HWS_WEST_STRIP is
-# the free strip between the west core edge and the kernel descriptor
-# pair and the north pins.
+# freezes the outline. Release 2.0 kept release 1.1's outline (438 rows
+# of 4380 sites, die 245.16 x 122.58 um) while utilization stayed within
+# 54 +- 2%. The release-order RTL took it to 56.3% after global
+# placement, so the outline was derived again from that netlist and
+# frozen: 447 rows of 4470 sites make a core of 241.38 x 120.69 um, and
+# margins of 4.32 and 2.16 um a die of 250.02 x 125.01 um. Emptying
+# HWS_CORE_ROWS alone derives the outline again from the netlist's area,
+# and the floorplan stops if that die leaves the chip's slot for the
+# block (release 1.0's outline). HWS_WEST_STRIP is the free strip
+# between the west core edge and the kernel descriptor pair and the
+# north pins.
 export HWS_SLOT_WIDTH       = 252.18
 export HWS_SLOT_HEIGHT      = 126.09
 export HWS_UTILIZATION      = 54
 export HWS_ASPECT           = 2
 export HWS_CELL_GROWTH      = 1.035
 export HWS_CORE_MARGIN      = 2.16
-export HWS_CORE_ROWS        = 438
-export HWS_CORE_SITES       = 4380
+export HWS_CORE_ROWS        = 447
+export HWS_CORE_SITES       = 4470
 export HWS_MARGIN_X         = 4.32
 export HWS_MARGIN_Y         = 2.16
 export HWS_WEST_STRIP       = 20
@@ -117,8 +118,9 @@ export HOLD_SLACK_MARGIN             = 6
 # within HWS_CORE_LEAF_REACH um, in HWS_LEAF_PASSES passes with at most
 # HWS_LEAF_TAKE registers added to a leaf in each. Once the clock cells
 # stand at strap feeds, a leaf buffer or clock gate whose registers arrive
-# more than HWS_EARLY_LIMIT ps ahead of the mean gets a clock buffer of
-# its own in front of it, in HWS_EARLY_PASSES passes.
+# more than HWS_EARLY_LIMIT ps ahead of the mean, or whose earliest port
+# register arrives more than HWS_PORT_EARLY_LIMIT ps ahead of it, gets a
+# clock buffer of its own in front of it, in HWS_EARLY_PASSES passes.
 # Every clock cell is centred within HWS_CLOCK_FEED_DISTANCE (um) of the
 # rail via stacks of an M5 VDD and VSS strap, which keeps its own drop in
 # the M1 and M2 rails to 0.16% of the supply (Block specification,
@@ -137,6 +139,7 @@ export HWS_CORE_LEAF_REACH     = 30
 export HWS_LEAF_TAKE           = 2
 export HWS_LEAF_PASSES         = 1
 export HWS_EARLY_LIMIT         = 30
+export HWS_PORT_EARLY_LIMIT    = 20
 export HWS_EARLY_PASSES        = 2
 
 # ======================================================================

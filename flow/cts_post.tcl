@@ -322,10 +322,26 @@ estimate_parasitics -placement
 # a few leaves, straight off its third level, so that their registers
 # arrive up to 55 ps ahead of the mean. In each of HWS_EARLY_PASSES
 # passes, every leaf buffer or clock gate whose clk_core registers arrive
-# more than HWS_EARLY_LIMIT ps ahead of the mean gets a clock buffer of
-# its own in front of it, which then goes to a strap feed like the other
-# clock cells. The passes follow the move to the feeds, which can add
-# 7 ps to the spread.
+# more than HWS_EARLY_LIMIT ps ahead of the mean, or whose earliest port
+# register arrives more than HWS_PORT_EARLY_LIMIT ps ahead of it, gets a
+# clock buffer of its own in front of it, which then goes to a strap feed
+# like the other clock cells. The passes follow the move to the feeds,
+# which can add 7 ps to the spread.
+proc port_register_first {net} {
+    set first ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![dict exists $::port_registers [[$iterm getInst] getName]]} {
+            continue
+        }
+        set arrival [pin_arrival $iterm]
+        if {$arrival ne "" && ($first eq "" || $arrival < $first)} {
+            set first $arrival
+        }
+    }
+    return $first
+}
+
+set ::port_registers $port_registers
 for {set pass 1} {$pass <= $::env(HWS_EARLY_PASSES)} {incr pass} {
     set ::core_mean [mean_arrival clk_core]
     set early {}
@@ -344,8 +360,10 @@ for {set pass 1} {$pass <= $::env(HWS_EARLY_PASSES)} {incr pass} {
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
             continue
         }
-        set mean [register_mean $net]
-        if {$mean ne "" && $mean < $::core_mean - $::env(HWS_EARLY_LIMIT)} {
+        set mean  [register_mean $net]
+        set first [port_register_first $net]
+        if {($mean ne "" && $mean < $::core_mean - $::env(HWS_EARLY_LIMIT))
+            || ($first ne "" && $first < $::core_mean - $::env(HWS_PORT_EARLY_LIMIT))} {
             lappend early [list $inst $input]
         }
     }
