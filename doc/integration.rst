@@ -108,7 +108,7 @@ One workgroup a cycle is sustained while the first R beat of every AXI4 read bur
 5 Floorplan and supply
 ======================
 
-The outline is a 2:1 rectangle within the chip's slot for the block, 252.18 x 126.09 um (release 1.2: 245.16 x 122.58 um), and the pin edges and pin order are those of release 1.2.
+The outline is a 2:1 rectangle of 250.02 x 125.01 um within the chip's slot for the block, 252.18 x 126.09 um (release 1.2: 245.16 x 122.58 um), and the pin edges and pin order are those of release 1.2.
 The pins lie on three edges: AXI4 and the doorbells on the north edge, dispatch and completion on the south edge, and clocks, resets, ring and test pins on the west edge.
 The east edge has no pins.
 Signals use M1 to M7, and M8 and M9 carry power only.

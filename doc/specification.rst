@@ -690,16 +690,15 @@ The outline is a 2:1 rectangle whose utilization (standard cells, taps and macro
 The floorplan sizes it from the netlist: the standard cells after the scan swap, taps included, grow by 3.5% in global placement (lockup latches, port buffers and timing repair, measured on release 1.0), and the core takes the whole number of rows nearest 54%.
 The core sits twice as far from the west and east die edges as from the south and north ones (2.16 um), so core and die are both 2:1.
 
-The outline was fixed again at the RTL freeze of release 1.1 from the measured area.
-The core is 438 rows of 4,380 sites, 236.52 x 118.26 um, and the die measures 245.16 x 122.58 um (30,052 um\ :sup:`2`, against 31,797 um\ :sup:`2` in release 1.0).
-Utilization after scan insertion and global placement is 54.2%.
+The outline was fixed again at the RTL freeze of release 1.1 from the measured area, with a core of 438 rows of 4,380 sites, 236.52 x 118.26 um, and a die of 245.16 x 122.58 um (30,052 um\ :sup:`2`, against 31,797 um\ :sup:`2` in release 1.0).
 
 Release 2.0 must fit the chip's slot for the block, which is release 1.0's outline of 252.18 x 126.09 um (31,797.4 um\ :sup:`2`), with the pin edges and pin order of release 1.2.
 At 54% the slot's core holds about 11,460 um\ :sup:`2` of standard cells, only about 8% more than release 1.2's 10,620 um\ :sup:`2`.
 The first synthesis at 1.0 GHz is therefore held to an area budget before placement, and every upsizing, added stage and buffer is paid for within it.
 Release 1.2's outline of 245.16 x 122.58 um is kept while utilization after scan insertion and global placement stays within 54 +- 2%, and otherwise the outline is derived again at 54% inside the slot.
-On the first 1.0 GHz netlist it is 54.4%, so the outline stands.
-Emptying the frozen row count of the flow settings derives the outline again from the netlist's area (439 rows of 4,390 sites and a die of 245.70 x 122.85 um for that netlist), and the floorplan stops if the derived die would not fit the slot.
+It was 54.4% on the first 1.0 GHz netlist and 56.3% on the netlist that launches held kernels in release order (commit 0d160ee), so release 2.0's outline was derived again from the latter and frozen.
+Its core is 447 rows of 4,470 sites, 241.38 x 120.69 um, and its die 250.02 x 125.01 um (31,255 um\ :sup:`2`), inside the slot of 252.18 x 126.09 um, with utilization of 54.1% after placement.
+Emptying the frozen row count of the flow settings derives the outline again from the netlist's area, and the floorplan stops if the derived die would not fit the slot.
 Sign-off bounds only the die area, so the floorplan check must also hold the width and the height to the slot.
 
 Every SRAM position is derived in um from the macro sizes, a 10 um pin channel in front of each pin edge and the 2 um halo, as listed below.
@@ -731,7 +730,7 @@ The fences of release 1.1 are listed below, in the order they are laid out.
 .. table:: Fences, release 1.1
 
    ==============  ============================  ===============================  ====================================
-   Fence           Cells                         Box (um, core coordinates)       Rule
+   Fence           Cells                         Box (um, die coordinates)        Rule
    ==============  ============================  ===============================  ====================================
    ``ring_node``   ring node and the             4.3 to 10.7 x 66.0 to 87.3       west edge beside the ring pins;
                    ``clk_ring`` reset                                             width from the area
@@ -761,9 +760,9 @@ The table below gives the fence as the floorplan lays it out for the present net
 .. table:: Doorbell fence, release 2.0
 
    ==============  ============================  ===============================  ====================================
-   Fence           Cells                         Box (um, core coordinates)       Rule
+   Fence           Cells                         Box (um, die coordinates)        Rule
    ==============  ============================  ===============================  ====================================
-   ``doorbell``    doorbell skid stage,          176.8 to 197.3 x 118.3 to 119.3  under the doorbell pins, from their
+   ``doorbell``    doorbell skid stage,          180.9 to 202.0 x 120.7 to 121.8  under the doorbell pins, from their
                    63 cells                                                       west end to the east column, below
                                                                                   a 1.08 um strip for the port
                                                                                   buffers; whole rows for the area,
@@ -771,7 +770,7 @@ The table below gives the fence as the floorplan lays it out for the present net
    ==============  ============================  ===============================  ====================================
 
 Every register and clock gate of the slice, and the far corner of its fence, must lie within 20 um of the nearest ``db_*`` pin, measured along x plus y.
-The floorplan check measures both, and on the present placed layout the farthest register lies 5.2 um from a pin.
+The floorplan check measures both, and on the present placed layout the farthest register lies 6.1 um from a pin.
 The floorplan picture (``runs/jinju_hws_floorplan.png``) shows the fences and every unit's cells.
 
 The pins lie on three edges, as follows.
@@ -789,6 +788,7 @@ VDD and VSS run as M1 and M2 followpins, M5, M6 and M7 straps, and M8 and M9 str
 Bumps lie on a 50 um grid, VDD and VSS alternating, with every 20 um pad wholly on the die, and each bump feeds the M9 straps under its pad.
 The pattern takes as many rows and columns as the die holds, and its origin is chosen over one pitch so that the points of the core farthest from each rail's bumps lie at least 20 um from every SRAM and from the ``clk_core`` and ``clk_ring`` ports; of those origins, the one with the nearest farthest point is used.
 On release 1.1's die (122.58 um high) three rows would leave the clock ports at one rail's farthest point, so the pattern has two rows and 10 bumps, the first (VDD) at 24, 36 um, with the farthest point 78 um from its rail and 20.2 um from the nearest SRAM or clock port.
+On release 2.0's die (125.01 um high) it again has two rows and 10 bumps, the first (VDD) at 26, 38 um, with the farthest point 80 um from its rail and 20.2 um from the nearest SRAM or clock port.
 Release 1.0's pattern had 15 bumps, with ``u_event_even`` and ``u_retire_rec`` at farthest points.
 The kit gives M8 and M9 no resistance, so the flow sets them from the extraction rules before any drop analysis.
 
