@@ -839,22 +839,22 @@ Release 2.0 plans those sinks instead, and evens out the early end of the tree w
 - The SRAM clock pins form their own group, taken off the tree while it is built and hung on register leaves after it, as described above.
 - Every register on a port path keeps four free sites on each side in detailed placement, so that a leaf buffer (a BUFx4 takes seven) finds room beside it. The clock tree stage sets no padding, so its buffers take those sites.
 - After the tree, one pass moves the registers that the tree builder left far from the mean arrival. A register on the ungated tree that arrives more than 15 ps from the mean (a port register, the port-edge reset flops included) or more than 30 ps from it (any other) moves to the ungated leaf within 30 um whose registers arrive nearest the mean, if nearer than its own arrival. A leaf takes at most two such registers and never drives more than 32 pins, so that the added load does not move its own arrival far. No cell is added.
-- Once the clock cells stand at their strap feeds, every leaf buffer or clock gate whose ``clk_core`` registers arrive more than 30 ps ahead of the mean gets a BUFx4 of its own in front of it, in two passes, and the new buffers go to strap feeds like the other clock cells. The tree builder hangs many of the scheduler's per-queue clock gates, each with two or three registers, and a few register leaves straight off its third level, up to 55 ps ahead of the mean. The move to the feeds adds about 7 ps to the spread, so the passes follow it.
+- Once the clock cells stand at their strap feeds, every leaf buffer or clock gate whose ``clk_core`` registers arrive more than 30 ps ahead of the mean on average, or whose earliest port register arrives more than 20 ps ahead of it, gets a BUFx4 of its own in front of it, in two passes, and the new buffers go to strap feeds like the other clock cells. The tree builder hangs many of the scheduler's per-queue clock gates, each with two or three registers, and a few register leaves straight off its third level, up to 55 ps ahead of the mean. The move to the feeds adds about 7 ps to the spread, so the passes follow it.
 
 Registers behind clock gates cannot move to another leaf, and a leaf takes only two moved registers, so a whole early leaf or gate stays early until the last step.
 Without that step the tree of the repaired RTL (commit d2b7aa6) read 85.4 ps of core skew and port registers within 44.6 ps of the mean.
-The table below gives the tree of commit 201e79c, read at SS with the placement's parasitics and the clock wires on M5, as the tree builder prices them (``make cts-skew``).
+The table below gives the tree of commit 5a28cb5, read at SS with the placement's parasitics and the clock wires on M5, as the tree builder prices them (``make cts-skew``).
 
 .. table:: Clock tree before routing, release 2.0
 
    ==========================================  ==========  ==========
    Reading                                     Result      Target
    ==========================================  ==========  ==========
-   Core skew                                   64.9 ps     70 ps
-   Port registers from the mean arrival        26.1 ps     25 ps
-   Port registers moved to other leaves        14
-   Other registers moved to other leaves       109
-   Buffers before early leaves and gates       86
+   Core skew                                   61.1 ps     70 ps
+   Port registers from the mean arrival        19.0 ps     25 ps
+   Port registers moved to other leaves        50
+   Other registers moved to other leaves       105
+   Buffers before early leaves and gates       74
    ==========================================  ==========  ==========
 
 Every clock buffer, clock inverter and clock gate, the SRAM clock buffers included, is placed with its centre within 1.0 um of the M2 to M5 via stacks of a VDD strap and of a VSS strap.
