@@ -83,58 +83,25 @@ foreach strap [lrange $straps 2 2] {
 # Within 10 um of a macro's pin edge only every other M5 pair is drawn,
 # as at a 5.4 um pitch. At 2.7 um the straps took the M5 tracks that the
 # router needs to leave the M4 pins, and detailed routing did not close.
-# The rows end at the 2 um halo, and where the last pair drawn before the
-# halo lies more than one pitch from the row end, the left-out pair after
-# it is drawn too. Otherwise the rails' ends there hang on one feed, and
-# the clock cells beside it took the drop to 1.16% (run 28).
 lassign [lindex $straps 0] layer width spacing pitch offset
 set span [expr {2 * $width + $spacing}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set box   [$inst getBBox]
-    set east  [expr {[$inst getOrient] in {R0 MX}}]
-    if {$east} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
         set x1 [expr {double([$box xMin]) / $dbu}]
         set x0 [expr {$x1 - 10.0}]
-        set row_end [expr {$x1 - 2.0}]
     } else {
         set x0 [expr {double([$box xMax]) / $dbu}]
         set x1 [expr {$x0 + 10.0}]
-        set row_end [expr {$x0 + 2.0}]
     }
     set y0 [expr {max([$box yMin] - 2 * $dbu, [$core yMin])}]
     set y1 [expr {min([$box yMax] + 2 * $dbu, [$core yMax])}]
-    set left_out {}
     for {set pair 1} {$core_x0 + $offset + $pair * $pitch < $x1} {incr pair 2} {
         set start [expr {$core_x0 + $offset + $pair * $pitch}]
-        if {$start + $span >= $x0} {
-            lappend left_out $start
-        }
-    }
-
-    # The drawn pair nearest the row end on the rows' side, and the
-    # left-out pair between it and the row end
-    set kept ""
-    for {set pair 0} {$core_x0 + $offset + $pair * $pitch < $x1 + $pitch} {incr pair 2} {
-        set start [expr {$core_x0 + $offset + $pair * $pitch}]
-        if {($east && $start + $span <= $row_end) || (!$east && $start >= $row_end)} {
-            if {$kept eq "" || ($east && $start > $kept) || (!$east && $start < $kept)} {
-                set kept $start
-            }
-        }
-    }
-    set restored ""
-    if {$kept ne "" && abs(($east ? $row_end - $kept - $span : $kept - $row_end)) > $pitch} {
-        set restored [expr {$east ? $kept + $pitch : $kept - $pitch}]
-    }
-    foreach start $left_out {
-        if {$restored ne "" && abs($start - $restored) < 0.01} {
-            puts [format "pdn: M5 pair at %.2f um kept beside %s, %.2f um from the row end" \
-                      $start [$inst getName] [expr {abs($row_end - $start)}]]
-            continue
-        }
+        if {$start + $span < $x0} continue
         odb::dbObstruction_create $block [$tech findLayer $layer] \
             [expr {round(($start - 0.05) * $dbu)}] $y0 [expr {round(($start + $span + 0.05) * $dbu)}] $y1
     }
