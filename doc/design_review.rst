@@ -246,7 +246,7 @@ Every row stays open until the test or run that covers it has passed.
                                                                for example by comparing the wait value     release 1.2's RTL, and the ``fence``
                                                                with the broadcast value on the broadcast   run.
                                                                edge.
-   C9    ``disp_valid`` and ``cmpl_ready`` are       serious   Each port edge has its own reset flop       Sign-off port timing in ``func`` and      open
+   C9    ``disp_valid`` and ``cmpl_ready`` are       serious   Each port edge has its own reset flop       Sign-off port timing in ``func`` and      closed
          gated by the core reset synchronizer's                beside its port registers, cleared          ``bist``, the ``resets`` run, and the
          output and miss the 247 ps left at 1.0 ns             asynchronously by ``rst_core_n`` and        own port-register check.
          (G4).                                                 loaded from the synchronizer, which alone
@@ -255,7 +255,7 @@ Every row stays open until the test or run that covers it has passed.
    C10   The doorbell inputs keep 522 ps at 1.0 ns,  serious   The slice lies within about 20 um of its    Sign-off port timing of ``db_*``, and     closed
          and release 1.2 has the doorbell slice                north pins, and the other fences follow     the floorplan picture.
          about 100 um from its pins.                           the data flow as in release 1.2.
-   C11   The window was written as 5% of the period  minor     Port registers stay within 30 ps of the     The own port-register check, and          open
+   C11   The window was written as 5% of the period  minor     Port registers stay within 30 ps of the     The own port-register check, and          closed
          or 30 ps, and 5% of 1.0 ns is 50 ps, which            mean clock arrival at any period.           sign-off port timing.
          a core-side output's 247 ps cannot spare.
    C12   Every constraint that held 1,111 ps would   serious   Every such constraint holds 1,000 ps: the   Sign-off constraint and crossing checks   closed
@@ -263,7 +263,7 @@ Every row stays open until the test or run that covers it has passed.
          crossing's bound at 1,111 ps would let the            and the unit runs, and the crossing's
          held fields settle later than one core                bound in both directions.
          period after the toggle.
-   C13   Release 1.2's own checks give 74.7 ps of    serious   The tree is built to at most 70 ps and      The own skew and port-register checks,    open
+   C13   Release 1.2's own checks give 74.7 ps of    serious   The tree is built to at most 70 ps and      The own skew and port-register checks,    closed
          core skew against 80 ps and port registers            25 ps with no delay cells after it. Room    sign-off's clocks check, and hold at FF.
          within 26.6 ps of 30 ps. Release 1.1 met              for tree buffers is kept beside the port
          them only with delay cells after the tree,            registers, and the SRAM clock pins and
@@ -281,7 +281,7 @@ Every row stays open until the test or run that covers it has passed.
          are about 11% higher and the layout is                taken from the new frozen map before the
          new, so the old bars would judge tiles                ECO runs.
          against another design's map.
-   C16   Mutants drawn from the release 1.x RTL      minor     The RTL is frozen after the first full      Sign-off mutant check at                  open
+   C16   Mutants drawn from the release 1.x RTL      minor     The RTL is frozen after the first full      Sign-off mutant check at                  closed
          would not match the RTL after the changes             pass at 1.0 GHz, later RTL changes need a   ``jinju_hws_1ghz`` after the freeze.
          for speed.                                            reason from a report, a review or a
                                                                failing test, and the mutants are drawn
@@ -310,7 +310,7 @@ Every row stays open until the test or run that covers it has passed.
          the specification's own method counts. A                                                          setup at SS.
          stage re-timed to 845 ps ends near -35 ps
          at placement.
-   G4    ``disp_valid`` and ``cmpl_ready`` are       serious   Port-edge reset flops (C9).                 Sign-off port timing in ``func`` and      open
+   G4    ``disp_valid`` and ``cmpl_ready`` are       serious   Port-edge reset flops (C9).                 Sign-off port timing in ``func`` and      closed
          gated by the core reset synchronizer's                                                            ``bist``, the ``resets`` run, and the
          output, a high-fanout net from one flop                                                           own port-register check.
          that also carries every synchronous reset.
@@ -385,8 +385,19 @@ The closed rows passed in the runs below (runs 15 and 16 of the run records).
    C7    Run 21: CI on a clean checkout of commit c442e3a prints the placed slack, +12.6 ps.
    C12   Runs 20 and 21: sign-off's constraint, exception and crossing checks pass in every
          mode, and CI's early runs of both levels pass.
+   C9    Run 28: the own port-register check reads 21.3 ps against 30 ps on the routed
+   G4    design, with the port-edge reset flops in the window, and sign-off's port timing
+   C11   passes in every mode.
+   C13   Run 28: the own check reads a core skew of 64.1 ps and port registers within
+         21.3 ps, and hold at FF passes sign-off at ``jinju_hws_1ghz`` (+0.1 ps in shift).
+         The tree needed a clock buffer in front of each early leaf and clock gate after
+         it (commit 201e79c); no delay cell follows the tree.
+   C16   Runs 25 and 28: the mutant check at ``jinju_hws_1ghz`` passes on mutants drawn
+         from the RTL after the freeze.
+   C14   Run 28: the release-order RTL took utilization to 56.3% on release 1.2's outline,
+         so the outline was derived again at 54% inside the slot (commit 5a28cb5); the
+         floorplan check passes at 54.1% and the die area goal at 31,255 um2.
    ====  ===================================================================================
 
-C9, G4, C11 and C13 stay open because the own port-register check of run 20 reads 36.4 ps against 30 ps, on a leaf of ``u_disp.desc_reg`` bits that the tree builder drives early, although the port-edge reset flops and their outputs pass sign-off's port timing.
-C16 stays open because the ``events`` run's locked case fails on the frozen RTL and stops sign-off's mutant check.
-C1 stays open until both levels pass, and C15 until the hot-spot check passes: run 23 takes both bars from the 1.0 GHz map and meets the drop goal at 0.861% against 0.93%, but leaves one tile, ``u_pktbuf_hi`` at 0.718% against 0.71%.
+C1 stays open until both levels pass: in run 28 the ECO level misses its drop bar of 0.93% at 0.947%, on a row end in the pin channel of ``u_retire_cnt`` on the derived outline, which an ECO on M6 and M7 cannot reach, and hold at FF in shift and capture by 0.2 ps on one ``clk_ring`` to ``clk_core`` path.
+C15 stays open until the hot-spot check passes: run 28 leaves one tile, ``u_pktbuf_hi`` at 0.735% against 0.71% (run 23: 0.718%, run 25: 0.721%, on the former outline).
