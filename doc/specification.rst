@@ -983,6 +983,9 @@ The rest of these drops lies in M1 and M2 rails, which an ECO above M4 cannot ch
 Both worst nodes stay below the clock-cell limit of 1.6% and, at 1.25 times the power, below the 2% limit (1.03%).
 
 In release 2.0's frozen map (run 20) the worst nodes are logic cells, ``_080119_`` at (182.0, 3.5) um on VDD (0.922%, 6.45 mV) and ``_065495_`` at (40.9, 22.1) um on VSS (0.825%, 5.77 mV), neither of them in a hot spot, and at 1.25 times the power both stay below the 2% clock-cell limit.
+On the outline derived again for the release-order RTL (run 28) the worst VDD node, ``_065990_`` at (186.8, 3.5) um, reaches 1.156% in the frozen map and 0.947% after the ECO, over the ECO's bar of 0.93%.
+It lies at the east end of rows 4 and 5 in the pin channel of ``u_retire_cnt``, which there spans the whole gap to ``u_retire_rec``, so that only every other M5 pair is drawn and the rails hang 4.4 um from their one feed, with clock cells beside it.
+The drop climbs from 0.755% at the feed to 0.947% at the row end after the ECO, and an ECO on M6 and M7 cannot change it.
 
 12.2 ECO
 --------

@@ -282,7 +282,47 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - n/a
      - n/a
      - Runs 24 to 26: the scheduler repair and its full pass at 1.0 GHz
+   * - 27
+     - 201e79c, clean checkout
+     - flow and hot-spot ECO; stopped in the first sign-off level when CI failed its floorplan check (56.4% utilization)
+     - +0.040 (layout tool)
+     - 0.000
+     - +0.006
+     - 0 router violations
+     - n/a
+     - cells 74,722 (layout tool)
+     - Runs 27 to 30: launch in release order, the tree's early leaves
+   * - 28
+     - 5a28cb5, clean checkout; ECO level restarted on 1055b90
+     - full sign-off, SIGNOFF PASS at ``jinju_hws_1ghz``, SIGNOFF FAIL at ``jinju_hws_1ghz_eco`` (hold -0.2 ps in shift and capture at FF, drop bar pending); hot-spot ECO and views
+     - +0.037
+     - 0.000
+     - +0.000 (ECO level -0.0002)
+     - 0 router violations
+     - 0
+     - cells 11,578
+     - Runs 27 to 30: launch in release order, the tree's early leaves
+   * - 29
+     - 7826f04, clean checkout
+     - flow; stopped at the frozen design's drop run (core skew 88.5 ps, port registers 51.8 ps)
+     - +0.024 (layout tool)
+     - 0.000
+     - +0.006
+     - 0 router violations
+     - n/a
+     - cells 75,118 (layout tool)
+     - Runs 27 to 30: launch in release order, the tree's early leaves
+   * - 30
+     - c2e97cd and 1055b90, clean checkouts
+     - CI; failed the floorplan check on c2e97cd, passed on 1055b90
+     - -0.006 (placed, 1055b90)
+     - -0.009
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Runs 27 to 30: launch in release order, the tree's early leaves
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels and those of run 25 for ``jinju_hws_1ghz`` and ``jinju_hws_1ghz_eco``.
-The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 25, ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the power and drop run on run 25's hot-spot ECO database that the views take their maps from, and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12.
-``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 25's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 25's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels and those of run 28 for ``jinju_hws_1ghz`` and ``jinju_hws_1ghz_eco``.
+The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 28, ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the power and drop run on run 28's hot-spot ECO database that the views take their maps from, and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12.
+``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 28's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 28's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.
