@@ -179,7 +179,7 @@ The ECO level's verdict, with the drop bar's row in ``signoff/pending`` when it 
 ============
 
 ``.ci/run`` on a clean checkout of commit c2e97cd (the kept outline) failed its floorplan check at 56.4% utilization, which started the outline's derivation.
-On a clean checkout of commit 1055b90 it passed in 14 min 4 s (exit 0), with the placed slack at -6.5 ps and the floorplan check at 54.1%.
+On a clean checkout of commit 1055b90 it passed in 14 min 4 s (exit 0), with the placed slack at -6.5 ps and the floorplan check at 54.1%, and on one of commit 0b5bc08, which adds only records, in 12 min 23 s (exit 0).
 
 7 Not met or not run
 ====================

@@ -313,8 +313,8 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - cells 75,118 (layout tool)
      - Runs 27 to 30: launch in release order, the tree's early leaves
    * - 30
-     - c2e97cd and 1055b90, clean checkouts
-     - CI; failed the floorplan check on c2e97cd, passed on 1055b90
+     - c2e97cd, 1055b90 and 0b5bc08, clean checkouts
+     - CI; failed the floorplan check on c2e97cd, passed on 1055b90 and 0b5bc08
      - -0.006 (placed, 1055b90)
      - -0.009
      - n/a

@@ -15,7 +15,7 @@ The full pass of that design, `make signoff` of a clean checkout of commit 5a28c
 Its hot-spot ECO level, `jinju_hws_1ghz_eco`, from which the views come, gives **SIGNOFF FAIL**: 27 checks pass (frozen 16 of 16, setup +33.2 ps, core skew 62.9 ps), hold at FF in shift and capture misses by 0.2 ps on one `clk_ring` to `clk_core` path, and the worst node of 0.947% misses the ECO's drop bar of 0.93%, which stood in `signoff/pending` when the level ran; the hold miss stands there now too.
 Release 2.0 is **not signed off**: no release run has been made, the ECO level misses hold by 0.2 ps and its drop bar, one hot tile is left after the hot-spot ECO, and the size estimate stays missed.
 Each of these stands in `signoff/pending`, and the list under Status gives them.
-The release 2.0 figures below come from run 28 unless another run is named, and `.ci/run` passed on a clean checkout of commit 1055b90 in 14 min 4 s (run 30).
+The release 2.0 figures below come from run 28 unless another run is named, and `.ci/run` passed on clean checkouts of commit 1055b90 in 14 min 4 s and of commit 0b5bc08 in 12 min 23 s (run 30).
 
 The picture above and the routed layout in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png) are release 2.0's routed layout of run 28, and the drop maps [runs/jinju_hws_ir_vdd.png](runs/jinju_hws_ir_vdd.png) and [runs/jinju_hws_ir_vss.png](runs/jinju_hws_ir_vss.png) are its frozen level's.
 The layout after release 2.0's hot-spot ECO of run 28 is in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png) with its drop maps beside it, and release 1.2's functional ECO's new cells and changed nets in [runs/jinju_hws_feco_layout.png](runs/jinju_hws_feco_layout.png).
