@@ -30,8 +30,13 @@ SYNTH_UNIT_RUN = HWS_SYNTH_TOP=$(1) $(GATESYN) tools/synth.tcl $(2) $(3) $(TOOL_
 # commands; the synthesized netlist comes in as SYNTH_NETLIST_FILES.
 # The tree builder trades skew for slack unless -max_skew bounds it. The
 # flow evens out the early leaves and clock gates after the tree.
-LAYOUT_CTS_ARGS  = -max_skew 50
-LAYOUT_ORFS_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+# Hold repair at global route pads no end that meets the margin, and hold
+# is repaired again on the extracted routed design; both hooks are
+# sourced by the routing stage's flow scripts.
+LAYOUT_CTS_ARGS    = -max_skew 50
+LAYOUT_ROUTE_HOOKS = tools/grt_hold.tcl tools/routed_hold.tcl
+LAYOUT_ORFS_VARS   = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+                     HWS_GRT_HOLD_TCL=tools/grt_hold.tcl HWS_ROUTED_HOLD_TCL=tools/routed_hold.tcl
 
 # $(call LAYOUT_RUN,script): one script in the layout tool, from the project root
 LAYOUT_RUN = $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit $(1)
