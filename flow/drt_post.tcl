@@ -16,3 +16,14 @@ if {$count} {
     utl::error FLW 921 "drt_post: detailed routing left $count violations, listed in $report"
 }
 puts "drt_post: no router violations left"
+
+# ======================================================================
+# Hold on extracted wires
+# ======================================================================
+# The tree and global routing repaired hold on estimated wires. Extracted,
+# the routed design reads some paths a few ps worse, most of all those
+# from clk_ring into clk_core, which only shift and capture time. Hold is
+# repaired again on the extraction, to HWS_ROUTED_HOLD_MARGIN (ps), with
+# the changed nets routed again; the script stops the stage on a router
+# marker or a hold miss left.
+source $::env(PROJECT_ROOT)/$::env(HWS_ROUTED_HOLD_TCL)

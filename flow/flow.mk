@@ -154,7 +154,8 @@ cts-skew:
 # Routing: global route and its gate, detailed route, filler cells
 # ======================================================================
 ROUTE_ODB    := $(FLOW_RESULTS)/5_route.odb
-ROUTE_INPUTS := $(CTS_ODB) flow/config.mk flow/grt_post.tcl flow/drt_post.tcl flow/checks.tcl
+ROUTE_INPUTS := $(CTS_ODB) flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/checks.tcl \
+                $(LAYOUT_ROUTE_HOOKS)
 
 route: $(ROUTE_ODB)
 

@@ -83,6 +83,8 @@ foreach strap [lrange $straps 2 2] {
 # Within 10 um of a macro's pin edge only every other M5 pair is drawn,
 # as at a 5.4 um pitch. At 2.7 um the straps took the M5 tracks that the
 # router needs to leave the M4 pins, and detailed routing did not close.
+# Global routing draws one left-out pair at a row end where the last pair
+# stands more than a pitch from it (grt_pre.tcl).
 lassign [lindex $straps 0] layer width spacing pitch offset
 set span [expr {2 * $width + $spacing}]
 foreach inst [$block getInsts] {
