@@ -155,8 +155,10 @@ export MAX_ROUTING_LAYER     = M7
 # Routing
 # ======================================================================
 # Global routing first draws the left-out M5 pair at the row end of each
-# pin channel whose last pair stands more than a pitch from it, and its
-# hold repair takes on only the ends that miss HOLD_SLACK_MARGIN.
+# pin channel whose last pair stands more than a pitch from it, and M5
+# pairs at half pitch over the SRAMs of HWS_DENSE_STRAP_SRAMS, the two
+# packet buffers, whose nodes read the worst drop of the SRAMs. Its hold
+# repair takes on only the ends that miss HOLD_SLACK_MARGIN.
 # Detailed routing starts only from a global route without overflow and
 # with setup met to within HWS_ROUTE_SETUP_LIMIT (ps) at the slow corner,
 # and the stage fails on any router violation left. Hold is then repaired
@@ -167,6 +169,7 @@ export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/drt_post.tcl
 export HWS_ROUTE_SETUP_LIMIT  = -10
 export HWS_ROUTED_HOLD_MARGIN = 3
+export HWS_DENSE_STRAP_SRAMS  = u_pktbuf_lo.u_ram u_pktbuf_hi.u_ram
 
 # ======================================================================
 # Reports

@@ -140,6 +140,83 @@ foreach inst [$block getInsts] {
 puts "grt_pre: $drawn row-end M5 pairs drawn"
 
 # ======================================================================
+# M5 straps at half pitch over the SRAMs that draw the most drop
+# ======================================================================
+# The SRAMs named in HWS_DENSE_STRAP_SRAMS read about 0.2% more drop
+# than the cells around them, most of it between their M4 supply pins
+# and the M5 straps at 2.7 um. Each M5 pair over such an SRAM is copied
+# half a pitch over, with its vias down to the SRAM's pins and up to M6,
+# within the SRAM's outline. The hot-spot ECO cannot add them, since vias
+# to the pins would change M4 on a routed design.
+proc copy_within {block layers x0 y0 x1 y1 dx} {
+    set copied 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set shapes {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    lassign [$box getViaXY] x y
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    if {[[$via getBottomLayer] getName] ni $layers && [[$via getTopLayer] getName] ni $layers} {
+                        continue
+                    }
+                    if {[$box xMin] < $x0 || [$box xMax] + $dx > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+                        continue
+                    }
+                    lappend shapes [list via $via [expr {$x + $dx}] $y [$box getWireShapeType]]
+                } elseif {[[$box getTechLayer] getName] in $layers} {
+                    if {[$box xMin] < $x0 || [$box xMax] + $dx > $x1} {
+                        continue
+                    }
+                    set ya [expr {max([$box yMin], $y0)}]
+                    set yb [expr {min([$box yMax], $y1)}]
+                    if {$yb <= $ya} {
+                        continue
+                    }
+                    lappend shapes [list wire [$box getTechLayer] [expr {[$box xMin] + $dx}] $ya \
+                                        [expr {[$box xMax] + $dx}] $yb [$box getWireShapeType]]
+                }
+            }
+        }
+        if {![llength $shapes]} {
+            continue
+        }
+        set target [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x y type
+                odb::dbSBox_create $target $via $x $y $type
+            } else {
+                lassign $shape - layer xa ya xb yb type
+                odb::dbSBox_create $target $layer $xa $ya $xb $yb $type
+            }
+            incr copied
+        }
+    }
+    return $copied
+}
+
+foreach name $::env(HWS_DENSE_STRAP_SRAMS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        utl::error FLW 931 "grt_pre: no SRAM $name for dense straps"
+    }
+    set box [$inst getBBox]
+    set count [copy_within $block {M5} [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                   [expr {round($pitch / 2 * $dbu)}]]
+    if {!$count} {
+        utl::error FLW 932 "grt_pre: no M5 straps over $name"
+    }
+    puts "grt_pre: M5 pairs at half pitch over $name, $count shapes"
+}
+
+# ======================================================================
 # Hold repair after global routing
 # ======================================================================
 # The clock tree stage pads hold to HOLD_SLACK_MARGIN. Here repair takes
