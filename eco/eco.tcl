@@ -16,7 +16,7 @@
 # Reach around a hot tile, new pairs between each two of the grid's
 # 5.4 um pairs, the hot rail's straps on the way to its bump, clearance
 # to other wiring and the shortest segment kept
-set near_um         10.0
+set near_um         20.0
 set offsets_um      {1.35 2.7 4.05}
 set path_offsets_um {0.9 1.35 1.8 2.25 2.7 3.15 3.6 4.05 4.5 4.95}
 set clear_um        0.1
