@@ -31,11 +31,11 @@ set span    [expr {2 * $width + $spacing}]
 set m5      [$tech findLayer M5]
 
 # Copies the shapes of the power and ground nets that lie within x0..x1
-# (dbu), shifted by dx: vias and the via stacks' patches whose centres
-# lie within y0..y1, and the M5 straps clipped to y0..y1 and reaching
-# 1 um past it, onto the pair's drawn parts.
-proc copy_pair {block m5 x0 x1 y0 y1 dx} {
-    set dbu    [$block getDefUnits]
+# (dbu), shifted by dx: vias up to M6 and other small shapes (the via
+# stacks' patches) whose centres lie within y0..y1, and M5 straps clipped
+# to y0..y1 and reaching past it by reach, onto the parts drawn before.
+# Vias above M6 would land on no strap once shifted.
+proc copy_shapes {block m5 x0 x1 y0 y1 dx reach} {
     set copied 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
@@ -56,24 +56,25 @@ proc copy_pair {block m5 x0 x1 y0 y1 dx} {
                     if {$via eq "NULL"} {
                         set via [$box getBlockVia]
                     }
+                    if {[[$via getTopLayer] getRoutingLevel] > 6} {
+                        continue
+                    }
                     lappend shapes [list via $via [expr {$x + $dx}] $y [$box getWireShapeType]]
-                } elseif {[$box getTechLayer] eq $m5} {
-                    set ya [expr {max([$box yMin], $y0 - $dbu)}]
-                    set yb [expr {min([$box yMax], $y1 + $dbu)}]
+                    continue
+                }
+                set ya [$box yMin]
+                set yb [$box yMax]
+                if {[$box getTechLayer] eq $m5} {
+                    set ya [expr {max($ya, $y0 - $reach)}]
+                    set yb [expr {min($yb, $y1 + $reach)}]
                     if {$yb <= $ya} {
                         continue
                     }
-                    lappend shapes [list wire $m5 [expr {[$box xMin] + $dx}] $ya \
-                                        [expr {[$box xMax] + $dx}] $yb [$box getWireShapeType]]
-                } else {
-                    set ya [$box yMin]
-                    set yb [$box yMax]
-                    if {($ya + $yb) / 2 < $y0 || ($ya + $yb) / 2 > $y1} {
-                        continue
-                    }
-                    lappend shapes [list wire [$box getTechLayer] [expr {[$box xMin] + $dx}] $ya \
-                                        [expr {[$box xMax] + $dx}] $yb [$box getWireShapeType]]
+                } elseif {($ya + $yb) / 2 < $y0 || ($ya + $yb) / 2 > $y1} {
+                    continue
                 }
+                lappend shapes [list wire [$box getTechLayer] [expr {[$box xMin] + $dx}] $ya \
+                                    [expr {[$box xMax] + $dx}] $yb [$box getWireShapeType]]
             }
         }
         if {![llength $shapes]} {
@@ -129,7 +130,7 @@ foreach inst [$block getInsts] {
     set dx [expr {round(($east ? $pitch : -$pitch) * $dbu)}]
     set x0 [expr {round(($kept - 0.06) * $dbu)}]
     set x1 [expr {round(($kept + $span + 0.06) * $dbu)}]
-    set count [copy_pair $block $m5 $x0 $x1 $y0 $y1 $dx]
+    set count [copy_shapes $block $m5 $x0 $x1 $y0 $y1 $dx $dbu]
     if {!$count} {
         utl::error FLW 930 "grt_pre: no shapes of the M5 pair at [format %.2f $kept] um beside [$inst getName]"
     }
@@ -148,68 +149,14 @@ puts "grt_pre: $drawn row-end M5 pairs drawn"
 # half a pitch over, with its vias down to the SRAM's pins and up to M6,
 # within the SRAM's outline. The hot-spot ECO cannot add them, since vias
 # to the pins would change M4 on a routed design.
-proc copy_within {block layers x0 y0 x1 y1 dx} {
-    set copied 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            continue
-        }
-        set shapes {}
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia]} {
-                    lassign [$box getViaXY] x y
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$box getBlockVia]
-                    }
-                    if {[[$via getBottomLayer] getName] ni $layers && [[$via getTopLayer] getName] ni $layers} {
-                        continue
-                    }
-                    if {[$box xMin] < $x0 || [$box xMax] + $dx > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
-                        continue
-                    }
-                    lappend shapes [list via $via [expr {$x + $dx}] $y [$box getWireShapeType]]
-                } elseif {[[$box getTechLayer] getName] in $layers} {
-                    if {[$box xMin] < $x0 || [$box xMax] + $dx > $x1} {
-                        continue
-                    }
-                    set ya [expr {max([$box yMin], $y0)}]
-                    set yb [expr {min([$box yMax], $y1)}]
-                    if {$yb <= $ya} {
-                        continue
-                    }
-                    lappend shapes [list wire [$box getTechLayer] [expr {[$box xMin] + $dx}] $ya \
-                                        [expr {[$box xMax] + $dx}] $yb [$box getWireShapeType]]
-                }
-            }
-        }
-        if {![llength $shapes]} {
-            continue
-        }
-        set target [odb::dbSWire_create $net ROUTED]
-        foreach shape $shapes {
-            if {[lindex $shape 0] eq "via"} {
-                lassign $shape - via x y type
-                odb::dbSBox_create $target $via $x $y $type
-            } else {
-                lassign $shape - layer xa ya xb yb type
-                odb::dbSBox_create $target $layer $xa $ya $xb $yb $type
-            }
-            incr copied
-        }
-    }
-    return $copied
-}
-
 foreach name $::env(HWS_DENSE_STRAP_SRAMS) {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
         utl::error FLW 931 "grt_pre: no SRAM $name for dense straps"
     }
-    set box [$inst getBBox]
-    set count [copy_within $block {M5} [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                   [expr {round($pitch / 2 * $dbu)}]]
+    set box   [$inst getBBox]
+    set shift [expr {round($pitch / 2 * $dbu)}]
+    set count [copy_shapes $block $m5 [$box xMin] [expr {[$box xMax] - $shift}] [$box yMin] [$box yMax] $shift 0]
     if {!$count} {
         utl::error FLW 932 "grt_pre: no M5 straps over $name"
     }
