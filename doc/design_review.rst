@@ -203,7 +203,7 @@ Every row stays open until the test or run that covers it has passed.
    ====  ==========================================  ========  ==========================================  ========================================  ======
    ID    Failing case                                Severity  Fix                                         Covered by                                Status
    ====  ==========================================  ========  ==========================================  ========================================  ======
-   C1    Release 1.2's worst setup slack, +64.8 ps   serious   The block is implemented again from its     ``make signoff`` at ``jinju_hws_1ghz``    open
+   C1    Release 1.2's worst setup slack, +64.8 ps   serious   The block is implemented again from its     ``make signoff`` at ``jinju_hws_1ghz``    closed
          at 1.111 ns, is about -46 ps at 1.000 ns,             RTL at ``clk_core`` 1.000 ns: synthesis,    and ``jinju_hws_1ghz_eco``.
          so its routed database cannot serve the               floorplan, scan, clock tree, routing,
          new grade.                                            hot-spot ECO and views.
@@ -276,7 +276,7 @@ Every row stays open until the test or run that covers it has passed.
          release 1.2's 10,620 um2. Sign-off bounds             and otherwise derived again at 54% inside
          only the die area.                                    the slot, with the pin edges and order of
                                                                release 1.2.
-   C15   Release 1.2's bars come from release 1.1's  minor     The hot-spot definition and ECO of Block    The hot-spot check and the drop goal at   open
+   C15   Release 1.2's bars come from release 1.1's  minor     The hot-spot definition and ECO of Block    The hot-spot check and the drop goal at   closed
          map at 900 MHz. At 1.0 GHz the currents               specification, Section 12, with both bars   ``jinju_hws_1ghz_eco``.
          are about 11% higher and the layout is                taken from the new frozen map before the
          new, so the old bars would judge tiles                ECO runs.
@@ -397,7 +397,11 @@ The closed rows passed in the runs below (runs 15 and 16 of the run records).
    C14   Run 28: the release-order RTL took utilization to 56.3% on release 1.2's outline,
          so the outline was derived again at 54% inside the slot (commit 5a28cb5); the
          floorplan check passes at 54.1% and the die area goal at 31,255 um2.
+   C1    Run 33: SIGNOFF PASS at ``jinju_hws_1ghz`` (28 checks) and at
+         ``jinju_hws_1ghz_eco`` (29 checks), setup +20.0 and +21.9 ps at SS, hold +3.7 ps
+         at FF at both levels, the ECO's drop goal at 0.869% against 0.93%.
+   C15   Run 33: the hot-spot check passes after the ECO with no tile left,
+         ``u_pktbuf_hi`` at 0.698% against 0.71%, with the bars of run 20's frozen map.
    ====  ===================================================================================
 
-C1 stays open until both levels pass: in run 28 the ECO level misses its drop bar of 0.93% at 0.947%, on a row end in the pin channel of ``u_retire_cnt`` on the derived outline, which an ECO on M6 and M7 cannot reach, and hold at FF in shift and capture by 0.2 ps on one ``clk_ring`` to ``clk_core`` path.
-C15 stays open until the hot-spot check passes: run 28 leaves one tile, ``u_pktbuf_hi`` at 0.735% against 0.71% (run 23: 0.718%, run 25: 0.721%, on the former outline).
+C1 and C15 closed with run 33, after the routing stage drew the left-out M5 pairs at pin-channel row ends and the packet buffers' M5 pairs at half pitch once placement and the tree were fixed, and repaired hold again on the extracted routed design; in run 28 the ECO level had missed its drop bar at 0.947% and hold at FF by 0.2 ps, and one hot tile had stayed at 0.735%.

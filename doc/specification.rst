@@ -683,6 +683,10 @@ The registers, latches and clock gates include 872 clock gates, 748 of them in t
 The size target of about 50,000 placed cells stays missed, with 68,821 at release 1.1.
 What holds it up is the 15,762 registers and clock gates with their output inverters, since the kit's scan flop has only an inverted output, the occupancy array's per-core counters and comparators, the scheduler's per-queue logic, and 7,849 hold and repair buffers, and only removing function would bring it near 50,000.
 
+Release 2.0's routed design of run 33 holds 72,563 cells without taps and fill in the layout tool's count, against 74,264 in run 28 and 72,917 in run 25.
+Its hold cells are 1,821: 1,652 from the clock tree stage, 156 from global routing, which takes on only the ends that miss its margin, and 13 from the repair on extracted wires (Section 10).
+Run 28 had 3,457, when global routing also padded every end that met its margin narrowly.
+
 8 Floorplan
 ===========
 
@@ -820,6 +824,11 @@ Release 1.0 had 1.10% on VDD and 0.94% on VSS, both at SRAM clock buffers at row
 Over the occupancy array the M5 to M7 strap pitch is relaxed, because the pick loop and the dispatch outputs need those tracks, and M8 and M9 carry the current there.
 Strap sites for a later reinforcement are reserved over the array from the first floorplan.
 
+Two kinds of M5 strap are drawn at the start of global routing, once placement and the clock tree are fixed, so that neither of them sees the straps:
+
+- Within 10 um of an SRAM's pin edge only every other M5 pair is drawn, because at 2.7 um the straps took the tracks that the router needs to leave the M4 pins. Where the last pair drawn before the rows' end stands more than a pitch from it, the left-out pair next to it is drawn, so that the rails' ends do not hang on one feed (four SRAMs on release 2.0's outline). Drawn in the floorplan, that pair changed the routability-driven placement and with it the clock tree (run 29).
+- Over the two packet buffers, whose nodes read the worst drop of the SRAMs, each M5 pair is drawn again half a pitch over, with its vias to the SRAM's supply pins and to M6. Their nodes read about 0.2% more drop than the cells around them, most of it between the M4 pins and the M5 straps, which the hot-spot ECO cannot add to (Section 12).
+
 10 Clock tree
 =============
 
@@ -869,6 +878,10 @@ A chain of BUFx4 cells at the ``clk_ring`` root therefore brings the mean ring a
 
 The hold repair pads every path to 6 ps above the 8 ps hold uncertainty, and the clock tree stage fails if any path is left below +5 ps, since legalization after the repair takes up to a picosecond back.
 Hold at FF is repaired with the clock fixed, and the stage counts the hold buffers by the unit of the cell that each one pads.
+After global routing the repair takes on only the ends that miss 6 ps on the global-route wires and pads none that meets it: padding the ends that met narrowly took 1,786 hold buffers on run 28's tree for 134 ends that missed, and 150 without it in run 31.
+After detailed routing hold is repaired again on the extracted design, to 3 ps, with the changed nets routed again, and the routing stage fails on any end below 0 ps or any router marker left.
+That round is needed because the estimates of the tree and global routing read some paths 6 ps or more better than the extraction, most of all those from ``clk_ring`` into ``clk_core`` that only shift and capture time; in run 28, whose layout had no such round, one of them read +0.1 ps in sign-off and -0.2 ps after the hot-spot ECO.
+The layout tool's extraction reads the ``clk_core`` port net about 8 ps slower than sign-off's, so those paths read up to 6 ps worse in the flow than in sign-off, which errs on the safe side.
 
 11 Test
 =======
@@ -983,18 +996,18 @@ The rest of these drops lies in M1 and M2 rails, which an ECO above M4 cannot ch
 Both worst nodes stay below the clock-cell limit of 1.6% and, at 1.25 times the power, below the 2% limit (1.03%).
 
 In release 2.0's frozen map (run 20) the worst nodes are logic cells, ``_080119_`` at (182.0, 3.5) um on VDD (0.922%, 6.45 mV) and ``_065495_`` at (40.9, 22.1) um on VSS (0.825%, 5.77 mV), neither of them in a hot spot, and at 1.25 times the power both stay below the 2% clock-cell limit.
-On the outline derived again for the release-order RTL (run 28) the worst VDD node, ``_065990_`` at (186.8, 3.5) um, reaches 1.156% in the frozen map and 0.947% after the ECO, over the ECO's bar of 0.93%.
-It lies at the east end of rows 4 and 5 in the pin channel of ``u_retire_cnt``, which there spans the whole gap to ``u_retire_rec``, so that only every other M5 pair is drawn and the rails hang 4.4 um from their one feed, with clock cells beside it.
-The drop climbs from 0.755% at the feed to 0.947% at the row end after the ECO, and an ECO on M6 and M7 cannot change it.
+On the outline derived again for the release-order RTL (run 28) the worst VDD node, ``_065990_`` at (186.8, 3.5) um, reached 1.156% in the frozen map and 0.947% after the ECO, over the ECO's bar of 0.93%.
+It lay at the east end of rows 4 and 5 in the pin channel of ``u_retire_cnt``, which there spans the whole gap to ``u_retire_rec``, where only every other M5 pair was drawn and the rails hung 4.4 um from their one feed, and an ECO on M6 and M7 could not change it.
+With the left-out pair drawn at that row end (Section 9), the frozen map's worst VDD node is ``clkbuf_leaf_3_clk_core_trunk_out`` at (183.4, 3.5) um in the same channel, at 0.952%, and after the ECO the worst VDD node is ``clkbuf_leaf_63_clk_core_trunk_out`` at (124.3, 111.0) um, at 0.869%, under the bar (run 33).
 
 12.2 ECO
 --------
 
 The ECO adds M6 and M7 straps with their vias, and nothing else, in three kinds of site:
 
-- pairs between the grid's pairs over the supply pins of each SRAM within 10 um of a hot tile;
-- the reserved sites over the array where a hot tile lies within 10 um of them;
-- the hot rail's straps every 0.45 um across the box that spans each hot tile, 10 um around it, and the pad of the nearest bump of that rail.
+- pairs between the grid's pairs over the supply pins of each SRAM within 20 um of a hot tile;
+- the reserved sites over the array where a hot tile lies within 20 um of them;
+- the hot rail's straps every 0.45 um across the box that spans each hot tile, 20 um around it, and the pad of the nearest bump of that rail.
 
 The last kind is needed because the drop of an SRAM node is spread over the whole grid between the node and its bump, M6 over the packet buffers carries their signal wiring, and M8 and M9 are already at the widest and closest straps that the technology's rules allow.
 Each strap is split around the signal wires and vias in its way, so no net is rerouted, and no cell is added, moved or removed.
@@ -1021,6 +1034,22 @@ The results are given below.
 
 The worst VDD node, ``clkbuf_0__015915_``, lies inside the box between ``u_retire_rec`` and its bump, so it falls too.
 VSS takes no straps on the paths and moves by 0.001 points.
+
+Release 1.1's reach was 10 um; release 2.0's is 20 um, which took ``u_pktbuf_hi``'s node on run 31's frozen map to 0.744% instead of 0.750%.
+On release 2.0's frozen database (run 33) the ECO adds 274 M6 and 505 M7 strap segments and leaves no hot tile, as given below.
+
+.. table:: Drop before and after the ECO, release 2.0, run 33, in percent of the supply
+
+   ================================  ==============  ==============
+   Figure                            Before          After
+   ================================  ==============  ==============
+   Hot-spot tiles                    3               0
+   ``u_pktbuf_hi`` node, VDD         0.793           0.698
+   ``u_retire_rec`` node, VDD        0.746           0.557
+   ``u_retire_cnt`` node, VDD        0.716           0.487
+   Worst drop, VDD                   0.952           0.869
+   Worst drop, VSS                   0.837           0.837
+   ================================  ==============  ==============
 
 13 Verification
 ===============

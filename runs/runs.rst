@@ -322,7 +322,47 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - n/a
      - n/a
      - Runs 27 to 30: launch in release order, the tree's early leaves
+   * - 31
+     - 9a5dfd8, scratch checkout
+     - flow; sign-off's slack, electrical and clocks checks; frozen and ECO drop runs (ECO reach 10 and 20 um)
+     - +0.024
+     - 0.000
+     - +0.003
+     - 0 router violations
+     - n/a
+     - cells 72,638 (layout tool)
+     - Runs 31 to 34: hold on extracted wires, straps drawn after the tree
+   * - 32
+     - settings of eddd119 and b6db51a, scratch checkout
+     - flow; frozen and ECO drop runs, hot-spot check passes
+     - +0.020 (layout tool)
+     - 0.000
+     - +0.003 (layout tool)
+     - 0 router violations
+     - n/a
+     - cells 72,563 (layout tool)
+     - Runs 31 to 34: hold on extracted wires, straps drawn after the tree
+   * - 33
+     - 8121e07, clean checkout; ECO level run again on 46c8034
+     - full sign-off, SIGNOFF PASS at ``jinju_hws_1ghz``, SIGNOFF PASS at ``jinju_hws_1ghz_eco``; hot-spot ECO and views
+     - +0.020
+     - 0.000
+     - +0.004
+     - 0 router violations
+     - 0
+     - cells 11,462
+     - Runs 31 to 34: hold on extracted wires, straps drawn after the tree
+   * - 34
+     - 8121e07, clean checkout
+     - CI, passed
+     - -0.006 (placed)
+     - -0.009
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Runs 31 to 34: hold on extracted wires, straps drawn after the tree
 
-``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels and those of run 28 for ``jinju_hws_1ghz`` and ``jinju_hws_1ghz_eco``.
-The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 28, ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the power and drop run on run 28's hot-spot ECO database that the views take their maps from, and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12.
-``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 28's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 28's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.
+``signoff.csv`` beside this file is generated: the sign-off command writes it with ``--record`` during ``make signoff``, and the committed copy holds the figures of run 12 for release 1.2's three levels and those of run 33 for ``jinju_hws_1ghz`` and ``jinju_hws_1ghz_eco``.
+The drop maps ``jinju_hws_ir_vdd.png`` and ``jinju_hws_ir_vss.png`` are drawn by ``scripts/ir_map.py`` from the frozen level's static IR analysis of run 33, ``jinju_hws_eco_ir_vdd.png`` and ``jinju_hws_eco_ir_vss.png`` from the power and drop run on run 33's hot-spot ECO database that the views take their maps from, and ``jinju_hws_feco_ir_vdd.png`` and ``jinju_hws_feco_ir_vss.png`` from release 1.2's functional ECO level's of run 12.
+``jinju_hws_layout.png`` is drawn by ``flow/picture_final.tcl`` and ``jinju_hws_floorplan.png`` by ``scripts/floorplan_picture.py`` from run 33's final DEF, ``jinju_hws_eco_layout.png`` by ``eco/picture.tcl`` from run 33's hot-spot ECO DEF, and ``jinju_hws_feco_layout.png`` by the functional ECO's picture script of release 1.2 (commit 131372c) from its DEF, with the new cells named and the changed nets drawn.

@@ -26,19 +26,19 @@ jinju_hws_1ghz,bench_fence_release_cycles,12
 jinju_hws_1ghz,bench_latency_dispatch_per_cycle,0.5789
 jinju_hws_1ghz,bench_virus_end_ns,39099.3
 jinju_hws_1ghz,bench_virus_start_ns,35003.3
-jinju_hws_1ghz,cell_area_um2,11578.1
+jinju_hws_1ghz,cell_area_um2,11462.4
 jinju_hws_1ghz,core_area_um2,29132.2
 jinju_hws_1ghz,die_area_um2,31255
 jinju_hws_1ghz,excepted_endpoints,740
 jinju_hws_1ghz,exceptions,21
-jinju_hws_1ghz,hold_slack_ns,0.000144
+jinju_hws_1ghz,hold_slack_ns,0.003702
 jinju_hws_1ghz,max_delays_ns,1.4
 jinju_hws_1ghz,period_ns,1
-jinju_hws_1ghz,power_mw,30.0459
-jinju_hws_1ghz,setup_slack_ns,0.036856
+jinju_hws_1ghz,power_mw,29.9695
+jinju_hws_1ghz,setup_slack_ns,0.019991
 jinju_hws_1ghz,synth_cells,63193
 jinju_hws_1ghz,timed_endpoints,126791
-jinju_hws_1ghz,wire_length_um,666396
+jinju_hws_1ghz,wire_length_um,665236
 jinju_hws_1ghz_eco,bench_completion_per_cycle,1
 jinju_hws_1ghz_eco,bench_dispatch_per_cycle,1
 jinju_hws_1ghz_eco,bench_errors_dispatch_per_cycle,0.9749
@@ -46,19 +46,19 @@ jinju_hws_1ghz_eco,bench_fence_release_cycles,12
 jinju_hws_1ghz_eco,bench_latency_dispatch_per_cycle,0.5789
 jinju_hws_1ghz_eco,bench_virus_end_ns,39099.3
 jinju_hws_1ghz_eco,bench_virus_start_ns,35003.3
-jinju_hws_1ghz_eco,cell_area_um2,11578.1
+jinju_hws_1ghz_eco,cell_area_um2,11462.4
 jinju_hws_1ghz_eco,core_area_um2,29132.2
 jinju_hws_1ghz_eco,die_area_um2,31255
 jinju_hws_1ghz_eco,excepted_endpoints,740
 jinju_hws_1ghz_eco,exceptions,21
-jinju_hws_1ghz_eco,hold_slack_ns,-0.000207
+jinju_hws_1ghz_eco,hold_slack_ns,0.003707
 jinju_hws_1ghz_eco,max_delays_ns,1.4
 jinju_hws_1ghz_eco,period_ns,1
-jinju_hws_1ghz_eco,power_mw,30.0585
-jinju_hws_1ghz_eco,setup_slack_ns,0.033218
+jinju_hws_1ghz_eco,power_mw,29.978
+jinju_hws_1ghz_eco,setup_slack_ns,0.021947
 jinju_hws_1ghz_eco,synth_cells,63193
 jinju_hws_1ghz_eco,timed_endpoints,126791
-jinju_hws_1ghz_eco,wire_length_um,666396
+jinju_hws_1ghz_eco,wire_length_um,665236
 jinju_hws_eco,bench_completion_per_cycle,1
 jinju_hws_eco,bench_dispatch_per_cycle,1
 jinju_hws_eco,bench_errors_dispatch_per_cycle,0.9749
