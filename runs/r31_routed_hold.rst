@@ -12,7 +12,7 @@ Run 31 is the flow of commit 9a5dfd8 in a scratch checkout, with sign-off's ``sl
 Run 32 is the flow with the settings of commits eddd119 and b6db51a in a scratch checkout, with the frozen design's and the ECO's drop runs and the hot-spot check.
 Run 33 is a clean checkout of commit 8121e07 run as ``make signoff`` runs it: the flow, then the first level beside the hot-spot ECO, the ECO level beside the views, then the own checks and the drop maps.
 Its routed design is the same as run 32's (the final DEF files compare equal).
-Run 34 is ``.ci/run`` on a clean checkout.
+Run 34 is ``.ci/run`` on clean checkouts.
 
 1 Hold
 ======
@@ -131,7 +131,7 @@ The ECO level's first run failed its slack check only on the rows ``jinju_hws_1g
 
 Setup at SS fell by 16.9 ps, to ``u_retire.e0_valid`` from the completion port, with the routing stage's repairs changed; the paths were not traced further.
 Every own check passes: scan shift (16 chains of 923 to 924 flops), scan capture (9,005 flops behind closed gates kept their bits), the clock gates' test enable, reset X in the RTL and the netlist, clock skew, clock drop, SLVT share and utilization (54.1%).
-CI (run 34) passed on a clean checkout of commit 8121e07 in 18 min 2 s, with the placed slack at -6.5 ps in the layout tool as in run 28, while run 33's sign-off runs shared the machine.
+CI (run 34) passed on a clean checkout of commit 8121e07 in 18 min 2 s, with the placed slack at -6.5 ps in the layout tool as in run 28, while run 33's sign-off runs shared the machine, and on a clean checkout of commit 466e0e6, which adds only records, in 15 min 23 s.
 
 5 Still open
 ============

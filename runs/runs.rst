@@ -353,8 +353,8 @@ The table gives the stage each run reached and its main figures; setup is at SS 
      - cells 11,462
      - Runs 31 to 34: hold on extracted wires, straps drawn after the tree
    * - 34
-     - 8121e07, clean checkout
-     - CI, passed
+     - 8121e07 and 466e0e6, clean checkouts
+     - CI, passed on both
      - -0.006 (placed)
      - -0.009
      - n/a

@@ -16,7 +16,7 @@ The full pass of that design, a clean checkout of commit 8121e07 run as `make si
 Its hot-spot ECO level, `jinju_hws_1ghz_eco`, from which the views come, gives **SIGNOFF PASS** too: 29 checks pass, among them frozen 16 of 16, setup +21.9 ps, hold at FF +3.7 ps, the core skew goal (63.1 ps) and the ECO's drop goal (0.869% against 0.93%).
 The hot-spot check passes after the ECO, with no hot tile left (`u_pktbuf_hi` 0.698% against 0.71%).
 Release 2.0 is **not signed off**: no release run has been made, and the size estimate stays missed (72,554 placed cells against about 50,000), which stands in `signoff/pending`; the list under Status gives what is open.
-The release 2.0 figures below come from run 33 unless another run is named, and `.ci/run` passed on a clean checkout of commit 8121e07 in 18 min 2 s, beside the sign-off runs of run 33 (run 34).
+The release 2.0 figures below come from run 33 unless another run is named, and `.ci/run` passed on clean checkouts of commit 8121e07 in 18 min 2 s, beside the sign-off runs of run 33, and of commit 466e0e6, which adds only records, in 15 min 23 s (run 34).
 
 The picture above and the routed layout in [runs/jinju_hws_layout.png](runs/jinju_hws_layout.png) are release 2.0's routed layout of run 33, and the drop maps [runs/jinju_hws_ir_vdd.png](runs/jinju_hws_ir_vdd.png) and [runs/jinju_hws_ir_vss.png](runs/jinju_hws_ir_vss.png) are its frozen level's.
 The layout after release 2.0's hot-spot ECO of run 33 is in [runs/jinju_hws_eco_layout.png](runs/jinju_hws_eco_layout.png) with its drop maps beside it, and release 1.2's functional ECO's new cells and changed nets in [runs/jinju_hws_feco_layout.png](runs/jinju_hws_feco_layout.png).
